@@ -8,7 +8,7 @@ They worked concrete cases through it and reported only faults that they could s
 cases (R2-1 to R2-5). Every fix below is in the plan, the specification and the interface document.
 
 Severity is serious for a fault that gives wrong data, a lost or stuck request, a missed limit or a broken
-guarantee, and minor for one that costs only efficiency. The covering tests are runs of the testbench and of the
+guarantee, minor for one that costs only efficiency or cells, and none where no change is needed. The covering tests are runs of the testbench and of the
 flow. A test that does not exist yet is marked planned.
 
 =====  ========  ============================================  ============================================  ==================================
@@ -107,7 +107,7 @@ R2-2   serious   A port reads an uncached line and then        A port does not i
                  writes it, and AXI, which does not order the  read of the same line from that port waits    of an uncached line
                  two, lets the read return the written data.   for its data.
 
-R2-3   serious   The preload engine finds one line of a set    Rows that the current preload has hit or      planned: testbench preload of two
+R2-3   minor     The preload engine finds one line of a set    Rows that the current preload has hit or      planned: testbench preload of two
                  in a two-way group and then evicts it to      filled are marked and left out of victim      lines in one set
                  load the next line of that set.               choice until the next tick.
 
