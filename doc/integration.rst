@@ -100,8 +100,8 @@ Power
 =====
 
 The block has one supply and one ground net, which feed the standard cells and the 13 macros (``vccd1`` and
-``vssd1`` on the macros). Their pins are met5 straps over the whole core, and their names are those of the hand-off
-LEF. Signals use met1 to met4 only, so the SoC may route met5 over the block outside its pins.
+``vssd1`` on the macros). Their pins and names are those of the hand-off LEF. The grid uses met4 straps over the logic
+and met5 straps over the whole core, and signals use met1 to met4 only.
 
 Static IR drop inside the block is at most 3% of the supply on each rail, with every macro taken at 8 mW and the
 standard cells at the power of the workload run. That is 54 mV at 1.80 V, measured from the block's pins. The drop

@@ -354,63 +354,67 @@ Edge                             Pins                                           
 read edge (west)                 ``dout1[31:0]``, ``addr1[1:0]``, ``clk1``            35
 write edge (east)                ``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``,     40
                                  ``addr1[8:7]``
-port 0 control edge (south)      ``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``         10
-port 1 control edge (north)      ``addr1[6:2]``, ``csb1``                             6
+read port control edge (north)   ``addr1[6:2]``, ``csb1``                             6
+write port control edge (south)  ``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``         10
 ===============================  ===================================================  ==============
 
 Port 0 read data of a data macro is not used. The tag macro uses both ports' read data, so its write edge carries 74
-wires and its read edge 34. Note that port 1 address bits fall on three edges, so every data macro needs wires on
-both sides of its column. All signal pins are on met3 and met4, and the met4 pins on the vertical edges are reached
-from met3.
+wires, its read edge 34 and its two control edges 4 and 9. Note that port 1's address bits fall on three edges and port 0's on
+two, so every macro needs wires on both sides of its column. All signal pins are on met3 and met4, and the met4 pins on the
+vertical edges are reached from met3.
 
 Arrangement
 -----------
 
 The ten data macros and the two tag macros stand in two rows of six columns. Bank 0 takes the west three columns
 and bank 1 the east three, mirrored. Orientations alternate along each row so that two neighbours' read edges face
-one channel and their write edges the next. The port 0 control edges face the middle channel, so the top row uses
-R90 or MYR90 and the bottom row MXR90 or R270.
+one channel and their write edges the next. Read edges face the die edges and the channels between columns 1 and 2
+and between columns 3 and 4. Write edges face the other two column channels and the spine. The read port's control
+edge faces the middle channel in both rows, because the lookup address at cycle 3 is the tighter path, so the top
+row uses R270 and MYR90 and the bottom row R90 and MXR90.
 
 ====================  =====================================================================================
 Region                Contents
 ====================  =====================================================================================
-North strip, 250 um   core front ends 0 to 3 from west to east under their pins, the DMA front end at the east
+North strip           core front ends 0 to 3 from west to east under their pins, the DMA front end at the east
                       end, arbiter and crossbar in the middle
 Top and bottom rows   bank 0 in the west three columns, bank 1 in the east three, each bank's tag macro in the
                       bottom row beside the spine
 Vertical channels     read capture registers beside the read edges, write data registers beside the write edges,
                       and the north-south buses
-Middle channel,       each bank's compare, ECC, fill entries, pending-update table and write port logic, facing
-200 um                the port 0 control edges, and the ``clk`` trunk
-South strip, 290 um   AXI master, write-through buffer, preload engine, ring bridge at the west end, and the table
+Middle channel        each bank's compare, ECC, fill entries, pending-update table and write port logic, and the
+                      ``clk`` trunk
+South strip           AXI master, write-through buffer, preload engine, ring bridge at the west end, and the table
                       macro below bank 0's tag macro
 ====================  =====================================================================================
 
 The tag macro is 203.3 um shorter than a data macro, so it is placed against the middle channel and the room below
-it joins the south strip. The table macro, rotated, is 479.78 um tall and needs that room plus the strip. With
-5 um halos it needs 479.78 + 10 - 203.3 = 286.5 um of strip, so the south strip is 290 um where the plan first had
-250 um.
+it joins the south strip. The table macro, rotated, stands below it with a 25 um gap and a 20 um channel to the core
+edge, so the bottom of the bottom row sits at 20 + 2 x 479.78 + 25 - 683.1 = 321.5 um above the core edge. That
+sets the south strip.
 
 Every macro edge that carries pins faces a channel of at least 20 um, because a macro flush with the die edge
-leaves ``clk0``, ``csb0``, ``web0`` and ``addr0`` with no route. The macros' Liberty sets a 0.04 ns slew limit on
-the address and mask pins that no driver meets, so these pins are listed, with that reason, as macro pins whose
-transition is bounded by the constraints instead.
+leaves its edge pins with no route. Macros carry 5 um halos, and the row tops are put 0.8 um above a multiple of
+6.9 um, where sky130 SRAM rows were seen to route. The macros' Liberty sets a 0.04 ns slew limit on the address and
+mask pins that no driver meets, so these pins are listed, with that reason, as macro pins whose transition is bounded
+by the constraints instead.
 
 Outline
 -------
 
-With the first channel widths (20 um at the two die edges, 40 um between the columns of a bank and a 120 um spine
-between the banks), the rows are 6 x 416.54 + 2 x 20 + 4 x 40 + 120 = 2819.2 um wide. The height is
-250 + 2 x 683.1 + 200 + 290 = 2106.2 um. With a 10 um core margin on each side, the 4:3 outline 2840 x 2130 um
-(6.05 mm2) holds both.
+The first outline is 2840 x 2130 um (6.05 mm2, 4:3) with a 5 um core margin. Across it, the rows take
+6 x 416.54 um of macros, 20 um channels at the two die edges and 40 um between the columns of a bank, and the spine
+between the banks takes the rest, 2830 - 2499.2 - 40 - 160 = 130.8 um. Upward from the core edge come the south
+strip (321.5 um), the bottom row (683.1 um), the middle channel (190 um) and the top row (683.1 um), which leaves
+about 242 um for the north strip.
 
 Utilization is standard-cell area, without taps, fill and decap, over the core area less the macros and their
 halos. For the first outline that is
 
-   (2820 x 2110 um) - 3.418 mm2 - 0.138 mm2 (5 um halos) = 2.395 mm2
+   (2830 x 2120 um) - 3.418 mm2 - 0.138 mm2 (5 um halos) = 2.444 mm2
 
-so the estimated 1.25 mm2 of cells after scan, tree and repair gives 52%, and 55% is reached at 1.32 mm2. The
-outline cannot shrink much, because the width is bound by the six columns and their channels. A 4:3 rectangle of
+so the estimated 1.25 mm2 of cells after scan, tree and repair gives 51%, and 55% is reached at 1.34 mm2. The
+outline cannot shrink much, because its width is bound by the six columns and their channels. A 4:3 rectangle of
 7 mm2 is at most 3055 um wide, which leaves 556 um for all channels and margins.
 
 Channel wire counts
@@ -419,15 +423,17 @@ Channel wire counts
 Signals may not cross the macros, whose obstructions cover met1 to met4, so every wire between the middle channel
 and the north or south strip runs through a vertical channel of the row between them. A vertical channel has met2
 tracks at 0.46 um and met4 tracks at 0.92 um, less about 7% of met4 for straps, which gives 3.18 tracks per um.
-At the 70% limit a channel carries 2.23 wires per um, so 20 um carry 44 wires, 40 um carry 89 and 120 um carry 267.
+At the 70% limit a channel carries 2.23 wires per um, so 20 um carry 44 wires, 40 um carry 89 and the first spine
+of 130.8 um carries 292.
 
 The counts below are estimates from the macro pins and the bus widths that the interfaces imply, before the RTL
-fixes its internal buses. The worst cut through each row is the edge next to the middle channel.
+fixes its internal buses. The worst cut through each row is the edge next to the middle channel. Every macro pin
+except those of the read port's control edge crosses it.
 
 =================================================================  ========  ==========
 Wires crossing the row                                             Top row   Bottom row
 =================================================================  ========  ==========
-Macro pins (81 per data macro, 112 per tag macro)                  486       548
+Macro pins (85 per data macro, 117 per tag macro)                  510       574
 Request bus (line address, 128-bit write data, client, partition)  160
 Response bus (128-bit line, error, client, replay)                 134
 Way masks, tick and partition from ``u_part``                      43
@@ -438,20 +444,20 @@ Line reads from the banks to the AXI master                                  36
 Write-through buffer input (address, line, strobes)                          182
 Register chain (51 bits a hop)                                     102       204
 Clock, scan and reset                                              30        30
-Total                                                              995       1186
-Channel width needed at 70%                                        446 um    532 um
+Total                                                              1019      1212
+Channel width needed at 70%                                        457 um    544 um
 =================================================================  ========  ==========
 
-The first widths give 320 um of channels, which hold 714 wires at 70%, so both rows fall short. The die-edge and
-bank-internal channels carry only macro pins and fit at 20 um and 40 um, except the bank-internal channel that faces
-a tag macro's write edge, which needs 51 um. Everything global goes through the spine, which needs about 320 um for
-the bottom row. The widths that follow from this count are therefore 20, 40, 52, 320, 52, 40 and 20 um (544 um in
-all). The rows are then 3043 um wide, and the 4:3 outline with its margins is about 3.06 x 2.30 mm, which is
-7.04 mm2 and just above the 7 mm2 limit, at about 37% utilization.
+The first widths give 331 um of channels in each row, which hold 737 wires at 70%, so both rows fall short. The
+die-edge and column channels carry only macro pins and need about 21 um and 41 um. Everything global goes through
+the spine, which then needs about 265 um in the top row and 353 um in the bottom row, where the two tag macros' write
+edges also face it. The widths that follow from this count are 21 um at the die edges, 41 um between columns and a
+353 um spine, 558 um in all. The rows are then 3057 um wide, and the 4:3 outline with its margins is about
+3.07 x 2.30 mm, which is 7.06 mm2 and just above the 7 mm2 limit, at about 36% utilization.
 
 The count has two large items that do not come from the macros: the register chain, which crosses the bottom row
-four times in the contract's chain order (``u_ring``, ``u_part``, ``u_arb``, ``u_preload``, ``u_bank0``, ``u_bank1``,
-``u_axi``), and the write-through buffer's 128-bit input. The first trial floorplan is built with the plan's widths
+four times in its fixed order (``u_ring``, ``u_part``, ``u_arb``, ``u_preload``, ``u_bank0``, ``u_bank1``,
+``u_axi``), and the write-through buffer's 128-bit input. The first trial floorplan is built with the first widths
 and read at global route, where the overflow per band shows the real demand. At RTL freeze the channels are set to
 the narrowest widths that route and the outline is fixed from them and the synthesized area, as the 4:3 rectangle
 nearest 55% within 7 mm2. If the rotated arrangement cannot meet both, the fallback is four unrotated columns with a
