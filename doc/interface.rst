@@ -204,7 +204,8 @@ Address         Name                    Access  Reset       Fields
                                                             [21:0] start line (address bits 25:4), i = 0 to 255
 ==============  ======================  ======  ==========  =============================================================
 
-STATUS reads 0x00000001 during the sweep after reset and 0x00000000 when it ends, until the first tick sets bit 2.
+After reset, and until the first tick sets bit 2, STATUS shows running partition 0 and, in bits 7:6, the
+``tmr_next_part`` that the timer presents.
 The reset values of the way masks give partition 0 ways 0 and 1, partition 1 ways 2 and 3, and so on. Clients are
 numbered 0 to 3 for the core ports, 4 for the DMA port and 5 for the preload engine. For example BUDGET[2][1][3],
 core 2 in bank 1 while partition 3 runs, is at 0x040 + 16 + 4 + 3 = 0x057.
@@ -219,8 +220,10 @@ Software rules
 
 For the bandwidth guarantee, the six budgets of each bank and partition must sum to at most half of BUDGET_PERIOD.
 The way masks of different partitions should not overlap. With overlapping masks every outcome below still holds,
-but a preloaded line can be evicted by the running partition. A new BUDGET or BUDGET_PERIOD value is used from the
-next reload (period boundary or tick), and a new way mask for the requests granted after the write.
+but a preloaded line can be evicted by the running partition. A new BUDGET value is used from the next reload (period
+boundary or tick), and a new way mask for the requests granted after the write. A new BUDGET_PERIOD applies at once
+to the period in progress, so it should be written before the timer starts or early in a window, while the period
+count is still below the new length.
 
 Requests that meet
 ==================
@@ -232,8 +235,9 @@ take a bank's write port.
 ==================================  ==============================================================================
 Case                                Outcome
 ==================================  ==============================================================================
-Two reads of one line from two      Both return the line, in an order that is free. When both miss, the line is
-ports                               fetched once and the second read is answered after the first's fill.
+Two reads of one line from two      Both return the line, in an order that is free. When two core reads of one
+ports                               partition both miss, the line is fetched once, and the second read is
+                                    answered after the first's fill.
 Read and write of one word from     The read returns the old or the new word, whichever the order falls. Once the
 two ports, in flight together       write's response has transferred, reads accepted later return the new word.
 Two writes of one word from two     Cache and memory end with the same one of the two words, and which one is free.
@@ -286,8 +290,9 @@ First access after ``rst_n``    ``req_ready`` rises only when the tag sweep has 
 mid-traffic                     sent frame is lost. A frame whose request had already been raised is performed
                                 exactly once or not at all, and gets no response. The core ports, the registers
                                 and the cache are unaffected.
-First frame after               ``ring_in_ready`` rises after the synchronizer release, and only once the core side
-``ring_rst_n``                  has finished any access it took. The next frame is served normally.
+First frame after               ``ring_in_ready`` rises after the synchronizer release. The next frame is served
+``ring_rst_n``                  normally, once any access that the core side took before the reset has
+                                finished.
 ==============================  ==================================================================================
 
 Errors
