@@ -42,18 +42,16 @@ and holds at the fast corner with 50 ps. Input figures are the time after the cl
 the input at the block pin, and output figures are the time that the SoC takes from the block pin to its own
 register. Every minimum is 0 ns, so inputs may change right after the edge.
 
-=============================  ===========  ============  =====================================================
-Interface                      Input ns     Output ns     Clock
-=============================  ===========  ============  =====================================================
-Core ports (``core0_`` to      4.0          4.5           ``clk``, 10 ns
-``core3_``)
-DMA (``dma_``)                 5.0          5.0           ``clk``
-AXI4 master (``axi_``)         5.5          5.5           ``clk``, for a memory controller across the die
-Timer (``tmr_``)               5.0                        ``clk``
-Register ring (``ring_in_``,   16           16            ``ring_clk``, 40 ns
-``ring_out_``)
-Every port in ``shift``        16           16            both clocks at 40 ns
-=============================  ===========  ============  =====================================================
+============================================  =========  =========  ==================================================
+Interface                                     Input ns   Output ns  Clock
+============================================  =========  =========  ==================================================
+Core ports (``core0_`` to ``core3_``)         4.0        4.5        ``clk``, 10 ns
+DMA (``dma_``)                                5.0        5.0        ``clk``
+AXI4 master (``axi_``)                        5.5        5.5        ``clk``, for a memory controller across the die
+Timer (``tmr_``)                              5.0                   ``clk``
+Register ring (``ring_in_``, ``ring_out_``)   16         16         ``ring_clk``, 40 ns
+Every port in ``shift``                       16         16         both clocks at 40 ns
+============================================  =========  =========  ==================================================
 
 Budgets are checked with every input driven by ``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF. The
 AXI outputs and the response outputs of the request ports come straight from flops.

@@ -232,87 +232,92 @@ This section gives the outcome wherever requests can meet on one address or reso
 free. Outcomes hold in both revisions. Revision B changes only the time at which demand writes and preload fills
 take a bank's write port.
 
-==================================  ==============================================================================
-Case                                Outcome
-==================================  ==============================================================================
-Two reads of one line from two      Both return the line, in an order that is free. When two core reads of one
-ports                               partition both miss, the line is fetched once, and the second read is
-                                    answered after the first's fill.
-Read and write of one word from     The read returns the old or the new word, whichever the order falls. Once the
-two ports, in flight together       write's response has transferred, reads accepted later return the new word.
-Two writes of one word from two     Cache and memory end with the same one of the two words, and which one is free.
-ports, in flight together
-Write then read of one address on   The read returns the written word, also when fills or invalidations of that
-one port                            set are still pending.
-Read then write of one address on   The read returns the old value, also when the line is not cached. The write
-one port                            is issued only after the read's data has returned.
-Write against a fill of its line    The write reaches memory in its order and the fill is not installed. The read
-                                    that caused the fill returns the line from memory, with or without the
-                                    write's word (free, unless the read and write come from one port, see above).
-                                    The next read of the line fetches it again and returns the written word. The
-                                    victim row never holds the new tag over old data.
-Preload against a demand read       Both are answered from their own groups. The running partition's read never
-                                    allocates in the next partition's group.
-Preload fill against a demand       The write wins, as for any fill. The preload line is not installed and is not
-write of its line                   counted as found or installed, so PRELOAD_LEFT stays above 0 and
-                                    PRELOAD_MARGIN bit 31 is not set in that window.
-Preload against demand misses       The preload engine never evicts a line that it found or loaded since the last
-in one set                          tick. A demand miss never evicts a line of another partition's group.
-DMA against a core                  A DMA read returns the line from any group. A DMA write invalidates every cached
-                                    copy, so reads accepted after its response return the new line. A DMA write
-                                    then a DMA read of the line returns the new line.
-Tick in mid-traffic                 Every response stays correct. A request belongs to the partition running at its
-                                    grant, so which requests near the tick allocate in the old group is free.
-                                    Requests granted after the tick use the new partition's mask and budgets.
-Region change in mid-traffic        Every port closes. Every request accepted before the close is answered under the
-                                    old base, and whether a request offered near the write is accepted before the
-                                    close is free. After the ports reopen, the new base applies and every line
-                                    misses once. No data fetched for the old base is returned for the new one.
-Budget exhausted                    The client is served only in slots that no in-budget client wants. Responses
-                                    and their order are unchanged.
-==================================  ==============================================================================
+====================================  ============================================================================
+Case                                  Outcome
+====================================  ============================================================================
+Two reads of a line, two ports        Both return the line, in an order that is free. When two core reads of one
+                                      partition both miss, the line is fetched once, and the second read is
+                                      answered after the first's fill.
+Read and write of a word, two ports   When both are in flight together, the read returns the old or the new word,
+                                      whichever the order falls. Once the write's response has transferred, reads
+                                      accepted later return the new word.
+Two writes of a word, two ports       When both are in flight together, cache and memory end with the same one of
+                                      the two words, and which one is free.
+Write then read, one port             The read returns the written word, also when fills or invalidations of that
+                                      set are still pending.
+Read then write, one port             The read returns the old value, also when the line is not cached. The write
+                                      is issued only after the read's data has returned.
+Write against a fill of its line      The write reaches memory in its order and the fill is not installed. The
+                                      read that caused the fill returns the line from memory, with or without the
+                                      write's word (free, unless the read and the write come from one port, see
+                                      above). The next read of the line fetches it again and returns the written
+                                      word. The victim row never holds the new tag over old data.
+Preload against a demand read         Both are answered from their own groups. The running partition's read never
+                                      allocates in the next partition's group.
+Preload fill against a demand write   The write wins, as for any fill. The preload line is not installed and is
+                                      not counted as found or installed, so PRELOAD_LEFT stays above 0 and
+                                      PRELOAD_MARGIN bit 31 is not set in that window.
+Preload and demand misses in a set    The preload engine never evicts a line that it found or loaded since the
+                                      last tick. A demand miss never evicts a line of another partition's group.
+DMA against a core                    A DMA read returns the line from any group. A DMA write invalidates every
+                                      cached copy, so reads accepted after its response return the new line. A DMA
+                                      write then a DMA read of the line returns the new line.
+Tick in mid-traffic                   Every response stays correct. A request belongs to the partition running at
+                                      its grant, so which requests near the tick allocate in the old group is
+                                      free. Requests granted after the tick use the new partition's mask and
+                                      budgets.
+Region change in mid-traffic          Every port closes. Every request accepted before the close is answered under
+                                      the old base, and whether a request offered near the write is accepted
+                                      before the close is free. After the ports reopen, the new base applies and
+                                      every line misses once. No data fetched for the old base is returned for the
+                                      new one.
+Budget exhausted                      The client is served only in slots that no in-budget client wants. Responses
+                                      and their order are unchanged.
+====================================  ============================================================================
 
 Resets
 ======
 
-==============================  ==================================================================================
-Event                           Outcome
-==============================  ==================================================================================
-``rst_n`` asserted in           Every ``req_ready`` and ``rsp_valid`` goes low, and every request not yet answered
-mid-traffic                     is dropped without a response. AXI valid outputs go low and outstanding AXI
-                                transactions are dropped. All clk registers take their reset values. The preload
-                                table keeps its contents. The ring framing is not touched.
-First access after ``rst_n``    ``req_ready`` rises only when the tag sweep has ended. The first request is
-                                accepted normally. Every read then misses. Until the first tick the read is
-                                fetched and answered without install, and budgets are not enforced. REGION_BASE
-                                is 0, so addresses 0x0000_0000 to 0x03FF_FFFF are cacheable.
-``ring_rst_n`` asserted in      ``ring_in_ready`` and ``ring_out_valid`` go low and a partly received or partly
-mid-traffic                     sent frame is lost. A frame whose request had already been raised is performed
-                                exactly once or not at all, and gets no response. The core ports, the registers
-                                and the cache are unaffected.
-First frame after               ``ring_in_ready`` rises after the synchronizer release. The next frame is served
-``ring_rst_n``                  normally, once any access that the core side took before the reset has
-                                finished.
-==============================  ==================================================================================
+==================================  ==============================================================================
+Event                               Outcome
+==================================  ==============================================================================
+``rst_n`` in mid-traffic            Every ``req_ready`` and ``rsp_valid`` goes low, and every request not yet
+                                    answered is dropped without a response. AXI valid outputs go low and
+                                    outstanding AXI transactions are dropped. All clk registers take their reset
+                                    values. The preload table keeps its contents. The ring framing is not touched.
+First access after ``rst_n``        ``req_ready`` rises only when the tag sweep has ended. The first request is
+                                    accepted normally. Every read then misses. Until the first tick the read is
+                                    fetched and answered without install, and budgets are not enforced.
+                                    REGION_BASE is 0, so addresses 0x0000_0000 to 0x03FF_FFFF are cacheable.
+``ring_rst_n`` in mid-traffic       ``ring_in_ready`` and ``ring_out_valid`` go low and a partly received or
+                                    partly sent frame is lost. A frame whose request had already been raised is
+                                    performed exactly once or not at all, and gets no response. The core ports,
+                                    the registers and the cache are unaffected.
+First frame after ``ring_rst_n``    ``ring_in_ready`` rises after the synchronizer release. The next frame is
+                                    served normally, once any access that the core side took before the reset has
+                                    finished.
+==================================  ==============================================================================
 
 Errors
 ======
 
-==============================  ==================================================================================
-Event                           Outcome
-==============================  ==================================================================================
-Single-bit ECC error            The read returns correct data and ECC_CORRECTED counts one for each word
-                                corrected. The stored row is not rewritten, so each later read of it counts again.
-Double-bit ECC error            The read returns correct data from memory, ECC_UNCORRECTED counts one, and the
-                                way is invalidated. A core read with its partition known installs the line
-                                again. A DMA read does not.
-ECC_INJECT = 1 or 2             The next word or line write into the data macros (a demand write or a fill) stores
-                                data bit 0, or bits 0 and 1, of its first word inverted, and the register reads 0.
-                                For a fill the first word written is word 0. Memory always gets the correct data.
-RRESP not OKAY on a miss        The read gets ``rsp_error`` = 1 and the line is not installed. A preload fetch
-                                that fails is dropped.
-RRESP not OKAY, non-cacheable   The read gets ``rsp_error`` = 1.
-BRESP not OKAY, posted write    AXI_WRITE_ERRORS counts one. The cached copy keeps the written word, so cache and
-                                memory may then disagree on that word.
-BRESP not OKAY, non-cacheable   The write gets ``rsp_error`` = 1.
-==============================  ==================================================================================
+==================================  ==============================================================================
+Event                               Outcome
+==================================  ==============================================================================
+Single-bit ECC error                The read returns correct data and ECC_CORRECTED counts one for each word
+                                    corrected. The stored row is not rewritten, so each later read of it counts
+                                    again.
+Double-bit ECC error                The read returns correct data from memory, ECC_UNCORRECTED counts one, and the
+                                    way is invalidated. A core read with its partition known installs the line
+                                    again. A DMA read does not.
+ECC_INJECT = 1 or 2                 The next word or line write into the data macros (a demand write or a fill)
+                                    stores data bit 0, or bits 0 and 1, of its first word inverted, and the
+                                    register reads 0. For a fill the first word written is word 0. Memory always
+                                    gets the correct data.
+RRESP not OKAY on a miss            The read gets ``rsp_error`` = 1 and the line is not installed. A preload fetch
+                                    that fails is dropped.
+RRESP not OKAY, non-cacheable       The read gets ``rsp_error`` = 1.
+BRESP not OKAY, posted write        AXI_WRITE_ERRORS counts one. The cached copy keeps the written word, so cache
+                                    and memory may then disagree on that word.
+BRESP not OKAY, non-cacheable       The write gets ``rsp_error`` = 1.
+==================================  ==============================================================================

@@ -66,7 +66,8 @@ Units
 Instance                              Module                Job
 ====================================  ====================  ==========================================================
 ``u_core0_fe`` .. ``u_core3_fe``      ``slc_port``          handshakes, request and response queues, region decode,
-``u_dma_fe``                                                replay, ordering holds, port clock gate
+                                                            replay, ordering holds, port clock gate
+``u_dma_fe``                          ``slc_port``          the same for the DMA port, with 128-bit write data
 ``u_arb``                             ``slc_arbiter``       one lookup slot per cycle over both banks, budget charge
                                                             on the grant edge, booked slots, BUDGET registers
 ``u_xbar``                            ``slc_xbar``          5-by-2 request crossbar and 2-by-5 response crossbar
@@ -77,8 +78,8 @@ Instance                              Module                Job
 ``u_axi``                             ``slc_axi_master``    AXI4 read and write channels, one read ID per fill
 ``u_wtb``                             ``slc_write_buffer``  write-through buffer, strictly in order to AXI
 ``u_ring``                            ``slc_ring_bridge``   ring framing on ``ring_clk``, crossing, chain master
-``u_part``                            ``slc_partition``     timer registers, running partition, budget period,
-                                                            ID, REGION_BASE, STATUS, BUDGET_PERIOD, WAY_MASK
+``u_part``                            ``slc_partition``     timer registers, running partition, budget period, ID,
+                                                            REGION_BASE, STATUS, BUDGET_PERIOD, WAY_MASK
 ====================================  ====================  ==========================================================
 
 Hit pipeline
