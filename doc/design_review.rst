@@ -16,12 +16,12 @@ ID     Severity  Failing case                                  Fix, or reason fo
 =====  ========  ============================================  ============================================  ==================================
 DR-01  serious   Core 0 writes a word of a cached line and     The pending-update table is checked at        planned: testbench ordering case
                  reads it two cycles later while two demand    compare, and a read that hits a row waiting   with fills outstanding, revisions
-                 fills hold port 0, so the read captures the   for a write is replayed.                      A and B; pipeline model
+                 fills hold port 0, so the read captures the   for a write is replayed.                      A and B, pipeline model
                  row before the write lands and returns the
                  old word.
 
 DR-02  serious   A miss takes a victim way whose line is       Victims enter the pending-update table and    planned: testbench thrash case in
-                 still valid, and a later access of the old    hits on them are replayed. Victim choice      a two-way group; pipeline model
+                 still valid, and a later access of the old    hits on them are replayed. Victim choice      a two-way group, pipeline model
                  line hits that way after the fill has         skips table rows. A fill entry is freed only
                  overwritten it, or a second lookup of the     after every lookup that read the old tag has
                  new line allocates it again.                  passed compare.
@@ -43,7 +43,7 @@ DR-06  minor     A request granted in the cycle before a tick  The partition sam
                  compares with the new partition's mask and    with the request.                             traffic
                  evicts a line just preloaded for it.
 
-DR-07  serious   Core 0's write of data is replayed behind a   Writes are never replayed. A write that       planned: message model; testbench
+DR-07  serious   Core 0's write of data is replayed behind a   Writes are never replayed. A write that       planned: message model, testbench
                  fill, its later write of a flag reaches       matches a fill enters the write-through       message-passing case
                  memory first, and core 2 reads the flag set   buffer in order and cancels the install.
                  and the old data.
@@ -67,7 +67,7 @@ DR-11  serious   A ring reset clears the request and the held  A ring reset keep
                  zero.
 
 DR-12  serious   The macros take 3.42 mm2, so four unrotated   Data and tag macros are rotated, in two rows  planned: trial floorplans through
-                 columns need an outline of at least 6.2 mm2   of six columns. The fallback is four          detailed route; utilization script
+                 columns need an outline of at least 6.2 mm2   of six columns. The fallback is four          detailed route, utilization script
                  and give 33 to 40% utilization.               unrotated columns with utilization as a
                                                                listed miss.
 
@@ -80,7 +80,7 @@ DR-13  serious   With four columns and a 150 um spine, 627 to  One request bus a
                                                                ones.
 
 DR-14  serious   A data macro flush with the die edge leaves   Every macro edge with pins faces a channel    planned: routing with no unrouted
-                 ``clk0``, ``csb0``, ``web0`` and ``addr0``    of at least 20 um, and the address and mask   net; electrical check of sign-off
+                 ``clk0``, ``csb0``, ``web0`` and ``addr0``    of at least 20 um, and the address and mask   net, electrical check of sign-off
                  with no route, and no driver meets the        pins are listed as macro pins with that
                  address pins' 0.04 ns slew limit.             reason.
 
@@ -94,13 +94,13 @@ DR-16  none      Idle power and utilization are not in the     None. Sign-off ta
                  off.                                          figure is a ceiling, and the plan is 80,000.
 
 DR-17  minor     The revision A registers for the ECO have no  Revision A keeps the remaining line count     planned: ECO cell count against
-                 load, so synthesis removes them.              and the registered cycles left in the         300; frozen check of ``slc_eco``
+                 load, so synthesis removes them.              and the registered cycles left in the         300, frozen check of ``slc_eco``
                                                                preload engine for status (PRELOAD_LEFT,
                                                                PRELOAD_MARGIN), and the ECO adds one
                                                                comparator there and one flag to each bank.
 
 R2-1   serious   A write cancels a fill whose tag write is     The write also books the invalidation of the  planned: testbench fill cancelled
-                 already done, and the victim row keeps the    victim row, which stays in the pending-       by a write; pipeline model
+                 already done, and the victim row keeps the    victim row, which stays in the pending-       by a write, pipeline model
                  new tag, valid, over the old line's data.     update table until it is done.
 
 R2-2   serious   A port reads an uncached line and then        A port does not issue a write while an older  planned: testbench read then write
@@ -112,7 +112,7 @@ R2-3   minor     The preload engine finds one line of a set    Rows that the cur
                  load the next line of that set.               choice until the next tick.
 
 R2-4   serious   Four cores stream hits that take the          Every response from memory gets a response-   planned: testbench DMA miss under
-                 response crossbar every cycle, and a DMA      crossbar cycle booked by the arbiter and      streaming hits; pipeline model
+                 response crossbar every cycle, and a DMA      crossbar cycle booked by the arbiter and      streaming hits, pipeline model
                  read's data from memory waits for it without  charged to the requester.
                  bound.
 

@@ -84,10 +84,11 @@ The ring is a byte-wide valid/ready link on ``ring_clk``, one 7-byte request fra
 a time. Software sets the block up in this order after power-up:
 
 1. write every preload list that can be walked (PRELOAD_TABLE, 64 entries per partition, each list ended by an
-   entry with run length 0), because the table has no reset;
-2. write WAY_MASK for each partition, with masks that do not overlap;
-3. write BUDGET_PERIOD and the budgets, keeping each bank's six budgets for a partition within half of the period;
-4. write REGION_BASE when the cacheable region is not at 0, and poll STATUS bit 0 until the sweep is done;
+   entry with run length 0), because the table has no reset,
+2. write WAY_MASK for each partition, with masks that do not overlap,
+3. write BUDGET_PERIOD and the budgets, keeping each bank's six budgets for a partition within half of the
+   period,
+4. write REGION_BASE when the cacheable region is not at 0, and poll STATUS bit 0 until the sweep is done,
 5. start the timer.
 
 PRELOAD_MARGIN shows how many cycles were left in the window when the next partition's preload finished, which
@@ -114,9 +115,9 @@ Hand-off
 
 For each revision the hand-off contains the following:
 
-* GDS of the routed block, and its LEF (outline, pins and obstructions);
-* Liberty timing views at the slow and fast corners, made from the routed block;
-* the routed netlist, its SPEF, and the SDC of each mode (``func`` and ``shift``);
+* GDS of the routed block, and its LEF (outline, pins and obstructions)
+* Liberty timing views at the slow and fast corners, made from the routed block
+* the routed netlist, its SPEF, and the SDC of each mode (``func`` and ``shift``)
 * the sign-off results at the same limits for both revisions, and the closure notes of the runs.
 
 The Makefile builds these views from a clean checkout. Every figure that rests on the macros' typical-only views is

@@ -183,8 +183,8 @@ clears the register.
 Address         Name                    Access  Reset       Fields
 ==============  ======================  ======  ==========  =============================================================
 0x000           ID                      RO      0x534C4301  [31:0] constant
-0x001           REGION_BASE             RW      0           [5:0] address bits 31:26 of the cacheable region; a write
-                                                            starts a region change
+0x001           REGION_BASE             RW      0           [5:0] address bits 31:26 of the cacheable region, and a
+                                                            write starts a region change
 0x002           STATUS                  RO      see below   [0] region change or sweep busy, [1] preload busy,
                                                             [2] partition known, [5:4] running partition,
                                                             [7:6] next partition
@@ -196,7 +196,7 @@ Address         Name                    Access  Reset       Fields
 0x00A           ECC_CORRECTED           RW1     0           [15:0] corrected single-bit errors, saturating at 0xFFFF
 0x00B           ECC_UNCORRECTED         RW1     0           [15:0] double-bit errors, saturating at 0xFFFF
 0x00C           ECC_INJECT              RW      0           [1:0] 1 inject a single error, 2 a double error, in the
-                                                            next data write; clears itself when used
+                                                            next data write, cleared when used
 0x00D           AXI_WRITE_ERRORS        RW1     0           [15:0] posted writes whose BRESP was not OKAY, saturating
 0x040+8c+4b+p   BUDGET[c][b][p]         RW      0xFFFF      [15:0] slots per period of client c (0 to 5) in bank b
                                                             (0, 1) while partition p (0 to 3) runs

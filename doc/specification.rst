@@ -124,11 +124,11 @@ different banks reach one line per cycle.
 A slot is one bank's turn to start a lookup. Every slot is charged to exactly one client on the edge that grants it.
 Some slots are booked by the arbiter itself ahead of any client request:
 
-* a fill's tag write, in the slot after the miss's compare, charged to the missing port or the preload engine;
+* a fill's tag write, in the slot after the miss's compare, charged to the missing port or the preload engine,
 * an invalidation, in the slot after the writer's compare, charged to the writer (one slot for each tag word
-  written);
-* one response-crossbar cycle for every response that comes from memory (a slot without a lookup), charged to the
-  requester, so returned data never waits for a stream of hits.
+  written),
+* and one response-crossbar cycle for every response that comes from memory (a slot of its bank without a
+  lookup), charged to the requester, so returned data never waits for a stream of hits.
 
 The cost of each access in slots of its bank is then as follows.
 
@@ -322,10 +322,10 @@ has queue or response work, so gating adds no latency.
 
 The ungated part is the arbiter with its budget registers and live counters, the crossbar, the partition unit with
 its timer registers and period counter, the ring bridge, and the gate enables. In an idle window the timer registers
-and the period counter still toggle every cycle. The gated units hold by far most of the flops (a core port's two queues hold 8 entries of about 65 and 130
-bits), so by our estimate the ungated flops are roughly a tenth of the total, which leaves room under the
-15% figure for the clock tree's root. The figure is measured by the project's power script on the testbench's
-``idle`` run and reported in the results table below.
+and the period counter still toggle every cycle. The gated units hold by far most of the flops (a core port's two
+queues hold 8 entries of about 65 and 130 bits), so by our estimate the ungated flops are roughly a tenth of the
+total, which leaves room under the 15% figure for the clock tree's root. The figure is measured by the project's
+power script on the testbench's ``idle`` run and reported in the results table below.
 
 Scan
 ====
