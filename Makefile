@@ -1,0 +1,82 @@
+# Barbacena-SLC build. Stages are redone when the content of their inputs changes.
+
+include tools/tools.mk
+
+TOP := slc
+BUILD := build/slc
+DESIGN_JSON ?= design.json
+THREADS := 4
+PICTURE := openroad -no_init -exit
+export BUILD_DIR := $(BUILD)
+
+SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LIBS := $(foreach macro,$(MACROS),$(BUILD)/lib/$(macro).lib)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/open.tcl $(CONSTRAINTS)
+
+.PHONY: synth floorplan place picture flow-ci clean-slc FORCE
+.DELETE_ON_ERROR:
+FORCE:
+
+# A stamp holds the hash of a step's inputs and is rewritten only when that hash changes,
+# so a step runs again on new content and not on new dates.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+RTL_FILES = $(shell test -f $(DESIGN_JSON) && python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+
+$(BUILD)/rtl_files.txt: FORCE
+	@mkdir -p $(BUILD)
+	@python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['files']))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.stamp: FORCE $(BUILD)/rtl_files.txt tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES)
+	$(stamp)
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(SYNTHESIS) $(TOP) $(BUILD)/rtl_files.txt constraints/func.sdc $@ $(BUILD)/reports/synth $(THREADS) > $(BUILD)/logs/synth.log 2>&1 || (tail -20 $(BUILD)/logs/synth.log; exit 1)
+	python3 flow/unit_cells.py $(BUILD)/reports/synth/cells.txt $@ > $(BUILD)/reports/synth/units.txt
+	@cat $(BUILD)/reports/synth/units.txt
+
+synth: $(BUILD)/synth.v
+
+# SRAM views for the layout, without the 0.04 ns slew limit on address and mask pins
+$(BUILD)/lib/%.lib: $(SRAM_LIB)/%_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# layout stages: each reads the database of the one before
+STAGE_floorplan := $(BUILD)/synth.v $(MACRO_LIBS)
+STAGE_scan_swap := $(BUILD)/floorplan.odb
+STAGE_pdn := $(BUILD)/scan_swap.odb
+STAGE_pins := $(BUILD)/pdn.odb
+STAGE_global_place := $(BUILD)/pins.odb
+STAGE_scan_stitch := $(BUILD)/global_place.odb
+STAGE_detail_place := $(BUILD)/scan_stitch.odb
+
+define layout_stage
+$(BUILD)/$(1).stamp: FORCE flow/$(1).tcl $(FLOW_COMMON) $(STAGE_$(1))
+	$$(stamp)
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	@mkdir -p $(BUILD)/logs
+	$(ROUTER) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
+endef
+LAYOUT_STAGES := floorplan scan_swap pdn pins global_place scan_stitch detail_place
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+floorplan: $(BUILD)/pins.odb
+place: $(BUILD)/detail_place.odb
+
+# pictures of the placed layout, and the density maps
+picture: $(BUILD)/detail_place.odb
+	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || (tail -20 $(BUILD)/logs/picture.log; exit 1)
+
+clean-slc:
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.stamp $(BUILD)/*.def

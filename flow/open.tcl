@@ -1,0 +1,37 @@
+# Libraries and the previous stage's database, for every stage of the layout
+source flow/settings.tcl
+set_thread_count $threads
+
+define_corners slow fast
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach corner {slow fast} {
+  read_liberty -corner $corner [dict get $cell_libs $corner]
+  foreach lib $macro_libs { read_liberty -corner $corner $lib }
+}
+
+# Opens the database that an earlier stage saved, or the netlist for the first stage.
+proc open_stage {name} {
+  global build_dir design
+  if {$name eq "netlist"} {
+    read_verilog $build_dir/synth.v
+    link_design $design
+  } else {
+    read_db $build_dir/$name.odb
+  }
+}
+
+# Constraints of the flow: functional mode with the scan controls left free.
+proc read_constraints {} {
+  global platform dont_use
+  set ::env(SLC_SCAN_FREE) 1
+  read_sdc constraints/func.sdc
+  source $platform/setRC.tcl
+  set_dont_use $dont_use
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}
