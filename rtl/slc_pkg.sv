@@ -45,4 +45,16 @@ package slc_pkg;
     logic ack;
   } reg_chain_t;
 
+  // datapath constants of the RTL
+  localparam int ENTRY_BITS = 4;
+  localparam int LINE_BITS = 28;
+  localparam logic [1:0] RSP_DATA = 2'd0;
+  localparam logic [1:0] RSP_REPLAY = 2'd1;
+  localparam logic [1:0] RSP_PENDING = 2'd2;
+  localparam logic [1:0] RSP_SKIP = 2'd3;
+  localparam int RESPONSE_DELAY = 6;
+  localparam int BANK_WRITE_QUEUE = 4;
+  localparam int BANK_INVALIDATIONS = 4;
+  localparam int PRELOAD_FILLS = 2;
+
 endpackage

@@ -1,0 +1,1444 @@
+// One cache bank: tags, five data macros, fill entries, the pending-update table and the data write port.
+// A lookup reads its set's tag words in the two cycles after the grant, compares the low and then the
+// high four ways, and in the second compare cycle drives the chosen row into data port 1, so the
+// corrected line reaches the response bus six cycles after the grant. Rows whose contents are decided
+// but not yet written (fill victims, queued word writes, invalidations) form the pending-update table,
+// and a read that hits one of them, or whose line is being fetched, is answered with a replay.
+module slc_bank
+  import slc_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_mode,
+
+  // lookup request bus
+  input  logic                  lookup_valid,
+  input  logic [2:0]            lookup_client,
+  input  logic [ENTRY_BITS-1:0] lookup_entry,
+  input  logic                  lookup_write,
+  input  logic                  lookup_noncacheable,
+  input  logic [LINE_BITS-1:0]  lookup_line,
+  input  logic [1:0]            lookup_word,
+  input  logic [127:0]          lookup_wdata,
+  input  logic                  lookup_part_known,
+  input  logic [NUM_WAYS-1:0]   lookup_mask,
+
+  // booked slots and grant conditions
+  output logic                  book_tag_valid,
+  output logic [2:0]            book_tag_client,
+  input  logic                  tag_grant,
+  output logic                  book_response_valid,
+  output logic [2:0]            book_response_client,
+  input  logic                  response_grant,
+  output logic                  client_ok,
+  output logic                  write_ok,
+  output logic                  idle,
+
+  // tag sweep
+  input  logic                  sweep_valid,
+  input  logic [7:0]            sweep_index,
+
+  // response bus
+  output logic                  response_valid,
+  output logic [2:0]            response_client,
+  output logic [ENTRY_BITS-1:0] response_entry,
+  output logic [1:0]            response_kind,
+  output logic                  response_error,
+  output logic [127:0]          response_data,
+
+  // write-through buffer
+  output logic                  wtb_valid,
+  output logic [LINE_BITS-1:0]  wtb_line,
+  output logic [127:0]          wtb_data,
+  output logic [15:0]           wtb_strobe,
+  output logic                  wtb_noncacheable,
+  output logic [2:0]            wtb_client,
+  output logic [ENTRY_BITS-1:0] wtb_entry,
+
+  // line reads through the AXI master
+  output logic                  read_valid,
+  output logic [1:0]            read_fill,
+  output logic [LINE_BITS-1:0]  read_line,
+  output logic                  read_noncacheable,
+  input  logic                  read_ready,
+  input  logic                  fill_valid,
+  input  logic [1:0]            fill_index,
+  input  logic [127:0]          fill_data,
+  input  logic                  fill_error,
+
+  // preload engine
+  input  logic                  mark_clear,
+  input  logic                  preload_first,
+  output logic                  preload_installed,
+  output logic                  preload_fills_busy,
+
+  // ECC events and error injection shared by the two banks
+  input  logic [1:0]            ecc_events_in,
+  output logic [1:0]            ecc_events_out,
+  input  logic [1:0]            inject_in,
+  output logic [1:0]            inject_out,
+  output logic                  inject_taken,
+  input  logic                  inject_taken_in,
+
+  // register chain
+  input  reg_chain_t            chain_in,
+  output reg_chain_t            chain_out
+);
+
+  localparam int FILLS = FILLS_PER_BANK;
+  localparam int QUEUE = BANK_WRITE_QUEUE;
+  localparam int INVALS = BANK_INVALIDATIONS;
+  localparam int SETS = SETS_PER_BANK;
+
+  // lowest set bit of an 8-bit vector
+  function automatic logic [2:0] lowest_way(input logic [NUM_WAYS-1:0] ways);
+    logic [2:0] result;
+    result = 3'd0;
+    for (int way = NUM_WAYS - 1; way >= 0; way--) begin
+      if (ways[way]) begin
+        result = 3'(way);
+      end
+    end
+    return result;
+  endfunction
+
+  // first candidate after the round-robin pointer
+  function automatic logic [2:0] next_way(input logic [NUM_WAYS-1:0] ways, input logic [2:0] pointer);
+    logic [2:0] result;
+    logic       found;
+    logic [2:0] way;
+    result = 3'd0;
+    found = 1'b0;
+    for (int step = 1; step <= NUM_WAYS; step++) begin
+      way = pointer + 3'(step);
+      if (ways[way] && !found) begin
+        result = way;
+        found = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // clock gate
+
+  logic gated_clk;
+  logic gate_enable;
+  logic busy;
+
+  slc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  assign gate_enable = busy | lookup_valid | sweep_valid | chain_in.valid | mark_clear
+                     | (|ecc_events_in) | inject_taken_in;
+
+  // ---------------------------------------------------------------------------------------------
+  // lookup pipeline registers
+
+  // front: cycles 1 and 2 after the grant, while the tag words are read
+  logic                  front_valid;
+  logic                  front_phase;
+  logic [2:0]            front_client;
+  logic [ENTRY_BITS-1:0] front_entry;
+  logic                  front_write;
+  logic                  front_noncacheable;
+  logic [LINE_BITS-1:0]  front_line;
+  logic [1:0]            front_word;
+  logic [127:0]          front_wdata;
+  logic                  front_part_known;
+  logic [NUM_WAYS-1:0]   front_mask;
+
+  // back: cycles 3 and 4, while the ways are compared
+  logic                  back_valid;
+  logic                  back_phase;
+  logic [2:0]            back_client;
+  logic [ENTRY_BITS-1:0] back_entry;
+  logic                  back_write;
+  logic                  back_noncacheable;
+  logic [LINE_BITS-1:0]  back_line;
+  logic [1:0]            back_word;
+  logic [127:0]          back_wdata;
+  logic                  back_part_known;
+  logic [NUM_WAYS-1:0]   back_mask;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_valid <= 1'b0;
+      front_phase <= 1'b0;
+      back_valid <= 1'b0;
+      back_phase <= 1'b0;
+    end else begin
+      if (lookup_valid) begin
+        front_valid <= 1'b1;
+        front_phase <= 1'b0;
+      end else if (front_valid && !front_phase) begin
+        front_phase <= 1'b1;
+      end else begin
+        front_valid <= 1'b0;
+      end
+      if (front_valid && front_phase) begin
+        back_valid <= 1'b1;
+        back_phase <= 1'b0;
+      end else if (back_valid && !back_phase) begin
+        back_phase <= 1'b1;
+      end else begin
+        back_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (lookup_valid) begin
+      front_client <= lookup_client;
+      front_entry <= lookup_entry;
+      front_write <= lookup_write;
+      front_noncacheable <= lookup_noncacheable;
+      front_line <= lookup_line;
+      front_word <= lookup_word;
+      front_wdata <= lookup_wdata;
+      front_part_known <= lookup_part_known;
+      front_mask <= lookup_mask;
+    end
+    if (front_valid && front_phase) begin
+      back_client <= front_client;
+      back_entry <= front_entry;
+      back_write <= front_write;
+      back_noncacheable <= front_noncacheable;
+      back_line <= front_line;
+      back_word <= front_word;
+      back_wdata <= front_wdata;
+      back_part_known <= front_part_known;
+      back_mask <= front_mask;
+    end
+  end
+
+  logic [5:0]  back_set;
+  logic [14:0] back_tag;
+  logic        back_is_core;
+  logic        back_is_dma;
+  logic        back_is_preload;
+  logic        decide;
+
+  assign back_set = back_line[6:1];
+  assign back_tag = back_line[21:7];
+  assign back_is_core = (back_client < 3'(NUM_CORES));
+  assign back_is_dma = (back_client == 3'(CLIENT_DMA));
+  assign back_is_preload = (back_client == 3'(CLIENT_PRELOAD));
+  assign decide = back_valid & back_phase;
+
+  // ---------------------------------------------------------------------------------------------
+  // tag macro
+
+  logic        tag0_enable;
+  logic        tag0_write;
+  logic [7:0]  tag0_addr;
+  logic [3:0]  tag0_mask;
+  logic [31:0] tag0_din;
+  logic        tag1_enable;
+  logic [7:0]  tag1_addr;
+  logic [31:0] tag0_dout;
+  logic [31:0] tag1_dout;
+
+  slc_sram_256x32 u_tag (
+    .clk0   (gated_clk),
+    .csb0   (~tag0_enable),
+    .web0   (~tag0_write),
+    .wmask0 (tag0_mask),
+    .addr0  (tag0_addr),
+    .din0   (tag0_din),
+    .dout0  (tag0_dout),
+    .clk1   (gated_clk),
+    .csb1   (~tag1_enable),
+    .addr1  (tag1_addr),
+    .dout1  (tag1_dout)
+  );
+
+  // booked tag operation, picked a cycle ahead so that the macro pins come from flops
+  typedef enum logic [1:0] {
+    TAG_FILL,
+    TAG_INVAL,
+    TAG_DBE,
+    TAG_FILL_INVAL
+  } tag_source_t;
+
+  tag_source_t book_tag_source;
+  logic [1:0]  book_tag_fill;
+  logic [7:0]  book_tag_addr;
+  logic [3:0]  book_tag_mask;
+  logic [14:0] book_tag_tag;
+  logic        cancel_fill_tag;
+
+  // the tag word write that is on the pins, and the one before it, stay in the table
+  logic        tag_cmd_table;
+  logic [5:0]  tag_cmd_set;
+  logic [7:0]  tag_cmd_ways;
+  logic        tag_recent_valid;
+  logic [5:0]  tag_recent_set;
+  logic [7:0]  tag_recent_ways;
+
+  function automatic logic [7:0] word_ways(input logic [1:0] word, input logic [1:0] halves);
+    logic [7:0] ways;
+    ways = 8'd0;
+    ways[{word, 1'b0}] = halves[0];
+    ways[{word, 1'b1}] = halves[1];
+    return ways;
+  endfunction
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag0_enable <= 1'b0;
+      tag0_write <= 1'b0;
+      tag1_enable <= 1'b0;
+      tag_cmd_table <= 1'b0;
+      tag_recent_valid <= 1'b0;
+    end else begin
+      tag0_enable <= lookup_valid | (front_valid & ~front_phase) | tag_grant | sweep_valid;
+      tag0_write <= ~lookup_valid & ~(front_valid & ~front_phase) & (tag_grant | sweep_valid);
+      tag1_enable <= lookup_valid | (front_valid & ~front_phase);
+      tag_cmd_table <= tag_grant;
+      tag_recent_valid <= tag_cmd_table;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (lookup_valid) begin
+      tag0_addr <= {lookup_line[6:1], 2'd0};
+      tag1_addr <= {lookup_line[6:1], 2'd1};
+    end else if (front_valid && !front_phase) begin
+      tag0_addr <= {front_line[6:1], 2'd2};
+      tag1_addr <= {front_line[6:1], 2'd3};
+    end else if (tag_grant) begin
+      tag0_addr <= book_tag_addr;
+    end else if (sweep_valid) begin
+      tag0_addr <= sweep_index;
+    end
+    if (tag_grant) begin
+      tag0_mask <= book_tag_mask;
+      if (book_tag_source == TAG_FILL) begin
+        tag0_din <= {~cancel_fill_tag, book_tag_tag, ~cancel_fill_tag, book_tag_tag};
+      end else begin
+        tag0_din <= 32'd0;
+      end
+    end else if (sweep_valid) begin
+      tag0_mask <= 4'hF;
+      tag0_din <= 32'd0;
+    end
+    if (tag_grant) begin
+      tag_cmd_set <= book_tag_addr[7:2];
+      tag_cmd_ways <= word_ways(book_tag_addr[1:0], {book_tag_mask[2], book_tag_mask[0]});
+    end
+    if (tag_cmd_table) begin
+      tag_recent_set <= tag_cmd_set;
+      tag_recent_ways <= tag_cmd_ways;
+    end
+  end
+
+  // tag capture beside the macro: ways 0 to 3, then ways 4 to 7
+  logic [63:0] tags_low;
+  logic [63:0] tags_high;
+
+  always_ff @(posedge gated_clk) begin
+    if (front_valid && front_phase) begin
+      tags_low <= {tag1_dout, tag0_dout};
+    end
+    if (back_valid && !back_phase) begin
+      tags_high <= {tag1_dout, tag0_dout};
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // compare
+
+  logic [3:0]          match_low;
+  logic [3:0]          match_high;
+  logic [3:0]          match_low_q;
+  logic [NUM_WAYS-1:0] match_all;
+  logic [NUM_WAYS-1:0] read_mask;
+  logic [NUM_WAYS-1:0] hits;
+  logic [3:0]          low_hits;
+  logic                read_low_hit;
+  logic [1:0]          read_low_way;
+  logic [2:0]          read_way;
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      match_low[way] = tags_low[16 * way + 15] & (tags_low[16 * way +: 15] == back_tag);
+      match_high[way] = tags_high[16 * way + 15] & (tags_high[16 * way +: 15] == back_tag);
+    end
+  end
+
+  assign read_mask = (back_is_dma | ~back_part_known) ? {NUM_WAYS{1'b1}} : back_mask;
+  assign low_hits = match_low & read_mask[3:0];
+
+  always_ff @(posedge gated_clk) begin
+    if (back_valid && !back_phase) begin
+      match_low_q <= match_low;
+      read_low_hit <= |low_hits;
+      read_low_way <= low_hits[0] ? 2'd0 : low_hits[1] ? 2'd1 : low_hits[2] ? 2'd2 : 2'd3;
+    end
+  end
+
+  assign match_all = {match_high, match_low_q};
+  assign hits = match_all & read_mask;
+
+  // The row address of data port 1 is the one path from the compare into a macro. Only the high
+  // half's compare and a 2:1 select sit in it, because the low half was decided a cycle earlier.
+  logic [2:0] high_hits;
+
+  assign high_hits = match_high[2:0] & read_mask[6:4];
+  assign read_way = read_low_hit ? {1'b0, read_low_way}
+                                 : {1'b1, high_hits[0] ? 2'd0 : high_hits[1] ? 2'd1 : high_hits[2] ? 2'd2 : 2'd3};
+
+  // ---------------------------------------------------------------------------------------------
+  // fill entries
+
+  logic [FILLS-1:0]                 fill_active;
+  logic [FILLS-1:0][LINE_BITS-1:0]  fill_line;
+  logic [FILLS-1:0][2:0]            fill_way;
+  logic [FILLS-1:0]                 fill_has_victim;
+  logic [FILLS-1:0]                 fill_tag_pending;
+  logic [FILLS-1:0]                 fill_tag_written;
+  logic [FILLS-1:0]                 fill_no_install;
+  logic [FILLS-1:0]                 fill_noncacheable;
+  logic [FILLS-1:0]                 fill_preload;
+  logic [FILLS-1:0][2:0]            fill_client;
+  logic [FILLS-1:0][ENTRY_BITS-1:0] fill_entry;
+  logic [FILLS-1:0]                 fill_read_pending;
+  logic [FILLS-1:0]                 fill_data_valid;
+  logic [FILLS-1:0]                 fill_error_flag;
+  logic [FILLS-1:0][127:0]          fill_line_data;
+  logic [FILLS-1:0]                 fill_response_booked;
+  logic [FILLS-1:0]                 fill_response_done;
+  logic [FILLS-1:0]                 fill_installed;
+  logic [FILLS-1:0][1:0]            fill_age;
+
+  logic [FILLS-1:0] fill_match;
+  logic [FILLS-1:0] fill_free_now;
+  logic [FILLS-1:0] fill_install_ready;
+  logic [FILLS-1:0] fill_end_inval;
+  logic             any_fill_match;
+  logic [2:0]       preload_fill_count;
+
+  always_comb begin
+    preload_fill_count = 3'd0;
+    for (int fill = 0; fill < FILLS; fill++) begin
+      fill_match[fill] = fill_active[fill] & ~fill_noncacheable[fill] & (fill_line[fill][21:1] == back_line[21:1]);
+      fill_install_ready[fill] = fill_active[fill] & fill_data_valid[fill] & ~fill_error_flag[fill]
+                               & ~fill_no_install[fill] & fill_has_victim[fill] & fill_tag_written[fill]
+                               & ~fill_installed[fill];
+      fill_end_inval[fill] = fill_active[fill] & fill_data_valid[fill] & fill_error_flag[fill] & fill_tag_written[fill];
+      fill_free_now[fill] = fill_active[fill] & ~fill_read_pending[fill] & fill_data_valid[fill]
+                          & (fill_response_done[fill] | fill_preload[fill])
+                          & (fill_installed[fill] | ~fill_install_ready[fill])
+                          & ~fill_tag_pending[fill] & ~fill_end_inval[fill] & (fill_age[fill] == 2'd3);
+      if (fill_active[fill] && fill_preload[fill]) begin
+        preload_fill_count = preload_fill_count + 3'd1;
+      end
+    end
+  end
+
+  assign any_fill_match = |fill_match;
+
+  // ---------------------------------------------------------------------------------------------
+  // word write queue, invalidations and the double-error row
+
+  logic [QUEUE-1:0]                 queue_valid;
+  logic [QUEUE-1:0][5:0]            queue_set;
+  logic [QUEUE-1:0][2:0]            queue_way;
+  logic [QUEUE-1:0][1:0]            queue_word;
+  logic [QUEUE-1:0][31:0]           queue_data;
+  logic [QUEUE-1:0][6:0]            queue_check;
+  logic [$clog2(QUEUE)-1:0]         queue_head;
+  logic [$clog2(QUEUE)-1:0]         queue_tail;
+  logic [$clog2(QUEUE):0]           queue_count;
+
+  logic [INVALS-1:0]                inval_valid;
+  logic [INVALS-1:0][5:0]           inval_set;
+  logic [INVALS-1:0][7:0]           inval_ways;
+  logic [INVALS-1:0][2:0]           inval_client;
+  logic [$clog2(INVALS)-1:0]        inval_head;
+  logic [$clog2(INVALS)-1:0]        inval_tail;
+  logic [$clog2(INVALS):0]          inval_count;
+
+  logic       dbe_valid;
+  logic [5:0] dbe_set;
+  logic [2:0] dbe_way;
+  logic [2:0] dbe_client;
+
+  // data write port command
+  logic        write_cmd_valid;
+  logic [5:0]  write_cmd_set;
+  logic [2:0]  write_cmd_way;
+  logic [4:0]  write_cmd_select;
+  logic [3:0]  write_cmd_lanes;
+  logic [127:0] write_cmd_data;
+  logic [31:0] write_cmd_check;
+
+  // ---------------------------------------------------------------------------------------------
+  // pending-update table, seen from the compare
+
+  logic [NUM_WAYS-1:0] pending_ways;
+
+  always_comb begin
+    pending_ways = '0;
+    for (int fill = 0; fill < FILLS; fill++) begin
+      if (fill_active[fill] && fill_has_victim[fill] && fill_line[fill][6:1] == back_set) begin
+        pending_ways[fill_way[fill]] = 1'b1;
+      end
+    end
+    for (int slot = 0; slot < QUEUE; slot++) begin
+      if (queue_valid[slot] && queue_set[slot] == back_set) begin
+        pending_ways[queue_way[slot]] = 1'b1;
+      end
+    end
+    for (int slot = 0; slot < INVALS; slot++) begin
+      if (inval_valid[slot] && inval_set[slot] == back_set) begin
+        pending_ways = pending_ways | inval_ways[slot];
+      end
+    end
+    if (write_cmd_valid && write_cmd_set == back_set) begin
+      pending_ways[write_cmd_way] = 1'b1;
+    end
+    if (dbe_valid && dbe_set == back_set) begin
+      pending_ways[dbe_way] = 1'b1;
+    end
+    if (tag_cmd_table && tag_cmd_set == back_set) begin
+      pending_ways = pending_ways | tag_cmd_ways;
+    end
+    if (tag_recent_valid && tag_recent_set == back_set) begin
+      pending_ways = pending_ways | tag_recent_ways;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // victim choice state
+
+  logic [SETS-1:0][2:0]          victim_pointer;
+  logic [SETS-1:0][NUM_WAYS-1:0] marks;
+
+  // ---------------------------------------------------------------------------------------------
+  // decision at the second compare cycle
+
+  logic [1:0]          decide_kind;
+  logic                decide_read_data;
+  logic                allocate;
+  logic                allocate_victim;
+  logic [2:0]          allocate_way;
+  logic [1:0]          allocate_fill;
+  logic                mark_hit;
+  logic                push_queue;
+  logic [2:0]          update_way;
+  logic                push_inval;
+  logic [NUM_WAYS-1:0] inval_new;
+  logic [FILLS-1:0]    fill_cancel;
+  logic [FILLS-1:0]    fill_fold;
+  logic [2:0]          hit_way;
+
+  logic [NUM_WAYS-1:0] allocate_group;
+  logic [NUM_WAYS-1:0] victim_candidates;
+  logic [NUM_WAYS-1:0] update_candidates;
+  logic                can_update;
+  logic                fill_available;
+  logic [1:0]          free_fill;
+  logic                any_free_fill;
+
+  always_comb begin
+    any_free_fill = 1'b0;
+    free_fill = 2'd0;
+    for (int fill = FILLS - 1; fill >= 0; fill--) begin
+      if (!fill_active[fill]) begin
+        any_free_fill = 1'b1;
+        free_fill = 2'(fill);
+      end
+    end
+  end
+
+  assign hit_way = lowest_way(hits);
+
+  always_comb begin
+    decide_kind = RSP_PENDING;
+    decide_read_data = 1'b0;
+    allocate = 1'b0;
+    allocate_victim = 1'b0;
+    allocate_way = 3'd0;
+    allocate_fill = free_fill;
+    mark_hit = 1'b0;
+    push_queue = 1'b0;
+    push_inval = 1'b0;
+    inval_new = '0;
+    fill_cancel = '0;
+    fill_fold = '0;
+    allocate_group = '0;
+    victim_candidates = '0;
+    update_candidates = '0;
+    update_way = 3'd0;
+    can_update = 1'b0;
+    fill_available = any_free_fill & (~back_is_preload | (preload_fill_count < 3'(PRELOAD_FILLS)));
+
+    if (back_write) begin
+      // writes are never replayed
+      if (back_noncacheable) begin
+        decide_kind = RSP_PENDING;
+      end else begin
+        decide_kind = RSP_DATA;
+        if (back_is_core) begin
+          update_candidates = match_all & (back_part_known ? back_mask : {NUM_WAYS{1'b1}});
+        end
+        update_way = lowest_way(update_candidates);
+        can_update = (|update_candidates) & ~any_fill_match & ~pending_ways[update_way];
+        inval_new = match_all;
+        if (can_update) begin
+          inval_new[update_way] = 1'b0;
+          push_queue = 1'b1;
+        end
+        for (int fill = 0; fill < FILLS; fill++) begin
+          if (fill_match[fill]) begin
+            if (fill_tag_written[fill]) begin
+              fill_fold[fill] = 1'b1;
+              inval_new[fill_way[fill]] = 1'b1;
+            end
+            if (fill_tag_pending[fill]) begin
+              fill_cancel[fill] = 1'b1;
+            end
+          end
+        end
+        push_inval = |inval_new;
+      end
+    end else if (back_noncacheable) begin
+      if (any_free_fill) begin
+        allocate = 1'b1;
+        decide_kind = RSP_PENDING;
+      end else begin
+        decide_kind = RSP_REPLAY;
+      end
+    end else if (|hits) begin
+      if ((|(hits & pending_ways)) || any_fill_match) begin
+        decide_kind = RSP_REPLAY;
+      end else if (back_is_preload) begin
+        decide_kind = RSP_DATA;
+        mark_hit = 1'b1;
+      end else begin
+        decide_kind = RSP_DATA;
+        decide_read_data = 1'b1;
+      end
+    end else if (any_fill_match) begin
+      decide_kind = RSP_REPLAY;
+    end else begin
+      if (back_is_preload) begin
+        allocate_group = back_mask & ~marks[back_set];
+      end else if (back_is_core && back_part_known) begin
+        allocate_group = back_mask;
+      end
+      victim_candidates = allocate_group & ~pending_ways;
+      if (allocate_group == '0) begin
+        if (back_is_preload) begin
+          decide_kind = RSP_SKIP;
+        end else if (any_free_fill) begin
+          allocate = 1'b1;
+          decide_kind = RSP_PENDING;
+        end else begin
+          decide_kind = RSP_REPLAY;
+        end
+      end else if (victim_candidates == '0 || !fill_available) begin
+        decide_kind = RSP_REPLAY;
+      end else begin
+        allocate = 1'b1;
+        allocate_victim = 1'b1;
+        allocate_way = next_way(victim_candidates, victim_pointer[back_set]);
+        decide_kind = RSP_PENDING;
+      end
+    end
+  end
+
+  // A writer that meets a fill whose tag write is granted in this very cycle turns that write into
+  // an invalidation of the victim, because the writer has already decided not to fold the victim.
+  assign cancel_fill_tag = decide & back_write & ~back_noncacheable & fill_cancel[book_tag_fill];
+
+  // ---------------------------------------------------------------------------------------------
+  // write-through buffer entry, in the cycle of the compare
+
+  logic [15:0] word_strobe;
+
+  assign word_strobe = 16'h000F << {back_word, 2'b00};
+  assign wtb_valid = decide & back_write;
+  assign wtb_line = back_line;
+  assign wtb_data = back_wdata;
+  assign wtb_strobe = back_is_dma ? 16'hFFFF : word_strobe;
+  assign wtb_noncacheable = back_noncacheable;
+  assign wtb_client = back_client;
+  assign wtb_entry = back_entry;
+
+  // ---------------------------------------------------------------------------------------------
+  // data macros
+
+  logic [4:0][31:0] data_dout0;
+  logic [4:0][31:0] data_dout1;
+  logic             read_issue;
+
+  assign read_issue = decide & ~back_write & ~back_noncacheable & ~back_is_preload;
+
+  for (genvar macro = 0; macro < 5; macro++) begin : g_data
+    logic [31:0] write_word;
+    logic [3:0]  write_mask;
+
+    if (macro < 4) begin : g_word
+      assign write_word = write_cmd_data[32 * macro +: 32];
+      assign write_mask = 4'hF;
+    end else begin : g_check
+      assign write_word = write_cmd_check;
+      assign write_mask = write_cmd_lanes;
+    end
+
+    slc_sram_512x32 u_data (
+      .clk0   (gated_clk),
+      .csb0   (~(write_cmd_valid & write_cmd_select[macro])),
+      .web0   (1'b0),
+      .wmask0 (write_mask),
+      .addr0  ({write_cmd_set, write_cmd_way}),
+      .din0   (write_word),
+      .dout0  (data_dout0[macro]),
+      .clk1   (gated_clk),
+      .csb1   (~read_issue),
+      .addr1  ({back_set, read_way}),
+      .dout1  (data_dout1[macro])
+    );
+  end
+
+  // Port 0 of a data macro only writes, so its read data is left unconnected.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0][31:0] unused_dout0;
+  assign unused_dout0 = data_dout0;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ---------------------------------------------------------------------------------------------
+  // post-compare and output stages
+
+  logic                  post_valid;
+  logic [2:0]            post_client;
+  logic [ENTRY_BITS-1:0] post_entry;
+  logic [1:0]            post_kind;
+  logic                  post_read;
+  logic [5:0]            post_set;
+  logic [2:0]            post_way;
+
+  logic                  out_valid;
+  logic [2:0]            out_client;
+  logic [ENTRY_BITS-1:0] out_entry;
+  logic [1:0]            out_kind;
+  logic                  out_read;
+  logic [5:0]            out_set;
+  logic [2:0]            out_way;
+  logic [4:0][31:0]      captured;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      post_valid <= 1'b0;
+      post_read <= 1'b0;
+      out_valid <= 1'b0;
+      out_read <= 1'b0;
+    end else begin
+      post_valid <= decide;
+      post_read <= decide & decide_read_data;
+      out_valid <= post_valid;
+      out_read <= post_read;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (decide) begin
+      post_client <= back_client;
+      post_entry <= back_entry;
+      post_kind <= decide_kind;
+      post_set <= back_set;
+      post_way <= hit_way;
+    end
+    if (post_valid) begin
+      out_client <= post_client;
+      out_entry <= post_entry;
+      out_kind <= post_kind;
+      out_set <= post_set;
+      out_way <= post_way;
+    end
+  end
+
+  // read capture beside the macros
+  logic read_captured;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_captured <= 1'b0;
+    end else begin
+      read_captured <= read_issue;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (read_captured) begin
+      captured <= data_dout1;
+    end
+  end
+
+  // SEC-DED check of the four words
+  logic [127:0] corrected_line;
+  logic [3:0]   word_corrected;
+  logic [3:0]   word_uncorrected;
+
+  for (genvar word = 0; word < 4; word++) begin : g_check_word
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [6:0] unused_check;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    slc_ecc u_ecc (
+      .data_in     (captured[word]),
+      .check_in    (captured[4][8 * word +: 7]),
+      .check_out   (unused_check),
+      .data_out    (corrected_line[32 * word +: 32]),
+      .corrected   (word_corrected[word]),
+      .uncorrected (word_uncorrected[word])
+    );
+  end
+
+  logic read_hit_out;
+  logic double_error;
+  logic single_error;
+
+  assign read_hit_out = out_valid & out_read;
+  assign double_error = read_hit_out & (|word_uncorrected);
+  assign single_error = read_hit_out & (|word_corrected) & ~(|word_uncorrected);
+  assign ecc_events_out = {double_error, single_error};
+
+  // booked memory responses, six cycles after their slot
+  logic [RESPONSE_DELAY-1:0]      delay_valid;
+  logic [RESPONSE_DELAY-1:0][1:0] delay_fill;
+  logic [1:0]                     book_response_fill;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_valid <= '0;
+    end else begin
+      delay_valid <= {delay_valid[RESPONSE_DELAY-2:0], response_grant};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    delay_fill <= {delay_fill[RESPONSE_DELAY-2:0], book_response_fill};
+  end
+
+  logic [1:0] delivered_fill;
+
+  assign delivered_fill = delay_fill[RESPONSE_DELAY-1];
+
+  // response bus
+  always_comb begin
+    response_valid = 1'b0;
+    response_client = out_client;
+    response_entry = out_entry;
+    response_kind = out_kind;
+    response_error = 1'b0;
+    response_data = '0;
+    if (delay_valid[RESPONSE_DELAY-1]) begin
+      response_valid = 1'b1;
+      response_client = fill_client[delivered_fill];
+      response_entry = fill_entry[delivered_fill];
+      response_kind = RSP_DATA;
+      response_error = fill_error_flag[delivered_fill];
+      response_data = fill_line_data[delivered_fill];
+    end else if (out_valid) begin
+      if (out_client == 3'(CLIENT_PRELOAD)) begin
+        response_valid = 1'b1;
+      end else begin
+        response_valid = (out_kind == RSP_DATA) | (out_kind == RSP_REPLAY);
+      end
+      if (double_error) begin
+        response_kind = RSP_REPLAY;
+      end else if (read_hit_out) begin
+        response_data = corrected_line;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // booked tag operation pick
+
+  logic              pick_tag_valid;
+  tag_source_t       pick_tag_source;
+  logic [1:0]        pick_tag_fill;
+  logic [7:0]        pick_tag_addr;
+  logic [3:0]        pick_tag_mask;
+  logic [2:0]        pick_tag_client;
+  logic [1:0]        inval_word;
+  logic [7:0]        inval_head_ways;
+
+  assign inval_head_ways = inval_ways[inval_head];
+
+  always_comb begin
+    inval_word = 2'd3;
+    for (int word = 3; word >= 0; word--) begin
+      if (inval_head_ways[2 * word] || inval_head_ways[2 * word + 1]) begin
+        inval_word = 2'(word);
+      end
+    end
+  end
+
+  always_comb begin
+    pick_tag_valid = 1'b0;
+    pick_tag_source = TAG_FILL;
+    pick_tag_fill = 2'd0;
+    pick_tag_addr = 8'd0;
+    pick_tag_mask = 4'd0;
+    pick_tag_client = 3'd0;
+    for (int fill = FILLS - 1; fill >= 0; fill--) begin
+      if (fill_active[fill] && fill_tag_pending[fill] && !(decide && fill_cancel[fill])) begin
+        pick_tag_valid = 1'b1;
+        pick_tag_source = TAG_FILL;
+        pick_tag_fill = 2'(fill);
+        pick_tag_addr = {fill_line[fill][6:1], fill_way[fill][2:1]};
+        pick_tag_mask = fill_way[fill][0] ? 4'b1100 : 4'b0011;
+        pick_tag_client = fill_client[fill];
+      end
+    end
+    if (!pick_tag_valid && inval_valid[inval_head]) begin
+      pick_tag_valid = 1'b1;
+      pick_tag_source = TAG_INVAL;
+      pick_tag_addr = {inval_set[inval_head], inval_word};
+      pick_tag_mask = {{2{inval_head_ways[2 * inval_word + 1]}}, {2{inval_head_ways[2 * inval_word]}}};
+      pick_tag_client = inval_client[inval_head];
+    end
+    if (!pick_tag_valid && dbe_valid) begin
+      pick_tag_valid = 1'b1;
+      pick_tag_source = TAG_DBE;
+      pick_tag_addr = {dbe_set, dbe_way[2:1]};
+      pick_tag_mask = dbe_way[0] ? 4'b1100 : 4'b0011;
+      pick_tag_client = dbe_client;
+    end
+    if (!pick_tag_valid) begin
+      for (int fill = FILLS - 1; fill >= 0; fill--) begin
+        if (fill_end_inval[fill]) begin
+          pick_tag_valid = 1'b1;
+          pick_tag_source = TAG_FILL_INVAL;
+          pick_tag_fill = 2'(fill);
+          pick_tag_addr = {fill_line[fill][6:1], fill_way[fill][2:1]};
+          pick_tag_mask = fill_way[fill][0] ? 4'b1100 : 4'b0011;
+          pick_tag_client = fill_client[fill];
+        end
+      end
+    end
+  end
+
+  // The pick is a cycle old, so it is dropped for one cycle after its grant. A fill whose tag write
+  // a writer cancels in the same cycle is left out of the pick for the same reason.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      book_tag_valid <= 1'b0;
+    end else begin
+      book_tag_valid <= pick_tag_valid & ~tag_grant;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    book_tag_source <= pick_tag_source;
+    book_tag_fill <= pick_tag_fill;
+    book_tag_addr <= pick_tag_addr;
+    book_tag_mask <= pick_tag_mask;
+    book_tag_client <= pick_tag_client;
+    book_tag_tag <= fill_line[pick_tag_fill][21:7];
+  end
+
+  // booked response pick
+  logic       pick_response_valid;
+  logic [1:0] pick_response_fill;
+
+  always_comb begin
+    pick_response_valid = 1'b0;
+    pick_response_fill = 2'd0;
+    for (int fill = FILLS - 1; fill >= 0; fill--) begin
+      if (fill_active[fill] && fill_data_valid[fill] && !fill_preload[fill] && !fill_response_booked[fill]) begin
+        pick_response_valid = 1'b1;
+        pick_response_fill = 2'(fill);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      book_response_valid <= 1'b0;
+    end else begin
+      book_response_valid <= pick_response_valid & ~response_grant;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    book_response_fill <= pick_response_fill;
+    book_response_client <= fill_client[pick_response_fill];
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // data write port selection: demand fills, then demand writes, then preload fills
+
+  logic       write_from_fill;
+  logic       write_from_queue;
+  logic [1:0] write_fill;
+  logic       demand_fill_ready;
+  logic       preload_fill_ready;
+  logic [1:0] demand_fill;
+  logic [1:0] preload_fill;
+
+  always_comb begin
+    demand_fill_ready = 1'b0;
+    preload_fill_ready = 1'b0;
+    demand_fill = 2'd0;
+    preload_fill = 2'd0;
+    for (int fill = FILLS - 1; fill >= 0; fill--) begin
+      if (fill_install_ready[fill] && !fill_preload[fill]) begin
+        demand_fill_ready = 1'b1;
+        demand_fill = 2'(fill);
+      end
+      if (fill_install_ready[fill] && fill_preload[fill]) begin
+        preload_fill_ready = 1'b1;
+        preload_fill = 2'(fill);
+      end
+    end
+  end
+
+  always_comb begin
+    write_from_fill = 1'b0;
+    write_from_queue = 1'b0;
+    write_fill = demand_fill;
+    if (demand_fill_ready) begin
+      write_from_fill = 1'b1;
+    end else if (preload_fill_ready && (preload_first || queue_count == '0)) begin
+      write_from_fill = 1'b1;
+      write_fill = preload_fill;
+    end else if (queue_count != '0) begin
+      write_from_queue = 1'b1;
+    end
+  end
+
+  // error injection: bank 0 holds the mode and offers it to bank 1 in cycles it writes nothing
+  logic [1:0]  inject_mode;
+  logic [1:0]  inject_active;
+  logic        inject_use;
+  logic [31:0] inject_pattern;
+
+  assign inject_active = (BANK == 0) ? inject_mode : inject_in;
+  assign inject_use = (write_from_fill | write_from_queue) & (inject_active != 2'd0);
+  assign inject_pattern = (inject_active == 2'd2) ? 32'd3 : 32'd1;
+  assign inject_out = (BANK == 0 && !(write_from_fill | write_from_queue)) ? inject_mode : 2'd0;
+  assign inject_taken = (BANK != 0) & inject_use;
+
+  // line and word encoders
+  logic [127:0]     write_fill_line;
+  logic [3:0][6:0]  fill_checks;
+  logic [31:0]      queue_head_data;
+  logic [1:0]       queue_head_word;
+
+  assign write_fill_line = fill_line_data[write_fill];
+  assign queue_head_data = queue_data[queue_head];
+  assign queue_head_word = queue_word[queue_head];
+
+  for (genvar word = 0; word < 4; word++) begin : g_fill_encode
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] unused_data;
+    logic        unused_corrected;
+    logic        unused_uncorrected;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    slc_ecc u_ecc (
+      .data_in     (write_fill_line[32 * word +: 32]),
+      .check_in    (7'd0),
+      .check_out   (fill_checks[word]),
+      .data_out    (unused_data),
+      .corrected   (unused_corrected),
+      .uncorrected (unused_uncorrected)
+    );
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_cmd_valid <= 1'b0;
+    end else begin
+      write_cmd_valid <= write_from_fill | write_from_queue;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (write_from_fill) begin
+      write_cmd_set <= fill_line[write_fill][6:1];
+      write_cmd_way <= fill_way[write_fill];
+      write_cmd_select <= 5'b11111;
+      write_cmd_lanes <= 4'hF;
+      write_cmd_data <= write_fill_line ^ (inject_use ? {96'd0, inject_pattern} : 128'd0);
+      write_cmd_check <= {1'b0, fill_checks[3], 1'b0, fill_checks[2], 1'b0, fill_checks[1], 1'b0, fill_checks[0]};
+    end else if (write_from_queue) begin
+      write_cmd_set <= queue_set[queue_head];
+      write_cmd_way <= queue_way[queue_head];
+      write_cmd_select <= {1'b1, 4'b0001 << queue_head_word};
+      write_cmd_lanes <= 4'b0001 << queue_head_word;
+      write_cmd_data <= {4{queue_head_data ^ (inject_use ? inject_pattern : 32'd0)}};
+      write_cmd_check <= {4{1'b0, queue_check[queue_head]}};
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // state updates
+
+  logic [6:0] back_check;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] unused_write_data;
+  logic        unused_write_corrected;
+  logic        unused_write_uncorrected;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  slc_ecc u_write_encode (
+    .data_in     (back_wdata[31:0]),
+    .check_in    (7'd0),
+    .check_out   (back_check),
+    .data_out    (unused_write_data),
+    .corrected   (unused_write_corrected),
+    .uncorrected (unused_write_uncorrected)
+  );
+
+  logic tag_grant_fill;
+  logic tag_grant_inval;
+  logic tag_grant_dbe;
+  logic tag_grant_fill_inval;
+  logic [7:0] inval_head_left;
+
+  assign tag_grant_fill = tag_grant & (book_tag_source == TAG_FILL);
+  assign tag_grant_inval = tag_grant & (book_tag_source == TAG_INVAL);
+  assign tag_grant_dbe = tag_grant & (book_tag_source == TAG_DBE);
+  assign tag_grant_fill_inval = tag_grant & (book_tag_source == TAG_FILL_INVAL);
+  assign inval_head_left = inval_head_ways & ~word_ways(book_tag_addr[1:0], {book_tag_mask[2], book_tag_mask[0]});
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_active <= '0;
+      fill_has_victim <= '0;
+      fill_tag_pending <= '0;
+      fill_tag_written <= '0;
+      fill_no_install <= '0;
+      fill_noncacheable <= '0;
+      fill_preload <= '0;
+      fill_read_pending <= '0;
+      fill_data_valid <= '0;
+      fill_error_flag <= '0;
+      fill_response_booked <= '0;
+      fill_response_done <= '0;
+      fill_installed <= '0;
+      fill_age <= '0;
+      queue_valid <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      inval_valid <= '0;
+      inval_head <= '0;
+      inval_tail <= '0;
+      inval_count <= '0;
+      dbe_valid <= 1'b0;
+      victim_pointer <= '0;
+      marks <= '0;
+    end else begin
+      // fill entries
+      for (int fill = 0; fill < FILLS; fill++) begin
+        if (fill_age[fill] != 2'd3) begin
+          fill_age[fill] <= fill_age[fill] + 2'd1;
+        end
+        if (fill_free_now[fill]) begin
+          fill_active[fill] <= 1'b0;
+        end
+        if (fill_valid && fill_index == 2'(fill)) begin
+          fill_data_valid[fill] <= 1'b1;
+          fill_error_flag[fill] <= fill_error;
+        end
+        if (read_valid && read_ready && read_fill == 2'(fill)) begin
+          fill_read_pending[fill] <= 1'b0;
+        end
+        if (tag_grant_fill && book_tag_fill == 2'(fill)) begin
+          fill_tag_pending[fill] <= 1'b0;
+          fill_tag_written[fill] <= ~cancel_fill_tag;
+          fill_age[fill] <= 2'd0;
+        end
+        if (tag_grant_fill_inval && book_tag_fill == 2'(fill)) begin
+          fill_tag_written[fill] <= 1'b0;
+          fill_age[fill] <= 2'd0;
+        end
+        if (decide && fill_cancel[fill]) begin
+          fill_tag_pending[fill] <= 1'b0;
+        end
+        if (decide && fill_fold[fill]) begin
+          fill_tag_written[fill] <= 1'b0;
+        end
+        if (decide && back_write && fill_match[fill]) begin
+          fill_no_install[fill] <= 1'b1;
+        end
+        if (response_grant && book_response_fill == 2'(fill)) begin
+          fill_response_booked[fill] <= 1'b1;
+        end
+        if (delay_valid[RESPONSE_DELAY-1] && delivered_fill == 2'(fill)) begin
+          fill_response_done[fill] <= 1'b1;
+        end
+        if (write_from_fill && write_fill == 2'(fill)) begin
+          fill_installed[fill] <= 1'b1;
+        end
+        if (decide && allocate && allocate_fill == 2'(fill)) begin
+          fill_active[fill] <= 1'b1;
+          fill_has_victim[fill] <= allocate_victim;
+          fill_tag_pending[fill] <= allocate_victim;
+          fill_tag_written[fill] <= 1'b0;
+          fill_no_install[fill] <= ~allocate_victim;
+          fill_noncacheable[fill] <= back_noncacheable;
+          fill_preload[fill] <= back_is_preload;
+          fill_read_pending[fill] <= 1'b1;
+          fill_data_valid[fill] <= 1'b0;
+          fill_error_flag[fill] <= 1'b0;
+          fill_response_booked[fill] <= 1'b0;
+          fill_response_done[fill] <= 1'b0;
+          fill_installed[fill] <= 1'b0;
+          fill_age[fill] <= 2'd0;
+        end
+      end
+
+      // round-robin pointer and preload marks
+      if (decide && allocate && allocate_victim) begin
+        victim_pointer[back_set] <= allocate_way;
+      end
+      if (mark_clear) begin
+        marks <= '0;
+      end else begin
+        if (decide && mark_hit) begin
+          marks[back_set][hit_way] <= 1'b1;
+        end
+        if (write_from_fill && fill_preload[write_fill]) begin
+          marks[fill_line[write_fill][6:1]][fill_way[write_fill]] <= 1'b1;
+        end
+      end
+
+      // word write queue
+      if (decide && push_queue) begin
+        queue_valid[queue_tail] <= 1'b1;
+        queue_tail <= queue_tail + 1'b1;
+      end
+      if (write_from_queue) begin
+        queue_valid[queue_head] <= 1'b0;
+        queue_head <= queue_head + 1'b1;
+      end
+      queue_count <= queue_count + $bits(queue_count)'(decide & push_queue) - $bits(queue_count)'(write_from_queue);
+
+      // invalidations, one tag word per booked slot
+      if (decide && push_inval) begin
+        inval_valid[inval_tail] <= 1'b1;
+        inval_tail <= inval_tail + 1'b1;
+      end
+      if (tag_grant_inval) begin
+        if (inval_head_left == '0) begin
+          inval_valid[inval_head] <= 1'b0;
+          inval_head <= inval_head + 1'b1;
+        end
+      end
+      inval_count <= inval_count + $bits(inval_count)'(decide & push_inval)
+                   - $bits(inval_count)'(tag_grant_inval & (inval_head_left == '0));
+
+      // A second double error while one waits keeps only its replay, which meets the error again.
+      if (tag_grant_dbe) begin
+        dbe_valid <= 1'b0;
+      end else if (double_error && !dbe_valid) begin
+        dbe_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int fill = 0; fill < FILLS; fill++) begin
+      if (decide && allocate && allocate_fill == 2'(fill)) begin
+        fill_line[fill] <= back_line;
+        fill_way[fill] <= allocate_way;
+        fill_client[fill] <= back_client;
+        fill_entry[fill] <= back_entry;
+      end
+      if (fill_valid && fill_index == 2'(fill)) begin
+        fill_line_data[fill] <= fill_data;
+      end
+    end
+    if (decide && push_queue) begin
+      queue_set[queue_tail] <= back_set;
+      queue_way[queue_tail] <= update_way;
+      queue_word[queue_tail] <= back_word;
+      queue_data[queue_tail] <= back_wdata[31:0];
+      queue_check[queue_tail] <= back_check;
+    end
+    if (decide && push_inval) begin
+      inval_set[inval_tail] <= back_set;
+      inval_ways[inval_tail] <= inval_new;
+      inval_client[inval_tail] <= back_client;
+    end
+    if (tag_grant_inval) begin
+      inval_ways[inval_head] <= inval_head_left;
+    end
+    if (double_error && !dbe_valid) begin
+      dbe_set <= out_set;
+      dbe_way <= out_way;
+      dbe_client <= out_client;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // line read request, one fill entry at a time
+
+  logic       pick_read_valid;
+  logic [1:0] pick_read_fill;
+  logic [1:0] read_rotate;
+
+  always_comb begin
+    pick_read_valid = 1'b0;
+    pick_read_fill = 2'd0;
+    for (int step = FILLS; step >= 1; step--) begin
+      if (fill_active[2'(read_rotate + 2'(step))] && fill_read_pending[2'(read_rotate + 2'(step))]) begin
+        pick_read_valid = 1'b1;
+        pick_read_fill = read_rotate + 2'(step);
+      end
+    end
+  end
+
+  // The request is a cycle old, so it is dropped for one cycle after it is taken.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_rotate <= 2'd0;
+    end else begin
+      read_valid <= pick_read_valid & ~(read_valid & read_ready);
+      if (pick_read_valid) begin
+        read_rotate <= pick_read_fill;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    read_fill <= pick_read_fill;
+    read_line <= fill_line[pick_read_fill];
+    read_noncacheable <= fill_noncacheable[pick_read_fill];
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // grant conditions and status
+
+  logic [2:0] lookups_ahead;
+  logic [2:0] writes_ahead;
+
+  assign lookups_ahead = 3'(front_valid) + 3'(back_valid);
+  assign writes_ahead = 3'(front_valid & front_write) + 3'(back_valid & back_write);
+  assign client_ok = (3'(inval_count) + lookups_ahead) < 3'(INVALS);
+  assign write_ok = (3'(queue_count) + writes_ahead) < 3'(QUEUE);
+
+  logic preload_installed_pulse;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preload_installed_pulse <= 1'b0;
+    end else begin
+      preload_installed_pulse <= write_from_fill & fill_preload[write_fill];
+    end
+  end
+
+  assign preload_installed = preload_installed_pulse;
+  assign preload_fills_busy = |(fill_active & fill_preload);
+
+  logic chain_busy;
+
+  assign busy = front_valid | back_valid | post_valid | out_valid | (|fill_active) | (queue_count != '0)
+              | (inval_count != '0) | dbe_valid | tag_cmd_table | tag_recent_valid | tag0_enable | tag1_enable
+              | write_cmd_valid | read_captured | (|delay_valid) | book_tag_valid | book_response_valid
+              | read_valid | preload_installed_pulse | chain_busy;
+  assign idle = ~(front_valid | back_valid | post_valid | out_valid | (|fill_active) | (queue_count != '0)
+              | (inval_count != '0) | dbe_valid | tag_cmd_table | write_cmd_valid | (|delay_valid));
+
+  // ---------------------------------------------------------------------------------------------
+  // ECC registers (bank 0 counts for both banks)
+
+  logic [15:0] ecc_corrected_count;
+  logic [15:0] ecc_uncorrected_count;
+  logic        access;
+  logic        write_access;
+  logic        owned;
+  logic [31:0] read_data;
+  logic        count_corrected;
+  logic        count_uncorrected;
+
+  assign access = chain_in.valid;
+  assign write_access = chain_in.valid & chain_in.write;
+  assign count_corrected = single_error | ecc_events_in[0];
+  assign count_uncorrected = double_error | ecc_events_in[1];
+
+  always_comb begin
+    owned = 1'b0;
+    read_data = 32'd0;
+    if (BANK == 0) begin
+      owned = 1'b1;
+      case (chain_in.addr)
+        REG_ECC_CORRECTED: read_data[15:0] = ecc_corrected_count;
+        REG_ECC_UNCORRECTED: read_data[15:0] = ecc_uncorrected_count;
+        REG_ECC_INJECT: read_data[1:0] = inject_mode;
+        default: owned = 1'b0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ecc_corrected_count <= 16'd0;
+      ecc_uncorrected_count <= 16'd0;
+      inject_mode <= 2'd0;
+    end else if (BANK == 0) begin
+      if (write_access && chain_in.addr == REG_ECC_CORRECTED) begin
+        ecc_corrected_count <= 16'd0;
+      end else if (count_corrected && ecc_corrected_count != 16'hFFFF) begin
+        ecc_corrected_count <= ecc_corrected_count + 16'd1;
+      end
+      if (write_access && chain_in.addr == REG_ECC_UNCORRECTED) begin
+        ecc_uncorrected_count <= 16'd0;
+      end else if (count_uncorrected && ecc_uncorrected_count != 16'hFFFF) begin
+        ecc_uncorrected_count <= ecc_uncorrected_count + 16'd1;
+      end
+      if (write_access && chain_in.addr == REG_ECC_INJECT) begin
+        inject_mode <= chain_in.data[1:0];
+      end else if (inject_use || inject_taken_in) begin
+        inject_mode <= 2'd0;
+      end
+    end
+  end
+
+  // chain stage
+  logic        stage_valid;
+  logic        stage_ack;
+  logic        stage_write;
+  logic [15:0] stage_addr;
+  logic [31:0] stage_data;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_ack <= 1'b0;
+    end else begin
+      stage_valid <= chain_in.valid;
+      stage_ack <= chain_in.ack | (access & owned);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (chain_in.valid) begin
+      stage_write <= chain_in.write;
+      stage_addr <= chain_in.addr;
+      stage_data <= (owned && !chain_in.write) ? read_data : chain_in.data;
+    end
+  end
+
+  assign chain_busy = stage_valid;
+  assign chain_out = '{valid: stage_valid, write: stage_write, addr: stage_addr, data: stage_data, ack: stage_ack};
+
+endmodule
