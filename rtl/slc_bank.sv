@@ -219,7 +219,7 @@ module slc_bank
   end
 
   logic [5:0]  back_set;
-  logic [14:0] back_tag;
+  logic [TAG_BITS-1:0] back_tag;
   logic        back_is_core;
   logic        back_is_dma;
   logic        back_is_preload;

@@ -1,0 +1,333 @@
+// Slot arbiter: at most one operation a cycle over both banks, charged to its client on the grant edge.
+// Booked operations (tag writes and invalidations of a bank, response cycles for data from memory) go
+// first, then client lookups, in-budget clients round-robin ahead of those that have run out. A bank
+// takes at most one operation every other cycle. The arbiter also runs the region change: it closes
+// the ports, waits for every accepted request and fill to finish, takes the new base and sweeps the tags.
+module slc_arbiter
+  import slc_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // client requests
+  input  logic [NUM_CLIENTS-1:0]            request_valid,
+  input  logic [NUM_CLIENTS-1:0]            request_bank,
+  input  logic [NUM_CLIENTS-1:0]            request_write,
+  input  logic [1:0]                        preload_part,
+  output logic [NUM_CLIENTS-1:0]            client_grant,
+
+  // the granted lookup
+  output logic                              lookup_grant,
+  output logic                              lookup_bank,
+  output logic [1:0]                        lookup_part,
+  output logic                              lookup_part_known,
+
+  // booked slots
+  input  logic [NUM_BANKS-1:0]              book_tag_valid,
+  input  logic [NUM_BANKS-1:0][2:0]         book_tag_client,
+  output logic [NUM_BANKS-1:0]              tag_grant,
+  input  logic [NUM_BANKS-1:0]              book_response_valid,
+  input  logic [NUM_BANKS-1:0][2:0]         book_response_client,
+  output logic [NUM_BANKS-1:0]              response_grant,
+  input  logic                              wtb_book_valid,
+  input  logic [2:0]                        wtb_book_client,
+  input  logic                              wtb_book_bank,
+  output logic                              wtb_response_grant,
+  input  logic [NUM_BANKS-1:0]              client_ok,
+  input  logic [NUM_BANKS-1:0]              write_ok,
+  input  logic                              wtb_release,
+
+  // partition state
+  input  logic                              tick,
+  input  logic                              part_known,
+  input  logic [1:0]                        running_part,
+  input  logic                              period_boundary,
+
+  // region change
+  input  logic                              region_base_write,
+  input  logic [5:0]                        region_base,
+  input  logic [NUM_PORTS-1:0]              port_drained,
+  input  logic [NUM_BANKS-1:0]              bank_idle,
+  input  logic                              preload_idle,
+  output logic                              port_open,
+  output logic                              preload_pause,
+  output logic [5:0]                        active_base,
+  output logic                              sweep_busy,
+  output logic                              chain_hold,
+  output logic                              sweep_valid,
+  output logic [7:0]                        sweep_index,
+
+  // register chain
+  input  reg_chain_t                        chain_in,
+  output reg_chain_t                        chain_out
+);
+
+  // ---------------------------------------------------------------------------------------------
+  // region change and tag sweep
+
+  typedef enum logic [1:0] {
+    OPEN,
+    DRAIN,
+    SWEEP
+  } region_state_t;
+
+  region_state_t region_state;
+  logic          change_pending;
+  logic          sweep_phase;
+  logic          reset_sweep;
+  logic          drained;
+
+  assign drained = (&port_drained) & (&bank_idle) & preload_idle;
+  assign sweep_valid = (region_state == SWEEP) & sweep_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_state <= SWEEP;
+      change_pending <= 1'b0;
+      sweep_phase <= 1'b0;
+      sweep_index <= 8'd0;
+      reset_sweep <= 1'b1;
+      active_base <= 6'd0;
+    end else begin
+      if (region_base_write) begin
+        change_pending <= 1'b1;
+      end
+      case (region_state)
+        OPEN: begin
+          if (change_pending) begin
+            region_state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (drained) begin
+            active_base <= region_base;
+            change_pending <= region_base_write;
+            sweep_phase <= 1'b0;
+            sweep_index <= 8'd0;
+            region_state <= SWEEP;
+          end
+        end
+        default: begin
+          sweep_phase <= ~sweep_phase;
+          if (sweep_phase) begin
+            sweep_index <= sweep_index + 8'd1;
+            if (sweep_index == 8'hFF) begin
+              reset_sweep <= 1'b0;
+              region_state <= (change_pending | region_base_write) ? DRAIN : OPEN;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  assign port_open = (region_state == OPEN) & ~change_pending & ~region_base_write;
+  assign preload_pause = ~port_open;
+  assign sweep_busy = (region_state != OPEN) | change_pending;
+  assign chain_hold = reset_sweep;
+
+  // ---------------------------------------------------------------------------------------------
+  // budgets
+
+  localparam int BUDGETS = NUM_CLIENTS * NUM_BANKS * NUM_PARTS;
+
+  logic [BUDGETS-1:0][15:0]                  budget;
+  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0][15:0] live;
+  logic [NUM_CLIENTS-1:0]                    in_budget;
+
+  function automatic int budget_index(input int client, input int bank, input int part);
+    return client * NUM_BANKS * NUM_PARTS + bank * NUM_PARTS + part;
+  endfunction
+
+  always_comb begin
+    for (int client = 0; client < NUM_CLIENTS; client++) begin
+      in_budget[client] = ~part_known | (live[client][request_bank[client]] != 16'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // grant
+
+  logic [NUM_BANKS-1:0]   bank_taken;
+  logic [NUM_BANKS-1:0]   bank_free;
+  logic [3:0]             write_tokens;
+  logic [NUM_CLIENTS-1:0] eligible;
+  logic [NUM_CLIENTS-1:0] first_choice;
+  logic [NUM_CLIENTS-1:0] candidates;
+  logic [2:0]             last_client;
+  logic [2:0]             winner;
+  logic                   client_wins;
+
+  assign bank_free = ~bank_taken;
+
+  always_comb begin
+    for (int client = 0; client < NUM_CLIENTS; client++) begin
+      eligible[client] = request_valid[client] & bank_free[request_bank[client]] & client_ok[request_bank[client]]
+                       & (~request_write[client] | (write_ok[request_bank[client]] & (write_tokens != 4'd0)));
+    end
+    eligible[CLIENT_PRELOAD] = eligible[CLIENT_PRELOAD] & ~preload_pause;
+  end
+
+  assign first_choice = eligible & in_budget;
+  assign candidates = (first_choice != '0) ? first_choice : eligible;
+
+  always_comb begin
+    logic       found;
+    logic [2:0] client;
+    winner = 3'd0;
+    found = 1'b0;
+    client = last_client;
+    for (int step = 0; step < NUM_CLIENTS; step++) begin
+      client = (client == 3'(NUM_CLIENTS - 1)) ? 3'd0 : client + 3'd1;
+      if (candidates[client] && !found) begin
+        winner = client;
+        found = 1'b1;
+      end
+    end
+  end
+
+  // booked operations in a fixed order, then one client
+  always_comb begin
+    tag_grant = '0;
+    response_grant = '0;
+    wtb_response_grant = 1'b0;
+    client_grant = '0;
+    if (region_state == SWEEP) begin
+      client_grant = '0;
+    end else if (book_tag_valid[0] && bank_free[0]) begin
+      tag_grant[0] = 1'b1;
+    end else if (book_tag_valid[1] && bank_free[1]) begin
+      tag_grant[1] = 1'b1;
+    end else if (book_response_valid[0]) begin
+      response_grant[0] = 1'b1;
+    end else if (book_response_valid[1]) begin
+      response_grant[1] = 1'b1;
+    end else if (wtb_book_valid) begin
+      wtb_response_grant = 1'b1;
+    end else begin
+      if (candidates != '0) begin
+        client_grant[winner] = 1'b1;
+      end
+    end
+  end
+
+  assign client_wins = |client_grant;
+  assign lookup_grant = client_wins;
+  assign lookup_bank = request_bank[winner];
+  assign lookup_part = (winner == 3'(CLIENT_PRELOAD)) ? preload_part : running_part;
+  assign lookup_part_known = (winner == 3'(CLIENT_PRELOAD)) | part_known;
+
+  // the client and bank charged for this cycle's slot
+  logic       charge_valid;
+  logic [2:0] charge_client;
+  logic       charge_bank;
+
+  always_comb begin
+    charge_valid = 1'b1;
+    charge_client = winner;
+    charge_bank = request_bank[winner];
+    if (tag_grant[0]) begin
+      charge_client = book_tag_client[0];
+      charge_bank = 1'b0;
+    end else if (tag_grant[1]) begin
+      charge_client = book_tag_client[1];
+      charge_bank = 1'b1;
+    end else if (response_grant[0]) begin
+      charge_client = book_response_client[0];
+      charge_bank = 1'b0;
+    end else if (response_grant[1]) begin
+      charge_client = book_response_client[1];
+      charge_bank = 1'b1;
+    end else if (wtb_response_grant) begin
+      charge_client = wtb_book_client;
+      charge_bank = wtb_book_bank;
+    end else if (!client_wins) begin
+      charge_valid = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_taken <= '0;
+      last_client <= 3'(NUM_CLIENTS - 1);
+      write_tokens <= 4'(WTB_DEPTH);
+    end else begin
+      bank_taken[0] <= tag_grant[0] | sweep_valid | (client_wins & ~lookup_bank);
+      bank_taken[1] <= tag_grant[1] | sweep_valid | (client_wins & lookup_bank);
+      if (client_wins) begin
+        last_client <= winner;
+      end
+      write_tokens <= write_tokens - 4'(client_wins & request_write[winner]) + 4'(wtb_release);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= '1;
+    end else begin
+      for (int client = 0; client < NUM_CLIENTS; client++) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          if (tick || period_boundary) begin
+            live[client][bank] <= budget[budget_index(client, bank, 0) + int'(running_part)];
+          end else if (charge_valid && charge_client == 3'(client) && charge_bank == bank[0]
+                       && live[client][bank] != 16'd0) begin
+            live[client][bank] <= live[client][bank] - 16'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // BUDGET registers
+
+  logic        access;
+  logic        write_access;
+  logic        owned;
+  logic [5:0]  budget_offset;
+  logic [15:0] offset_full;
+  logic [31:0] read_data;
+
+  assign access = chain_in.valid;
+  assign write_access = chain_in.valid & chain_in.write;
+  assign offset_full = chain_in.addr - REG_BUDGET;
+  assign budget_offset = offset_full[5:0];
+  assign owned = (chain_in.addr >= REG_BUDGET) && (offset_full < 16'(BUDGETS));
+  assign read_data = {16'd0, budget[budget_offset]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      budget <= '1;
+    end else if (write_access && owned) begin
+      budget[budget_offset] <= chain_in.data[15:0];
+    end
+  end
+
+  // chain stage
+  logic        stage_valid;
+  logic        stage_ack;
+  logic        stage_write;
+  logic [15:0] stage_addr;
+  logic [31:0] stage_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_ack <= 1'b0;
+    end else begin
+      stage_valid <= chain_in.valid;
+      stage_ack <= chain_in.ack | (access & owned);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain_in.valid) begin
+      stage_write <= chain_in.write;
+      stage_addr <= chain_in.addr;
+      stage_data <= (owned && !chain_in.write) ? read_data : chain_in.data;
+    end
+  end
+
+  assign chain_out = '{valid: stage_valid, write: stage_write, addr: stage_addr, data: stage_data, ack: stage_ack};
+
+endmodule

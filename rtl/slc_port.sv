@@ -1,0 +1,307 @@
+// Port front end: takes requests into QUEUE_DEPTH entries, offers one at a time to the arbiter and
+// returns the responses in request order. New requests are offered strictly in order and a replayed
+// read is offered again ahead of them. A write waits while an older read of its line from this port
+// waits for data, and a non-cacheable request goes alone. An idle port puts an arriving request
+// straight into its offer register, so that it can be granted in the cycle after the handshake.
+module slc_port
+  import slc_pkg::*;
+#(
+  parameter int WDATA_BITS = 32
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_mode,
+
+  // requester side
+  input  logic                  req_valid,
+  output logic                  req_ready,
+  input  logic                  req_write,
+  input  logic [31:0]           req_addr,
+  input  logic [WDATA_BITS-1:0] req_wdata,
+  output logic                  rsp_valid,
+  input  logic                  rsp_ready,
+  output logic [127:0]          rsp_data,
+  output logic                  rsp_error,
+
+  // region control
+  input  logic                  port_open,
+  input  logic [5:0]            region_base,
+  output logic                  drained,
+
+  // offer to the arbiter and the request crossbar
+  output logic                  issue_valid,
+  output logic                  issue_bank,
+  output logic                  issue_write,
+  output logic                  issue_noncacheable,
+  output logic [ENTRY_BITS-1:0] issue_entry,
+  output logic [LINE_BITS-1:0]  issue_line,
+  output logic [1:0]            issue_word,
+  output logic [127:0]          issue_wdata,
+  input  logic                  grant,
+
+  // response bus
+  input  logic                  response_valid,
+  input  logic [ENTRY_BITS-1:0] response_entry,
+  input  logic [1:0]            response_kind,
+  input  logic                  response_error,
+  input  logic [127:0]          response_data
+);
+
+  localparam int DEPTH = QUEUE_DEPTH;
+  localparam int INDEX_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  function automatic logic [INDEX_BITS-1:0] following(input logic [INDEX_BITS-1:0] index);
+    return (index == INDEX_BITS'(DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  function automatic logic [127:0] widen(input logic [WDATA_BITS-1:0] data);
+    return {(128 / WDATA_BITS){data}};
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // clock gate
+
+  logic gated_clk;
+  logic gate_enable;
+
+  slc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // entries
+
+  logic [DEPTH-1:0]                  entry_valid;
+  logic [DEPTH-1:0]                  entry_started;
+  logic [DEPTH-1:0]                  entry_waiting;
+  logic [DEPTH-1:0]                  entry_done;
+  logic [DEPTH-1:0]                  entry_write;
+  logic [DEPTH-1:0]                  entry_noncacheable;
+  logic [DEPTH-1:0][LINE_BITS-1:0]   entry_line;
+  logic [DEPTH-1:0][1:0]             entry_word;
+  logic [DEPTH-1:0][WDATA_BITS-1:0]  entry_wdata;
+  logic [DEPTH-1:0]                  entry_error;
+  logic [DEPTH-1:0][127:0]           entry_data;
+
+  logic [INDEX_BITS-1:0] head;
+  logic [INDEX_BITS-1:0] tail;
+  logic [INDEX_BITS-1:0] issue_pointer;
+  logic [INDEX_BITS-1:0] issue_index;
+  logic [INDEX_BITS-1:0] response_index;
+  logic [INDEX_BITS:0]   count;
+
+  logic accept;
+  logic transfer;
+  logic request_noncacheable;
+
+  assign accept = req_valid & req_ready;
+  assign transfer = rsp_valid & rsp_ready;
+  assign request_noncacheable = (req_addr[31:26] != region_base);
+
+  // ---------------------------------------------------------------------------------------------
+  // next offer
+
+  logic [DEPTH-1:0]      outstanding;
+  logic [DEPTH-1:0]      replays;
+  logic                  quiet;
+  logic                  fresh_exists;
+  logic                  offer_valid;
+  logic [INDEX_BITS-1:0] offer_entry;
+  logic                  write_blocked;
+
+  assign outstanding = entry_valid & entry_started & ~entry_done;
+  assign replays = outstanding & entry_waiting;
+  assign quiet = ((entry_valid & ~entry_done) == '0);
+  assign fresh_exists = entry_valid[issue_pointer] & ~entry_started[issue_pointer];
+
+  always_comb begin
+    write_blocked = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (outstanding[entry] && !entry_write[entry] && entry_line[entry] == entry_line[issue_pointer]) begin
+        write_blocked = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    offer_valid = 1'b0;
+    offer_entry = issue_pointer;
+    if (replays != '0) begin
+      offer_valid = 1'b1;
+      for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+        if (replays[entry]) begin
+          offer_entry = INDEX_BITS'(entry);
+        end
+      end
+    end else if ((outstanding & entry_noncacheable) != '0) begin
+      offer_valid = 1'b0;
+    end else if (fresh_exists) begin
+      if (entry_noncacheable[issue_pointer]) begin
+        offer_valid = (outstanding == '0);
+      end else if (entry_write[issue_pointer]) begin
+        offer_valid = ~write_blocked;
+      end else begin
+        offer_valid = 1'b1;
+      end
+    end
+  end
+
+  // The offer is a cycle old, so it is dropped for one cycle after a grant. That is also the rule
+  // that a port is granted at most once every two cycles.
+  logic bypass;
+
+  assign bypass = accept & quiet;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= bypass | (offer_valid & ~grant);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (bypass) begin
+      issue_index <= tail;
+      issue_write <= req_write;
+      issue_noncacheable <= request_noncacheable;
+      issue_line <= req_addr[31:4];
+      issue_word <= req_addr[3:2];
+      issue_wdata <= widen(req_wdata);
+    end else begin
+      issue_index <= offer_entry;
+      issue_write <= entry_write[offer_entry];
+      issue_noncacheable <= entry_noncacheable[offer_entry];
+      issue_line <= entry_line[offer_entry];
+      issue_word <= entry_word[offer_entry];
+      issue_wdata <= widen(entry_wdata[offer_entry]);
+    end
+  end
+
+  assign issue_bank = issue_line[0];
+  assign issue_entry = ENTRY_BITS'(issue_index);
+  assign response_index = response_entry[INDEX_BITS-1:0];
+
+  // ---------------------------------------------------------------------------------------------
+  // response register at the pins
+
+  logic [INDEX_BITS-1:0] next_head;
+  logic                  load_response;
+  logic                  next_done;
+  logic                  arriving;
+  logic [127:0]          next_data;
+  logic                  next_error;
+
+  assign next_head = transfer ? following(head) : head;
+  assign arriving = response_valid & (response_kind == RSP_DATA) & (response_index == next_head);
+  assign next_done = entry_valid[next_head] & entry_done[next_head];
+
+  always_comb begin
+    if (arriving) begin
+      next_data = response_data;
+      next_error = response_error;
+    end else begin
+      next_data = entry_data[next_head];
+      next_error = entry_error[next_head];
+    end
+  end
+
+  assign load_response = (~rsp_valid | transfer) & (next_done | arriving);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+    end else if (load_response) begin
+      rsp_valid <= 1'b1;
+    end else if (transfer) begin
+      rsp_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (load_response) begin
+      rsp_data <= next_data;
+      rsp_error <= next_error;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // entry state
+
+  logic [INDEX_BITS:0] count_next;
+
+  assign count_next = count + (INDEX_BITS + 1)'(accept) - (INDEX_BITS + 1)'(transfer);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_started <= '0;
+      entry_waiting <= '0;
+      entry_done <= '0;
+      head <= '0;
+      tail <= '0;
+      issue_pointer <= '0;
+      count <= '0;
+      req_ready <= 1'b0;
+    end else begin
+      count <= count_next;
+      req_ready <= port_open & (count_next < (INDEX_BITS + 1)'(DEPTH));
+      if (accept) begin
+        entry_valid[tail] <= 1'b1;
+        entry_started[tail] <= 1'b0;
+        entry_waiting[tail] <= 1'b0;
+        entry_done[tail] <= 1'b0;
+        tail <= following(tail);
+      end
+      if (grant) begin
+        entry_started[issue_index] <= 1'b1;
+        entry_waiting[issue_index] <= 1'b0;
+        if (issue_index == issue_pointer && !entry_started[issue_index]) begin
+          issue_pointer <= following(issue_pointer);
+        end
+      end
+      if (response_valid && response_kind == RSP_DATA) begin
+        entry_done[response_index] <= 1'b1;
+      end
+      if (response_valid && response_kind == RSP_REPLAY) begin
+        entry_waiting[response_index] <= 1'b1;
+      end
+      if (transfer) begin
+        entry_valid[head] <= 1'b0;
+        head <= following(head);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (accept) begin
+      entry_write[tail] <= req_write;
+      entry_noncacheable[tail] <= request_noncacheable;
+      entry_line[tail] <= req_addr[31:4];
+      entry_word[tail] <= req_addr[3:2];
+      entry_wdata[tail] <= req_wdata;
+    end
+    if (response_valid && response_kind == RSP_DATA) begin
+      entry_data[response_index] <= response_data;
+      entry_error[response_index] <= response_error;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // status and gate
+
+  assign drained = ~req_ready & quiet;
+  assign gate_enable = req_valid | (count != '0) | (req_ready ^ port_open) | rsp_valid | issue_valid;
+
+  // the low address bits are ignored, and so are entry bits above the queue depth
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]            unused_addr;
+  logic [ENTRY_BITS-1:0] unused_entry;
+  assign unused_addr = req_addr[1:0];
+  assign unused_entry = response_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
