@@ -172,16 +172,15 @@ module slc_arbiter
   assign candidates = (first_choice != '0) ? first_choice : eligible;
 
   always_comb begin
-    logic       found;
-    logic [2:0] client;
+    logic found;
     winner = 3'd0;
     found = 1'b0;
-    client = last_client;
-    for (int step = 0; step < NUM_CLIENTS; step++) begin
-      client = (client == 3'(NUM_CLIENTS - 1)) ? 3'd0 : client + 3'd1;
-      if (candidates[client] && !found) begin
-        winner = client;
-        found = 1'b1;
+    for (int step = 1; step <= NUM_CLIENTS; step++) begin
+      for (int client = 0; client < NUM_CLIENTS; client++) begin
+        if (!found && candidates[client] && (int'(last_client) + step) % NUM_CLIENTS == client) begin
+          winner = 3'(client);
+          found = 1'b1;
+        end
       end
     end
   end
@@ -213,7 +212,7 @@ module slc_arbiter
 
   assign client_wins = |client_grant;
   assign lookup_grant = client_wins;
-  assign lookup_bank = request_bank[winner];
+  assign lookup_bank = |(request_bank & client_grant);
   assign lookup_part = (winner == 3'(CLIENT_PRELOAD)) ? preload_part : running_part;
   assign lookup_part_known = (winner == 3'(CLIENT_PRELOAD)) | part_known;
 
@@ -225,7 +224,7 @@ module slc_arbiter
   always_comb begin
     charge_valid = 1'b1;
     charge_client = winner;
-    charge_bank = request_bank[winner];
+    charge_bank = lookup_bank;
     if (tag_grant[0]) begin
       charge_client = book_tag_client[0];
       charge_bank = 1'b0;
@@ -257,7 +256,7 @@ module slc_arbiter
       if (client_wins) begin
         last_client <= winner;
       end
-      write_tokens <= write_tokens - 4'(client_wins & request_write[winner]) + 4'(wtb_release);
+      write_tokens <= write_tokens - 4'(|(request_write & client_grant)) + 4'(wtb_release);
     end
   end
 
@@ -293,13 +292,24 @@ module slc_arbiter
   assign offset_full = chain_in.addr - REG_BUDGET;
   assign budget_offset = offset_full[5:0];
   assign owned = (chain_in.addr >= REG_BUDGET) && (offset_full < 16'(BUDGETS));
-  assign read_data = {16'd0, budget[budget_offset]};
+  always_comb begin
+    read_data = 32'd0;
+    for (int index = 0; index < BUDGETS; index++) begin
+      if (budget_offset == 6'(index)) begin
+        read_data[15:0] = budget[index];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       budget <= '1;
-    end else if (write_access && owned) begin
-      budget[budget_offset] <= chain_in.data[15:0];
+    end else begin
+      for (int index = 0; index < BUDGETS; index++) begin
+        if (write_access && owned && budget_offset == 6'(index)) begin
+          budget[index] <= chain_in.data[15:0];
+        end
+      end
     end
   end
 

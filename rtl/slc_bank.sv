@@ -428,7 +428,8 @@ module slc_bank
   always_comb begin
     preload_fill_count = 3'd0;
     for (int fill = 0; fill < FILLS; fill++) begin
-      fill_match[fill] = fill_active[fill] & ~fill_noncacheable[fill] & (fill_line[fill][21:1] == back_line[21:1]);
+      fill_match[fill] = fill_active[fill] & ~fill_noncacheable[fill] & ~back_noncacheable
+                       & (fill_line[fill][21:1] == back_line[21:1]);
       fill_install_ready[fill] = fill_active[fill] & fill_data_valid[fill] & ~fill_error_flag[fill]
                                & ~fill_no_install[fill] & fill_has_victim[fill] & fill_tag_written[fill]
                                & ~fill_installed[fill];
