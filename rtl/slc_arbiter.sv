@@ -139,9 +139,12 @@ module slc_arbiter
     return client * NUM_BANKS * NUM_PARTS + bank * NUM_PARTS + part;
   endfunction
 
+  // live_left holds live != 0 as a flop, so that the grant does not wait for a 16-bit compare
+  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0] live_left;
+
   always_comb begin
     for (int client = 0; client < NUM_CLIENTS; client++) begin
-      in_budget[client] = ~part_known | (live[client][request_bank[client]] != 16'd0);
+      in_budget[client] = ~part_known | live_left[client][request_bank[client]];
     end
   end
 
@@ -263,14 +266,17 @@ module slc_arbiter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live <= '1;
+      live_left <= '1;
     end else begin
       for (int client = 0; client < NUM_CLIENTS; client++) begin
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
           if (tick || period_boundary) begin
             live[client][bank] <= budget[budget_index(client, bank, 0) + int'(running_part)];
+            live_left[client][bank] <= (budget[budget_index(client, bank, 0) + int'(running_part)] != 16'd0);
           end else if (charge_valid && charge_client == 3'(client) && charge_bank == bank[0]
-                       && live[client][bank] != 16'd0) begin
+                       && live_left[client][bank]) begin
             live[client][bank] <= live[client][bank] - 16'd1;
+            live_left[client][bank] <= (live[client][bank] != 16'd1);
           end
         end
       end

@@ -413,6 +413,7 @@ module slc_bank
   logic [FILLS-1:0]                 fill_data_valid;
   logic [FILLS-1:0]                 fill_error_flag;
   logic [FILLS-1:0][127:0]          fill_line_data;
+  logic [FILLS-1:0][3:0][6:0]       fill_line_check;
   logic [FILLS-1:0]                 fill_response_booked;
   logic [FILLS-1:0]                 fill_response_done;
   logic [FILLS-1:0]                 fill_installed;
@@ -779,9 +780,22 @@ module slc_bank
     end
   end
 
+  // A booked fill response borrows the capture register in its slot, which no lookup uses, so the
+  // line leaves through the same check as a hit and the register keeps a 2:1 select in front.
+  logic [1:0]   staged_fill;
+  logic         fill_staging;
+  logic [127:0] staged_line;
+  logic [3:0][6:0] staged_check;
+
+  assign staged_line = fill_line_data[staged_fill];
+  assign staged_check = fill_line_check[staged_fill];
+
   always_ff @(posedge gated_clk) begin
     if (read_captured) begin
       captured <= data_dout1;
+    end else if (fill_staging) begin
+      captured <= {{1'b0, staged_check[3], 1'b0, staged_check[2], 1'b0, staged_check[1], 1'b0, staged_check[0]},
+                   staged_line};
     end
   end
 
@@ -812,7 +826,14 @@ module slc_bank
   assign read_hit_out = out_valid & out_read;
   assign double_error = read_hit_out & (|word_uncorrected);
   assign single_error = read_hit_out & (|word_corrected) & ~(|word_uncorrected);
-  assign ecc_events_out = {double_error, single_error};
+  // registered, so that the other bank's clock gate sees a flop
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ecc_events_out <= 2'd0;
+    end else begin
+      ecc_events_out <= {double_error, single_error};
+    end
+  end
 
   // booked memory responses, six cycles after their slot
   logic [RESPONSE_DELAY-1:0]      delay_valid;
@@ -832,8 +853,12 @@ module slc_bank
   end
 
   logic [1:0] delivered_fill;
+  logic       delivering;
 
   assign delivered_fill = delay_fill[RESPONSE_DELAY-1];
+  assign delivering = delay_valid[RESPONSE_DELAY-1];
+  assign staged_fill = delay_fill[RESPONSE_DELAY-2];
+  assign fill_staging = delay_valid[RESPONSE_DELAY-2];
 
   // response bus
   always_comb begin
@@ -843,13 +868,13 @@ module slc_bank
     response_kind = out_kind;
     response_error = 1'b0;
     response_data = '0;
-    if (delay_valid[RESPONSE_DELAY-1]) begin
+    if (delivering) begin
       response_valid = 1'b1;
       response_client = fill_client[delivered_fill];
       response_entry = fill_entry[delivered_fill];
       response_kind = RSP_DATA;
       response_error = fill_error_flag[delivered_fill];
-      response_data = fill_line_data[delivered_fill];
+      response_data = corrected_line;
     end else if (out_valid) begin
       if (out_client == 3'(CLIENT_PRELOAD)) begin
         response_valid = 1'b1;
@@ -858,7 +883,8 @@ module slc_bank
       end
       if (double_error) begin
         response_kind = RSP_REPLAY;
-      end else if (read_hit_out) begin
+      end
+      if (read_hit_out) begin
         response_data = corrected_line;
       end
     end
@@ -1033,13 +1059,15 @@ module slc_bank
   assign inject_out = (BANK == 0 && !(write_from_fill | write_from_queue)) ? inject_mode : 2'd0;
   assign inject_taken = (BANK != 0) & inject_use;
 
-  // line and word encoders
+  // The check bits of a fill are made as the line arrives, so the write port only selects.
   logic [127:0]     write_fill_line;
   logic [3:0][6:0]  fill_checks;
+  logic [3:0][6:0]  arriving_checks;
   logic [31:0]      queue_head_data;
   logic [1:0]       queue_head_word;
 
   assign write_fill_line = fill_line_data[write_fill];
+  assign fill_checks = fill_line_check[write_fill];
   assign queue_head_data = queue_data[queue_head];
   assign queue_head_word = queue_word[queue_head];
 
@@ -1051,9 +1079,9 @@ module slc_bank
     /* verilator lint_on UNUSEDSIGNAL */
 
     slc_ecc u_ecc (
-      .data_in     (write_fill_line[32 * word +: 32]),
+      .data_in     (fill_data[32 * word +: 32]),
       .check_in    (7'd0),
-      .check_out   (fill_checks[word]),
+      .check_out   (arriving_checks[word]),
       .data_out    (unused_data),
       .corrected   (unused_corrected),
       .uncorrected (unused_uncorrected)
@@ -1182,7 +1210,7 @@ module slc_bank
         if (response_grant && book_response_fill == 2'(fill)) begin
           fill_response_booked[fill] <= 1'b1;
         end
-        if (delay_valid[RESPONSE_DELAY-1] && delivered_fill == 2'(fill)) begin
+        if (delivering && delivered_fill == 2'(fill)) begin
           fill_response_done[fill] <= 1'b1;
         end
         if (write_from_fill && write_fill == 2'(fill)) begin
@@ -1230,7 +1258,7 @@ module slc_bank
         queue_valid[queue_head] <= 1'b0;
         queue_head <= queue_head + 1'b1;
       end
-      queue_count <= queue_count + $bits(queue_count)'(decide & push_queue) - $bits(queue_count)'(write_from_queue);
+      queue_count <= queue_count_next;
 
       // invalidations, one tag word per booked slot
       if (decide && push_inval) begin
@@ -1243,8 +1271,7 @@ module slc_bank
           inval_head <= inval_head + 1'b1;
         end
       end
-      inval_count <= inval_count + $bits(inval_count)'(decide & push_inval)
-                   - $bits(inval_count)'(tag_grant_inval & (inval_head_left == '0));
+      inval_count <= inval_count_next;
 
       // A second double error while one waits keeps only its replay, which meets the error again.
       if (tag_grant_dbe) begin
@@ -1265,6 +1292,7 @@ module slc_bank
       end
       if (fill_valid && fill_index == 2'(fill)) begin
         fill_line_data[fill] <= fill_data;
+        fill_line_check[fill] <= arriving_checks;
       end
     end
     if (decide && push_queue) begin
@@ -1329,13 +1357,38 @@ module slc_bank
   // ---------------------------------------------------------------------------------------------
   // grant conditions and status
 
-  logic [2:0] lookups_ahead;
-  logic [2:0] writes_ahead;
+  // Both conditions are registered from the next state, so that the arbiter starts from flops. A
+  // lookup in flight may still add one invalidation or one word write when it compares.
+  logic       front_next;
+  logic       back_next;
+  logic       front_write_next;
+  logic       back_write_next;
+  logic [$clog2(INVALS):0] inval_count_next;
+  logic [$clog2(QUEUE):0]  queue_count_next;
+  logic [3:0] lookups_next;
+  logic [3:0] writes_next;
 
-  assign lookups_ahead = 3'(front_valid) + 3'(back_valid);
-  assign writes_ahead = 3'(front_valid & front_write) + 3'(back_valid & back_write);
-  assign client_ok = (3'(inval_count) + lookups_ahead) < 3'(INVALS);
-  assign write_ok = (3'(queue_count) + writes_ahead) < 3'(QUEUE);
+  assign front_next = lookup_valid | (front_valid & ~front_phase);
+  assign back_next = (front_valid & front_phase) | (back_valid & ~back_phase);
+  assign front_write_next = lookup_valid ? lookup_write : (front_valid & ~front_phase & front_write);
+  assign back_write_next = (front_valid & front_phase) ? front_write : (back_valid & ~back_phase & back_write);
+  assign inval_count_next = inval_count + $bits(inval_count)'(decide & push_inval)
+                          - $bits(inval_count)'(tag_grant_inval & (inval_head_left == '0));
+  assign queue_count_next = queue_count + $bits(queue_count)'(decide & push_queue) - $bits(queue_count)'(write_from_queue);
+  assign lookups_next = 4'(front_next) + 4'(back_next) + 4'(decide);
+  assign writes_next = 4'(front_write_next) + 4'(back_write_next) + 4'(decide & back_write);
+
+  // The lookup at its compare counts as one that may add an entry, and entries that leave in this
+  // cycle are not counted, so the compare's own decision stays out of these paths.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      client_ok <= 1'b1;
+      write_ok <= 1'b1;
+    end else begin
+      client_ok <= (4'(inval_count) + lookups_next) < 4'(INVALS);
+      write_ok <= (4'(queue_count) + writes_next) < 4'(QUEUE);
+    end
+  end
 
   logic preload_installed_pulse;
 
@@ -1355,7 +1408,7 @@ module slc_bank
   assign busy = front_valid | back_valid | post_valid | out_valid | (|fill_active) | (queue_count != '0)
               | (inval_count != '0) | dbe_valid | tag_cmd_table | tag_recent_valid | tag0_enable | tag1_enable
               | write_cmd_valid | read_captured | (|delay_valid) | book_tag_valid | book_response_valid
-              | read_valid | preload_installed_pulse | chain_busy;
+              | read_valid | preload_installed_pulse | chain_busy | (|ecc_events_out);
   assign idle = ~(front_valid | back_valid | post_valid | out_valid | (|fill_active) | (queue_count != '0)
               | (inval_count != '0) | dbe_valid | tag_cmd_table | write_cmd_valid | (|delay_valid));
 
@@ -1373,8 +1426,8 @@ module slc_bank
 
   assign access = chain_in.valid;
   assign write_access = chain_in.valid & chain_in.write;
-  assign count_corrected = single_error | ecc_events_in[0];
-  assign count_uncorrected = double_error | ecc_events_in[1];
+  assign count_corrected = ecc_events_out[0] | ecc_events_in[0];
+  assign count_uncorrected = ecc_events_out[1] | ecc_events_in[1];
 
   always_comb begin
     owned = 1'b0;

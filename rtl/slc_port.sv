@@ -150,21 +150,18 @@ module slc_port
   end
 
   // The offer is a cycle old, so it is dropped for one cycle after a grant. That is also the rule
-  // that a port is granted at most once every two cycles.
-  logic bypass;
-
-  assign bypass = accept & quiet;
-
+  // that a port is granted at most once every two cycles. A quiet port loads the pins into the
+  // offer register in every cycle, so req_valid, which arrives late, only sets the valid bit.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= bypass | (offer_valid & ~grant);
+      issue_valid <= (accept & quiet) | (offer_valid & ~grant);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (bypass) begin
+    if (quiet) begin
       issue_index <= tail;
       issue_write <= req_write;
       issue_noncacheable <= request_noncacheable;
@@ -188,41 +185,61 @@ module slc_port
   // ---------------------------------------------------------------------------------------------
   // response register at the pins
 
-  logic [INDEX_BITS-1:0] next_head;
-  logic                  load_response;
-  logic                  next_done;
+  logic [INDEX_BITS-1:0] head_after;
+  logic                  arriving_head;
+  logic                  arriving_after;
   logic                  arriving;
+  logic                  arriving_data;
+  logic                  head_done;
+  logic                  after_done;
+  logic                  next_done;
+  logic                  register_free;
+  logic [127:0]          head_data;
+  logic [127:0]          after_data;
+  logic                  head_error;
+  logic                  after_error;
   logic [127:0]          next_data;
   logic                  next_error;
 
-  assign next_head = transfer ? following(head) : head;
-  assign arriving = response_valid & (response_kind == RSP_DATA) & (response_index == next_head);
-  assign next_done = entry_valid[next_head] & entry_done[next_head];
+  // Both candidates for the next register value, the head entry and the one after it, are
+  // selected from flops, so that rsp_ready, which arrives late, only picks between two.
+  assign head_after = following(head);
+  assign head_done = entry_valid[head] & entry_done[head];
+  assign after_done = entry_valid[head_after] & entry_done[head_after];
+  assign head_data = entry_data[head];
+  assign after_data = entry_data[head_after];
+  assign head_error = entry_error[head];
+  assign after_error = entry_error[head_after];
+  assign arriving_head = response_valid & (response_index == head);
+  assign arriving_after = response_valid & (response_index == head_after);
+
+  // The response kind comes late, out of the double-error check, so it steers only the valid bit.
+  // The data register takes whatever arrives for the next entry, and a replay leaves it invalid.
+  assign next_done = transfer ? after_done : head_done;
+  assign arriving = transfer ? arriving_after : arriving_head;
+  assign arriving_data = arriving & (response_kind == RSP_DATA);
+  assign register_free = ~rsp_valid | transfer;
 
   always_comb begin
-    if (arriving) begin
-      next_data = response_data;
-      next_error = response_error;
+    if (transfer) begin
+      next_data = after_done ? after_data : response_data;
+      next_error = after_done ? after_error : response_error;
     end else begin
-      next_data = entry_data[next_head];
-      next_error = entry_error[next_head];
+      next_data = head_done ? head_data : response_data;
+      next_error = head_done ? head_error : response_error;
     end
   end
-
-  assign load_response = (~rsp_valid | transfer) & (next_done | arriving);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
-    end else if (load_response) begin
-      rsp_valid <= 1'b1;
-    end else if (transfer) begin
-      rsp_valid <= 1'b0;
+    end else if (register_free) begin
+      rsp_valid <= next_done | arriving_data;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (load_response) begin
+    if (register_free && (next_done || arriving)) begin
       rsp_data <= next_data;
       rsp_error <= next_error;
     end
@@ -271,7 +288,7 @@ module slc_port
       end
       if (transfer) begin
         entry_valid[head] <= 1'b0;
-        head <= following(head);
+        head <= head_after;
       end
     end
   end
@@ -284,7 +301,7 @@ module slc_port
       entry_word[tail] <= req_addr[3:2];
       entry_wdata[tail] <= req_wdata;
     end
-    if (response_valid && response_kind == RSP_DATA) begin
+    if (response_valid) begin
       entry_data[response_index] <= response_data;
       entry_error[response_index] <= response_error;
     end

@@ -117,8 +117,22 @@ module slc_preload
   assign word_start = table_word[21:0];
   assign last_index = (index == '1);
   assign settled = ~outstanding & (fills_busy == '0);
-  assign take_outcome = response_valid & outstanding;
-  assign replay = take_outcome & (response_kind == RSP_REPLAY);
+  // the lookup outcome is registered before use, since it leaves the bank late in its cycle
+  logic       outcome_valid;
+  logic [1:0] outcome_kind;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outcome_valid <= 1'b0;
+      outcome_kind <= RSP_DATA;
+    end else begin
+      outcome_valid <= response_valid;
+      outcome_kind <= response_kind;
+    end
+  end
+
+  assign take_outcome = outcome_valid & outstanding;
+  assign replay = take_outcome & (outcome_kind == RSP_REPLAY);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,7 +264,7 @@ module slc_preload
   logic [15:0] found;
   logic [15:0] added;
 
-  assign found = 16'(take_outcome & (response_kind == RSP_DATA)) + 16'(installed[0]) + 16'(installed[1]);
+  assign found = 16'(take_outcome & (outcome_kind == RSP_DATA)) + 16'(installed[0]) + 16'(installed[1]);
   assign added = (state == SUM && word_valid && word_length != 8'd0) ? 16'(word_length) : 16'd0;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -351,6 +365,6 @@ module slc_preload
   assign chain_out = '{valid: stage_valid, write: stage_write, addr: stage_addr, data: stage_data, ack: stage_ack};
 
   assign gate_enable = busy | tick | access | stage_valid | (table_phase != 2'd0) | ring_enable | outstanding
-                     | (installed != '0) | walk_read | read_wait | word_valid | mark_clear;
+                     | (installed != '0) | walk_read | read_wait | word_valid | mark_clear | outcome_valid;
 
 endmodule
