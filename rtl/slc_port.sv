@@ -233,15 +233,18 @@ module slc_port
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
+      rsp_error <= 1'b0;
     end else if (register_free) begin
       rsp_valid <= next_done | arriving_data;
+      if (next_done || arriving) begin
+        rsp_error <= next_error;
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (register_free && (next_done || arriving)) begin
       rsp_data <= next_data;
-      rsp_error <= next_error;
     end
   end
 
