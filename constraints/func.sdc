@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] slc_common.sdc]
 
 # The flow sets SLC_SCAN_FREE=1 and leaves scan_en and scan_mode free, so that the shift
 # paths are timed at this period and get hold repair along with the functional ones.
-set scan_free [expr {[info exists ::env(SLC_SCAN_FREE)] && $::env(SLC_SCAN_FREE)}]
-if {!$scan_free} {
+if {![info exists ::env(SLC_SCAN_FREE)] || !$::env(SLC_SCAN_FREE)} {
+  # Functional mode holds the scan enable and the test mode low.
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
 }
@@ -58,20 +58,14 @@ set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
 set_output_delay {*}$ring_outside -max 16.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
-# scan ports
-if {$scan_free} {
-  # Under the flow the scan ports get short budgets, so that the first and last flop of
-  # every chain are placed and hold-repaired for the shift mode's zero minimum delays.
-  set_input_delay {*}$clk_outside -max 2.0 [get_ports $clk_scan_in]
-  set_input_delay {*}$clk_outside -min 0.0 [get_ports $clk_scan_in]
-  set_output_delay {*}$clk_outside -max 2.0 [get_ports $clk_scan_out]
-  set_output_delay {*}$clk_outside -min 0.0 [get_ports $clk_scan_out]
-  set_input_delay {*}$ring_outside -max 2.0 [get_ports $ring_scan_in]
-  set_input_delay {*}$ring_outside -min 0.0 [get_ports $ring_scan_in]
-  set_output_delay {*}$ring_outside -max 2.0 [get_ports $ring_scan_out]
-  set_output_delay {*}$ring_outside -min 0.0 [get_ports $ring_scan_out]
-} else {
-  # The scan outputs carry the last flop of each chain and are read by the tester in shift
-  # mode only, so nothing samples them in this mode.
-  set_false_path -to [get_ports scan_out*]
-}
+# Scan ports idle in this mode. They get short budgets so that the first and last flop of
+# every chain sit near their pins, and the flow repairs hold there for the shift mode's
+# zero minimum delays.
+set_input_delay {*}$clk_outside -max 2.0 [get_ports $clk_scan_in]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports $clk_scan_in]
+set_output_delay {*}$clk_outside -max 2.0 [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports $clk_scan_out]
+set_input_delay {*}$ring_outside -max 2.0 [get_ports $ring_scan_in]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports $ring_scan_in]
+set_output_delay {*}$ring_outside -max 2.0 [get_ports $ring_scan_out]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports $ring_scan_out]
