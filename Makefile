@@ -7,6 +7,7 @@ BUILD := build/slc
 DESIGN_JSON ?= design.json
 THREADS := 4
 PICTURE := openroad -no_init -exit
+DENSITY_MAPS := openroad -gui -no_init
 export BUILD_DIR := $(BUILD)
 
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
@@ -15,7 +16,7 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(BUILD)/lib/$(macro).lib)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan place picture flow-ci clean-slc FORCE
+.PHONY: synth floorplan place picture check-floorplan flow-ci clean-slc FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -74,9 +75,25 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 floorplan: $(BUILD)/pins.odb
 place: $(BUILD)/detail_place.odb
 
-# pictures of the placed layout, and the density maps
+# pictures of the placed layout, the density maps and the trial route's congestion
 picture: $(BUILD)/detail_place.odb
+	@mkdir -p $(BUILD)/logs $(BUILD)/maps
 	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || (tail -20 $(BUILD)/logs/picture.log; exit 1)
+	QT_QPA_PLATFORM=offscreen $(DENSITY_MAPS) flow/density_maps.tcl > $(BUILD)/logs/density_maps.log 2>&1 || (tail -20 $(BUILD)/logs/density_maps.log; exit 1)
+	$(ROUTER) flow/congestion.tcl > $(BUILD)/logs/congestion.log 2>&1 || (tail -20 $(BUILD)/logs/congestion.log; exit 1)
+	python3 flow/density_maps.py $(BUILD)/maps > $(BUILD)/maps/regions.txt
+	@cat $(BUILD)/maps/regions.txt
+
+# the placed design against the floorplan and scan targets
+check-floorplan: $(BUILD)/detail_place.odb
+	$(ROUTER) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) |^check_floorplan' $(BUILD)/logs/check_floorplan.log; exit $$status
+
+# The flow as far as it goes, then the floorplan check and the early sign-off checks of
+# both modes on the placed DEF.
+flow-ci: place
+	$(MAKE) check-floorplan
+	signoff run signoff/slc.toml --early $(BUILD)/placed.def --out build/signoff/early
 
 clean-slc:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.stamp $(BUILD)/*.def

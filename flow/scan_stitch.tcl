@@ -93,8 +93,9 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 lappend chains [expand [u_turn [dict get $flops ring_clk]]]
 
 # Wire each chain from its scan_in port through the flops' SCD pins to its scan_out port,
-# which loses the constant that drove it.
-set report [open $build_dir/reports/scan_chains.txt w]
+# which loses the constant that drove it. The chain list goes to the scan shift check.
+proc quoted {text} { string cat \" [string map {\\[ [ \\] ] \" \\\"} $text] \" }
+set entries {}
 set index 0
 foreach chain $chains {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -123,9 +124,15 @@ foreach chain $chains {
     if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
   }
   $port connect $net
-  puts $report "chain $index [llength $chain] [lmap inst $chain { $inst getName }]"
+  set clock [expr {$index < $clk_chains ? "clk" : "ring_clk"}]
+  set name [expr {$index < $clk_chains ? "clk_$index" : "ring_clk_0"}]
+  lappend entries "    {\"name\": \"$name\", \"clock\": \"$clock\", \"scan_in\": \"scan_in\[$index\]\",\
+\"scan_out\": \"scan_out\[$index\]\", \"length\": [llength $chain], \"inverting\": false,\
+\"flops\": \[[join [lmap inst $chain { quoted [$inst getName] }] {, }]\]}"
   incr index
 }
+set report [open $build_dir/reports/scan_chains.json w]
+puts $report "{\"chains\": \[\n[join $entries ",\n"]\n\]}"
 close $report
 puts "scan chains: [lmap chain $chains { llength $chain }]"
 

@@ -1,0 +1,23 @@
+# A placed database with faults that check_floorplan must find: a data macro turned back
+# to R0, a core 1 pin moved west of core 0, a scan chain cut, a macro supply pin left open.
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_db $build_dir/detail_place.odb
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $data_master} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setPlacementStatus FIRM
+    [$inst findITerm vccd1] disconnect
+    break
+  }
+}
+place_pin -pin_name core1_req_valid -layer met2 -location {100 2130} -force_to_die_boundary
+foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SCD"} { $iterm disconnect }
+}
+write_db $build_dir/bad_floorplan.odb
