@@ -468,6 +468,9 @@ module slc_bank
   logic [$clog2(INVALS)-1:0]        inval_tail;
   logic [$clog2(INVALS):0]          inval_count;
 
+  logic [$clog2(QUEUE):0]           queue_count_next;
+  logic [$clog2(INVALS):0]          inval_count_next;
+
   logic       dbe_valid;
   logic [5:0] dbe_set;
   logic [2:0] dbe_way;
@@ -1363,8 +1366,6 @@ module slc_bank
   logic       back_next;
   logic       front_write_next;
   logic       back_write_next;
-  logic [$clog2(INVALS):0] inval_count_next;
-  logic [$clog2(QUEUE):0]  queue_count_next;
   logic [3:0] lookups_next;
   logic [3:0] writes_next;
 
