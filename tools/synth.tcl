@@ -26,12 +26,16 @@ foreach line [split [read $list] "\n"] {
   if {[string trim $line] ne ""} { lappend files [string trim $line] }
 }
 close $list
+
+# Modules stay as groups of cells, with logic optimised across their borders, so that
+# every cell carries its unit's name for the floorplan's regions and the cell counts.
+set_keep_hierarchy -all -across
 read_rtl -top $top {*}$files
 
 read_sdc -read_dir /opt/signoff $sdc
 synthesize
 
-write_netlist $netlist
+write_netlist -flat -paths $netlist
 file mkdir $reports
 report_results
 report_cell_usage > $reports/cells.txt
