@@ -1,0 +1,37 @@
+# Testbench runs in Poppy, four-state, one run a call:
+#   make -f tools/sim.mk sim-bench SIM_TEST=workload SIM_SEED=1
+
+SIM_TEST ?= workload
+SIM_SEED ?= 1
+SIM_PERIOD ?= 10
+SIM_THREADS ?= 2
+SIM_RUNS := workload idle reset_core reset_ring partition budget preload ecc axi_error registers region ordering
+
+SIM_DIR := build/tb/sim
+SIM_KIT := $(PDK_ROOT)/sky130A/libs.ref
+SIM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SIM_BENCH := tb/slc_tb_pkg.sv tb/slc_ref_model.sv tb/slc_port_driver.sv tb/slc_axi_memory.sv \
+	tb/slc_ring_driver.sv tb/slc_timer_driver.sv tb/slc_tb.sv
+
+.PHONY: sim-bench sim-bench-all
+
+# The kit's SRAM models print every access, so the run takes a quiet copy of them.
+$(SIM_DIR)/%.v: $(SIM_KIT)/sky130_sram_macros/verilog/%.v
+	@mkdir -p $(dir $@)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+$(SIM_DIR)/files.f: design.json $(SIM_BENCH) $(foreach macro,$(SIM_MACROS),$(SIM_DIR)/$(macro).v)
+	@mkdir -p $(dir $@)
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(SIM_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+	  $(SIM_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(foreach macro,$(SIM_MACROS),$(SIM_DIR)/$(macro).v) > $@
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" >> $@
+	printf '%s\n' $(SIM_BENCH) >> $@
+
+sim-bench: $(SIM_DIR)/files.f
+	poppy sim -f $< --top slc_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) +test=$(SIM_TEST) +period_ns=$(SIM_PERIOD)
+
+sim-bench-all: $(SIM_DIR)/files.f
+	@for run in $(SIM_RUNS); do \
+	  poppy sim -f $< --top slc_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) +test=$$run +period_ns=$(SIM_PERIOD) \
+	    > $(SIM_DIR)/$$run.log 2>&1 && echo "$$run passed" || { echo "$$run failed, see $(SIM_DIR)/$$run.log"; failed=1; }; \
+	done; test -z "$$failed"
