@@ -41,6 +41,7 @@ module slc_axi_memory (
 
   import slc_pkg::*;
   import slc_tb_pkg::*;
+  import slc_ref_model::*;
 
   typedef struct {
     bit [3:0] id;

@@ -20,6 +20,7 @@ module slc_port_driver #(
 
   import slc_pkg::*;
   import slc_tb_pkg::*;
+  import slc_ref_model::*;
 
   slc_request current;
   int idle_cycles;

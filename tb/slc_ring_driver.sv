@@ -14,6 +14,7 @@ module slc_ring_driver (
 
   import slc_pkg::*;
   import slc_tb_pkg::*;
+  import slc_ref_model::*;
 
   ring_frame sending;
   int send_index;

@@ -5,6 +5,7 @@ module slc_tb;
 
   import slc_pkg::*;
   import slc_tb_pkg::*;
+  import slc_ref_model::*;
 
   // clocks and resets
   real period_ns = 10.0;
@@ -1698,7 +1699,10 @@ module slc_tb;
       if (polls >= 60) fail("DR-07: the flag write never became visible");
       do_read(2, d, r);
       wait_request(miss);
-      expect_read(3, d, 1, "DR-07: the next read of a line whose fill a write cancelled fetches it again");
+      if (fetches(d) - earlier != 2)
+        fail($sformatf("DR-07: line %08h was fetched %0d times by the cancelled fill and the next read, expected 2", d,
+                       fetches(d) - earlier));
+      expect_read(3, d, 0, "DR-07: the read after the refetch hits");
     end
 
     // R2-1: a write cancels a fill whose victim held another line

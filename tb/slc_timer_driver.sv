@@ -11,6 +11,7 @@ module slc_timer_driver (
 
   import slc_pkg::*;
   import slc_tb_pkg::*;
+  import slc_ref_model::*;
 
   int left;
   bit tick_next;
