@@ -346,4 +346,14 @@ module slc_arbiter
 
   assign chain_out = '{valid: stage_valid, write: stage_write, addr: stage_addr, data: stage_data, ack: stage_ack};
 
+  // one operation a cycle, and a bank at most every other cycle
+  logic [NUM_CLIENTS+2*NUM_BANKS:0] slot_taken;
+
+  assign slot_taken = {client_grant, tag_grant, response_grant, wtb_response_grant};
+
+  always_ff @(posedge clk) begin
+    a_one_slot: assert ((slot_taken & (slot_taken - 1'b1)) == '0);
+    a_bank_spacing: assert (!(bank_taken[0] && (tag_grant[0] || (client_wins && !lookup_bank))));
+  end
+
 endmodule

@@ -265,4 +265,19 @@ module slc_axi_master
   assign unused_inputs = {axi_bid, axi_rid[3], axi_rlast};
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // a valid channel keeps its payload until it is taken
+  logic        aw_waiting;
+  logic        ar_waiting;
+  logic [31:0] aw_address_seen;
+  logic [31:0] ar_address_seen;
+
+  always_ff @(posedge clk) begin
+    aw_waiting <= axi_awvalid & ~axi_awready;
+    ar_waiting <= axi_arvalid & ~axi_arready;
+    aw_address_seen <= axi_awaddr;
+    ar_address_seen <= axi_araddr;
+    a_aw_hold: assert (!aw_waiting || (axi_awvalid && axi_awaddr == aw_address_seen));
+    a_ar_hold: assert (!ar_waiting || (axi_arvalid && axi_araddr == ar_address_seen));
+  end
+
 endmodule

@@ -1496,4 +1496,11 @@ module slc_bank
   assign chain_busy = stage_valid;
   assign chain_out = '{valid: stage_valid, write: stage_write, addr: stage_addr, data: stage_data, ack: stage_ack};
 
+  // a data row is never read for a hit while it is written, and a write is never replayed
+  always_ff @(posedge gated_clk) begin
+    a_row_collision: assert (!(decide && decide_read_data && write_cmd_valid
+                              && write_cmd_set == back_set && write_cmd_way == read_way));
+    a_write_not_replayed: assert (!(decide && back_write && decide_kind == RSP_REPLAY));
+  end
+
 endmodule

@@ -103,4 +103,13 @@ module slc_xbar
     end
   end
 
+  // the response bus has one source at a time
+  logic [NUM_BANKS:0] sources;
+
+  assign sources = {bank_valid, wtb_valid};
+
+  always_comb begin
+    a_one_source: assert ((sources & (sources - 1'b1)) == '0);
+  end
+
 endmodule
