@@ -79,8 +79,12 @@ module slc_axi_master
   output reg_chain_t                           chain_out
 );
 
-  localparam logic [3:0] CACHE_NORMAL = 4'b0011;
-  localparam logic [3:0] CACHE_DEVICE = 4'b0000;
+  // cache is 4'b0011 for the cacheable region and 4'b0000 outside it, so one flop holds it
+  logic aw_normal;
+  logic ar_normal;
+  logic [27:0] aw_line;
+  logic [27:0] ar_line;
+  logic [2:0]  ar_fill_id;
 
   // fixed burst shape: one beat of 16 bytes
   assign axi_awid = 4'd0;
@@ -93,6 +97,11 @@ module slc_axi_master
   assign axi_arsize = 3'b100;
   assign axi_arburst = 2'b01;
   assign axi_arprot = 3'b000;
+  assign axi_awaddr = {aw_line, 4'd0};
+  assign axi_araddr = {ar_line, 4'd0};
+  assign axi_awcache = {2'b00, aw_normal, aw_normal};
+  assign axi_arcache = {2'b00, ar_normal, ar_normal};
+  assign axi_arid = {1'b0, ar_fill_id};
 
   // ---------------------------------------------------------------------------------------------
   // write channels
@@ -118,8 +127,8 @@ module slc_axi_master
 
   always_ff @(posedge clk) begin
     if (send_take) begin
-      axi_awaddr <= {send_line, 4'd0};
-      axi_awcache <= send_noncacheable ? CACHE_DEVICE : CACHE_NORMAL;
+      aw_line <= send_line;
+      aw_normal <= ~send_noncacheable;
       axi_wdata <= send_data;
       axi_wstrb <= send_strobe;
     end
@@ -165,9 +174,9 @@ module slc_axi_master
 
   always_ff @(posedge clk) begin
     if (read_take) begin
-      axi_arid <= {1'b0, read_bank, read_fill[read_bank]};
-      axi_araddr <= {read_line[read_bank], 4'd0};
-      axi_arcache <= read_noncacheable[read_bank] ? CACHE_DEVICE : CACHE_NORMAL;
+      ar_fill_id <= {read_bank, read_fill[read_bank]};
+      ar_line <= read_line[read_bank];
+      ar_normal <= ~read_noncacheable[read_bank];
     end
   end
 
@@ -268,16 +277,16 @@ module slc_axi_master
   // a valid channel keeps its payload until it is taken
   logic        aw_waiting;
   logic        ar_waiting;
-  logic [31:0] aw_address_seen;
-  logic [31:0] ar_address_seen;
+  logic [27:0] aw_address_seen;
+  logic [27:0] ar_address_seen;
 
   always_ff @(posedge clk) begin
     aw_waiting <= axi_awvalid & ~axi_awready;
     ar_waiting <= axi_arvalid & ~axi_arready;
-    aw_address_seen <= axi_awaddr;
-    ar_address_seen <= axi_araddr;
-    a_aw_hold: assert (!aw_waiting || (axi_awvalid && axi_awaddr == aw_address_seen));
-    a_ar_hold: assert (!ar_waiting || (axi_arvalid && axi_araddr == ar_address_seen));
+    aw_address_seen <= aw_line;
+    ar_address_seen <= ar_line;
+    a_aw_hold: assert (!aw_waiting || (axi_awvalid && aw_line == aw_address_seen));
+    a_ar_hold: assert (!ar_waiting || (axi_arvalid && ar_line == ar_address_seen));
   end
 
 endmodule

@@ -241,7 +241,7 @@ module slc_bank
   logic [3:0]  tag0_mask;
   logic [31:0] tag0_din;
   logic        tag1_enable;
-  logic [7:0]  tag1_addr;
+  logic [6:0]  tag1_row;
   logic [31:0] tag0_dout;
   logic [31:0] tag1_dout;
 
@@ -255,7 +255,7 @@ module slc_bank
     .dout0  (tag0_dout),
     .clk1   (gated_clk),
     .csb1   (~tag1_enable),
-    .addr1  (tag1_addr),
+    .addr1  ({tag1_row, 1'b1}),
     .dout1  (tag1_dout)
   );
 
@@ -309,10 +309,10 @@ module slc_bank
   always_ff @(posedge gated_clk) begin
     if (lookup_valid) begin
       tag0_addr <= {lookup_line[6:1], 2'd0};
-      tag1_addr <= {lookup_line[6:1], 2'd1};
+      tag1_row <= {lookup_line[6:1], 1'b0};
     end else if (front_valid && !front_phase) begin
       tag0_addr <= {front_line[6:1], 2'd2};
-      tag1_addr <= {front_line[6:1], 2'd3};
+      tag1_row <= {front_line[6:1], 1'b1};
     end else if (tag_grant) begin
       tag0_addr <= book_tag_addr;
     end else if (sweep_valid) begin
@@ -480,10 +480,10 @@ module slc_bank
   logic        write_cmd_valid;
   logic [5:0]  write_cmd_set;
   logic [2:0]  write_cmd_way;
-  logic [4:0]  write_cmd_select;
+  logic [3:0]  write_cmd_select;
   logic [3:0]  write_cmd_lanes;
   logic [127:0] write_cmd_data;
-  logic [31:0] write_cmd_check;
+  logic [3:0][6:0] write_cmd_check;
 
   // ---------------------------------------------------------------------------------------------
   // pending-update table, seen from the compare
@@ -691,18 +691,23 @@ module slc_bank
   for (genvar macro = 0; macro < 5; macro++) begin : g_data
     logic [31:0] write_word;
     logic [3:0]  write_mask;
+    logic        write_select;
 
+    // the check macro is written with every word or line, lane i holding the bits of word i
     if (macro < 4) begin : g_word
       assign write_word = write_cmd_data[32 * macro +: 32];
       assign write_mask = 4'hF;
+      assign write_select = write_cmd_select[macro];
     end else begin : g_check
-      assign write_word = write_cmd_check;
+      assign write_word = {1'b0, write_cmd_check[3], 1'b0, write_cmd_check[2], 1'b0, write_cmd_check[1],
+                           1'b0, write_cmd_check[0]};
       assign write_mask = write_cmd_lanes;
+      assign write_select = 1'b1;
     end
 
     slc_sram_512x32 u_data (
       .clk0   (gated_clk),
-      .csb0   (~(write_cmd_valid & write_cmd_select[macro])),
+      .csb0   (~(write_cmd_valid & write_select)),
       .web0   (1'b0),
       .wmask0 (write_mask),
       .addr0  ({write_cmd_set, write_cmd_way}),
@@ -1103,17 +1108,17 @@ module slc_bank
     if (write_from_fill) begin
       write_cmd_set <= fill_line[write_fill][6:1];
       write_cmd_way <= fill_way[write_fill];
-      write_cmd_select <= 5'b11111;
+      write_cmd_select <= 4'b1111;
       write_cmd_lanes <= 4'hF;
       write_cmd_data <= write_fill_line ^ (inject_use ? {96'd0, inject_pattern} : 128'd0);
-      write_cmd_check <= {1'b0, fill_checks[3], 1'b0, fill_checks[2], 1'b0, fill_checks[1], 1'b0, fill_checks[0]};
+      write_cmd_check <= fill_checks;
     end else if (write_from_queue) begin
       write_cmd_set <= queue_set[queue_head];
       write_cmd_way <= queue_way[queue_head];
-      write_cmd_select <= {1'b1, 4'b0001 << queue_head_word};
+      write_cmd_select <= 4'b0001 << queue_head_word;
       write_cmd_lanes <= 4'b0001 << queue_head_word;
       write_cmd_data <= {4{queue_head_data ^ (inject_use ? inject_pattern : 32'd0)}};
-      write_cmd_check <= {4{1'b0, queue_check[queue_head]}};
+      write_cmd_check <= {4{queue_check[queue_head]}};
     end
   end
 
