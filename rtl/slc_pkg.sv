@@ -1,7 +1,7 @@
 package slc_pkg;
 
   // sizing
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 12;
   localparam int NUM_CORES = 4;
   localparam int NUM_PORTS = 5;
   localparam int NUM_CLIENTS = 6;
