@@ -261,7 +261,7 @@ module slc
   logic                              axi_busy;
 
   // preload and ECC between the banks
-  logic [NUM_BANKS-1:0]              preload_installed;
+  logic [NUM_BANKS-1:0][1:0]         preload_finished;
   logic [NUM_BANKS-1:0]              preload_fills_busy;
   logic [1:0]                        bank1_ecc_events;
   logic [1:0]                        bank0_inject_offer;
@@ -607,7 +607,7 @@ module slc
     .fill_error           (fill_error),
     .mark_clear           (mark_clear),
     .preload_first        (1'b0),
-    .preload_installed    (preload_installed[0]),
+    .preload_finished     (preload_finished[0]),
     .preload_fills_busy   (preload_fills_busy[0]),
     .ecc_events_in        (bank1_ecc_events),
     .ecc_events_out       (bank0_ecc_events),
@@ -668,7 +668,7 @@ module slc
     .fill_error           (fill_error),
     .mark_clear           (mark_clear),
     .preload_first        (1'b0),
-    .preload_installed    (preload_installed[1]),
+    .preload_finished     (preload_finished[1]),
     .preload_fills_busy   (preload_fills_busy[1]),
     .ecc_events_in        (2'd0),
     .ecc_events_out       (bank1_ecc_events),
@@ -699,7 +699,7 @@ module slc
     .grant          (client_grant[CLIENT_PRELOAD]),
     .response_valid (response_valid[CLIENT_PRELOAD]),
     .response_kind  (response_kind),
-    .installed      (preload_installed),
+    .finished       (preload_finished),
     .fills_busy     (preload_fills_busy),
     .mark_clear     (mark_clear),
     .busy           (preload_busy),

@@ -71,7 +71,7 @@ module slc_bank
   // preload engine
   input  logic                  mark_clear,
   input  logic                  preload_first,
-  output logic                  preload_installed,
+  output logic [1:0]            preload_finished,
   output logic                  preload_fills_busy,
 
   // ECC events and error injection shared by the two banks
@@ -1396,17 +1396,30 @@ module slc_bank
     end
   end
 
-  logic preload_installed_pulse;
+  // A preload fill counts as finished when its entry is freed, whether it installed its line, was
+  // cancelled by a write or got an error, so that a lost line never holds up the remaining count.
+  logic [FILLS-1:0] preload_freed;
+  logic [1:0]       preload_freed_count;
+  logic [1:0]       preload_finished_count;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      preload_installed_pulse <= 1'b0;
-    end else begin
-      preload_installed_pulse <= write_from_fill & fill_preload[write_fill];
+  assign preload_freed = fill_free_now & fill_preload;
+
+  always_comb begin
+    preload_freed_count = 2'd0;
+    for (int fill = 0; fill < FILLS; fill++) begin
+      preload_freed_count = preload_freed_count + 2'(preload_freed[fill]);
     end
   end
 
-  assign preload_installed = preload_installed_pulse;
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preload_finished_count <= 2'd0;
+    end else begin
+      preload_finished_count <= preload_freed_count;
+    end
+  end
+
+  assign preload_finished = preload_finished_count;
   assign preload_fills_busy = |(fill_active & fill_preload);
 
   logic chain_busy;
@@ -1414,7 +1427,7 @@ module slc_bank
   assign busy = front_valid | back_valid | post_valid | out_valid | (|fill_active) | (queue_count != '0)
               | (inval_count != '0) | dbe_valid | tag_cmd_table | tag_recent_valid | tag0_enable | tag1_enable
               | write_cmd_valid | read_captured | (|delay_valid) | book_tag_valid | book_response_valid
-              | read_valid | preload_installed_pulse | chain_busy | (|ecc_events_out);
+              | read_valid | (preload_finished_count != 2'd0) | chain_busy | (|ecc_events_out);
   assign idle = ~(front_valid | back_valid | post_valid | out_valid | (|fill_active) | (queue_count != '0)
               | (inval_count != '0) | dbe_valid | tag_cmd_table | write_cmd_valid | (|delay_valid));
 

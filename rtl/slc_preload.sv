@@ -28,7 +28,7 @@ module slc_preload
   input  logic [1:0]            response_kind,
 
   // banks
-  input  logic [NUM_BANKS-1:0]  installed,
+  input  logic [NUM_BANKS-1:0][1:0] finished,
   input  logic [NUM_BANKS-1:0]  fills_busy,
   output logic                  mark_clear,
 
@@ -260,11 +260,14 @@ module slc_preload
   assign unused_table_bits = walk_dout[31:30];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // remaining line count: summed in the first pass, then one less for each line found or installed
+  // remaining line count: summed in the first pass, then one less for each line found, skipped for a
+  // full group, or whose fill has finished
+  logic        looked_up;
   logic [15:0] found;
   logic [15:0] added;
 
-  assign found = 16'(take_outcome & (outcome_kind == RSP_DATA)) + 16'(installed[0]) + 16'(installed[1]);
+  assign looked_up = take_outcome & ((outcome_kind == RSP_DATA) | (outcome_kind == RSP_SKIP));
+  assign found = 16'(looked_up) + 16'(finished[0]) + 16'(finished[1]);
   assign added = (state == SUM && word_valid && word_length != 8'd0) ? 16'(word_length) : 16'd0;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -365,6 +368,6 @@ module slc_preload
   assign chain_out = '{valid: stage_valid, write: stage_write, addr: stage_addr, data: stage_data, ack: stage_ack};
 
   assign gate_enable = busy | tick | access | stage_valid | (table_phase != 2'd0) | ring_enable | outstanding
-                     | (installed != '0) | walk_read | read_wait | word_valid | mark_clear | outcome_valid;
+                     | (finished != '0) | walk_read | read_wait | word_valid | mark_clear | outcome_valid;
 
 endmodule
