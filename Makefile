@@ -13,10 +13,13 @@ export BUILD_DIR := $(BUILD)
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 MACRO_LIBS := $(foreach macro,$(MACROS),$(BUILD)/lib/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(BUILD)/lef/$(macro).lef)
+SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan place picture check-floorplan flow-ci clean-slc FORCE
+.PHONY: synth floorplan place cts route finish picture check-floorplan flow-ci clean-slc FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -52,14 +55,26 @@ $(BUILD)/lib/%.lib: $(SRAM_LIB)/%_TT_1p8V_25C.lib
 	@mkdir -p $(dir $@)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# SRAM abstracts for the layout, with an antenna gate area on every input pin, which the
+# kit's LEF leaves out; without it the router cannot protect the nets into the macros.
+$(BUILD)/lef/%.lef: $(SRAM_LEF)/%.lef
+	@mkdir -p $(dir $@)
+	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@
+
 # layout stages: each reads the database of the one before
-STAGE_floorplan := $(BUILD)/synth.v $(MACRO_LIBS)
+STAGE_floorplan := $(BUILD)/synth.v $(MACRO_LIBS) $(MACRO_LEFS)
 STAGE_scan_swap := $(BUILD)/floorplan.odb
 STAGE_pdn := $(BUILD)/scan_swap.odb
 STAGE_pins := $(BUILD)/pdn.odb
 STAGE_global_place := $(BUILD)/pins.odb
 STAGE_scan_stitch := $(BUILD)/global_place.odb
 STAGE_detail_place := $(BUILD)/scan_stitch.odb
+STAGE_cts := $(BUILD)/detail_place.odb
+STAGE_repair := $(BUILD)/cts.odb
+STAGE_global_route := $(BUILD)/repair.odb
+STAGE_detail_route := $(BUILD)/global_route.odb
+STAGE_fill := $(BUILD)/detail_route.odb
+STAGE_final := $(BUILD)/fill.odb
 
 define layout_stage
 $(BUILD)/$(1).stamp: FORCE flow/$(1).tcl $(FLOW_COMMON) $(STAGE_$(1))
@@ -69,11 +84,21 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@mkdir -p $(BUILD)/logs
 	$(ROUTER) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
 endef
-LAYOUT_STAGES := floorplan scan_swap pdn pins global_place scan_stitch detail_place
+LAYOUT_STAGES := floorplan scan_swap pdn pins global_place scan_stitch detail_place cts repair global_route \
+  detail_route fill final
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 floorplan: $(BUILD)/pins.odb
 place: $(BUILD)/detail_place.odb
+cts: $(BUILD)/repair.odb
+route: $(BUILD)/detail_route.odb
+finish: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/def2gds.py
+	klayout -zz -r flow/def2gds.py -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(MACRO_LEFS))" \
+	  -rd gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach macro,$(MACROS),$(SRAM_GDS)/$(macro).gds)" \
+	  -rd def_file=$(BUILD)/final.def -rd out=$@ > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
 
 # pictures of the placed layout, the density maps and the trial route's congestion
 picture: $(BUILD)/detail_place.odb

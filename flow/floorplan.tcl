@@ -51,12 +51,12 @@ proc snap_up_to_row {value} {
 # Six columns of rotated macros: bank 0 in the west three, bank 1 mirrored in the east three.
 # The spine between the banks takes what the outline leaves.
 set core_width [expr {$die_width - 2 * $core_margin}]
-set spine [expr {$core_width - 2 * $edge_channel - 6 * $data_width - 4 * $column_channel}]
+set spine [expr {$core_width - 2 * $edge_channel - 6 * $data_width - 2 * $write_channel - 2 * $read_channel}]
 set column_x {}
 set x [expr {$core_margin + $edge_channel}]
-foreach column {0 1 2 3 4 5} {
+foreach column {0 1 2 3 4 5} gap [list $write_channel $read_channel $spine $read_channel $write_channel 0] {
   lappend column_x [snap $x 0.46]
-  set x [expr {$x + $data_width + ($column == 2 ? $spine : $column_channel)}]
+  set x [expr {$x + $data_width + $gap}]
 }
 
 # Rows from the south: table channel, table, gap, bank 0's tag, which tops the bottom row,
@@ -121,6 +121,72 @@ set gap [odb::dbBlockage_create $block [$table_box xMin] [$table_box yMax] [$tab
 
 # keep-outs, then taps in the rows that are left
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Regions from the data flow, for the first global placement: the port front ends in the
+# north strip under their pins, core 0 at the west and the DMA front end at the east end,
+# the ring bridge, AXI master, preload engine and write buffer in the south strip, and
+# each bank between its macros. A region closes its rows to all other cells, so the spine
+# and the middle of both strips stay open for the arbiter, the crossbar and the partition.
+set left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set north_y [expr {$top_top + $macro_halo}]
+set north_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set south_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set south_top [expr {$bottom_y - $macro_halo}]
+set spine_west [expr {[lindex $column_x 2] + $data_width}]
+set spine_east [lindex $column_x 3]
+set spine_middle [expr {($spine_west + $spine_east) / 2}]
+# cell area of each unit, to share out the strips
+set unit_area {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![regexp {^([^./]+)[./]} [$inst getName] -> unit]} continue
+  set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+  dict set unit_area $unit [expr {[dict exists $unit_area $unit] ? [dict get $unit_area $unit] + $area : $area}]
+}
+
+# Strip stretches from west to east, each as wide as its units' share of the area.
+proc share_out {from to units} {
+  global unit_area
+  set total 0.0
+  foreach unit $units { set total [expr {$total + [dict get $unit_area $unit]}] }
+  set boxes {}
+  set span [expr {$to - $from}]
+  foreach unit $units {
+    set width [expr {$span * [dict get $unit_area $unit] / $total}]
+    lappend boxes $unit [list $from [expr {$from + $width}]]
+    set from [expr {$from + $width}]
+  }
+  return $boxes
+}
+
+# The open middle of the north strip sits where cores 0 and 1 fill the stretch west of it
+# as densely as cores 2 and 3 and the DMA front end fill the one east of it.
+set west_area [expr {[dict get $unit_area u_core0_fe] + [dict get $unit_area u_core1_fe]}]
+set east_area [expr {[dict get $unit_area u_core2_fe] + [dict get $unit_area u_core3_fe] + [dict get $unit_area u_dma_fe]}]
+set open_west [expr {$left + ($right - $left - $open_width) * $west_area / ($west_area + $east_area)}]
+set open_east [expr {$open_west + $open_width}]
+set regions {}
+set stretches [concat [share_out $left $open_west {u_core0_fe u_core1_fe}] \
+  [share_out $open_east $right {u_core2_fe u_core3_fe u_dma_fe}]]
+dict for {unit stretch} $stretches { dict set regions $unit [list [lindex $stretch 0] $north_y [lindex $stretch 1] $north_top] }
+set stretches [concat [share_out $left [lindex $column_x 2] {u_ring u_axi}] [share_out $spine_east $right {u_wtb}]]
+dict for {unit stretch} $stretches { dict set regions $unit [list [lindex $stretch 0] $south_y [lindex $stretch 1] $south_top] }
+dict set regions u_preload [list [lindex $column_x 2] $south_y $spine_west $south_top]
+dict set regions u_bank0 [list $left $bottom_y $spine_west $top_top]
+dict set regions u_bank1 [list $spine_east $bottom_y $right $top_top]
+set members {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![regexp {^([^./]+)[./]} [$inst getName] -> unit]} continue
+  if {[dict exists $regions $unit]} { dict lappend members $unit $inst }
+}
+dict for {unit box} $regions {
+  if {![dict exists $members $unit]} { error "no cells of $unit for its region" }
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType EXCLUSIVE
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  foreach inst [dict get $members $unit] { $region addInst $inst }
+}
 
 # floorplan figures for the checks and the documents
 file mkdir $build_dir/reports

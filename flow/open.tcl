@@ -22,10 +22,13 @@ proc open_stage {name} {
   }
 }
 
-# Constraints of the flow: functional mode with the scan controls left free.
-proc read_constraints {} {
+# Constraints of the flow: functional mode with the scan controls left free. Behind the
+# clock tree the port budgets count from the tree's mean arrival, so the stages from the
+# tree on read them with clock_tree_built set.
+proc read_constraints {{tree_built 0}} {
   global platform dont_use
   set ::env(SLC_SCAN_FREE) 1
+  set ::clock_tree_built $tree_built
   read_sdc constraints/func.sdc
   source $platform/setRC.tcl
   set_dont_use $dont_use

@@ -46,27 +46,36 @@ proc spread {edge from to names} {
   }
 }
 
-# north: four core ports, core 0 at the west
+# north: each core port over its front end's region, core 0 at the west
 set core_fields {req_valid req_ready req_write req_addr req_wdata rsp_valid rsp_ready rsp_error rsp_data}
-set span [expr {($die_width - 2 * $pin_corner_keepout) / 4}]
 foreach core {0 1 2 3} {
-  set from [expr {$pin_corner_keepout + $core * $span}]
-  spread north $from [expr {$from + $span}] [ports {*}[lmap field $core_fields { string cat core$core _ $field }]]
+  set box [lindex [[$block findRegion u_core${core}_fe] getBoundaries] 0]
+  spread north [expr {max([$box xMin] / double($dbu), $pin_corner_keepout)}] [expr {[$box xMax] / double($dbu)}] \
+    [ports {*}[lmap field $core_fields { string cat core$core _ $field }]]
 }
 
-# south: AXI channels in the order aw, w, b, ar, r
+# South: AXI channels in the order aw, w, b, ar, r, from the preload table eastward over
+# the spine, where the fills part for the two banks. The table's stack with bank 0's tag
+# walls off the south-west corner.
+set table_east [tcl::mathfunc::max {*}[lmap box $macro_boxes { expr {[$box yMin] / double($dbu) < $core_margin + $table_channel + 1 ? [$box xMax] / double($dbu) : 0} }]]
 set axi [ports axi_awvalid axi_awready axi_awid axi_awaddr axi_awlen axi_awsize axi_awburst axi_awcache axi_awprot \
   axi_wvalid axi_wready axi_wdata axi_wstrb axi_wlast axi_bvalid axi_bready axi_bid axi_bresp \
   axi_arvalid axi_arready axi_arid axi_araddr axi_arlen axi_arsize axi_arburst axi_arcache axi_arprot \
   axi_rvalid axi_rready axi_rid axi_rdata axi_rresp axi_rlast]
-spread south $pin_corner_keepout [expr {$die_width - $pin_corner_keepout}] $axi
+spread south [expr {$table_east + $macro_halo}] [expr {$table_east + $macro_halo + $axi_pin_span}] $axi
 
-# east: timer below the DMA port
-set timer [ports tmr_tick tmr_next_part tmr_cycles_left]
+# East: the DMA port beside its front end in the north strip, one met3 track a pin, and
+# the timer beside the middle channel. Pins beside the macro rows would need the narrow
+# edge channels.
+set rows {}
+foreach box $macro_boxes {
+  if {[$box xMax] / double($dbu) < $die_width - $core_margin - $edge_channel - 1} continue
+  lappend rows [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set rows [lsort -real -index 0 $rows]
 set dma [ports {*}[lmap field $core_fields { string cat dma_ $field }]]
-set timer_span [expr {($die_height - 2 * $pin_corner_keepout) * [llength $timer] / double([llength $timer] + [llength $dma])}]
-spread east $pin_corner_keepout [expr {$pin_corner_keepout + $timer_span}] $timer
-spread east [expr {$pin_corner_keepout + $timer_span}] [expr {$die_height - $pin_corner_keepout}] $dma
+spread east [expr {[lindex $rows 1 1] + $macro_halo}] [expr {$die_height - $core_margin}] $dma
+spread east [expr {[lindex $rows 0 1] + $macro_halo}] [expr {[lindex $rows 1 0] - $macro_halo}] [ports tmr_tick tmr_next_part tmr_cycles_left]
 
 # West: the ring beside the ring bridge in the south strip, and clk, its reset and the
 # clk scan chains beside the middle channel, where the clock trunk runs. Both stretches

@@ -12,7 +12,8 @@ set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set data_master sky130_sram_2kbyte_1rw1r_32x512_8
 set tag_master sky130_sram_1kbyte_1rw1r_32x256_8
-set macro_lefs [list $sram_dir/lef/$data_master.lef $sram_dir/lef/$tag_master.lef]
+# run-time copies of the SRAM LEFs with an antenna gate area on every input pin
+set macro_lefs [list $build_dir/lef/$data_master.lef $build_dir/lef/$tag_master.lef]
 set cell_libs {}
 dict set cell_libs slow $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 dict set cell_libs fast $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -26,14 +27,15 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 
 # floorplan: die, strips and channels in um
-set die_width 2840.0
-set die_height 2130.0
+set die_width 3050.0
+set die_height 2287.5
 set core_margin 5.0
-set edge_channel 20.0
-set column_channel 40.0
+set edge_channel 25.0
+set write_channel 70.0
+set read_channel 100.0
 set middle_channel 200.0
 set table_gap 15.0
-set table_channel 20.0
+set table_channel 80.0
 set macro_halo 5.0
 # sky130 SRAM rows route best with each top edge 0.8 um above a multiple of 6.9 um.
 # Macros also stand a whole number of met5 strap pitches apart, so that the grid's met5
@@ -42,6 +44,8 @@ set macro_row_pitch 6.9
 set macro_row_offset 0.8
 set ring_strap_pitch 55.2
 set tap_distance 14.0
+# the open middle of both strips that no unit's region takes
+set open_width 500.0
 
 # power grid
 set rail_width 0.48
@@ -53,10 +57,11 @@ set core_strap_width 1.6
 set pin_layer_vertical met2
 set pin_layer_horizontal met3
 set pin_corner_keepout 40.0
+set axi_pin_span 1000.0
 
 # placement
 set place_density 0.60
-set channel_max_density 50
+set unit_regions 0
 
 # scan
 set clk_chains 16
@@ -83,3 +88,15 @@ set scan_flops {
   sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__sedfxtp_1
   sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__sedfxbp_1
 }
+
+# clock tree
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.2
+
+# repair
+set setup_margin 0.05
+set hold_margin 0.1
+
+# antennas
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30

@@ -1,0 +1,8 @@
+# Fillers in the rows that are left
+source flow/open.tcl
+open_stage detail_route
+
+filler_placement $fill_cells
+global_connect
+check_placement
+save_stage fill

@@ -1,0 +1,25 @@
+# Final database, DEF and netlist, then the closing checks and reports. The database and
+# DEF are written before extraction, which drops the router's patches.
+source flow/open.tcl
+open_stage fill
+read_constraints 1
+
+save_stage final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+set report $build_dir/reports/final.txt
+set wiring [check_wiring]
+set markers [drt::check_drc -output_file $build_dir/reports/final_drc.rpt]
+set antennas [check_antennas -report_file $build_dir/reports/final_antennas.rpt]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set out [open $report w]
+puts $out "wiring_faults $wiring"
+puts $out "antenna_violations $antennas"
+close $out
+report_checks -path_delay max -group_path_count 5 >> $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_wns >> $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
