@@ -1,0 +1,12 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
+01_first_placement,placement,-1.47,-552.41,0.07,,,1.080,plan floorplan 2.84 x 2.13 mm; trial route 25% of the die over capacity with the clocks unbuilt
+02_unit_fences,placement,-3.60,-3587.05,0.09,,,1.033,units fenced into their strips for the first global placement
+03_short_middle_channel,placement,-2.90,-1210.35,0.08,,,1.091,middle channel 90 um and a taller north strip; DMA pins beside the DMA front end
+04_plan_outline_route,placement,-1.54,-722.35,0.08,,,1.070,middle channel back to 200 um
+04_plan_outline_route,repair,0.00,0.00,0.10,,,1.128,behind the clock tree on placement parasitics
+04_plan_outline_route,global_route,,,,53459,,1.128,31% of the die over capacity; stopped
+05_wide_outline,placement,-2.80,-2539.17,0.08,20339,,1.303,outline 3.05 x 2.29 mm; trial route 19.7% over
+06_table_channel,placement,-1.50,-553.16,0.08,9403,,1.298,AXI pins east of the table over 1000 um; 80 um under the table
+06_table_channel,repair,-0.77,-12.04,0.10,,,,clock tree latency 6.1 to 6.4 ns
+06_table_channel,global_route,,,,6761,,,16.1% of the die over capacity; stopped
+07_table_gap,placement,-2.03,-739.21,0.08,2931,,,72 um routable gap between bank 0's tag and the table
