@@ -104,6 +104,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/def2gds.py
 picture: $(BUILD)/detail_place.odb
 	@mkdir -p $(BUILD)/logs $(BUILD)/maps
 	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || (tail -20 $(BUILD)/logs/picture.log; exit 1)
+	python3 flow/shrink_png.py $(BUILD)/pictures/placed.png $(BUILD)/pictures/placed_small.png 5
 	QT_QPA_PLATFORM=offscreen $(DENSITY_MAPS) flow/density_maps.tcl > $(BUILD)/logs/density_maps.log 2>&1 || (tail -20 $(BUILD)/logs/density_maps.log; exit 1)
 	$(ROUTER) flow/congestion.tcl > $(BUILD)/logs/congestion.log 2>&1 || (tail -20 $(BUILD)/logs/congestion.log; exit 1)
 	python3 flow/density_maps.py $(BUILD)/maps > $(BUILD)/maps/regions.txt

@@ -115,12 +115,21 @@ foreach bank {0 1} {
 set tag0_box [[dict get $tag_macros 0] getBBox]
 place $table_macro [expr {[$tag0_box xMin] / double($dbu)}] $table_y R270
 
-# The gap between the tag and the table holds both macros' control pins and wires only.
+# The gap between the tag and the table holds both macros' control pins, and the wires
+# that pass between the south-west corner and the spine; no cells.
 set table_box [$table_macro getBBox]
 set gap [odb::dbBlockage_create $block [$table_box xMin] [$table_box yMax] [$table_box xMax] [$tag0_box yMin]]
 
-# keep-outs, then taps in the rows that are left
+# keep-outs, then taps in the rows that are left, none in the gap under the tag
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+set gap_box [$gap getBBox]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_cell} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$gap_box xMax] && [$box xMax] > [$gap_box xMin] && [$box yMin] < [$gap_box yMax] && [$box yMax] > [$gap_box yMin]} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 # Regions from the data flow, for the first global placement: the port front ends in the
 # north strip under their pins, core 0 at the west and the DMA front end at the east end,

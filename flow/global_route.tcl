@@ -4,7 +4,9 @@ open_stage repair
 read_constraints 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_route -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
+# A route left with overflow goes on to the detailed router, which clears some of it; the
+# overflow stands in the congestion report.
+global_route -allow_congestion -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 estimate_parasitics -global_routing
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin

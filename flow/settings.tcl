@@ -34,8 +34,8 @@ set edge_channel 25.0
 set write_channel 70.0
 set read_channel 100.0
 set middle_channel 200.0
-set table_gap 15.0
-set table_channel 80.0
+set table_gap 60.0
+set table_channel 60.0
 set macro_halo 5.0
 # sky130 SRAM rows route best with each top edge 0.8 um above a multiple of 6.9 um.
 # Macros also stand a whole number of met5 strap pitches apart, so that the grid's met5
