@@ -1,4 +1,4 @@
-// AXI4 memory with random latency, reads reordered across IDs, error responses at chosen lines and protocol checks
+// AXI4 memory model with random latency, read reordering across IDs and error lines
 module slc_axi_memory (
   input  logic         clk,
   input  logic         rst_n,
@@ -61,7 +61,7 @@ module slc_axi_memory (
     longint due;
     bit [27:0] line;
     bit [3:0] cache;
-    pending_write posted;
+    pending_write entry;
   } answer;
 
   address_beat write_addresses[$];
@@ -126,7 +126,7 @@ module slc_axi_memory (
       fail($sformatf("AXI %s to %08h has cache %04b, region base %02h", channel, addr, cache, region_base));
   endfunction
 
-  // pick the oldest answer of a random ID among those that are due
+  // pick the oldest answer of address random ID among those that are due
   function automatic int choose(ref answer queue[$]);
     int candidates[$];
     bit [15:0] seen_ids;
@@ -184,11 +184,11 @@ module slc_axi_memory (
           fail($sformatf("AXI AW payload unknown: %h", axi_awaddr));
         if (!aw_stalled) check_address("write", axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awcache, axi_awprot);
         if (axi_awready) begin
-          address_beat a;
-          a.id = axi_awid;
-          a.addr = axi_awaddr;
-          a.cache = axi_awcache;
-          write_addresses.push_back(a);
+          address_beat address;
+          address.id = axi_awid;
+          address.addr = axi_awaddr;
+          address.cache = axi_awcache;
+          write_addresses.push_back(address);
           writes_open[axi_awaddr[31:4]]++;
           aw_stalled = 0;
         end else begin
@@ -206,10 +206,10 @@ module slc_axi_memory (
         if (axi_wlast !== 1'b1) fail("AXI W beat without wlast");
         if ($isunknown(axi_wstrb)) fail("AXI W strobes unknown");
         if (axi_wready) begin
-          data_beat d;
-          d.data = axi_wdata;
-          d.strobes = axi_wstrb;
-          write_data.push_back(d);
+          data_beat beat;
+          beat.data = axi_wdata;
+          beat.strobes = axi_wstrb;
+          write_data.push_back(beat);
           w_stalled = 0;
         end else begin
           w_stalled = 1;
@@ -220,19 +220,19 @@ module slc_axi_memory (
         w_stalled = 0;
       end
 
-      // a write takes effect in memory when its address and data are both in
+      // address write takes effect in memory when its address and data are both in
       while (write_addresses.size() > 0 && write_data.size() > 0) begin
-        automatic address_beat a = write_addresses.pop_front();
-        automatic data_beat d = write_data.pop_front();
-        answer b;
-        b.id = a.id;
-        b.line = a.addr[31:4];
-        b.cache = a.cache;
-        b.resp = sb.write_error.exists(a.addr[31:4]) ? 2'b10 : 2'b00;
-        b.posted = sb.memory_write(a.addr, d.strobes, d.data);
-        b.due = cycle + latency(a.addr[31:4]);
+        automatic address_beat address = write_addresses.pop_front();
+        automatic data_beat beat = write_data.pop_front();
+        answer reply;
+        reply.id = address.id;
+        reply.line = address.addr[31:4];
+        reply.cache = address.cache;
+        reply.resp = sb.write_error.exists(address.addr[31:4]) ? 2'b10 : 2'b00;
+        reply.entry = sb.memory_write(address.addr, beat.strobes, beat.data);
+        reply.due = cycle + latency(address.addr[31:4]);
         write_beats_seen++;
-        write_answers.push_back(b);
+        write_answers.push_back(reply);
       end
 
       // read address
@@ -247,19 +247,19 @@ module slc_axi_memory (
             fail($sformatf("AXI read of %08h issued while a write of that line waits for its response", axi_araddr));
         end
         if (axi_arready) begin
-          answer r;
+          answer reply;
           automatic bit [27:0] line = axi_araddr[31:4];
           if (axi_arcache == 4'b0011 && read_id_busy[axi_arid])
             fail($sformatf("AXI read of %08h uses ID %0d, which another cacheable read still holds", axi_araddr, axi_arid));
           read_id_busy[axi_arid] = 1;
-          r.id = axi_arid;
-          r.line = line;
-          r.data = sb.memory_line(line);
-          r.resp = sb.read_error.exists(line) ? 2'b10 : 2'b00;
-          r.due = cycle + latency(line);
-          r.cache = axi_arcache;
-          r.posted = null;
-          read_answers.push_back(r);
+          reply.id = axi_arid;
+          reply.line = line;
+          reply.data = sb.memory_line(line);
+          reply.resp = sb.read_error.exists(line) ? 2'b10 : 2'b00;
+          reply.due = cycle + latency(line);
+          reply.cache = axi_arcache;
+          reply.entry = null;
+          read_answers.push_back(reply);
           sb.read_count[line]++;
           sb.last_read_cycle[line] = cycle;
           sb.axi_reads_total++;
@@ -290,7 +290,7 @@ module slc_axi_memory (
         automatic int pick = choose(read_answers);
         if (pick >= 0) begin
           r_current = read_answers[pick];
-          // AXI does not order a read against a later write, so either memory state may be returned
+          // AXI does not order address read against address later write, so either memory state may be returned
           if (chance(50)) r_current.data = sb.memory_line(r_current.line);
           r_busy = 1;
         end
@@ -300,7 +300,7 @@ module slc_axi_memory (
       if (b_busy && axi_bready === 1'b1) begin
         b_busy = 0;
         if (writes_open.exists(b_current.line)) writes_open[b_current.line]--;
-        sb.memory_bresp(b_current.posted, b_current.resp != 0);
+        sb.memory_bresp(b_current.entry, b_current.resp != 0);
         if (b_current.resp != 0 && b_current.cache == 4'b0011) sb.bresp_errors_posted++;
         foreach (write_answers[i]) if (write_answers[i].id == b_current.id) begin
           write_answers.delete(i);

@@ -47,19 +47,19 @@ package slc_ref_model;
     endfunction
 
     function word_history word_of(bit [29:0] word);
-      word_history h;
-      write_record r;
+      word_history trail;
+      write_record record;
       if (history.exists(word)) return history[word];
-      h = new();
-      r = new();
-      r.base = 1;
-      r.port = -1;
-      r.accepted = -1;
-      r.at_memory = 1;
-      r.value = memory_word(word);
-      h.records.push_back(r);
-      history[word] = h;
-      return h;
+      trail = new();
+      record = new();
+      record.base = 1;
+      record.port = -1;
+      record.accepted = -1;
+      record.at_memory = 1;
+      record.value = memory_word(word);
+      trail.records.push_back(record);
+      history[word] = trail;
+      return trail;
     endfunction
 
     // visibility of each port's writes
@@ -86,16 +86,16 @@ package slc_ref_model;
       return 1;
     endfunction
 
-    function bit in_floor(write_record r, slc_request request);
-      if (r.base) return 1;
-      if (r.port == request.port && r.accepted < request.accepted) return 1;
-      return r.seq <= seen_seq(r.port, request.accepted);
+    function bit in_floor(write_record record, slc_request request);
+      if (record.base) return 1;
+      if (record.port == request.port && record.accepted < request.accepted) return 1;
+      return record.seq <= seen_seq(record.port, request.accepted);
     endfunction
 
-    function bit candidate(write_record r, slc_request request);
-      if (r.base) return 1;
-      if (r.accepted >= request.responded) return 0;
-      if (r.port == request.port && r.accepted > request.accepted) return 0;
+    function bit candidate(write_record record, slc_request request);
+      if (record.base) return 1;
+      if (record.accepted >= request.responded) return 0;
+      if (record.port == request.port && record.accepted > request.accepted) return 0;
       return 1;
     endfunction
 
@@ -106,39 +106,39 @@ package slc_ref_model;
       return oldest;
     endfunction
 
-    // Records serialized earlier a write that every later read must see can go.
-    function void prune(word_history h);
+    // Records serialized before a write that every later read must see can go.
+    function void prune(word_history trail);
       longint oldest;
       int keep;
       longint keep_order;
       write_record kept[$];
-      if (h.records.size() < 24) return;
+      if (trail.records.size() < 24) return;
       oldest = oldest_outstanding();
       keep = -1;
       keep_order = -1;
-      foreach (h.records[i]) begin
-        write_record r = h.records[i];
-        if (!r.at_memory) continue;
-        if (!(r.base || r.seq <= seen_seq(r.port, oldest))) continue;
-        if (r.base && keep_order < 0) begin
+      foreach (trail.records[i]) begin
+        write_record record = trail.records[i];
+        if (!record.at_memory) continue;
+        if (!(record.base || record.seq <= seen_seq(record.port, oldest))) continue;
+        if (record.base && keep_order < 0) begin
           keep = i;
           keep_order = 0;
-        end else if (!r.base && r.order > keep_order) begin
+        end else if (!record.base && record.order > keep_order) begin
           keep = i;
-          keep_order = r.order;
+          keep_order = record.order;
         end
       end
       if (keep < 0) return;
-      foreach (h.records[i]) begin
-        write_record r = h.records[i];
+      foreach (trail.records[i]) begin
+        write_record record = trail.records[i];
         if (i == keep) begin
-          r.base = 1;
-          kept.push_back(r);
-        end else if (!r.at_memory || (!r.base && r.order > keep_order)) begin
-          kept.push_back(r);
+          record.base = 1;
+          kept.push_back(record);
+        end else if (!record.at_memory || (!record.base && record.order > keep_order)) begin
+          kept.push_back(record);
         end
       end
-      h.records = kept;
+      trail.records = kept;
     endfunction
 
     // port side
@@ -148,36 +148,36 @@ package slc_ref_model;
       request.may_bypass = (region != region_base) || (region_changing && region != region_next);
       outstanding[request.port].push(request);
       if (request.write) begin
-        pending_write p = new();
+        pending_write entry = new();
         bit [3:0] words;
-        p.port = request.port;
-        p.seq = ++write_seq[request.port];
-        p.line = request.addr[31:4];
+        entry.port = request.port;
+        entry.seq = ++write_seq[request.port];
+        entry.line = request.addr[31:4];
         if (request.port == CLIENT_DMA) begin
           words = 4'hF;
-          p.data = request.wdata;
+          entry.data = request.wdata;
         end else begin
           words = 4'b0001 << request.addr[3:2];
-          p.data = '0;
-          p.data[32*request.addr[3:2] +: 32] = request.wdata[31:0];
+          entry.data = '0;
+          entry.data[32*request.addr[3:2] +: 32] = request.wdata[31:0];
         end
-        p.words = words;
+        entry.words = words;
         for (int i = 0; i < 4; i++) begin
           if (words[i]) begin
-            word_history h = word_of({p.line, i[1:0]});
-            write_record r = new();
-            r.port = request.port;
-            r.seq = p.seq;
-            r.value = p.data[32*i +: 32];
-            r.accepted = request.accepted;
-            h.records.push_back(r);
-            p.records[i] = r;
-            prune(h);
+            word_history trail = word_of({entry.line, i[1:0]});
+            write_record record = new();
+            record.port = request.port;
+            record.seq = entry.seq;
+            record.value = entry.data[32*i +: 32];
+            record.accepted = request.accepted;
+            trail.records.push_back(record);
+            entry.records[i] = record;
+            prune(trail);
           end
         end
-        unwritten[request.port].push(p);
-        request.posted = p;
-        write_count[p.line]++;
+        unwritten[request.port].push(entry);
+        request.entry = entry;
+        write_count[entry.line]++;
       end
     endfunction
 
@@ -205,20 +205,20 @@ package slc_ref_model;
     endfunction
 
     function void check_write_response(slc_request request, logic [127:0] data, logic error);
-      pending_write p = request.posted;
-      bit expect_error = write_error.exists(p.line);
+      pending_write entry = request.entry;
+      bit expect_error = write_error.exists(entry.line);
       if (request.may_cache && !request.may_bypass) begin
         if (error !== 1'b0) fail($sformatf("%s: posted write answered with rsp_error %b, expected 0", request.describe(), error));
         if (data !== '0) fail($sformatf("%s: posted write answered with rsp_data %h, expected 0", request.describe(), data));
       end else if (!request.may_cache) begin
-        if (p.bresp_cycle < 0 || p.bresp_cycle >= cycle)
-          fail($sformatf("%s: non-cacheable write answered before its BRESP (BRESP at cycle %0d)", request.describe(), p.bresp_cycle));
-        else if (error !== p.bresp_error)
-          fail($sformatf("%s: non-cacheable write answered with rsp_error %b, expected %b", request.describe(), error, p.bresp_error));
+        if (entry.bresp_cycle < 0 || entry.bresp_cycle >= cycle)
+          fail($sformatf("%s: non-cacheable write answered before its BRESP (BRESP at cycle %0d)", request.describe(), entry.bresp_cycle));
+        else if (error !== entry.bresp_error)
+          fail($sformatf("%s: non-cacheable write answered with rsp_error %b, expected %b", request.describe(), error, entry.bresp_error));
       end else if (error === 1'b1 && !expect_error) begin
         fail($sformatf("%s: write during a region change answered with rsp_error 1, expected 0", request.describe()));
       end
-      make_visible(request.port, p.seq, cycle);
+      make_visible(request.port, entry.seq, cycle);
     endfunction
 
     function void check_read_response(slc_request request, logic [127:0] data, logic error);
@@ -237,21 +237,21 @@ package slc_ref_model;
     endfunction
 
     function void check_word(bit [29:0] word, bit [31:0] seen, slc_request request, int index);
-      word_history h = word_of(word);
+      word_history trail = word_of(word);
       write_record floor[$];
       write_record agreeing[$];
       string expected;
       expected = "";
-      foreach (h.records[i]) if (in_floor(h.records[i], request)) floor.push_back(h.records[i]);
-      foreach (h.records[i]) begin
-        write_record v = h.records[i];
+      foreach (trail.records[i]) if (in_floor(trail.records[i], request)) floor.push_back(trail.records[i]);
+      foreach (trail.records[i]) begin
+        write_record option = trail.records[i];
         bit allowed;
-        if (!candidate(v, request)) continue;
+        if (!candidate(option, request)) continue;
         allowed = 1;
-        foreach (floor[j]) if (floor[j] != v && !serialized_after(v, floor[j])) allowed = 0;
+        foreach (floor[j]) if (floor[j] != option && !serialized_after(option, floor[j])) allowed = 0;
         if (!allowed) continue;
-        expected = {expected, $sformatf(" %08h", v.value)};
-        if (v.value == seen) agreeing.push_back(v);
+        expected = {expected, $sformatf(" %08h", option.value)};
+        if (option.value == seen) agreeing.push_back(option);
       end
       if (agreeing.size() == 0) begin
         fail($sformatf("%s, answered at cycle %0d: word %0d is %08h, expected%s", request.describe(),
@@ -259,7 +259,7 @@ package slc_ref_model;
       end else if (agreeing.size() == 1 && !agreeing[0].base) begin
         make_visible(agreeing[0].port, agreeing[0].seq, request.responded);
       end
-      prune(h);
+      prune(trail);
     endfunction
 
     // memory side
@@ -288,11 +288,11 @@ package slc_ref_model;
       found_index = -1;
       for (int p = 0; p < NUM_PORTS; p++) begin
         for (int k = 0; k < unwritten[p].size(); k++) begin
-          pending_write w = unwritten[p].at(k);
-          bit same = w.line == line && w.words == words;
-          for (int i = 0; i < 4; i++) if (words[i] && w.data[32*i +: 32] != data[32*i +: 32]) same = 0;
+          pending_write waiting = unwritten[p].at(k);
+          bit same = waiting.line == line && waiting.words == words;
+          for (int i = 0; i < 4; i++) if (words[i] && waiting.data[32*i +: 32] != data[32*i +: 32]) same = 0;
           if (same && (found == null || (k == 0 && found_index != 0))) begin
-            found = w;
+            found = waiting;
             found_port = p;
             found_index = k;
           end
@@ -318,10 +318,10 @@ package slc_ref_model;
       return found;
     endfunction
 
-    function void memory_bresp(pending_write p, bit error);
-      if (p == null) return;
-      p.bresp_cycle = cycle;
-      p.bresp_error = error;
+    function void memory_bresp(pending_write entry, bit error);
+      if (entry == null) return;
+      entry.bresp_cycle = cycle;
+      entry.bresp_error = error;
     endfunction
 
     // rst_n drops every request in flight and every write not yet in memory

@@ -43,15 +43,15 @@ module slc_ring_driver (
     frames_aborted = 0;
   end
 
-  function automatic bit [7:0] frame_byte(ring_frame f, int index);
+  function automatic bit [7:0] frame_byte(ring_frame frame, int index);
     case (index)
-      0: return {7'd0, f.write};
-      1: return f.addr[15:8];
-      2: return f.addr[7:0];
-      3: return f.data[31:24];
-      4: return f.data[23:16];
-      5: return f.data[15:8];
-      default: return f.data[7:0];
+      0: return {7'd0, frame.write};
+      1: return frame.addr[15:8];
+      2: return frame.addr[7:0];
+      3: return frame.data[31:24];
+      4: return frame.data[23:16];
+      5: return frame.data[15:8];
+      default: return frame.data[7:0];
     endcase
   endfunction
 
@@ -116,12 +116,12 @@ module slc_ring_driver (
               fail($sformatf("ring response %02h %02h%02h%02h%02h with no frame waiting", received[0], received[1],
                              received[2], received[3], received[4]));
             end else begin
-              automatic ring_frame f = waiting.pop_front();
-              f.status = received[0];
-              f.rdata = {received[1], received[2], received[3], received[4]};
-              f.answered = cycle;
-              check_response(f);
-              f.done = 1;
+              automatic ring_frame frame = waiting.pop_front();
+              frame.status = received[0];
+              frame.rdata = {received[1], received[2], received[3], received[4]};
+              frame.answered = cycle;
+              check_response(frame);
+              frame.done = 1;
               frames_answered++;
             end
           end
@@ -146,13 +146,13 @@ module slc_ring_driver (
     ring_out_ready = ready_next;
   end
 
-  function automatic void check_response(ring_frame f);
-    bit answered = register_exists(f.addr);
-    if (f.status[7:2] != 0 || f.status[1] != f.write || f.status[0] != answered)
-      fail($sformatf("ring %s of %03h answered with status %02h, expected %02h", f.write ? "write" : "read", f.addr,
-                     f.status, {6'd0, f.write, answered}));
-    if ((f.write || !answered) && f.rdata != 0)
-      fail($sformatf("ring %s of %03h answered with data %08h, expected 0", f.write ? "write" : "read", f.addr, f.rdata));
+  function automatic void check_response(ring_frame frame);
+    bit answered = register_exists(frame.addr);
+    if (frame.status[7:2] != 0 || frame.status[1] != frame.write || frame.status[0] != answered)
+      fail($sformatf("ring %s of %03h answered with status %02h, expected %02h", frame.write ? "write" : "read", frame.addr,
+                     frame.status, {6'd0, frame.write, answered}));
+    if ((frame.write || !answered) && frame.rdata != 0)
+      fail($sformatf("ring %s of %03h answered with data %08h, expected 0", frame.write ? "write" : "read", frame.addr, frame.rdata));
   endfunction
 
   function automatic bit idle();

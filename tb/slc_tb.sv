@@ -297,15 +297,15 @@ module slc_tb;
 
   function automatic slc_request issue(int port, bit write, bit [31:0] addr, bit [127:0] data = '0, int gap = 0,
                                        longint not_before = 0);
-    slc_request r = new();
-    r.port = port;
-    r.write = write;
-    r.addr = addr;
-    r.wdata = data;
-    r.gap = gap;
-    r.not_before = not_before;
-    port_queue[port].push(r);
-    return r;
+    slc_request request = new();
+    request.port = port;
+    request.write = write;
+    request.addr = addr;
+    request.wdata = data;
+    request.gap = gap;
+    request.not_before = not_before;
+    port_queue[port].push(request);
+    return request;
   endfunction
 
   function automatic bit [127:0] fresh_data(int port);
@@ -319,13 +319,13 @@ module slc_tb;
     return issue(port, 1, addr, fresh_data(port), gap, not_before);
   endfunction
 
-  task automatic wait_request(slc_request r, int limit = 20000);
+  task automatic wait_request(slc_request request, int limit = 20000);
     int waited = 0;
-    while (!r.done) begin
+    while (!request.done) begin
       @(posedge clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("%s got no response in %0d cycles", r.describe(), limit));
+        fail($sformatf("%s got no response in %0d cycles", request.describe(), limit));
         return;
       end
     end
@@ -340,23 +340,23 @@ module slc_tb;
     return 0;
   endfunction
 
-  task automatic do_read(int port, bit [31:0] addr, output slc_request r);
-    r = issue(port, 0, addr);
-    wait_request(r);
+  task automatic do_read(int port, bit [31:0] addr, output slc_request request);
+    request = issue(port, 0, addr);
+    wait_request(request);
   endtask
 
-  task automatic do_write(int port, bit [31:0] addr, output slc_request r);
-    r = issue_write(port, addr);
-    wait_request(r);
+  task automatic do_write(int port, bit [31:0] addr, output slc_request request);
+    request = issue_write(port, addr);
+    wait_request(request);
   endtask
 
   // a read whose number of line fetches is known: 1 for a miss, 0 for a hit
   task automatic expect_read(int port, bit [31:0] addr, int expected_fetches, string why);
-    slc_request r;
+    slc_request request;
     int earlier = fetches(addr);
-    do_read(port, addr, r);
+    do_read(port, addr, request);
     if (fetches(addr) - earlier != expected_fetches)
-      fail($sformatf("%s: %s fetched the line %0d times, expected %0d", why, r.describe(), fetches(addr) - earlier,
+      fail($sformatf("%s: %s fetched the line %0d times, expected %0d", why, request.describe(), fetches(addr) - earlier,
                      expected_fetches));
   endtask
 
@@ -381,13 +381,13 @@ module slc_tb;
 
   task automatic ring_access(bit write, bit [15:0] addr, bit [31:0] data, output bit [31:0] rdata,
                              input bit may_abort = 0);
-    ring_frame f = new();
+    ring_frame frame = new();
     int waited = 0;
-    f.write = write;
-    f.addr = addr;
-    f.data = data;
-    ring_queue.push_back(f);
-    while (!f.done) begin
+    frame.write = write;
+    frame.addr = addr;
+    frame.data = data;
+    ring_queue.push_back(frame);
+    while (!frame.done) begin
       @(posedge clk);
       waited++;
       if (waited > 40000) begin
@@ -396,8 +396,8 @@ module slc_tb;
         return;
       end
     end
-    if (f.aborted && !may_abort) fail($sformatf("ring %s of %03h was lost", write ? "write" : "read", addr));
-    rdata = f.rdata;
+    if (frame.aborted && !may_abort) fail($sformatf("ring %s of %03h was lost", write ? "write" : "read", addr));
+    rdata = frame.rdata;
   endtask
 
   task automatic ring_write(bit [15:0] addr, bit [31:0] data);
@@ -536,7 +536,7 @@ module slc_tb;
   // workload: figures, then all five ports and the preload engine under the scoreboard
 
   task automatic measure_hit_latency();
-    slc_request r;
+    slc_request request;
     int worst = 0;
     bit [31:0] lines[4];
     for (int k = 0; k < 4; k++) begin
@@ -546,11 +546,11 @@ module slc_tb;
     wait_cycles(30);
     for (int k = 0; k < 4; k++) begin
       int earlier = fetches(lines[k]);
-      do_read(k % 2 == 0 ? 0 : CLIENT_DMA, lines[k], r);
-      if (fetches(lines[k]) != earlier) fail($sformatf("hit latency: %s missed", r.describe()));
-      if (r.first_valid - r.accepted > worst) worst = int'(r.first_valid - r.accepted);
-      if (r.first_valid - r.accepted != 8)
-        fail($sformatf("uncontended hit %s took %0d cycles, expected 8", r.describe(), r.first_valid - r.accepted));
+      do_read(k % 2 == 0 ? 0 : CLIENT_DMA, lines[k], request);
+      if (fetches(lines[k]) != earlier) fail($sformatf("hit latency: %s missed", request.describe()));
+      if (request.first_valid - request.accepted > worst) worst = int'(request.first_valid - request.accepted);
+      if (request.first_valid - request.accepted != 8)
+        fail($sformatf("uncontended hit %s took %0d cycles, expected 8", request.describe(), request.first_valid - request.accepted));
       wait_cycles(20);
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
@@ -726,7 +726,7 @@ module slc_tb;
   task automatic run_reset_core();
     bit [31:0] pool[$];
     bit [31:0] x, y, value;
-    ring_frame f;
+    ring_frame frame;
     start_up();
     clear_lists();
     ring_write(REG_PRELOAD_TABLE + 16'd202, 32'h1234_5678);
@@ -745,22 +745,22 @@ module slc_tb;
       traffic(CLIENT_DMA, 200, pool, 30, 10, 3, 3);
       begin
         wait_cycles(400);
-        f = new();
-        f.write = 1;
-        f.addr = REG_BUDGET_PERIOD;
-        f.data = 32'h0777;
-        ring_queue.push_back(f);
-        while (f.first_byte < 0) @(posedge ring_clk);
+        frame = new();
+        frame.write = 1;
+        frame.addr = REG_BUDGET_PERIOD;
+        frame.data = 32'h0777;
+        ring_queue.push_back(frame);
+        while (frame.first_byte < 0) @(posedge ring_clk);
         repeat (3) @(posedge ring_clk);
         keep_requests_waiting(pool);
         core_reset(period_ns * 12.6);
         wait_open("rst_n with traffic");
         check_first_access("rst_n with traffic");
-        while (!f.done) @(posedge clk);
-        if (f.aborted) fail("the ring write in flight at rst_n was lost");
-        else if (f.answered <= open_at[0])
+        while (!frame.done) @(posedge clk);
+        if (frame.aborted) fail("the ring write in flight at rst_n was lost");
+        else if (frame.answered <= open_at[0])
           fail($sformatf("the ring write in flight at rst_n was answered at cycle %0d, before the ports opened at %0d",
-                         f.answered, open_at[0]));
+                         frame.answered, open_at[0]));
         wait_cycles(300);
         traffic_stop = 1;
       end
@@ -771,7 +771,7 @@ module slc_tb;
     ring_expect(REG_PRELOAD_TABLE + 16'd202, 32'h1234_5678, "the preload table keeps its contents across rst_n");
     ring_expect(REG_STATUS, 32'h0, "STATUS after rst_n, before the first tick", 32'h0000_0007);
 
-    // no allocation earlier the first tick
+    // no allocation before the first tick
     x = line_address(6'h00, 16'h030, 7, 0);
     y = line_address(6'h00, 16'h031, 9, 1);
     expect_read(0, x, 1, "first read after rst_n");
@@ -820,7 +820,7 @@ module slc_tb;
   task automatic run_reset_ring();
     bit [31:0] pool[$];
     bit [31:0] old_value, value;
-    ring_frame f;
+    ring_frame frame;
     int performed = 0;
     int skipped = 0;
     start_up();
@@ -839,17 +839,17 @@ module slc_tb;
       begin
         for (int k = 0; k < 16; k++) begin
           bit [31:0] written = 32'h0200 + 32'h0011 * k;
-          f = new();
-          f.write = 1;
-          f.addr = REG_BUDGET_PERIOD;
-          f.data = written;
-          ring_queue.push_back(f);
-          while (f.first_byte < 0) @(posedge ring_clk);
+          frame = new();
+          frame.write = 1;
+          frame.addr = REG_BUDGET_PERIOD;
+          frame.data = written;
+          ring_queue.push_back(frame);
+          while (frame.first_byte < 0) @(posedge ring_clk);
           #(1.0 + 53.0 * k);
           ring_reset(ring_period_ns * 2.6);
           ring_read(REG_BUDGET_PERIOD, value);
           check_count++;
-          if (f.done && !f.aborted) begin
+          if (frame.done && !frame.aborted) begin
             if (value != written) fail($sformatf("ring reset %0d: answered write of %04h but the register reads %08h", k, written, value));
           end else if (value == written) begin
             performed++;
@@ -868,12 +868,12 @@ module slc_tb;
         for (int k = 0; k < 2; k++) begin
           int sweeps = 0;
           longint stop_at;
-          f = new();
-          f.write = 1;
-          f.addr = REG_REGION_BASE;
-          f.data = 0;
-          ring_queue.push_back(f);
-          while (f.first_byte < 0) @(posedge ring_clk);
+          frame = new();
+          frame.write = 1;
+          frame.addr = REG_REGION_BASE;
+          frame.data = 0;
+          ring_queue.push_back(frame);
+          while (frame.first_byte < 0) @(posedge ring_clk);
           #(300.0 + 40.0 * k);
           ring_reset(ring_period_ns * 3.1);
           stop_at = cycle + 2500;
@@ -904,7 +904,7 @@ module slc_tb;
 
   task automatic run_partition();
     bit [31:0] a, z, b1, b2, e1, q;
-    slc_request r, r2;
+    slc_request request, second;
     start_up();
     clear_lists();
     announce(0);
@@ -923,12 +923,12 @@ module slc_tb;
     expect_read(CLIENT_DMA, z, 1, "DMA reads never allocate");
 
     // a write updates its own group and invalidates the others
-    do_write(3, a | 32'h4, r);
+    do_write(3, a | 32'h4, request);
     expect_read(2, a, 0, "the writer's group keeps its updated copy");
     tick(0);
     tick(3);
     expect_read(0, a, 1, "a partition 1 write invalidated partition 0's copy");
-    do_write(CLIENT_DMA, a, r);
+    do_write(CLIENT_DMA, a, request);
     expect_read(1, a, 1, "a DMA write invalidated every copy");
     expect_read(CLIENT_DMA, a, 0, "DMA read after a core refetch");
 
@@ -936,10 +936,10 @@ module slc_tb;
     q = line_address(6'h00, 16'h022, 11, 1);
     begin
       int earlier = fetches(q);
-      r = issue(0, 0, q, 0, 0, cycle + 4);
-      r2 = issue(1, 0, q, 0, 0, cycle + 4);
-      wait_request(r);
-      wait_request(r2);
+      request = issue(0, 0, q, 0, 0, cycle + 4);
+      second = issue(1, 0, q, 0, 0, cycle + 4);
+      wait_request(request);
+      wait_request(second);
       if (fetches(q) - earlier != 1) fail($sformatf("two reads of one missing line fetched it %0d times", fetches(q) - earlier));
     end
 
@@ -955,38 +955,38 @@ module slc_tb;
     e1 = line_address(6'h00, 16'h025, 12, 0);
     expect_read(0, e1, 1, "partition 0 installs e1");
 
-    // requests granted earlier the tick belong to the old partition
+    // requests granted before the tick belong to the old partition
     for (int trial = 0; trial < 3; trial++) begin
-      int d = 4 + 2 * trial;
+      int lead = 4 + 2 * trial;
       bit [31:0] y = line_address(6'h00, 16'h030 + trial, 9, 1);
       longint at = cycle + 40;
       int y_before = fetches(y);
       int e_before = fetches(e1);
-      r = issue(1, 0, y, 0, 0, at - d);
-      r2 = issue(2, 0, e1, 0, 0, at - d);
+      request = issue(1, 0, y, 0, 0, at - lead);
+      second = issue(2, 0, e1, 0, 0, at - lead);
       following_part = 0;
       window_cycles = 4000;
       tick_at = at;
-      wait_request(r);
-      wait_request(r2);
+      wait_request(request);
+      wait_request(second);
       while (cycle <= at + 2) @(posedge clk);
-      if (r.accepted != at - d || r2.accepted != at - d)
-        note($sformatf("tick trial %0d: requests accepted at %0d and %0d, tick at %0d", trial, r.accepted, r2.accepted, at));
+      if (request.accepted != at - lead || second.accepted != at - lead)
+        note($sformatf("tick trial %0d: requests accepted at %0d and %0d, tick at %0d", trial, request.accepted, second.accepted, at));
       if (fetches(e1) != e_before)
-        fail($sformatf("a read accepted %0d cycles before a tick missed on a line of the old partition's group", d));
+        fail($sformatf("a read accepted %0d cycles before a tick missed on a line of the old partition's group", lead));
       if (fetches(y) - y_before != 1)
-        fail($sformatf("a read accepted %0d cycles before a tick fetched its line %0d times", d, fetches(y) - y_before));
-      expect_read(3, b1, 0, $sformatf("after a tick with a miss %0d cycles before it, the new partition keeps b1", d));
-      expect_read(0, b2, 0, $sformatf("after a tick with a miss %0d cycles before it, the new partition keeps b2", d));
+        fail($sformatf("a read accepted %0d cycles before a tick fetched its line %0d times", lead, fetches(y) - y_before));
+      expect_read(3, b1, 0, $sformatf("after a tick with a miss %0d cycles before it, the new partition keeps b1", lead));
+      expect_read(0, b2, 0, $sformatf("after a tick with a miss %0d cycles before it, the new partition keeps b2", lead));
       tick(3);
     end
 
     // requests right at the tick: any outcome, but every response correct
-    for (int d = 0; d < 3; d++) begin
+    for (int lead = 0; lead < 3; lead++) begin
       longint at = cycle + 30;
       slc_request list[$];
-      for (int c = 0; c < NUM_CORES; c++) list.push_back(issue(c, c == 3, line_address(6'h00, 16'h040 + d, 9, 1), fresh_data(c), 0, at - d - c));
-      list.push_back(issue(CLIENT_DMA, 0, b1, 0, 0, at - d));
+      for (int c = 0; c < NUM_CORES; c++) list.push_back(issue(c, c == 3, line_address(6'h00, 16'h040 + lead, 9, 1), fresh_data(c), 0, at - lead - c));
+      list.push_back(issue(CLIENT_DMA, 0, b1, 0, 0, at - lead));
       following_part = 3;
       tick_at = at;
       wait_all(list);
@@ -1124,19 +1124,38 @@ module slc_tb;
         assert (served[c] >= budget[c] - 2)
         else fail($sformatf("one bank per pair, period %0d: core %0d was served %0d hits on bank %0d, its budget there is %0d",
                             k, c, served[c], c / 2, budget[c]));
+
+      // while the larger budget lasts, the core that ran out gets nothing more
+      for (int c = 0; c < NUM_CORES; c += 2) begin
+        longint in_budget_until = -1;
+        int n = 0;
+        int extra;
+        for (int i = 0; i < response_log[c].size(); i++)
+          if (response_log[c].at(i) >= from && response_log[c].at(i) < to) begin
+            n++;
+            if (n == budget[c]) begin
+              in_budget_until = response_log[c].at(i);
+              break;
+            end
+          end
+        extra = count_between(response_log[c + 1], from, in_budget_until) - budget[c + 1];
+        assert (extra <= 2)
+        else fail($sformatf("one bank per pair, period %0d: core %0d was served %0d hits beyond its budget of %0d while core %0d was in budget",
+                            k, c + 1, extra, budget[c + 1], c));
+      end
     end
     drain();
   endtask
 
-  // preload: table over the ring, margin, victim rules, a demand write against a preload fill, a tick earlier done
+  // preload: table over the ring, margin, victim rules, a demand write against a preload fill, a tick before the list is done
 
   task automatic run_preload();
-    bit [31:0] a1, a2, x1, x2, c1, c2, b, d, d2;
+    bit [31:0] a1, a2, x1, x2, c1, c2, b, late_line, other_line;
     bit [31:0] value, margin;
     bit [31:0] patterns[8];
     int expected_fetch[bit [31:0]];
     int earlier[bit [31:0]];
-    slc_request r;
+    slc_request request;
     longint tick_cycle, done_cycle, last_fetch;
     start_up();
     clear_lists();
@@ -1228,32 +1247,35 @@ module slc_tb;
     expect_read(1, x1, 1, "x1 displaced by the preload");
 
     // a demand write against a preload fill of its line
-    d = line_address(6'h00, 16'h430, 40, 0);
-    d2 = line_address(6'h00, 16'h431, 41, 1);
-    fixed_latency[d >> 4] = 200;
-    ring_write(REG_PRELOAD_TABLE + 16'd192, list_entry(1, d));
-    ring_write(REG_PRELOAD_TABLE + 16'd193, list_entry(1, d2));
+    late_line = line_address(6'h00, 16'h430, 40, 0);
+    other_line = line_address(6'h00, 16'h431, 41, 1);
+    fixed_latency[late_line >> 4] = 200;
+    ring_write(REG_PRELOAD_TABLE + 16'd192, list_entry(1, late_line));
+    ring_write(REG_PRELOAD_TABLE + 16'd193, list_entry(1, other_line));
     ring_write(REG_PRELOAD_TABLE + 16'd194, 0);
     tick(3);
     begin
       int waited = 0;
-      while (fetches(d) == 0 && waited < 3000) begin
+      while (fetches(late_line) == 0 && waited < 3000) begin
         @(posedge clk);
         waited++;
       end
-      if (fetches(d) == 0) fail("the preload engine did not fetch d");
+      if (fetches(late_line) == 0) fail("the preload engine did not fetch the line that a demand write then met");
     end
-    do_write(2, d | 32'h8, r);
+    do_write(2, late_line | 32'h8, request);
+    note($sformatf("preload fetch of %08h at cycle %0d, answered after 200 cycles; %s", late_line, sb.last_read_cycle[late_line >> 4],
+                   request.describe()));
     wait_cycles(400);
     ring_read(REG_PRELOAD_LEFT, value);
+    note($sformatf("PRELOAD_LEFT reads %0d after the cancelled preload fill", value));
     if (value == 0) fail("PRELOAD_LEFT reads 0 after a demand write cancelled a preload fill");
     ring_expect(REG_PRELOAD_MARGIN, 32'h0, "PRELOAD_MARGIN bit 31 after a cancelled preload fill", 32'h8000_0000);
     tick(0);
-    expect_read(3, d, 1, "a cancelled preload fill is not installed");
-    expect_read(0, d2, 0, "the other preloaded line of the list");
+    expect_read(3, late_line, 1, "a cancelled preload fill is not installed");
+    expect_read(0, other_line, 0, "the other preloaded line of the list");
     fixed_latency.delete();
 
-    // a tick earlier the list is done
+    // a tick before the list is done
     for (int k = 0; k < 48; k++) fixed_latency[line_address(6'h00, 16'h440, k / 2, k % 2) >> 4] = 80;
     ring_write(REG_PRELOAD_TABLE + 16'd64, list_entry(48, line_address(6'h00, 16'h440, 0, 0)));
     ring_write(REG_PRELOAD_TABLE + 16'd65, 0);
@@ -1288,7 +1310,7 @@ module slc_tb;
   task automatic run_ecc();
     bit [31:0] l1, l2, l3, l4, value;
     int corrected;
-    slc_request r;
+    slc_request request;
     start_up();
     clear_lists();
     announce(0);
@@ -1317,7 +1339,7 @@ module slc_tb;
     ring_write(REG_ECC_CORRECTED, 32'h0000_1234);
     ring_expect(REG_ECC_CORRECTED, 0, "a write clears ECC_CORRECTED", 32'hFFFF);
     ring_write(REG_ECC_INJECT, 1);
-    do_write(2, l2 | 32'h8, r);
+    do_write(2, l2 | 32'h8, request);
     wait_cycles(20);
     ring_expect(REG_ECC_INJECT, 0, "ECC_INJECT clears itself when a demand write uses it", 32'h3);
     expect_read(3, l2, 0, "hit on a row whose demand write stored a single-bit error");
@@ -1338,7 +1360,7 @@ module slc_tb;
     l4 = line_address(6'h00, 16'h073, 9, 1);
     expect_read(0, l4, 1, "install l4");
     ring_write(REG_ECC_INJECT, 2);
-    do_write(3, l4, r);
+    do_write(3, l4, request);
     wait_cycles(20);
     expect_read(CLIENT_DMA, l4, 1, "DMA read of a row with a double-bit error fetches the line");
     expect_read(CLIENT_DMA, l4, 1, "a DMA read does not install the line again");
@@ -1355,7 +1377,7 @@ module slc_tb;
   task automatic run_axi_error();
     bit [31:0] e1, e2, e3, w1, w2, nc, g;
     bit [31:0] value;
-    slc_request r;
+    slc_request request;
     int waited;
     start_up();
     clear_lists();
@@ -1380,11 +1402,11 @@ module slc_tb;
     expect_read(2, nc, 1, "non-cacheable reads are fetched every time");
 
     // write errors
-    do_write(3, w2, r);
-    do_write(CLIENT_DMA, w2, r);
-    do_write(3, nc | 32'h4, r);
+    do_write(3, w2, request);
+    do_write(CLIENT_DMA, w2, request);
+    do_write(3, nc | 32'h4, request);
     ring_expect(REG_AXI_WRITE_ERRORS, 0, "non-cacheable write errors go to the requester and are not counted", 32'hFFFF);
-    do_write(0, w1 | 32'hC, r);
+    do_write(0, w1 | 32'hC, request);
     waited = 0;
     while (sb.bresp_errors_posted < 1 && waited < 2000) begin
       @(posedge clk);
@@ -1392,7 +1414,7 @@ module slc_tb;
     end
     wait_cycles(10);
     ring_expect(REG_AXI_WRITE_ERRORS, 1, "a posted write with BRESP not OKAY is counted", 32'hFFFF);
-    do_write(CLIENT_DMA, w1, r);
+    do_write(CLIENT_DMA, w1, request);
     waited = 0;
     while (sb.bresp_errors_posted < 2 && waited < 2000) begin
       @(posedge clk);
@@ -1413,6 +1435,8 @@ module slc_tb;
     ring_write(REG_PRELOAD_TABLE + 16'd66, 0);
     tick(1);
     wait_cycles(600);
+    note($sformatf("preload fetch of %08h (RRESP SLVERR) at cycle %0d, of %08h at cycle %0d", e3, sb.last_read_cycle[e3 >> 4],
+                   g, sb.last_read_cycle[g >> 4]));
     if (fetches(e3) != 1 || fetches(g) != 1)
       fail($sformatf("preload of a failing and a good line fetched them %0d and %0d times", fetches(e3), fetches(g)));
     ring_expect(REG_PRELOAD_LEFT, 1, "a failed preload fetch is not counted as installed", 32'hFFFF);
@@ -1501,11 +1525,11 @@ module slc_tb;
         region_changing = 1;
         ring_write(REG_REGION_BASE, 32'hFFFF_FFC0);
         for (int i = 0; i < 3; i++) begin
-          ring_frame f = new();
-          f.write = 0;
-          f.addr = i == 0 ? REG_ID : i == 1 ? REG_WAY_MASK + 16'd1 : REG_BUDGET_PERIOD;
-          ring_queue.push_back(f);
-          during.push_back(f);
+          ring_frame frame = new();
+          frame.write = 0;
+          frame.addr = i == 0 ? REG_ID : i == 1 ? REG_WAY_MASK + 16'd1 : REG_BUDGET_PERIOD;
+          ring_queue.push_back(frame);
+          during.push_back(frame);
         end
         foreach (during[i]) while (!during[i].done) @(posedge clk);
         if (during[0].rdata != SLC_ID || during[1].rdata != 32'h0C || during[2].rdata != 1024)
@@ -1534,7 +1558,7 @@ module slc_tb;
   task automatic run_region();
     bit [31:0] pool[$];
     bit [31:0] a0, a20, f0, f20, value;
-    slc_request r, fill;
+    slc_request request, fill;
     longint change_start, reopen;
     int longest;
     start_up();
@@ -1598,7 +1622,7 @@ module slc_tb;
     expect_read(1, f20, 1, "line of the new region where a fill was in flight");
     expect_read(2, a0, 1, "region 0 is non-cacheable after the change");
     expect_read(2, a0, 1, "non-cacheable reads are fetched every time");
-    do_write(3, a0 | 32'h4, r);
+    do_write(3, a0 | 32'h4, request);
     expect_read(0, a20, 0, "new region line installed");
     expect_read(CLIENT_DMA, f20, 0, "new region line installed by a core");
 
@@ -1621,7 +1645,7 @@ module slc_tb;
 
   task automatic run_ordering();
     bit [31:0] l, value;
-    slc_request r, list[$];
+    slc_request request, list[$];
     start_up();
     clear_lists();
     announce(0);
@@ -1679,30 +1703,30 @@ module slc_tb;
 
     // DR-07: data and flag written by one core while a fill of the data line is outstanding
     for (int k = 0; k < 4; k++) begin
-      bit [31:0] d = line_address(6'h00, 16'h0D0 + k, 50, 0);
-      bit [31:0] f = line_address(6'h00, 16'h0D8 + k, 51, 1);
-      slc_request miss, wd, wf, poll;
+      bit [31:0] data_line = line_address(6'h00, 16'h0D0 + k, 50, 0);
+      bit [31:0] flag_line = line_address(6'h00, 16'h0D8 + k, 51, 1);
+      slc_request miss, data_write, flag_write, poll;
       int polls = 0;
       int earlier;
-      expect_read(3, f, 1, "DR-07 flag line");
-      fixed_latency[d >> 4] = 40 + 10 * k;
-      earlier = fetches(d);
-      miss = issue(1, 0, d);
-      while (fetches(d) == earlier) @(posedge clk);
+      expect_read(3, flag_line, 1, "DR-07 flag line");
+      fixed_latency[data_line >> 4] = 40 + 10 * k;
+      earlier = fetches(data_line);
+      miss = issue(1, 0, data_line);
+      while (fetches(data_line) == earlier) @(posedge clk);
       wait_cycles(k);
-      wd = issue_write(0, d);
-      wf = issue_write(0, f);
+      data_write = issue_write(0, data_line);
+      flag_write = issue_write(0, flag_line);
       do begin
-        do_read(2, f, poll);
+        do_read(2, flag_line, poll);
         polls++;
-      end while (poll.rdata[31:0] !== wf.wdata[31:0] && polls < 60);
+      end while (poll.rdata[31:0] !== flag_write.wdata[31:0] && polls < 60);
       if (polls >= 60) fail("DR-07: the flag write never became visible");
-      do_read(2, d, r);
+      do_read(2, data_line, request);
       wait_request(miss);
-      if (fetches(d) - earlier != 2)
-        fail($sformatf("DR-07: line %08h was fetched %0d times by the cancelled fill and the next read, expected 2", d,
-                       fetches(d) - earlier));
-      expect_read(3, d, 0, "DR-07: the read after the refetch hits");
+      if (fetches(data_line) - earlier != 2)
+        fail($sformatf("DR-07: line %08h was fetched %0d times by the cancelled fill and the next read, expected 2", data_line,
+                       fetches(data_line) - earlier));
+      expect_read(3, data_line, 0, "DR-07: the read after the refetch hits");
     end
 
     // R2-1: a write cancels a fill whose victim held another line
@@ -1723,8 +1747,8 @@ module slc_tb;
       wait_request(wa);
       wait_request(ra);
       expect_read(2, a, 1, "R2-1: after a write cancelled the fill, the next read fetches the line");
-      do_read(3, b, r);
-      do_read(3, c, r);
+      do_read(3, b, request);
+      do_read(3, c, request);
     end
 
     // R2-2: read then write of one uncached line on one port returns the old value
@@ -1754,10 +1778,10 @@ module slc_tb;
     for (int k = 0; k < 8; k++) begin
       bit [31:0] m = line_address(6'h00, 16'h1F0 + k, 32 + k, k % 2);
       fixed_latency[m >> 4] = 20;
-      do_read(CLIENT_DMA, m, r);
+      do_read(CLIENT_DMA, m, request);
       check_count++;
-      if (r.responded - r.accepted > 150)
-        fail($sformatf("R2-4: a DMA miss behind four streams of hits took %0d cycles", r.responded - r.accepted));
+      if (request.responded - request.accepted > 150)
+        fail($sformatf("R2-4: a DMA miss behind four streams of hits took %0d cycles", request.responded - request.accepted));
     end
     wait_all(list);
     fixed_latency.delete();

@@ -42,7 +42,7 @@ package slc_tb_pkg;
     return random_below(100) < percent;
   endfunction
 
-  // memory contents earlier any write
+  // memory contents before any write
   function automatic bit [31:0] initial_word(bit [29:0] word);
     bit [31:0] x;
     x = {word, 2'b00} * 32'h9E37_79B1;
@@ -158,7 +158,7 @@ package slc_tb_pkg;
     logic rerror;
     bit may_cache;
     bit may_bypass;
-    pending_write posted;
+    pending_write entry;
     bit quiet;
 
     function string describe();
