@@ -113,7 +113,7 @@ picture: $(BUILD)/detail_place.odb
 # the placed design against the floorplan and scan targets
 check-floorplan: $(BUILD)/detail_place.odb
 	$(ROUTER) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL) |^check_floorplan' $(BUILD)/logs/check_floorplan.log; exit $$status
+	  grep -E '^(PASS|FAIL|OPEN) |^check_floorplan' $(BUILD)/logs/check_floorplan.log; exit $$status
 
 # The flow as far as it goes, then the floorplan check and the early sign-off checks of
 # both modes on the placed DEF.

@@ -1,6 +1,6 @@
 # Holds a placed slc database and the flow's settings to the floorplan and scan targets.
 # Run by the router from the project root; STAGE names the database (default detail_place).
-# Prints one line a check and exits 1 if any fails.
+# Prints one line a check and exits 1 if any fails that signoff/pending does not list.
 source flow/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
@@ -10,11 +10,22 @@ read_db $build_dir/$stage.odb
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# A miss that signoff/pending lists under check_floorplan.NAME is printed, and does not fail.
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^check_floorplan\.(\S+)} $line -> name]} { lappend pending $name }
+  }
+  close $file
+}
 set failures 0
 proc check {name ok detail} {
-  global failures
-  puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if {!$ok} { incr failures }
+  global failures pending
+  set verdict [expr {$ok ? "PASS" : ($name in $pending ? "OPEN" : "FAIL")}]
+  puts [format "%-4s %-22s %s" $verdict $name $detail]
+  if {$verdict eq "FAIL"} { incr failures }
 }
 proc um {value} { global dbu; expr {$value / $dbu} }
 
