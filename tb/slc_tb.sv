@@ -820,7 +820,7 @@ module slc_tb;
   task automatic run_reset_ring();
     bit [31:0] pool[$];
     bit [31:0] old_value, value;
-    ring_frame frame;
+    ring_frame frame, readback;
     int performed = 0;
     int skipped = 0;
     start_up();
@@ -845,9 +845,17 @@ module slc_tb;
           frame.data = written;
           ring_queue.push_back(frame);
           while (frame.first_byte < 0) @(posedge ring_clk);
+
+          // the read-back waits behind the write, so it is offered through the reset and right after it
+          readback = new();
+          readback.write = 0;
+          readback.addr = REG_BUDGET_PERIOD;
+          ring_queue.push_back(readback);
           #(1.0 + 53.0 * k);
           ring_reset(ring_period_ns * 2.6);
-          ring_read(REG_BUDGET_PERIOD, value);
+          while (!readback.done) @(posedge clk);
+          if (readback.aborted) ring_read(REG_BUDGET_PERIOD, value);
+          else value = readback.rdata;
           check_count++;
           if (frame.done && !frame.aborted) begin
             if (value != written) fail($sformatf("ring reset %0d: answered write of %04h but the register reads %08h", k, written, value));
