@@ -126,7 +126,7 @@ module slc_axi_memory (
       fail($sformatf("AXI %s to %08h has cache %04b, region base %02h", channel, addr, cache, region_base));
   endfunction
 
-  // pick the oldest answer of address random ID among those that are due
+  // pick the oldest answer of a random ID among those that are due
   function automatic int choose(ref answer queue[$]);
     int candidates[$];
     bit [15:0] seen_ids;
@@ -220,7 +220,7 @@ module slc_axi_memory (
         w_stalled = 0;
       end
 
-      // address write takes effect in memory when its address and data are both in
+      // a write takes effect in memory when its address and data are both in
       while (write_addresses.size() > 0 && write_data.size() > 0) begin
         automatic address_beat address = write_addresses.pop_front();
         automatic data_beat beat = write_data.pop_front();
@@ -290,7 +290,7 @@ module slc_axi_memory (
         automatic int pick = choose(read_answers);
         if (pick >= 0) begin
           r_current = read_answers[pick];
-          // AXI does not order address read against address later write, so either memory state may be returned
+          // AXI does not order a read against a later write, so either memory state may be returned
           if (chance(50)) r_current.data = sb.memory_line(r_current.line);
           r_busy = 1;
         end

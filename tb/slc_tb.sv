@@ -1039,7 +1039,7 @@ module slc_tb;
     start_up();
     clear_lists();
 
-    // the example of the specification: four cores at 110 slots of bank 0, core 0 always missing
+    // four cores at 110 slots of bank 0 in a 1000-cycle period, with core 0 always missing
     ring_write(REG_BUDGET_PERIOD, period);
     for (int c = 0; c < NUM_CLIENTS; c++)
       for (int b = 0; b < NUM_BANKS; b++)
@@ -1093,7 +1093,7 @@ module slc_tb;
     end
     drain();
 
-    // all traffic of a pair of cores on one bank; budgets are kept per bank
+    // each pair of cores streams onto one bank, and budgets are kept per bank
     ring_write(budget_register(0, 0, 1), 300);
     ring_write(budget_register(0, 1, 1), 10);
     ring_write(budget_register(1, 0, 1), 50);
@@ -1155,7 +1155,7 @@ module slc_tb;
     drain();
   endtask
 
-  // preload: table over the ring, margin, victim rules, a demand write against a preload fill, a tick before the list is done
+  // preload: the table over the ring, the margin, victim choice, a cancelled preload fill and an early tick
 
   task automatic run_preload();
     bit [31:0] a1, a2, x1, x2, c1, c2, b, late_line, other_line;
