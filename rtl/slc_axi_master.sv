@@ -280,13 +280,23 @@ module slc_axi_master
   logic [27:0] aw_address_seen;
   logic [27:0] ar_address_seen;
 
+  // The watch flops take the reset, since the gated clock can stop while rst_n is low and a
+  // channel that was waiting before the reset must not count as waiting after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aw_waiting <= 1'b0;
+      ar_waiting <= 1'b0;
+    end else begin
+      aw_waiting <= axi_awvalid & ~axi_awready;
+      ar_waiting <= axi_arvalid & ~axi_arready;
+      a_aw_hold: assert (!aw_waiting || (axi_awvalid && aw_line == aw_address_seen));
+      a_ar_hold: assert (!ar_waiting || (axi_arvalid && ar_line == ar_address_seen));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    aw_waiting <= axi_awvalid & ~axi_awready;
-    ar_waiting <= axi_arvalid & ~axi_arready;
     aw_address_seen <= aw_line;
     ar_address_seen <= ar_line;
-    a_aw_hold: assert (!aw_waiting || (axi_awvalid && aw_line == aw_address_seen));
-    a_ar_hold: assert (!ar_waiting || (axi_arvalid && ar_line == ar_address_seen));
   end
 
 endmodule

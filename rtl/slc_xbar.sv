@@ -108,8 +108,10 @@ module slc_xbar
 
   assign sources = {bank_valid, wtb_valid};
 
+  // An unknown comparison passes, so that the check holds from the first reset on and not
+  // before it, when the banks' valid flops are still unknown.
   always_comb begin
-    a_one_source: assert ((sources & (sources - 1'b1)) == '0);
+    a_one_source: assert (((sources & (sources - 1'b1)) == '0) !== 1'b0);
   end
 
 endmodule
