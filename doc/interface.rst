@@ -254,9 +254,10 @@ Write against a fill of its line      The write reaches memory in its order and 
                                       word. The victim row never holds the new tag over old data.
 Preload against a demand read         Both are answered from their own groups. The running partition's read never
                                       allocates in the next partition's group.
-Preload fill against a demand write   The write wins, as for any fill. The preload line is not installed and is
-                                      not counted as found or installed, so PRELOAD_LEFT stays above 0 and
-                                      PRELOAD_MARGIN bit 31 is not set in that window.
+Preload fill against a demand write   The write wins, as for any fill. The preload line is not installed, but
+                                      its line counts as finished, so PRELOAD_LEFT falls and the list can still
+                                      finish with PRELOAD_MARGIN bit 31 set. The same holds for a preload fetch
+                                      that gets an error response and for a line whose group has every way marked.
 Preload and demand misses in a set    The preload engine never evicts a line that it found or loaded since the
                                       last tick. A demand miss never evicts a line of another partition's group.
 DMA against a core                    A DMA read returns the line from any group. A DMA write invalidates every

@@ -233,8 +233,11 @@ Two cycles after a tick, when ``tmr_next_part`` is known, the engine walks that 
 pass sums the run lengths into the remaining line count (PRELOAD_LEFT). The second pass issues one lookup per line,
 compared against the next partition's group. A hit marks the row, and a miss fetches the line into a victim of that
 group, which is marked when it is installed. Marked rows are left out of victim choice until the next tick, so the
-engine never evicts a line that it has just found or loaded. The remaining count falls by one for each line found or
-installed. When the list is done the engine records the registered cycles left in PRELOAD_MARGIN with bit 31 set.
+engine never evicts a line that it has just found or loaded. The remaining count falls by one for each line found,
+for each preload fill entry that the bank frees (installed, cancelled by a demand write, or ended by an error
+response) and for each line skipped because every way of the group is marked. A lost line is so never left in the
+count, which would otherwise keep the revision B priority on for the rest of the window. When the list is done and
+its fills have finished, the engine records the registered cycles left in PRELOAD_MARGIN with bit 31 set.
 
 At a tick before the list is done, the engine stops issuing, lets its outstanding fills finish, clears PRELOAD_MARGIN
 bit 31 and starts on the new list. During a region change it pauses and its current list is abandoned.
