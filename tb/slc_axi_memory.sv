@@ -279,6 +279,7 @@ module slc_axi_memory (
       // read data
       if (r_busy && axi_rready === 1'b1) begin
         r_busy = 0;
+        sb.last_data_cycle[r_current.line] = cycle;
         reads_outstanding--;
         read_id_busy[r_current.id] = 0;
         foreach (read_answers[i]) if (read_answers[i].id == r_current.id) begin

@@ -18,6 +18,7 @@ package slc_ref_model;
     int read_count[bit [27:0]];
     int write_count[bit [27:0]];
     longint last_read_cycle[bit [27:0]];
+    longint last_data_cycle[bit [27:0]];
     bit read_error[bit [27:0]];
     bit write_error[bit [27:0]];
     int responses[NUM_PORTS];

@@ -442,6 +442,28 @@ module slc_tb;
     end
   endtask
 
+  // A done list leaves nothing in the count, and its margin lies between the cycles left when its last
+  // fetched line returned and when the bench saw bit 31.
+  task automatic check_list_done(string why, longint tick_cycle, int window, bit [31:0] lines[$], longint seen_done);
+    bit [31:0] margin;
+    longint last_data, upper, lower;
+    last_data = tick_cycle;
+    foreach (lines[i])
+      if (sb.last_data_cycle.exists(lines[i] >> 4) && sb.last_data_cycle[lines[i] >> 4] > last_data)
+        last_data = sb.last_data_cycle[lines[i] >> 4];
+    ring_read(REG_PRELOAD_MARGIN, margin);
+    upper = window - 1 - (last_data - tick_cycle) + 2;
+    lower = window - 1 - (seen_done - tick_cycle) - 2;
+    note($sformatf("%s: PRELOAD_MARGIN %0d, bounds %0d..%0d", why, margin[23:0], lower, upper));
+    check_count++;
+    if (!margin[31] || margin[30:24] != 0)
+      fail($sformatf("%s: PRELOAD_MARGIN reads %08h, expected bit 31 and no bits 30:24", why, margin));
+    if (longint'(margin[23:0]) > upper || longint'(margin[23:0]) < lower)
+      fail($sformatf("%s: PRELOAD_MARGIN %0d outside %0d..%0d (window %0d, last line data %0d and seen done %0d cycles after the tick)",
+                     why, margin[23:0], lower, upper, window, last_data - tick_cycle, seen_done - tick_cycle));
+    ring_expect(REG_PRELOAD_LEFT, 0, $sformatf("%s: PRELOAD_LEFT when the list is done", why));
+  endtask
+
   // timer
 
   task automatic announce(bit [1:0] part);
@@ -1158,13 +1180,14 @@ module slc_tb;
   // preload: the table over the ring, the margin, victim choice, a cancelled preload fill and an early tick
 
   task automatic run_preload();
-    bit [31:0] a1, a2, x1, x2, c1, c2, b, late_line, other_line;
+    bit [31:0] a1, a2, x1, x2, c1, c2, c3, b, late_line, other_line;
     bit [31:0] value, margin;
     bit [31:0] patterns[8];
+    bit [31:0] listed[$];
     int expected_fetch[bit [31:0]];
     int earlier[bit [31:0]];
     slc_request request;
-    longint tick_cycle, done_cycle, last_fetch;
+    longint tick_cycle, done_cycle, fetch_cycle;
     start_up();
     clear_lists();
 
@@ -1182,6 +1205,7 @@ module slc_tb;
     x2 = line_address(6'h00, 16'h423, 22, 1);
     c1 = line_address(6'h00, 16'h424, 22, 1);
     c2 = line_address(6'h00, 16'h425, 22, 1);
+    c3 = line_address(6'h00, 16'h427, 22, 1);
     b = line_address(6'h00, 16'h426, 30, 0);
 
     announce(2);
@@ -1196,7 +1220,8 @@ module slc_tb;
     ring_write(REG_PRELOAD_TABLE + 16'd130, list_entry(4, b));
     ring_write(REG_PRELOAD_TABLE + 16'd131, list_entry(1, c1));
     ring_write(REG_PRELOAD_TABLE + 16'd132, list_entry(1, c2));
-    ring_write(REG_PRELOAD_TABLE + 16'd133, 0);
+    ring_write(REG_PRELOAD_TABLE + 16'd133, list_entry(1, c3));
+    ring_write(REG_PRELOAD_TABLE + 16'd134, 0);
     ring_expect(REG_PRELOAD_TABLE + 16'd130, list_entry(4, b), "list entry read back");
 
     foreach (expected_fetch[k]) expected_fetch.delete(k);
@@ -1205,6 +1230,7 @@ module slc_tb;
     for (int k = 0; k < 4; k++) expected_fetch[b + 32'(16 * k)] = 1;
     expected_fetch[c1] = 1;
     expected_fetch[c2] = 1;
+    expected_fetch[c3] = 0;
     expected_fetch[x1] = 0;
     expected_fetch[x2] = 0;
     foreach (expected_fetch[k]) earlier[k] = fetches(k);
@@ -1221,28 +1247,18 @@ module slc_tb;
       end
       begin
         ring_read(REG_PRELOAD_LEFT, value);
-        if (value > 8) fail($sformatf("PRELOAD_LEFT reads %0d during the walk of an 8-line list", value));
+        if (value > 9) fail($sformatf("PRELOAD_LEFT reads %0d during the walk of a 9-line list", value));
         wait_preload_done("partition 2 list");
         done_cycle = cycle;
       end
     join
-    margin = 0;
-    ring_read(REG_PRELOAD_MARGIN, margin);
-    last_fetch = 0;
+    listed.delete();
     foreach (expected_fetch[k]) begin
       if (fetches(k) - earlier[k] != expected_fetch[k])
         fail($sformatf("preload of partition 2 fetched %08h %0d times, expected %0d", k, fetches(k) - earlier[k], expected_fetch[k]));
-      if (expected_fetch[k] > 0 && sb.last_read_cycle[k >> 4] > last_fetch) last_fetch = sb.last_read_cycle[k >> 4];
+      if (expected_fetch[k] > 0) listed.push_back(k);
     end
-    begin
-      longint upper = 4000 - 1 - (last_fetch - tick_cycle) + 2;
-      longint lower = 4000 - 1 - (done_cycle - tick_cycle) - 2;
-      check_count++;
-      if (margin[23:0] > upper || margin[23:0] < lower)
-        fail($sformatf("PRELOAD_MARGIN %0d outside %0d..%0d (window 4000, last fetch %0d and seen done %0d cycles after the tick)",
-                       margin[23:0], lower, upper, last_fetch - tick_cycle, done_cycle - tick_cycle));
-    end
-    ring_expect(REG_PRELOAD_LEFT, 0, "PRELOAD_LEFT when the list is done");
+    check_list_done("partition 2 list with a skipped line", tick_cycle, 4000, listed, done_cycle);
     ring_expect(REG_STATUS, 32'h0, "STATUS preload not busy when done", 32'h2);
 
     // the new window finds every preloaded line, and the two lines it displaced are gone
@@ -1252,6 +1268,7 @@ module slc_tb;
     for (int k = 0; k < 4; k++) expect_read(2, b + 32'(16 * k), 0, "preloaded run");
     expect_read(3, c1, 0, "preloaded c1");
     expect_read(0, c2, 0, "preloaded c2 beside c1");
+    expect_read(2, c3, 1, "c3 skipped by the preload, since c1 and c2 were marked");
     expect_read(1, x1, 1, "x1 displaced by the preload");
 
     // a demand write against a preload fill of its line
@@ -1262,6 +1279,7 @@ module slc_tb;
     ring_write(REG_PRELOAD_TABLE + 16'd193, list_entry(1, other_line));
     ring_write(REG_PRELOAD_TABLE + 16'd194, 0);
     tick(3);
+    tick_cycle = last_tick_cycle;
     begin
       int waited = 0;
       while (fetches(late_line) == 0 && waited < 3000) begin
@@ -1270,14 +1288,25 @@ module slc_tb;
       end
       if (fetches(late_line) == 0) fail("the preload engine did not fetch the line that a demand write then met");
     end
+    fetch_cycle = sb.last_read_cycle[late_line >> 4];
     do_write(2, late_line | 32'h8, request);
-    note($sformatf("preload fetch of %08h at cycle %0d, answered after 200 cycles; %s", late_line, sb.last_read_cycle[late_line >> 4],
+    note($sformatf("preload fetch of %08h at cycle %0d, answered after 200 cycles; %s", late_line, fetch_cycle,
                    request.describe()));
-    wait_cycles(400);
+
+    // the cancelled line stays in the count until its data returns and the bank frees the entry
     ring_read(REG_PRELOAD_LEFT, value);
-    note($sformatf("PRELOAD_LEFT reads %0d after the cancelled preload fill", value));
-    if (value == 0) fail("PRELOAD_LEFT reads 0 after a demand write cancelled a preload fill");
-    ring_expect(REG_PRELOAD_MARGIN, 32'h0, "PRELOAD_MARGIN bit 31 after a cancelled preload fill", 32'h8000_0000);
+    check_count++;
+    if (cycle >= fetch_cycle + 200)
+      fail($sformatf("cancelled preload fill: PRELOAD_LEFT was read at cycle %0d, after the data returned", cycle));
+    else if (value < 1 || value > 2)
+      fail($sformatf("PRELOAD_LEFT reads %0d while a cancelled preload fill waits for its data, expected 1 or 2", value));
+    ring_expect(REG_PRELOAD_MARGIN, 32'h0, "PRELOAD_MARGIN bit 31 while a cancelled preload fill waits", 32'h8000_0000);
+    wait_preload_done("list with a cancelled preload fill");
+    done_cycle = cycle;
+    listed.delete();
+    listed.push_back(late_line);
+    listed.push_back(other_line);
+    check_list_done("list with a cancelled preload fill", tick_cycle, 4000, listed, done_cycle);
     tick(0);
     expect_read(3, late_line, 1, "a cancelled preload fill is not installed");
     expect_read(0, other_line, 0, "the other preloaded line of the list");
@@ -1385,7 +1414,9 @@ module slc_tb;
   task automatic run_axi_error();
     bit [31:0] e1, e2, e3, w1, w2, nc, g;
     bit [31:0] value;
+    bit [31:0] listed[$];
     slc_request request;
+    longint tick_cycle;
     int waited;
     start_up();
     clear_lists();
@@ -1434,7 +1465,7 @@ module slc_tb;
     ring_expect(REG_AXI_WRITE_ERRORS, 0, "a write clears AXI_WRITE_ERRORS", 32'hFFFF);
     expect_read(1, w1, 1, "read of a line after failed posted writes");
 
-    // a preload fetch that fails is dropped and not counted
+    // a preload fetch that fails is dropped, but its line counts as finished
     e3 = line_address(6'h00, 16'h085, 10, 0);
     g = line_address(6'h00, 16'h086, 11, 1);
     sb.read_error[e3 >> 4] = 1;
@@ -1442,13 +1473,15 @@ module slc_tb;
     ring_write(REG_PRELOAD_TABLE + 16'd65, list_entry(1, g));
     ring_write(REG_PRELOAD_TABLE + 16'd66, 0);
     tick(1);
-    wait_cycles(600);
+    tick_cycle = last_tick_cycle;
+    wait_preload_done("list with a failed preload fetch");
     note($sformatf("preload fetch of %08h (RRESP SLVERR) at cycle %0d, of %08h at cycle %0d", e3, sb.last_read_cycle[e3 >> 4],
                    g, sb.last_read_cycle[g >> 4]));
     if (fetches(e3) != 1 || fetches(g) != 1)
       fail($sformatf("preload of a failing and a good line fetched them %0d and %0d times", fetches(e3), fetches(g)));
-    ring_expect(REG_PRELOAD_LEFT, 1, "a failed preload fetch is not counted as installed", 32'hFFFF);
-    ring_expect(REG_PRELOAD_MARGIN, 0, "a list with a failed fetch is not done", 32'h8000_0000);
+    listed.push_back(e3);
+    listed.push_back(g);
+    check_list_done("list with a failed preload fetch", tick_cycle, 4000, listed, cycle);
     tick(2);
     expect_read(0, g, 0, "the good preloaded line");
     expect_read(1, e3, 1, "the failed preload line was not installed");
