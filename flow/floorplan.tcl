@@ -131,11 +131,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Regions from the data flow, for the first global placement: the port front ends in the
-# north strip under their pins, core 0 at the west and the DMA front end at the east end,
-# the ring bridge, AXI master, preload engine and write buffer in the south strip, and
-# each bank between its macros. A region closes its rows to all other cells, so the spine
-# and the middle of both strips stay open for the arbiter, the crossbar and the partition.
+# Regions from the data flow: the port front ends in the north strip under their pins,
+# core 0 at the west and the DMA front end at the east end, the ring bridge west of the
+# table, the preload engine around it, the AXI master beside its pins east of it and the
+# write buffer further east, and each bank between its macros. The core pins follow the
+# regions; the first global placement keeps only the fenced units in theirs, because a
+# region closes its rows to all other cells.
 set left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 set north_y [expr {$top_top + $macro_halo}]
@@ -178,9 +179,13 @@ set regions {}
 set stretches [concat [share_out $left $open_west {u_core0_fe u_core1_fe}] \
   [share_out $open_east $right {u_core2_fe u_core3_fe u_dma_fe}]]
 dict for {unit stretch} $stretches { dict set regions $unit [list [lindex $stretch 0] $north_y [lindex $stretch 1] $north_top] }
-set stretches [concat [share_out $left [lindex $column_x 2] {u_ring u_axi}] [share_out $spine_east $right {u_wtb}]]
-dict for {unit stretch} $stretches { dict set regions $unit [list [lindex $stretch 0] $south_y [lindex $stretch 1] $south_top] }
-dict set regions u_preload [list [lindex $column_x 2] $south_y $spine_west $south_top]
+set table_box [$table_macro getBBox]
+set table_west [expr {[$table_box xMin] / double($dbu) - $macro_halo}]
+set table_east [expr {[$table_box xMax] / double($dbu) + $macro_halo}]
+dict set regions u_ring [list $left $south_y $table_west $south_top]
+dict set regions u_preload [list $table_west $south_y $table_east $south_top]
+dict set regions u_axi [list $table_east $south_y [expr {$table_east + $axi_width}] $south_top]
+dict set regions u_wtb [list [expr {$table_east + $axi_width}] $south_y $right $south_top]
 dict set regions u_bank0 [list $left $bottom_y $spine_west $top_top]
 dict set regions u_bank1 [list $spine_east $bottom_y $right $top_top]
 set members {}

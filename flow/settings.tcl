@@ -31,8 +31,8 @@ set die_width 3050.0
 set die_height 2287.5
 set core_margin 5.0
 set edge_channel 25.0
-set write_channel 70.0
-set read_channel 100.0
+set write_channel 50.0
+set read_channel 110.0
 set middle_channel 200.0
 set table_gap 60.0
 set table_channel 60.0
@@ -44,8 +44,10 @@ set macro_row_pitch 6.9
 set macro_row_offset 0.8
 set ring_strap_pitch 55.2
 set tap_distance 14.0
-# the open middle of both strips that no unit's region takes
+# the open middle of the north strip that no unit's region takes, and the AXI master's
+# stretch of the south strip
 set open_width 500.0
+set axi_width 450.0
 
 # power grid
 set rail_width 0.48
@@ -61,7 +63,9 @@ set axi_pin_span 1000.0
 
 # placement
 set place_density 0.60
-set unit_regions 0
+# No unit keeps its region for placement: fences on all units raised the crossings, and
+# one on the AXI master alone lengthened its wires and overflowed its corner.
+set fenced_units {}
 
 # scan
 set clk_chains 16
@@ -91,7 +95,7 @@ set scan_flops {
 
 # clock tree
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_max_skew 0.2
+set clock_max_skew 0.4
 
 # repair
 set setup_margin 0.05
