@@ -19,7 +19,15 @@ check() {
   local model=$1
   local name
   name=$(basename "$model" .m)
-  rumur --threads 2 --pack-state off --deadlock-detection stuck --output "$out/$name.c" "$model" || return 1
+
+  # The message model's replays leave the state unchanged, so a state with only replays left is
+  # a deadlock there. The pipeline clock always moves, so its own watchdog stops the clock instead.
+  local deadlock=stuck
+  case $name in
+    messages*) deadlock=stuttering ;;
+  esac
+
+  rumur --threads 2 --pack-state off --deadlock-detection $deadlock --output "$out/$name.c" "$model" || return 1
   cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || return 1
   local start=$SECONDS
   timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1
@@ -50,7 +58,7 @@ cases() {
     if check "$out/cases/$name.m" > /dev/null; then
       echo "case $name: FAIL, the broken model passed"
       failures=$((failures + 1))
-    elif grep -qF "$expected" "$out/cases/$name.log"; then
+    elif grep -qF "$expected" "$out/$name.log"; then
       echo "case $name: PASS, failed on \"$expected\""
     else
       echo "case $name: FAIL, failed on something other than \"$expected\""
