@@ -1,8 +1,8 @@
 // Port front end: takes requests into QUEUE_DEPTH entries, offers one at a time to the arbiter and
-// returns the responses in request order. New requests are offered strictly in order and a replayed
-// read is offered again ahead of them. A write waits while an older read of its line from this port
-// waits for data, and a non-cacheable request goes alone. An idle port puts an arriving request
-// straight into its offer register, so that it can be granted in the cycle after the handshake.
+// returns the responses in request order. New requests are offered strictly in order, and replayed
+// reads are offered again ahead of them, oldest first. A write waits while an older read of its line
+// from this port waits for data, and a non-cacheable request goes alone. An idle port puts an arriving
+// request straight into its offer register, so that it can be granted in the cycle after the handshake.
 module slc_port
   import slc_pkg::*;
 #(
@@ -106,6 +106,8 @@ module slc_port
 
   logic [DEPTH-1:0]      outstanding;
   logic [DEPTH-1:0]      replays;
+  logic [DEPTH-1:0]      from_head;
+  logic [DEPTH-1:0]      first_replays;
   logic                  quiet;
   logic                  fresh_exists;
   logic                  offer_valid;
@@ -114,6 +116,15 @@ module slc_port
 
   assign outstanding = entry_valid & entry_started & ~entry_done;
   assign replays = outstanding & entry_waiting;
+
+  // Entries from the head to the end of the array are older than those that wrapped round to its start.
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      from_head[entry] = (INDEX_BITS'(entry) >= head);
+    end
+  end
+
+  assign first_replays = ((replays & from_head) != '0) ? (replays & from_head) : replays;
   assign quiet = ((entry_valid & ~entry_done) == '0);
   assign fresh_exists = entry_valid[issue_pointer] & ~entry_started[issue_pointer];
 
@@ -132,7 +143,7 @@ module slc_port
     if (replays != '0) begin
       offer_valid = 1'b1;
       for (int entry = DEPTH - 1; entry >= 0; entry--) begin
-        if (replays[entry]) begin
+        if (first_replays[entry]) begin
           offer_entry = INDEX_BITS'(entry);
         end
       end
@@ -150,13 +161,16 @@ module slc_port
   end
 
   // The offer is a cycle old, so it is dropped for one cycle after a grant. That is also the rule
-  // that a port is granted at most once every two cycles. A quiet port loads the pins into the
-  // offer register in every cycle, so req_valid, which arrives late, only sets the valid bit.
+  // that a port is granted at most once every two cycles. It is dropped as well after a cycle in
+  // which a response landed, because that response may be a replay of an older entry, which must
+  // go first. Hits land in the grant cycles' parity, so a streaming port loses no grant to this.
+  // A quiet port loads the pins into the offer register in every cycle, so req_valid, which
+  // arrives late, only sets the valid bit.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= (accept & quiet) | (offer_valid & ~grant);
+      issue_valid <= (accept & quiet) | (offer_valid & ~grant & ~response_valid);
     end
   end
 
