@@ -986,14 +986,19 @@ module slc_bank
   end
 
   // booked response pick
-  logic       pick_response_valid;
-  logic [1:0] pick_response_fill;
+  logic [FILLS-1:0] fill_clean;
+  logic             pick_response_valid;
+  logic [1:0]       pick_response_fill;
+
+  // A failed fill answers only once the tag write that cleared its victim row has been granted.
+  assign fill_clean = ~(fill_error_flag & (fill_tag_pending | fill_tag_written));
 
   always_comb begin
     pick_response_valid = 1'b0;
     pick_response_fill = 2'd0;
     for (int fill = FILLS - 1; fill >= 0; fill--) begin
-      if (fill_active[fill] && fill_data_valid[fill] && !fill_preload[fill] && !fill_response_booked[fill]) begin
+      if (fill_active[fill] && fill_data_valid[fill] && !fill_preload[fill] && !fill_response_booked[fill]
+          && fill_clean[fill]) begin
         pick_response_valid = 1'b1;
         pick_response_fill = 2'(fill);
       end
