@@ -387,8 +387,9 @@ module slc_bank
   assign match_all = {match_high, match_low_q};
   assign hits = match_all & read_mask;
 
-  // The row address of data port 1 is the one path from the compare into a macro. Only the high
-  // half's compare and a 2:1 select sit in it, because the low half was decided a cycle earlier.
+  // The row address and select of data port 1 are the paths from the compare into a macro. Only the
+  // high half's compare and a 2:1 select sit in the address, because the low half was decided a cycle
+  // earlier.
   logic [2:0] high_hits;
 
   assign high_hits = match_high[2:0] & read_mask[6:4];
@@ -686,7 +687,10 @@ module slc_bank
   logic [4:0][31:0] data_dout1;
   logic             read_issue;
 
-  assign read_issue = decide & ~back_write & ~back_noncacheable & ~back_is_preload;
+  // Port 1 reads only for a hit whose data is used. A replayed hit names a row in the pending-update
+  // table, which may be the row that port 0 writes on the same edge, and the macro returns undefined
+  // data for such a read.
+  assign read_issue = decide & decide_read_data;
 
   for (genvar macro = 0; macro < 5; macro++) begin : g_data
     logic [31:0] write_word;
@@ -1519,10 +1523,13 @@ module slc_bank
   assign chain_busy = stage_valid;
   assign chain_out = '{valid: stage_valid, write: stage_write, addr: stage_addr, data: stage_data, ack: stage_ack};
 
-  // a data row is never read for a hit while it is written, and a write is never replayed
+  // No macro row is read on port 1 on the edge at which port 0 writes it. Data macro 4 takes every
+  // write, so a data row collides whenever the rows match, whatever words are written. A write is
+  // never replayed.
   always_ff @(posedge gated_clk) begin
-    a_row_collision: assert (!(decide && decide_read_data && write_cmd_valid
+    a_row_collision: assert (!(read_issue && write_cmd_valid
                               && write_cmd_set == back_set && write_cmd_way == read_way));
+    a_tag_collision: assert (!(tag1_enable && tag0_enable && tag0_write && tag0_addr == {tag1_row, 1'b1}));
     a_write_not_replayed: assert (!(decide && back_write && decide_kind == RSP_REPLAY));
   end
 
