@@ -197,77 +197,81 @@ module slc_port
   assign response_index = response_entry[INDEX_BITS-1:0];
 
   // ---------------------------------------------------------------------------------------------
-  // response register at the pins
+  // response slots at the pins
 
-  logic [INDEX_BITS-1:0] head_after;
-  logic                  arriving_head;
-  logic                  arriving_after;
+  // Two slots hold the next responses in order, and the pins show the one that slot_out names. Only
+  // the slot valid bits, slot_out and the registered transfer see rsp_ready, which arrives late. The
+  // slot registers load from flops and from the response bus alone, so a slot that a transfer frees
+  // is filled again a cycle later, while the other slot goes out.
+  logic [1:0]            slot_valid;
+  logic [1:0][127:0]     slot_data;
+  logic [1:0]            slot_error;
+  logic                  slot_out;
+  logic                  slot_in;
+  logic                  transferred;
+  logic [INDEX_BITS-1:0] load_index;
+  logic [DEPTH-1:0]      entry_loaded;
+  logic                  load_done;
   logic                  arriving;
-  logic                  arriving_data;
-  logic                  head_done;
-  logic                  after_done;
-  logic                  next_done;
-  logic                  register_free;
-  logic [127:0]          head_data;
-  logic [127:0]          after_data;
-  logic                  head_error;
-  logic                  after_error;
-  logic [127:0]          next_data;
-  logic                  next_error;
+  logic                  load_data;
+  logic                  load_slot;
 
-  // Both candidates for the next register value, the head entry and the one after it, are
-  // selected from flops, so that rsp_ready, which arrives late, only picks between two.
-  assign head_after = following(head);
-  assign head_done = entry_valid[head] & entry_done[head];
-  assign after_done = entry_valid[head_after] & entry_done[head_after];
-  assign head_data = entry_data[head];
-  assign after_data = entry_data[head_after];
-  assign head_error = entry_error[head];
-  assign after_error = entry_error[head_after];
-  assign arriving_head = response_valid & (response_index == head);
-  assign arriving_after = response_valid & (response_index == head_after);
+  assign rsp_valid = slot_valid[slot_out];
+  assign rsp_data = slot_data[slot_out];
+  assign rsp_error = slot_error[slot_out];
 
-  // The response kind comes late, out of the double-error check, so it steers only the valid bit.
-  // The data register takes whatever arrives for the next entry, and a replay leaves it invalid.
-  assign next_done = transfer ? after_done : head_done;
-  assign arriving = transfer ? arriving_after : arriving_head;
-  assign arriving_data = arriving & (response_kind == RSP_DATA);
-  assign register_free = ~rsp_valid | transfer;
-
-  always_comb begin
-    if (transfer) begin
-      next_data = after_done ? after_data : response_data;
-      next_error = after_done ? after_error : response_error;
-    end else begin
-      next_data = head_done ? head_data : response_data;
-      next_error = head_done ? head_error : response_error;
-    end
-  end
+  // The response kind comes late, out of the double-error check, so it steers only the control flops.
+  // A slot takes whatever arrives for the next entry, and a replay leaves it empty.
+  assign load_done = entry_valid[load_index] & entry_done[load_index] & ~entry_loaded[load_index];
+  assign arriving = response_valid & (response_index == load_index);
+  assign load_data = ~slot_valid[slot_in] & (load_done | arriving);
+  assign load_slot = ~slot_valid[slot_in] & (load_done | (arriving & (response_kind == RSP_DATA)));
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rsp_valid <= 1'b0;
-      rsp_error <= 1'b0;
-    end else if (register_free) begin
-      rsp_valid <= next_done | arriving_data;
-      if (next_done || arriving) begin
-        rsp_error <= next_error;
+      slot_valid <= '0;
+      slot_error <= '0;
+      slot_out <= 1'b0;
+      slot_in <= 1'b0;
+      transferred <= 1'b0;
+      load_index <= '0;
+    end else begin
+      transferred <= transfer;
+      if (transfer) begin
+        slot_valid[slot_out] <= 1'b0;
+        slot_out <= ~slot_out;
+      end
+      if (load_data) begin
+        slot_error[slot_in] <= load_done ? entry_error[load_index] : response_error;
+      end
+      if (load_slot) begin
+        slot_valid[slot_in] <= 1'b1;
+        slot_in <= ~slot_in;
+        load_index <= following(load_index);
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (register_free && (next_done || arriving)) begin
-      rsp_data <= next_data;
+    if (load_data) begin
+      slot_data[slot_in] <= load_done ? entry_data[load_index] : response_data;
     end
   end
 
   // ---------------------------------------------------------------------------------------------
   // entry state
 
+  // An entry is freed in the cycle after its transfer. Both counts for the late accept are ready
+  // before it arrives.
+  logic [INDEX_BITS:0] count_kept;
   logic [INDEX_BITS:0] count_next;
+  logic                room_kept;
+  logic                room_taken;
 
-  assign count_next = count + (INDEX_BITS + 1)'(accept) - (INDEX_BITS + 1)'(transfer);
+  assign count_kept = count - (INDEX_BITS + 1)'(transferred);
+  assign count_next = accept ? count_kept + 1'b1 : count_kept;
+  assign room_kept = port_open & (count_kept < (INDEX_BITS + 1)'(DEPTH));
+  assign room_taken = port_open & (count_kept < (INDEX_BITS + 1)'(DEPTH - 1));
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -275,6 +279,7 @@ module slc_port
       entry_started <= '0;
       entry_waiting <= '0;
       entry_done <= '0;
+      entry_loaded <= '0;
       head <= '0;
       tail <= '0;
       issue_pointer <= '0;
@@ -282,12 +287,13 @@ module slc_port
       req_ready <= 1'b0;
     end else begin
       count <= count_next;
-      req_ready <= port_open & (count_next < (INDEX_BITS + 1)'(DEPTH));
+      req_ready <= accept ? room_taken : room_kept;
       if (accept) begin
         entry_valid[tail] <= 1'b1;
         entry_started[tail] <= 1'b0;
         entry_waiting[tail] <= 1'b0;
         entry_done[tail] <= 1'b0;
+        entry_loaded[tail] <= 1'b0;
         tail <= following(tail);
       end
       if (grant) begin
@@ -303,9 +309,12 @@ module slc_port
       if (response_valid && response_kind == RSP_REPLAY) begin
         entry_waiting[response_index] <= 1'b1;
       end
-      if (transfer) begin
+      if (load_slot) begin
+        entry_loaded[load_index] <= 1'b1;
+      end
+      if (transferred) begin
         entry_valid[head] <= 1'b0;
-        head <= head_after;
+        head <= following(head);
       end
     end
   end
