@@ -696,6 +696,8 @@ module slc_tb;
     timer_auto = 0;
     for (int i = 0; i < NUM_PORTS; i++) ready_percent[i] = 100;
     drain();
+    expect_no_errors("after the sustained traffic");
+    ring_expect(REG_AXI_WRITE_ERRORS, 0, "no write error without error lines", 32'hFFFF);
   endtask
 
   // idle: a whole window with no requests and no preload work
@@ -932,6 +934,49 @@ module slc_tb;
 
   // partitions, way groups and requests near a tick
 
+  task automatic read_all(bit [31:0] lines[$]);
+    slc_request list[$];
+    foreach (lines[i]) list.push_back(issue(i % NUM_CORES, 0, lines[i]));
+    wait_all(list);
+  endtask
+
+  // Round-robin victims in every set of both banks, in the running partition's two-way group. Line a
+  // takes one way and b the other, both then hit, c evicts the older a, and a coming back evicts b.
+  // Each step waits for the one before, so that every set sees one allocation at a time.
+  task automatic victim_round(int tag, string why);
+    bit [31:0] line_a[$], line_b[$], line_c[$];
+    int before_a[NUM_BANKS * SETS_PER_BANK];
+    int before_b[NUM_BANKS * SETS_PER_BANK];
+    int before_c[NUM_BANKS * SETS_PER_BANK];
+    for (int s = 0; s < NUM_BANKS * SETS_PER_BANK; s++) begin
+      line_a.push_back(line_address(6'h00, tag, s / 2, s % 2));
+      line_b.push_back(line_address(6'h00, tag + 1, s / 2, s % 2));
+      line_c.push_back(line_address(6'h00, tag + 2, s / 2, s % 2));
+      before_a[s] = fetches(line_a[s]);
+      before_b[s] = fetches(line_b[s]);
+      before_c[s] = fetches(line_c[s]);
+    end
+    read_all(line_a);
+    read_all(line_b);
+    read_all(line_a);
+    read_all(line_b);
+    read_all(line_c);
+    read_all(line_b);
+    read_all(line_a);
+    for (int s = 0; s < NUM_BANKS * SETS_PER_BANK; s++) begin
+      check_count++;
+      if (fetches(line_a[s]) - before_a[s] != 2 || fetches(line_b[s]) - before_b[s] != 1 ||
+          fetches(line_c[s]) - before_c[s] != 1)
+        fail($sformatf("%s, bank %0d set %0d: lines a, b, c fetched %0d, %0d, %0d times, expected 2, 1, 1", why, s % 2, s / 2,
+                       fetches(line_a[s]) - before_a[s], fetches(line_b[s]) - before_b[s], fetches(line_c[s]) - before_c[s]));
+    end
+  endtask
+
+  task automatic expect_no_errors(string why);
+    ring_expect(REG_ECC_CORRECTED, 0, $sformatf("%s: no corrected error without injection", why), 32'hFFFF);
+    ring_expect(REG_ECC_UNCORRECTED, 0, $sformatf("%s: no double-bit error without injection", why), 32'hFFFF);
+  endtask
+
   task automatic run_partition();
     bit [31:0] a, z, b1, b2, e1, q;
     slc_request request, second;
@@ -1023,6 +1068,17 @@ module slc_tb;
       while (cycle <= at + 2) @(posedge clk);
     end
     drain();
+
+    // victim choice in partition 3's group, then in partition 1's with the pointers that 3 left
+    tick(1);
+    victim_round(16'h500, "round-robin victims of partition 3");
+    tick(0);
+    victim_round(16'h510, "round-robin victims of partition 1");
+    tick(2);
+    victim_round(16'h520, "round-robin victims of partition 0");
+    tick(2);
+    victim_round(16'h530, "round-robin victims of partition 2");
+    expect_no_errors("after the victim rounds");
   endtask
 
   // budgets per client, bank and partition, with a count of slots served per period
@@ -1181,6 +1237,7 @@ module slc_tb;
 
   task automatic run_preload();
     bit [31:0] a1, a2, x1, x2, c1, c2, c3, b, late_line, other_line;
+    bit [31:0] d1[NUM_BANKS], d2[NUM_BANKS], d3[NUM_BANKS];
     bit [31:0] value, margin;
     bit [31:0] patterns[8];
     bit [31:0] listed[$];
@@ -1207,6 +1264,11 @@ module slc_tb;
     c2 = line_address(6'h00, 16'h425, 22, 1);
     c3 = line_address(6'h00, 16'h427, 22, 1);
     b = line_address(6'h00, 16'h426, 30, 0);
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      d1[k] = line_address(6'h00, 16'h428, 24, k);
+      d2[k] = line_address(6'h00, 16'h429, 24, k);
+      d3[k] = line_address(6'h00, 16'h42A, 24, k);
+    end
 
     announce(2);
     tick(0);
@@ -1215,13 +1277,23 @@ module slc_tb;
     expect_read(0, x1, 1, "partition 2 installs x1");
     expect_read(0, x2, 1, "partition 2 installs x2");
 
+    // d2 is installed last, so the victim pointer of its set stays on the one way that the list leaves free
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      expect_read(1, d1[k], 1, "partition 2 installs d1");
+      expect_read(1, d2[k], 1, "partition 2 installs d2");
+    end
+
     ring_write(REG_PRELOAD_TABLE + 16'd128, list_entry(1, a1));
     ring_write(REG_PRELOAD_TABLE + 16'd129, list_entry(1, a2));
     ring_write(REG_PRELOAD_TABLE + 16'd130, list_entry(4, b));
     ring_write(REG_PRELOAD_TABLE + 16'd131, list_entry(1, c1));
     ring_write(REG_PRELOAD_TABLE + 16'd132, list_entry(1, c2));
     ring_write(REG_PRELOAD_TABLE + 16'd133, list_entry(1, c3));
-    ring_write(REG_PRELOAD_TABLE + 16'd134, 0);
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      ring_write(REG_PRELOAD_TABLE + 16'(134 + 2 * k), list_entry(1, d1[k]));
+      ring_write(REG_PRELOAD_TABLE + 16'(135 + 2 * k), list_entry(1, d3[k]));
+    end
+    ring_write(REG_PRELOAD_TABLE + 16'd138, 0);
     ring_expect(REG_PRELOAD_TABLE + 16'd130, list_entry(4, b), "list entry read back");
 
     foreach (expected_fetch[k]) expected_fetch.delete(k);
@@ -1231,6 +1303,11 @@ module slc_tb;
     expected_fetch[c1] = 1;
     expected_fetch[c2] = 1;
     expected_fetch[c3] = 0;
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      expected_fetch[d1[k]] = 0;
+      expected_fetch[d2[k]] = 0;
+      expected_fetch[d3[k]] = 1;
+    end
     expected_fetch[x1] = 0;
     expected_fetch[x2] = 0;
     foreach (expected_fetch[k]) earlier[k] = fetches(k);
@@ -1247,7 +1324,7 @@ module slc_tb;
       end
       begin
         ring_read(REG_PRELOAD_LEFT, value);
-        if (value > 9) fail($sformatf("PRELOAD_LEFT reads %0d during the walk of a 9-line list", value));
+        if (value > 13) fail($sformatf("PRELOAD_LEFT reads %0d during the walk of a 13-line list", value));
         wait_preload_done("partition 2 list");
         done_cycle = cycle;
       end
@@ -1261,7 +1338,7 @@ module slc_tb;
     check_list_done("partition 2 list with a skipped line", tick_cycle, 4000, listed, done_cycle);
     ring_expect(REG_STATUS, 32'h0, "STATUS preload not busy when done", 32'h2);
 
-    // the new window finds every preloaded line, and the two lines it displaced are gone
+    // the new window finds every preloaded line, and the lines it displaced are gone
     tick(1);
     expect_read(0, a1, 0, "found line a1 kept by the preload");
     expect_read(1, a2, 0, "preloaded a2 beside a1 in a two-way group");
@@ -1269,6 +1346,11 @@ module slc_tb;
     expect_read(3, c1, 0, "preloaded c1");
     expect_read(0, c2, 0, "preloaded c2 beside c1");
     expect_read(2, c3, 1, "c3 skipped by the preload, since c1 and c2 were marked");
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      expect_read(3, d1[k], 0, "found line d1 kept by the preload");
+      expect_read(0, d3[k], 0, "preloaded d3 in the way that d1 left");
+      expect_read(1, d2[k], 1, "d2 displaced by d3");
+    end
     expect_read(1, x1, 1, "x1 displaced by the preload");
 
     // a demand write against a preload fill of its line
@@ -1339,6 +1421,35 @@ module slc_tb;
       if (long_list_before >= 48) fail("the long list was finished before the tick, so the case tested nothing");
     end
     fixed_latency.delete();
+
+    // A tick in the middle of a walk of lines that all hit, at each phase of a lookup. The count then
+    // starts from the new list alone, whose four lines wait 200 cycles for their data.
+    ring_write(REG_PRELOAD_TABLE + 16'd64, list_entry(24, line_address(6'h00, 16'h450, 0, 0)));
+    ring_write(REG_PRELOAD_TABLE + 16'd65, 0);
+    tick(1);
+    wait_preload_done("list of lines that the next walks find");
+    for (int trial = 0; trial < 12; trial++) begin
+      bit [31:0] slow = line_address(6'h00, 16'h460 + trial, 20, 0);
+      longint new_tick;
+      for (int k = 0; k < 4; k++) fixed_latency[(slow + 32'(16 * k)) >> 4] = 200;
+      ring_write(REG_PRELOAD_TABLE + 16'd0, list_entry(4, slow));
+      ring_write(REG_PRELOAD_TABLE + 16'd1, 0);
+      tick(1);
+      wait_cycles(30 + trial);
+      tick(0);
+      new_tick = last_tick_cycle;
+      ring_read(REG_PRELOAD_LEFT, value);
+      check_count++;
+      if (cycle >= new_tick + 200)
+        fail($sformatf("tick trial %0d: PRELOAD_LEFT was read at cycle %0d, after the new list's data could return", trial, cycle));
+      else if (value != 4)
+        fail($sformatf("tick trial %0d, %0d cycles into a walk of hits: PRELOAD_LEFT reads %0d for a new list of 4 waiting lines",
+                       trial, 30 + trial, value));
+      ring_expect(REG_PRELOAD_MARGIN, 0, "PRELOAD_MARGIN bit 31 while the new list waits", 32'h8000_0000);
+      wait_preload_done($sformatf("new list of tick trial %0d", trial));
+      ring_expect(REG_PRELOAD_LEFT, 0, $sformatf("PRELOAD_LEFT when the list of tick trial %0d is done", trial));
+      fixed_latency.delete();
+    end
     drain();
   endtask
 
