@@ -89,6 +89,7 @@ module slc_port
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
   logic [INDEX_BITS-1:0] issue_pointer;
+  logic [DEPTH-1:0]      issue_slot;
   logic [INDEX_BITS-1:0] issue_index;
   logic [INDEX_BITS-1:0] response_index;
   logic [INDEX_BITS:0]   count;
@@ -128,10 +129,21 @@ module slc_port
   assign quiet = ((entry_valid & ~entry_done) == '0);
   assign fresh_exists = entry_valid[issue_pointer] & ~entry_started[issue_pointer];
 
+  // The line at the issue pointer is selected by a one-hot copy of the pointer, so that the compare
+  // behind a write starts from flops without a decoder.
+  logic [LINE_BITS-1:0] pointer_line;
+
+  always_comb begin
+    pointer_line = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      pointer_line = pointer_line | (entry_line[entry] & {LINE_BITS{issue_slot[entry]}});
+    end
+  end
+
   always_comb begin
     write_blocked = 1'b0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (outstanding[entry] && !entry_write[entry] && entry_line[entry] == entry_line[issue_pointer]) begin
+      if (outstanding[entry] && !entry_write[entry] && entry_line[entry] == pointer_line) begin
         write_blocked = 1'b1;
       end
     end
@@ -283,6 +295,7 @@ module slc_port
       head <= '0;
       tail <= '0;
       issue_pointer <= '0;
+      issue_slot <= DEPTH'(1);
       count <= '0;
       req_ready <= 1'b0;
     end else begin
@@ -301,6 +314,7 @@ module slc_port
         entry_waiting[issue_index] <= 1'b0;
         if (issue_index == issue_pointer && !entry_started[issue_index]) begin
           issue_pointer <= following(issue_pointer);
+          issue_slot <= {issue_slot[DEPTH-2:0], issue_slot[DEPTH-1]};
         end
       end
       if (response_valid && response_kind == RSP_DATA) begin
