@@ -19,7 +19,7 @@ SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan place cts route finish picture check-floorplan flow-ci clean-slc FORCE
+.PHONY: synth floorplan place cts route finish picture check-floorplan check-route flow-ci clean-slc FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -115,11 +115,18 @@ check-floorplan: $(BUILD)/detail_place.odb
 	$(ROUTER) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN) |^check_floorplan' $(BUILD)/logs/check_floorplan.log; exit $$status
 
-# The flow as far as it goes, then the floorplan check and the early sign-off checks of
-# both modes on the placed DEF.
+# the routed design against the routing targets
+check-route: $(BUILD)/final.odb
+	$(ROUTER) scripts/check_route.tcl > $(BUILD)/logs/check_route.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN) |^check_route' $(BUILD)/logs/check_route.log; exit $$status
+
+# The flow as far as it goes: placement, the floorplan check and the early sign-off checks
+# of both modes on the placed DEF, then routing to the final database and its targets.
 flow-ci: place
 	$(MAKE) check-floorplan
 	signoff run signoff/slc.toml --early $(BUILD)/placed.def --out build/signoff/early
+	$(MAKE) finish
+	$(MAKE) check-route
 
 clean-slc:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.stamp $(BUILD)/*.def

@@ -10,12 +10,19 @@ write_verilog $build_dir/final.v
 
 set report $build_dir/reports/final.txt
 set wiring [check_wiring]
-set markers [drt::check_drc -output_file $build_dir/reports/final_drc.rpt]
+drt::check_drc -output_file $build_dir/reports/final_drc.rpt
 set antennas [check_antennas -report_file $build_dir/reports/final_antennas.rpt]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# Extraction refuses a layout with shorts; timing then rests on the global routes.
+set parasitics extracted
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  set parasitics "global routes ($message)"
+  estimate_parasitics -global_routing
+}
 set out [open $report w]
 puts $out "wiring_faults $wiring"
 puts $out "antenna_violations $antennas"
+puts $out "parasitics $parasitics"
 close $out
 report_checks -path_delay max -group_path_count 5 >> $report
 report_checks -path_delay min -group_path_count 5 >> $report

@@ -10,3 +10,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 06_table_channel,repair,-0.77,-12.04,0.10,,,,clock tree latency 6.1 to 6.4 ns
 06_table_channel,global_route,,,,6761,,,16.1% of the die over capacity; stopped
 07_table_gap,placement,-2.03,-739.21,0.08,2931,,,72 um routable gap between bank 0's tag and the table
+08_first_route,placement,-2.36,-548.65,0.08,1745,,1.338,write channels 50 um and read channels 110 um; clock tree skew bound 0.4 ns
+08_first_route,repair,-0.43,-33.76,0.10,,,,tree latency 4.8 to 5.2 ns
+08_first_route,global_route,-0.77,-217.91,0.07,831,,,235 antenna diodes
+08_first_route,final,0.00,0.00,-0.57,,0,,extracted; 130 hold misses at the fast and slow corners; 0 antenna and wiring faults
