@@ -27,9 +27,11 @@ Partitions                    4, each with an 8-bit way mask (WAY_MASK)
 Write policy                  write-through, no allocation on a write miss
 Core write                    one full 32-bit word, so no read-modify-write
 DMA write                     one full aligned 128-bit line
-Queue depth                   ``QUEUE_DEPTH`` in ``slc_pkg``, 8 as built, 2 to 12 accepted
+Queue depth                   ``QUEUE_DEPTH`` in ``slc_pkg``, 12 as built, 2 to 12 accepted
 Write-through buffer          8 entries (``WTB_DEPTH``)
-Fill entries                  4 per bank, 2 of them reserved for demand misses
+Fill entries                  4 per bank, of which the preload engine may hold 2
+Word writes waiting           4 per bank (``BANK_WRITE_QUEUE``)
+Invalidations waiting         4 per bank (``BANK_INVALIDATIONS``)
 ============================  =====================================================================================
 
 A byte address splits as follows.
@@ -47,17 +49,19 @@ Bits       Use
 
 Each bank keeps its data in five 512x32 macros (``sky130_sram_2kbyte_1rw1r_32x512_8``). Row ``{set, way}`` holds one
 line. Data macros 0 to 3 hold words 0 to 3, and macro 4 holds the check bits (see `ECC`_). Port 1 (read only) serves
-lookups. Port 0 (read and write) is the bank's write port for demand writes and line fills. Each bank's tags sit in
-one 256x32 macro (``sky130_sram_1kbyte_1rw1r_32x256_8``), where word ``{set, w}`` holds ways 2w (bits 15:0) and
-2w+1 (bits 31:16). A lookup reads words 0 and 1 on the two ports in its first cycle and words 2 and 3 in its second,
-so a bank starts at most one lookup every other cycle and the two banks together peak at one line per cycle. A tag
-write (fill, invalidation, sweep) uses tag port 0 and takes one lookup slot. The thirteenth macro, also 256x32, holds
-the preload table. The register ring reaches it on port 0 and the preload engine reads it on port 1.
+lookups. Port 0 (read and write) is the bank's write port for demand writes and line fills, and its read data is not
+used. Each bank's tags sit in one 256x32 macro (``sky130_sram_1kbyte_1rw1r_32x256_8``), where word ``{set, w}``
+holds way 2w in bits 15:0 and way 2w+1 in bits 31:16. In each half, bit 15 is the valid bit and bits 14:0 the tag. A
+lookup reads words 0 and 1 on the two ports in its first cycle and words 2 and 3 in its second, so a bank starts at
+most one lookup every other cycle and the two banks together peak at one line per cycle. A tag write (fill,
+invalidation, sweep) uses tag port 0 with the byte mask of the ways it names, and takes one lookup slot. The
+thirteenth macro, also 256x32, holds the preload table. The register ring reaches it on port 0 and the preload
+engine reads it on port 1.
 
 Every macro sits behind a wrapper (``slc_sram_512x32``, ``slc_sram_256x32``), as do the clock gates
 (``slc_clock_gate`` on ``sky130_fd_sc_hd__sdlclkp``) and the synchronizers (``slc_sync``, ``slc_reset_sync``). The
 macros give read data after the falling edge of the read cycle, so every macro output is registered directly beside
-its pins, with at most a 2:1 select in front of the register. ECC and compare run in the following cycle.
+its pins, with at most a 2:1 select in front of the register. Compare and ECC run in the following cycle.
 
 Units
 =====
@@ -65,89 +69,164 @@ Units
 ====================================  ====================  ==========================================================
 Instance                              Module                Job
 ====================================  ====================  ==========================================================
-``u_core0_fe`` .. ``u_core3_fe``      ``slc_port``          handshakes, request and response queues, region decode,
-                                                            replay, ordering holds, port clock gate
+``u_core0_fe`` .. ``u_core3_fe``      ``slc_port``          handshakes, request entries and response slots, region
+                                                            decode, replay, ordering holds, port clock gate
 ``u_dma_fe``                          ``slc_port``          the same for the DMA port, with 128-bit write data
-``u_arb``                             ``slc_arbiter``       one lookup slot per cycle over both banks, budget charge
-                                                            on the grant edge, booked slots, BUDGET registers
-``u_xbar``                            ``slc_xbar``          5-by-2 request crossbar and 2-by-5 response crossbar
+``u_arb``                             ``slc_arbiter``       one slot per cycle over both banks, budget charge on the
+                                                            grant edge, booked slots, write tokens, the region
+                                                            change and tag sweep, BUDGET registers
+``u_xbar``                            ``slc_xbar``          request crossbar onto one lookup bus, response crossbar
+                                                            from three sources to six clients
 ``u_bank0``, ``u_bank1``              ``slc_bank``          tag lookup, compare, data read and write, ECC, fill
-                                                            entries, pending-update table, write port selector
-``u_preload``                         ``slc_preload``       table macro, list walk, preload lookups and fills,
-                                                            remaining line count, margin register
-``u_axi``                             ``slc_axi_master``    AXI4 read and write channels, one read ID per fill
+                                                            entries, pending-update table, write port selector,
+                                                            ECC registers (in ``u_bank0``)
+``u_preload``                         ``slc_preload``       table macro, list walk, preload lookups, remaining line
+                                                            count, PRELOAD_MARGIN and PRELOAD_LEFT
+``u_axi``                             ``slc_axi_master``    AXI4 read and write channels, AXI_WRITE_ERRORS
 ``u_wtb``                             ``slc_write_buffer``  write-through buffer, strictly in order to AXI
 ``u_ring``                            ``slc_ring_bridge``   ring framing on ``ring_clk``, crossing, chain master
 ``u_part``                            ``slc_partition``     timer registers, running partition, budget period, ID,
                                                             REGION_BASE, STATUS, BUDGET_PERIOD, WAY_MASK
 ====================================  ====================  ==========================================================
 
+Internal interfaces
+-------------------
+
+All the units run on ``clk`` and talk over the following interfaces. Every response, from a bank or the write
+buffer, reaches the response bus six cycles after the slot that booked it, so the arbiter's grants alone keep the
+bus to one source a cycle.
+
+========================  ==========================  ================================================================
+Interface                 From and to                 Contents
+========================  ==========================  ================================================================
+Offer                     each port to the arbiter    valid, bank, write, non-cacheable, entry, line (address bits
+                          and the request crossbar    31:4), word, write data widened to 128 bits, all from an offer
+                                                      register, and a grant back
+Lookup bus                crossbar to both banks      a valid for each bank, client, entry, write, non-cacheable,
+                                                      line, word, write data, partition known, and the way mask of
+                                                      the partition sampled at the grant (the target partition for a
+                                                      preload lookup)
+Bank status               each bank to the arbiter    booked tag write and its client, booked response cycle and its
+                                                      client, ``client_ok``, ``write_ok`` and ``idle``, all from flops
+Write tokens              write buffer to arbiter     a booked non-cacheable write response, and a token back when an
+                                                      entry is freed
+Response bus              bank 0, bank 1 or write     client, entry, kind (data, replay, pending or skip), error and
+                          buffer to the five ports    the 128-bit line
+                          and the preload engine
+Buffer push               each bank to the buffer     the write, driven in its compare cycle and captured at the next
+                                                      edge
+Line read                 each bank to the AXI        one request at a time per bank, with its fill entry, line and
+                          master                      non-cacheable flag, held back while the buffer has a write of
+                                                      that line waiting for its response
+Fill data                 AXI master to the banks     the registered R channel, steered by its ID to a bank and fill
+                                                      entry
+Region control            arbiter to the ports,       ports open, preload pause, the base in use, sweep index, and the
+                          banks and preload engine    frame hold during the sweep after reset
+Register chain            ``u_ring``, ``u_part``,     ``reg_chain_t`` (valid, write, address, data, acknowledge), one
+                          ``u_arb``, ``u_preload``,   register stage in every unit
+                          ``u_bank0``, ``u_bank1``,
+                          ``u_axi``, back to
+                          ``u_ring``
+========================  ==========================  ================================================================
+
+A port offers its oldest waiting request. Replays come first, oldest from the head of its entries, then new
+requests in order. The offer is a cycle old, so it is dropped for one cycle after a grant, which is what limits a
+port to one grant every two cycles. It is also dropped for one cycle after a response lands, because that response
+may be a replay of an older entry that must go first. Hits land in the parity of their grant cycles, so a streaming
+port loses no grant to this. A quiet port loads its offer register from the pins in every cycle, and ``req_valid``
+sets only the valid bit, so a request is granted in the cycle after its handshake. At the pins a port keeps its next
+two responses in two slots with a select flop, so that the late ``rsp_ready`` reaches only a few flops.
+
 Hit pipeline
 ============
 
 Latency is counted from the rising edge at which the request handshake completes (edge 0) to the rising edge at
-which ``rsp_valid`` is first sampled high. A hit takes 8 cycles against the limit of 9. The spare cycle is kept
-for timing closure, and the certified worst-case timing model of the SoC assumes the limit, so no change may add a
-cycle beyond it.
+which ``rsp_valid`` is first sampled high. A hit takes 8 cycles against the limit of 9. The plan's spare cycle is
+still unused and stays kept for timing closure. The certified worst-case timing model of the SoC assumes the
+limit, so no change may add a cycle beyond it.
 
 =====  ===================================================================================================
 Cycle  Work
 =====  ===================================================================================================
-0      The request is at the head of its queue. The arbiter grants it and charges the budget on edge 1.
-       The set address passes the request crossbar and both tag ports capture words 0 and 1 at edge 1.
-1      Ways 0 to 3 arrive after the falling edge and are registered at edge 2. Both tag ports capture
-       words 2 and 3.
-2      Ways 0 to 3 are compared. Ways 4 to 7 are registered at edge 3.
-3      Ways 4 to 7 are compared and the pending-update table and fill entries are checked. The way is
-       chosen and ``{set, way}`` is driven into port 1 of the five data macros, which capture it at edge 4.
-4      The 160 data bits arrive after the falling edge and are registered beside the macros at edge 5.
-5      SEC-DED check and correction of the four words.
-6      Response crossbar into the port's response queue.
+0      The offer is granted and the budget charged on edge 1. The bank's front registers and the tag port
+       command flops load at edge 1.
+1      Tag words 0 and 1 are on the address pins, and the macro captures them at edge 2.
+2      Tag words 2 and 3 are on the address pins. Ways 0 to 3 arrive after the falling edge and are
+       registered beside the macro at edge 3.
+3      Ways 0 to 3 are compared. Ways 4 to 7 are registered at edge 4.
+4      Ways 4 to 7 are compared, the pending-update table and the fill entries are checked, and the victim
+       is chosen. For a hit whose data is used, ``{set, way}`` is driven into port 1 of the five data
+       macros, which capture it at edge 5. A write enters the write-through buffer.
+5      The data macros are read, and the 160 bits are registered beside them at edge 6.
+6      SEC-DED check and correction, and the response crossbar, into the port's response slot at edge 7.
 7      ``rsp_valid`` is high at the port and is sampled at edge 8.
 =====  ===================================================================================================
 
+Every pin of the tag macros, of the data macros' write ports and of the table macro comes from a flop. The one
+exception is the row address of data port 1, which is a flopped set plus the way chosen by the compare of ways 4 to
+7, through a 2:1 select, because ways 0 to 3 were decided a cycle earlier. Port 1 of a data macro is enabled only
+for a hit whose data is used, so a port-1 read never meets a port-0 write of the same row, for which the macro gives
+undefined data. An assertion (``a_row_collision``) checks this, and ``a_tag_collision`` checks the same for the tag
+macro.
+
 The partition sampled at the grant travels with the request, and compare and allocation use that partition's way
 mask, so a request granted in the cycle before a tick still belongs to the old window. A read whose compare finds a
-hit but also a pending-update row or a matching fill entry is answered with a replay at cycle 3. The port keeps the
-request at the head of its queue and asks again, and the second grant is charged like the first.
+hit on a pending-update row, or a matching fill entry, is answered with a replay in cycle 6. The port offers the
+request again, and the second grant is charged like the first.
 
 The testbench figure ``hit_latency_cycles`` measures this latency on an uncontended hit.
 
 Arbitration and budgets
 =======================
 
-The clients are the four core ports (0 to 3), the DMA port (4) and the preload engine (5). The arbiter starts at
-most one lookup per cycle over both banks, a bank takes at most one every other cycle, and a port is granted at most
-once every two cycles. One request bus and one response bus therefore serve both banks, and two ports streaming to
-different banks reach one line per cycle.
+The clients are the four core ports (0 to 3), the DMA port (4) and the preload engine (5). The arbiter grants at
+most one operation per cycle over both banks, a bank takes at most one lookup or tag write every other cycle, and a
+port is granted at most once every two cycles. One request bus and one response bus therefore serve both banks,
+and two ports streaming to different banks reach one line per cycle.
 
-A slot is one bank's turn to start a lookup. Every slot is charged to exactly one client on the edge that grants it.
-Some slots are booked by the arbiter itself ahead of any client request:
+A slot is one cycle of the arbiter. Every slot is charged to exactly one client on the edge that grants it, in the
+bank that it serves. The arbiter grants in this fixed order:
 
-* a fill's tag write, in the slot after the miss's compare, charged to the missing port or the preload engine,
-* an invalidation, in the slot after the writer's compare, charged to the writer (one slot for each tag word
-  written),
-* and one response-crossbar cycle for every response that comes from memory (a slot of its bank without a
-  lookup), charged to the requester, so returned data never waits for a stream of hits.
+1. a booked tag write of bank 0, then of bank 1, each only when its bank is free in that cycle,
+2. a booked response cycle of bank 0, then of bank 1, for data that came from memory,
+3. a booked response cycle of the write-through buffer, for a non-cacheable write whose BRESP has come,
+4. one client lookup, in-budget clients round-robin ahead of clients that have run out.
+
+A tag write is booked in the slot after the compare that caused it, and is charged to that client: the missing port
+or the preload engine for a fill, the writer for an invalidation (one slot for each tag word written), and the
+reader for the invalidation after a double-bit error or a failed fill. A response cycle is a slot without a lookup,
+charged to the requester in the bank of its fill, so returned data never waits for a stream of hits. During a tag
+sweep nothing else is granted, and sweep tag writes are charged to no client.
+
+A client lookup is also held back when its bank could not take what the compare may add. ``client_ok`` is low while
+the bank's invalidation queue, counting lookups in flight, may be full, and ``write_ok`` likewise for its word-write
+queue. A write is granted only with one of 8 write tokens, one for each buffer entry, counting the writes still in
+the pipeline, so a write that reaches its compare always finds room in the buffer.
 
 The cost of each access in slots of its bank is then as follows.
 
-=========================================================  =====
+=========================================================  ===================================================
 Access                                                     Slots
-=========================================================  =====
+=========================================================  ===================================================
 Hit, or a write with no copy to invalidate                 1
 Replay                                                     1 more for each replay
-Core write with a copy to invalidate in another group      1 + one per tag word invalidated
-Read miss that installs (lookup, tag write, response)      3
-Read miss without install (DMA, or partition unknown)      2
-Non-cacheable read (lookup slot, response)                 2
-=========================================================  =====
+Write with copies to invalidate                            1 + one for each tag word invalidated
+Core read miss that installs                               3 (lookup, tag write, response cycle)
+Read miss without install (DMA, or partition unknown)      2 (lookup, response cycle)
+Read miss whose memory read fails                          1 more than above (the tag write that clears the
+                                                           victim)
+Read that meets a double-bit error                         2 (lookup, invalidation), then its replay misses
+Non-cacheable read or write                                2 (lookup, response cycle)
+Preload lookup that hits, or that misses                   1, or 2 (lookup, tag write)
+=========================================================  ===================================================
 
 Each client has a budget in slots per budget period for each bank and each partition (BUDGET[c][b][p]). The live
 counter of a client and bank reloads from the running partition's budget at every period boundary and at every
-tick, and the period counter restarts at the tick. A client whose counter is above zero is in budget. In-budget
-clients are served round-robin ahead of clients that have run out, which get only slots that nobody in budget
-wants. Until the first tick after reset no budget is enforced and every client counts as in budget.
+tick, and the period counter restarts at the tick. A client whose counter is above zero is in budget, and a
+counter that reaches zero stays there until the next reload. In-budget clients are served round-robin ahead of
+clients that have run out, which get only slots that nobody in budget wants. Until the first tick after reset no
+budget is enforced and every client counts as in budget. The arbiter keeps ``live != 0`` in a flop of its own, so
+that the grant does not wait for a 16-bit compare.
 
 A bank offers BUDGET_PERIOD / 2 slots in a period, so the guarantee holds when, for every bank and every partition,
 the budgets of the six clients sum to at most half of BUDGET_PERIOD. Software must keep to that rule. Booked slots
@@ -163,47 +242,69 @@ client still gets exactly its bank 0 budget, because budgets are kept per bank.
 Misses and fills
 ================
 
-A core read that misses allocates in its partition's way group, and a DMA read never allocates. The victim is the
-next way of the group after a per-set round-robin pointer, skipping ways that are in the pending-update table and,
-for a preload fill, ways marked by the current preload. Each bank has four fill entries, two of them kept for
-demand misses, so the preload engine never holds more than two. An entry holds the set, the victim way, the tag, the
-requester, a do-not-install flag and one line of fill data.
+A core read that misses allocates in its partition's way group. A DMA read, and a core read while the partition is
+unknown, never allocates. The victim is the next way of the group after a per-set round-robin pointer, skipping ways
+that are in the pending-update table and, for a preload lookup, ways marked by the current walk. The pointer then
+moves to the chosen way. An entry holds the line address (region bits included), the victim way, the requester and
+its entry, a do-not-install flag and one line of fill data with its check bits.
 
 A fill runs as follows.
 
-1. At compare, the miss takes a fill entry and enters the victim row in the pending-update table.
-2. In the booked slot after the compare, the tag port writes the new tag, valid, into the victim row. The row stays
-   in the pending-update table, so any hit on it is replayed until the data is in.
-3. The bank sends a line read to the AXI master (one read ID per fill entry). The read waits while a write-through
-   buffer entry for the same line waits for its write response.
-4. The returned line is written through data port 0, at the priority given below, with its check bits.
-5. The response goes to the requester in its booked response cycle, and the row leaves the pending-update table.
-6. The fill entry is freed only when every lookup that read the old tag has passed cycle 3.
+1. At compare (cycle 4), the miss takes a free fill entry and its victim row enters the pending-update table. A
+   demand miss may take any of the four entries, and the preload engine holds at most two.
+2. The bank books the tag write, which is granted ahead of clients in the first cycle when the bank is free. It
+   writes the new tag, valid, into the victim row. The row stays in the table, so any hit on it is replayed until
+   the fill is freed.
+3. The bank sends a line read to the AXI master. The read waits while a write-through buffer entry for the same
+   line waits for its write response.
+4. The check bits are made as the line arrives. The line is written through data port 0 at the priority given
+   below.
+5. A demand fill books a response cycle. Six cycles later the line leaves through the capture register beside the
+   macros and the same check as a hit, onto the response bus.
+6. The entry is freed once its response has gone (or, for a preload fill, once the line is written or dropped),
+   and no earlier than three cycles after its last tag write, when every lookup that read the old tag has passed
+   compare.
 
-When RRESP is not OKAY the line is not installed, the victim row is invalidated in a booked slot, and the requester
-gets ``rsp_error`` = 1.
+When RRESP is not OKAY the line is not installed. The bank books a tag write that clears the victim row, charged to
+the requester, and the response with ``rsp_error`` = 1 is booked only after that tag write has been granted, so the
+error never overtakes the clearing. A non-cacheable read, a DMA read and a core read with the partition unknown use
+a fill entry with no victim and never install.
+
+A read is replayed when its line is in a fill entry, when it hits a row in the table, when no fill entry is free
+(for the preload engine, when it already holds two), or when every way of its group is in the table.
 
 Bank write port
 ---------------
 
-Data port 0 of a bank takes one line or word write per cycle. In revision A the order is demand fills, then demand
-writes, then preload fills, and a preload fill takes the port only when no demand write is pending. Revision B adds
-one rule, described in `Revision B`_.
+Data port 0 of a bank takes one line or word write per cycle. In revision A the order is demand fills, then
+preload fills when no demand write is waiting, then demand writes. A demand write waits in the bank's queue of four
+word writes, and a word write touches data macro i with a full mask and macro 4 with mask bit i. Revision B adds one
+rule, described in `Revision B`_.
 
 Pending-update table and ordering
 =================================
 
-Each bank keeps a pending-update table of rows whose contents are decided but not yet written: fill victims, demand
-writes waiting for port 0, and invalidations waiting for a slot. Every lookup checks it at cycle 3. The rules are
-these.
+Each bank keeps a pending-update table of rows whose contents are decided but not yet written. Every lookup checks
+it at cycle 4. It holds the following rows:
+
+* the victim row of every active fill entry,
+* the row of every queued word write, and of the write on the port-0 pins,
+* the ways named by every queued invalidation,
+* the row of a double-bit error that waits for its invalidation,
+* the ways of the tag write on the tag pins and of the one in the cycle before, so that a lookup that read the old
+  tag still sees the row at its compare.
+
+The rules are these.
 
 * A read that hits a row in the table, or whose line matches a fill entry, is replayed.
-* A write is never replayed. A core write updates the copy in its own group, invalidates every other matching way,
-  and enters the write-through buffer in the cycle after its compare. A DMA write invalidates every matching way.
-* A write that matches a fill entry sets its do-not-install flag and enters the write-through buffer in order. The
-  fill then answers its own requester with the line from memory, without installing it. If the fill's tag write has
-  already been done, the write also books the invalidation of the victim row, and the row stays in the table until
-  that invalidation is done, so the row never holds the new tag over old data.
+* A write is never replayed. A core write updates the lowest matching way of its own group (of any group while the
+  partition is unknown) and invalidates every other matching way. A DMA write invalidates every matching way. A
+  write whose copy is in the table, or whose line matches a fill entry, invalidates that copy instead of updating
+  it. Every write enters the write-through buffer in its compare cycle.
+* A write that matches a fill entry sets its do-not-install flag. If the fill's tag write is still booked, it is
+  cancelled, and if it is granted in that very cycle it is turned into an invalidation. If it has already been
+  done, the write books the invalidation of the victim row. The fill then answers its own requester with the line
+  from memory, without installing it, and the row never holds the new tag over old data.
 * A port does not issue a write while an older read of the same line from that port still waits for its data,
   because AXI does not order a read against a later write.
 * A read from memory (a miss, a preload fetch or a non-cacheable read) waits while any write-through buffer entry
@@ -214,73 +315,280 @@ these.
 
 With these rules a port's writes reach memory in the order issued, and a read after a write of the same address
 from the same port returns the written word. The outcomes at the ports are listed in the interface document
-(Barbacena-SLC interface, section "Requests that meet").
-
-These rules are a protocol among the ports, the fill entries, the pending-update table, the write-through buffer and
-AXI, so they are model-checked in Murphi (``make model``) before the bank's miss logic is written. One model covers
-the messages and one the bank pipeline cycle by cycle with its tables. Their sizes, state counts, run times and any
-counterexamples are recorded in section `Protocol models`_ as they are run, and each counterexample becomes a
-testbench case.
+(Barbacena-SLC interface, section "Requests that meet"). The rules were model-checked before the bank's miss logic
+was written, as described in `Protocol models`_.
 
 Preload engine
 ==============
 
 The table macro holds 256 words, 64 for each partition (partition p at words 64p to 64p+63). An entry gives a run
 length in lines in bits 29:22 (0 ends the list) and a start line in bits 21:0 (address bits 25:4 inside the cacheable
-region). Lines of a run are consecutive, so a run may cross from bank 0 to bank 1 and back.
+region). Bits 31:30 are stored but not used. A list also ends after its 64th entry. Lines of a run are consecutive,
+so a run alternates between bank 0 and bank 1.
 
-Two cycles after a tick, when ``tmr_next_part`` is known, the engine walks that partition's list twice. The first
-pass sums the run lengths into the remaining line count (PRELOAD_LEFT). The second pass issues one lookup per line,
-compared against the next partition's group. A hit marks the row, and a miss fetches the line into a victim of that
-group, which is marked when it is installed. Marked rows are left out of victim choice until the next tick, so the
-engine never evicts a line that it has just found or loaded. The remaining count falls by one for each line found,
-for each preload fill entry that the bank frees (installed, cancelled by a demand write, or ended by an error
-response) and for each line skipped because every way of the group is marked. A lost line is so never left in the
-count, which would otherwise keep the revision B priority on for the rest of the window. When the list is done and
-its fills have finished, the engine records the registered cycles left in PRELOAD_MARGIN with bit 31 set.
+At a tick the engine stops issuing. Once its lookup and its fills of the old list have finished, it takes the
+registered ``tmr_next_part`` (two cycles after the tick at the earliest), clears the marks of the last walk and
+PRELOAD_MARGIN bit 31, and walks the new partition's list twice. The first pass sums the run lengths into the
+remaining line count (PRELOAD_LEFT). The second pass issues one lookup per line, compared against that partition's
+group. The engine keeps one lookup in flight, which takes about 9 cycles per line. A hit marks the row, and a miss
+fetches the line into a victim of that group, which is marked when it is installed. Marked rows are left out of
+victim choice for the rest of the walk, so the engine never evicts a line that it has just found or loaded.
 
-At a tick before the list is done, the engine stops issuing, lets its outstanding fills finish, clears PRELOAD_MARGIN
-bit 31 and starts on the new list. During a region change it pauses and its current list is abandoned.
+The remaining count falls by one for each line found, for each line skipped because every row of its target group
+is marked, and for each preload fill entry that the bank frees, whether the line was installed, cancelled by a
+demand write or ended by an error response. A lost line is so never left in the count, which would otherwise keep
+the revision B priority on for the rest of the window. When the list is done and its fills have finished, the
+engine records the registered cycles left in PRELOAD_MARGIN with bit 31 set. A region change stops the walk, and the
+list is abandoned until the next tick.
 
-A preload lookup is charged to client 5 in the bank of the line, and so are its tag writes. A line that another
+A preload lookup is charged to client 5 in the bank of the line, and so is its tag write. A line that another
 group also holds is fetched again into the target group. The two copies stay coherent because every write
-invalidates the copies outside the writer's group.
+invalidates the copies outside the writer's group. A ring access to the table reaches the macro's port 0 in the
+cycle after it passes the engine, and a table read leaves the engine two cycles later than other accesses, with the
+macro's data.
 
 Write-through buffer and AXI
 ============================
 
-The write-through buffer holds 8 entries of one line address, 128 bits of data and 16 strobes each. It issues them
-strictly in order, one AW and one W beat per entry. A core write has the strobes of its word, and a DMA write all 16.
-A posted (cacheable) write is answered as soon as it is accepted into the buffer. A non-cacheable write is answered
-when its BRESP arrives. When the buffer is full, a write waits to be accepted, and its response waits with it.
+The write-through buffer holds 8 entries of one line address, 128 bits of data and 16 strobes each. Writes enter in
+the order of their compares, which fixes the order of writes to one line, and leave strictly in that order, one AW
+and one W beat per entry on ID 0. A core write has the strobes of its word, and a DMA write all 16. A posted
+(cacheable) write is answered in the lookup's own response cycle, because the write token guaranteed its buffer
+entry. A non-cacheable write keeps its entry until BRESP, and the buffer then books its response cycle. An entry is
+freed in order once its write response is back, and its token returns to the arbiter.
 
-All AXI transactions are single beats of 16 bytes (len 0, size 3'b100, burst INCR) at line-aligned addresses. AXI
-reads use one ID per fill entry, so up to 8 reads are outstanding and they may return in any order. Writes leave the
-buffer in order. ``axi_cache`` is 4'b0011 for cacheable accesses and 4'b0000 for non-cacheable
-ones, and ``axi_prot`` is 3'b000. Every AXI output comes straight from a flop.
+All AXI transactions are single beats of 16 bytes (len 0, size 3'b100, burst INCR) at line-aligned addresses. A
+line read uses the ID {0, bank, fill entry}, so up to 8 reads are outstanding and they may return in any order.
+``axi_rready`` and ``axi_bready`` are held high after reset, and the R and B channels are registered before they
+reach the banks and the buffer. ``axi_cache`` is 4'b0011 for cacheable accesses and 4'b0000 for non-cacheable ones,
+and ``axi_prot`` is 3'b000. Every AXI output comes straight from a flop or is a constant.
 
 ECC
 ===
 
-Each 32-bit data word has a Hsiao SEC-DED (39,32) code with 7 check bits. The check bits of word i are held in byte
-lane i of data macro 4, bits 8i+6 to 8i, and bit 8i+7 is written 0 and ignored. A word write therefore writes data
-macro i with a full mask and macro 4 with mask bit i, and a line write writes all five macros. The 160-bit row holds
-156 used bits.
+Each 32-bit data word has a Hsiao SEC-DED (39,32) code with 7 check bits. Every data column of the code has weight 3,
+and the seven rows carry 13 or 14 data bits each, so each check bit is one xor tree of at most 14 inputs. Data macro
+i holds word i. The check bits of word i are held in byte lane i of data macro 4, bits 8i+6 to 8i, and bit 8i+7 is
+written 0 and ignored. A word write therefore writes data macro i with a full mask and macro 4 with mask bit i, and
+a line write writes all five macros. The 160-bit row holds 156 used bits. The check bits of a fill are made when the
+line arrives from AXI, and those of a word write at its compare.
 
-At cycle 5 each of the four words is checked. A single-bit error is corrected in flight and counted in
-ECC_CORRECTED, and the stored row is left as it is. A double-bit error is counted in ECC_UNCORRECTED, the way is
-invalidated in a booked slot, and the access is handled as a miss, because memory holds a good copy of every line.
+In cycle 6 each of the four words is checked. A single-bit error, in a data or a check bit, is corrected in flight,
+and the stored row is left as it is. A double-bit error invalidates the way in a booked slot and answers with a
+replay, and the replay then misses, because memory holds a good copy of every line. One pair of counters in
+``u_bank0`` counts for both banks, one for each read that needed a correction (ECC_CORRECTED) and one for each read
+that met a double-bit error (ECC_UNCORRECTED), not one per word. Preload hits read no data and are not checked.
+
 Writing 1 or 2 to ECC_INJECT makes the next line or word write into either bank's data macros store data bit 0, or
-bits 0 and 1, of its first word inverted. The register clears itself when it has been used.
+bits 0 and 1, of its first word inverted, with the check bits of the correct word. The value 3 acts as 1. Bank 0
+holds the mode and offers it to bank 1 in cycles when bank 0 writes nothing. The register clears itself when it has
+been used.
 
 Region change
 =============
 
-A write of REGION_BASE closes every port (``req_ready`` low), pauses the preload engine and drains every accepted
-request and every fill. Responses may still wait in the response queues. The new base is then taken and all tags are
-swept invalid, 256 words per bank at one tag write per slot, which takes about 512 cycles. The ports then reopen.
-STATUS bit 0 is 1 from the write to the reopening. A fill in flight at the write is finished and answered before the
-base changes, and the sweep then removes its line, so nothing fetched for the old region survives.
+The arbiter runs the region change. A write of REGION_BASE closes every port (``req_ready`` low) and pauses the
+preload engine. The arbiter then waits until every port has answered every accepted request into its response
+slots, both banks are idle (no lookup, fill, queued write or invalidation left) and the preload engine has no
+lookup or fill left. Posted writes may still wait in the write-through buffer, since their entries keep the full
+line address. The new base is then taken and all tags are swept invalid, 256 words in each bank, both banks together
+at one tag write every other cycle, which takes 512 cycles. The ports then reopen. STATUS bit 0 is 1 from the write
+to the reopening. A fill in flight at the write is finished and answered before the base changes, and the sweep
+then removes its line, so nothing fetched for the old region survives. A second write of REGION_BASE during a change
+runs another drain and sweep after this one, with the latest value. Ring frames are served during a region change.
+
+Protocol models
+===============
+
+The miss, fill and ordering rules of the bank were model-checked in Murphi before the bank's miss logic was
+written. ``make model`` runs ``model/run.sh``, which translates each model with Rumur, compiles the verifier with
+``cc -O2 -mcx16``, runs it on two threads with a limit of 300 s, and fails on an error, a deadlock or a time-out.
+It runs outside CI.
+
+The message model takes a lookup as one atomic step, and everything that happens later travels as a message: the
+fill's tag write, the read address, the read data or error, the buffered write, its write response and the
+responses to the ports. Memory may answer reads in any order and at any time relative to the buffered writes, as
+AXI allows. A message that its receiver does not expect stops the check, for example read data for a fill entry that
+is not waiting for it, fill data with no read waiting, a write response with no write outstanding, or a second read
+on one ID.
+
+The pipeline model steps one bank through the hit pipeline, one rule firing per clock cycle. The slot is granted in
+cycle 0, the tags are read at edges 1 and 2, compare and table check happen in cycle 3, data is read at edge 4, a
+write enters the buffer in cycle 4 and the response crossbar runs in cycle 6. The RTL, which came later, compares
+one cycle later, but keeps the same order of events. A bank starts at most one slot every other cycle. A fill's tag
+write or an invalidation is booked in the slot after its compare, ahead of a booked response slot, which goes ahead
+of the clients. Any eligible client may take a free slot. Port 0 of the data macros follows the revision A order, or
+in revision B puts preload fills above demand writes while the urgency flag is set. A read and a write of one data
+row on the same edge give unknown data. Way 0 stands for a way in tag word 0 and way 1 for a way in tag word 2.
+
+===============  ================================================  ===========================================
+Model            Size                                              Result (two threads)
+===============  ================================================  ===========================================
+``messages.m``   2 ports: port 0 a core of partition 0 with 3      4,714,076 states, 17,808,829 rules fired,
+                 requests, port 1 with 2 requests as a core of     41 s, no error
+                 the same partition, a core of another partition
+                 or the DMA port (one start state each). 1 set of
+                 2 ways (way 0 in partition 0's group, way 1 in
+                 partition 1's), 2 lines, 2 fill entries, 2
+                 buffer entries, 2 requests queued per port, at
+                 most one RRESP error in a run
+``pipeline.m``   2 cores of the running partition and the          15,753,586 states, 52,368,027 rules fired,
+                 preload engine. 1 set of 2 ways, one in each      208 s for the four start states, no error
+                 group, 2 lines, 2 fill entries (the preload
+                 engine may hold 1), 2 buffer entries, 2 requests
+                 queued per port, a preload list of lines 0 and 1
+                 with line 1 already in the preload group
+===============  ================================================  ===========================================
+
+The pipeline model has four start states, which were also run one at a time.
+
+=====================================================================  ===========  ======
+Start state                                                            States       Time
+=====================================================================  ===========  ======
+Demand only, 2 requests per port                                       3,232,151    39 s
+Preload, revision A                                                    2,219,730    27 s
+Preload, revision B, with the urgency flag free in every cycle         4,443,660    63 s
+Region change at any point, then drain, sweep and traffic to the new   5,858,045    73 s
+region
+=====================================================================  ===========  ======
+
+With 3 requests on port 0 the demand-only case grows to 21,084,130 states in 258 s, with no error. It is not part of
+``make model``, because with the other start states it would pass the five-minute limit.
+
+Both models check the following. M stands for the message model and P for the pipeline model.
+
+==========================================================================================  ====================
+Property                                                                                    Checked in
+==========================================================================================  ====================
+A row is the victim of at most one fill, and a line is in at most one fill entry            M, P
+A line is valid in at most one way of a group                                               M, P
+A valid row outside the table holds the latest write of its line (in P, of the current      M, P
+region)
+A read returns its own line, at least the latest write whose response transferred before    M, P
+it was accepted, at least its port's older writes, and none of its port's younger writes
+A row with unknown data is never returned                                                   M, P
+A port's writes reach memory in port order                                                  M (P by construction)
+Memory holds the latest write once the buffer is empty                                      M, P
+No deadlock                                                                                 M by stuttering
+                                                                                            detection, P by a
+                                                                                            watchdog of 8 cycles
+                                                                                            with no progress
+The preload engine never evicts a row that it hit or filled in this window                  P
+==========================================================================================  ====================
+
+The models leave out budgets and round-robin order, the second bank and the shared buses, ECC, the
+partition-unknown phase, the tick and a preload restart, non-cacheable accesses, and more than one set. The message
+model has no pipeline timing, no preload engine and no region change. The pipeline model has no DMA port, no core of
+another partition, no AXI error response, and sweeps the tags in one step.
+
+Decisions
+---------
+
+Writing the models forced these decisions, and the RTL follows them.
+
+1. A fill writes its tag, valid, in the slot after its compare, and its data later through the data write port, so a
+   miss costs two slots. The victim row stays in the table until the fill is freed.
+2. A write that matches a fill whose tag write has been granted books an invalidation of the victim row, as well as
+   setting do-not-install. A fill whose read returns RRESP other than OKAY books an invalidation of its victim row,
+   charged to the requester, before it answers with ``rsp_error``.
+3. A write that hits a fill's victim row while the tag there still names the old line leaves the row alone, because
+   the fill's tag write replaces the line. The write still goes to the buffer. The RTL instead invalidates that copy,
+   as it does for any write whose copy is in the table. This is safe, because the row stays in the table until the
+   fill is freed, but the invalidation can land after the fill's tag write and so drop the newly filled line.
+4. An invalidation stays in the table after its tag write until every lookup that read the old tag has passed
+   compare (counterexample 1).
+5. A read is replayed when its line is in a fill entry, when it hits a row in the table, when no fill entry is free,
+   or when every way of its group is in the table.
+6. A port issues its oldest waiting request first.
+7. A write is granted only when a buffer entry is free, counting writes in the pipeline.
+8. The order of writes to one line is fixed at compare, and the buffer keeps that order.
+9. A fill entry holds the whole line address, region bits included.
+10. The preload engine has one lookup in flight. A line whose target group has every row marked is skipped and
+    counted as finished, like a cancelled or failed preload fill, so that a list longer than its group does not keep
+    the revision B priority on for the rest of the window.
+11. A tag write changes only the ways that it names (the tag macro's byte write mask).
+
+Three rules did not fail when they were removed from the models. The do-not-install flag is covered at this size by
+decision 2 and by the read address waiting for the buffer. Freeing a fill without waiting for the lookups that read
+the old tag is safe by timing alone, and the RTL keeps the wait. A sweep that waits only for the ports passes because
+the model sweeps in one step, and the RTL still waits for every fill.
+
+Counterexamples
+---------------
+
+Each counterexample was fixed in the rules above and is to be a testbench case.
+
+===  ==============================================================  ===================================================
+No.  Counterexample                                                  Testbench case
+===  ==============================================================  ===================================================
+1    Pipeline model. Core 0's fill installs line L in way 0 and is   Not yet covered by the testbench. The case is a
+     not yet freed. Core 1 writes L (granted at g) and reads L       write, then a read two cycles later from the same
+     (g+2). At the write's compare in g+3 the line matches the       port, of a line whose fill has just completed. The
+     fill, whose tag write was granted, so the write books an        ``ordering`` run's random traffic on one set can
+     invalidation of way 0 and the fill is freed. The invalidation   reach it, but no case aims at it.
+     is granted at g+4 and lands at edge g+5, and its table entry
+     went with it. The read read the tag at edge g+3 and compares
+     at g+5 with no entry left, so it hits and returns L from
+     before core 1's own write. Fixed by decision 4.
+2    Message model. Core 0 reads L1 and misses, and its fill         ``axi_error``: a cacheable read whose RRESP is not
+     writes tag L1 into way 0, whose data is still L0. The read      OKAY, then a read of the same line from another
+     returns SLVERR and the requester gets ``rsp_error``. Nothing    core, which must miss and fetch again.
+     clears the tag, so the next read of L1 hits. Fixed by
+     decision 2.
+===  ==============================================================  ===================================================
+
+Broken-model cases
+------------------
+
+Each case in ``tests/cases/model`` is a patch that removes one rule from a model, with the message the check must
+fail on. ``model/run.sh --cases`` runs them, and all twelve fail as named.
+
+========================================  ===========================  =============================  ========================
+Case                                      Rule removed                 Fails on                       Testbench run
+========================================  ===========================  =============================  ========================
+``messages_write_passes_older_read``,     a port holds a write while   read returned a younger write  ``ordering`` (R2-2)
+``pipeline_write_passes_older_read``      an older read of its line    of its own port
+                                          waits
+``messages_fill_ignores_buffer``          a read address waits while   a settled row holds the        every run (the AXI
+                                          the buffer holds a write of  latest write                   memory fails a read
+                                          its line                                                    of a line whose
+                                                                                                      write is open on
+                                                                                                      AXI), aimed at by
+                                                                                                      ``ordering`` (DR-07)
+``messages_cancel_keeps_tag``,            a write that matches a       a settled row holds the        ``ordering`` (R2-1)
+``pipeline_write_keeps_victim_tag``       granted fill invalidates     latest write
+                                          the victim
+``messages_failed_read_keeps_tag``        a failed fill clears its     read of an unknown value       ``axi_error``
+                                          victim (counterexample 2)
+``messages_victim_in_table``              victim choice skips table    a row has at most one fill     ``ordering`` (DR-02
+                                          rows                                                        traffic, not aimed)
+``messages_read_ignores_fill``,           a read of a line in a fill   a line has at most one fill    ``partition`` (two
+``pipeline_read_ignores_fill``            entry is replayed                                           misses of one line)
+``pipeline_invalidation_leaves_early``    counterexample 1             read returned a version older  not yet covered by the
+                                                                       than it must see               testbench
+``pipeline_no_table_check``               reads check the table        read returned a version older  ``ordering`` (DR-01,
+                                          (DR-01, DR-03)               than it must see               DR-03)
+``pipeline_preload_evicts_marked``        preload victims skip         preload evicted a line it had  ``preload``
+                                          marked rows                  found or placed
+========================================  ===========================  =============================  ========================
+
+Register owners
+===============
+
+The bridge sends one access around the register chain and waits for it to come back. Each unit registers the
+chain, answers (sets the acknowledge and, for a read, replaces the data) when it owns the address, and passes it on.
+The registers themselves are listed in the interface document (Barbacena-SLC interface, section "Registers").
+
+========================================================  ==============  ===================================================
+Registers                                                 Owner           Note
+========================================================  ==============  ===================================================
+ID, REGION_BASE, STATUS, BUDGET_PERIOD, WAY_MASK[0..3]    ``u_part``      REGION_BASE reads the written value at once, and
+                                                                          the arbiter holds the base in use
+BUDGET[c][b][p]                                           ``u_arb``       48 registers, 768 flops
+PRELOAD_MARGIN, PRELOAD_LEFT, PRELOAD_TABLE[0..255]       ``u_preload``   a table read returns two cycles later
+ECC_CORRECTED, ECC_UNCORRECTED, ECC_INJECT                ``u_bank0``     one set for both banks
+AXI_WRITE_ERRORS                                          ``u_axi``
+========================================================  ==============  ===================================================
 
 Clocks, resets and modes
 ========================
@@ -293,7 +601,8 @@ Clock         Period                        Domain
 ============  ============================  ==============================================
 
 The two clocks are asynchronous. The only crossing is the register ring's four-phase handshake, which carries held
-data with two-flop synchronized request and acknowledge (see the interface document, section "Register ring").
+data with two-flop synchronized request and acknowledge (see the interface document, section "Register ring"). The
+core side's busy flag is also synchronized back to the ring side.
 
 Each domain has an asynchronous active-low reset (``rst_n``, ``ring_rst_n``), asserted asynchronously and released
 through ``slc_reset_sync`` after two ``clk`` or ``ring_clk`` edges. A reset of one domain alone does the following.
@@ -301,18 +610,21 @@ through ``slc_reset_sync`` after two ``clk`` or ``ring_clk`` edges. A reset of o
 ``rst_n``
    Every queue, fill, write-through buffer entry and AXI transaction is dropped without a response, and every clk
    register returns to its reset value. ``rst_n`` is also the reset of the AXI link, so the memory side must reset
-   with it. After release the tags are swept invalid, and no port takes a transfer until the sweep ends. The
-   preload table keeps its contents. Until the first tick, the running partition is unknown: reads hit in any way
-   and never allocate, budgets are not enforced and the preload engine is idle. The ring framing is not touched,
-   and a frame in flight is served after the sweep.
+   with it. After release the tags are swept invalid, and no port takes a transfer until the sweep ends, about 515
+   cycles after the release. The preload table keeps its contents. Until the first tick, the running partition is
+   unknown: reads hit in any way and never allocate, budgets are not enforced and the preload engine is idle. The
+   ring framing is not touched. A frame in flight waits (the chain is held during this sweep only) and is served
+   after the sweep.
 
 ``ring_rst_n``
-   The ring framing state is dropped and ``ring_in_ready`` stays low until the synchronized release. The held frame
-   payload and the core domain are unchanged. The ring side raises no new request until the synchronized
-   acknowledge is low, so a frame that the core side had already taken is performed once and never repeated.
+   The ring framing state and the request are dropped and ``ring_in_ready`` stays low until the synchronized
+   release. The held frame payload, which has no reset, and the core domain are unchanged. A request that the core
+   side has already caught is still performed from the held payload. The ring side raises no new request until the
+   core side is idle again, not only until the acknowledge is low, so that the old response is never taken for the
+   next frame.
 
 There are two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift``, both are 1, both clocks run at
-25 MHz, every clock gate is forced open and the reset synchronizers are bypassed.
+25 MHz, every clock gate is forced open and the reset synchronizers pass the raw reset.
 
 Clock gating and the idle budget
 ================================
@@ -320,15 +632,16 @@ Clock gating and the idle budget
 Idle standard-cell power, with the clock running and no traffic or preload work for a whole window, must be at most
 15% of full load. The clock gates therefore sit high in the ``clk`` tree, one for each of the following: each port
 front end, each bank (with the clock pins of its six macros), the preload engine (with the table macro), and the AXI
-master with the write-through buffer. A port's gate opens from ``req_valid`` in the same cycle, or while the port
-has queue or response work, so gating adds no latency.
+master with the write-through buffer (``u_axi_clock_gate`` in the top level). A port's gate opens from ``req_valid``
+in the same cycle, or while the port has entries, offers or responses, or its ``req_ready`` must change, so gating
+adds no latency. A bank's gate also opens for a chain access and for the other bank's ECC events.
 
-The ungated part is the arbiter with its budget registers and live counters, the crossbar, the partition unit with
-its timer registers and period counter, the ring bridge, and the gate enables. In an idle window the timer registers
-and the period counter still toggle every cycle. The gated units hold by far most of the flops (a core port's two
-queues hold 8 entries of about 65 and 130 bits), so by our estimate the ungated flops are roughly a tenth of the
-total, which leaves room under the 15% figure for the clock tree's root. The figure is measured by the project's
-power script on the testbench's ``idle`` run and reported in the results table below.
+About 1,400 flops stay on the ungated clock: the arbiter's 768 budget bits and its live counters, the partition unit
+with its timer registers and period counter, and the ring bridge's core side. The crossbar holds no flops. In an idle
+window the timer registers and the period counter still toggle every cycle. The gated units hold by far most of the
+flops (19,651 registers in all at ``QUEUE_DEPTH`` 8), so the ungated flops are under a tenth of the total, which
+leaves room under the 15% figure for the clock tree's root. The figure is to be measured by a power script on the
+testbench's ``idle`` run, which prints the start and end of its idle window.
 
 Scan
 ====
@@ -374,7 +687,7 @@ The ten data macros and the two tag macros stand in two rows of six columns. Ban
 and bank 1 the east three, mirrored. Orientations alternate along each row so that two neighbours' read edges face
 one channel and their write edges the next. Read edges face the die edges and the channels between columns 1 and 2
 and between columns 3 and 4. Write edges face the other two column channels and the spine. The read port's control
-edge faces the middle channel in both rows, because the lookup address at cycle 3 is the tighter path, so the top
+edge faces the middle channel in both rows, because the data read address at cycle 4 is the tighter path, so the top
 row uses R270 and MYR90 and the bottom row R90 and MXR90.
 
 ====================  =====================================================================================
@@ -406,7 +719,7 @@ by the constraints instead.
 Outline
 -------
 
-The first outline is 2840 x 2130 um (6.05 mm2, 4:3) with a 5 um core margin. Across it, the rows take
+The plan's first outline is 2840 x 2130 um (6.05 mm2, 4:3) with a 5 um core margin. Across it, the rows take
 6 x 416.54 um of macros, 20 um channels at the two die edges and 40 um between the columns of a bank, and the spine
 between the banks takes the rest, 2830 - 2499.2 - 40 - 160 = 130.8 um. Upward from the core edge come the south
 strip (321.5 um), the bottom row (683.1 um), the middle channel (190 um) and the top row (683.1 um), which leaves
@@ -468,6 +781,37 @@ nearest 55% within 7 mm2. If the rotated arrangement cannot meet both, the fallb
 spine sized from its own wire count (near 6.9 mm2), and utilization then stands as a listed miss with its figure and
 cause.
 
+Floorplan as built
+------------------
+
+The trial layouts changed the widths above. The first placement on the plan's outline (run record
+``01_first_placement``) put 1,159 wires on 1,166 vertical tracks across the bottom row and 1,166 on 1,044 across the
+top row, and its trial route had 25% of the die over capacity. Fencing the units into their strips made both
+crossings and slack worse (``02_unit_fences``), and the plan's outline taken to global route still overflowed by
+53,459 tracks (``04_plan_outline_route``). The outline therefore went to the largest 4:3 rectangle within 7 mm2, and
+the south-west corner under bank 0's tag and the table was opened (``06_table_channel``), which brought the trial
+route's overflow down to 2,931 tracks. The floorplan that the flow now builds is the following.
+
+===============================  ==================================================
+Item                             Value
+===============================  ==================================================
+Die                              3050 x 2287.5 um (6.98 mm2), 5 um core margin
+Die-edge channels                25 um
+Write-edge column channels       50 um
+Read-edge column channels        110 um
+Spine                            170.8 um, what the width leaves
+Middle channel                   200.1 um
+North strip                      301.4 um
+South strip                      409.8 um
+Gap between bank 0's tag and     72.2 um, a whole number of met5 strap pitches,
+the table                        with wires only
+Channel under the table          60 um
+===============================  ==================================================
+
+The outline is at its 7 mm2 ceiling, and its width is still bound by the six columns and their channels. On the
+current placement the floorplan check finds 1.338 mm2 of cells on 3.365 mm2, which is 39.8% against the 55% target,
+a miss that the rotated arrangement cannot close at this area. These widths are not frozen yet.
+
 Power grid and IR drop
 ======================
 
@@ -487,41 +831,78 @@ Revision B
 
 The ECO changes only the priority at each bank's write port. In revision B, once the remaining preload line count
 times four is at least the registered cycles left in the window, preload fills rank above demand writes, and demand
-writes wait in their queues. The comparison is made in the preload engine, which already keeps the remaining count
-and the registered cycles left in revision A for status, and one flag goes to each bank's write port selector.
+writes wait in their queues. In revision A each bank already has a ``preload_first`` input to its write port
+selector, tied to 0 in ``slc.sv``. The preload engine already keeps the remaining count and the registered cycles
+left for status (PRELOAD_LEFT, PRELOAD_MARGIN), so the ECO adds one comparator in ``slc_preload`` and connects its
+flag to both banks' ``preload_first``.
 
 The macros, power grid and clock tree stay frozen. At most 300 cells may be added or moved, and new flops join
 existing clock leaves and scan chains. The ECO is a script on the routed ``slc`` database, with its RTL change as a
 patch in ``eco/``, and ``slc_eco`` is signed off at the same limits as ``slc``. It waits for the system integrator's
-approval, because it can delay the running partition's late writes, so both revisions ship.
-
-Protocol models
-===============
-
-``make model`` runs two Murphi models outside CI. The message model covers the ports, fill entries, the
-write-through buffer and the AXI channels at the smallest size where requests collide. The pipeline model covers one
-bank cycle by cycle with its pending-update table, fill entries, tag state, booked tag writes, the port 0 priority of
-revision A and replay. No model result is recorded yet.
+approval, because it can delay the running partition's late writes, so both revisions ship. The ECO is not built
+yet.
 
 Results
 =======
 
 The figures below come from named runs. A figure whose run has not been made is marked as not yet measured.
 
-=======================================  ==========================================  ======================
-Figure                                   Run                                         Value
-=======================================  ==========================================  ======================
-Cells, ``u_core0_fe`` .. ``u_core3_fe``  first full-size synthesis (``make synth``)  not yet measured
-Cells, ``u_dma_fe``                      first full-size synthesis                   not yet measured
-Cells, ``u_arb`` and ``u_xbar``          first full-size synthesis                   not yet measured
-Cells, ``u_bank0`` and ``u_bank1``       first full-size synthesis                   not yet measured
-Cells, ``u_preload``                     first full-size synthesis                   not yet measured
-Cells, ``u_axi`` and ``u_wtb``           first full-size synthesis                   not yet measured
-Cells, ``u_ring`` and ``u_part``         first full-size synthesis                   not yet measured
-Cells, total                             first full-size synthesis                   not yet measured
-Outline and utilization                  floorplan at RTL freeze                     not yet measured
-Hit latency                              testbench ``workload`` run                  not yet measured
-Idle power against full load             testbench ``idle`` run and power script     not yet measured
-=======================================  ==========================================  ======================
+Synthesis by queue depth
+------------------------
 
-The SRAM views are typical only, so every timing and power figure that involves the macros is an estimate.
+Queue depth moves the size most, because every port holds ``QUEUE_DEPTH`` request entries and their responses. The
+counts are of synthesized cells with all 13 macros, before scan and layout.
+
+===========  ========  ===============================================================
+Queue depth  Cells     Run
+===========  ========  ===============================================================
+8            53,014    ``00_synthesis``, the same RTL run at depth 8
+10           58,096    trial synthesis of an earlier RTL, which gave 53,182 at depth 8
+                       and 62,395 at depth 12
+12           62,052    ``00_synthesis``
+===========  ========  ===============================================================
+
+``QUEUE_DEPTH`` is set to 12, the accepted value whose size comes nearest the planned 80,000 cells. The count stays
+about 22% short of that plan, because no function was added to fill it. Run ``00_synthesis`` gives the cells of
+each unit at depth 12.
+
+=====================  ========  ======
+Unit                   Cells     Macros
+=====================  ========  ======
+``u_bank0``            8,674     6
+``u_bank1``            8,660     6
+``u_dma_fe``           7,599
+``u_core0_fe``         5,893
+``u_core1_fe``         5,830
+``u_core2_fe``         5,801
+``u_core3_fe``         5,768
+top level              4,802
+``u_arb``              4,285
+``u_wtb``              1,881
+``u_axi``              1,474
+``u_preload``          650       1
+``u_part``             434
+``u_ring``             291
+``u_axi_clock_gate``   8
+``u_reset_sync``       2
+Total                  62,052    13
+=====================  ========  ======
+
+Other figures
+-------------
+
+=======================================  ==============================================  ======================
+Figure                                   Run                                             Value
+=======================================  ==============================================  ======================
+Hit latency, uncontended                 testbench ``workload`` run                      8 cycles (limit 9)
+Peak hits over both banks                testbench ``workload`` run                      1.000 lines per cycle
+One port streaming hits                  testbench ``workload`` run                      0.500 lines per cycle
+Requests accepted with responses held    testbench ``workload`` run                      12
+Die and utilization                      floorplan check on the current placement        6.98 mm2, 39.8%
+Idle power against full load             testbench ``idle`` run and a power script       not yet measured
+Protocol models                          ``make model``                                  no error, see
+                                                                                         `Protocol models`_
+=======================================  ==============================================  ======================
+
+The testbench figures come from the RTL at ``QUEUE_DEPTH`` 12, seed 1, where all twelve runs pass. The SRAM views are
+typical only, so every timing and power figure that involves the macros is an estimate.
