@@ -67,7 +67,7 @@ response transfers. Every request, write included, gets exactly one response, an
 request order.
 
 ``req_ready`` is low while ``rst_n`` is asserted, during the tag sweep after reset, during a region change (drain and
-sweep), and while the port's request queue is full. A port accepts ``QUEUE_DEPTH`` requests (8 as built) while its
+sweep), and while the port's request queue is full. A port accepts ``QUEUE_DEPTH`` requests (12 as built) while its
 responses are held with ``rsp_ready`` low. No port accepts a transfer while the logic behind it is in reset.
 
 An address is cacheable when its bits 31:26 equal REGION_BASE. The response depends on the kind of request.
@@ -89,7 +89,7 @@ own group and invalidates every other matching way, and a DMA write invalidates 
 allocate.
 
 The hit latency, from the edge at which the request transfers to the edge at which ``rsp_valid`` is first sampled
-high, is 8 cycles on an uncontended hit and never more than 9. Each port is granted at most once every two cycles,
+high, is 8 cycles on an uncontended hit, against a limit of 9. Each port is granted at most once every two cycles,
 so a port streaming hits alone sustains 0.5 lines per cycle, and two ports on different banks together reach one
 line per cycle.
 
@@ -129,7 +129,10 @@ Field                             Value
 ``axi_awcache``, ``axi_arcache``  4'b0011 cacheable, 4'b0000 non-cacheable
 ``axi_awprot``, ``axi_arprot``    3'b000
 ``axi_wstrb``                     the four strobes of the written word for a core write, all 16 for a DMA write
-``axi_arid``                      one ID for each outstanding read, so reads may return in any order
+``axi_awid``                      0 for every write, so write responses return in order
+``axi_arid``                      {0, bank, fill entry}, one ID for each outstanding read, so reads may return
+                                  in any order
+``axi_rready``, ``axi_bready``    1 whenever a transaction is outstanding, so R and B are never stalled
 ================================  ================================================================================
 
 Every AXI output comes straight from a flop, and the payload of a channel is stable while its valid is high and its
@@ -191,17 +194,20 @@ Address         Name                    Access  Reset       Fields
 0x003           BUDGET_PERIOD           RW      1024        [15:0] cycles per budget period, 0 acts as 65536
 0x004 + p       WAY_MASK[p], p = 0..3   RW      0x3 << 2p   [7:0] ways owned by partition p
 0x008           PRELOAD_MARGIN          RO      0           [23:0] registered cycles left when the last list was done,
-                                                            [31] done in this window
+                                                            [31] done, cleared when the engine starts a new list
 0x009           PRELOAD_LEFT            RO      0           [15:0] remaining preload line count
-0x00A           ECC_CORRECTED           RW1     0           [15:0] corrected single-bit errors, saturating at 0xFFFF
-0x00B           ECC_UNCORRECTED         RW1     0           [15:0] double-bit errors, saturating at 0xFFFF
+0x00A           ECC_CORRECTED           RW1     0           [15:0] reads that needed a single-bit correction,
+                                                            saturating at 0xFFFF
+0x00B           ECC_UNCORRECTED         RW1     0           [15:0] reads that met a double-bit error, saturating at
+                                                            0xFFFF
 0x00C           ECC_INJECT              RW      0           [1:0] 1 inject a single error, 2 a double error, in the
-                                                            next data write, cleared when used
+                                                            next data write (3 acts as 1), cleared when used
 0x00D           AXI_WRITE_ERRORS        RW1     0           [15:0] posted writes whose BRESP was not OKAY, saturating
 0x040+8c+4b+p   BUDGET[c][b][p]         RW      0xFFFF      [15:0] slots per period of client c (0 to 5) in bank b
                                                             (0, 1) while partition p (0 to 3) runs
 0x100 + i       PRELOAD_TABLE[i]        RW      unknown     [29:22] run length in lines (0 ends the list),
-                                                            [21:0] start line (address bits 25:4), i = 0 to 255
+                                                            [21:0] start line (address bits 25:4), i = 0 to 255,
+                                                            [31:30] stored and read back, not used
 ==============  ======================  ======  ==========  =============================================================
 
 After reset, and until the first tick sets bit 2, STATUS shows running partition 0 and, in bits 7:6, the
@@ -210,8 +216,9 @@ The reset values of the way masks give partition 0 ways 0 and 1, partition 1 way
 numbered 0 to 3 for the core ports, 4 for the DMA port and 5 for the preload engine. For example BUDGET[2][1][3],
 core 2 in bank 1 while partition 3 runs, is at 0x040 + 16 + 4 + 3 = 0x057.
 
-Partition p's preload list is PRELOAD_TABLE[64p] to PRELOAD_TABLE[64p+63]. The table is a macro without a reset, so
-software must write every list that can be walked, at least up to its ending entry, after power-up. A list entry
+Partition p's preload list is PRELOAD_TABLE[64p] to PRELOAD_TABLE[64p+63], and it also ends after its last entry.
+The table is a macro without a reset, so software must write every list that can be walked, at least up to its
+ending entry, after power-up. A list entry
 must not be written while the engine walks that list (STATUS bit 1 with that partition as next partition), because
 the engine may read the entry in the same cycle.
 
@@ -258,8 +265,8 @@ Preload fill against a demand write   The write wins, as for any fill. The prelo
                                       its line counts as finished, so PRELOAD_LEFT falls and the list can still
                                       finish with PRELOAD_MARGIN bit 31 set. The same holds for a preload fetch
                                       that gets an error response and for a line whose group has every way marked.
-Preload and demand misses in a set    The preload engine never evicts a line that it found or loaded since the
-                                      last tick. A demand miss never evicts a line of another partition's group.
+Preload and demand misses in a set    The preload engine never evicts a line that it found or loaded in its
+                                      current walk. A demand miss never evicts a line of another partition's group.
 DMA against a core                    A DMA read returns the line from any group. A DMA write invalidates every
                                       cached copy, so reads accepted after its response return the new line. A DMA
                                       write then a DMA read of the line returns the new line.
@@ -272,6 +279,9 @@ Region change in mid-traffic          Every port closes. Every request accepted 
                                       before the close is free. After the ports reopen, the new base applies and
                                       every line misses once. No data fetched for the old base is returned for the
                                       new one.
+REGION_BASE written in a change       The block ends with the last value written. A write during the drain is
+                                      taken by the change in progress, and a write during the sweep starts a
+                                      second drain and sweep after it. Ring frames are served throughout.
 Budget exhausted                      The client is served only in slots that no in-budget client wants. Responses
                                       and their order are unchanged.
 ====================================  ============================================================================
@@ -305,9 +315,9 @@ Errors
 ==================================  ==============================================================================
 Event                               Outcome
 ==================================  ==============================================================================
-Single-bit ECC error                The read returns correct data and ECC_CORRECTED counts one for each word
-                                    corrected. The stored row is not rewritten, so each later read of it counts
-                                    again.
+Single-bit ECC error                The read returns correct data and ECC_CORRECTED counts one for the read,
+                                    however many of its words were corrected. The stored row is not rewritten,
+                                    so each later read of it counts again.
 Double-bit ECC error                The read returns correct data from memory, ECC_UNCORRECTED counts one, and the
                                     way is invalidated. A core read with its partition known installs the line
                                     again. A DMA read does not.
