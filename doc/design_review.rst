@@ -8,74 +8,81 @@ They worked concrete cases through it and reported only faults that they could s
 cases (R2-1 to R2-5). Every fix below is in the plan, the specification and the interface document.
 
 Severity is serious for a fault that gives wrong data, a lost or stuck request, a missed limit or a broken
-guarantee, minor for one that costs only efficiency or cells, and none where no change is needed. The covering tests are runs of the testbench and of the
-flow. A test that does not exist yet is marked planned.
+guarantee, minor for one that costs only efficiency or cells, and none where no change is needed. The last column
+names the testbench runs that cover each case (by their ``+test`` names), the protocol models (specification,
+section "Protocol models") and the layout run records in ``runs/``. A check that does not exist yet is marked
+planned. The two counterexamples that the protocol models found are kept with their testbench cases in the same
+section of the specification.
 
 =====  ========  ============================================  ============================================  ==================================
 ID     Severity  Failing case                                  Fix, or reason for none                       Covered by
 =====  ========  ============================================  ============================================  ==================================
-DR-01  serious   Core 0 writes a word of a cached line and     The pending-update table is checked at        planned: testbench ordering case
-                 reads it two cycles later while two demand    compare, and a read that hits a row waiting   with fills outstanding, revisions
-                 fills hold port 0, so the read captures the   for a write is replayed.                      A and B, pipeline model
-                 row before the write lands and returns the
-                 old word.
+DR-01  serious   Core 0 writes a word of a cached line and     The pending-update table is checked at        testbench ``ordering`` (DR-01
+                 reads it two cycles later while two demand    compare, and a read that hits a row waiting   case, revision A), pipeline model
+                 fills hold port 0, so the read captures the   for a write is replayed.                      (revisions A and B). Revision B in
+                 row before the write lands and returns the                                                  the testbench is planned with the
+                 old word.                                                                                   ECO.
 
-DR-02  serious   A miss takes a victim way whose line is       Victims enter the pending-update table and    planned: testbench thrash case in
-                 still valid, and a later access of the old    hits on them are replayed. Victim choice      a two-way group, pipeline model
-                 line hits that way after the fill has         skips table rows. A fill entry is freed only
-                 overwritten it, or a second lookup of the     after every lookup that read the old tag has
+DR-02  serious   A miss takes a victim way whose line is       Victims enter the pending-update table and    ``ordering`` (DR-02 traffic on
+                 still valid, and a later access of the old    hits on them are replayed. Victim choice      four lines of one set),
+                 line hits that way after the fill has         skips table rows. A fill entry is freed only  ``partition`` (victim rounds in
+                 overwritten it, or a second lookup of the     after every lookup that read the old tag has  every group), both protocol models
                  new line allocates it again.                  passed compare.
 
-DR-03  serious   A DMA write's invalidation waits for a slot,  Pending invalidations are in the table, and   planned: testbench DMA write then
-                 and the DMA's own read of the line two        a hit on one is replayed.                     read
+DR-03  serious   A DMA write's invalidation waits for a slot,  Pending invalidations are in the table, and   ``ordering`` (DR-03 case),
+                 and the DMA's own read of the line two        a hit on one is replayed.                     pipeline model
                  cycles later hits the stale copy.
 
-DR-04  serious   With 500 slots a period and 125 for each      Tag writes, invalidations and memory          planned: testbench budget case
-                 core, core 0 misses on every read and its     response cycles are booked and charged to     with a slot count per period
-                 uncharged tag writes take 250 slots, so       the client that caused them.
+DR-04  serious   With 500 slots a period and 125 for each      Tag writes, invalidations and memory          ``budget`` (one core missing and
+                 core, core 0 misses on every read and its     response cycles are booked and charged to     three hitting, slots served per
+                 uncharged tag writes take 250 slots, so       the client that caused them.                  period)
                  cores 1 to 3 get about 83.
 
-DR-05  serious   Two cores with 40 slots each in a 100-cycle   Budgets are kept per client, bank and         planned: testbench case with all
-                 period stride onto bank 0 only and get 25     partition, and software keeps each bank's     traffic on one bank
-                 each, while bank 1 idles.                     sum within half the period.
+DR-05  serious   Two cores with 40 slots each in a 100-cycle   Budgets are kept per client, bank and         ``budget`` (all traffic on bank 0,
+                 period stride onto bank 0 only and get 25     partition, and software keeps each bank's     then each pair of cores on one
+                 each, while bank 1 idles.                     sum within half the period.                   bank)
 
-DR-06  minor     A request granted in the cycle before a tick  The partition sampled at the grant travels    planned: testbench tick in mid-
-                 compares with the new partition's mask and    with the request.                             traffic
+DR-06  minor     A request granted in the cycle before a tick  The partition sampled at the grant travels    ``partition`` (requests granted
+                 compares with the new partition's mask and    with the request.                             just before a tick)
                  evicts a line just preloaded for it.
 
-DR-07  serious   Core 0's write of data is replayed behind a   Writes are never replayed. A write that       planned: message model, testbench
-                 fill, its later write of a flag reaches       matches a fill enters the write-through       message-passing case
-                 memory first, and core 2 reads the flag set   buffer in order and cancels the install.
+DR-07  serious   Core 0's write of data is replayed behind a   Writes are never replayed. A write that       ``ordering`` (DR-07
+                 fill, its later write of a flag reaches       matches a fill enters the write-through       message-passing case), message
+                 memory first, and core 2 reads the flag set   buffer in order and cancels the install.      model
                  and the old data.
 
-DR-08  serious   After REGION_BASE changes, an address of the  A base write drains the block and sweeps the  planned: testbench region change
-                 new region with the same tag bits hits a      tags before the ports reopen.                 in mid-traffic
+DR-08  serious   After REGION_BASE changes, an address of the  A base write drains the block and sweeps the  ``region`` (new region with the
+                 new region with the same tag bits hits a      tags before the ports reopen.                 old line's tag bits)
                  line of the old region.
 
-DR-09  serious   After ``rst_n`` in mid-window the running     Until the first tick, reads hit in any way    planned: testbench ``rst_n`` in
-                 partition is unknown for up to 2^24 cycles,   and never allocate, budgets are not enforced  mid-window
-                 and requests allocate in and are charged to   and the preload engine is idle.
-                 a default partition.
+DR-09  serious   After ``rst_n`` in mid-window the running     Until the first tick, reads hit in any way    ``reset_core`` (``rst_n`` in
+                 partition is unknown for up to 2^24 cycles,   and never allocate, budgets are not enforced  mid-traffic and during a preload,
+                 and requests allocate in and are charged to   and the preload engine is idle.               reads before and after the next
+                 a default partition.                                                                        tick)
 
-DR-10  serious   Ring links without a ready lose frames that   ``ring_in_ready`` and ``ring_out_ready``      planned: testbench ring traffic
-                 arrive during a reset or a tag sweep.         were added, low during reset and while a      across each reset and a sweep
-                                                               frame waits for the core domain.
+DR-10  serious   Ring links without a ready lose frames that   ``ring_in_ready`` and ``ring_out_ready``      ``reset_ring`` (ring traffic
+                 arrive during a reset or a tag sweep.         were added, low during reset and while a      across ring resets),
+                                                               frame waits for the core domain.              ``reset_core`` (a frame held
+                                                                                                             across ``rst_n`` and its sweep),
+                                                                                                             ``registers`` (frames during a
+                                                                                                             region change)
 
-DR-11  serious   A ring reset clears the request and the held  A ring reset keeps the held payload, and the  planned: testbench ring reset at
-                 payload after the core side has caught the    ring side raises no new request until the     each phase of the handshake
-                 request, so the core writes a register with   acknowledge is low.
-                 zero.
+DR-11  serious   A ring reset clears the request and the held  A ring reset keeps the held payload, and the  ``reset_ring`` (ring reset at 16
+                 payload after the core side has caught the    ring side raises no new request until the     phases of a frame and its
+                 request, so the core writes a register with   acknowledge is low.                           handshake, and during a
+                 zero.                                                                                       REGION_BASE write)
 
-DR-12  serious   The macros take 3.42 mm2, so four unrotated   Data and tag macros are rotated, in two rows  planned: trial floorplans through
-                 columns need an outline of at least 6.2 mm2   of six columns. The fallback is four          detailed route, utilization script
-                 and give 33 to 40% utilization.               unrotated columns with utilization as a
-                                                               listed miss.
+DR-12  serious   The macros take 3.42 mm2, so four unrotated   Data and tag macros are rotated, in two rows  runs ``01_first_placement`` to
+                 columns need an outline of at least 6.2 mm2   of six columns. The fallback is four          ``06_table_channel`` and the
+                 and give 33 to 40% utilization.               unrotated columns with utilization as a       floorplan check (39.8%). Detailed
+                                                               listed miss.                                  route of the rotated macros is
+                                                                                                             planned.
 
-DR-13  serious   With four columns and a 150 um spine, 627 to  One request bus and one response bus for      planned: global route overflow of
-                 663 wires cross the top macro row through     both banks, seven vertical channels, and      the trial floorplan
-                 about 610 tracks at full use.                 widths from wire counts at 70% of tracks.
-                                                               The count in the specification (section
-                                                               "Channel wire counts") finds the first
+DR-13  serious   With four columns and a 150 um spine, 627 to  One request bus and one response bus for      runs ``01_first_placement`` (wires
+                 663 wires cross the top macro row through     both banks, seven vertical channels, and      per band),
+                 about 610 tracks at full use.                 widths from wire counts at 70% of tracks.     ``04_plan_outline_route`` and
+                                                               The count in the specification (section       ``06_table_channel`` (global route
+                                                               "Channel wire counts") finds the first        overflow, not yet closed)
                                                                widths about 220 um short and derives wider
                                                                ones.
 
@@ -84,14 +91,14 @@ DR-14  serious   A data macro flush with the die edge leaves   Every macro edge 
                  with no route, and no driver meets the        pins are listed as macro pins with that
                  address pins' 0.04 ns slew limit.             reason.
 
-DR-15  serious   The goal of 0.5 lines per cycle per port      The goal is port_lines_per_cycle - min(0.5,   planned: testbench ``workload``
-                 fails for a queue depth of 2 to 4, where the  queue_depth / 9) >= 0, with the queue depth   run figures in sign-off
-                 requirement asks for depth / 9.               measured by the testbench.
+DR-15  serious   The goal of 0.5 lines per cycle per port      The goal is port_lines_per_cycle - min(0.5,   ``workload`` (0.500 lines per
+                 fails for a queue depth of 2 to 4, where the  queue_depth / 9) >= 0, with the queue depth   cycle at queue depth 12), goal in
+                 requirement asks for depth / 9.               measured by the testbench.                    sign-off
 
-DR-16  none      Idle power and utilization are not in the     None. Sign-off takes the bounding box and     planned: utilization and idle
-                 locked limits, and the ceiling of 160,000     one workload, so the project's scripts        power scripts
-                 cells is above what this machine can sign     measure utilization and idle power. The cell
-                 off.                                          figure is a ceiling, and the plan is 80,000.
+DR-16  none      Idle power and utilization are not in the     None. Sign-off takes the bounding box and     floorplan check for utilization.
+                 locked limits, and the ceiling of 160,000     one workload, so the project's scripts        The idle power script is planned,
+                 cells is above what this machine can sign     measure utilization and idle power. The cell  and the ``idle`` run gives its
+                 off.                                          figure is a ceiling, and the plan is 80,000.  window.
 
 DR-17  minor     The revision A registers for the ECO have no  Revision A keeps the remaining line count     planned: ECO cell count against
                  load, so synthesis removes them.              and the registered cycles left in the         300, frozen check of ``slc_eco``
@@ -99,25 +106,25 @@ DR-17  minor     The revision A registers for the ECO have no  Revision A keeps 
                                                                PRELOAD_MARGIN), and the ECO adds one
                                                                comparator there and one flag to each bank.
 
-R2-1   serious   A write cancels a fill whose tag write is     The write also books the invalidation of the  planned: testbench fill cancelled
-                 already done, and the victim row keeps the    victim row, which stays in the pending-       by a write, pipeline model
+R2-1   serious   A write cancels a fill whose tag write is     The write also books the invalidation of the  ``ordering`` (R2-1 case), both
+                 already done, and the victim row keeps the    victim row, which stays in the pending-       protocol models
                  new tag, valid, over the old line's data.     update table until it is done.
 
-R2-2   serious   A port reads an uncached line and then        A port does not issue a write while an older  planned: testbench read then write
-                 writes it, and AXI, which does not order the  read of the same line from that port waits    of an uncached line
+R2-2   serious   A port reads an uncached line and then        A port does not issue a write while an older  ``ordering`` (R2-2 case), both
+                 writes it, and AXI, which does not order the  read of the same line from that port waits    protocol models
                  two, lets the read return the written data.   for its data.
 
-R2-3   minor     The preload engine finds one line of a set    Rows that the current preload has hit or      planned: testbench preload of two
-                 in a two-way group and then evicts it to      filled are marked and left out of victim      lines in one set
+R2-3   minor     The preload engine finds one line of a set    Rows that the current preload has hit or      ``preload`` (lines of one set in a
+                 in a two-way group and then evicts it to      filled are marked and left out of victim      two-way group), pipeline model
                  load the next line of that set.               choice until the next tick.
 
-R2-4   serious   Four cores stream hits that take the          Every response from memory gets a response-   planned: testbench DMA miss under
-                 response crossbar every cycle, and a DMA      crossbar cycle booked by the arbiter and      streaming hits, pipeline model
+R2-4   serious   Four cores stream hits that take the          Every response from memory gets a response-   ``ordering`` (R2-4 case), pipeline
+                 response crossbar every cycle, and a DMA      crossbar cycle booked by the arbiter and      model
                  read's data from memory waits for it without  charged to the requester.
                  bound.
 
-R2-5   serious   A fill in flight at a REGION_BASE write       A region change drains every accepted         planned: testbench region change
-                 returns after the sweep and installs a line   request and fill before it takes the new      with a fill outstanding
-                 of the old region under a tag that now        base and sweeps.
+R2-5   serious   A fill in flight at a REGION_BASE write       A region change drains every accepted         ``region`` (a fill in flight at
+                 returns after the sweep and installs a line   request and fill before it takes the new      the base write), pipeline model
+                 of the old region under a tag that now        base and sweeps.                              (region change)
                  belongs to the new one.
 =====  ========  ============================================  ============================================  ==================================
