@@ -27,8 +27,8 @@ synchronized inside, and each may be pulsed alone. Note the following.
 
 * ``rst_n`` is also the reset of the AXI link, as AMBA requires of both ends. The memory controller's port must be
   reset with it and must drop the block's outstanding transactions.
-* After ``rst_n`` is released the block sweeps its tags, which takes about 512 cycles, and every ``req_ready``
-  stays low until the sweep ends. Masters only need to follow the handshake.
+* After ``rst_n`` is released the block sweeps its tags, and every ``req_ready`` stays low until the sweep ends,
+  about 515 cycles after the release. Masters only need to follow the handshake.
 * Until the first ``tmr_tick`` after ``rst_n``, no partition runs. Budgets are not enforced and nothing is
   allocated, so the timer should give a tick soon after reset.
 * A frame on the ring that is cut by ``ring_rst_n`` gets no response, and a write in it may or may not have been
@@ -54,7 +54,8 @@ Every port in ``shift``                       16         16         both clocks 
 ============================================  =========  =========  ==================================================
 
 Budgets are checked with every input driven by ``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF. The
-AXI outputs and the response outputs of the request ports come straight from flops.
+AXI outputs come straight from flops or are constant. The response outputs of a request port come from two
+response slots through a 2:1 select, whose select is a flop too.
 
 Pins are on the block's edges as follows: core ports north in core order with core 0 at the west, AXI south, DMA
 and timer east, and ring, clocks, resets and scan west.
@@ -92,8 +93,8 @@ a time. Software sets the block up in this order after power-up:
 5. start the timer.
 
 PRELOAD_MARGIN shows how many cycles were left in the window when the next partition's preload finished, which
-is the margin that software watches. A frame waits, and is served later, while ``rst_n`` is asserted or a sweep
-runs.
+is the margin that software watches. A frame waits, and is served later, while ``rst_n`` is asserted or the tag
+sweep after it runs. Frames are served during a region change.
 
 Power
 =====
