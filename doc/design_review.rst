@@ -110,7 +110,7 @@ R2-1   serious   A write cancels a fill whose tag write is     The write also bo
                  already done, and the victim row keeps the    victim row, which stays in the pending-       protocol models
                  new tag, valid, over the old line's data.     update table until it is done.
 
-R2-2   serious   A port reads an uncached line and then        A port does not issue a write while an older  ``ordering`` (R2-2 case), both
+R2-2   serious   A port reads an uncached line and then        A port does not send a write while an older   ``ordering`` (R2-2 case), both
                  writes it, and AXI, which does not order the  read of the same line from that port waits    protocol models
                  two, lets the read return the written data.   for its data.
 

@@ -71,7 +71,7 @@ before use.
 AXI use
 =======
 
-The block is an AXI4 master with 128-bit data and a 4-bit ID. It issues single beats of one aligned 16-byte line
+The block is an AXI4 master with 128-bit data and a 4-bit ID. It sends single beats of one aligned 16-byte line
 only, never bursts, narrow transfers, exclusive or locked accesses. Reads carry one ID per outstanding fill, and the
 memory controller may return reads of different IDs in any order. Writes come from an 8-entry write-through buffer,
 in order. Cacheable accesses carry ``axi_cache`` 4'b0011 and non-cacheable ones 4'b0000. Every ``resp`` other than

@@ -93,8 +93,8 @@ high, is 8 cycles on an uncontended hit, against a limit of 9. Each port is gran
 so a port streaming hits alone sustains 0.5 lines per cycle, and two ports on different banks together reach one
 line per cycle.
 
-A port with a non-cacheable request outstanding accepts further requests into its queue but issues nothing else
-until that request's response, and it issues a non-cacheable request only when nothing else from it is outstanding.
+A port with a non-cacheable request outstanding accepts further requests into its queue but sends nothing else
+until that request's response, and it sends a non-cacheable request only when nothing else from it is outstanding.
 
 Ordering and visibility
 -----------------------
@@ -102,7 +102,7 @@ Ordering and visibility
 Each port's requests take effect in its own order, so a read after a write of the same address from the same port
 returns the written word, and a read before a write of it does not. Between ports, the order of requests that are
 in flight together is free. Once a write's response has transferred, every read accepted after that, from any port,
-returns that word or a later write's. A port's writes reach memory in the order it issued them.
+returns that word or a later write's. A port's writes reach memory in the order it sent them.
 
 Timer
 =====
@@ -253,7 +253,7 @@ Two writes of a word, two ports       When both are in flight together, cache an
 Write then read, one port             The read returns the written word, also when fills or invalidations of that
                                       set are still pending.
 Read then write, one port             The read returns the old value, also when the line is not cached. The write
-                                      is issued only after the read's data has returned.
+                                      is sent only after the read's data has returned.
 Write against a fill of its line      The write reaches memory in its order and the fill is not installed. The
                                       read that caused the fill returns the line from memory, with or without the
                                       write's word (free, unless the read and the write come from one port, see

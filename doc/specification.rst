@@ -305,15 +305,15 @@ The rules are these.
   cancelled, and if it is granted in that very cycle it is turned into an invalidation. If it has already been
   done, the write books the invalidation of the victim row. The fill then answers its own requester with the line
   from memory, without installing it, and the row never holds the new tag over old data.
-* A port does not issue a write while an older read of the same line from that port still waits for its data,
+* A port does not send a write while an older read of the same line from that port still waits for its data,
   because AXI does not order a read against a later write.
 * A read from memory (a miss, a preload fetch or a non-cacheable read) waits while any write-through buffer entry
   for its line is waiting for its write response.
-* A port with a non-cacheable request outstanding issues nothing else, and issues one only when nothing else from it
+* A port with a non-cacheable request outstanding sends nothing else, and sends one only when nothing else from it
   is outstanding.
 * Every request, write included, gets one response, in the port's request order.
 
-With these rules a port's writes reach memory in the order issued, and a read after a write of the same address
+With these rules a port's writes reach memory in the order sent, and a read after a write of the same address
 from the same port returns the written word. The outcomes at the ports are listed in the interface document
 (Barbacena-SLC interface, section "Requests that meet"). The rules were model-checked before the bank's miss logic
 was written, as described in `Protocol models`_.
@@ -326,10 +326,10 @@ length in lines in bits 29:22 (0 ends the list) and a start line in bits 21:0 (a
 region). Bits 31:30 are stored but not used. A list also ends after its 64th entry. Lines of a run are consecutive,
 so a run alternates between bank 0 and bank 1.
 
-At a tick the engine stops issuing. Once its lookup and its fills of the old list have finished, it takes the
+At a tick the engine stops sending lookups. Once its lookup and its fills of the old list have finished, it takes the
 registered ``tmr_next_part`` (two cycles after the tick at the earliest), clears the marks of the last walk and
 PRELOAD_MARGIN bit 31, and walks the new partition's list twice. The first pass sums the run lengths into the
-remaining line count (PRELOAD_LEFT). The second pass issues one lookup per line, compared against that partition's
+remaining line count (PRELOAD_LEFT). The second pass sends one lookup per line, compared against that partition's
 group. The engine keeps one lookup in flight, which takes about 9 cycles per line. A hit marks the row, and a miss
 fetches the line into a victim of that group, which is marked when it is installed. Marked rows are left out of
 victim choice for the rest of the walk, so the engine never evicts a line that it has just found or loaded.
@@ -499,7 +499,7 @@ Writing the models forced these decisions, and the RTL follows them.
    compare (counterexample 1).
 5. A read is replayed when its line is in a fill entry, when it hits a row in the table, when no fill entry is free,
    or when every way of its group is in the table.
-6. A port issues its oldest waiting request first.
+6. A port offers its oldest waiting request first.
 7. A write is granted only when a buffer entry is free, counting writes in the pipeline.
 8. The order of writes to one line is fixed at compare, and the buffer keeps that order.
 9. A fill entry holds the whole line address, region bits included.
