@@ -4,9 +4,6 @@ open_stage scan_stitch
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The units' regions served the first placement; repair buffers may go anywhere.
-foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region }
-
 estimate_parasitics -placement
 repair_design
 

@@ -131,22 +131,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Regions from the data flow: the port front ends in the north strip under their pins,
-# core 0 at the west and the DMA front end at the east end, the ring bridge west of the
-# table, the preload engine around it, the AXI master beside its pins east of it and the
-# write buffer further east, and each bank between its macros. The core pins follow the
-# regions; the first global placement keeps only the fenced units in theirs, because a
-# region closes its rows to all other cells.
+# Stretches of the north strip for the port front ends, from the data flow: core 0 at the
+# west, the DMA front end at the east end, each as wide as its share of the cell area. They
+# are kept as regions, which place the core pins over their front ends; the placer itself
+# runs without them, since fences raised the wires across the macro rows.
 set left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 set north_y [expr {$top_top + $macro_halo}]
 set north_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
-set south_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set south_top [expr {$bottom_y - $macro_halo}]
-set spine_west [expr {[lindex $column_x 2] + $data_width}]
-set spine_east [lindex $column_x 3]
-set spine_middle [expr {($spine_west + $spine_east) / 2}]
-# cell area of each unit, to share out the strips
+
 set unit_area {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![regexp {^([^./]+)[./]} [$inst getName] -> unit]} continue
@@ -154,7 +147,6 @@ foreach inst [$block getInsts] {
   dict set unit_area $unit [expr {[dict exists $unit_area $unit] ? [dict get $unit_area $unit] + $area : $area}]
 }
 
-# Strip stretches from west to east, each as wide as its units' share of the area.
 proc share_out {from to units} {
   global unit_area
   set total 0.0
@@ -169,37 +161,22 @@ proc share_out {from to units} {
   return $boxes
 }
 
-# The open middle of the north strip sits where cores 0 and 1 fill the stretch west of it
-# as densely as cores 2 and 3 and the DMA front end fill the one east of it.
+# The open middle of the strip, for the arbiter and the crossbar, sits where cores 0 and 1
+# fill the stretch west of it as densely as cores 2 and 3 and the DMA front end the east one.
 set west_area [expr {[dict get $unit_area u_core0_fe] + [dict get $unit_area u_core1_fe]}]
 set east_area [expr {[dict get $unit_area u_core2_fe] + [dict get $unit_area u_core3_fe] + [dict get $unit_area u_dma_fe]}]
 set open_west [expr {$left + ($right - $left - $open_width) * $west_area / ($west_area + $east_area)}]
 set open_east [expr {$open_west + $open_width}]
-set regions {}
 set stretches [concat [share_out $left $open_west {u_core0_fe u_core1_fe}] \
   [share_out $open_east $right {u_core2_fe u_core3_fe u_dma_fe}]]
-dict for {unit stretch} $stretches { dict set regions $unit [list [lindex $stretch 0] $north_y [lindex $stretch 1] $north_top] }
-set table_box [$table_macro getBBox]
-set table_west [expr {[$table_box xMin] / double($dbu) - $macro_halo}]
-set table_east [expr {[$table_box xMax] / double($dbu) + $macro_halo}]
-dict set regions u_ring [list $left $south_y $table_west $south_top]
-dict set regions u_preload [list $table_west $south_y $table_east $south_top]
-dict set regions u_axi [list $table_east $south_y [expr {$table_east + $axi_width}] $south_top]
-dict set regions u_wtb [list [expr {$table_east + $axi_width}] $south_y $right $south_top]
-dict set regions u_bank0 [list $left $bottom_y $spine_west $top_top]
-dict set regions u_bank1 [list $spine_east $bottom_y $right $top_top]
-set members {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![regexp {^([^./]+)[./]} [$inst getName] -> unit]} continue
-  if {[dict exists $regions $unit]} { dict lappend members $unit $inst }
-}
-dict for {unit box} $regions {
-  if {![dict exists $members $unit]} { error "no cells of $unit for its region" }
+dict for {unit stretch} $stretches {
   set region [odb::dbRegion_create $block $unit]
   $region setRegionType EXCLUSIVE
-  lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  foreach inst [dict get $members $unit] { $region addInst $inst }
+  lassign $stretch x0 x1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($north_y * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($north_top * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[string match "$unit.*" [$inst getName]]} { $region addInst $inst }
+  }
 }
 
 # floorplan figures for the checks and the documents

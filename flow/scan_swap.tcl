@@ -24,10 +24,8 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { dict set nets [[$iterm getMTerm] getName] [$iterm getNet] }
   }
-  set region [$inst getRegion]
   $inst rename "$name.plain"
   set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_flops $master]] $name]
-  if {$region ne "NULL"} { $region addInst $twin }
   dict for {pin net} $nets { [$twin findITerm $pin] connect $net }
   [$twin findITerm SCE] connect $scan_enable
   odb::dbInst_destroy $inst

@@ -44,10 +44,8 @@ set macro_row_pitch 6.9
 set macro_row_offset 0.8
 set ring_strap_pitch 55.2
 set tap_distance 14.0
-# the open middle of the north strip that no unit's region takes, and the AXI master's
-# stretch of the south strip
+# the open middle of the north strip that no port front end's stretch takes
 set open_width 500.0
-set axi_width 450.0
 
 # power grid
 set rail_width 0.48
@@ -63,9 +61,6 @@ set axi_pin_span 1000.0
 
 # placement
 set place_density 0.60
-# No unit keeps its region for placement: fences on all units raised the crossings, and
-# one on the AXI master alone lengthened its wires and overflowed its corner.
-set fenced_units {}
 
 # scan
 set clk_chains 16
