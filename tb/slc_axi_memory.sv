@@ -319,6 +319,7 @@ module slc_axi_memory (
       awready_next = chance(memory_ready_percent);
       wready_next = chance(memory_ready_percent);
       arready_next = chance(memory_ready_percent);
+      if (read_address_period > 0) arready_next = cycle % read_address_period == 0;
     end
 
     #(skew_ns);

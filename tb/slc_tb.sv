@@ -1069,7 +1069,7 @@ module slc_tb;
     end
     drain();
 
-    // victim choice in partition 3's group, then in partition 1's with the pointers that 3 left
+    // victim choice in each partition's group, every round starting from the pointers that the last one left
     tick(1);
     victim_round(16'h500, "round-robin victims of partition 3");
     tick(0);
@@ -1229,6 +1229,37 @@ module slc_tb;
         else fail($sformatf("one bank per pair, period %0d: core %0d was served %0d hits beyond its budget of %0d while core %0d was in budget",
                             k, c + 1, extra, budget[c + 1], c));
       end
+    end
+    drain();
+
+    // A non-cacheable write's response cycle is charged in the bank of its line. Core 0 keeps its one
+    // slot of bank 1 through 64 such writes to bank 0, eight in each buffer entry, and then gets that
+    // slot at once against core 1's stream of hits on bank 1.
+    tick(2, 100000);
+    tick(2, 100000);
+    install_lines(1, 16'h070, 0, 16, 1);
+    expect_read(0, line_address(6'h00, 16'h071, 20, 1), 1, "core 0 line in bank 1");
+    ring_write(REG_BUDGET_PERIOD, 0);
+    ring_write(budget_register(0, 0, 2), 200);
+    ring_write(budget_register(0, 1, 2), 1);
+    tick(2, 100000);
+    for (int k = 0; k < 8 * WTB_DEPTH; k++) begin
+      slc_request request;
+      do_write(0, line_address(6'h10, 16'h072, 20 + k % 32, 0) | 32'(4 * (k % 4)), request);
+    end
+    begin
+      slc_request list[$];
+      slc_request request;
+      for (int n = 0; n < 200; n++) list.push_back(issue(1, 0, line_address(6'h00, 16'h070, n % 16, 1)));
+      wait_cycles(30);
+      do_read(0, line_address(6'h00, 16'h071, 20, 1), request);
+      note($sformatf("core 0 read with one slot of bank 1 left: %0d cycles", request.responded - request.accepted));
+
+      check_count++;
+      if (request.responded - request.accepted > 40)
+        fail($sformatf("core 0 with one slot of bank 1 left waited %0d cycles behind core 1's hits, after non-cacheable writes to bank 0",
+                       request.responded - request.accepted));
+      wait_all(list);
     end
     drain();
   endtask
@@ -1936,6 +1967,31 @@ module slc_tb;
         fail($sformatf("R2-4: a DMA miss behind four streams of hits took %0d cycles", request.responded - request.accepted));
     end
     wait_all(list);
+    fixed_latency.delete();
+
+    // a miss in bank 1 is answered in bounded time while three cores stream misses into bank 0 and memory
+    // takes a read address only every 40 cycles
+    read_address_period = 40;
+    begin
+      longint stop_at = cycle + 1500;
+      fork
+        miss_stream_until(1, 0, 32, 0, stop_at);
+        miss_stream_until(2, 32, 32, 0, stop_at);
+        miss_stream_until(3, 16, 32, 0, stop_at);
+        begin
+          wait_cycles(200);
+          for (int k = 0; k < 3; k++) begin
+            fixed_latency[line_address(6'h00, 16'h1F8 + k, 40 + k, 1) >> 4] = 20;
+            do_read(0, line_address(6'h00, 16'h1F8 + k, 40 + k, 1), request);
+            note($sformatf("bank 1 miss behind bank 0 misses: %0d cycles", request.responded - request.accepted));
+            check_count++;
+            if (request.responded - request.accepted > 200)
+              fail($sformatf("a bank 1 miss behind three streams of bank 0 misses took %0d cycles", request.responded - request.accepted));
+          end
+        end
+      join
+    end
+    read_address_period = 0;
     fixed_latency.delete();
     drain();
   endtask

@@ -69,6 +69,7 @@ package slc_tb_pkg;
   int memory_ready_percent = 80;
   int memory_latency_min = 4;
   int memory_latency_max = 30;
+  int read_address_period = 0;
   int fixed_latency[bit [27:0]];
 
   // timer control
