@@ -19,7 +19,8 @@ SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan place cts route finish picture check-floorplan check-route flow-ci clean-slc FORCE
+.PHONY: synth floorplan place cts route finish picture check-floorplan check-route flow-ci clean-slc FORCE \
+	ci test model check-reset-x
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -130,3 +131,17 @@ flow-ci: place
 
 clean-slc:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.stamp $(BUILD)/*.def
+
+# the project's own checks beside sign-off
+check-reset-x:
+	python3 scripts/check_reset_x.py
+
+# protocol models, run outside CI
+model:
+	bash model/run.sh
+
+# every check of a landing (the README's test command)
+ci test:
+	bash scripts/ci.sh
+
+include tools/equiv.mk
