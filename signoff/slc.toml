@@ -24,6 +24,14 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
+# Scan ports in functional mode: the specification budgets them only for shift. The flow gives them
+# 2 ns, so that the first and last flop of each chain sit near their pins and get hold repair.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # The SRAMs' Liberty asks for 0.04 ns on address and mask pins, which no cell of the kit can drive.
 # These pins are held to the SDC's max transition instead.
 [[timing.macro_pin]]
@@ -68,3 +76,21 @@ from = ["ring_rst_n"]
 to = ["u_ring.u_ring_reset_sync.first_stage", "u_ring.u_ring_reset_sync.second_stage"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the ring domain's reset synchronizer"
+
+# constant AXI fields
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awprot", "axi_wlast",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awcache[2]", "axi_awcache[3]",
+         "axi_arlen", "axi_arsize", "axi_arburst", "axi_arprot", "axi_arid[3]",
+         "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arcache[2]", "axi_arcache[3]"]
+reason = "every AXI transfer is one aligned 16-byte beat on write ID 0, so length, size, burst, protection, the low address bits, the upper cache bits, WLAST and the top read ID bit are fixed"
+
+# inputs that the protocol leaves without use
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_rid[3]", "axi_rlast",
+         "core0_req_addr[0]", "core0_req_addr[1]", "core1_req_addr[0]", "core1_req_addr[1]",
+         "core2_req_addr[0]", "core2_req_addr[1]", "core3_req_addr[0]", "core3_req_addr[1]",
+         "dma_req_addr[0]", "dma_req_addr[1]"]
+reason = "writes use one ID and answer in order, so BID carries nothing; every read is one beat with IDs below 8, so RLAST and RID[3] carry nothing; core and DMA addresses are word and line aligned"
