@@ -14,3 +14,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 08_first_route,repair,-0.43,-33.76,0.10,,,,tree latency 4.8 to 5.2 ns
 08_first_route,global_route,-0.77,-217.91,0.07,831,,,235 antenna diodes
 08_first_route,final,0.00,0.00,-0.57,,0,,extracted; 130 hold misses at the fast and slow corners; 0 antenna and wiring faults
+09_routed_repair,placement,-2.78,-1258.70,0.09,,,,newer RTL at 63635 cells; DR and repair on extracted routes
+09_routed_repair,repair,-0.14,-0.14,0.10,,,,
+09_routed_repair,global_route,-1.39,,0.03,3213,,,
+09_routed_repair,detail_route,-1.18,-171.27,0.10,,25,,after the router's repair rounds on extracted parasitics
+09_routed_repair,final,-0.92,-112.06,0.05,,2,,two met1 and met2 shorts at the table's north-west corner; timing on global routes as extraction refused the shorts
