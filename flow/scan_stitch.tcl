@@ -94,6 +94,28 @@ lappend chains [expand [u_turn [dict get $flops ring_clk]]]
 
 # Wire each chain from its scan_in port through the flops' SCD pins to its scan_out port,
 # which loses the constant that drove it. The chain list goes to the scan shift check.
+# The RTL ties each scan output low, and synthesis may have put a port buffer behind the tie.
+# Once the port leaves that net, the net and everything that only drove it go, or the old
+# net keeps the port's name beside the chain's net.
+proc remove_constant_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { return }
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] { lappend drivers [$iterm getInst] }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      if {![llength [$input getBTerms]]} { remove_constant_driver $input }
+    }
+  }
+}
+
 proc quoted {text} { string cat \" [string map {\\[ [ \\] ] \" \\\"} $text] \" }
 set entries {}
 set index 0
@@ -114,15 +136,7 @@ foreach chain $chains {
   set port [$block findBTerm "scan_out\[$index\]"]
   set old [$port getNet]
   $port disconnect
-  if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      set tie [$iterm getInst]
-      if {[[$tie getMaster] getName] eq $tie_cell && [llength [[$iterm getNet] getITerms]] == 1} {
-        $iterm disconnect
-      }
-    }
-    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
-  }
+  if {$old ne "NULL"} { remove_constant_driver $old }
   $port connect $net
   set clock [expr {$index < $clk_chains ? "clk" : "ring_clk"}]
   set name [expr {$index < $clk_chains ? "clk_$index" : "ring_clk_0"}]
