@@ -18,11 +18,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The flow's copies of the SRAM LEFs give every input pin an antenna gate area, which the
+# kit's LEFs lack, so that nets into the macros are held to the antenna rule.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$layout/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$layout/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # Scan ports in functional mode: the specification budgets them only for shift. The flow gives them
 # 2 ns, so that the first and last flop of each chain sit near their pins and get hold repair.
