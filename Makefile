@@ -20,7 +20,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl $(CONSTRAINTS)
 
 .PHONY: synth floorplan place cts route finish picture check-floorplan check-route flow-ci clean-slc FORCE \
-	ci test model check-reset-x
+	ci test model check-reset-x check-scan signoff
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -135,6 +135,16 @@ clean-slc:
 # the project's own checks beside sign-off
 check-reset-x:
 	python3 scripts/check_reset_x.py
+
+# scan shift through every stitched chain of the final netlist
+check-scan: $(BUILD)/final.odb
+	python3 scripts/check_scan_shift.py --netlist $(BUILD)/final.v --chains $(BUILD)/reports/scan_chains.json
+
+# the whole sign-off from a clean checkout: the layout to GDS, the sign-off command, and the
+# project's own checks that it does not make
+signoff: $(BUILD)/final.gds
+	signoff run signoff/slc.toml --record
+	$(MAKE) check-floorplan check-route check-reset-x check-scan equivalence
 
 # protocol models, run outside CI
 model:
