@@ -1,0 +1,20 @@
+# Steps of the layout flow that use the router's own commands and options. flow/open.tcl
+# sources this file, and the stage scripts call these procedures by their own names.
+
+# The router's logic remap in timing repair gave a final netlist whose input to one data
+# macro differed from the synthesized netlist (sign-off equivalence, run 09). Repairs keep
+# the synthesized logic and only size, buffer and swap pins. Called once a design is loaded.
+proc keep_synthesized_logic {} {
+  set_opt_config -keep_logic 1
+}
+
+# timing repair on extracted routes, with its own rerouting rounds
+proc repair_on_routes {hold_margin rules} {
+  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
+
+# open and short count of the routed wires
+proc wiring_faults {} {
+  return [check_wiring]
+}
