@@ -8,7 +8,9 @@ detailed_route -output_drc $build_dir/reports/detail_route_drc.rpt
 
 # Repair on extracted routes: the routed clock and wires move hold at the ports and on
 # short register-to-register paths.
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_on_routes $hold_margin $platform/rcx_patterns.rules
+
+# The repair's last route can leave a few markers; a further call goes on from its wires.
+detailed_route -output_drc $build_dir/reports/detail_route_drc.rpt
 check_antennas -report_file $build_dir/reports/antennas.rpt
 save_stage detail_route

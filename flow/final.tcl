@@ -9,7 +9,7 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 set report $build_dir/reports/final.txt
-set wiring [check_wiring]
+set wiring [wiring_faults]
 drt::check_drc -output_file $build_dir/reports/final_drc.rpt
 set antennas [check_antennas -report_file $build_dir/reports/final_antennas.rpt]
 

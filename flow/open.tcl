@@ -32,9 +32,13 @@ proc read_constraints {{tree_built 0}} {
   read_sdc constraints/func.sdc
   source $platform/setRC.tcl
   set_dont_use $dont_use
+  keep_synthesized_logic
 }
 
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
 }
+
+# steps that use the router's own commands
+source tools/router_hooks.tcl
