@@ -19,3 +19,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 09_routed_repair,global_route,-1.39,,0.03,3213,,,
 09_routed_repair,detail_route,-1.18,-171.27,0.10,,25,,after the router's repair rounds on extracted parasitics
 09_routed_repair,final,-0.92,-112.06,0.05,,2,,two met1 and met2 shorts at the table's north-west corner; timing on global routes as extraction refused the shorts
+11_first_signoff,signoff,-1.39,-157.80,0.09,,2 shorts and 1 m3.7,1.446,sign-off run full1 on the layout of run 09; equiv fails at one macro input after the router's logic remap

@@ -15,9 +15,11 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review result is in `doc/design_review.rst`, and the integration notes
 are in `doc/integration.rst`.
 
-**Status: not signed off.** The layout is routed at full size, but sign-off fails on setup slack,
-slew, one antenna net, the port buffers, the final netlist's equivalence at one macro input and
-the gate-level runs that follow from it. Every miss is listed in `signoff/pending`.
+**Status: not signed off.** The layout is routed at full size and the first whole sign-off run
+(SIGNOFF FAIL, 17 checks passed) is in `runs/11_first_signoff.rst`. It fails on setup slack,
+slew, one antenna net, the port buffers, two shorts with one DRC marker, the final netlist's
+equivalence at one macro input and the gate-level runs, power and IR drop that follow from it.
+Every miss is listed in `signoff/pending`. RTL freeze is not declared.
 
 ## Targets and results
 
@@ -28,20 +30,21 @@ run. Figures that rest on the SRAMs' typical-only timing views are estimates.
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Core clock, setup | 10 ns at ss 1.60 V 100 C, 0.3 ns uncertainty, 5% OCV | -1.39 ns worst, 696 endpoints (estimate) | full1, slack |
-| Core clock, hold | ss and ff, 0.05 ns uncertainty | met | full1, slack |
+| Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.087 ns worst | full1, slack |
 | Ring clock | 40 ns, asynchronous | met | full1, slack, crossings |
 | Port budgets | core 4.0/4.5, DMA 5.0/5.0, AXI 5.5/5.5, timer 5.0, ring 16/16 ns | constraints pass | full1, sdc |
 | Hit latency | at most 9 cycles | 8 | bench, workload run |
 | Peak throughput | 1 line per cycle | 1.000 | bench, workload run |
 | Port throughput | min(0.5, depth/9) lines per cycle | 0.500 at depth 12 | bench, workload run |
 | Queue depth | 2 to 12, planned 8 | 12 (nearest 80,000 cells) | runs/00_synthesis.rst |
-| Size | about 80,000 cells | 62,617 synthesized | full1, size |
+| Size | about 80,000 cells | 62,617 logic cells synthesized, 63,635 with buffers and ties; 1.446 mm2 of cells after scan, tree and repair | full1, size |
 | Outline | 4:3 rectangle, at most 7 mm2 | 3050 x 2288 um, 6.98 mm2 | runs/05 to 09 |
 | Utilization | 55% | 39.8% (miss) | check_floorplan, run 09 |
 | Signal layers | met1 to met4, straps met4 and met5 | met1 to met4 | full1, routing |
 | IR drop | 3% per rail with 8 mW per macro | not measured: the workload fails on the final netlist | full1, ir |
 | Idle standard-cell power | at most 15% of full load | not measured | |
-| DRC and LVS | clean | see runs/11_first_signoff.rst | full1, drc, lvs |
+| DRC | clean | one m3.7 marker | full1, drc |
+| LVS | clean | two shorts at the preload table | full1, lvs |
 | Testbench | self-checking, 12 runs | pass; coverage 99.6% of lines, 98.8% of branches; mutants 26 of 30 and 18 of 20 | CI, commit 909dfe7 |
 
 ## What is closed and what is open
@@ -58,7 +61,10 @@ Open, each with its figure in `signoff/pending`:
 - the utilization, which the channels that route hold to 39.8% on the largest outline;
 - one macro data input of bank 0 that differs between the final and the synthesized netlist,
   with the gate-level runs of the final netlist, power and IR drop behind it;
-- one antenna net into a data macro, and 89 ports without a buffer;
+- one antenna net into a data macro, 89 ports without a buffer, two shorts and one DRC marker
+  at the preload table;
+- the project's equivalence job, which passed the netlist that sign-off's equivalence finds
+  unequal: it searches only registers that moved and takes the RTL's unknowns as free;
 - the project's idle-power and clock skew scripts, which are not written yet;
 - the scan shift check of the stitched netlist, written but not yet run on a routed layout;
 - revision B (the ECO) and its sign-off configuration.
