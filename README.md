@@ -16,21 +16,24 @@ The specification is `doc/specification.rst`, the ports and registers are in
 are in `doc/integration.rst`.
 
 **Status: not signed off.** The layout is routed at full size and the first whole sign-off run
-(SIGNOFF FAIL, 17 checks passed) is in `runs/11_first_signoff.rst`. It fails on setup slack,
-slew, one antenna net, the port buffers, two shorts with one DRC marker, the final netlist's
-equivalence at one macro input and the gate-level runs, power and IR drop that follow from it.
-Every miss is listed in `signoff/pending`. RTL freeze is not declared.
+(SIGNOFF FAIL, 17 checks passed) is in `runs/11_first_signoff.rst`. It failed on setup slack,
+slew, an antenna net, the port buffers, two shorts with one DRC marker, and the final netlist's
+equivalence at one macro input with the gate-level runs, power and IR drop behind it. The flow
+now keeps the synthesized logic in its repairs, and on the next layout (run 10) equivalence and
+structure pass, while setup, slew, antennas, port buffers and router markers stay open. Every
+miss is listed in `signoff/pending`. RTL freeze is not declared.
 
 ## Targets and results
 
-Figures come from the sign-off run `full1` (runs/11_first_signoff.rst) on the layout of run 09,
-made from the RTL of commit 345f5e9 with the flow of commit 68838c1, unless the row names another
-run. Figures that rest on the SRAMs' typical-only timing views are estimates.
+Figures come from the whole sign-off run `full1` (runs/11_first_signoff.rst) on the layout of
+run 09, made from the RTL of commit 345f5e9 with the flow of commit 68838c1, and from the partial
+sign-off runs `snap3` on run 10, the layout that CI built from commit 47552e3
+(runs/12_kept_logic.rst). Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup | 10 ns at ss 1.60 V 100 C, 0.3 ns uncertainty, 5% OCV | -1.39 ns worst, 696 endpoints (estimate) | full1, slack |
-| Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.087 ns worst | full1, slack |
+| Core clock, setup | 10 ns at ss 1.60 V 100 C, 0.3 ns uncertainty, 5% OCV | -1.14 ns worst, 1,083 endpoints (estimate); -1.39 ns in full1 | snap3, slack |
+| Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.048 ns worst; +0.087 ns in full1 | snap3, slack |
 | Ring clock | 40 ns, asynchronous | met | full1, slack, crossings |
 | Port budgets | core 4.0/4.5, DMA 5.0/5.0, AXI 5.5/5.5, timer 5.0, ring 16/16 ns | constraints pass | full1, sdc |
 | Hit latency | at most 9 cycles | 8 | bench, workload run |
@@ -40,8 +43,10 @@ run. Figures that rest on the SRAMs' typical-only timing views are estimates.
 | Size | about 80,000 cells | 62,617 logic cells synthesized, 63,635 with buffers and ties; 1.446 mm2 of cells after scan, tree and repair | full1, size |
 | Outline | 4:3 rectangle, at most 7 mm2 | 3050 x 2288 um, 6.98 mm2 | runs/05 to 09 |
 | Utilization | 55% | 39.8% (miss) | check_floorplan, run 09 |
+| Equivalence | final netlist equal to synthesis and RTL | equal on run 10; one macro input differed in full1 | snap3, equiv |
 | Signal layers | met1 to met4, straps met4 and met5 | met1 to met4 | full1, routing |
-| IR drop | 3% per rail with 8 mW per macro | not measured: the workload fails on the final netlist | full1, ir |
+| IR drop | 3% per rail with 8 mW per macro | 0.05% (0.94 mV), estimate, fed over every met5 pin shape of the block | snap3_power, ir |
+| Power, workload | | 313 mW, of which macros 158 mW and clock 46 mW (estimate) | snap3_power, power |
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | DRC | clean | one m3.7 marker | full1, drc |
 | LVS | clean | two shorts at the preload table | full1, lvs |
@@ -59,10 +64,10 @@ Open, each with its figure in `signoff/pending`:
 
 - setup slack at the slow corner after routing, and slew on 60 pins;
 - the utilization, which the channels that route hold to 39.8% on the largest outline;
-- one macro data input of bank 0 that differs between the final and the synthesized netlist,
-  with the gate-level runs of the final netlist, power and IR drop behind it;
-- one antenna net into a data macro, 89 ports without a buffer, two shorts and one DRC marker
-  at the preload table;
+- a whole sign-off run on a layout whose final netlist is equal to synthesis: run 10 passed
+  equivalence, structure, gate-level runs, power and IR drop in partial runs only;
+- antenna nets (1,477 on run 10), ports without a buffer (134), three capacitance misses, and
+  router markers (27 on run 10; two shorts and one DRC marker in full1);
 - the project's equivalence job, which passed the netlist that sign-off's equivalence finds
   unequal: it searches only registers that moved and takes the RTL's unknowns as free;
 - the project's idle-power and clock skew scripts, which are not written yet;
