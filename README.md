@@ -42,7 +42,7 @@ sign-off runs `snap3` on run 10, the layout that CI built from commit 47552e3
 | Queue depth | 2 to 12, planned 8 | 12 (nearest 80,000 cells) | runs/00_synthesis.rst |
 | Size | about 80,000 cells | 62,617 logic cells synthesized, 63,635 with buffers and ties; 1.446 mm2 of cells after scan, tree and repair | full1, size |
 | Outline | 4:3 rectangle, at most 7 mm2 | 3050 x 2288 um, 6.98 mm2 | runs/05 to 09 |
-| Utilization | 55% | 39.8% (miss) | check_floorplan, run 09 |
+| Utilization | 55% | 40.3% (miss) | check_floorplan, run 10 |
 | Equivalence | final netlist equal to synthesis and RTL | equal on run 10; one macro input differed in full1 | snap3, equiv |
 | Signal layers | met1 to met4, straps met4 and met5 | met1 to met4 | full1, routing |
 | IR drop | 3% per rail with 8 mW per macro | 0.05% (0.94 mV), estimate, fed over every met5 pin shape of the block | snap3_power, ir |
@@ -62,8 +62,8 @@ project's checks of the floorplan, the routed design, reset values (four-state) 
 
 Open, each with its figure in `signoff/pending`:
 
-- setup slack at the slow corner after routing, and slew on 60 pins;
-- the utilization, which the channels that route hold to 39.8% on the largest outline;
+- setup slack at the slow corner after routing (-1.14 ns on run 10), and slew on 54 pins;
+- the utilization, which the channels that route hold to 40.3% on the largest outline;
 - a whole sign-off run on a layout whose final netlist is equal to synthesis: run 10 passed
   equivalence, structure, gate-level runs, power and IR drop in partial runs only;
 - antenna nets (1,477 on run 10), ports without a buffer (134), three capacitance misses, and
