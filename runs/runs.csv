@@ -25,3 +25,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 12_port_buffers_trial,placement,-1.61,-598.45,,,,,buffer_ports at placement (559 input and 894 output buffers); repair_design after the antenna repair
 12_port_buffers_trial,repair,-0.50,-6.87,,,,,
 12_port_buffers_trial,global_route,-3.06,-1893.53,0.03,2544,,,repair_design found 118 slew and 12 capacitance misses after the antenna repair and added 622 buffers; not kept
+13_route_again,final,-0.92,-112.06,0.05,,1,,second detailed route after the repair rounds leaves one met2 short at the table's north-west corner; sign-off timing and layout subset on this layout: setup -1.39 ns at a clock gate enable, hold met, 60 slew pins, 89 ports without a buffer, one antenna net
