@@ -20,8 +20,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 09_routed_repair,detail_route,-1.18,-171.27,0.10,,25,,after the router's repair rounds on extracted parasitics
 09_routed_repair,final,-0.92,-112.06,0.05,,2,,two met1 and met2 shorts at the table's north-west corner; timing on global routes as extraction refused the shorts
 11_first_signoff,signoff,-1.39,-157.80,0.09,,2 shorts and 1 m3.7,1.446,sign-off run full1 on the layout of run 09; equiv fails at one macro input after the router's logic remap
-10_kept_logic,final,-0.92,-260.43,0.08,5226,27,1.355,CI run of commit 47552e3; synthesized logic kept in repairs; global-route parasitics (shorts)
-12_kept_logic_signoff,signoff part,-1.14,-266.30,0.05,,27,,sign-off equiv, structure, slack, electrical and antenna on run 10: equiv and structure pass
+14_kept_logic,final,-0.92,-260.43,0.08,5226,27,1.355,CI run of commit 47552e3; synthesized logic kept in repairs; global-route parasitics (shorts)
+14_kept_logic_signoff,signoff part,-1.14,-266.30,0.05,,27,,sign-off equiv, structure, slack, electrical and antenna on run 10: equiv and structure pass
 12_port_buffers_trial,placement,-1.61,-598.45,,,,,buffer_ports at placement (559 input and 894 output buffers); repair_design after the antenna repair
 12_port_buffers_trial,repair,-0.50,-6.87,,,,,
 12_port_buffers_trial,global_route,-3.06,-1893.53,0.03,2544,,,repair_design found 118 slew and 12 capacitance misses after the antenna repair and added 622 buffers; not kept

@@ -1,14 +1,14 @@
 Repairs that keep the synthesized logic
 =======================================
 
-Run 10 is the flow at full size from a clean checkout of commit 47552e3, as CI runs it: every
+Run 14 is the flow at full size from a clean checkout of commit 47552e3, as CI runs it: every
 repair keeps the synthesized logic (no remap of logic cones), the scan stitch removes the
 scan outputs' tie nets, and the detailed route runs once more after the repair on extracted
 routes. The CI run passed (4 passed, 0 failed) in 42 minutes. Sign-off then checked its final
 layout in part (out folders ``snap3`` and ``snap3_power``).
 
 ====================== =================== ====================
-Figure                 run 09 (full1)      run 10
+Figure                 run 09 (full1)      run 14
 ====================== =================== ====================
 equiv (macro input)    fails at 1 of 761   passes
 structure              17 scan_out drivers passes

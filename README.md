@@ -19,7 +19,7 @@ are in `doc/integration.rst`.
 (SIGNOFF FAIL, 17 checks passed) is in `runs/11_first_signoff.rst`. It failed on setup slack,
 slew, an antenna net, the port buffers, two shorts with one DRC marker, and the final netlist's
 equivalence at one macro input with the gate-level runs, power and IR drop behind it. The flow
-now keeps the synthesized logic in its repairs, and on the next layout (run 10) equivalence and
+now keeps the synthesized logic in its repairs, and on the next layout (run 14) equivalence and
 structure pass, while setup, slew, antennas, port buffers and router markers stay open. Every
 miss is listed in `signoff/pending`. RTL freeze is not declared.
 
@@ -27,8 +27,8 @@ miss is listed in `signoff/pending`. RTL freeze is not declared.
 
 Figures come from the whole sign-off run `full1` (runs/11_first_signoff.rst) on the layout of
 run 09, made from the RTL of commit 345f5e9 with the flow of commit 68838c1, and from the partial
-sign-off runs `snap3` on run 10, the layout that CI built from commit 47552e3
-(runs/12_kept_logic.rst). Figures that rest on the SRAMs' typical-only timing views are estimates.
+sign-off runs `snap3` on run 14, the layout that CI built from commit 47552e3
+(runs/14_kept_logic.rst). Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -42,8 +42,8 @@ sign-off runs `snap3` on run 10, the layout that CI built from commit 47552e3
 | Queue depth | 2 to 12, planned 8 | 12 (nearest 80,000 cells) | runs/00_synthesis.rst |
 | Size | about 80,000 cells | 62,617 logic cells synthesized, 63,635 with buffers and ties; 1.446 mm2 of cells after scan, tree and repair | full1, size |
 | Outline | 4:3 rectangle, at most 7 mm2 | 3050 x 2288 um, 6.98 mm2 | runs/05 to 09 |
-| Utilization | 55% | 40.3% (miss) | check_floorplan, run 10 |
-| Equivalence | final netlist equal to synthesis and RTL | equal on run 10; one macro input differed in full1 | snap3, equiv |
+| Utilization | 55% | 40.3% (miss) | check_floorplan, run 14 |
+| Equivalence | final netlist equal to synthesis and RTL | equal on run 14; one macro input differed in full1 | snap3, equiv |
 | Signal layers | met1 to met4, straps met4 and met5 | met1 to met4 | full1, routing |
 | IR drop | 3% per rail with 8 mW per macro | 0.05% (0.94 mV), estimate, fed over every met5 pin shape of the block | snap3_power, ir |
 | Power, workload | | 313 mW, of which macros 158 mW and clock 46 mW (estimate) | snap3_power, power |
@@ -62,12 +62,12 @@ project's checks of the floorplan, the routed design, reset values (four-state) 
 
 Open, each with its figure in `signoff/pending`:
 
-- setup slack at the slow corner after routing (-1.14 ns on run 10), and slew on 54 pins;
+- setup slack at the slow corner after routing (-1.14 ns on run 14), and slew on 54 pins;
 - the utilization, which the channels that route hold to 40.3% on the largest outline;
-- a whole sign-off run on a layout whose final netlist is equal to synthesis: run 10 passed
+- a whole sign-off run on a layout whose final netlist is equal to synthesis: run 14 passed
   equivalence, structure, gate-level runs, power and IR drop in partial runs only;
-- antenna nets (1,477 on run 10), ports without a buffer (134), three capacitance misses, and
-  router markers (27 on run 10; two shorts and one DRC marker in full1);
+- antenna nets (1,477 on run 14), ports without a buffer (134), three capacitance misses, and
+  router markers (27 on run 14; two shorts and one DRC marker in full1);
 - the project's equivalence job, which passed the netlist that sign-off's equivalence finds
   unequal: it searches only registers that moved and takes the RTL's unknowns as free;
 - the project's idle-power and clock skew scripts, which are not written yet;
