@@ -62,7 +62,11 @@ project's checks of the floorplan, the routed design, reset values (four-state) 
 
 Open, each with its figure in `signoff/pending`:
 
-- setup slack at the slow corner after routing (-1.14 ns on run 14), and slew on 54 pins;
+- setup slack at the slow corner after routing (-1.14 ns on run 14; -1.5 to -2.8 ns placed
+  before the clock tree), which waits on RTL changes: the corrected line registered before the
+  response crossbar, the arbiter's grant registered before the banks' tag address, and clock
+  gate enables a cycle earlier, with a shorter clock tree;
+- slew on 54 pins;
 - the utilization, which the channels that route hold to 40.3% on the largest outline;
 - a whole sign-off run on a layout whose final netlist is equal to synthesis: run 14 passed
   equivalence, structure, gate-level runs, power and IR drop in partial runs only;
