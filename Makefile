@@ -155,3 +155,7 @@ ci test:
 	bash scripts/ci.sh
 
 include tools/equiv.mk
+
+# the project's own sign-off scripts and hand-off views, and revision B
+-include scripts/checks.mk
+-include eco/eco.mk
