@@ -4,8 +4,11 @@ open_stage scan_stitch
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Every port gets a buffer of its own beside its pin, which the later repairs keep, so that
+# the block's ports see one known cell and the logic behind them is free to move.
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters $tie_cell -left 1 -right 1

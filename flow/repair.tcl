@@ -5,7 +5,7 @@ read_constraints 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1

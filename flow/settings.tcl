@@ -95,7 +95,12 @@ set clock_max_skew 0.4
 # repair
 set setup_margin 0.05
 set hold_margin 0.1
+# Slew and load are repaired with room to spare, because the antenna diodes and the router's
+# detours that come after the last repair add load.
+set slew_margin 20
+set cap_margin 20
 
 # antennas
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+set antenna_rounds 3
