@@ -832,9 +832,10 @@ Revision B
 The ECO changes only the priority at each bank's write port. In revision B, once the remaining preload line count
 times four is at least the registered cycles left in the window, preload fills rank above demand writes, and demand
 writes wait in their queues. In revision A each bank already has a ``preload_first`` input to its write port
-selector, tied to 0 in ``slc.sv``. The preload engine already keeps the remaining count and the registered cycles
-left for status (PRELOAD_LEFT, PRELOAD_MARGIN), so the ECO adds one comparator in ``slc_preload`` and connects its
-flag to both banks' ``preload_first``.
+selector, driven by the flag register ``fill_urgent`` of ``slc_preload``, which revision A holds at 0. The register
+is kept in the netlist, so the selector logic behind it survives synthesis and the ECO only drives the flag's input.
+The preload engine already keeps the remaining count and the registered cycles left for status (PRELOAD_LEFT,
+PRELOAD_MARGIN), so the ECO adds one comparator in front of ``fill_urgent`` and no flop.
 
 The macros, power grid and clock tree stay frozen. At most 300 cells may be added or moved, and new flops join
 existing clock leaves and scan chains. The ECO is a script on the routed ``slc`` database, with its RTL change as a

@@ -159,6 +159,7 @@ module slc
   logic [NUM_BANKS-1:0]              bank_idle;
   logic                              preload_idle;
   logic                              preload_busy;
+  logic                              preload_urgent;
 
   // port offers
   logic [NUM_PORTS-1:0]                 issue_valid;
@@ -606,7 +607,7 @@ module slc
     .fill_data            (fill_data),
     .fill_error           (fill_error),
     .mark_clear           (mark_clear),
-    .preload_first        (1'b0),
+    .preload_first        (preload_urgent),
     .preload_finished     (preload_finished[0]),
     .preload_fills_busy   (preload_fills_busy[0]),
     .ecc_events_in        (bank1_ecc_events),
@@ -667,7 +668,7 @@ module slc
     .fill_data            (fill_data),
     .fill_error           (fill_error),
     .mark_clear           (mark_clear),
-    .preload_first        (1'b0),
+    .preload_first        (preload_urgent),
     .preload_finished     (preload_finished[1]),
     .preload_fills_busy   (preload_fills_busy[1]),
     .ecc_events_in        (2'd0),
@@ -702,6 +703,7 @@ module slc
     .finished       (preload_finished),
     .fills_busy     (preload_fills_busy),
     .mark_clear     (mark_clear),
+    .fill_urgent    (preload_urgent),
     .busy           (preload_busy),
     .idle           (preload_idle),
     .chain_in       (chain_arb),

@@ -31,6 +31,7 @@ module slc_preload
   input  logic [NUM_BANKS-1:0][1:0] finished,
   input  logic [NUM_BANKS-1:0]  fills_busy,
   output logic                  mark_clear,
+  output logic                  fill_urgent,
 
   output logic                  busy,
   output logic                  idle,
@@ -279,6 +280,17 @@ module slc_preload
       remaining <= remaining + added - found;
     end else begin
       remaining <= 16'd0;
+    end
+  end
+
+  // Preload fills rank above demand writes at the banks' write ports while this flag is set.
+  // Revision A holds it at 0. The register stays in the netlist, so that revision B only
+  // drives its input from the remaining count and the cycles left.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_urgent <= 1'b0;
+    end else begin
+      fill_urgent <= 1'b0;
     end
   end
 
