@@ -4,9 +4,6 @@ open_stage scan_stitch
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Every port gets a buffer of its own beside its pin, which the later repairs keep, so that
-# the block's ports see one known cell and the logic behind them is free to move.
-buffer_ports
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 

@@ -97,8 +97,8 @@ set setup_margin 0.05
 set hold_margin 0.1
 # Slew and load are repaired with room to spare, because the antenna diodes and the router's
 # detours that come after the last repair add load.
-set slew_margin 20
-set cap_margin 20
+set slew_margin 0
+set cap_margin 0
 
 # antennas
 set diode_cell sky130_fd_sc_hd__diode_2
