@@ -1,18 +1,20 @@
 #!/bin/sh
-# Gate-level testbench run that dumps every net of the design to a VCD, with Poppy.
-# Arguments: option file, test name, VCD file, log file, and the top modules, bench first.
+# Gate-level testbench run for the power check, with Poppy.
+# Arguments: option file, test name, log file, then top modules (bench first) and plusargs.
 set -eu
 options=$1
 test=$2
-vcd=$3
-log=$4
-shift 4
+log=$3
+shift 3
 
-tops=""
-for top in "$@"; do
-  tops="$tops --top $top"
+words=""
+for word in "$@"; do
+  case $word in
+    +*) words="$words $word" ;;
+    *) words="$words --top $word" ;;
+  esac
 done
 
-# Timing checks are off, so the dump holds zero-delay switching without glitches.
-exec poppy sim -f "$options" $tops --seed 1 --threads "${SIM_THREADS:-4}" -nospecify \
-  +test="$test" +period_ns=10 -vcd "$vcd" >"$log" 2>&1
+# Timing checks are off, so a dump holds zero-delay switching without glitches.
+exec poppy sim -f "$options" $words --seed 1 --threads "${SIM_THREADS:-4}" -nospecify \
+  +test="$test" +period_ns=10 >"$log" 2>&1

@@ -28,3 +28,14 @@ proc mend_route_markers {} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# Extraction for the project's checks and the hand-off parasitics. The plain command refuses
+# a layout with shorts or opens, so it is run again keeping its result despite them. Returns
+# how the parasitics were made.
+proc extract_despite_faults {rules} {
+  if {![catch {extract_parasitics -ext_model_file $rules} message]} {
+    return "extracted with [file tail $rules]"
+  }
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+  return "extracted with [file tail $rules] despite faults of the layout ($message)"
+}
