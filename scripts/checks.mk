@@ -1,6 +1,6 @@
 # The project's own checks beside sign-off, and the hand-off views
 
-.PHONY: check-idle-power
+.PHONY: check-idle-power check-clock-tree
 
 # idle standard-cell power against the workload, from gate-level activity of the final netlist
 POWER_NETLIST ?= $(BUILD)/final.v
@@ -14,4 +14,18 @@ check-idle-power: $(BUILD)/final.odb
 	  > $(BUILD)/logs/check_idle_power.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL) |^check_idle_power' $(BUILD)/logs/check_idle_power.log || { tail -5 $(BUILD)/logs/check_idle_power.log; status=1; }; \
 	  exit $$status
+
+# insertion delay and skew of every clock at the slow and the fast corner, one session a corner
+CLOCK_DATABASE ?= $(BUILD)/final.odb
+CLOCK_REPORTS ?= $(BUILD)/reports
+
+check-clock-tree: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/logs $(CLOCK_REPORTS)
+	@status=0; for corner in slow fast; do \
+	  report=$(CLOCK_REPORTS)/clock_tree_$$corner.txt; log=$(BUILD)/logs/check_clock_tree_$$corner.log; \
+	  SLC_CORNER=$$corner SLC_DATABASE=$(CLOCK_DATABASE) SLC_CLOCK_REPORT=$$report \
+	    $(ROUTER) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) |^check_clock_tree' $$log || tail -5 $$log; \
+	  test -s $$report || { echo "FAIL no clock tree report at $$corner ($$report)"; status=1; }; \
+	done; exit $$status
 
