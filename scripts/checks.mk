@@ -1,6 +1,6 @@
 # The project's own checks beside sign-off, and the hand-off views
 
-.PHONY: check-idle-power check-clock-tree
+.PHONY: check-idle-power check-clock-tree handoff check-handoff
 
 # idle standard-cell power against the workload, from gate-level activity of the final netlist
 POWER_NETLIST ?= $(BUILD)/final.v
@@ -29,3 +29,20 @@ check-clock-tree: $(BUILD)/final.odb
 	  test -s $$report || { echo "FAIL no clock tree report at $$corner ($$report)"; status=1; }; \
 	done; exit $$status
 
+# hand-off views of the final database: GDS, abstract, netlist, constraints, and timing
+# models and parasitics at the slow and the fast corner, one session a corner
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF) $(BUILD)/logs
+	rm -f $(HANDOFF)/$(TOP).*  $(HANDOFF)/$(TOP)_*
+	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
+	$(ROUTER) scripts/handoff_views.tcl > $(BUILD)/logs/handoff_views.log 2>&1 || (tail -20 $(BUILD)/logs/handoff_views.log; exit 1)
+	for corner in slow fast; do \
+	  SLC_CORNER=$$corner $(ROUTER) scripts/handoff_corner.tcl > $(BUILD)/logs/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	$(MAKE) check-handoff
+
+check-handoff:
+	python3 scripts/check_handoff.py $(HANDOFF) --top $(TOP)
