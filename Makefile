@@ -140,11 +140,11 @@ check-reset-x:
 check-scan: $(BUILD)/final.odb
 	python3 scripts/check_scan_shift.py --netlist $(BUILD)/final.v --chains $(BUILD)/reports/scan_chains.json
 
-# the whole sign-off from a clean checkout: the layout to GDS, the sign-off command, and the
-# project's own checks that it does not make
+# the whole sign-off from a clean checkout: the layout to GDS, the sign-off command, the
+# project's own checks that it does not make, and the hand-off views
 signoff: $(BUILD)/final.gds
 	signoff run signoff/slc.toml --record
-	$(MAKE) check-floorplan check-route check-reset-x check-scan equivalence
+	$(MAKE) check-floorplan check-route check-reset-x check-scan check-idle-power check-clock-tree equivalence handoff
 
 # protocol models, run outside CI
 model:
