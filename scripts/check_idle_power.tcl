@@ -33,7 +33,6 @@ puts $report "Standard cells are every group but Macro and Pad; the SRAMs' typic
 puts $report ""
 
 # power of each run's window
-set failures 0
 set cells {}
 foreach run {workload idle} {
   set vcd [dict get $activity $run vcd]

@@ -96,6 +96,10 @@ netlist against the RTL. It ends with a line of passes and failures.
 | `make model` | the Murphi models of the protocol (outside CI; needs the Debian package rumur) |
 | `make picture` | pictures and density maps of the placed design |
 | `make equivalence` | the flow's newest netlist against the RTL |
+| `make check-scan` | scan shift through every stitched chain of the final netlist |
+| `make check-idle-power` | idle standard-cell power against full load, from gate-level runs of the final netlist (limit 15%) |
+| `make check-clock-tree` | insertion delay and skew of each clock at the slow and fast corners (`build/slc/reports/clock_tree_*.txt`) |
+| `make handoff` | the hand-off views in `build/slc/handoff/`: GDS, LEF, netlist, SDC, and Liberty and SPEF at the slow and fast corners |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs
 changes.
