@@ -900,7 +900,8 @@ Peak hits over both banks                testbench ``workload`` run             
 One port streaming hits                  testbench ``workload`` run                      0.500 lines per cycle
 Requests accepted with responses held    testbench ``workload`` run                      12
 Die and utilization                      floorplan check on the current placement        6.98 mm2, 39.8%
-Idle power against full load             testbench ``idle`` run and a power script       not yet measured
+Idle power against full load             ``idle`` and ``workload`` runs on the final      5.5%
+                                         netlist, ``make check-idle-power``, run 15
 Protocol models                          ``make model``                                  no error, see
                                                                                          `Protocol models`_
 =======================================  ==============================================  ======================

@@ -47,7 +47,7 @@ sign-off runs `snap3` on run 14, the layout that CI built from commit 47552e3
 | Signal layers | met1 to met4, straps met4 and met5 | met1 to met4 | full1, routing |
 | IR drop | 3% per rail with 8 mW per macro | 0.05% (0.94 mV), estimate, fed over every met5 pin shape of the block | snap3_power, ir |
 | Power, workload | | 313 mW, of which macros 158 mW and clock 46 mW (estimate) | snap3_power, power |
-| Idle standard-cell power | at most 15% of full load | not measured | |
+| Idle standard-cell power | at most 15% of full load | 5.5% (11.0 of 202.5 mW at tt, gate-level runs of the final netlist) | runs/15_project_scripts.rst |
 | DRC | clean | one m3.7 marker | full1, drc |
 | LVS | clean | two shorts at the preload table | full1, lvs |
 | Testbench | self-checking, 12 runs | pass; coverage 99.6% of lines, 98.8% of branches; mutants 26 of 30 and 18 of 20 | CI, commit 909dfe7 |
@@ -58,7 +58,9 @@ Closed: the specification, interface and review documents; the Murphi models of 
 (`make model`); the full RTL; the testbench with its reference model, mutants and coverage; the
 constraints of both modes; synthesis, scan, floorplan, power grid, placement, clock tree, routing,
 fill and GDS at full size; the early sign-off of both modes on the placed design; the
-project's checks of the floorplan, the routed design, reset values (four-state) and equivalence.
+project's checks of the floorplan, the routed design, reset values (four-state) and equivalence;
+and, on a trial route (run 15), the checks of idle power, the clock tree and the scan shift, and
+the hand-off views.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -74,8 +76,6 @@ Open, each with its figure in `signoff/pending`:
   router markers (27 on run 14; two shorts and one DRC marker in full1);
 - the project's equivalence job, which passed the netlist that sign-off's equivalence finds
   unequal: it searches only registers that moved and takes the RTL's unknowns as free;
-- the project's idle-power and clock skew scripts, which are not written yet;
-- the scan shift check of the stitched netlist, written but not yet run on a routed layout;
 - revision B (the ECO) and its sign-off configuration.
 
 ## Use
