@@ -19,9 +19,8 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# the kit's typical extraction rules, since the power corner is typical
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-set parasitics [extract_despite_faults $rules]
+# the kit's extraction rules of the power corner
+set parasitics [extract_despite_faults $power_rules]
 write_spef $activity_dir/power.spef
 read_spef $activity_dir/power.spef
 

@@ -5,7 +5,7 @@ Both runs simulate the netlist from the layout with the kit's cell models and du
 a VCD. The power window of the idle run lies between the bench's idle_start_ns and idle_end_ns
 figures, and that of the workload run is its sustained traffic, while the bench's timer driver
 ticks by itself (timer_auto high). The VCDs, their windows and the power corner go into a Tcl
-file for the power script.
+file for the power script, with the kit's extraction rules that go with the corner.
 """
 
 import argparse
@@ -121,7 +121,12 @@ def main():
         print(f"{test}: window {begin:.1f} to {finish:.1f} ns ({(finish - begin) / 10:.0f} cycles of clk), {vcd}")
 
     # window file for the power script
-    lines = [f"set power_corner {corner}", f"set power_library {library}", "set activity {}"]
+    spread = {"ss": "max", "ff": "min"}.get(corner[:2], "nom")
+    rules = sim_common.KIT.parent / "libs.tech" / "openlane" / f"rules.openrcx.sky130A.{spread}.calibre"
+    if not rules.exists():
+        fail(f"the kit has no extraction rules {rules}")
+    lines = [f"set power_corner {corner}", f"set power_library {library}", f"set power_rules {rules}",
+             "set activity {}"]
     for test, (vcd, begin, finish) in runs.items():
         lines.append(f"dict set activity {test} {{vcd {vcd} begin_ns {begin} end_ns {finish}}}")
     (workdir / "activity.tcl").write_text("\n".join(lines) + "\n")
