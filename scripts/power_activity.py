@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Switching activity of a gate-level netlist under the testbench's workload and idle runs.
-
-Both runs simulate the netlist from the layout with the kit's cell models and dump every net to
-a VCD. The power window of the idle run lies between the bench's idle_start_ns and idle_end_ns
-figures, and that of the workload run is its sustained traffic, while the bench's timer driver
-ticks by itself (timer_auto high). The VCDs, their windows and the power corner go into a Tcl
-file for the power script, with the kit's extraction rules that go with the corner.
-"""
+"""Gate-level activity of the final netlist under the testbench's workload and idle runs."""
 
 import argparse
 import re
@@ -16,12 +9,9 @@ import tomllib
 from pathlib import Path
 
 import sim_common
+from sim_common import fail
 
 TYPICAL = "tt_025C_1v80"
-
-
-def fail(message):
-    sim_common.fail(message)
 
 
 def power_corner(limits_path):
@@ -53,7 +43,11 @@ def run(hook, option_file, test, log_file, words):
 
 
 def window(test, log):
-    """Start and end of the power window in ns, from the run's own log lines."""
+    """Start and end of the power window in ns, from the run's own log lines.
+
+    The idle window lies between the bench's idle_start_ns and idle_end_ns figures. The
+    workload's is its sustained traffic, while the bench's timer ticks by itself (timer_auto).
+    """
     if test == "idle":
         start = re.search(r"FIGURE idle_start_ns (\S+)", log)
         end = re.search(r"FIGURE idle_end_ns (\S+)", log)
@@ -118,7 +112,8 @@ def main():
         if not vcd.exists() or vcd.stat().st_size == 0:
             fail(f"the {test} dump run wrote no VCD")
         runs[test] = (vcd, begin, finish)
-        print(f"{test}: window {begin:.1f} to {finish:.1f} ns ({(finish - begin) / 10:.0f} cycles of clk), {vcd}")
+        cycles = (finish - begin) / design["clocks"][0]["period_ns"]
+        print(f"{test}: window {begin:.1f} to {finish:.1f} ns ({cycles:.0f} cycles of clk), {vcd}")
 
     # window file for the power script
     spread = {"ss": "max", "ff": "min"}.get(corner[:2], "nom")
