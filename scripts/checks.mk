@@ -35,7 +35,7 @@ HANDOFF := $(BUILD)/handoff
 
 handoff: $(BUILD)/final.gds
 	@mkdir -p $(HANDOFF) $(BUILD)/logs
-	rm -f $(HANDOFF)/$(TOP).*  $(HANDOFF)/$(TOP)_*
+	rm -f $(HANDOFF)/$(TOP).* $(HANDOFF)/$(TOP)_*
 	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
 	$(ROUTER) scripts/handoff_views.tcl > $(BUILD)/logs/handoff_views.log 2>&1 || (tail -20 $(BUILD)/logs/handoff_views.log; exit 1)
 	for corner in slow fast; do \
