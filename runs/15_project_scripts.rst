@@ -7,7 +7,8 @@ whose netlist was synthesized from the RTL of commit 7051172, before the kept pr
 register of commit fbaaa0b. Its stages up to the detailed route match this branch's scripts
 except detailed placement, whose stamp differs, so plain ``make finish`` would have placed and
 routed the block again. Fill and the final stage were therefore run here with
-``make -o build/slc/detail_route.odb finish``, and every check below with the same ``-o``.
+``make -o build/slc/detail_route.odb finish``, and every check below with the same ``-o``. The
+figures below are those of the checks as of commit c2ff5d4, whose last runs repeated them.
 
 The final stage's own report of this layout reads as follows.
 
