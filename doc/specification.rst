@@ -706,7 +706,8 @@ South strip           AXI master, write-through buffer, preload engine, ring bri
 ====================  =====================================================================================
 
 The tag macro is 203.3 um shorter than a data macro, so it is placed against the middle channel and the room below
-it joins the south strip. The table macro, rotated, stands below it with a 25 um gap and a 20 um channel to the core
+it joins the south strip. The table macro, rotated to MYR90 so that its port 0 edge, with the ring's 79 wires, faces the spine and
+the preload engine, stands below it with a 25 um gap and a 20 um channel to the core
 edge, so the bottom of the bottom row sits at 20 + 2 x 479.78 + 25 - 683.1 = 321.5 um above the core edge. That
 sets the south strip.
 

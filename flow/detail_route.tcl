@@ -8,7 +8,7 @@ detailed_route -output_drc $build_dir/reports/detail_route_drc.rpt
 
 # Repair on extracted routes: the routed clock and wires move hold at the ports and on
 # short register-to-register paths.
-repair_on_routes $hold_margin $slew_margin $cap_margin $platform/rcx_patterns.rules
+repair_on_routes $hold_margin $slew_margin $cap_margin $extraction_rules
 
 # Antenna rounds after the last repair. Diodes go in by repair and the router mends the rest
 # with metal bridges alone, because a repeater that the router adds here would come after

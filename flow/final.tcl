@@ -15,7 +15,7 @@ set antennas [check_antennas -report_file $build_dir/reports/final_antennas.rpt]
 
 # Extraction refuses a layout with shorts; timing then rests on the global routes.
 set parasitics extracted
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
   set parasitics "global routes ($message)"
   estimate_parasitics -global_routing
 }

@@ -110,10 +110,12 @@ foreach bank {0 1} {
   place [dict get $tag_macros $bank] [snap $x 0.46] [expr {$bottom_top - $tag_height}] [dict get $bottom_orient [lindex $read_west $column]]
 }
 
-# The table sits under bank 0's tag, its read edge toward the spine and its read port's
-# control edge toward the south strip.
+# The table sits under bank 0's tag. Its port 0 edge, which carries the ring's 79 wires, faces
+# the spine and the preload engine, and the walk's read port faces west, its address toward the
+# south strip. Facing the other way, the ring's wires went round the table and detoured by up
+# to 4.9 mm.
 set tag0_box [[dict get $tag_macros 0] getBBox]
-place $table_macro [expr {[$tag0_box xMin] / double($dbu)}] $table_y R270
+place $table_macro [expr {[$tag0_box xMin] / double($dbu)}] $table_y MYR90
 
 # The gap between the tag and the table holds both macros' control pins, and the wires
 # that pass between the south-west corner and the spine; no cells.

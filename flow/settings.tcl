@@ -95,10 +95,14 @@ set clock_max_skew 0.4
 # repair
 set setup_margin 0.05
 set hold_margin 0.1
-# Slew and load are repaired with room to spare, because the antenna diodes and the router's
-# detours that come after the last repair add load.
+# Slew and load are repaired to the limits themselves. With 20% margins the repair added
+# 3,000 buffers at placement and the detailed route no longer converged.
 set slew_margin 0
 set cap_margin 0
+
+# extraction on routes, with the kit's worst-case rules, which price wire capacitance above
+# the platform's pattern rules
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # antennas
 set diode_cell sky130_fd_sc_hd__diode_2
