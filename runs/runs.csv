@@ -27,3 +27,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 12_port_buffers_trial,global_route,-3.06,-1893.53,0.03,2544,,,repair_design found 118 slew and 12 capacitance misses after the antenna repair and added 622 buffers; not kept
 13_route_again,final,-0.92,-112.06,0.05,,1,,second detailed route after the repair rounds leaves one met2 short at the table's north-west corner; sign-off timing and layout subset on this layout: setup -1.39 ns at a clock gate enable, hold met, 60 slew pins, 89 ports without a buffer, one antenna net
 15_project_scripts,final,0.00,0.00,-0.44,,0,,trial route of the RTL of commit 7051172 with fill and final at this commit; extracted; design area 4.916 mm2 with the macros; idle power 5.5% of full load; clock tree, scan shift and hand-off views pass
+18_route_trials_t1,global_route,-1.52,-832.26,0.03,3072,,,20% slew and load margins; detailed route left 788 markers and 1459 antenna nets
+18_route_trials_t2,detail_route,-1.25,-236.98,0.06,3363,18,,every port buffered at placement; router's figure
+18_route_trials_t3,detail_route,-0.57,-122.46,0.09,3715,0,,the flow of commit 18b6d50; sign-off t3_part: setup -0.86 ns and 141 slew pins
+18_route_trials_t4,detail_route,,,,3533,4,,60 um more under the table
+18_route_trials_t5,detail_route,-0.62,-250.67,0.10,5034,1,,table at MYR90 and the kit's max extraction rules; sign-off t5_part: setup -0.65 ns and 17 slew pins
+18_route_trials_t6,detail_route,,,,4834,37,,523 ports buffered at placement; stopped after 50 minutes of detailed route
+18_route_trials_t7,detail_route,,,,5006,63,,port buffers beside their pins; stopped after 60 minutes of detailed route
