@@ -75,7 +75,7 @@ An address is cacheable when its bits 31:26 equal REGION_BASE. The response depe
 ======================  ======================================  ===============================  =====================
 Request                 Response comes                          ``rsp_data``                     ``rsp_error``
 ======================  ======================================  ===============================  =====================
-Cacheable read          on a hit after 8 cycles, on a miss      the line that holds the address  1 only if the miss's
+Cacheable read          on a hit after 9 cycles, on a miss      the line that holds the address  1 only if the miss's
                         after the line is fetched                                                RRESP is not OKAY
 Cacheable write         once the write is in the write-through  0                                0
                         buffer (posted)
@@ -89,7 +89,7 @@ own group and invalidates every other matching way, and a DMA write invalidates 
 allocate.
 
 The hit latency, from the edge at which the request transfers to the edge at which ``rsp_valid`` is first sampled
-high, is 8 cycles on an uncontended hit, against a limit of 9. Each port is granted at most once every two cycles,
+high, is 9 cycles on an uncontended hit, which is the limit. Each port is granted at most once every two cycles,
 so a port streaming hits alone sustains 0.5 lines per cycle, and two ports on different banks together reach one
 line per cycle.
 

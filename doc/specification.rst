@@ -93,8 +93,8 @@ Internal interfaces
 -------------------
 
 All the units run on ``clk`` and talk over the following interfaces. Every response, from a bank or the write
-buffer, reaches the response bus six cycles after the slot that booked it, so the arbiter's grants alone keep the
-bus to one source a cycle.
+buffer, reaches the response bus seven cycles after the slot that booked it, so the arbiter's grants alone keep
+the bus to one source a cycle. Every signal of the response bus leaves a flop.
 
 ========================  ==========================  ================================================================
 Interface                 From and to                 Contents
@@ -131,9 +131,10 @@ Register chain            ``u_ring``, ``u_part``,     ``reg_chain_t`` (valid, wr
 
 A port offers its oldest waiting request. Replays come first, oldest from the head of its entries, then new
 requests in order. The offer is a cycle old, so it is dropped for one cycle after a grant, which is what limits a
-port to one grant every two cycles. It is also dropped for one cycle after a response lands, because that response
-may be a replay of an older entry that must go first. Hits land in the parity of their grant cycles, so a streaming
-port loses no grant to this. A quiet port loads its offer register from the pins in every cycle, and ``req_valid``
+port to one grant every two cycles. It is also dropped for one cycle after a replay lands, because the replayed
+entry may be older than the one on offer and must go first. Other responses leave the offer alone. Hits land seven
+cycles after their grant, in the cycle of a streaming port's next grant, so dropping the offer on every response
+would cost that port a grant. A quiet port loads its offer register from the pins in every cycle, and ``req_valid``
 sets only the valid bit, so a request is granted in the cycle after its handshake. At the pins a port keeps its next
 two responses in two slots with a select flop, so that the late ``rsp_ready`` reaches only a few flops.
 
@@ -141,9 +142,10 @@ Hit pipeline
 ============
 
 Latency is counted from the rising edge at which the request handshake completes (edge 0) to the rising edge at
-which ``rsp_valid`` is first sampled high. A hit takes 8 cycles against the limit of 9. The plan's spare cycle is
-still unused and stays kept for timing closure. The certified worst-case timing model of the SoC assumes the
-limit, so no change may add a cycle beyond it.
+which ``rsp_valid`` is first sampled high. A hit takes 9 cycles, which is the limit. The plan's spare cycle is spent
+on a register behind the SEC-DED check (cycle 6 below), because at the slow corner the check, the double-error
+decision and the response crossbar did not fit into one cycle ahead of the port's control flops. The certified
+worst-case timing model of the SoC assumes the limit, so no change may add another cycle.
 
 =====  ===================================================================================================
 Cycle  Work
@@ -158,8 +160,10 @@ Cycle  Work
        is chosen. For a hit whose data is used, ``{set, way}`` is driven into port 1 of the five data
        macros, which capture it at edge 5. A write enters the write-through buffer.
 5      The data macros are read, and the 160 bits are registered beside them at edge 6.
-6      SEC-DED check and correction, and the response crossbar, into the port's response slot at edge 7.
-7      ``rsp_valid`` is high at the port and is sampled at edge 8.
+6      SEC-DED check and correction. The corrected line, its error flag and the response kind (a double-bit
+       error turns a hit into a replay) are registered beside the bank at edge 7.
+7      The response crossbar, into the port's response slot at edge 8.
+8      ``rsp_valid`` is high at the port and is sampled at edge 9.
 =====  ===================================================================================================
 
 Every pin of the tag macros, of the data macros' write ports and of the table macro comes from a flop. The one
@@ -171,7 +175,7 @@ macro.
 
 The partition sampled at the grant travels with the request, and compare and allocation use that partition's way
 mask, so a request granted in the cycle before a tick still belongs to the old window. A read whose compare finds a
-hit on a pending-update row, or a matching fill entry, is answered with a replay in cycle 6. The port offers the
+hit on a pending-update row, or a matching fill entry, is answered with a replay in cycle 7. The port offers the
 request again, and the second grant is charged like the first.
 
 The testbench figure ``hit_latency_cycles`` measures this latency on an uncontended hit.
@@ -373,8 +377,8 @@ written 0 and ignored. A word write therefore writes data macro i with a full ma
 a line write writes all five macros. The 160-bit row holds 156 used bits. The check bits of a fill are made when the
 line arrives from AXI, and those of a word write at its compare.
 
-In cycle 6 each of the four words is checked. A single-bit error, in a data or a check bit, is corrected in flight,
-and the stored row is left as it is. A double-bit error invalidates the way in a booked slot and answers with a
+In cycle 6 each of the four words is checked, and the corrected line is registered with its flags at edge 7. A
+single-bit error, in a data or a check bit, is corrected in flight, and the stored row is left as it is. A double-bit error invalidates the way in a booked slot and answers with a
 replay, and the replay then misses, because memory holds a good copy of every line. One pair of counters in
 ``u_bank0`` counts for both banks, one for each read that needed a correction (ECC_CORRECTED) and one for each read
 that met a double-bit error (ECC_UNCORRECTED), not one per word. Preload hits read no data and are not checked.
@@ -415,7 +419,8 @@ on one ID.
 The pipeline model steps one bank through the hit pipeline, one rule firing per clock cycle. The slot is granted in
 cycle 0, the tags are read at edges 1 and 2, compare and table check happen in cycle 3, data is read at edge 4, a
 write enters the buffer in cycle 4 and the response crossbar runs in cycle 6. The RTL, which came later, compares
-one cycle later, but keeps the same order of events. A bank starts at most one slot every other cycle. A fill's tag
+one cycle later and registers the checked line before the response crossbar, which it runs in cycle 7, but keeps
+the same order of events. A bank starts at most one slot every other cycle. A fill's tag
 write or an invalidation is booked in the slot after its compare, ahead of a booked response slot, which goes ahead
 of the clients. Any eligible client may take a free slot. Port 0 of the data macros follows the revision A order, or
 in revision B puts preload fills above demand writes while the urgency flag is set. A read and a write of one data
@@ -895,7 +900,7 @@ Other figures
 =======================================  ==============================================  ======================
 Figure                                   Run                                             Value
 =======================================  ==============================================  ======================
-Hit latency, uncontended                 testbench ``workload`` run                      8 cycles (limit 9)
+Hit latency, uncontended                 testbench ``workload`` run                      9 cycles (limit 9)
 Peak hits over both banks                testbench ``workload`` run                      1.000 lines per cycle
 One port streaming hits                  testbench ``workload`` run                      0.500 lines per cycle
 Requests accepted with responses held    testbench ``workload`` run                      12

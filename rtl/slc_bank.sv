@@ -1,7 +1,8 @@
 // One cache bank: tags, five data macros, fill entries, the pending-update table and the data write port.
 // A lookup reads its set's tag words in the two cycles after the grant, compares the low and then the
-// high four ways, and in the second compare cycle drives the chosen row into data port 1, so the
-// corrected line reaches the response bus six cycles after the grant. Rows whose contents are decided
+// high four ways, and in the second compare cycle drives the chosen row into data port 1. The line is
+// checked and corrected in the sixth cycle and registered, so it reaches the response bus seven cycles
+// after the grant. Rows whose contents are decided
 // but not yet written (fill victims, queued word writes, invalidations) form the pending-update table,
 // and a read that hits one of them, or whose line is being fetched, is answered with a replay.
 module slc_bank
@@ -847,58 +848,88 @@ module slc_bank
     end
   end
 
-  // booked memory responses, six cycles after their slot
-  logic [RESPONSE_DELAY-1:0]      delay_valid;
-  logic [RESPONSE_DELAY-1:0][1:0] delay_fill;
-  logic [1:0]                     book_response_fill;
+  // Booked memory responses are checked a cycle before they leave, like a hit, so the delay line
+  // ends one cycle short of the response delay.
+  localparam int CHECK_DELAY = RESPONSE_DELAY - 1;
+
+  logic [CHECK_DELAY-1:0]      delay_valid;
+  logic [CHECK_DELAY-1:0][1:0] delay_fill;
+  logic [1:0]                  book_response_fill;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_valid <= '0;
     end else begin
-      delay_valid <= {delay_valid[RESPONSE_DELAY-2:0], response_grant};
+      delay_valid <= {delay_valid[CHECK_DELAY-2:0], response_grant};
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    delay_fill <= {delay_fill[RESPONSE_DELAY-2:0], book_response_fill};
+    delay_fill <= {delay_fill[CHECK_DELAY-2:0], book_response_fill};
   end
 
   logic [1:0] delivered_fill;
   logic       delivering;
 
-  assign delivered_fill = delay_fill[RESPONSE_DELAY-1];
-  assign delivering = delay_valid[RESPONSE_DELAY-1];
-  assign staged_fill = delay_fill[RESPONSE_DELAY-2];
-  assign fill_staging = delay_valid[RESPONSE_DELAY-2];
+  assign delivered_fill = delay_fill[CHECK_DELAY-1];
+  assign delivering = delay_valid[CHECK_DELAY-1];
+  assign staged_fill = delay_fill[CHECK_DELAY-2];
+  assign fill_staging = delay_valid[CHECK_DELAY-2];
 
-  // response bus
+  // checked response
+  logic                  checked_valid;
+  logic [2:0]            checked_client;
+  logic [ENTRY_BITS-1:0] checked_entry;
+  logic [1:0]            checked_kind;
+  logic                  checked_error;
+  logic [127:0]          checked_data;
+
   always_comb begin
-    response_valid = 1'b0;
-    response_client = out_client;
-    response_entry = out_entry;
-    response_kind = out_kind;
-    response_error = 1'b0;
-    response_data = '0;
+    checked_valid = 1'b0;
+    checked_client = out_client;
+    checked_entry = out_entry;
+    checked_kind = out_kind;
+    checked_error = 1'b0;
+    checked_data = '0;
     if (delivering) begin
-      response_valid = 1'b1;
-      response_client = fill_client[delivered_fill];
-      response_entry = fill_entry[delivered_fill];
-      response_kind = RSP_DATA;
-      response_error = fill_error_flag[delivered_fill];
-      response_data = corrected_line;
+      checked_valid = 1'b1;
+      checked_client = fill_client[delivered_fill];
+      checked_entry = fill_entry[delivered_fill];
+      checked_kind = RSP_DATA;
+      checked_error = fill_error_flag[delivered_fill];
+      checked_data = corrected_line;
     end else if (out_valid) begin
       if (out_client == 3'(CLIENT_PRELOAD)) begin
-        response_valid = 1'b1;
+        checked_valid = 1'b1;
       end else begin
-        response_valid = (out_kind == RSP_DATA) | (out_kind == RSP_REPLAY);
+        checked_valid = (out_kind == RSP_DATA) | (out_kind == RSP_REPLAY);
       end
       if (double_error) begin
-        response_kind = RSP_REPLAY;
+        checked_kind = RSP_REPLAY;
       end
       if (read_hit_out) begin
-        response_data = corrected_line;
+        checked_data = corrected_line;
       end
+    end
+  end
+
+  // The response register takes the hit pipeline's spare cycle, so that the syndrome trees and the
+  // double-error decision end here and the response bus starts from flops.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= checked_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (checked_valid) begin
+      response_client <= checked_client;
+      response_entry <= checked_entry;
+      response_kind <= checked_kind;
+      response_error <= checked_error;
+      response_data <= checked_data;
     end
   end
 
@@ -1436,9 +1467,9 @@ module slc_bank
   assign busy = front_valid | back_valid | post_valid | out_valid | (|fill_active) | (queue_count != '0)
               | (inval_count != '0) | dbe_valid | tag_cmd_table | tag_recent_valid | tag0_enable | tag1_enable
               | write_cmd_valid | read_captured | (|delay_valid) | book_tag_valid | book_response_valid
-              | read_valid | (preload_finished_count != 2'd0) | chain_busy | (|ecc_events_out);
+              | read_valid | (preload_finished_count != 2'd0) | chain_busy | (|ecc_events_out) | response_valid;
   assign idle = ~(front_valid | back_valid | post_valid | out_valid | (|fill_active) | (queue_count != '0)
-              | (inval_count != '0) | dbe_valid | tag_cmd_table | write_cmd_valid | (|delay_valid));
+              | (inval_count != '0) | dbe_valid | tag_cmd_table | write_cmd_valid | (|delay_valid) | response_valid);
 
   // ---------------------------------------------------------------------------------------------
   // ECC registers (bank 0 counts for both banks)

@@ -52,7 +52,7 @@ package slc_pkg;
   localparam logic [1:0] RSP_REPLAY = 2'd1;
   localparam logic [1:0] RSP_PENDING = 2'd2;
   localparam logic [1:0] RSP_SKIP = 2'd3;
-  localparam int RESPONSE_DELAY = 6;
+  localparam int RESPONSE_DELAY = 7;
   localparam int BANK_WRITE_QUEUE = 4;
   localparam int BANK_INVALIDATIONS = 4;
   localparam int PRELOAD_FILLS = 2;

@@ -174,15 +174,20 @@ module slc_port
 
   // The offer is a cycle old, so it is dropped for one cycle after a grant. That is also the rule
   // that a port is granted at most once every two cycles. It is dropped as well after a cycle in
-  // which a response landed, because that response may be a replay of an older entry, which must
-  // go first. Hits land in the grant cycles' parity, so a streaming port loses no grant to this.
+  // which a replay landed, because the replayed entry may be older than the one on offer and must
+  // go first. Only replays drop it, because hits land seven cycles after their grant, in the
+  // parity of the next grant of a streaming port.
   // A quiet port loads the pins into the offer register in every cycle, so req_valid, which
   // arrives late, only sets the valid bit.
+  logic replay_landed;
+
+  assign replay_landed = response_valid & (response_kind == RSP_REPLAY);
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= (accept & quiet) | (offer_valid & ~grant & ~response_valid);
+      issue_valid <= (accept & quiet) | (offer_valid & ~grant & ~replay_landed);
     end
   end
 
@@ -232,7 +237,6 @@ module slc_port
   assign rsp_data = slot_data[slot_out];
   assign rsp_error = slot_error[slot_out];
 
-  // The response kind comes late, out of the double-error check, so it steers only the control flops.
   // A slot takes whatever arrives for the next entry, and a replay leaves it empty.
   assign load_done = entry_valid[load_index] & entry_done[load_index] & ~entry_loaded[load_index];
   assign arriving = response_valid & (response_index == load_index);

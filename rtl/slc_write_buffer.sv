@@ -156,7 +156,7 @@ module slc_write_buffer
   assign book_client = entry_client[free_pointer];
   assign book_bank = entry_bank[free_pointer];
 
-  // response cycle, six cycles after the booked slot
+  // response cycle, seven cycles after the booked slot
   logic [RESPONSE_DELAY-1:0]                 delay_valid;
   logic [RESPONSE_DELAY-1:0][2:0]            delay_client;
   logic [RESPONSE_DELAY-1:0][ENTRY_BITS-1:0] delay_entry;

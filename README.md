@@ -36,7 +36,7 @@ sign-off runs `snap3` on run 14, the layout that CI built from commit 47552e3
 | Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.048 ns worst; +0.087 ns in full1 | snap3, slack |
 | Ring clock | 40 ns, asynchronous | met | full1, slack, crossings |
 | Port budgets | core 4.0/4.5, DMA 5.0/5.0, AXI 5.5/5.5, timer 5.0, ring 16/16 ns | constraints pass | full1, sdc |
-| Hit latency | at most 9 cycles | 8 | bench, workload run |
+| Hit latency | at most 9 cycles | 9 | bench, workload run |
 | Peak throughput | 1 line per cycle | 1.000 | bench, workload run |
 | Port throughput | min(0.5, depth/9) lines per cycle | 0.500 at depth 12 | bench, workload run |
 | Queue depth | 2 to 12, planned 8 | 12 (nearest 80,000 cells) | runs/00_synthesis.rst |
