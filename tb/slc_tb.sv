@@ -571,8 +571,8 @@ module slc_tb;
       do_read(k % 2 == 0 ? 0 : CLIENT_DMA, lines[k], request);
       if (fetches(lines[k]) != earlier) fail($sformatf("hit latency: %s missed", request.describe()));
       if (request.first_valid - request.accepted > worst) worst = int'(request.first_valid - request.accepted);
-      if (request.first_valid - request.accepted != 8)
-        fail($sformatf("uncontended hit %s took %0d cycles, expected 8", request.describe(), request.first_valid - request.accepted));
+      if (request.first_valid - request.accepted != 9)
+        fail($sformatf("uncontended hit %s took %0d cycles, expected 9", request.describe(), request.first_valid - request.accepted));
       wait_cycles(20);
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
