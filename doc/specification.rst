@@ -637,9 +637,22 @@ Clock gating and the idle budget
 Idle standard-cell power, with the clock running and no traffic or preload work for a whole window, must be at most
 15% of full load. The clock gates therefore sit high in the ``clk`` tree, one for each of the following: each port
 front end, each bank (with the clock pins of its six macros), the preload engine (with the table macro), and the AXI
-master with the write-through buffer (``u_axi_clock_gate`` in the top level). A port's gate opens from ``req_valid``
-in the same cycle, or while the port has entries, offers or responses, or its ``req_ready`` must change, so gating
-adds no latency. A bank's gate also opens for a chain access and for the other bank's ECC events.
+master with the write-through buffer (``u_axi_clock_gate`` in the top level). A gate high in the tree gets its clock
+about 3 ns before the flops that it feeds, so every enable is an or of flops with at most a few gates, and no
+enable waits for the arbitration.
+
+A port's gate opens from ``req_valid`` in the same cycle, so gating adds no latency. ``req_valid`` meets a single or
+gate there, with ``awake``, a flop on the free clock that holds whether the port had entries, responses, an offer,
+a transfer or a request in the cycle before. A port's state only moves after an accepted request, and the request
+opens the gate in its own cycle, so the flop a cycle late is enough. ``req_ready`` is a flop on the free clock, so
+that it follows ``port_open`` while the gate is shut. ``awake`` is 1 in reset, which keeps the gate open while the
+reset is low.
+
+A bank's gate opens while the bank is busy, while a registered offer of any client names that bank, during the tag
+sweep, for a chain access, for the preload engine's mark clear and for the other bank's ECC events. The offer
+stands in for the grant, which comes too late, and opens the gate in a few cycles where the arbiter then grants
+another bank. Bank 0 also stays open while ECC_INJECT holds a mode, so that bank 1 can clear it. The AXI master's
+gate opens while the buffer or the master is busy, which covers a booked write response until its grant.
 
 About 1,400 flops stay on the ungated clock: the arbiter's 768 budget bits and its live counters, the partition unit
 with its timer registers and period counter, and the ring bridge's core side. The crossbar holds no flops. In an idle

@@ -470,11 +470,20 @@ module slc
   // ---------------------------------------------------------------------------------------------
   // arbiter and crossbar
 
+  // offers of the six clients, and the banks that they name, for the banks' clock gates
+  logic [NUM_CLIENTS-1:0] request_valid;
+  logic [NUM_CLIENTS-1:0] request_bank;
+  logic [NUM_BANKS-1:0]   bank_offered;
+
+  assign request_valid = {preload_request_valid, issue_valid};
+  assign request_bank = {preload_request_bank, issue_bank};
+  assign bank_offered = {|(request_valid & request_bank), |(request_valid & ~request_bank)};
+
   slc_arbiter u_arb (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .request_valid        ({preload_request_valid, issue_valid}),
-    .request_bank         ({preload_request_bank, issue_bank}),
+    .request_valid        (request_valid),
+    .request_bank         (request_bank),
     .request_write        ({1'b0, issue_write}),
     .preload_part         (preload_request_part),
     .client_grant         (client_grant),
@@ -573,6 +582,7 @@ module slc
     .lookup_wdata         (lookup_wdata),
     .lookup_part_known    (lookup_part_known_bus),
     .lookup_mask          (lookup_mask),
+    .offered              (bank_offered[0]),
     .book_tag_valid       (book_tag_valid[0]),
     .book_tag_client      (book_tag_client[0]),
     .tag_grant            (tag_grant[0]),
@@ -634,6 +644,7 @@ module slc
     .lookup_wdata         (lookup_wdata),
     .lookup_part_known    (lookup_part_known_bus),
     .lookup_mask          (lookup_mask),
+    .offered              (bank_offered[1]),
     .book_tag_valid       (book_tag_valid[1]),
     .book_tag_client      (book_tag_client[1]),
     .tag_grant            (tag_grant[1]),
@@ -716,8 +727,9 @@ module slc
   logic axi_clk;
   logic axi_gate_enable;
 
-  assign axi_gate_enable = axi_busy | wtb_busy | (|wtb_push_valid) | (|read_valid) | wtb_response_grant
-                         | chain_bank1.valid;
+  // A booked write response keeps wtb_busy high until its grant, so the grant itself stays out of
+  // the enable.
+  assign axi_gate_enable = axi_busy | wtb_busy | (|wtb_push_valid) | (|read_valid) | chain_bank1.valid;
 
   slc_clock_gate u_axi_clock_gate (
     .clk         (clk),

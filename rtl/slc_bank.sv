@@ -26,6 +26,9 @@ module slc_bank
   input  logic                  lookup_part_known,
   input  logic [NUM_WAYS-1:0]   lookup_mask,
 
+  // a registered offer of some client names this bank
+  input  logic                  offered,
+
   // booked slots and grant conditions
   output logic                  book_tag_valid,
   output logic [2:0]            book_tag_client,
@@ -125,9 +128,10 @@ module slc_bank
   // ---------------------------------------------------------------------------------------------
   // clock gate
 
-  logic gated_clk;
-  logic gate_enable;
-  logic busy;
+  logic       gated_clk;
+  logic       gate_enable;
+  logic       busy;
+  logic [1:0] inject_mode;
 
   slc_clock_gate u_clock_gate (
     .clk         (clk),
@@ -136,8 +140,11 @@ module slc_bank
     .gated_clk   (gated_clk)
   );
 
-  assign gate_enable = busy | lookup_valid | sweep_valid | chain_in.valid | mark_clear
-                     | (|ecc_events_in) | inject_taken_in;
+  // The enable is an or of flops, because the gate sits early in the clock tree. A lookup can only
+  // come from a registered offer for this bank, so the offer opens the gate in place of the grant,
+  // and bank 0 stays open while an injection is armed, in place of bank 1's late taken flag.
+  assign gate_enable = busy | offered | sweep_valid | chain_in.valid | mark_clear | (|ecc_events_in)
+                     | ((BANK == 0) & (inject_mode != 2'd0));
 
   // ---------------------------------------------------------------------------------------------
   // lookup pipeline registers
@@ -1096,7 +1103,6 @@ module slc_bank
   end
 
   // error injection: bank 0 holds the mode and offers it to bank 1 in cycles it writes nothing
-  logic [1:0]  inject_mode;
   logic [1:0]  inject_active;
   logic        inject_use;
   logic [31:0] inject_pattern;

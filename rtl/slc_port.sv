@@ -63,6 +63,7 @@ module slc_port
 
   logic gated_clk;
   logic gate_enable;
+  logic awake;
 
   slc_clock_gate u_clock_gate (
     .clk         (clk),
@@ -301,10 +302,8 @@ module slc_port
       issue_pointer <= '0;
       issue_slot <= DEPTH'(1);
       count <= '0;
-      req_ready <= 1'b0;
     end else begin
       count <= count_next;
-      req_ready <= accept ? room_taken : room_kept;
       if (accept) begin
         entry_valid[tail] <= 1'b1;
         entry_started[tail] <= 1'b0;
@@ -354,8 +353,32 @@ module slc_port
   // ---------------------------------------------------------------------------------------------
   // status and gate
 
+  // req_ready runs on the free clock, so that it follows port_open while the gate is shut. The
+  // counts that it reads only move in cycles when the gate is open.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= accept ? room_taken : room_kept;
+    end
+  end
+
+  // The gate sits early in the clock tree, and req_valid comes late from the pin, so the pin meets
+  // only one or gate. Every other reason to clock the port is held in awake, a flop on the free
+  // clock that is set a cycle ahead. Entries, responses and offers all start with an accepted
+  // request, and req_valid wakes the port in that cycle. awake is set in reset, so that the gate
+  // is open while the reset is low, because a simulation that starts in reset sees no reset edge
+  // and resets the port's flops only on a clock edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awake <= 1'b1;
+    end else begin
+      awake <= req_valid | (count != '0) | transferred | (slot_valid != '0) | issue_valid;
+    end
+  end
+
   assign drained = ~req_ready & quiet;
-  assign gate_enable = req_valid | (count != '0) | (req_ready ^ port_open) | rsp_valid | issue_valid;
+  assign gate_enable = req_valid | awake;
 
   // the low address bits are ignored, and so are entry bits above the queue depth
   /* verilator lint_off UNUSEDSIGNAL */
