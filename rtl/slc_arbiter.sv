@@ -151,40 +151,54 @@ module slc_arbiter
   // ---------------------------------------------------------------------------------------------
   // grant
 
+  // lowest set bit of a client vector
+  function automatic logic [NUM_CLIENTS-1:0] lowest(input logic [NUM_CLIENTS-1:0] clients);
+    return clients & (~clients + 1'b1);
+  endfunction
+
   logic [NUM_BANKS-1:0]   bank_taken;
   logic [NUM_BANKS-1:0]   bank_free;
   logic [3:0]             write_tokens;
+  logic [3:0]             write_tokens_next;
+  logic                   tokens_left;
+  logic [NUM_BANKS-1:0]   read_ready;
+  logic [NUM_BANKS-1:0]   write_ready;
   logic [NUM_CLIENTS-1:0] eligible;
   logic [NUM_CLIENTS-1:0] first_choice;
-  logic [NUM_CLIENTS-1:0] candidates;
-  logic [2:0]             last_client;
-  logic [2:0]             winner;
+  logic [NUM_CLIENTS-1:0] after_last;
+  logic [NUM_CLIENTS-1:0] pick;
+  logic                   client_slot;
   logic                   client_wins;
 
   assign bank_free = ~bank_taken;
 
+  // Every term is a flop or close to one, so that the grant is a short pick. tokens_left holds
+  // write_tokens != 0 a cycle ahead, like live_left.
   always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      read_ready[bank] = bank_free[bank] & client_ok[bank];
+      write_ready[bank] = read_ready[bank] & write_ok[bank] & tokens_left;
+    end
     for (int client = 0; client < NUM_CLIENTS; client++) begin
-      eligible[client] = request_valid[client] & bank_free[request_bank[client]] & client_ok[request_bank[client]]
-                       & (~request_write[client] | (write_ok[request_bank[client]] & (write_tokens != 4'd0)));
+      eligible[client] = request_valid[client] & (request_write[client] ? write_ready[request_bank[client]]
+                                                                        : read_ready[request_bank[client]]);
     end
     eligible[CLIENT_PRELOAD] = eligible[CLIENT_PRELOAD] & ~preload_pause;
   end
 
   assign first_choice = eligible & in_budget;
-  assign candidates = (first_choice != '0) ? first_choice : eligible;
 
+  // Round robin after the last winner, in-budget clients first. after_last marks the clients
+  // numbered above the last winner, so each group is a fixed-priority pick.
   always_comb begin
-    logic found;
-    winner = 3'd0;
-    found = 1'b0;
-    for (int step = 1; step <= NUM_CLIENTS; step++) begin
-      for (int client = 0; client < NUM_CLIENTS; client++) begin
-        if (!found && candidates[client] && (int'(last_client) + step) % NUM_CLIENTS == client) begin
-          winner = 3'(client);
-          found = 1'b1;
-        end
-      end
+    if ((first_choice & after_last) != '0) begin
+      pick = lowest(first_choice & after_last);
+    end else if (first_choice != '0) begin
+      pick = lowest(first_choice);
+    end else if ((eligible & after_last) != '0) begin
+      pick = lowest(eligible & after_last);
+    end else begin
+      pick = lowest(eligible);
     end
   end
 
@@ -193,73 +207,61 @@ module slc_arbiter
     tag_grant = '0;
     response_grant = '0;
     wtb_response_grant = 1'b0;
-    client_grant = '0;
-    if (region_state == SWEEP) begin
-      client_grant = '0;
-    end else if (book_tag_valid[0] && bank_free[0]) begin
-      tag_grant[0] = 1'b1;
-    end else if (book_tag_valid[1] && bank_free[1]) begin
-      tag_grant[1] = 1'b1;
-    end else if (book_response_valid[0]) begin
-      response_grant[0] = 1'b1;
-    end else if (book_response_valid[1]) begin
-      response_grant[1] = 1'b1;
-    end else if (wtb_book_valid) begin
-      wtb_response_grant = 1'b1;
-    end else begin
-      if (candidates != '0) begin
-        client_grant[winner] = 1'b1;
+    if (region_state != SWEEP) begin
+      if (book_tag_valid[0] && bank_free[0]) begin
+        tag_grant[0] = 1'b1;
+      end else if (book_tag_valid[1] && bank_free[1]) begin
+        tag_grant[1] = 1'b1;
+      end else if (book_response_valid[0]) begin
+        response_grant[0] = 1'b1;
+      end else if (book_response_valid[1]) begin
+        response_grant[1] = 1'b1;
+      end else if (wtb_book_valid) begin
+        wtb_response_grant = 1'b1;
       end
     end
   end
 
+  assign client_slot = (region_state != SWEEP) & ~(book_tag_valid[0] & bank_free[0]) & ~(book_tag_valid[1] & bank_free[1])
+                     & ~(|book_response_valid) & ~wtb_book_valid;
+  assign client_grant = pick & {NUM_CLIENTS{client_slot}};
   assign client_wins = |client_grant;
   assign lookup_grant = client_wins;
   assign lookup_bank = |(request_bank & client_grant);
-  assign lookup_part = (winner == 3'(CLIENT_PRELOAD)) ? preload_part : running_part;
-  assign lookup_part_known = (winner == 3'(CLIENT_PRELOAD)) | part_known;
+  assign lookup_part = client_grant[CLIENT_PRELOAD] ? preload_part : running_part;
+  assign lookup_part_known = client_grant[CLIENT_PRELOAD] | part_known;
 
-  // the client and bank charged for this cycle's slot
-  logic       charge_valid;
-  logic [2:0] charge_client;
-  logic       charge_bank;
+  // The slot is charged to one client and bank. At most one grant is made in a cycle, so the terms
+  // never meet.
+  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0] charge;
 
   always_comb begin
-    charge_valid = 1'b1;
-    charge_client = winner;
-    charge_bank = lookup_bank;
-    if (tag_grant[0]) begin
-      charge_client = book_tag_client[0];
-      charge_bank = 1'b0;
-    end else if (tag_grant[1]) begin
-      charge_client = book_tag_client[1];
-      charge_bank = 1'b1;
-    end else if (response_grant[0]) begin
-      charge_client = book_response_client[0];
-      charge_bank = 1'b0;
-    end else if (response_grant[1]) begin
-      charge_client = book_response_client[1];
-      charge_bank = 1'b1;
-    end else if (wtb_response_grant) begin
-      charge_client = wtb_book_client;
-      charge_bank = wtb_book_bank;
-    end else if (!client_wins) begin
-      charge_valid = 1'b0;
+    for (int client = 0; client < NUM_CLIENTS; client++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        charge[client][bank] = (client_grant[client] & (request_bank[client] == bank[0]))
+                             | (tag_grant[bank] & (book_tag_client[bank] == 3'(client)))
+                             | (response_grant[bank] & (book_response_client[bank] == 3'(client)))
+                             | (wtb_response_grant & (wtb_book_client == 3'(client)) & (wtb_book_bank == bank[0]));
+      end
     end
   end
+
+  assign write_tokens_next = write_tokens - 4'(|(request_write & client_grant)) + 4'(wtb_release);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_taken <= '0;
-      last_client <= 3'(NUM_CLIENTS - 1);
+      after_last <= '0;
       write_tokens <= 4'(WTB_DEPTH);
+      tokens_left <= 1'b1;
     end else begin
       bank_taken[0] <= tag_grant[0] | sweep_valid | (client_wins & ~lookup_bank);
       bank_taken[1] <= tag_grant[1] | sweep_valid | (client_wins & lookup_bank);
       if (client_wins) begin
-        last_client <= winner;
+        after_last <= ~(client_grant | (client_grant - 1'b1));
       end
-      write_tokens <= write_tokens - 4'(|(request_write & client_grant)) + 4'(wtb_release);
+      write_tokens <= write_tokens_next;
+      tokens_left <= (write_tokens_next != 4'd0);
     end
   end
 
@@ -273,8 +275,7 @@ module slc_arbiter
           if (tick || period_boundary) begin
             live[client][bank] <= budget[budget_index(client, bank, 0) + int'(running_part)];
             live_left[client][bank] <= (budget[budget_index(client, bank, 0) + int'(running_part)] != 16'd0);
-          end else if (charge_valid && charge_client == 3'(client) && charge_bank == bank[0]
-                       && live_left[client][bank]) begin
+          end else if (charge[client][bank] && live_left[client][bank]) begin
             live[client][bank] <= live[client][bank] - 16'd1;
             live_left[client][bank] <= (live[client][bank] != 16'd1);
           end
