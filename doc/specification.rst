@@ -648,10 +648,13 @@ opens the gate in its own cycle, so the flop a cycle late is enough. ``req_ready
 that it follows ``port_open`` while the gate is shut. ``awake`` is 1 in reset, which keeps the gate open while the
 reset is low.
 
-A bank's gate opens while the bank is busy, while a registered offer of any client names that bank, during the tag
-sweep, for a chain access, for the preload engine's mark clear and for the other bank's ECC events. The offer
-stands in for the grant, which comes too late, and opens the gate in a few cycles where the arbiter then grants
-another bank. Bank 0 also stays open while ECC_INJECT holds a mode, so that bank 1 can clear it. The AXI master's
+A bank's gate opens while a registered offer of any client names that bank, during the tag sweep, for a chain
+access, for the preload engine's mark clear and for the other bank's ECC events. Bank 0 also stays open while
+ECC_INJECT holds a mode, so that bank 1 can clear it. The offer stands in for the grant, which comes too late, and
+opens the gate in a few cycles where the arbiter then grants another bank. The bank's own busy state, an or of
+about 25 flops, comes in through ``awake``, a flop on the free clock that holds whether the bank was busy or one of
+the terms above was set in the cycle before. The bank's state only moves in cycles when its gate is open, so it
+never turns busy without such a cycle. Like a port's, the bank's ``awake`` is 1 in reset. The AXI master's
 gate opens while the buffer or the master is busy, which covers a booked write response until its grant.
 
 About 1,400 flops stay on the ungated clock: the arbiter's 768 budget bits and its live counters, the partition unit

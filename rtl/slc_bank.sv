@@ -130,6 +130,8 @@ module slc_bank
 
   logic       gated_clk;
   logic       gate_enable;
+  logic       gate_request;
+  logic       awake;
   logic       busy;
   logic [1:0] inject_mode;
 
@@ -140,11 +142,24 @@ module slc_bank
     .gated_clk   (gated_clk)
   );
 
-  // The enable is an or of flops, because the gate sits early in the clock tree. A lookup can only
-  // come from a registered offer for this bank, so the offer opens the gate in place of the grant,
-  // and bank 0 stays open while an injection is armed, in place of bank 1's late taken flag.
-  assign gate_enable = busy | offered | sweep_valid | chain_in.valid | mark_clear | (|ecc_events_in)
-                     | ((BANK == 0) & (inject_mode != 2'd0));
+  // The enable is an or of a few flops, because the gate sits early in the clock tree. A lookup can
+  // only come from a registered offer for this bank, so the offer opens the gate in place of the
+  // grant, and bank 0 stays open while an injection is armed, in place of bank 1's late taken flag.
+  // The bank's own state comes in through awake, a flop on the free clock that holds whether the
+  // bank was busy or asked for its clock in the cycle before. The state only moves in cycles when
+  // the gate is open, so busy never rises without such a cycle. awake is set in reset, so that the
+  // bank's flops see clock edges while the reset is low.
+  assign gate_request = offered | sweep_valid | chain_in.valid | mark_clear | (|ecc_events_in)
+                      | ((BANK == 0) & (inject_mode != 2'd0));
+  assign gate_enable = awake | gate_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awake <= 1'b1;
+    end else begin
+      awake <= busy | gate_request;
+    end
+  end
 
   // ---------------------------------------------------------------------------------------------
   // lookup pipeline registers
