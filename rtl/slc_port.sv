@@ -336,8 +336,11 @@ module slc_port
     end
   end
 
+  // The free entry at the tail takes the pins whenever req_ready is high, accepted or not, so that
+  // req_valid, which arrives late, drives only the entries' control flops and not the wide enables
+  // of their data. An entry's fields are read only while it is valid.
   always_ff @(posedge gated_clk) begin
-    if (accept) begin
+    if (req_ready) begin
       entry_write[tail] <= req_write;
       entry_noncacheable[tail] <= request_noncacheable;
       entry_line[tail] <= req_addr[31:4];
