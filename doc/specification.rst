@@ -230,7 +230,11 @@ tick, and the period counter restarts at the tick. A client whose counter is abo
 counter that reaches zero stays there until the next reload. In-budget clients are served round-robin ahead of
 clients that have run out, which get only slots that nobody in budget wants. Until the first tick after reset no
 budget is enforced and every client counts as in budget. The arbiter keeps ``live != 0`` in a flop of its own, so
-that the grant does not wait for a 16-bit compare.
+that the grant does not wait for a 16-bit compare, and likewise ``write_tokens != 0``. The round robin is a
+registered mask of the clients numbered above the last winner, and the grant is the lowest client of the first
+non-empty group among in-budget clients above the last winner, all in-budget clients, eligible clients above the
+last winner and all eligible clients. The grant is thus a short pick from flops, because it drives the request
+crossbar and the banks' front registers in the same cycle.
 
 A bank offers BUDGET_PERIOD / 2 slots in a period, so the guarantee holds when, for every bank and every partition,
 the budgets of the six clients sum to at most half of BUDGET_PERIOD. Software must keep to that rule. Booked slots

@@ -26,3 +26,20 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 12_port_buffers_trial,repair,-0.50,-6.87,,,,,
 12_port_buffers_trial,global_route,-3.06,-1893.53,0.03,2544,,,repair_design found 118 slew and 12 capacitance misses after the antenna repair and added 622 buffers; not kept
 13_route_again,final,-0.92,-112.06,0.05,,1,,second detailed route after the repair rounds leaves one met2 short at the table's north-west corner; sign-off timing and layout subset on this layout: setup -1.39 ns at a clock gate enable, hold met, 60 slew pins, 89 ports without a buffer, one antenna net
+16_rtl_timing_18b6d50,placement,-2.34,-432.53,0.06,,,,unchanged RTL of commit 18b6d50; worst paths the banks' clock gate enables
+16_rtl_timing_18b6d50,repair,-0.82,-27.19,0.07,,,,
+16_rtl_timing_18b6d50,global_route,-1.90,-295.04,0.02,5230,,,
+16_rtl_timing_c1,placement,-1.99,-346.15,0.07,,,,checked line registered before the response crossbar; hit latency 9
+16_rtl_timing_c1,repair,-0.42,-0.72,0.10,,,,
+16_rtl_timing_c2,placement,-0.83,-85.70,0.05,,,,clock gate enables from flops; worst path the line-read check through the write buffer
+16_rtl_timing_c2,repair,0.00,0.00,0.10,,,,
+16_rtl_timing_c2,global_route,-2.83,-1598.33,0.04,13308,,,
+16_rtl_timing_c3,placement,-0.92,-59.44,0.03,,,,arbiter grant as a short pick from flops
+16_rtl_timing_c3,repair,0.00,0.00,0.10,,,,
+16_rtl_timing_c3,global_route,-0.61,-16.56,0.11,7435,,,
+16_rtl_timing_c4,placement,-2.30,-2568.20,0.11,,,,bank busy to its gate through one flop; worst path the line-read check
+16_rtl_timing_c4,repair,-0.18,-2.20,0.10,,,,
+16_rtl_timing_c4,global_route,-2.82,-420.02,0.03,8027,,,
+16_rtl_timing_c5,placement,-1.44,-189.18,0.04,,,,free tail entry loaded on req_ready; misses on two DMA input pins only
+16_rtl_timing_c5,repair,0.00,0.00,0.10,,,,
+16_rtl_timing_c5,global_route,-0.05,-0.07,0.11,8944,,,

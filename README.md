@@ -62,10 +62,11 @@ project's checks of the floorplan, the routed design, reset values (four-state) 
 
 Open, each with its figure in `signoff/pending`:
 
-- setup slack at the slow corner after routing (-1.14 ns on run 14; -1.5 to -2.8 ns placed
-  before the clock tree), which waits on RTL changes: the corrected line registered before the
-  response crossbar, the arbiter's grant registered before the banks' tag address, and clock
-  gate enables a cycle earlier, with a shorter clock tree;
+- setup slack at the slow corner after routing (-1.14 ns on run 14). The RTL changes of run 16
+  (the checked line registered before the response crossbar, the arbiter's grant as a short
+  pick, clock gate enables from flops) bring global route to -0.05 ns, with a port's gate still
+  taking `req_valid` and the line-read check through the write buffer open
+  (`runs/16_rtl_timing.rst`); no routed layout or sign-off run has been made on them yet;
 - slew on 54 pins;
 - the utilization, which the channels that route hold to 40.3% on the largest outline;
 - a whole sign-off run on a layout whose final netlist is equal to synthesis: run 14 passed
