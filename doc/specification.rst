@@ -264,11 +264,14 @@ A fill runs as follows.
    writes the new tag, valid, into the victim row. The row stays in the table, so any hit on it is replayed until
    the fill is freed.
 3. The bank sends a line read to the AXI master. The read waits while a write-through buffer entry for the same
-   line waits for its write response.
+   line waits for its write response. The buffer checks the line that the bank's read request register takes at
+   the next edge, against its waiting entries and the write pushed in that cycle, and registers the answer, so
+   the check never crosses the die twice in one cycle. An entry that gets its response meanwhile only delays the
+   read by a cycle.
 4. The check bits are made as the line arrives. The line is written through data port 0 at the priority given
    below.
-5. A demand fill books a response cycle. Six cycles later the line leaves through the capture register beside the
-   macros and the same check as a hit, onto the response bus.
+5. A demand fill books a response cycle. Seven cycles later the line leaves through the capture register beside the
+   macros, the same check as a hit and the response register, onto the response bus.
 6. The entry is freed once its response has gone (or, for a preload fill, once the line is written or dropped),
    and no earlier than three cycles after its last tag write, when every lookup that read the old tag has passed
    compare.

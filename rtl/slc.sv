@@ -252,6 +252,7 @@ module slc
   logic [NUM_BANKS-1:0]              read_valid;
   logic [NUM_BANKS-1:0][1:0]         read_fill;
   logic [NUM_BANKS-1:0][LINE_BITS-1:0] read_line;
+  logic [NUM_BANKS-1:0][LINE_BITS-1:0] read_line_next;
   logic [NUM_BANKS-1:0]              read_noncacheable;
   logic [NUM_BANKS-1:0]              read_busy;
   logic [NUM_BANKS-1:0]              read_ready;
@@ -610,6 +611,7 @@ module slc
     .read_valid           (read_valid[0]),
     .read_fill            (read_fill[0]),
     .read_line            (read_line[0]),
+    .read_line_next       (read_line_next[0]),
     .read_noncacheable    (read_noncacheable[0]),
     .read_ready           (read_ready[0]),
     .fill_valid           (fill_valid[0]),
@@ -672,6 +674,7 @@ module slc
     .read_valid           (read_valid[1]),
     .read_fill            (read_fill[1]),
     .read_line            (read_line[1]),
+    .read_line_next       (read_line_next[1]),
     .read_noncacheable    (read_noncacheable[1]),
     .read_ready           (read_ready[1]),
     .fill_valid           (fill_valid[1]),
@@ -765,7 +768,7 @@ module slc
     .response_client   (wtb_response_client),
     .response_entry    (wtb_response_entry),
     .response_error    (wtb_response_error),
-    .check_line        (read_line),
+    .check_line        (read_line_next),
     .check_busy        (read_busy),
     .release_slot      (wtb_release),
     .busy              (wtb_busy)

@@ -65,6 +65,7 @@ module slc_bank
   output logic                  read_valid,
   output logic [1:0]            read_fill,
   output logic [LINE_BITS-1:0]  read_line,
+  output logic [LINE_BITS-1:0]  read_line_next,
   output logic                  read_noncacheable,
   input  logic                  read_ready,
   input  logic                  fill_valid,
@@ -1417,9 +1418,12 @@ module slc_bank
     end
   end
 
+  // the write buffer checks the next line a cycle ahead
+  assign read_line_next = fill_line[pick_read_fill];
+
   always_ff @(posedge gated_clk) begin
     read_fill <= pick_read_fill;
-    read_line <= fill_line[pick_read_fill];
+    read_line <= read_line_next;
     read_noncacheable <= fill_noncacheable[pick_read_fill];
   end
 

@@ -40,7 +40,7 @@ module slc_write_buffer
   output logic [ENTRY_BITS-1:0]                response_entry,
   output logic                                 response_error,
 
-  // line read hazard
+  // line read hazard, for the line that each bank's read request takes next
   input  logic [NUM_BANKS-1:0][LINE_BITS-1:0]  check_line,
   output logic [NUM_BANKS-1:0]                 check_busy,
 
@@ -181,15 +181,29 @@ module slc_write_buffer
   assign response_entry = delay_entry[RESPONSE_DELAY-1];
   assign response_error = delay_error[RESPONSE_DELAY-1];
 
-  // line read hazard: any entry still waiting for its write response
+  // Line read hazard: any entry still waiting for its write response. check_line is the line that
+  // each bank's read request takes at the next edge, and the answer is registered with it, so
+  // that the check does not cross the die twice in one cycle. The write pushed in this cycle is
+  // checked too, because it is waiting by the time the read goes out. An entry that is acked
+  // meanwhile only delays the read by a cycle.
+  logic [NUM_BANKS-1:0] check_next;
+
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      check_busy[bank] = 1'b0;
+      check_next[bank] = push & (push_line[push_bank] == check_line[bank]);
       for (int entry = 0; entry < DEPTH; entry++) begin
         if (entry_waiting[entry] && entry_line[entry] == check_line[bank]) begin
-          check_busy[bank] = 1'b1;
+          check_next[bank] = 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_busy <= '0;
+    end else begin
+      check_busy <= check_next;
     end
   end
 
