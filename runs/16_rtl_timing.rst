@@ -48,6 +48,19 @@ through one flop on the free clock.
 ``c5`` (commit 2043f1e) loads the free tail entry of a port whenever ``req_ready`` is high, so
 that ``req_valid`` no longer drives the enables of the entries' data flops.
 
+``c6`` (commit 3004e82) registers the write buffer's line-read check a cycle ahead, on the line
+that each bank's read request register takes next, also against the write pushed in that
+cycle. It answers the worst path of c2 and c4, described below.
+
+``c7`` was tried on top of c6 and not kept. It opened each port's gate from ``awake`` alone and
+gave the offer register a small gate of its own, opened by ``req_valid``, so that a sleeping
+port took its first request into the offer register only and wrote the entry from there a
+cycle later. It passed the testbench, and the ports' main gates had 4.3 to 5.6 ns of slack at
+global route. But the tree put the small gate as early as the large one (clock at 4.88 ns
+against 7.99 ns at the leaves), so ``core0_req_valid`` still missed it by 0.19 ns, and the
+second write path into every entry took synthesis from 60,922 to 74,130 cells, with global
+route at -1.51 ns and -983.58 ns TNS.
+
 Results
 -------
 
@@ -65,47 +78,66 @@ c2       -0.83       -85.70      0.00        0.00        -2.83      -1,598.33  1
 c3       -0.92       -59.44      0.00        0.00        -0.61      -16.56     7,435     61,198
 c4       -2.30       -2,568.20   -0.18       -2.20       -2.82      -420.02    8,027     60,972
 c5       -1.44       -189.18     0.00        0.00        -0.05      -0.07      8,944     61,260
+c6       -0.75       -13.70      0.00        0.00        -0.08      -0.17      6,519     60,922
+c7       -2.81       -2,005.50   0.00        0.00        -1.51      -983.58    9,062     74,130
 =======  ==========  ==========  ==========  ==========  =========  =========  ========  ======
 
-Hold after repair is +0.07 ns on the unchanged RTL and +0.10 ns on every change. The paths that the changes aimed
-at, at global route:
+Hold after repair is +0.07 ns on the unchanged RTL and +0.10 ns on every change. The paths
+that the changes aimed at, at global route (the c6 column from a report on the global-route database):
 
-==================================  ===================  =================
-Endpoint                            18b6d50              c5
-==================================  ===================  =================
-``u_bank1.u_clock_gate`` enable     -1.90                +1.24
-``u_bank0.u_clock_gate`` enable     -1.81                +1.21
-``u_dma_fe.u_clock_gate`` enable    -0.53                +0.12
-``u_core0_fe.u_clock_gate`` enable  -0.44                +0.22
-``u_bank0.front_wdata``             -1.28                +0.02
-``u_core1_fe.issue_valid``          -1.29                +0.07
-==================================  ===================  =================
+==================================  =======  =====  =====
+Endpoint                            18b6d50  c5     c6
+==================================  =======  =====  =====
+``u_bank1.u_clock_gate`` enable     -1.90    +1.24  +0.25
+``u_bank0.u_clock_gate`` enable     -1.81    +1.21  +0.25
+``u_dma_fe.u_clock_gate`` enable    -0.53    +0.12  -0.08
+``u_core0_fe.u_clock_gate`` enable  -0.44    +0.22  +0.17
+``u_bank0.front_*``                 -1.28    +0.02  -0.05
+``u_core*_fe.issue_valid``          -1.29    +0.07  +0.20
+``u_bank*.fill_read_pending``                       +0.68
+``u_wtb.check_busy``                                +0.01
+==================================  =======  =====  =====
 
 The ECC path into the ports' control flops, -0.28 ns after repair on the unchanged RTL, has
 +1.29 ns at global route in c5 (``u_core1_fe.load_index``).
 
 Placement moves a lot between runs with small RTL changes, so the rows do not all improve in
 order. Run c2 routed with 13,308 tracks of overflow, against 5,230 for the unchanged RTL, and
-its worst path, like that of c4, was a path that no change touched: ``u_bank1.read_line``
+its worst path, like that of c4, was a path that the changes up to c5 did not touch: ``u_bank1.read_line``
 through the write buffer's line check and the AXI master's ``read_ready`` back into the banks'
 ``fill_read_pending`` (-2.83 and -2.82 ns). It crosses the die twice in one cycle and comes up
-whenever the buffer lands far from a bank. It did not come up in c3 or c5. c4's placed TNS came
-from the DMA port's entry enables behind ``dma_req_valid``, which c5 removed.
+whenever the buffer lands far from a bank. It did not come up in c3 or c5, and c6 took it out
+of the cycle. c4's placed TNS came from the DMA port's entry enables behind ``dma_req_valid``,
+which c5 removed. The margins in the table are thin because the flow's repair at global route
+works each path down to about zero, so they say which paths are met, not by how much.
+
+Checks
+------
+
+On the RTL of c6 the testbench passed all 12 runs, with a hit latency of 9 cycles, 1.000 lines
+per cycle at peak and 0.500 for one port. Coverage and mutants (``signoff run signoff/slc.toml
+--only coverage,mutants``, out folder ``mut_final``) passed with 99.6% of lines, 98.8% of
+branches and 90% of the mutants caught, 90% of the control mutants. The survivors are an ECC
+check-bit term, the AXI gate's enable stuck at 1, which no functional test can see, one bit of
+``u_dma_fe.pointer_line``, the arbiter's drain condition and a port's slot select.
+``make check-reset-x`` passed (23
+control outputs known after reset), ``make check-floorplan`` passed with the utilization and
+channel items open as before, and the early sign-off on the placed DEF of c6 passed lock,
+placement, exceptions, constrained and sdc.
 
 Open
 ----
 
-* The line-read check above. Registering it needs the read request to hold its line while it
-  waits, and a check of the write pushed in the same cycle, in the ordering rules that the
-  protocol models cover, so it was left for a change of its own.
 * A port's gate still takes ``req_valid`` from the pin, through one or gate, because the port
   must load its entry and offer on the handshake edge. Its slack depends on how early the tree
   gives the gate its clock: in c4, whose tree was deeper, ``u_dma_fe.u_clock_gate`` missed by
   1.22 ns at global route. Taking the pin out of the enable needs either a request register on
   the free clock, from which the entry is written a cycle later, or ``req_ready`` low while a
   port sleeps. Both change the port's behaviour at its pins or in its pipeline and go to review
-  first.
+  first, and c7 shows that a small gate of its own does not help while the tree puts every gate
+  at the same early depth. In c6 it misses by 0.08 ns at global route.
 * The DMA port's input paths to its offer register (``dma_req_wdata`` and ``dma_req_addr`` to
-  ``u_dma_fe.issue_wdata`` and ``issue_noncacheable``) miss by 0.05 ns at global route in c5.
+  ``u_dma_fe.issue_wdata`` and ``issue_noncacheable``) miss by up to 0.05 ns at global route in
+  c5 and c6, and ``u_bank1.write_ok`` to ``u_bank0.front_mask`` by 0.05 ns in c6.
 * No detailed route, extraction or sign-off run was made on these layouts, so the setup and
   hold figures of sign-off and the README's table are not updated here.

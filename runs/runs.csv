@@ -43,3 +43,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 16_rtl_timing_c5,placement,-1.44,-189.18,0.04,,,,free tail entry loaded on req_ready; misses on two DMA input pins only
 16_rtl_timing_c5,repair,0.00,0.00,0.10,,,,
 16_rtl_timing_c5,global_route,-0.05,-0.07,0.11,8944,,,
+16_rtl_timing_c6,placement,-0.75,-13.70,0.04,,,,line-read check of the write buffer registered a cycle ahead
+16_rtl_timing_c6,repair,0.00,0.00,0.10,,,,
+16_rtl_timing_c6,global_route,-0.08,-0.17,0.12,6519,,,
+16_rtl_timing_c7,placement,-2.81,-2005.50,0.04,,,,offer register behind its own gate and the entry written a cycle late; not kept
+16_rtl_timing_c7,repair,0.00,0.00,0.10,,,,
+16_rtl_timing_c7,global_route,-1.51,-983.58,0.09,9062,,,74130 synthesized cells; the small gate sits as early as the large one

@@ -64,8 +64,8 @@ Open, each with its figure in `signoff/pending`:
 
 - setup slack at the slow corner after routing (-1.14 ns on run 14). The RTL changes of run 16
   (the checked line registered before the response crossbar, the arbiter's grant as a short
-  pick, clock gate enables from flops) bring global route to -0.05 ns, with a port's gate still
-  taking `req_valid` and the line-read check through the write buffer open
+  pick, clock gate enables from flops, the write buffer's line-read check registered) bring
+  global route to -0.08 ns, with a port's gate still taking `req_valid` from its pin
   (`runs/16_rtl_timing.rst`); no routed layout or sign-off run has been made on them yet;
 - slew on 54 pins;
 - the utilization, which the channels that route hold to 40.3% on the largest outline;
