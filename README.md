@@ -36,7 +36,7 @@ sign-off runs `snap3` on run 14, the layout that CI built from commit 47552e3
 | Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.048 ns worst; +0.087 ns in full1 | snap3, slack |
 | Ring clock | 40 ns, asynchronous | met | full1, slack, crossings |
 | Port budgets | core 4.0/4.5, DMA 5.0/5.0, AXI 5.5/5.5, timer 5.0, ring 16/16 ns | constraints pass | full1, sdc |
-| Hit latency | at most 9 cycles | 8 | bench, workload run |
+| Hit latency | at most 9 cycles | 9 | bench, workload run |
 | Peak throughput | 1 line per cycle | 1.000 | bench, workload run |
 | Port throughput | min(0.5, depth/9) lines per cycle | 0.500 at depth 12 | bench, workload run |
 | Queue depth | 2 to 12, planned 8 | 12 (nearest 80,000 cells) | runs/00_synthesis.rst |
@@ -64,10 +64,11 @@ the hand-off views.
 
 Open, each with its figure in `signoff/pending`:
 
-- setup slack at the slow corner after routing (-1.14 ns on run 14; -1.5 to -2.8 ns placed
-  before the clock tree), which waits on RTL changes: the corrected line registered before the
-  response crossbar, the arbiter's grant registered before the banks' tag address, and clock
-  gate enables a cycle earlier, with a shorter clock tree;
+- setup slack at the slow corner after routing (-1.14 ns on run 14). The RTL changes of run 16
+  (the checked line registered before the response crossbar, the arbiter's grant as a short
+  pick, clock gate enables from flops, the write buffer's line-read check registered) bring
+  global route to -0.08 ns, with a port's gate still taking `req_valid` from its pin
+  (`runs/16_rtl_timing.rst`); no routed layout or sign-off run has been made on them yet;
 - slew on 54 pins;
 - the utilization, which the channels that route hold to 40.3% on the largest outline;
 - a whole sign-off run on a layout whose final netlist is equal to synthesis: run 14 passed
