@@ -93,8 +93,8 @@ Internal interfaces
 -------------------
 
 All the units run on ``clk`` and talk over the following interfaces. Every response, from a bank or the write
-buffer, reaches the response bus six cycles after the slot that booked it, so the arbiter's grants alone keep the
-bus to one source a cycle.
+buffer, reaches the response bus seven cycles after the slot that booked it, so the arbiter's grants alone keep
+the bus to one source a cycle. Every signal of the response bus leaves a flop.
 
 ========================  ==========================  ================================================================
 Interface                 From and to                 Contents
@@ -131,9 +131,10 @@ Register chain            ``u_ring``, ``u_part``,     ``reg_chain_t`` (valid, wr
 
 A port offers its oldest waiting request. Replays come first, oldest from the head of its entries, then new
 requests in order. The offer is a cycle old, so it is dropped for one cycle after a grant, which is what limits a
-port to one grant every two cycles. It is also dropped for one cycle after a response lands, because that response
-may be a replay of an older entry that must go first. Hits land in the parity of their grant cycles, so a streaming
-port loses no grant to this. A quiet port loads its offer register from the pins in every cycle, and ``req_valid``
+port to one grant every two cycles. It is also dropped for one cycle after a replay lands, because the replayed
+entry may be older than the one on offer and must go first. Other responses leave the offer alone. Hits land seven
+cycles after their grant, in the cycle of a streaming port's next grant, so dropping the offer on every response
+would cost that port a grant. A quiet port loads its offer register from the pins in every cycle, and ``req_valid``
 sets only the valid bit, so a request is granted in the cycle after its handshake. At the pins a port keeps its next
 two responses in two slots with a select flop, so that the late ``rsp_ready`` reaches only a few flops.
 
@@ -141,9 +142,10 @@ Hit pipeline
 ============
 
 Latency is counted from the rising edge at which the request handshake completes (edge 0) to the rising edge at
-which ``rsp_valid`` is first sampled high. A hit takes 8 cycles against the limit of 9. The plan's spare cycle is
-still unused and stays kept for timing closure. The certified worst-case timing model of the SoC assumes the
-limit, so no change may add a cycle beyond it.
+which ``rsp_valid`` is first sampled high. A hit takes 9 cycles, which is the limit. The plan's spare cycle is spent
+on a register behind the SEC-DED check (cycle 6 below), because at the slow corner the check, the double-error
+decision and the response crossbar did not fit into one cycle ahead of the port's control flops. The certified
+worst-case timing model of the SoC assumes the limit, so no change may add another cycle.
 
 =====  ===================================================================================================
 Cycle  Work
@@ -158,8 +160,10 @@ Cycle  Work
        is chosen. For a hit whose data is used, ``{set, way}`` is driven into port 1 of the five data
        macros, which capture it at edge 5. A write enters the write-through buffer.
 5      The data macros are read, and the 160 bits are registered beside them at edge 6.
-6      SEC-DED check and correction, and the response crossbar, into the port's response slot at edge 7.
-7      ``rsp_valid`` is high at the port and is sampled at edge 8.
+6      SEC-DED check and correction. The corrected line, its error flag and the response kind (a double-bit
+       error turns a hit into a replay) are registered beside the bank at edge 7.
+7      The response crossbar, into the port's response slot at edge 8.
+8      ``rsp_valid`` is high at the port and is sampled at edge 9.
 =====  ===================================================================================================
 
 Every pin of the tag macros, of the data macros' write ports and of the table macro comes from a flop. The one
@@ -171,7 +175,7 @@ macro.
 
 The partition sampled at the grant travels with the request, and compare and allocation use that partition's way
 mask, so a request granted in the cycle before a tick still belongs to the old window. A read whose compare finds a
-hit on a pending-update row, or a matching fill entry, is answered with a replay in cycle 6. The port offers the
+hit on a pending-update row, or a matching fill entry, is answered with a replay in cycle 7. The port offers the
 request again, and the second grant is charged like the first.
 
 The testbench figure ``hit_latency_cycles`` measures this latency on an uncontended hit.
@@ -226,7 +230,11 @@ tick, and the period counter restarts at the tick. A client whose counter is abo
 counter that reaches zero stays there until the next reload. In-budget clients are served round-robin ahead of
 clients that have run out, which get only slots that nobody in budget wants. Until the first tick after reset no
 budget is enforced and every client counts as in budget. The arbiter keeps ``live != 0`` in a flop of its own, so
-that the grant does not wait for a 16-bit compare.
+that the grant does not wait for a 16-bit compare, and likewise ``write_tokens != 0``. The round robin is a
+registered mask of the clients numbered above the last winner, and the grant is the lowest client of the first
+non-empty group among in-budget clients above the last winner, all in-budget clients, eligible clients above the
+last winner and all eligible clients. The grant is thus a short pick from flops, because it drives the request
+crossbar and the banks' front registers in the same cycle.
 
 A bank offers BUDGET_PERIOD / 2 slots in a period, so the guarantee holds when, for every bank and every partition,
 the budgets of the six clients sum to at most half of BUDGET_PERIOD. Software must keep to that rule. Booked slots
@@ -256,11 +264,14 @@ A fill runs as follows.
    writes the new tag, valid, into the victim row. The row stays in the table, so any hit on it is replayed until
    the fill is freed.
 3. The bank sends a line read to the AXI master. The read waits while a write-through buffer entry for the same
-   line waits for its write response.
+   line waits for its write response. The buffer checks the line that the bank's read request register takes at
+   the next edge, against its waiting entries and the write pushed in that cycle, and registers the answer, so
+   the check never crosses the die twice in one cycle. An entry that gets its response meanwhile only delays the
+   read by a cycle.
 4. The check bits are made as the line arrives. The line is written through data port 0 at the priority given
    below.
-5. A demand fill books a response cycle. Six cycles later the line leaves through the capture register beside the
-   macros and the same check as a hit, onto the response bus.
+5. A demand fill books a response cycle. Seven cycles later the line leaves through the capture register beside the
+   macros, the same check as a hit and the response register, onto the response bus.
 6. The entry is freed once its response has gone (or, for a preload fill, once the line is written or dropped),
    and no earlier than three cycles after its last tag write, when every lookup that read the old tag has passed
    compare.
@@ -373,8 +384,8 @@ written 0 and ignored. A word write therefore writes data macro i with a full ma
 a line write writes all five macros. The 160-bit row holds 156 used bits. The check bits of a fill are made when the
 line arrives from AXI, and those of a word write at its compare.
 
-In cycle 6 each of the four words is checked. A single-bit error, in a data or a check bit, is corrected in flight,
-and the stored row is left as it is. A double-bit error invalidates the way in a booked slot and answers with a
+In cycle 6 each of the four words is checked, and the corrected line is registered with its flags at edge 7. A
+single-bit error, in a data or a check bit, is corrected in flight, and the stored row is left as it is. A double-bit error invalidates the way in a booked slot and answers with a
 replay, and the replay then misses, because memory holds a good copy of every line. One pair of counters in
 ``u_bank0`` counts for both banks, one for each read that needed a correction (ECC_CORRECTED) and one for each read
 that met a double-bit error (ECC_UNCORRECTED), not one per word. Preload hits read no data and are not checked.
@@ -415,7 +426,8 @@ on one ID.
 The pipeline model steps one bank through the hit pipeline, one rule firing per clock cycle. The slot is granted in
 cycle 0, the tags are read at edges 1 and 2, compare and table check happen in cycle 3, data is read at edge 4, a
 write enters the buffer in cycle 4 and the response crossbar runs in cycle 6. The RTL, which came later, compares
-one cycle later, but keeps the same order of events. A bank starts at most one slot every other cycle. A fill's tag
+one cycle later and registers the checked line before the response crossbar, which it runs in cycle 7, but keeps
+the same order of events. A bank starts at most one slot every other cycle. A fill's tag
 write or an invalidation is booked in the slot after its compare, ahead of a booked response slot, which goes ahead
 of the clients. Any eligible client may take a free slot. Port 0 of the data macros follows the revision A order, or
 in revision B puts preload fills above demand writes while the urgency flag is set. A read and a write of one data
@@ -632,9 +644,25 @@ Clock gating and the idle budget
 Idle standard-cell power, with the clock running and no traffic or preload work for a whole window, must be at most
 15% of full load. The clock gates therefore sit high in the ``clk`` tree, one for each of the following: each port
 front end, each bank (with the clock pins of its six macros), the preload engine (with the table macro), and the AXI
-master with the write-through buffer (``u_axi_clock_gate`` in the top level). A port's gate opens from ``req_valid``
-in the same cycle, or while the port has entries, offers or responses, or its ``req_ready`` must change, so gating
-adds no latency. A bank's gate also opens for a chain access and for the other bank's ECC events.
+master with the write-through buffer (``u_axi_clock_gate`` in the top level). A gate high in the tree gets its clock
+about 3 ns before the flops that it feeds, so every enable is an or of flops with at most a few gates, and no
+enable waits for the arbitration.
+
+A port's gate opens from ``req_valid`` in the same cycle, so gating adds no latency. ``req_valid`` meets a single or
+gate there, with ``awake``, a flop on the free clock that holds whether the port had entries, responses, an offer,
+a transfer or a request in the cycle before. A port's state only moves after an accepted request, and the request
+opens the gate in its own cycle, so the flop a cycle late is enough. ``req_ready`` is a flop on the free clock, so
+that it follows ``port_open`` while the gate is shut. ``awake`` is 1 in reset, which keeps the gate open while the
+reset is low.
+
+A bank's gate opens while a registered offer of any client names that bank, during the tag sweep, for a chain
+access, for the preload engine's mark clear and for the other bank's ECC events. Bank 0 also stays open while
+ECC_INJECT holds a mode, so that bank 1 can clear it. The offer stands in for the grant, which comes too late, and
+opens the gate in a few cycles where the arbiter then grants another bank. The bank's own busy state, an or of
+about 25 flops, comes in through ``awake``, a flop on the free clock that holds whether the bank was busy or one of
+the terms above was set in the cycle before. The bank's state only moves in cycles when its gate is open, so it
+never turns busy without such a cycle. Like a port's, the bank's ``awake`` is 1 in reset. The AXI master's
+gate opens while the buffer or the master is busy, which covers a booked write response until its grant.
 
 About 1,400 flops stay on the ungated clock: the arbiter's 768 budget bits and its live counters, the partition unit
 with its timer registers and period counter, and the ring bridge's core side. The crossbar holds no flops. In an idle
@@ -896,7 +924,7 @@ Other figures
 =======================================  ==============================================  ======================
 Figure                                   Run                                             Value
 =======================================  ==============================================  ======================
-Hit latency, uncontended                 testbench ``workload`` run                      8 cycles (limit 9)
+Hit latency, uncontended                 testbench ``workload`` run                      9 cycles (limit 9)
 Peak hits over both banks                testbench ``workload`` run                      1.000 lines per cycle
 One port streaming hits                  testbench ``workload`` run                      0.500 lines per cycle
 Requests accepted with responses held    testbench ``workload`` run                      12

@@ -63,6 +63,7 @@ module slc_port
 
   logic gated_clk;
   logic gate_enable;
+  logic awake;
 
   slc_clock_gate u_clock_gate (
     .clk         (clk),
@@ -174,15 +175,20 @@ module slc_port
 
   // The offer is a cycle old, so it is dropped for one cycle after a grant. That is also the rule
   // that a port is granted at most once every two cycles. It is dropped as well after a cycle in
-  // which a response landed, because that response may be a replay of an older entry, which must
-  // go first. Hits land in the grant cycles' parity, so a streaming port loses no grant to this.
+  // which a replay landed, because the replayed entry may be older than the one on offer and must
+  // go first. Only replays drop it, because hits land seven cycles after their grant, in the
+  // parity of the next grant of a streaming port.
   // A quiet port loads the pins into the offer register in every cycle, so req_valid, which
   // arrives late, only sets the valid bit.
+  logic replay_landed;
+
+  assign replay_landed = response_valid & (response_kind == RSP_REPLAY);
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= (accept & quiet) | (offer_valid & ~grant & ~response_valid);
+      issue_valid <= (accept & quiet) | (offer_valid & ~grant & ~replay_landed);
     end
   end
 
@@ -232,7 +238,6 @@ module slc_port
   assign rsp_data = slot_data[slot_out];
   assign rsp_error = slot_error[slot_out];
 
-  // The response kind comes late, out of the double-error check, so it steers only the control flops.
   // A slot takes whatever arrives for the next entry, and a replay leaves it empty.
   assign load_done = entry_valid[load_index] & entry_done[load_index] & ~entry_loaded[load_index];
   assign arriving = response_valid & (response_index == load_index);
@@ -297,10 +302,8 @@ module slc_port
       issue_pointer <= '0;
       issue_slot <= DEPTH'(1);
       count <= '0;
-      req_ready <= 1'b0;
     end else begin
       count <= count_next;
-      req_ready <= accept ? room_taken : room_kept;
       if (accept) begin
         entry_valid[tail] <= 1'b1;
         entry_started[tail] <= 1'b0;
@@ -333,8 +336,11 @@ module slc_port
     end
   end
 
+  // The free entry at the tail takes the pins whenever req_ready is high, accepted or not, so that
+  // req_valid, which arrives late, drives only the entries' control flops and not the wide enables
+  // of their data. An entry's fields are read only while it is valid.
   always_ff @(posedge gated_clk) begin
-    if (accept) begin
+    if (req_ready) begin
       entry_write[tail] <= req_write;
       entry_noncacheable[tail] <= request_noncacheable;
       entry_line[tail] <= req_addr[31:4];
@@ -350,8 +356,32 @@ module slc_port
   // ---------------------------------------------------------------------------------------------
   // status and gate
 
+  // req_ready runs on the free clock, so that it follows port_open while the gate is shut. The
+  // counts that it reads only move in cycles when the gate is open.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= accept ? room_taken : room_kept;
+    end
+  end
+
+  // The gate sits early in the clock tree, and req_valid comes late from the pin, so the pin meets
+  // only one or gate. Every other reason to clock the port is held in awake, a flop on the free
+  // clock that is set a cycle ahead. Entries, responses and offers all start with an accepted
+  // request, and req_valid wakes the port in that cycle. awake is set in reset, so that the gate
+  // is open while the reset is low, because a simulation that starts in reset sees no reset edge
+  // and resets the port's flops only on a clock edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awake <= 1'b1;
+    end else begin
+      awake <= req_valid | (count != '0) | transferred | (slot_valid != '0) | issue_valid;
+    end
+  end
+
   assign drained = ~req_ready & quiet;
-  assign gate_enable = req_valid | (count != '0) | (req_ready ^ port_open) | rsp_valid | issue_valid;
+  assign gate_enable = req_valid | awake;
 
   // the low address bits are ignored, and so are entry bits above the queue depth
   /* verilator lint_off UNUSEDSIGNAL */
