@@ -222,8 +222,8 @@ module slc_arbiter
     end
   end
 
-  assign client_slot = (region_state != SWEEP) & ~(book_tag_valid[0] & bank_free[0]) & ~(book_tag_valid[1] & bank_free[1])
-                     & ~(|book_response_valid) & ~wtb_book_valid;
+  assign client_slot = (region_state != SWEEP) & ~(book_tag_valid[0] & bank_free[0])
+                     & ~(book_tag_valid[1] & bank_free[1]) & ~(|book_response_valid) & ~wtb_book_valid;
   assign client_grant = pick & {NUM_CLIENTS{client_slot}};
   assign client_wins = |client_grant;
   assign lookup_grant = client_wins;

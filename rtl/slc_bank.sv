@@ -2,9 +2,9 @@
 // A lookup reads its set's tag words in the two cycles after the grant, compares the low and then the
 // high four ways, and in the second compare cycle drives the chosen row into data port 1. The line is
 // checked and corrected in the sixth cycle and registered, so it reaches the response bus seven cycles
-// after the grant. Rows whose contents are decided
-// but not yet written (fill victims, queued word writes, invalidations) form the pending-update table,
-// and a read that hits one of them, or whose line is being fetched, is answered with a replay.
+// after the grant. Rows whose contents are decided but not yet written (fill victims, queued word
+// writes, invalidations) form the pending-update table, and a read that hits one of them, or whose
+// line is being fetched, is answered with a replay.
 module slc_bank
   import slc_pkg::*;
 #(
