@@ -125,6 +125,17 @@ control outputs known after reset), ``make check-floorplan`` passed with the uti
 channel items open as before, and the early sign-off on the placed DEF of c6 passed lock,
 placement, exceptions, constrained and sdc.
 
+Detailed route
+--------------
+
+The detailed route (``make route``) was run once on c6, in 19 minutes. It left 1,587 router
+markers after the mending step and 1,475 antenna nets after all three antenna rounds, which
+did not lower the count, and extraction then refused the layout (``RCX-0577``, 853 faults of
+touching metal), so there is no routed timing for it. The same stage on the unchanged RTL was
+stopped after 57 minutes in its antenna rounds, whose last check found 34 antenna nets, so
+the two cannot be set side by side. Run 14 ended with 27 markers. Whether the RTL changes or
+the flow since run 14 cause the markers is not known.
+
 Open
 ----
 
@@ -139,5 +150,6 @@ Open
 * The DMA port's input paths to its offer register (``dma_req_wdata`` and ``dma_req_addr`` to
   ``u_dma_fe.issue_wdata`` and ``issue_noncacheable``) miss by up to 0.05 ns at global route in
   c5 and c6, and ``u_bank1.write_ok`` to ``u_bank0.front_mask`` by 0.05 ns in c6.
-* No detailed route, extraction or sign-off run was made on these layouts, so the setup and
-  hold figures of sign-off and the README's table are not updated here.
+* The routed layout of c6 above, with its markers and antenna nets. No sign-off run was made
+  on these layouts, so the setup and hold figures of sign-off and the README's table are not
+  updated here.

@@ -49,3 +49,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 16_rtl_timing_c7,placement,-2.81,-2005.50,0.04,,,,offer register behind its own gate and the entry written a cycle late; not kept
 16_rtl_timing_c7,repair,0.00,0.00,0.10,,,,
 16_rtl_timing_c7,global_route,-1.51,-983.58,0.09,9062,,,74130 synthesized cells; the small gate sits as early as the large one
+16_rtl_timing_c6,detail_route,,,,,1587,,1475 antenna nets after three rounds; extraction refused 853 faults of touching metal
+16_rtl_timing_18b6d50,detail_route,,,,,,,stopped after 57 minutes in the antenna rounds; last check 34 antenna nets
