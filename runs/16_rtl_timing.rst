@@ -130,7 +130,7 @@ Detailed route
 
 The detailed route (``make route``) was run once on c6, in 19 minutes. It left 1,587 router
 markers after the mending step and 1,475 antenna nets after all three antenna rounds, which
-did not lower the count, and extraction then refused the layout (``RCX-0577``, 853 faults of
+did not lower the count, and extraction then refused the layout (853 faults of
 touching metal), so there is no routed timing for it. The same stage on the unchanged RTL was
 stopped after 57 minutes in its antenna rounds, whose last check found 34 antenna nets, so
 the two cannot be set side by side. Run 14 ended with 27 markers. Whether the RTL changes or
