@@ -837,9 +837,29 @@ the table                        with wires only
 Channel under the table          60 um
 ===============================  ==================================================
 
-The outline is at its 7 mm2 ceiling, and its width is still bound by the six columns and their channels. On the
-current placement the floorplan check finds 1.338 mm2 of cells on 3.365 mm2, which is 39.8% against the 55% target,
-a miss that the rotated arrangement cannot close at this area. These widths are not frozen yet.
+Outline at RTL freeze
+---------------------
+
+The RTL was frozen once the whole sign-off run ``full2`` (run record ``19_second_signoff``) passed setup, hold,
+routing, DRC and LVS on it. The outline follows from the channels that route and the synthesized area, as below.
+
+Width. The rows need six macros of 416.54 um, 25 um channels at the die edges, 50 um at the write edges, 110 um at
+the read edges and the spine. In ``full2`` the spine already carries 566 wires on its 546 tracks at the bottom row, and
+the read channels beside the tags up to 115%, so no channel can narrow. The rows are then
+2499.2 + 50 + 100 + 220 + 170.8 = 3040 um wide, and the die 3050 um with its 5 um margins.
+
+Height. The south strip (409.8 um), two rows of 683.1 um, the middle channel (200.1 um) and the north strip
+(301.4 um) add up to 2277.5 um, 2287.5 um with the margins, which is 3050 x 3/4.
+
+Utilization. The floorplan check of that layout finds 1.359 mm2 of cells on 3.365 mm2 of free core (the core of
+6.920 mm2 less 3.555 mm2 of macros and halos), which is 40.4%. At 55% the same cells need 2.471 mm2 of free core, a
+core of 6.026 mm2 and, as a 4:3 rectangle with its margins, a die of about 2845 x 2136 um. That die is 205 um
+narrower than the rows, so it cannot hold them.
+
+The 4:3 rectangle nearest 55% within 7 mm2 that holds the rows is therefore the one the flow builds,
+3050 x 2287.5 um (6.977 mm2), at 40.4% utilization. The miss of the 55% target stands in the pending list with
+this cause. Narrower channels would need fewer wires across the rows, which means moving units and is out of
+reach after freeze.
 
 Power grid and IR drop
 ======================

@@ -59,3 +59,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 16_rtl_timing_c7,global_route,-1.51,-983.58,0.09,9062,,,74130 synthesized cells; the small gate sits as early as the large one
 16_rtl_timing_c6,detail_route,,,,,1587,,1475 antenna nets after three rounds; extraction refused 853 faults of touching metal
 16_rtl_timing_18b6d50,detail_route,,,,,,,stopped after 57 minutes in the antenna rounds; last check 34 antenna nets
+19_second_signoff,global_route,0.00,0.00,0.10,3382,,,trial t8: RTL of run 16 with the flow of commit fb8ee4b
+19_second_signoff,detail_route,0.08,0.00,0.11,,0,,router's figure after its repair on extracted routes (kit's max rules); 72 pins at or over limits
+19_second_signoff,signoff,0.135,0.00,0.083,,0,1.444,sign-off run full2: setup, hold, routing, DRC and LVS pass; slew 68 pins, 247 ports without a buffer, 4 antenna nets
