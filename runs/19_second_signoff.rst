@@ -5,7 +5,7 @@ Run 19 is the whole ``signoff run signoff/slc.toml --record`` (out folder ``full
 layout t8: the RTL of run 16 (commit 3004e82) with the flow of commit fb8ee4b, merged as commit
 9fd1a5c, from synthesis to GDS at 4 threads. The later RTL commits a6532ea and 0b7f33f change
 comments and line wrapping only. The SRAM views are typical only, so every slack and power figure
-here is an estimate. The run took 40 minutes and ended in SIGNOFF FAIL with 23 groups passed.
+here is an estimate. The run took 46 minutes and ended in SIGNOFF FAIL with 23 groups passed.
 
 Setup, hold, routing, DRC and LVS pass for the first time. Three groups failed only on pending
 rows that no longer fail, which the pending list has since dropped.

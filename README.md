@@ -9,74 +9,80 @@ table, and every client is held to its per-bank, per-partition slot budget. The 
 level, `slc`, on sky130 (sky130_fd_sc_hd) at 100 MHz, with a 128-bit AXI4 master to memory and a
 byte-wide register ring. The functional ECO (revision B, level `slc_eco`) is not started yet.
 
-![Routed layout of slc, run 09](runs/slc_routed.png)
+![Routed layout of slc, run 19](runs/slc_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review result is in `doc/design_review.rst`, and the integration notes
 are in `doc/integration.rst`.
 
-**Status: not signed off.** The layout is routed at full size and the first whole sign-off run
-(SIGNOFF FAIL, 17 checks passed) is in `runs/11_first_signoff.rst`. It failed on setup slack,
-slew, an antenna net, the port buffers, two shorts with one DRC marker, and the final netlist's
-equivalence at one macro input with the gate-level runs, power and IR drop behind it. The flow
-now keeps the synthesized logic in its repairs, and on the next layout (run 14) equivalence and
-structure pass, while setup, slew, antennas, port buffers and router markers stay open. Every
-miss is listed in `signoff/pending`. RTL freeze is not declared.
+**Status: not signed off. RTL freeze is declared** at commit 9fd1a5c, whose RTL the second whole
+sign-off run (`full2`, `runs/19_second_signoff.rst`) judged. That run passed setup, hold,
+routing, DRC, LVS, equivalence, the gate-level runs, power and IR drop, and failed on slew at
+68 pins, 247 ports without a buffer and four antenna nets, each listed in `signoff/pending`. The
+outline stays 3050 x 2287.5 um (6.977 mm2), at 40.4% utilization against the 55% target; the
+specification derives it in "Outline at RTL freeze". After freeze every RTL change names the
+report, review or failing test that asks for it.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `full1` (runs/11_first_signoff.rst) on the layout of
-run 09, made from the RTL of commit 345f5e9 with the flow of commit 68838c1, and from the partial
-sign-off runs `snap3` on run 14, the layout that CI built from commit 47552e3
-(runs/14_kept_logic.rst). Figures that rest on the SRAMs' typical-only timing views are estimates.
+Figures come from the whole sign-off run `full2` (runs/19_second_signoff.rst) on trial layout t8,
+made from the RTL of commit 3004e82 with the flow of commit fb8ee4b (merged as 9fd1a5c), unless
+the row names another run. Figures that rest on the SRAMs' typical-only timing views are
+estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup | 10 ns at ss 1.60 V 100 C, 0.3 ns uncertainty, 5% OCV | -1.14 ns worst, 1,083 endpoints (estimate); -1.39 ns in full1 | snap3, slack |
-| Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.048 ns worst; +0.087 ns in full1 | snap3, slack |
-| Ring clock | 40 ns, asynchronous | met | full1, slack, crossings |
-| Port budgets | core 4.0/4.5, DMA 5.0/5.0, AXI 5.5/5.5, timer 5.0, ring 16/16 ns | constraints pass | full1, sdc |
-| Hit latency | at most 9 cycles | 9 | bench, workload run |
-| Peak throughput | 1 line per cycle | 1.000 | bench, workload run |
-| Port throughput | min(0.5, depth/9) lines per cycle | 0.500 at depth 12 | bench, workload run |
+| Core clock, setup | 10 ns at ss 1.60 V 100 C, 0.3 ns uncertainty, 5% OCV | +0.135 ns worst (estimate) | full2, slack |
+| Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.083 ns worst | full2, slack |
+| Ring clock | 40 ns, asynchronous | met | full2, slack, crossings |
+| Port budgets | core 4.0/4.5, DMA 5.0/5.0, AXI 5.5/5.5, timer 5.0, ring 16/16 ns | met in both modes | full2, slack, sdc |
+| Hit latency | at most 9 cycles | 9 | full2, bench, workload run |
+| Peak throughput | 1 line per cycle | 1.000 | full2, bench, workload run |
+| Port throughput | min(0.5, depth/9) lines per cycle | 0.500 at depth 12 | full2, bench, workload run |
 | Queue depth | 2 to 12, planned 8 | 12 (nearest 80,000 cells) | runs/00_synthesis.rst |
-| Size | about 80,000 cells | 62,617 logic cells synthesized, 63,635 with buffers and ties; 1.446 mm2 of cells after scan, tree and repair | full1, size |
-| Outline | 4:3 rectangle, at most 7 mm2 | 3050 x 2288 um, 6.98 mm2 | runs/05 to 09 |
-| Utilization | 55% | 40.3% (miss) | check_floorplan, run 14 |
-| Equivalence | final netlist equal to synthesis and RTL | equal on run 14; one macro input differed in full1 | snap3, equiv |
-| Signal layers | met1 to met4, straps met4 and met5 | met1 to met4 | full1, routing |
-| IR drop | 3% per rail with 8 mW per macro | 0.05% (0.94 mV), estimate, fed over every met5 pin shape of the block | snap3_power, ir |
-| Power, workload | | 313 mW, of which macros 158 mW and clock 46 mW (estimate) | snap3_power, power |
-| Idle standard-cell power | at most 15% of full load | 5.5% (11.0 of 202.5 mW at tt, gate-level runs of the final netlist) | runs/15_project_scripts.rst |
-| DRC | clean | one m3.7 marker | full1, drc |
-| LVS | clean | two shorts at the preload table | full1, lvs |
-| Testbench | self-checking, 12 runs | pass; coverage 99.6% of lines, 98.8% of branches; mutants 26 of 30 and 18 of 20 | CI, commit 909dfe7 |
+| Size | about 80,000 cells | 60,922 synthesized cells; 1.444 mm2 of cells after scan, tree and repair | full2, size |
+| Outline | 4:3 rectangle, at most 7 mm2 | 3050 x 2287.5 um, 6.977 mm2 | full2; specification, "Outline at RTL freeze" |
+| Utilization | 55% | 40.4% (miss) | check_floorplan, t8 |
+| Equivalence | final netlist equal to synthesis and RTL | equal (25,114 registers, 927 outputs) | full2, equiv and rtl |
+| Signal layers | met1 to met4, straps met4 and met5 | met1 to met4 | full2, routing |
+| IR drop | 3% per rail with 8 mW per macro | 0.042% on VDD, 0.035% on VSS (estimate, fed over every met5 pin shape) | full2, ir |
+| Power, workload | | 312.4 mW at tt (estimate) | full2, power |
+| Idle standard-cell power | at most 15% of full load | 5.5% (11.0 of 202.5 mW at tt, on the layout of run 15) | runs/15_project_scripts.rst |
+| Slew, capacitance | Liberty and 0.75 ns | 68 slew pins over at ss (miss); capacitance met | full2, electrical |
+| Port buffers | a buffer at every port that switches | 247 ports without one (miss) | full2, electrical |
+| Antennas | no net over the ratio | 4 nets into bank 0's data macro 3 (miss) | full2, antenna |
+| DRC | clean | clean | full2, drc |
+| LVS | clean | clean | full2, lvs |
+| Testbench | self-checking, 12 runs | pass; coverage 99.6% of lines, 98.8% of branches; mutants 90% | full2, bench, coverage and mutants |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents; the Murphi models of the protocol
-(`make model`); the full RTL; the testbench with its reference model, mutants and coverage; the
-constraints of both modes; synthesis, scan, floorplan, power grid, placement, clock tree, routing,
-fill and GDS at full size; the early sign-off of both modes on the placed design; the
-project's checks of the floorplan, the routed design, reset values (four-state) and equivalence;
-and, on a trial route (run 15), the checks of idle power, the clock tree and the scan shift, and
-the hand-off views.
+(`make model`); the full RTL, frozen; the testbench with its reference model, mutants and
+coverage; the constraints of both modes; synthesis, scan, floorplan, power grid, placement,
+clock tree, routing, fill and GDS at full size; setup and hold at every corner in both modes;
+routing, DRC and LVS; equivalence of the final netlist; the early sign-off of both modes on the
+placed design; the project's checks of the floorplan, the routed design, reset values
+(four-state), equivalence, idle power, the clock tree and the scan shift, and the hand-off views.
 
 Open, each with its figure in `signoff/pending`:
 
-- setup slack at the slow corner after routing (-1.14 ns on run 14). The RTL changes of run 16
-  (the checked line registered before the response crossbar, the arbiter's grant as a short
-  pick, clock gate enables from flops, the write buffer's line-read check registered) bring
-  global route to -0.08 ns, with a port's gate still taking `req_valid` from its pin
-  (`runs/16_rtl_timing.rst`); no routed layout or sign-off run has been made on them yet;
-- slew on 54 pins;
-- the utilization, which the channels that route hold to 40.3% on the largest outline;
-- a whole sign-off run on a layout whose final netlist is equal to synthesis: run 14 passed
-  equivalence, structure, gate-level runs, power and IR drop in partial runs only;
-- antenna nets (1,477 on run 14), ports without a buffer (134), three capacitance misses, and
-  router markers (27 on run 14; two shorts and one DRC marker in full1);
-- the project's equivalence job, which passed the netlist that sign-off's equivalence finds
-  unequal: it searches only registers that moved and takes the RTL's unknowns as free;
+- slew at 68 pins at ss, on nets into bank 0's data macros and on the router's antenna
+  repeaters; the router's repair on extracted routes fixed them only at a cost of 0.7 ns of
+  setup and undid that round;
+- 247 ports without a buffer, mostly response data outputs behind a port's slot select;
+  buffering them at placement slowed the detailed route past use (run 18);
+- four antenna nets on met4 into bank 0's data macro 3, which the router's own antenna check
+  does not see;
+- the utilization (40.4% against 55%), which the channels that route fix with the outline, and
+  channels over the 70% track rule of the floorplan;
+- the flow's own final report reads hold at -0.14 ns with both corners loaded in one session,
+  where sign-off, one corner at a time, finds hold met;
+- each port's clock gate still takes `req_valid` from its pin, which met timing in full2 with
+  little margin;
+- with Verilator's random register start (`+verilator+rand+reset+2 +verilator+seed+4`) the bench
+  stops on "ring_in_ready is 1 while ring_rst_n is asserted", on the RTL before and after run 16;
+  the sign-off bench runs pass;
 - revision B (the ECO) and its sign-off configuration.
 
 ## Use
