@@ -28,3 +28,9 @@ proc mend_route_markers {} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# Detailed route after an ECO. The antenna cure is left out, because it would add cells or
+# reroute nets outside the change; the ECO checks the antennas of its own nets instead.
+proc route_change {drc_report} {
+  detailed_route -skip_antennas -output_drc $drc_report
+}
