@@ -141,10 +141,13 @@ check-scan: $(BUILD)/final.odb
 	python3 scripts/check_scan_shift.py --netlist $(BUILD)/final.v --chains $(BUILD)/reports/scan_chains.json
 
 # the whole sign-off from a clean checkout: the layout to GDS, the sign-off command, and the
-# project's own checks that it does not make
+# project's own checks that it does not make, then the same for revision B
 signoff: $(BUILD)/final.gds
 	signoff run signoff/slc.toml --record
 	$(MAKE) check-floorplan check-route check-reset-x check-scan equivalence
+	$(MAKE) eco
+	signoff run signoff/slc_eco.toml --record
+	$(MAKE) equivalence-eco check-scan-eco
 
 # protocol models, run outside CI
 model:

@@ -1,0 +1,60 @@
+# Revision B: the RTL and bench patches on copies, synthesis of the patched RTL, and the ECO on
+# the frozen revision A layout
+
+ECO := build/slc_eco
+ECO_DESIGN_JSON := eco/design.json
+
+.PHONY: eco eco-sources eco-synth equivalence-eco check-scan-eco
+
+# patched copies of the RTL and the testbench
+$(ECO)/rtl.stamp: eco/rtl.patch $(wildcard rtl/*.sv)
+	rm -rf $(ECO)/rtl
+	mkdir -p $(ECO)
+	cp -r rtl $(ECO)/rtl
+	patch -d $(ECO) -p0 --quiet --no-backup-if-mismatch < eco/rtl.patch
+	touch $@
+
+$(ECO)/tb.stamp: eco/tb.patch $(wildcard tb/*.sv)
+	rm -rf $(ECO)/tb
+	mkdir -p $(ECO)
+	cp -r tb $(ECO)/tb
+	patch -d $(ECO) -p0 --quiet --no-backup-if-mismatch < eco/tb.patch
+	touch $@
+
+eco-sources: $(ECO)/rtl.stamp $(ECO)/tb.stamp
+
+# synthesis of the patched RTL, which equivalence and sign-off compare the ECO's netlist with
+$(ECO)/rtl_files.txt: $(ECO_DESIGN_JSON)
+	@mkdir -p $(ECO)
+	python3 -c "import json; print('\n'.join(json.load(open('$<'))['files']))" > $@
+
+$(ECO)/synth.v: $(ECO)/rtl.stamp $(ECO)/rtl_files.txt tools/synth.tcl $(CONSTRAINTS)
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	$(SYNTHESIS) $(TOP) $(ECO)/rtl_files.txt constraints/func.sdc $@ $(ECO)/reports/synth $(THREADS) > $(ECO)/logs/synth.log 2>&1 || (tail -20 $(ECO)/logs/synth.log; exit 1)
+
+eco-synth: $(ECO)/synth.v
+
+# the change cone of the patched netlist, placed and routed into the frozen database
+$(ECO)/cone.txt: $(ECO)/synth.v flow/eco_cone.py
+	python3 flow/eco_cone.py $< 'u_preload.fill_urgent' > $@
+
+$(ECO)/final.odb: $(BUILD)/final.odb $(ECO)/cone.txt flow/eco.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	ECO_DIR=$(ECO) $(ROUTER) flow/eco.tcl > $(ECO)/logs/eco.log 2>&1 || (tail -20 $(ECO)/logs/eco.log; exit 1)
+	@grep -E '^eco_' $(ECO)/logs/eco.log
+
+$(ECO)/final.gds: $(ECO)/final.odb flow/def2gds.py
+	klayout -zz -r flow/def2gds.py -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(MACRO_LEFS))" \
+	  -rd gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach macro,$(MACROS),$(SRAM_GDS)/$(macro).gds)" \
+	  -rd def_file=$(ECO)/final.def -rd out=$@ > $(ECO)/logs/gds.log 2>&1 || (tail -20 $(ECO)/logs/gds.log; exit 1)
+
+eco: eco-sources $(ECO)/synth.v $(ECO)/final.gds
+
+# the ECO's netlist against the patched RTL
+equivalence-eco: $(ECO)/final.odb
+	$(MAKE) equivalence DESIGN_JSON=$(ECO_DESIGN_JSON) BUILD=$(ECO) EQUIV_DIR=build/equiv_eco EQUIV_NETLIST=$(ECO)/final.v
+
+# the ECO adds no flop, so the chains are those of revision A
+check-scan-eco: $(ECO)/final.odb
+	python3 scripts/check_scan_shift.py --netlist $(ECO)/final.v --chains $(BUILD)/reports/scan_chains.json

@@ -1,0 +1,176 @@
+# Revision B on the routed revision A database: the urgency comparator in front of fill_urgent
+source flow/open.tcl
+set eco_dir $::env(ECO_DIR)
+open_stage final
+read_constraints 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# change cone from the patched netlist
+set cone_cells {}
+set cone_inputs {}
+set cone_file [open $eco_dir/cone.txt]
+while {[gets $cone_file line] >= 0} {
+  switch -- [lindex $line 0] {
+    register { lassign $line kind register_name pin output_net }
+    input { lappend cone_inputs [lrange $line 1 end] }
+    cell { lappend cone_cells [lrange $line 1 end] }
+    default { error "eco: cone line not understood: $line" }
+  }
+}
+close $cone_file
+
+# flag register and the constant that drives it in revision A
+set flag [$block findInst $register_name]
+if {$flag eq "NULL"} { error "eco: no instance $register_name" }
+set flag_d [$flag findITerm D]
+set constant_net [$flag_d getNet]
+set constant_cells {}
+foreach iterm [$constant_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst ne $flag} {
+    if {![string match *__conb_* [[$inst getMaster] getName]] || [llength [$constant_net getITerms]] != 2} {
+      error "eco: the D input of $register_name is not driven by a tie cell of its own"
+    }
+    lappend constant_cells $inst
+  }
+}
+
+# nets that enter the cone: the Q nets of the registers named in the netlist
+set net_of [dict create]
+foreach input $cone_inputs {
+  lassign $input net_name register pin
+  set inst [$block findInst $register]
+  if {$inst eq "NULL"} { error "eco: no register $register in the database" }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { error "eco: $register/$pin drives no net" }
+  dict set net_of $net_name $net
+}
+
+# Fillers are taken out around the flag register only, so that every other cell keeps its place.
+set flag_box [$flag getBBox]
+set flag_x [expr {([$flag_box xMin] + [$flag_box xMax]) / 2}]
+set flag_y [expr {([$flag_box yMin] + [$flag_box yMax]) / 2}]
+set reach [expr {int(25 * $dbu)}]
+set fillers_removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} continue
+  set box [$inst getBBox]
+  if {abs([$box xMin] - $flag_x) < $reach && abs([$box yMin] - $flag_y) < $reach} {
+    odb::dbInst_destroy $inst
+    incr fillers_removed
+  }
+}
+
+global_route -start_incremental
+
+# comparator cells and their nets
+$flag_d disconnect
+foreach inst $constant_cells { odb::dbInst_destroy $inst }
+odb::dbNet_destroy $constant_net
+set flag_net [odb::dbNet_create $block eco_fill_urgent_next]
+dict set net_of $output_net $flag_net
+$flag_d connect $flag_net
+
+set new_cells {}
+set count 0
+foreach cell $cone_cells {
+  set master [[ord::get_db] findMaster [lindex $cell 1]]
+  if {$master eq "NULL"} { error "eco: no master [lindex $cell 1]" }
+  set inst [odb::dbInst_create $block $master eco_urgent_$count]
+  incr count
+  foreach connection [lrange $cell 2 end] {
+    lassign [split $connection =] pin net_name
+    if {![dict exists $net_of $net_name]} {
+      dict set net_of $net_name [odb::dbNet_create $block eco_urgent_net_[dict size $net_of]]
+    }
+    [$inst findITerm $pin] connect [dict get $net_of $net_name]
+  }
+  $inst setLocation $flag_x $flag_y
+  $inst setPlacementStatus PLACED
+  lappend new_cells $inst
+}
+global_connect
+
+# Only the new cells move: every other placed cell is locked for the legalizer, then freed again.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement 40
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# Wires of the nets that gained pins are routed again.
+set touched [dict values $net_of]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+set report $eco_dir/reports/eco_global_route_timing.txt
+report_checks -path_delay max -to [get_pins -of_objects [get_cells $register_name] -filter "direction == input"] > $report
+report_checks -path_delay min -to [get_pins -of_objects [get_cells $register_name] -filter "direction == input"] >> $report
+report_wns >> $report
+report_tns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+
+route_change $eco_dir/reports/eco_route_drc.rpt
+set markers [mend_route_markers]
+
+set antenna_report $eco_dir/reports/eco_antennas.txt
+set antenna_out [open $antenna_report w]
+set eco_antennas 0
+foreach net $touched {
+  set violations [check_antennas -net [$net getName]]
+  puts $antenna_out "[$net getName] $violations"
+  incr eco_antennas $violations
+}
+close $antenna_out
+
+filler_placement -prefix eco_filler_ $fill_cells
+global_connect
+check_placement
+
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+write_verilog $eco_dir/final.v
+
+puts "eco_cells_added [llength $new_cells]"
+puts "eco_constant_cells_removed [llength $constant_cells]"
+puts "eco_fillers_removed $fillers_removed"
+puts "eco_nets_rerouted [llength $touched]"
+puts "eco_route_markers $markers"
+puts "eco_antenna_violations_on_changed_nets $eco_antennas"
+
+# closing timing on the routed change, as the final stage of revision A reads it
+set report $eco_dir/reports/final.txt
+set wiring [wiring_faults]
+set antennas [check_antennas -report_file $eco_dir/reports/final_antennas.rpt]
+set parasitics extracted
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  set parasitics "global routes ($message)"
+  estimate_parasitics -global_routing
+}
+set out [open $report w]
+puts $out "wiring_faults $wiring"
+puts $out "antenna_violations $antennas"
+puts $out "parasitics $parasitics"
+close $out
+report_checks -path_delay max -to [get_pins -of_objects [get_cells $register_name] -filter "direction == input"] >> $report
+report_checks -path_delay max -group_path_count 5 >> $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_wns >> $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
+puts "eco_wiring_faults $wiring"
+puts "eco_antenna_violations $antennas"
