@@ -19,9 +19,10 @@ ID     Severity  Failing case                                  Fix, or reason fo
 =====  ========  ============================================  ============================================  ==================================
 DR-01  serious   Core 0 writes a word of a cached line and     The pending-update table is checked at        testbench ``ordering`` (DR-01
                  reads it two cycles later while two demand    compare, and a read that hits a row waiting   case, revision A), pipeline model
-                 fills hold port 0, so the read captures the   for a write is replayed.                      (revisions A and B). Revision B in
-                 row before the write lands and returns the                                                  the testbench is planned with the
-                 old word.                                                                                   ECO.
+                 fills hold port 0, so the read captures the   for a write is replayed.                      (revisions A and B), ``preload``
+                 row before the write lands and returns the                                                  of revision B (reads of a word
+                 old word.                                                                                   whose write waits behind two
+                                                                                                             preload fills, flag set).
 
 DR-02  serious   A miss takes a victim way whose line is       Victims enter the pending-update table and    ``ordering`` (DR-02 traffic on
                  still valid, and a later access of the old    hits on them are replayed. Victim choice      four lines of one set),

@@ -837,11 +837,45 @@ is kept in the netlist, so the selector logic behind it survives synthesis and t
 The preload engine already keeps the remaining count and the registered cycles left for status (PRELOAD_LEFT,
 PRELOAD_MARGIN), so the ECO adds one comparator in front of ``fill_urgent`` and no flop.
 
+Urgency flag
+------------
+
+The flag is registered on ``clk`` from the remaining count of ``u_preload`` (16 bits) and the registered cycles left,
+which is the 24-bit register ``cycles_left`` of ``u_part`` that also feeds PRELOAD_MARGIN::
+
+    fill_urgent <= ({remaining, 2'b00} >= cycles_left)
+
+The flag follows the count and the registered cycles left one cycle later. For example, with 5 lines left the flag
+rises in the cycle after the registered cycles left reach 20. Once set, it stays set while the engine takes four
+cycles or more per line, which it always does with one lookup in flight (about nine), and it falls once the last
+line's fill entry is freed and the count reaches 0.
+
+We keep the rule exactly as written also for a count of 0, with no separate test of the count. The flag is then
+set only while the registered cycles left are 0. This changes nothing at the write ports, because the count is 0
+only when no preload fill entry is active: it counts every line of the list until the line is found, skipped or
+its fill entry freed. Leaving out the test of the count saves a 16-input OR in the ECO.
+
+ECO
+---
+
 The macros, power grid and clock tree stay frozen. At most 300 cells may be added or moved, and new flops join
-existing clock leaves and scan chains. The ECO is a script on the routed ``slc`` database, with its RTL change as a
-patch in ``eco/``, and ``slc_eco`` is signed off at the same limits as ``slc``. It waits for the system integrator's
-approval, because it can delay the running partition's late writes, so both revisions ship. The ECO is not built
-yet.
+existing clock leaves and scan chains. The ECO is a script on the routed ``slc`` database, with its RTL and
+testbench changes as patches in ``eco/``, and ``slc_eco`` is signed off at the same limits as ``slc``. It waits for
+the system integrator's approval, because it can delay the running partition's late writes, so both revisions ship.
+
+The patched RTL is synthesized whole, and the fan-in cone of the flag's D input is copied from that netlist into
+the routed database, cell by cell, with the registers' Q nets as its inputs. The cone is a comparator of 39
+cells, since synthesis compares the count with bits 23:2 of the cycles left and folds bits 1:0 into the carry.
+It replaces the tie cell that held the D input at 0. The cells are placed into the free sites within 25 um of
+the flag register, with every other cell locked, and only the nets whose pins changed are routed again. The
+results are in the run record ``17_eco``.
+
+The testbench shows the new priority in the ``preload`` run of revision B. Two demand fills and two preload fills
+of bank 0 arrive on four cycles in a row while a core writes a cached word of that bank and another core reads it
+back. Each timing runs once in a long window, with the flag clear, and once in a window that has run out, with the
+flag set. At some timings the read is replayed only with the flag set, because the demand write waits in the
+queue while the preload fills are written. The read must never be faster with the flag set, and must be slower at
+one timing at least. Revision A fails that case, as the flag never rises there.
 
 Results
 =======

@@ -7,7 +7,9 @@ table. Flight software runs in fixed windows, one partition each, and every part
 locked way group. While a window runs, a preload engine fills the next partition's group from the
 table, and every client is held to its per-bank, per-partition slot budget. The block is one flat
 level, `slc`, on sky130 (sky130_fd_sc_hd) at 100 MHz, with a 128-bit AXI4 master to memory and a
-byte-wide register ring. The functional ECO (revision B, level `slc_eco`) is not started yet.
+byte-wide register ring. The functional ECO (revision B, level `slc_eco`) ranks preload fills above
+demand writes late in a window. It is a patch in `eco/` and a script on the routed revision A
+layout, described in the specification's section "Revision B".
 
 ![Routed layout of slc, run 09](runs/slc_routed.png)
 
@@ -76,7 +78,7 @@ Open, each with its figure in `signoff/pending`:
   unequal: it searches only registers that moved and takes the RTL's unknowns as free;
 - the project's idle-power and clock skew scripts, which are not written yet;
 - the scan shift check of the stitched netlist, written but not yet run on a routed layout;
-- revision B (the ECO) and its sign-off configuration.
+- sign-off of revision B (`signoff/slc_eco.toml`), which carries the misses of revision A.
 
 ## Use
 
@@ -96,6 +98,8 @@ netlist against the RTL. It ends with a line of passes and failures.
 | `make model` | the Murphi models of the protocol (outside CI; needs the Debian package rumur) |
 | `make picture` | pictures and density maps of the placed design |
 | `make equivalence` | the flow's newest netlist against the RTL |
+| `make eco` | revision B: the patched RTL and bench, their synthesis, and the ECO on the routed layout to GDS (`build/slc_eco/`) |
+| `make equivalence-eco` | revision B's routed netlist against its patched RTL |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs
 changes.
