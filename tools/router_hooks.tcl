@@ -29,8 +29,19 @@ proc wiring_faults {} {
   return [check_wiring]
 }
 
-# Detailed route after an ECO. The antenna cure is left out, because it would add cells or
-# reroute nets outside the change; the ECO checks the antennas of its own nets instead.
-proc route_change {drc_report} {
-  detailed_route -skip_antennas -output_drc $drc_report
+# Detailed route after an ECO. Every other net is held under dont_touch for the call, so that
+# the router's antenna cure, which would else add cells or reroute nets on all of revision A,
+# reaches only the nets of the change.
+proc route_change {changed drc_report} {
+  set own [dict create]
+  foreach net $changed { dict set own $net 1 }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $own $net] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  detailed_route -output_drc $drc_report
+  foreach net $held { $net setDoNotTouch 0 }
 }
