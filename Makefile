@@ -147,7 +147,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) check-floorplan check-route check-reset-x check-scan equivalence
 	$(MAKE) eco
 	signoff run signoff/slc_eco.toml --record
-	$(MAKE) equivalence-eco check-scan-eco
+	$(MAKE) check-route-eco check-scan-eco equivalence-eco
 
 # protocol models, run outside CI
 model:

@@ -12,6 +12,7 @@
     "build/slc_eco/rtl/slc_arbiter.sv",
     "build/slc_eco/rtl/slc_xbar.sv",
     "build/slc_eco/rtl/slc_bank.sv",
+    "build/slc_eco/rtl/slc_urgent_compare.sv",
     "build/slc_eco/rtl/slc_preload.sv",
     "build/slc_eco/rtl/slc_write_buffer.sv",
     "build/slc_eco/rtl/slc_axi_master.sv",

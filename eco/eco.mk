@@ -4,7 +4,7 @@
 ECO := build/slc_eco
 ECO_DESIGN_JSON := eco/design.json
 
-.PHONY: eco eco-sources eco-synth equivalence-eco check-scan-eco
+.PHONY: eco eco-sources eco-synth equivalence-eco check-scan-eco check-route-eco
 
 # patched copies of the RTL and the testbench
 $(ECO)/rtl.stamp: eco/rtl.patch $(wildcard rtl/*.sv)
@@ -24,22 +24,30 @@ $(ECO)/tb.stamp: eco/tb.patch $(wildcard tb/*.sv)
 eco-sources: $(ECO)/rtl.stamp $(ECO)/tb.stamp
 
 # synthesis of the patched RTL, which equivalence and sign-off compare the ECO's netlist with
-$(ECO)/rtl_files.txt: $(ECO_DESIGN_JSON)
+$(ECO)/synth_files.txt: $(ECO_DESIGN_JSON)
 	@mkdir -p $(ECO)
 	python3 -c "import json; print('\n'.join(json.load(open('$<'))['files']))" > $@
 
-$(ECO)/synth.v: $(ECO)/rtl.stamp $(ECO)/rtl_files.txt tools/synth.tcl $(CONSTRAINTS)
+$(ECO)/synth.v: $(ECO)/rtl.stamp $(ECO)/synth_files.txt tools/synth.tcl $(CONSTRAINTS)
 	@mkdir -p $(ECO)/logs $(ECO)/reports
-	$(SYNTHESIS) $(TOP) $(ECO)/rtl_files.txt constraints/func.sdc $@ $(ECO)/reports/synth $(THREADS) > $(ECO)/logs/synth.log 2>&1 || (tail -20 $(ECO)/logs/synth.log; exit 1)
+	$(SYNTHESIS) $(TOP) $(ECO)/synth_files.txt constraints/func.sdc $@ $(ECO)/reports/synth $(THREADS) > $(ECO)/logs/synth.log 2>&1 || (tail -20 $(ECO)/logs/synth.log; exit 1)
 
 eco-synth: $(ECO)/synth.v
 
-# the change cone of the patched netlist, placed and routed into the frozen database
-$(ECO)/cone.txt: $(ECO)/synth.v flow/eco_cone.py
-	python3 flow/eco_cone.py $< 'u_preload.fill_urgent' > $@
+# The comparator is synthesized alone, to a budget of its own, and its cells are placed and
+# routed into the frozen database.
+$(ECO)/compare.v: $(ECO)/rtl.stamp eco/urgent_compare.sdc tools/synth.tcl
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	echo $(ECO)/rtl/slc_urgent_compare.sv > $(ECO)/compare_files.txt
+	$(SYNTHESIS) slc_urgent_compare $(ECO)/compare_files.txt eco/urgent_compare.sdc $@ $(ECO)/reports/compare 1 > $(ECO)/logs/compare.log 2>&1 || (tail -20 $(ECO)/logs/compare.log; exit 1)
+
+$(ECO)/cone.txt: $(ECO)/compare.v flow/eco_cone.py
+	python3 flow/eco_cone.py $< urgent > $@
 
 $(ECO)/final.odb: $(BUILD)/final.odb $(ECO)/cone.txt flow/eco.tcl $(FLOW_COMMON)
 	@mkdir -p $(ECO)/logs $(ECO)/reports
+	rm -rf $(ECO)/lef $(ECO)/lib
+	cp -r $(BUILD)/lef $(BUILD)/lib $(ECO)/
 	ECO_DIR=$(ECO) $(ROUTER) flow/eco.tcl > $(ECO)/logs/eco.log 2>&1 || (tail -20 $(ECO)/logs/eco.log; exit 1)
 	@grep -E '^eco_' $(ECO)/logs/eco.log
 
@@ -58,3 +66,8 @@ equivalence-eco: $(ECO)/final.odb
 # the ECO adds no flop, so the chains are those of revision A
 check-scan-eco: $(ECO)/final.odb
 	python3 scripts/check_scan_shift.py --netlist $(ECO)/final.v --chains $(BUILD)/reports/scan_chains.json
+
+# the routed change against the routing targets of revision A
+check-route-eco: $(ECO)/final.odb
+	BUILD_DIR=$(ECO) $(ROUTER) scripts/check_route.tcl > $(ECO)/logs/check_route.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN) |^check_route' $(ECO)/logs/check_route.log; exit $$status

@@ -1,6 +1,6 @@
 --- rtl/slc_preload.sv
 +++ rtl/slc_preload.sv
-@@ -283,14 +283,20 @@
+@@ -283,14 +283,22 @@
      end
    end
  
@@ -10,11 +10,13 @@
 +  // Preload fills rank above demand writes at the banks' write ports while this flag is set,
 +  // once four cycles for each remaining line reach the registered cycles left. A count of 0
 +  // sets it only at 0 cycles left, when no preload fill is pending, so that it changes nothing.
-+  logic [17:0] urgent_need;
-+  logic        urgent_next;
++  logic urgent_next;
 +
-+  assign urgent_need = {remaining, 2'b00};
-+  assign urgent_next = (24'(urgent_need) >= cycles_left);
++  slc_urgent_compare u_urgent_compare (
++    .remaining   (remaining),
++    .cycles_left (cycles_left),
++    .urgent      (urgent_next)
++  );
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -25,3 +27,16 @@
      end
    end
  
+--- /dev/null
++++ rtl/slc_urgent_compare.sv
+@@ -0,0 +1,10 @@
++// Urgency test of the preload engine: four cycles for each remaining line reach the cycles left
++module slc_urgent_compare (
++  input  logic [15:0] remaining,
++  input  logic [23:0] cycles_left,
++  output logic        urgent
++);
++
++  assign urgent = ({6'd0, remaining, 2'b00} >= cycles_left);
++
++endmodule

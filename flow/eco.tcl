@@ -8,23 +8,49 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# change cone from the patched netlist
+proc logic_cell_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller]} { incr count }
+  }
+  return $count
+}
+set cells_before [logic_cell_count $block]
+
+# comparator cells, synthesized from the patched RTL's comparator alone
 set cone_cells {}
 set cone_inputs {}
 set cone_file [open $eco_dir/cone.txt]
 while {[gets $cone_file line] >= 0} {
   switch -- [lindex $line 0] {
-    register { lassign $line kind register_name pin output_net }
-    input { lappend cone_inputs [lrange $line 1 end] }
+    output { set output_net [lindex $line 1] }
+    input { lappend cone_inputs [lindex $line 1] }
     cell { lappend cone_cells [lrange $line 1 end] }
     default { error "eco: cone line not understood: $line" }
   }
 }
 close $cone_file
 
-# flag register and the constant that drives it in revision A
-set flag [$block findInst $register_name]
-if {$flag eq "NULL"} { error "eco: no instance $register_name" }
+# The flag register and the registers behind the comparator's inputs are found by the names
+# that synthesis gives a register (the RTL name and a suffix after a dollar sign). The database
+# keeps the backslashes of the netlist's escaped bit indices.
+set flag NULL
+set register_of [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  set name [$inst getName]
+  if {[string match {u_preload.fill_urgent$*} $name]} {
+    set flag $inst
+  } elseif {[regexp {^u_preload\.remaining\\\[(\d+)\\\]\$} $name -> bit]} {
+    dict set register_of "remaining\[$bit\]" $inst
+  } elseif {[regexp {^u_part\.cycles_left\\\[(\d+)\\\]\$} $name -> bit]} {
+    dict set register_of "cycles_left\[$bit\]" $inst
+  }
+}
+if {$flag eq "NULL"} { error "eco: no register u_preload.fill_urgent" }
+set register_name [$flag getName]
+
+# the tie cell that holds the flag's D input at 0 in revision A
 set flag_d [$flag findITerm D]
 set constant_net [$flag_d getNet]
 set constant_cells {}
@@ -38,22 +64,20 @@ foreach iterm [$constant_net getITerms] {
   }
 }
 
-# nets that enter the cone: the Q nets of the registers named in the netlist
+# comparator inputs: the Q nets of the count and cycles-left registers
 set net_of [dict create]
 foreach input $cone_inputs {
-  lassign $input net_name register pin
-  set inst [$block findInst $register]
-  if {$inst eq "NULL"} { error "eco: no register $register in the database" }
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} { error "eco: $register/$pin drives no net" }
-  dict set net_of $net_name $net
+  if {![dict exists $register_of $input]} { error "eco: no register for the comparator input $input" }
+  set net [[[dict get $register_of $input] findITerm Q] getNet]
+  if {$net eq "NULL"} { error "eco: the register of $input drives no net" }
+  dict set net_of $input $net
 }
 
 # Fillers are taken out around the flag register only, so that every other cell keeps its place.
 set flag_box [$flag getBBox]
 set flag_x [expr {([$flag_box xMin] + [$flag_box xMax]) / 2}]
 set flag_y [expr {([$flag_box yMin] + [$flag_box yMax]) / 2}]
-set reach [expr {int(25 * $dbu)}]
+set reach [expr {int(50 * $dbu)}]
 set fillers_removed 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isFiller]} continue
@@ -102,7 +126,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement -max_displacement 40
+detailed_placement -max_displacement 60
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
@@ -123,7 +147,7 @@ report_tns >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 
-route_change $eco_dir/reports/eco_route_drc.rpt
+route_change $touched $eco_dir/reports/eco_route_drc.rpt
 set markers [mend_route_markers]
 
 set antenna_report $eco_dir/reports/eco_antennas.txt
@@ -145,6 +169,7 @@ write_def $eco_dir/final.def
 write_verilog $eco_dir/final.v
 
 puts "eco_cells_added [llength $new_cells]"
+puts "eco_cells_added_in_all [expr {[logic_cell_count $block] - $cells_before + [llength $constant_cells]}]"
 puts "eco_constant_cells_removed [llength $constant_cells]"
 puts "eco_fillers_removed $fillers_removed"
 puts "eco_nets_rerouted [llength $touched]"
@@ -154,6 +179,7 @@ puts "eco_antenna_violations_on_changed_nets $eco_antennas"
 # closing timing on the routed change, as the final stage of revision A reads it
 set report $eco_dir/reports/final.txt
 set wiring [wiring_faults]
+drt::check_drc -output_file $eco_dir/reports/final_drc.rpt
 set antennas [check_antennas -report_file $eco_dir/reports/final_antennas.rpt]
 set parasitics extracted
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {

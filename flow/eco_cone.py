@@ -1,20 +1,18 @@
 #!/usr/bin/env python3
-"""Fan-in cone of one register's D input in a flat synthesized netlist, for the ECO script.
+"""Cells of a small synthesized module as a list for the ECO script.
 
-Usage: eco_cone.py NETLIST REGISTER > cone.txt
+Usage: eco_cone.py NETLIST OUTPUT > cone.txt
 
-The cone ends at register and macro outputs and at top-level inputs. Each line of the output is
-one of these:
-  register NAME D NET     the register whose input the cone drives, and its net in the netlist
-  input NET INSTANCE PIN  a net that enters the cone, with the register or macro pin that drives it
-  port NET                a net that enters the cone from a top-level input
-  cell NAME MASTER PIN=NET ...  a gate of the cone
+The netlist holds one module, whose output OUTPUT is driven by gates from its inputs. Each
+line of the list is one of these:
+  output NET              the net of the output port
+  input NET               the net of an input port bit that the gates read
+  cell NAME MASTER PIN=NET ...
 """
 import re
 import sys
 
-OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "LO", "HI", "GCLK", "COUT", "SUM"}
-SEQUENTIAL = re.compile(r"__(s?df|s?dl|edf|sedf|dfbb|dlx|dlrt|dlclkp|sdlclkp)")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "LO", "HI", "COUT", "SUM"}
 
 
 def plain(name):
@@ -22,78 +20,50 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
-def read_netlist(path):
-    text = open(path).read()
-    header = re.search(r"\bmodule\s+\S+\s*\((.*?)\);", text, re.S)
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    text = open(sys.argv[1]).read()
+    if len(re.findall(r"^\s*module\s", text, re.M)) != 1:
+        sys.exit("eco_cone: the netlist must hold exactly one module")
+    if re.search(r"^\s*assign\s", text, re.M):
+        sys.exit("eco_cone: assign statements are not handled")
+
     inputs = set()
-    for match in re.finditer(r"^\s*input\s+(\[\d+:\d+\]\s*)?([^;]+);", text, re.M):
+    for match in re.finditer(r"^\s*input\s+(?:wire\s+)?(\[\d+:\d+\]\s*)?([^;]+);", text, re.M):
         for port in match.group(2).split(","):
             port = plain(port)
             if match.group(1):
                 high, low = map(int, re.findall(r"\d+", match.group(1)))
-                for bit in range(min(high, low), max(high, low) + 1):
-                    inputs.add(f"{port}[{bit}]")
+                inputs.update(f"{port}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
             else:
                 inputs.add(port)
-    if header is None:
-        sys.exit("eco_cone: no module header in " + path)
 
-    cells = {}
+    cells = []
+    driven = set()
+    read = set()
     instance = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.M | re.S)
     connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
     for match in instance.finditer(text):
         master, name, body = match.group(1), plain(match.group(2)), match.group(3)
         pins = {pin: plain(net) for pin, net in connection.findall(body)}
-        cells[name] = (master, pins)
-    return inputs, cells
-
-
-def main():
-    if len(sys.argv) != 3:
-        sys.exit(__doc__)
-    inputs, cells = read_netlist(sys.argv[1])
-
-    driver = {}
-    for name, (master, pins) in cells.items():
+        if re.search(r"__(s?df|s?dl|edf|sedf)", master):
+            sys.exit(f"eco_cone: {name} is a register, and the ECO adds none")
         for pin, net in pins.items():
-            if pin in OUTPUT_PINS or (master.startswith("sky130_sram") and pin.startswith("dout")):
-                driver[net] = (name, pin)
+            (driven if pin in OUTPUT_PINS else read).add(net)
+        cells.append((name, master, pins))
 
-    registers = [name for name in cells if name.startswith(sys.argv[2]) and SEQUENTIAL.search(cells[name][0])]
-    if len(registers) != 1:
-        sys.exit(f"eco_cone: {len(registers)} registers named {sys.argv[2]}*")
-    register = registers[0]
-    start = cells[register][1]["D"]
-    print(f"register {register} D {start}")
+    output = sys.argv[2]
+    if output not in driven:
+        sys.exit(f"eco_cone: no gate drives {output}")
+    undriven = read - driven - inputs
+    if undriven:
+        sys.exit("eco_cone: nets read but not driven: " + " ".join(sorted(undriven)))
 
-    seen = set()
-    cone = []
-    boundary = []
-    stack = [start]
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        if net in inputs:
-            print(f"port {net}")
-            continue
-        if net not in driver:
-            sys.exit(f"eco_cone: net {net} has no driver (a constant in the cone is not handled)")
-        name, pin = driver[net]
-        master, pins = cells[name]
-        if SEQUENTIAL.search(master) or master.startswith("sky130_sram"):
-            boundary.append(f"input {net} {name} {pin}")
-            continue
-        cone.append(name)
-        for input_pin, input_net in pins.items():
-            if input_pin not in OUTPUT_PINS:
-                stack.append(input_net)
-
-    for line in sorted(boundary):
-        print(line)
-    for name in cone:
-        master, pins = cells[name]
+    print(f"output {output}")
+    for net in sorted(read & inputs):
+        print(f"input {net}")
+    for name, master, pins in cells:
         print(f"cell {name} {master} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())))
 
 
