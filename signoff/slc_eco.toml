@@ -1,8 +1,11 @@
 include = "signoff/slc_eco.limits.toml"
-design = "eco/design.json"
+design = "$design"
 patience = 4
 
+# The bench case of revision B fails on revision A's RTL:
+# -D design=tests/cases/eco_bench_revision_a.json
 [vars]
+design = "eco/design.json"
 layout = "build/slc_eco"
 frozen = "build/slc"
 
