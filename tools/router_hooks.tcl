@@ -29,10 +29,10 @@ proc wiring_faults {} {
   return [check_wiring]
 }
 
-# Detailed route after an ECO. Every other net is held under dont_touch for the call, so that
-# the router's antenna cure, which would else add cells or reroute nets on all of revision A,
-# reaches only the nets of the change.
-proc route_change {changed drc_report} {
+# An ECO's router steps hold every other net under dont_touch, so that the antenna cure of the
+# detailed route and the antenna repair, which would else add cells or reroute nets on all of
+# revision A, reach only the nets of the change.
+proc hold_other_nets {changed} {
   set own [dict create]
   foreach net $changed { dict set own $net 1 }
   set held {}
@@ -42,6 +42,21 @@ proc route_change {changed drc_report} {
       lappend held $net
     }
   }
-  detailed_route -output_drc $drc_report
+  return $held
+}
+
+proc release_nets {held} {
   foreach net $held { $net setDoNotTouch 0 }
+}
+
+proc route_change {changed drc_report} {
+  set held [hold_other_nets $changed]
+  detailed_route -output_drc $drc_report
+  release_nets $held
+}
+
+proc repair_change_antennas {changed diode_cell margin} {
+  set held [hold_other_nets $changed]
+  repair_antennas $diode_cell -diode_only -ratio_margin $margin
+  release_nets $held
 }
