@@ -148,17 +148,27 @@ report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 
 route_change $touched $eco_dir/reports/eco_route_drc.rpt
-set markers [mend_route_markers]
 
-set antenna_report $eco_dir/reports/eco_antennas.txt
-set antenna_out [open $antenna_report w]
-set eco_antennas 0
-foreach net $touched {
-  set violations [check_antennas -net [$net getName]]
-  puts $antenna_out "[$net getName] $violations"
-  incr eco_antennas $violations
+# antennas of the change's own nets: diodes where the route left a violation, then the
+# router once more
+proc change_antennas {nets report} {
+  set out [open $report w]
+  set total 0
+  foreach net $nets {
+    set violations [check_antennas -net [$net getName]]
+    puts $out "[$net getName] $violations"
+    incr total $violations
+  }
+  close $out
+  return $total
 }
-close $antenna_out
+set eco_antennas_routed [change_antennas $touched $eco_dir/reports/eco_antennas_routed.txt]
+if {$eco_antennas_routed > 0} {
+  repair_change_antennas $touched $diode_cell $antenna_margin
+  route_change $touched $eco_dir/reports/eco_route_drc.rpt
+}
+set eco_antennas [change_antennas $touched $eco_dir/reports/eco_antennas.txt]
+set markers [mend_route_markers]
 
 filler_placement -prefix eco_filler_ $fill_cells
 global_connect
@@ -174,7 +184,7 @@ puts "eco_constant_cells_removed [llength $constant_cells]"
 puts "eco_fillers_removed $fillers_removed"
 puts "eco_nets_rerouted [llength $touched]"
 puts "eco_route_markers $markers"
-puts "eco_antenna_violations_on_changed_nets $eco_antennas"
+puts "eco_antenna_violations_on_changed_nets $eco_antennas_routed after the route, $eco_antennas after the diodes"
 
 # closing timing on the routed change, as the final stage of revision A reads it
 set report $eco_dir/reports/final.txt
