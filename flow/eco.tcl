@@ -65,26 +65,36 @@ foreach iterm [$constant_net getITerms] {
 }
 
 # comparator inputs: the Q nets of the count and cycles-left registers
-set net_of [dict create]
+set q_nets {}
 foreach input $cone_inputs {
   if {![dict exists $register_of $input]} { error "eco: no register for the comparator input $input" }
   set net [[[dict get $register_of $input] findITerm Q] getNet]
   if {$net eq "NULL"} { error "eco: the register of $input drives no net" }
-  dict set net_of $input $net
+  lappend q_nets $net
 }
 
-# Fillers are taken out around the flag register only, so that every other cell keeps its place.
-set flag_box [$flag getBBox]
-set flag_x [expr {([$flag_box xMin] + [$flag_box xMax]) / 2}]
-set flag_y [expr {([$flag_box yMin] + [$flag_box yMax]) / 2}]
-set reach [expr {int(50 * $dbu)}]
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Fillers are taken out within 50 um of the flag register, for the comparator, and within 15 um
+# of each input register, for its buffer, so that every other cell keeps its place.
+set clearings [list [concat [center $flag] [expr {int(50 * $dbu)}]]]
+foreach input $cone_inputs {
+  lappend clearings [concat [center [dict get $register_of $input]] [expr {int(15 * $dbu)}]]
+}
 set fillers_removed 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isFiller]} continue
   set box [$inst getBBox]
-  if {abs([$box xMin] - $flag_x) < $reach && abs([$box yMin] - $flag_y) < $reach} {
-    odb::dbInst_destroy $inst
-    incr fillers_removed
+  foreach clearing $clearings {
+    lassign $clearing x y reach
+    if {abs([$box xMin] - $x) < $reach && abs([$box yMin] - $y) < $reach} {
+      odb::dbInst_destroy $inst
+      incr fillers_removed
+      break
+    }
   }
 }
 
@@ -95,10 +105,28 @@ $flag_d disconnect
 foreach inst $constant_cells { odb::dbInst_destroy $inst }
 odb::dbNet_destroy $constant_net
 set flag_net [odb::dbNet_create $block eco_fill_urgent_next]
-dict set net_of $output_net $flag_net
 $flag_d connect $flag_net
 
+# Each input reaches the comparator through a buffer beside its register. The cycles-left
+# register lies up to 400 um from the flag register, and its Q pins could not drive that wire
+# within the slew and load limits.
 set new_cells {}
+set net_of [dict create $output_net $flag_net]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set count 0
+foreach input $cone_inputs q_net $q_nets {
+  set buffer [odb::dbInst_create $block $buffer_master eco_urgent_input_$count]
+  set buffered [odb::dbNet_create $block eco_urgent_input_net_$count]
+  incr count
+  [$buffer findITerm A] connect $q_net
+  [$buffer findITerm X] connect $buffered
+  dict set net_of $input $buffered
+  $buffer setLocation {*}[center [dict get $register_of $input]]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+}
+
+lassign [center $flag] flag_x flag_y
 set count 0
 foreach cell $cone_cells {
   set master [[ord::get_db] findMaster [lindex $cell 1]]
@@ -131,7 +159,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 # Wires of the nets that gained pins are routed again.
-set touched [dict values $net_of]
+set touched [concat $q_nets [dict values $net_of]]
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
