@@ -73,6 +73,17 @@ foreach input $cone_inputs {
   lappend q_nets $net
 }
 
+proc antenna_nets {report} {
+  check_antennas -report_file $report
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> name]} { lappend names $name }
+  }
+  close $file
+  return $names
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -97,6 +108,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# nets that break an antenna rule in revision A already
+set start_antennas [antenna_nets $eco_dir/reports/start_antennas.rpt]
 
 global_route -start_incremental
 
@@ -177,25 +191,24 @@ report_worst_slack -min >> $report
 
 route_change $touched $eco_dir/reports/eco_route_drc.rpt
 
-# antennas of the change's own nets: diodes where the route left a violation, then the
-# router once more
-proc change_antennas {nets report} {
-  set out [open $report w]
-  set total 0
-  foreach net $nets {
-    set violations [check_antennas -net [$net getName]]
-    puts $out "[$net getName] $violations"
-    incr total $violations
+# Antennas: the nets of the change, and any other net whose wires the router moved, that break
+# a rule which they kept in revision A get diodes and are routed once more, in up to three rounds.
+set antenna_rounds_run 0
+for {set round 0} {$round < 3} {incr round} {
+  set new_violations {}
+  foreach name [antenna_nets $eco_dir/reports/eco_antennas.rpt] {
+    if {$name in $start_antennas} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name of the antenna report" }
+    lappend new_violations $net
   }
-  close $out
-  return $total
+  if {$round == 0} { set eco_antennas_routed [llength $new_violations] }
+  if {[llength $new_violations] == 0} break
+  repair_change_antennas $new_violations $diode_cell $antenna_margin
+  route_change [concat $touched $new_violations] $eco_dir/reports/eco_route_drc.rpt
+  incr antenna_rounds_run
 }
-set eco_antennas_routed [change_antennas $touched $eco_dir/reports/eco_antennas_routed.txt]
-if {$eco_antennas_routed > 0} {
-  repair_change_antennas $touched $diode_cell $antenna_margin
-  route_change $touched $eco_dir/reports/eco_route_drc.rpt
-}
-set eco_antennas [change_antennas $touched $eco_dir/reports/eco_antennas.txt]
+set eco_antennas [llength $new_violations]
 set markers [mend_route_markers]
 
 filler_placement -prefix eco_filler_ $fill_cells
@@ -212,7 +225,7 @@ puts "eco_constant_cells_removed [llength $constant_cells]"
 puts "eco_fillers_removed $fillers_removed"
 puts "eco_nets_rerouted [llength $touched]"
 puts "eco_route_markers $markers"
-puts "eco_antenna_violations_on_changed_nets $eco_antennas_routed after the route, $eco_antennas after the diodes"
+puts "eco_new_antenna_nets $eco_antennas_routed after the route, $eco_antennas after $antenna_rounds_run rounds of diodes"
 
 # closing timing on the routed change, as the final stage of revision A reads it
 set report $eco_dir/reports/final.txt
