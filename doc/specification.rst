@@ -863,12 +863,15 @@ existing clock leaves and scan chains. The ECO is a script on the routed ``slc``
 testbench changes as patches in ``eco/``, and ``slc_eco`` is signed off at the same limits as ``slc``. It waits for
 the system integrator's approval, because it can delay the running partition's late writes, so both revisions ship.
 
-The patched RTL is synthesized whole, and the fan-in cone of the flag's D input is copied from that netlist into
-the routed database, cell by cell, with the registers' Q nets as its inputs. The cone is a comparator of 39
-cells, since synthesis compares the count with bits 23:2 of the cycles left and folds bits 1:0 into the carry.
-It replaces the tie cell that held the D input at 0. The cells are placed into the free sites within 25 um of
-the flag register, with every other cell locked, and only the nets whose pins changed are routed again. The
-results are in the run record ``17_eco``.
+The patched RTL puts the comparator into a module of its own, ``slc_urgent_compare``. The patched RTL is
+synthesized whole for equivalence and sign-off, and the comparator is also synthesized alone, to a budget that
+leaves its gates 1.4 ns, which gives 50 cells in six levels of logic. The ECO copies those cells into the routed
+database and drives the flag's D input from them in place of the tie cell. Each of the 40 inputs comes through a
+buffer beside its register, because the cycles-left register lies up to 400 um from the flag register and its Q
+pins could not drive that wire within the slew and load limits. The comparator is placed into the free sites
+within 50 um of the flag register and each buffer within reach of its register, with every other cell locked, and
+only the nets whose pins changed are routed again. Nets of the change, or beside it, that the route leaves over an
+antenna ratio which they kept in revision A get diodes. The results are in the run record ``17_eco``.
 
 The testbench shows the new priority in the ``preload`` run of revision B. Two demand fills and two preload fills
 of bank 0 arrive on four cycles in a row while a core writes a cached word of that bank and another core reads it

@@ -104,8 +104,9 @@ names = ["axi_bid", "axi_rid[3]", "axi_rlast",
          "dma_req_addr[0]", "dma_req_addr[1]"]
 reason = "writes use one ID and answer in order, so BID carries nothing; every read is one beat with IDs below 8, so RLAST and RID[3] carry nothing; core and DMA addresses are word and line aligned"
 
-# The ECO starts from the routed revision A layout. Its comparator cells go into the free
-# sites beside the flag register, and every other cell stays where it was.
+# The ECO starts from the routed revision A layout. Its comparator goes into the free sites
+# beside the flag register and its input buffers beside their registers, and every other cell
+# stays where it was.
 [frozen]
 start = "$frozen/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
