@@ -140,10 +140,19 @@ foreach input $cone_inputs q_net $q_nets {
   lappend new_cells $buffer
 }
 
+# Each comparator cell takes the kit's next drive strength where there is one. The cells spread
+# over up to 50 um, and two of the weakest missed the slew limit by 26 ps at sign-off.
+proc stronger {name} {
+  if {![regexp {^(.*)_(\d+)$} $name -> base drive]} { return $name }
+  set next [expr {$drive == 0 ? 1 : 2 * $drive}]
+  if {[[ord::get_db] findMaster ${base}_$next] eq "NULL"} { return $name }
+  return ${base}_$next
+}
+
 lassign [center $flag] flag_x flag_y
 set count 0
 foreach cell $cone_cells {
-  set master [[ord::get_db] findMaster [lindex $cell 1]]
+  set master [[ord::get_db] findMaster [stronger [lindex $cell 1]]]
   if {$master eq "NULL"} { error "eco: no master [lindex $cell 1]" }
   set inst [odb::dbInst_create $block $master eco_urgent_$count]
   incr count
