@@ -26,3 +26,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 12_port_buffers_trial,repair,-0.50,-6.87,,,,,
 12_port_buffers_trial,global_route,-3.06,-1893.53,0.03,2544,,,repair_design found 118 slew and 12 capacitance misses after the antenna repair and added 622 buffers; not kept
 13_route_again,final,-0.92,-112.06,0.05,,1,,second detailed route after the repair rounds leaves one met2 short at the table's north-west corner; sign-off timing and layout subset on this layout: setup -1.39 ns at a clock gate enable, hold met, 60 slew pins, 89 ports without a buffer, one antenna net
+17_eco_revision_a,final,-1.39,-150.60,0.05,,119,,revision A built by make finish from commit 18b6d50 as the ECO's start; 130 router markers; global-route parasitics (shorts)
+17_eco_revision_a_signoff,signoff part,-1.65,-205.1,0.05,,,,sign-off slack of that layout (rev_a_slack): 737 endpoints
+17_eco_first_cone,global_route,-1.80,-372.65,0.02,,,,revision B: the flag's cone of 39 cells from the whole synthesis; the new path -0.70 ns
+17_eco_alone,final,-1.39,-150.70,0.05,,78,,revision B: comparator synthesized alone (50 cells) and 2 diodes; new path +4.27 ns; sign-off: 3 load and 45 slew misses on the change's long inputs
+17_eco_buffers,final,-1.39,-151.03,0.05,,88,,revision B: 40 input buffers; 9 diodes on the change and its neighbours; sign-off: 4 slew misses inside the comparator; 149 routing markers none on the change
+17_eco,final,-1.39,-150.70,0.05,,101,,revision B kept: comparator at the next drive strength; 96 cells added (6 diodes) and 1 removed; new path +5.14 ns; 34 antenna nets as revision A
+17_eco_signoff,signoff part,-1.65,-208.3,0.05,,,,sign-off eco_final2 on the kept layout: design bench equiv frozen goals pass; 750 endpoints; no slew or load miss on the change
