@@ -106,8 +106,9 @@ changes.
 
 ## Tools
 
-Sign-off is the installed `signoff` command, configured in `signoff/slc.toml` with the locked
-limits in `signoff/slc.limits.toml` and `signoff/slc_eco.limits.toml`. Synthesis, place and route,
+Sign-off is the installed `signoff` command, configured in `signoff/slc.toml` and, for revision
+B, `signoff/slc_eco.toml`, with the locked limits in `signoff/slc.limits.toml` and
+`signoff/slc_eco.limits.toml`. Synthesis, place and route,
 simulation and equivalence run on the team's tools, which `tools/README.rst` names with their
 versions and steps. Pictures and the GDS merge use OpenROAD and KLayout, the testbench also runs
 in Verilator, and the protocol models need Rumur. The process kit is sky130A with
