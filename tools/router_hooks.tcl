@@ -39,3 +39,35 @@ proc extract_despite_faults {rules} {
   extract_parasitics -ext_model_file $rules -allow_connection_faults
   return "extracted with [file tail $rules] despite faults of the layout ($message)"
 }
+
+# An ECO's router steps hold every other net under dont_touch, so that the antenna cure of the
+# detailed route and the antenna repair, which would else add cells or reroute nets on all of
+# revision A, reach only the nets of the change.
+proc hold_other_nets {changed} {
+  set own [dict create]
+  foreach net $changed { dict set own $net 1 }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $own $net] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+proc release_nets {held} {
+  foreach net $held { $net setDoNotTouch 0 }
+}
+
+proc route_change {changed drc_report} {
+  set held [hold_other_nets $changed]
+  detailed_route -output_drc $drc_report
+  release_nets $held
+}
+
+proc repair_change_antennas {changed diode_cell margin} {
+  set held [hold_other_nets $changed]
+  repair_antennas $diode_cell -diode_only -ratio_margin $margin
+  release_nets $held
+}

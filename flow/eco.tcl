@@ -1,0 +1,262 @@
+# Revision B on the routed revision A database: the urgency comparator in front of fill_urgent
+source flow/open.tcl
+set eco_dir $::env(ECO_DIR)
+open_stage final
+read_constraints 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc logic_cell_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller]} { incr count }
+  }
+  return $count
+}
+set cells_before [logic_cell_count $block]
+
+# comparator cells, synthesized from the patched RTL's comparator alone
+set cone_cells {}
+set cone_inputs {}
+set cone_file [open $eco_dir/cone.txt]
+while {[gets $cone_file line] >= 0} {
+  switch -- [lindex $line 0] {
+    output { set output_net [lindex $line 1] }
+    input { lappend cone_inputs [lindex $line 1] }
+    cell { lappend cone_cells [lrange $line 1 end] }
+    default { error "eco: cone line not understood: $line" }
+  }
+}
+close $cone_file
+
+# The flag register and the registers behind the comparator's inputs are found by the names
+# that synthesis gives a register (the RTL name and a suffix after a dollar sign). The database
+# keeps the backslashes of the netlist's escaped bit indices.
+set flag NULL
+set register_of [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  set name [$inst getName]
+  if {[string match {u_preload.fill_urgent$*} $name]} {
+    set flag $inst
+  } elseif {[regexp {^u_preload\.remaining\\\[(\d+)\\\]\$} $name -> bit]} {
+    dict set register_of "remaining\[$bit\]" $inst
+  } elseif {[regexp {^u_part\.cycles_left\\\[(\d+)\\\]\$} $name -> bit]} {
+    dict set register_of "cycles_left\[$bit\]" $inst
+  }
+}
+if {$flag eq "NULL"} { error "eco: no register u_preload.fill_urgent" }
+set register_name [$flag getName]
+
+# the tie cell that holds the flag's D input at 0 in revision A
+set flag_d [$flag findITerm D]
+set constant_net [$flag_d getNet]
+set constant_cells {}
+foreach iterm [$constant_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst ne $flag} {
+    if {![string match *__conb_* [[$inst getMaster] getName]] || [llength [$constant_net getITerms]] != 2} {
+      error "eco: the D input of $register_name is not driven by a tie cell of its own"
+    }
+    lappend constant_cells $inst
+  }
+}
+
+# comparator inputs: the Q nets of the count and cycles-left registers
+set q_nets {}
+foreach input $cone_inputs {
+  if {![dict exists $register_of $input]} { error "eco: no register for the comparator input $input" }
+  set net [[[dict get $register_of $input] findITerm Q] getNet]
+  if {$net eq "NULL"} { error "eco: the register of $input drives no net" }
+  lappend q_nets $net
+}
+
+proc antenna_nets {report} {
+  check_antennas -report_file $report
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> name]} { lappend names $name }
+  }
+  close $file
+  return $names
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Fillers are taken out within 50 um of the flag register, for the comparator, and within 15 um
+# of each input register, for its buffer, so that every other cell keeps its place.
+set clearings [list [concat [center $flag] [expr {int(50 * $dbu)}]]]
+foreach input $cone_inputs {
+  lappend clearings [concat [center [dict get $register_of $input]] [expr {int(15 * $dbu)}]]
+}
+set fillers_removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} continue
+  set box [$inst getBBox]
+  foreach clearing $clearings {
+    lassign $clearing x y reach
+    if {abs([$box xMin] - $x) < $reach && abs([$box yMin] - $y) < $reach} {
+      odb::dbInst_destroy $inst
+      incr fillers_removed
+      break
+    }
+  }
+}
+
+# nets that break an antenna rule in revision A already
+set start_antennas [antenna_nets $eco_dir/reports/start_antennas.rpt]
+
+global_route -start_incremental
+
+# comparator cells and their nets
+$flag_d disconnect
+foreach inst $constant_cells { odb::dbInst_destroy $inst }
+odb::dbNet_destroy $constant_net
+set flag_net [odb::dbNet_create $block eco_fill_urgent_next]
+$flag_d connect $flag_net
+
+# Each input reaches the comparator through a buffer beside its register. The cycles-left
+# register lies up to 400 um from the flag register, and its Q pins could not drive that wire
+# within the slew and load limits.
+set new_cells {}
+set net_of [dict create $output_net $flag_net]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set count 0
+foreach input $cone_inputs q_net $q_nets {
+  set buffer [odb::dbInst_create $block $buffer_master eco_urgent_input_$count]
+  set buffered [odb::dbNet_create $block eco_urgent_input_net_$count]
+  incr count
+  [$buffer findITerm A] connect $q_net
+  [$buffer findITerm X] connect $buffered
+  dict set net_of $input $buffered
+  $buffer setLocation {*}[center [dict get $register_of $input]]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+}
+
+# Each comparator cell takes the kit's next drive strength where there is one. The cells spread
+# over up to 50 um, and two of the weakest missed the slew limit by 26 ps at sign-off.
+proc stronger {name} {
+  if {![regexp {^(.*)_(\d+)$} $name -> base drive]} { return $name }
+  set next [expr {$drive == 0 ? 1 : 2 * $drive}]
+  if {[[ord::get_db] findMaster ${base}_$next] eq "NULL"} { return $name }
+  return ${base}_$next
+}
+
+lassign [center $flag] flag_x flag_y
+set count 0
+foreach cell $cone_cells {
+  set master [[ord::get_db] findMaster [stronger [lindex $cell 1]]]
+  if {$master eq "NULL"} { error "eco: no master [lindex $cell 1]" }
+  set inst [odb::dbInst_create $block $master eco_urgent_$count]
+  incr count
+  foreach connection [lrange $cell 2 end] {
+    lassign [split $connection =] pin net_name
+    if {![dict exists $net_of $net_name]} {
+      dict set net_of $net_name [odb::dbNet_create $block eco_urgent_net_[dict size $net_of]]
+    }
+    [$inst findITerm $pin] connect [dict get $net_of $net_name]
+  }
+  $inst setLocation $flag_x $flag_y
+  $inst setPlacementStatus PLACED
+  lappend new_cells $inst
+}
+global_connect
+
+# Only the new cells move: every other placed cell is locked for the legalizer, then freed again.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement 60
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# Wires of the nets that gained pins are routed again.
+set touched [concat $q_nets [dict values $net_of]]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+set report $eco_dir/reports/eco_global_route_timing.txt
+report_checks -path_delay max -to [get_pins -of_objects [get_cells $register_name] -filter "direction == input"] > $report
+report_checks -path_delay min -to [get_pins -of_objects [get_cells $register_name] -filter "direction == input"] >> $report
+report_wns >> $report
+report_tns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+
+route_change $touched $eco_dir/reports/eco_route_drc.rpt
+
+# Antennas: the nets of the change, and any other net whose wires the router moved, that break
+# a rule which they kept in revision A get diodes and are routed once more, in up to three rounds.
+set antenna_rounds_run 0
+for {set round 0} {$round < 3} {incr round} {
+  set new_violations {}
+  foreach name [antenna_nets $eco_dir/reports/eco_antennas.rpt] {
+    if {$name in $start_antennas} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name of the antenna report" }
+    lappend new_violations $net
+  }
+  if {$round == 0} { set eco_antennas_routed [llength $new_violations] }
+  if {[llength $new_violations] == 0} break
+  repair_change_antennas $new_violations $diode_cell $antenna_margin
+  route_change [concat $touched $new_violations] $eco_dir/reports/eco_route_drc.rpt
+  incr antenna_rounds_run
+}
+set eco_antennas [llength $new_violations]
+set markers [mend_route_markers]
+
+filler_placement -prefix eco_filler_ $fill_cells
+global_connect
+check_placement
+
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+write_verilog $eco_dir/final.v
+
+puts "eco_cells_added [llength $new_cells]"
+puts "eco_cells_added_in_all [expr {[logic_cell_count $block] - $cells_before + [llength $constant_cells]}]"
+puts "eco_constant_cells_removed [llength $constant_cells]"
+puts "eco_fillers_removed $fillers_removed"
+puts "eco_nets_rerouted [llength $touched]"
+puts "eco_route_markers $markers"
+puts "eco_new_antenna_nets $eco_antennas_routed after the route, $eco_antennas after $antenna_rounds_run rounds of diodes"
+
+# closing timing on the routed change, as the final stage of revision A reads it
+set report $eco_dir/reports/final.txt
+set wiring [wiring_faults]
+drt::check_drc -output_file $eco_dir/reports/final_drc.rpt
+set antennas [check_antennas -report_file $eco_dir/reports/final_antennas.rpt]
+set parasitics extracted
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  set parasitics "global routes ($message)"
+  estimate_parasitics -global_routing
+}
+set out [open $report w]
+puts $out "wiring_faults $wiring"
+puts $out "antenna_violations $antennas"
+puts $out "parasitics $parasitics"
+close $out
+report_checks -path_delay max -to [get_pins -of_objects [get_cells $register_name] -filter "direction == input"] >> $report
+report_checks -path_delay max -group_path_count 5 >> $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_wns >> $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
+puts "eco_wiring_faults $wiring"
+puts "eco_antenna_violations $antennas"

@@ -7,7 +7,9 @@ table. Flight software runs in fixed windows, one partition each, and every part
 locked way group. While a window runs, a preload engine fills the next partition's group from the
 table, and every client is held to its per-bank, per-partition slot budget. The block is one flat
 level, `slc`, on sky130 (sky130_fd_sc_hd) at 100 MHz, with a 128-bit AXI4 master to memory and a
-byte-wide register ring. The functional ECO (revision B, level `slc_eco`) is not started yet.
+byte-wide register ring. The functional ECO (revision B, level `slc_eco`) ranks preload fills above
+demand writes late in a window. It is a patch in `eco/` and a script on the routed revision A
+layout, described in the specification's section "Revision B".
 
 ![Routed layout of slc, run 19](runs/slc_routed.png)
 
@@ -83,7 +85,8 @@ Open, each with its figure in `signoff/pending`:
 - with Verilator's random register start (`+verilator+rand+reset+2 +verilator+seed+4`) the bench
   stops on "ring_in_ready is 1 while ring_rst_n is asserted", on the RTL before and after run 16;
   the sign-off bench runs pass;
-- revision B (the ECO) and its sign-off configuration.
+- the whole sign-off of revision B (`signoff/slc_eco.toml`), which carries the misses of
+  revision A; its partial runs are in `runs/17_eco.rst`.
 
 ## Use
 
@@ -107,14 +110,17 @@ netlist against the RTL. It ends with a line of passes and failures.
 | `make check-idle-power` | idle standard-cell power against full load, from gate-level runs of the final netlist (limit 15%) |
 | `make check-clock-tree` | insertion delay and skew of each clock at the slow and fast corners (`build/slc/reports/clock_tree_*.txt`) |
 | `make handoff` | the hand-off views in `build/slc/handoff/`: GDS, LEF, netlist, SDC, and Liberty and SPEF at the slow and fast corners |
+| `make eco` | revision B: the patched RTL and bench, their synthesis, and the ECO on the routed layout to GDS (`build/slc_eco/`) |
+| `make equivalence-eco` | revision B's routed netlist against its patched RTL |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs
 changes.
 
 ## Tools
 
-Sign-off is the installed `signoff` command, configured in `signoff/slc.toml` with the locked
-limits in `signoff/slc.limits.toml` and `signoff/slc_eco.limits.toml`. Synthesis, place and route,
+Sign-off is the installed `signoff` command, configured in `signoff/slc.toml` and, for revision
+B, `signoff/slc_eco.toml`, with the locked limits in `signoff/slc.limits.toml` and
+`signoff/slc_eco.limits.toml`. Synthesis, place and route,
 simulation and equivalence run on the team's tools, which `tools/README.rst` names with their
 versions and steps. Pictures and the GDS merge use OpenROAD and KLayout, the testbench also runs
 in Verilator, and the protocol models need Rumur. The process kit is sky130A with
