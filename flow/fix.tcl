@@ -1,0 +1,258 @@
+# Fix stage on the routed design: port buffers, slew repair and antenna diodes, placed beside
+# their pins and routed incrementally
+source flow/open.tcl
+open_stage detail_route
+read_constraints 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffer sky130_fd_sc_hd__buf_4
+set fix_report $build_dir/reports/fix.txt
+set fix_facts {}
+
+# Buffers, inverters, delay cells, ties and diodes count as buffers at a port.
+proc is_buffer_master {name} {
+  regexp {__(buf|bufbuf|bufinv|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|inv|clkinv|clkinvlp|conb|diode)_[0-9]+$} $name
+}
+
+proc signal_iterms {net} {
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} { lappend iterms $iterm }
+  }
+  return $iterms
+}
+
+# Finds an instance by the name that OpenROAD's report prints, with or without its escapes.
+proc find_instance {name} {
+  global block
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} { return $inst }
+  }
+  error "no instance $name in the database"
+}
+
+# A point beside a pin: on a macro, just beyond its halo on the nearest edge, else the pin itself.
+proc beside_pin {iterm} {
+  global dbu macro_halo core
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set macro [$inst getBBox]
+    set gap [expr {round(($macro_halo + 2.0) * $dbu)}]
+    set edges [list \
+      [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $gap}] $y] \
+      [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $gap}] $y] \
+      [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $gap}]] \
+      [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  }
+  set x [expr {max([$core xMin], min($x, [$core xMax] - round(2 * $dbu)))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - round(3 * $dbu)))}]
+  return [list $x $y]
+}
+
+# Runs OpenROAD's checker on a DEF of the design and returns its violating pins as
+# {net instance pin}. The router's own check passes met4 side-area misses at the macro pins,
+# so its count serves only as a report. A report that can't be read stops the stage.
+proc open_antenna_check {round} {
+  global build_dir
+  set def_file $build_dir/fix_antennas.def
+  set report $build_dir/reports/fix_antennas_$round.rpt
+  set log $build_dir/logs/fix_antennas_$round.log
+  file delete -force $report $log
+  write_def $def_file
+  set ::env(ANTENNA_DEF) $def_file
+  set ::env(ANTENNA_REPORT) $report
+  if {[catch {exec openroad -no_init -exit flow/antenna_check.tcl >& $log} message]} {
+    error "antenna check did not run: $message (see $log)"
+  }
+  file delete $def_file
+
+  set text [read [set channel [open $log]]]
+  close $channel
+  if {![regexp {ANT-0002\] Found ([0-9]+) net violations} $text -> expected]} {
+    error "antenna check gave no count (see $log)"
+  }
+  if {$expected == 0} { return {} }
+  if {![file exists $report]} { error "antenna check wrote no report $report" }
+
+  set violations {}
+  set nets {}
+  set net ""
+  set pin ""
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      lappend nets $net
+    } elseif {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\(} $line -> inst pin]} {
+      set pin [list $net $inst $pin]
+    } elseif {[string match *(VIOLATED)* $line]} {
+      if {$pin eq ""} { error "violation without a pin in $report: $line" }
+      if {$pin ni $violations} { lappend violations $pin }
+    }
+  }
+  close $channel
+  if {[llength $nets] != $expected || ![llength $violations]} {
+    error "antenna report $report lists [llength $nets] nets and [llength $violations] pins, the check counted $expected nets"
+  }
+  return $violations
+}
+
+# Adds a diode beside each violating pin on that pin's net, and returns how many.
+proc add_diodes {violations round} {
+  global db block diode_cell
+  set master [$db findMaster $diode_cell]
+  set count 0
+  foreach violation $violations {
+    lassign $violation net_name inst_name pin_name
+    set iterm [[find_instance $inst_name] findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "no net at $inst_name/$pin_name" }
+    lassign [beside_pin $iterm] x y
+    set diode [odb::dbInst_create $block $master fix_diode_${round}_$count]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect [$iterm getNet]
+    puts "diode [$diode getName] on [[$iterm getNet] getName] beside $inst_name/$pin_name"
+    incr count
+  }
+  return $count
+}
+
+# Master of every instance, to find the new and resized ones after an edit.
+proc cell_snapshot {} {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] { dict set cells [$inst getName] [[$inst getMaster] getName] }
+  return $cells
+}
+
+# Legalizes the new and resized cells with every other cell locked, takes the wires off their
+# nets and updates the global routes. Returns the nets to be routed again.
+proc place_and_release {before} {
+  global block
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_connect
+
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  puts "released [llength $changed] cells and [dict size $nets] nets"
+  return [dict size $nets]
+}
+
+proc route_again {} {
+  global build_dir
+  detailed_route -bridge_antennas -output_drc $build_dir/reports/fix_route_drc.rpt
+  return [mend_route_markers]
+}
+
+# first look at the antennas, before the edits move wires
+set violations [open_antenna_check 0]
+dict set fix_facts antenna_pins_before [llength $violations]
+global_route -start_incremental
+set before [cell_snapshot]
+
+# Slew and load on extracted routes, with the kit's worst-case rules. Extraction comes ahead of
+# the port buffers, because it refuses nets that have lost their wires.
+puts "parasitics [extract_despite_faults $extraction_rules]"
+set repaired [cell_snapshot]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $repaired $name]} {
+    incr added
+  } elseif {[dict get $repaired $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+dict set fix_facts repair_buffers $added
+dict set fix_facts repair_resized $resized
+
+# ports that meet logic with no buffer between, clock ports aside
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+  set bare 0
+  foreach iterm [signal_iterms $net] {
+    set inward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {$inward && ![is_buffer_master [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {$bare} { lappend ports $bterm }
+}
+foreach bterm $ports {
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin] + round(2 * $dbu), min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - round(4 * $dbu)))}]
+  set y [expr {max([$core yMin] + round(2 * $dbu), min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - round(4 * $dbu)))}]
+  set name [$bterm getName]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $name]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name port_buffer -net_name port_net
+  puts "port buffer at $name"
+}
+dict set fix_facts port_buffers [llength $ports]
+
+# diodes at the pins that break the rule
+dict set fix_facts diodes_0 [add_diodes $violations 0]
+dict set fix_facts released_nets_0 [place_and_release $before]
+dict set fix_facts route_markers_0 [route_again]
+
+# one more round where the check still finds pins
+set violations [open_antenna_check 1]
+dict set fix_facts antenna_pins_1 [llength $violations]
+if {[llength $violations]} {
+  global_route -start_incremental
+  set before [cell_snapshot]
+  dict set fix_facts diodes_1 [add_diodes $violations 1]
+  dict set fix_facts released_nets_1 [place_and_release $before]
+  dict set fix_facts route_markers_1 [route_again]
+  set violations [open_antenna_check 2]
+  dict set fix_facts antenna_pins_2 [llength $violations]
+}
+
+# what is left
+dict set fix_facts antenna_pins_left [llength $violations]
+dict set fix_facts router_antenna_nets [check_antennas -report_file $build_dir/reports/fix_router_antennas.rpt]
+set out [open $fix_report w]
+dict for {key value} $fix_facts { puts $out "$key $value" }
+foreach violation $violations { puts $out "antenna_pin [join $violation { }]" }
+close $out
+puts [read [set channel [open $fix_report]]]
+close $channel
+
+save_stage fix
