@@ -39,3 +39,14 @@ proc extract_despite_faults {rules} {
   extract_parasitics -ext_model_file $rules -allow_connection_faults
   return "extracted with [file tail $rules] despite faults of the layout ($message)"
 }
+
+# Extraction that the timer and the repairs use in place of their estimates. Faults of the
+# layout only warn here.
+proc extract_for_repair {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
+
+# Holds nets to a range of layers in later routing; ways into pins may leave it.
+proc keep_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
