@@ -59,7 +59,7 @@ proc beside_pin {iterm} {
 }
 
 # Runs OpenROAD's checker on a DEF of the design and returns its violating pins as
-# {net instance pin}. The router's own check passes met4 side-area misses at the macro pins,
+# {net instance pin layer}. The router's own check passes met4 side-area misses at the macro pins,
 # so its count serves only as a report. A report that can't be read stops the stage.
 proc open_antenna_check {round} {
   global build_dir
@@ -87,15 +87,18 @@ proc open_antenna_check {round} {
   set nets {}
   set net ""
   set pin ""
+  set layer ""
   set channel [open $report]
   while {[gets $channel line] >= 0} {
     if {[regexp {^Net:\s+(\S+)} $line -> net]} {
       lappend nets $net
     } elseif {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\(} $line -> inst pin]} {
       set pin [list $net $inst $pin]
+    } elseif {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
     } elseif {[string match *(VIOLATED)* $line]} {
       if {$pin eq ""} { error "violation without a pin in $report: $line" }
-      if {$pin ni $violations} { lappend violations $pin }
+      set violation [concat $pin $layer]
+      if {$violation ni $violations} { lappend violations $violation }
     }
   }
   close $channel
@@ -105,24 +108,36 @@ proc open_antenna_check {round} {
   return $violations
 }
 
-# Adds a diode beside each violating pin on that pin's net, and returns how many.
+# Adds a diode beside each violating pin on that pin's net, and returns the nets to be routed
+# anew. A long met4 wire that ends on a macro's met4 pin carries no diffusion in OpenROAD's
+# check, and no diode beside it helped, so such nets are also held below met4 and routed anew.
+# The other nets keep their wires, and the router only adds the branch to the diode.
 proc add_diodes {violations round} {
   global db block diode_cell
   set master [$db findMaster $diode_cell]
   set count 0
+  set rerouted {}
   foreach violation $violations {
-    lassign $violation net_name inst_name pin_name
-    set iterm [[find_instance $inst_name] findITerm $pin_name]
+    lassign $violation net_name inst_name pin_name layer
+    set inst [find_instance $inst_name]
+    set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "no net at $inst_name/$pin_name" }
+    set net [$iterm getNet]
     lassign [beside_pin $iterm] x y
     set diode [odb::dbInst_create $block $master fix_diode_${round}_$count]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect [$iterm getNet]
-    puts "diode [$diode getName] on [[$iterm getNet] getName] beside $inst_name/$pin_name"
+    [$diode findITerm DIODE] connect $net
+    puts "diode [$diode getName] on [$net getName] beside $inst_name/$pin_name ($layer)"
     incr count
+    if {[[$inst getMaster] isBlock] && $layer eq "met4" && $net ni $rerouted} { lappend rerouted $net }
   }
-  return $count
+  if {[llength $rerouted]} {
+    keep_net_layers [lmap net $rerouted { $net getName }] met1-met3
+  }
+  dict incr ::fix_facts diodes $count
+  dict incr ::fix_facts nets_held_below_met4 [llength $rerouted]
+  return $rerouted
 }
 
 # Master of every instance, to find the new and resized ones after an edit.
@@ -133,10 +148,11 @@ proc cell_snapshot {} {
   return $cells
 }
 
-# Legalizes the new and resized cells with every other cell locked, takes the wires off their
-# nets and updates the global routes. Returns the nets to be routed again.
-proc place_and_release {before} {
-  global block
+# Legalizes the new and resized cells with every other cell locked, takes the wires off the
+# nets whose pins changed, apart from those that only gained a diode, and off the given nets,
+# then updates the global routes. Returns how many cells changed.
+proc place_and_release {before rerouted} {
+  global block diode_cell
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
@@ -153,7 +169,9 @@ proc place_and_release {before} {
   global_connect
 
   set nets {}
+  foreach net $rerouted { dict set nets [$net getName] $net }
   foreach inst $changed {
+    if {[[$inst getMaster] getName] eq $diode_cell} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
@@ -166,13 +184,43 @@ proc place_and_release {before} {
   }
   global_route -end_incremental
   puts "released [llength $changed] cells and [dict size $nets] nets"
-  return [dict size $nets]
+  dict incr ::fix_facts released_nets [dict size $nets]
+  return [llength $changed]
 }
 
+# Detailed route of what was released, and a second call where markers are left, since the
+# router goes on from its own wires and may close them.
 proc route_again {} {
   global build_dir
   detailed_route -bridge_antennas -output_drc $build_dir/reports/fix_route_drc.rpt
-  return [mend_route_markers]
+  set markers [mend_route_markers]
+  if {$markers > 0} {
+    detailed_route -bridge_antennas -output_drc $build_dir/reports/fix_route_drc.rpt
+    set markers [mend_route_markers]
+  }
+  return $markers
+}
+
+# Slew and load repair on extracted routes, with the kit's worst-case rules. Returns how many
+# cells it added or resized.
+proc repair_slew {} {
+  global block extraction_rules slew_margin cap_margin
+  extract_for_repair $extraction_rules
+  set before [cell_snapshot]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  dict incr ::fix_facts repair_buffers $added
+  dict incr ::fix_facts repair_resized $resized
+  return [expr {$added + $resized}]
 }
 
 # first look at the antennas, before the edits move wires
@@ -181,23 +229,8 @@ dict set fix_facts antenna_pins_before [llength $violations]
 global_route -start_incremental
 set before [cell_snapshot]
 
-# Slew and load on extracted routes, with the kit's worst-case rules. Extraction comes ahead of
-# the port buffers, because it refuses nets that have lost their wires.
-puts "parasitics [extract_despite_faults $extraction_rules]"
-set repaired [cell_snapshot]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $repaired $name]} {
-    incr added
-  } elseif {[dict get $repaired $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
-dict set fix_facts repair_buffers $added
-dict set fix_facts repair_resized $resized
+# Slew and load first: extraction refuses nets that have lost their wires.
+repair_slew
 
 # ports that meet logic with no buffer between, clock ports aside
 set clock_ports {}
@@ -227,26 +260,35 @@ foreach bterm $ports {
 }
 dict set fix_facts port_buffers [llength $ports]
 
-# diodes at the pins that break the rule
-dict set fix_facts diodes_0 [add_diodes $violations 0]
-dict set fix_facts released_nets_0 [place_and_release $before]
-dict set fix_facts route_markers_0 [route_again]
+# diodes at the pins that break the rule, then the first route
+set rerouted [add_diodes $violations 0]
+place_and_release $before $rerouted
+set markers [route_again]
 
-# one more round where the check still finds pins
-set violations [open_antenna_check 1]
-dict set fix_facts antenna_pins_1 [llength $violations]
-if {[llength $violations]} {
+# Further rounds while the antenna check or the slew repair still finds work, since each
+# route moves wires of nets that were sound.
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set violations [open_antenna_check $round]
+  puts "round $round: [llength $violations] antenna pins, $markers route markers"
   global_route -start_incremental
   set before [cell_snapshot]
-  dict set fix_facts diodes_1 [add_diodes $violations 1]
-  dict set fix_facts released_nets_1 [place_and_release $before]
-  dict set fix_facts route_markers_1 [route_again]
-  set violations [open_antenna_check 2]
-  dict set fix_facts antenna_pins_2 [llength $violations]
+  set repaired [repair_slew]
+  if {![llength $violations] && !$repaired} {
+    global_route -end_incremental
+    break
+  }
+  set rerouted [add_diodes $violations $round]
+  place_and_release $before $rerouted
+  set markers [route_again]
+}
+if {$round > $antenna_rounds} {
+  set violations [open_antenna_check $round]
 }
 
 # what is left
+dict set fix_facts rounds $round
 dict set fix_facts antenna_pins_left [llength $violations]
+dict set fix_facts route_markers_left $markers
 dict set fix_facts router_antenna_nets [check_antennas -report_file $build_dir/reports/fix_router_antennas.rpt]
 set out [open $fix_report w]
 dict for {key value} $fix_facts { puts $out "$key $value" }
