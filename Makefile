@@ -74,7 +74,7 @@ STAGE_cts := $(BUILD)/detail_place.odb
 STAGE_repair := $(BUILD)/cts.odb
 STAGE_global_route := $(BUILD)/repair.odb
 STAGE_detail_route := $(BUILD)/global_route.odb
-STAGE_fix := $(BUILD)/detail_route.odb flow/antenna_check.tcl
+STAGE_fix := $(BUILD)/detail_route.odb flow/antenna_check.tcl flow/antenna_report.tcl
 STAGE_fill := $(BUILD)/fix.odb
 STAGE_final := $(BUILD)/fill.odb
 

@@ -1,6 +1,7 @@
 # Fix stage on the routed design: port buffers, slew repair and antenna diodes, placed beside
 # their pins and routed incrementally
 source flow/open.tcl
+source flow/antenna_report.tcl
 open_stage detail_route
 read_constraints 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -58,9 +59,8 @@ proc beside_pin {iterm} {
   return [list $x $y]
 }
 
-# Runs OpenROAD's checker on a DEF of the design and returns its violating pins as
-# {net instance pin layer}. The router's own check passes met4 side-area misses at the macro pins,
-# so its count serves only as a report. A report that can't be read stops the stage.
+# Runs OpenROAD's checker on a DEF of the design and returns its violating pins. The router's
+# own check passes met4 side-area misses at the macro pins, so its count serves only as a report.
 proc open_antenna_check {round} {
   global build_dir
   set def_file $build_dir/fix_antennas.def
@@ -74,38 +74,7 @@ proc open_antenna_check {round} {
     error "antenna check did not run: $message (see $log)"
   }
   file delete $def_file
-
-  set text [read [set channel [open $log]]]
-  close $channel
-  if {![regexp {ANT-0002\] Found ([0-9]+) net violations} $text -> expected]} {
-    error "antenna check gave no count (see $log)"
-  }
-  if {$expected == 0} { return {} }
-  if {![file exists $report]} { error "antenna check wrote no report $report" }
-
-  set violations {}
-  set nets {}
-  set net ""
-  set pin ""
-  set layer ""
-  set channel [open $report]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
-      lappend nets $net
-    } elseif {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s+\(} $line -> inst pin]} {
-      set pin [list $net $inst $pin]
-    } elseif {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
-    } elseif {[string match *(VIOLATED)* $line]} {
-      if {$pin eq ""} { error "violation without a pin in $report: $line" }
-      set violation [concat $pin $layer]
-      if {$violation ni $violations} { lappend violations $violation }
-    }
-  }
-  close $channel
-  if {[llength $nets] != $expected || ![llength $violations]} {
-    error "antenna report $report lists [llength $nets] nets and [llength $violations] pins, the check counted $expected nets"
-  }
-  return $violations
+  return [read_antenna_report $report $log]
 }
 
 # Adds a diode beside each violating pin on that pin's net, and returns the nets to be routed
