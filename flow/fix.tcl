@@ -157,19 +157,26 @@ proc place_and_release {before rerouted} {
   return [llength $changed]
 }
 
+# Detailed route of what was released, and a second call where markers are left, since the
+# router goes on from its own wires and may close them.
 proc route_again {} {
   global build_dir
   detailed_route -bridge_antennas -output_drc $build_dir/reports/fix_route_drc.rpt
-  return [mend_route_markers]
+  set markers [mend_route_markers]
+  if {$markers > 0} {
+    detailed_route -bridge_antennas -output_drc $build_dir/reports/fix_route_drc.rpt
+    set markers [mend_route_markers]
+  }
+  return $markers
 }
 
-# Slew and load repair on extracted routes, with the kit's worst-case rules and the fix stage's
-# own slew margin. Returns how many cells it added or resized.
+# Slew and load repair on extracted routes, with the kit's worst-case rules. Returns how many
+# cells it added or resized.
 proc repair_slew {} {
-  global block extraction_rules fix_slew_margin cap_margin
+  global block extraction_rules slew_margin cap_margin
   extract_for_repair $extraction_rules
   set before [cell_snapshot]
-  repair_design -slew_margin $fix_slew_margin -cap_margin $cap_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   set added 0
   set resized 0
   foreach inst [$block getInsts] {
@@ -227,16 +234,15 @@ set rerouted [add_diodes $violations 0]
 place_and_release $before $rerouted
 set markers [route_again]
 
-# Further rounds while the antenna check or the slew repair still finds work or markers are
-# left, since each route moves wires of nets that were sound. A route that goes on from its own
-# wires can close the markers of the one before (24 to 1 in run 19).
+# Further rounds while the antenna check or the slew repair still finds work, since each
+# route moves wires of nets that were sound.
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set violations [open_antenna_check $round]
   puts "round $round: [llength $violations] antenna pins, $markers route markers"
   global_route -start_incremental
   set before [cell_snapshot]
   set repaired [repair_slew]
-  if {![llength $violations] && !$repaired && !$markers} {
+  if {![llength $violations] && !$repaired} {
     global_route -end_incremental
     break
   }

@@ -99,9 +99,6 @@ set hold_margin 0.1
 # 3,000 buffers at placement and the detailed route no longer converged.
 set slew_margin 0
 set cap_margin 0
-# The fix stage after the route keeps 10% of the slew limit in hand. On the pins that sign-off
-# found over 0.75 ns, its extraction gave 8 to 11% more slew than the router's.
-set fix_slew_margin 10
 
 # extraction on routes, with the kit's worst-case rules, which price wire capacitance above
 # the platform's pattern rules
