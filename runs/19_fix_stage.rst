@@ -101,3 +101,37 @@ runs no timing repair after the slew repair.
 Not run here: equivalence of the new netlist, gate-level simulation, scan shift, and the
 other sign-off checks. In the first trial one router process stayed alive at full load after
 it had saved its database, and was stopped by hand. The runs after it ended normally.
+
+Run 19b (commit 0fba6a8, not kept)
+----------------------------------
+
+The second run kept 10% of the slew limit in hand and routed again while markers were left.
+The first slew repair found 45 misses, resized 45 cells and added 58 buffers, so 212 nets
+were routed anew, and the first route took 13 minutes. After that, each round's slew repair
+found new misses on the nets of the round before, and the rounds did not converge:
+
+===== ================ ============== ===================
+Round antenna pins     route markers  slew misses (10%)
+===== ================ ============== ===================
+0     5                13             45
+1     36               21             14
+2     15               26             7
+3     7                unfinished     5
+===== ================ ============== ===================
+
+(Each row gives the antenna pins and slew misses found at the start of the round and the
+markers that its route left.) The run was stopped in its last route to leave time for this
+record, so it has no sign-off figures. Commit 0fba6a8 is reverted, and the stage stays as in
+run 19a. The 10 slew pins of run 19a want a repair of their own nets alone (for example
+``insert_buffer`` or a larger driver on those nets), which the rounds do not disturb.
+
+What is open
+------------
+
+- 10 pins over 0.75 ns at ss, 2 to 7% over, which the router's extraction does not see.
+- 13 routing markers and 5 shorts at the preload table's south-west corner, left by the
+  stage's routes (3 markers before).
+- 308 more setup endpoints behind the slew buffers on ``_13530_/B2``, with no timing repair
+  after the stage's slew repair.
+- The stale rows of ``signoff/pending`` for antenna nets, ports without a buffer and
+  capacitance.
