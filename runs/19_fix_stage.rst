@@ -84,8 +84,7 @@ hold WNS                    +0.099 ns                        +0.100 ns
 The antenna and port checks pass, and their rows in ``signoff/pending`` now fail as stale, as
 the capacitance row already did. The 10 slew pins left are the ones the stage did not touch.
 The router's extraction puts them at 0.689 to 0.739 ns, and sign-off at 0.765 to 0.802 ns,
-8 to 11% higher. The stage's slew repair therefore keeps 10% of the limit in hand from commit
-0fba6a8 on.
+8 to 11% higher. Run 19b therefore tried a slew repair with 10% of the limit in hand.
 
 All 13 routing markers lie at the preload table's south-west corner, between (1030, 54) and
 (1045, 67) um, where the router reports more nets than tracks. The short at (1440, 548) um of
@@ -122,7 +121,8 @@ Round antenna pins     route markers  slew misses (10%)
 (Each row gives the antenna pins and slew misses found at the start of the round and the
 markers that its route left.) The run was stopped in its last route to leave time for this
 record, so it has no sign-off figures. Commit 0fba6a8 is reverted, and the stage stays as in
-run 19a. The 10 slew pins of run 19a want a repair of their own nets alone (for example
+run 19a, apart from the stricter report reader of commit 732eea6, which reads the four
+reports of run 19a alike (5, 11, 2 and 0 pins). The 10 slew pins of run 19a want a repair of their own nets alone (for example
 ``insert_buffer`` or a larger driver on those nets), which the rounds do not disturb.
 
 What is open
