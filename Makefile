@@ -19,7 +19,7 @@ SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan place cts route finish picture check-floorplan check-route flow-ci clean-slc FORCE \
+.PHONY: synth floorplan place cts route finish fix-trial picture check-floorplan check-route flow-ci clean-slc FORCE \
 	ci test model check-reset-x check-scan signoff
 .DELETE_ON_ERROR:
 FORCE:
@@ -74,6 +74,7 @@ STAGE_cts := $(BUILD)/detail_place.odb
 STAGE_repair := $(BUILD)/cts.odb
 STAGE_global_route := $(BUILD)/repair.odb
 STAGE_detail_route := $(BUILD)/global_route.odb
+STAGE_fix := $(BUILD)/detail_route.odb flow/antenna_check.tcl flow/antenna_report.tcl
 STAGE_fill := $(BUILD)/detail_route.odb
 STAGE_final := $(BUILD)/fill.odb
 
@@ -86,7 +87,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	$(ROUTER) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
 endef
 LAYOUT_STAGES := floorplan scan_swap pdn pins global_place scan_stitch detail_place cts repair global_route \
-  detail_route fill final
+  detail_route fix fill final
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 floorplan: $(BUILD)/pins.odb
@@ -94,6 +95,10 @@ place: $(BUILD)/detail_place.odb
 cts: $(BUILD)/repair.odb
 route: $(BUILD)/detail_route.odb
 finish: $(BUILD)/final.gds
+
+# The fix stage on the routed database (run 20) is kept out of the chain to fill: it cleared
+# the antenna nets and the ports without a buffer, but added router markers and setup misses.
+fix-trial: $(BUILD)/fix.odb
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/def2gds.py
 	klayout -zz -r flow/def2gds.py -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \

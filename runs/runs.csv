@@ -69,3 +69,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 17_eco_buffers,final,-1.39,-151.03,0.05,,88,,revision B: 40 input buffers; 9 diodes on the change and its neighbours; sign-off: 4 slew misses inside the comparator; 149 routing markers none on the change
 17_eco,final,-1.39,-150.70,0.05,,101,,revision B kept: comparator at the next drive strength; 96 cells added (6 diodes) and 1 removed; new path +5.14 ns; 34 antenna nets as revision A
 17_eco_signoff,signoff part,-1.65,-208.3,0.05,,,,sign-off eco_final2 on the kept layout: design bench equiv frozen goals pass; 750 endpoints; no slew or load miss on the change
+20_fix_stage_a,signoff part,-0.65,-241.70,0.10,,13 markers (5 shorts),,fix stage of commit 96fbd71 on a routed layout of older RTL; antenna 5 to 0 nets; ports without a buffer 34 to 0; slew at ss 17 to 10 pins; setup endpoints 953 to 1261
+20_fix_stage_b,fix,,,,,26 markers,,fix stage of commit 0fba6a8 (10% slew margin and marker rounds) on the same layout; did not converge (antenna pins 5 36 15 7 by round); stopped in its last route; reverted

@@ -71,3 +71,14 @@ proc repair_change_antennas {changed diode_cell margin} {
   repair_antennas $diode_cell -diode_only -ratio_margin $margin
   release_nets $held
 }
+
+# Extraction that the timer and the repairs use in place of their estimates. Faults of the
+# layout only warn here.
+proc extract_for_repair {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
+
+# Holds nets to a range of layers in later routing; ways into pins may leave it.
+proc keep_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
