@@ -114,16 +114,16 @@ set start_antennas [antenna_nets $eco_dir/reports/start_antennas.rpt]
 
 global_route -start_incremental
 
-# comparator cells and their nets
+# The tie cell stays where it is, with its output left unloaded, so that the frozen placement
+# keeps every cell of revision A.
 $flag_d disconnect
-foreach inst $constant_cells { odb::dbInst_destroy $inst }
-odb::dbNet_destroy $constant_net
+set constant_wire [$constant_net getWire]
+if {$constant_wire ne "NULL"} { odb::dbWire_destroy $constant_wire }
 set flag_net [odb::dbNet_create $block eco_fill_urgent_next]
 $flag_d connect $flag_net
 
-# Each input reaches the comparator through a buffer beside its register. The cycles-left
-# register lies up to 400 um from the flag register, and its Q pins could not drive that wire
-# within the slew and load limits.
+# Each input reaches the comparator through a buffer beside its register, because the
+# registers' Q pins could not drive the wire to the comparator within the slew and load limits.
 set new_cells {}
 set net_of [dict create $output_net $flag_net]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
@@ -229,8 +229,8 @@ write_def $eco_dir/final.def
 write_verilog $eco_dir/final.v
 
 puts "eco_cells_added [llength $new_cells]"
-puts "eco_cells_added_in_all [expr {[logic_cell_count $block] - $cells_before + [llength $constant_cells]}]"
-puts "eco_constant_cells_removed [llength $constant_cells]"
+puts "eco_cells_added_in_all [expr {[logic_cell_count $block] - $cells_before}]"
+puts "eco_constant_cells_unloaded [llength $constant_cells]"
 puts "eco_fillers_removed $fillers_removed"
 puts "eco_nets_rerouted [llength $touched]"
 puts "eco_route_markers $markers"

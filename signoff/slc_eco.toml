@@ -110,8 +110,6 @@ reason = "writes use one ID and answer in order, so BID carries nothing; every r
 [frozen]
 start = "$frozen/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_preload.fill_urgent*"]
-reason = "the tie cell that held the D input of u_preload.fill_urgent at 0 in revision A is removed, because the comparator drives that input in revision B"
 
 # at most 300 cells added or moved
 [[goal]]
