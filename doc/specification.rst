@@ -915,8 +915,9 @@ the system integrator's approval, because it can delay the running partition's l
 The patched RTL puts the comparator into a module of its own, ``slc_urgent_compare``. The patched RTL is
 synthesized whole for equivalence and sign-off, and the comparator is also synthesized alone, to a budget that
 leaves its gates 1.4 ns, which gives 50 cells in six levels of logic. The ECO copies those cells into the routed
-database and drives the flag's D input from them in place of the tie cell. Each of the 40 inputs comes through a
-buffer beside its register, because the cycles-left register lies up to 400 um from the flag register and its Q
+database and drives the flag's D input from them. The tie cell that held the input at 0 stays in place, unloaded,
+so that every cell of revision A keeps its place. Each of the 40 inputs comes through a buffer beside its register,
+because the input registers can lie far from the flag register (about 1 mm on the layout of run 19) and their Q
 pins could not drive that wire within the slew and load limits. The comparator is placed into the free sites
 within 50 um of the flag register and each buffer within reach of its register, with every other cell locked, and
 only the nets whose pins changed are routed again. Nets of the change, or beside it, that the route leaves over an

@@ -158,3 +158,36 @@ power, ir, drc, lvs and the corners, antenna and routing on the kept layout, and
 reset check. Revision A was run through the slack group alone on its layout, so its other
 figures above are the flow's own. The misses that revision B carries from revision A stand in
 ``signoff/pending`` under ``slc_eco``.
+
+The ECO on the layout of run 19
+-------------------------------
+
+After the second whole sign-off run, ``make eco`` ran on the routed layout of run 19 (trial
+t8), with the tie cell of the flag left in place and unloaded (commit 0dfca11), and
+``signoff run signoff/slc_eco.toml`` checked it in part (out folder ``eco_part3``). The ECO
+added 90 cells (50 comparator cells and 40 input buffers), moved none, rerouted the 130 nets
+whose pins changed, and left no router marker.
+
+========== ============ ===================================================================
+Check      Verdict      Items
+========== ============ ===================================================================
+design     pass         14 of 14
+bench      pass         16 of 16
+structure  pass         7 of 7, the unloaded tie cell included
+equiv      pass         6 of 6, against the whole synthesis of the patched RTL
+frozen     pass         6 of 6, no exception
+goals      pass         4 of 4, eco_cells_changed 90 (at most 300)
+slack      pass         45 of 45, setup +0.117 ns, hold +0.075 ns (estimate)
+routing    pass         6 of 6
+antenna    fail         the 4 nets of revision A
+electrical fail         170 slew pins at ss (67 of revision A, the rest comparator inputs),
+                        27 input buffers over their load limit, 247 ports without a buffer
+========== ============ ===================================================================
+
+On this layout the input registers lie about 1 mm from the flag register, beside which the
+comparator is placed, so the input buffers drive 1 mm wires to several comparator inputs each.
+A trial with buf_12 input buffers (out folder ``eco_part2``) cleared the load misses but left
+199 slew pins, worst 3.87 ns at a comparator input, and is not kept. Placing the comparator
+beside its input registers, with repeaters on its one output net to the flag, is the next
+step. Not run for revision B on this layout: the whole sign-off, coverage, mutants, gatesim,
+crossings, power, IR drop, DRC, LVS and the corners.

@@ -71,3 +71,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 17_eco_signoff,signoff part,-1.65,-208.3,0.05,,,,sign-off eco_final2 on the kept layout: design bench equiv frozen goals pass; 750 endpoints; no slew or load miss on the change
 20_fix_stage_a,signoff part,-0.65,-241.70,0.10,,13 markers (5 shorts),,fix stage of commit 96fbd71 on a routed layout of older RTL; antenna 5 to 0 nets; ports without a buffer 34 to 0; slew at ss 17 to 10 pins; setup endpoints 953 to 1261
 20_fix_stage_b,fix,,,,,26 markers,,fix stage of commit 0fba6a8 (10% slew margin and marker rounds) on the same layout; did not converge (antenna pins 5 36 15 7 by round); stopped in its last route; reverted
+17_eco_on_run19,signoff part,0.117,0.00,0.075,,0,,ECO on the layout of run 19 (eco_part3): 90 cells added; frozen, equiv, slack and routing pass; 170 slew pins and 27 load misses, most on the comparator's 1 mm input wires

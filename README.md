@@ -75,7 +75,10 @@ Open, each with its figure in `signoff/pending`:
 - 247 ports without a buffer, mostly response data outputs behind a port's slot select;
   buffering them at placement slowed the detailed route past use (run 18);
 - four antenna nets on met4 into bank 0's data macro 3, which the router's own antenna check
-  does not see;
+  does not see. A fix stage on the routed database (`make fix-trial`, run 20) cleared the antenna
+  nets and the ports without a buffer of a trial layout with OpenROAD's antenna check, diodes and
+  port buffers, but its slew repair cost setup and it added router markers, so it is kept out
+  of the chain to fill;
 - the utilization (40.4% against 55%), which the channels that route fix with the outline, and
   channels over the 70% track rule of the floorplan;
 - the flow's own final report reads hold at -0.14 ns with both corners loaded in one session,
@@ -85,8 +88,10 @@ Open, each with its figure in `signoff/pending`:
 - with Verilator's random register start (`+verilator+rand+reset+2 +verilator+seed+4`) the bench
   stops on "ring_in_ready is 1 while ring_rst_n is asserted", on the RTL before and after run 16;
   the sign-off bench runs pass;
-- the whole sign-off of revision B (`signoff/slc_eco.toml`), which carries the misses of
-  revision A; its partial runs are in `runs/17_eco.rst`.
+- revision B: on the layout of run 19 the ECO adds 90 cells and passes frozen, equivalence,
+  setup, hold and routing in a partial sign-off (`runs/17_eco.rst`), but its comparator sits
+  about 1 mm from its input registers, which leaves about 100 slew pins and 27 load misses of
+  its own; its whole sign-off has not been run.
 
 ## Use
 
