@@ -107,6 +107,7 @@ netlist against the RTL. It ends with a line of passes and failures.
 | Command | What it does |
 |---|---|
 | `make synth`, `make place`, `make finish` | synthesis, the layout to placement, the layout to GDS (`build/slc/`) |
+| `make fix-trial` | the trial fix stage on the routed database (`build/slc/fix.odb`, run 20), outside the chain to fill |
 | `make signoff` | the layout to GDS, the sign-off command with its record, and the project's own checks |
 | `make model` | the Murphi models of the protocol (outside CI; needs the Debian package rumur) |
 | `make picture` | pictures and density maps of the placed design |
