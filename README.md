@@ -18,7 +18,8 @@ The specification is `doc/specification.rst`, the ports and registers are in
 are in `doc/integration.rst`.
 
 **Status: not signed off. RTL freeze is declared** at commit 9fd1a5c, whose RTL the second whole
-sign-off run (`full2`, `runs/19_second_signoff.rst`) judged. That run passed setup, hold,
+sign-off run (`full2`, `runs/19_second_signoff.rst`) judged. The RTL commits merged after it
+change comments and line wrapping only. That run passed setup, hold,
 routing, DRC, LVS, equivalence, the gate-level runs, power and IR drop, and failed on slew at
 68 pins, 247 ports without a buffer and four antenna nets, each listed in `signoff/pending`. The
 outline stays 3050 x 2287.5 um (6.977 mm2), at 40.4% utilization against the 55% target; the
