@@ -89,11 +89,65 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Fillers are taken out within 50 um of the flag register, for the comparator, and within 15 um
-# of each input register, for its buffer, so that every other cell keeps its place.
-set clearings [list [concat [center $flag] [expr {int(50 * $dbu)}]]]
+# The comparator stands at the centre of its input registers, so that its 40 inputs stay short,
+# and its one output reaches the flag register through repeaters on the straight line between.
+# With the comparator beside the flag, its inputs ran about 1 mm from the registers and missed
+# the slew and load limits at sign-off (170 pins, run 17 on the layout of run 19).
+set sum_x 0
+set sum_y 0
+foreach input $cone_inputs {
+  lassign [center [dict get $register_of $input]] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set anchor_x [expr {$sum_x / [llength $cone_inputs]}]
+set anchor_y [expr {$sum_y / [llength $cone_inputs]}]
+lassign [center $flag] flag_x flag_y
+set repeater_pitch [expr {int(300 * $dbu)}]
+set output_length [expr {abs($flag_x - $anchor_x) + abs($flag_y - $anchor_y)}]
+set repeater_count [expr {max(0, int(ceil(double($output_length) / $repeater_pitch)) - 1)}]
+set repeater_points {}
+for {set step 1} {$step <= $repeater_count} {incr step} {
+  set share [expr {double($step) / ($repeater_count + 1)}]
+  lappend repeater_points [list [expr {int($anchor_x + $share * ($flag_x - $anchor_x))}] \
+    [expr {int($anchor_y + $share * ($flag_y - $anchor_y))}]]
+}
+
+# The straight line crosses macros, where the legalizer would push a repeater hundreds of um
+# aside, so each repeater takes the place of the nearest filler that is wide enough for it.
+set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set wide_fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] && [$master getWidth] >= [$repeater_master getWidth]} {
+    lappend wide_fillers [center $inst]
+  }
+}
+set snapped {}
+foreach point $repeater_points {
+  lassign $point x y
+  set best {}
+  set best_distance -1
+  foreach spot $wide_fillers {
+    set distance [expr {abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $spot
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} { error "eco: no free place for a repeater near $x $y" }
+  lappend snapped $best
+}
+set repeater_points $snapped
+
+# Fillers are taken out within 50 um of the comparator's place, and within 15 um of each input
+# register and each repeater, so that every other cell keeps its place.
+set clearings [list [list $anchor_x $anchor_y [expr {int(50 * $dbu)}]]]
 foreach input $cone_inputs {
   lappend clearings [concat [center [dict get $register_of $input]] [expr {int(15 * $dbu)}]]
+}
+foreach point $repeater_points {
+  lappend clearings [concat $point [expr {int(15 * $dbu)}]]
 }
 set fillers_removed 0
 foreach inst [$block getInsts] {
@@ -125,8 +179,38 @@ $flag_d connect $flag_net
 # Each input reaches the comparator through a buffer beside its register, because the
 # registers' Q pins could not drive the wire to the comparator within the slew and load limits.
 set new_cells {}
-set net_of [dict create $output_net $flag_net]
+set output_nets {}
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+
+# the comparator's output, then a buffer beside the comparator and the repeaters to the flag
+set compare_net [odb::dbNet_create $block eco_urgent_out]
+set net_of [dict create $output_net $compare_net]
+# A repeater whose next stage lies over 300 um away, where the wire goes round a macro, gets
+# the kit's strongest buffer: with a buf_4 such a wire, routed to 1,031 um, reached 1.17 ns of
+# slew at sign-off.
+set points [concat [list [list $anchor_x $anchor_y]] $repeater_points]
+set targets [concat $repeater_points [list [list $flag_x $flag_y]]]
+set strong_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set from_net $compare_net
+set count 0
+foreach point $points target $targets {
+  set reach [expr {abs([lindex $target 0] - [lindex $point 0]) + abs([lindex $target 1] - [lindex $point 1])}]
+  set master [expr {$reach > 300 * $dbu ? $strong_master : $buffer_master}]
+  set repeater [odb::dbInst_create $block $master eco_urgent_repeater_$count]
+  if {$count == [llength $points] - 1} {
+    set to_net $flag_net
+  } else {
+    set to_net [odb::dbNet_create $block eco_urgent_out_$count]
+  }
+  incr count
+  [$repeater findITerm A] connect $from_net
+  [$repeater findITerm X] connect $to_net
+  $repeater setLocation {*}$point
+  $repeater setPlacementStatus PLACED
+  lappend new_cells $repeater
+  lappend output_nets $to_net
+  set from_net $to_net
+}
 set count 0
 foreach input $cone_inputs q_net $q_nets {
   set buffer [odb::dbInst_create $block $buffer_master eco_urgent_input_$count]
@@ -149,7 +233,6 @@ proc stronger {name} {
   return ${base}_$next
 }
 
-lassign [center $flag] flag_x flag_y
 set count 0
 foreach cell $cone_cells {
   set master [[ord::get_db] findMaster [stronger [lindex $cell 1]]]
@@ -163,7 +246,7 @@ foreach cell $cone_cells {
     }
     [$inst findITerm $pin] connect [dict get $net_of $net_name]
   }
-  $inst setLocation $flag_x $flag_y
+  $inst setLocation $anchor_x $anchor_y
   $inst setPlacementStatus PLACED
   lappend new_cells $inst
 }
@@ -182,7 +265,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 # Wires of the nets that gained pins are routed again.
-set touched [concat $q_nets [dict values $net_of]]
+set touched [concat $q_nets [dict values $net_of] $output_nets]
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -229,6 +312,7 @@ write_def $eco_dir/final.def
 write_verilog $eco_dir/final.v
 
 puts "eco_cells_added [llength $new_cells]"
+puts "eco_output_repeaters [llength $points] over [format %.0f [expr {$output_length / double($dbu)}]] um"
 puts "eco_cells_added_in_all [expr {[logic_cell_count $block] - $cells_before}]"
 puts "eco_constant_cells_unloaded [llength $constant_cells]"
 puts "eco_fillers_removed $fillers_removed"
