@@ -191,3 +191,38 @@ A trial with buf_12 input buffers (out folder ``eco_part2``) cleared the load mi
 beside its input registers, with repeaters on its one output net to the flag, is the next
 step. Not run for revision B on this layout: the whole sign-off, coverage, mutants, gatesim,
 crossings, power, IR drop, DRC, LVS and the corners.
+
+The comparator at its inputs (commit acd1ff8)
+---------------------------------------------
+
+``flow/eco.tcl`` now places the comparator at the centre of its 40 input registers (about
+(1714, 330) um on the layout of run 19, where the ``remaining`` registers lie near x = 1510 um
+and the ``cycles_left`` registers near x = 1850 um) and drives the flag register, 911 um away,
+through a buffer beside the comparator and three repeaters on the line between. The line
+crosses bank 0's tag macro and the preload table, so each repeater takes the site of the
+nearest filler that is wide enough for it. The runs on the same layout, each with
+``signoff run signoff/slc_eco.toml`` in part:
+
+================ ========================================= ===================================
+Out folder       ECO                                       Electrical at ss (slew pins over)
+================ ========================================= ===================================
+``eco_part4``    repeaters on the straight line             71: the 68 of revision A but
+                                                            two, a repeater at 1.195 ns, the
+                                                            flag's D pin, ``rebuffer33454/Y``
+                                                            at 0.7503 ns
+``eco_part5``    repeaters on the nearest wide fillers     70: the repeater beyond the table
+                                                            (1.172 ns, its input wire routed
+                                                            to 1,031 um), its driver, and
+                                                            ``rebuffer33454/Y``
+``eco_part6``    the same, with a buf_16 on a stage of      68: exactly the pins of revision A
+                 over 300 um
+================ ========================================= ===================================
+
+In ``eco_part4`` the legalizer moved repeaters that fell on a macro by up to 600 um, which
+is why they now take filler sites. The ECO adds 94 cells (50 comparator cells, 40 input
+buffers and 4 output buffers), leaves no router marker and no new antenna net, and no
+capacitance pin is over its limit any more. In ``eco_part4`` design, structure, equivalence,
+frozen, slack (setup +0.137 ns, hold +0.083 ns, estimate) and routing passed; ``eco_part5``
+and ``eco_part6`` ran the electrical group alone. ``rebuffer33454`` is a cell of revision A on
+a 1,653 um net whose slew sits at the limit; the ECO's reroute left it 0.3 ps over in two of
+the three runs.
