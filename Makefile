@@ -19,7 +19,7 @@ SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan place cts route finish fix-trial picture check-floorplan check-route flow-ci clean-slc FORCE \
+.PHONY: synth floorplan place cts route fix finish picture check-floorplan check-route flow-ci clean-slc FORCE \
 	ci test model check-reset-x check-scan signoff
 .DELETE_ON_ERROR:
 FORCE:
@@ -75,7 +75,7 @@ STAGE_repair := $(BUILD)/cts.odb
 STAGE_global_route := $(BUILD)/repair.odb
 STAGE_detail_route := $(BUILD)/global_route.odb
 STAGE_fix := $(BUILD)/detail_route.odb flow/antenna_check.tcl flow/antenna_report.tcl
-STAGE_fill := $(BUILD)/detail_route.odb
+STAGE_fill := $(BUILD)/fix.odb
 STAGE_final := $(BUILD)/fill.odb
 
 define layout_stage
@@ -96,9 +96,10 @@ cts: $(BUILD)/repair.odb
 route: $(BUILD)/detail_route.odb
 finish: $(BUILD)/final.gds
 
-# The fix stage on the routed database (run 20) is kept out of the chain to fill: it cleared
-# the antenna nets and the ports without a buffer, but added router markers and setup misses.
-fix-trial: $(BUILD)/fix.odb
+# The fix stage on the routed database puts a buffer at every port that meets logic, repairs
+# slew, load and setup on extracted routes and adds diodes where OpenROAD's antenna check finds
+# a miss, then routes what it changed (runs 20 and 22).
+fix: $(BUILD)/fix.odb
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/def2gds.py
 	klayout -zz -r flow/def2gds.py -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \

@@ -1,6 +1,6 @@
 # Fillers in the rows that are left
 source flow/open.tcl
-open_stage detail_route
+open_stage fix
 
 filler_placement $fill_cells
 global_connect

@@ -1,5 +1,5 @@
-# Fix stage on the routed design: port buffers, slew repair and antenna diodes, placed beside
-# their pins and routed incrementally
+# Fix stage on the routed design: port buffers, slew, load and setup repair on extracted routes
+# and antenna diodes, placed beside their pins and routed incrementally
 source flow/open.tcl
 source flow/antenna_report.tcl
 open_stage detail_route
@@ -177,6 +177,9 @@ proc repair_slew {} {
   extract_for_repair $extraction_rules
   set before [cell_snapshot]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # Setup and recovery on the same extraction: the slew buffers lengthen paths, and the nets
+  # that a round routes anew may detour round full channels.
+  repair_timing -setup -setup_margin 0
   set added 0
   set resized 0
   foreach inst [$block getInsts] {
@@ -217,10 +220,14 @@ foreach bterm [$block getBTerms] {
   }
   if {$bare} { lappend ports $bterm }
 }
+# Each port buffer stands 20 um inside the core from its pin. At the core's edge, among the
+# pins, the new nets had no way out but round the pin rows: the incremental global route took
+# 150 um connections on the east edge round for up to 2,400 um (run 22).
+set port_inset [expr {round(20 * $dbu)}]
 foreach bterm $ports {
   set box [$bterm getBBox]
-  set x [expr {max([$core xMin] + round(2 * $dbu), min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - round(4 * $dbu)))}]
-  set y [expr {max([$core yMin] + round(2 * $dbu), min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - round(4 * $dbu)))}]
+  set x [expr {max([$core xMin] + $port_inset, min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - $port_inset))}]
+  set y [expr {max([$core yMin] + $port_inset, min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - $port_inset))}]
   set name [$bterm getName]
   insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $name]] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
