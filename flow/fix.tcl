@@ -12,6 +12,9 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set port_buffer sky130_fd_sc_hd__buf_4
 set fix_report $build_dir/reports/fix.txt
+# Rounds of check, repair and route after the first. On the layout of run 19 the rounds
+# repaired 97, 29 and 8 cells, and the third left its own changes unchecked (run 22).
+set fix_rounds 5
 set fix_facts {}
 
 # Buffers, inverters, delay cells, ties and diodes count as buffers at a port.
@@ -243,7 +246,7 @@ set markers [route_again]
 
 # Further rounds while the antenna check or the slew repair still finds work, since each
 # route moves wires of nets that were sound.
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
+for {set round 1} {$round <= $fix_rounds} {incr round} {
   set violations [open_antenna_check $round]
   puts "round $round: [llength $violations] antenna pins, $markers route markers"
   global_route -start_incremental
@@ -257,7 +260,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   place_and_release $before $rerouted
   set markers [route_again]
 }
-if {$round > $antenna_rounds} {
+if {$round > $fix_rounds} {
   set violations [open_antenna_check $round]
 }
 
