@@ -106,3 +106,12 @@ slew at tt and ff                met
 The five pins are read under 0.75 ns by the router's extraction with the kit's max rules, on
 which the stage repairs, and 0.1 to 2.2% over by sign-off's. This layout went to the third
 whole sign-off run (run 23).
+
+Slew margin (``fix8f``, not kept)
+---------------------------------
+
+``fix8f`` is ``fix8e`` with 5% of the slew limit in hand in the stage's slew repair, to cover
+the five pins above. The slew repair found 50, 25, 17 and 10 misses in rounds 0 to 3, but the
+cells released grew from 102 in round 1 to 540 in round 2 and 2,450 (3,998 nets) in round 3,
+where the setup repair after the slew repair inserted 1,153 buffers. The run was stopped in
+round 3 as it did not converge, and no sign-off ran on it.
