@@ -72,3 +72,15 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 20_fix_stage_a,signoff part,-0.65,-241.70,0.10,,13 markers (5 shorts),,fix stage of commit 96fbd71 on a routed layout of older RTL; antenna 5 to 0 nets; ports without a buffer 34 to 0; slew at ss 17 to 10 pins; setup endpoints 953 to 1261
 20_fix_stage_b,fix,,,,,26 markers,,fix stage of commit 0fba6a8 (10% slew margin and marker rounds) on the same layout; did not converge (antenna pins 5 36 15 7 by round); stopped in its last route; reverted
 17_eco_on_run19,signoff part,0.117,0.00,0.075,,0,,ECO on the layout of run 19 (eco_part3): 90 cells added; frozen, equiv, slack and routing pass; 170 slew pins and 27 load misses, most on the comparator's 1 mm input wires
+21_placement_repair,placement,0.00,0.00,0.05,,,,trial t10: setup repair at the ideal clock after placement; -3.21 ns before it (before legalization); worst of the clock's group +0.45 ns
+21_placement_repair,repair,0.00,0.00,0.10,,,,
+21_placement_repair,global_route,-0.11,-0.15,0.11,3112,,,
+21_placement_repair,detail_route,,,,,11,,
+21_placement_repair_signoff,signoff part,-1.129,-5.264,0.057,,0,,t10 with the fix stage of fix8d (t10_part): 21 endpoints at the preload table's read port; 7 slew pins; not kept
+22_fix_stage_fix8,signoff part,-1.561,-39.41,0.082,,0,,fix stage of commit 7788126 on run 19's layout: 15 slew pins and 1 load pin; port buffers at the pins
+22_fix_stage_fix8b,signoff part,-1.133,-9.483,0.082,,0,,port buffers 20 um inside the core: 6 slew pins
+22_fix_stage_fix8c,signoff part,-1.964,-62.88,,,,,new buffers kept 60 um from the macros: 44 slew pins and 6 load pins; not kept
+22_fix_stage_fix8d,signoff part,0.130,0.00,0.081,,0,,setup repair after each slew repair: 7 slew pins and 1 load pin
+22_fix_stage_fix8e,signoff part,0.132,0.00,0.081,,0,,up to five rounds: 5 slew pins of at most 0.767 ns
+22_fix_stage_fix8f,fix,,,,,,,5% slew margin: rounds grew to 2450 cells; stopped
+23_third_signoff,signoff,0.132,0.00,0.081,,0,1.447,sign-off run full3 on the flow of commit 2dfb615: SIGNOFF OPEN with 28 groups passed; 5 slew pins
