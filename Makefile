@@ -74,8 +74,9 @@ STAGE_cts := $(BUILD)/detail_place.odb
 STAGE_repair := $(BUILD)/cts.odb
 STAGE_global_route := $(BUILD)/repair.odb
 STAGE_detail_route := $(BUILD)/global_route.odb
-STAGE_fix := $(BUILD)/detail_route.odb flow/antenna_check.tcl flow/antenna_report.tcl
-STAGE_fill := $(BUILD)/fix.odb
+STAGE_fix := $(BUILD)/detail_route.odb flow/routed_edit.tcl flow/antenna_check.tcl flow/antenna_report.tcl
+STAGE_trim := $(BUILD)/fix.odb flow/routed_edit.tcl flow/antenna_check.tcl flow/antenna_report.tcl
+STAGE_fill := $(BUILD)/trim.odb
 STAGE_final := $(BUILD)/fill.odb
 
 define layout_stage
@@ -87,7 +88,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	$(ROUTER) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
 endef
 LAYOUT_STAGES := floorplan scan_swap pdn pins global_place scan_stitch detail_place cts repair global_route \
-  detail_route fix fill final
+  detail_route fix trim fill final
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 floorplan: $(BUILD)/pins.odb

@@ -1,6 +1,6 @@
 # Fillers in the rows that are left
 source flow/open.tcl
-open_stage fix
+open_stage trim
 
 filler_placement $fill_cells
 global_connect

@@ -1,0 +1,126 @@
+# Trim stage on the routed design: the driver of every pin whose slew on the router's
+# extraction lies within 10% of its limit takes the kit's next drive strength. After the fix
+# stage, which repairs to the limit itself, sign-off read five pins 0.1 to 2.2% over the
+# 0.75 ns limit, which the router's extraction had 6.5 to 8.8% lower (run 22); a margin in the
+# fix stage's own repair made its rounds grow instead of converging. Only drivers are resized,
+# so no net is split and no buffer added.
+source flow/open.tcl
+open_stage fix
+read_constraints 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set fix_facts {}
+set trim_report $build_dir/reports/trim.txt
+set trim_share 0.90
+
+source flow/routed_edit.tcl
+
+# The kit's next drive strength of a master, or an empty string where there is none.
+proc next_drive {name} {
+  if {![regexp {^(.*)_(\d+)$} $name -> base drive]} { return "" }
+  foreach step {1 2 3 4 6 8 12 16} {
+    if {$step <= $drive} continue
+    if {[[ord::get_db] findMaster ${base}_$step] ne "NULL"} { return ${base}_$step }
+  }
+  return ""
+}
+
+# Pins over the given share of the slew limit, read from the timer's own violator report with
+# the limit lowered for the moment. A report line that can't be read stops the stage.
+proc pins_near_limit {share} {
+  global build_dir
+  set limit 0.75
+  set_max_transition [expr {$limit * $share}] [current_design]
+  set file $build_dir/reports/trim_slew.rpt
+  report_check_types -max_slew -violators > $file
+  set_max_transition $limit [current_design]
+  set pins {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+      error "trim: slew report line not understood: $line"
+    }
+    lappend pins [list $pin $slew]
+  }
+  close $channel
+  return [lsort -unique -index 0 $pins]
+}
+
+# The instance that drives a pin's net, or NULL for a port or a macro.
+proc driver_of {pin_name} {
+  global block
+  if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term]} { return NULL }
+  set inst [find_instance $inst_name]
+  set iterm [$inst findITerm $term]
+  if {$iterm eq "NULL"} { error "trim: no pin $pin_name" }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { error "trim: no net at $pin_name" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+      if {[[$driver getMaster] isBlock]} { return NULL }
+      return $driver
+    }
+  }
+  return NULL
+}
+
+extract_for_repair $extraction_rules
+set near [pins_near_limit $trim_share]
+dict set fix_facts pins_near_limit [llength $near]
+
+global_route -start_incremental
+set before [cell_snapshot]
+set resized {}
+foreach entry $near {
+  lassign $entry pin slew
+  set driver [driver_of $pin]
+  if {$driver eq "NULL" || [lsearch -exact $resized $driver] >= 0} continue
+  set master [[$driver getMaster] getName]
+  set stronger [next_drive $master]
+  if {$stronger eq ""} {
+    puts "trim: $pin at $slew ns, driver [$driver getName] ($master) has no stronger master"
+    continue
+  }
+  replace_cell [$driver getName] $stronger
+  puts "trim: $pin at $slew ns, driver [$driver getName] $master to $stronger"
+  lappend resized $driver
+}
+dict set fix_facts drivers_resized [llength $resized]
+
+if {[llength $resized]} {
+  place_and_release $before {}
+  set markers [route_again]
+  # the rerouted nets against the antenna rule, with diodes where they break it
+  set violations [open_antenna_check trim]
+  if {[llength $violations]} {
+    global_route -start_incremental
+    set before [cell_snapshot]
+    set rerouted [add_diodes $violations trim]
+    place_and_release $before $rerouted
+    set markers [route_again]
+    set violations [open_antenna_check trim_after]
+  }
+  global_connect
+} else {
+  global_route -end_incremental
+  set markers 0
+  set violations {}
+}
+
+extract_for_repair $extraction_rules
+dict set fix_facts pins_near_limit_after [llength [pins_near_limit $trim_share]]
+dict set fix_facts antenna_pins_left [llength $violations]
+dict set fix_facts route_markers_left $markers
+set out [open $trim_report w]
+dict for {key value} $fix_facts { puts $out "$key $value" }
+close $out
+puts [read [set channel [open $trim_report]]]
+close $channel
+
+save_stage trim
