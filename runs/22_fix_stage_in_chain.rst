@@ -115,3 +115,17 @@ the five pins above. The slew repair found 50, 25, 17 and 10 misses in rounds 0 
 cells released grew from 102 in round 1 to 540 in round 2 and 2,450 (3,998 nets) in round 3,
 where the setup repair after the slew repair inserted 1,153 buffers. The run was stopped in
 round 3 as it did not converge, and no sign-off ran on it.
+
+Trim stage (run 24)
+-------------------
+
+The five pins that sign-off found after ``fix8e`` read 0.69 to 0.73 ns on the router's
+extraction with the kit's max rules, 6.5 to 8.8% under sign-off's figures, so a repair to
+the limit on that extraction leaves them over at sign-off, and a margin inside the fix stage's
+own rounds did not converge (``fix8f``). ``flow/trim.tcl``, a stage of its own between the fix
+stage and fill (commit 675e51c), gives the driver of every pin over 90% of the limit on the
+router's extraction the kit's next drive strength, legalizes the resized cells with every
+other cell locked, reroutes their nets and checks them for antennas. A first try at 97% found
+11 pins, of which only one was among sign-off's five. At 90% it found 48 pins, resized 33
+drivers (one, a ``bufinv_16``, has no stronger master), rerouted 70 nets with no router marker
+and no antenna pin, and left 5 pins over 90%. Run 24 is the whole sign-off of that layout.
