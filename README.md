@@ -23,10 +23,12 @@ after it change comments and line wrapping only. The third whole sign-off run (`
 fix stage on the routed database in the chain. It passed 28 groups, among them setup and hold
 at every corner in both modes, routing, DRC, LVS, antennas, port buffers, equivalence, the
 gate-level runs, power and IR drop, and ended SIGNOFF OPEN on one item: slew at 5 pins at ss,
-0.751 to 0.767 ns against 0.75 ns, listed in `signoff/pending`. The outline stays 3050 x
-2287.5 um (6.977 mm2), at 40.4% utilization against the 55% target; the specification derives
-it in "Outline at RTL freeze". After freeze every RTL change names the report, review or
-failing test that asks for it.
+0.751 to 0.767 ns against 0.75 ns. The trim stage that the flow has run since commit 675e51c
+resizes the drivers of such pins; on its layout a partial sign-off (`trim_part`, electrical
+and slack) passed slew at every corner and setup, and its whole sign-off has not finished
+(run 24). The outline stays 3050 x 2287.5 um (6.977 mm2), at 40.4% utilization against the
+55% target; the specification derives it in "Outline at RTL freeze". After freeze every RTL
+change names the report, review or failing test that asks for it.
 
 ## Targets and results
 
@@ -73,10 +75,9 @@ placed design; the project's checks of the floorplan, the routed design, reset v
 
 Open, each with its figure in `signoff/pending`:
 
-- slew at 5 pins at ss, 0.751 to 0.767 ns against 0.75 ns (full3). The fix stage repairs on
-  the router's extraction with the kit's max rules, which reads these pins under the limit.
-  With 5% of the limit in hand its rounds grew instead of converging (run 22), so the next
-  step is a repair of these pins alone;
+- slew at 5 pins at ss, 0.751 to 0.767 ns against 0.75 ns, in full3. The trim stage
+  (run 22) cleared them in a partial sign-off of its layout (`trim_part`); the whole sign-off
+  of that layout has not finished;
 - the utilization (40.4% against 55%), which the channels that route fix with the outline, and
   channels over the 70% track rule of the floorplan;
 - the placed timing of the flow is -1.88 ns at the ideal clock, against the -0.5 ns target
@@ -90,9 +91,10 @@ Open, each with its figure in `signoff/pending`:
 - with Verilator's random register start (`+verilator+rand+reset+2 +verilator+seed+4`) the bench
   stops on "ring_in_ready is 1 while ring_rst_n is asserted", on the RTL before and after run 16;
   the sign-off bench runs pass;
-- revision B: on the layout of run 23 the ECO adds 94 cells, and a partial sign-off
-  (`eco_part7`) passes design, structure, equivalence, frozen, antenna and slack, with
-  revision A's 5 slew pins as the only electrical miss; its whole sign-off has not been run.
+- revision B: on the trimmed layout the ECO adds 94 cells, and a partial sign-off
+  (`eco_part8`) passes design, structure, equivalence, frozen, antenna, slack and routing, with
+  one slew pin at ss (0.776 ns) on a net of revision A that the ECO's route lengthened; its
+  whole sign-off has not been run.
 
 ## Use
 
@@ -108,7 +110,7 @@ netlist against the RTL. It ends with a line of passes and failures.
 | Command | What it does |
 |---|---|
 | `make synth`, `make place`, `make finish` | synthesis, the layout to placement, the layout to GDS (`build/slc/`) |
-| `make fix` | the layout to the fix stage on the routed database (`build/slc/fix.odb`): port buffers, slew, load and setup repair, antenna diodes (run 22) |
+| `make fix` | the layout to the fix stage on the routed database (`build/slc/fix.odb`): port buffers, slew, load and setup repair, antenna diodes (run 22); the trim stage (`build/slc/trim.odb`) follows it on the way to fill |
 | `make signoff` | the layout to GDS, the sign-off command with its record, and the project's own checks |
 | `make model` | the Murphi models of the protocol (outside CI; needs the Debian package rumur) |
 | `make picture` | pictures and density maps of the placed design |
