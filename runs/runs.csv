@@ -84,3 +84,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 22_fix_stage_fix8e,signoff part,0.132,0.00,0.081,,0,,up to five rounds: 5 slew pins of at most 0.767 ns
 22_fix_stage_fix8f,fix,,,,,,,5% slew margin: rounds grew to 2450 cells; stopped
 23_third_signoff,signoff,0.132,0.00,0.081,,0,1.447,sign-off run full3 on the flow of commit 2dfb615: SIGNOFF OPEN with 28 groups passed; 5 slew pins
+24_trim_part,signoff part,0.126,0.00,0.081,,,,trim stage at 90% of the slew limit on the layout of full3: 33 drivers resized; electrical and slack pass (trim_part)
+24_eco_part8,signoff part,0.126,0.00,0.081,,0,,ECO on the trimmed layout: design structure equiv frozen antenna slack routing pass; 1 slew pin 0.776 ns on a revision A net
