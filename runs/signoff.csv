@@ -5,17 +5,17 @@ slc,bench_idle_start_ns,11195
 slc,bench_peak_lines_per_cycle,1
 slc,bench_port_lines_per_cycle,0.5
 slc,bench_queue_depth,12
-slc,cell_area_um2,1.44735e+06
+slc,cell_area_um2,1.44749e+06
 slc,core_area_um2,6.92026e+06
 slc,die_area_um2,6.97688e+06
 slc,excepted_endpoints,7360
 slc,exceptions,10
-slc,hold_slack_ns,0.08121
+slc,hold_slack_ns,0.081321
 slc,max_delays_ns,50
 slc,period_ns,10
 slc,port_throughput_margin,0
-slc,power_mw,312.469
-slc,setup_slack_ns,0.131645
+slc,power_mw,312.461
+slc,setup_slack_ns,0.126447
 slc,synth_cells,60922
 slc,timed_endpoints,151128
-slc,wire_length_um,8.66082e+06
+slc,wire_length_um,8.65678e+06

@@ -11,56 +11,55 @@ byte-wide register ring. The functional ECO (revision B, level `slc_eco`) ranks 
 demand writes late in a window. It is a patch in `eco/` and a script on the routed revision A
 layout, described in the specification's section "Revision B".
 
-![Routed layout of slc, run 23](runs/slc_routed.png)
+![Routed layout of slc, run 24](runs/slc_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review result is in `doc/design_review.rst`, and the integration notes
 are in `doc/integration.rst`.
 
-**Status: not signed off. RTL freeze is declared** at commit 9fd1a5c; the RTL commits merged
-after it change comments and line wrapping only. The third whole sign-off run (`full3`,
-`runs/23_third_signoff.rst`) judged the layout that the flow of commit 2dfb615 makes, with the
-fix stage on the routed database in the chain. It passed 28 groups, among them setup and hold
-at every corner in both modes, routing, DRC, LVS, antennas, port buffers, equivalence, the
-gate-level runs, power and IR drop, and ended SIGNOFF OPEN on one item: slew at 5 pins at ss,
-0.751 to 0.767 ns against 0.75 ns. The trim stage that the flow has run since commit 675e51c
-resizes the drivers of such pins; on its layout a partial sign-off (`trim_part`, electrical
-and slack) passed slew at every corner and setup, and its whole sign-off has not finished
-(run 24). The outline stays 3050 x 2287.5 um (6.977 mm2), at 40.4% utilization against the
-55% target; the specification derives it in "Outline at RTL freeze". After freeze every RTL
-change names the report, review or failing test that asks for it.
+**Status: SIGNOFF PASS for level `slc`** in the fourth whole sign-off run (`full4`,
+`runs/24_fourth_signoff.rst`) on the layout that the flow of commit 675e51c makes from the
+frozen RTL: 29 groups passed, among them setup and hold at every corner in both modes,
+slew, load, port buffers, antennas, routing, DRC, LVS, equivalence, the gate-level runs, power
+and IR drop. A clean-checkout CI run of the same commit rebuilt the identical final DEF.
+**RTL freeze is declared** at commit 9fd1a5c; the RTL commits merged after it change comments
+and line wrapping only. Open beside sign-off: the outline stays 3050 x 2287.5 um (6.977 mm2),
+at 40.4% utilization against the 55% target, which the specification derives in "Outline at
+RTL freeze"; the placed timing of the flow misses its -0.5 ns target (run 21); revision B is
+not signed off (one slew pin). After freeze every RTL change names the report, review or
+failing test that asks for it.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `full3` (runs/23_third_signoff.rst) on the layout that
-the flow of commit 2dfb615 makes from the frozen RTL (run 19's placement and routes, then the
-fix stage of run 22), unless the row names another run. Figures that rest on the SRAMs' typical-only timing views are
+Figures come from the whole sign-off run `full4` (runs/24_fourth_signoff.rst) on the layout that
+the flow of commit 675e51c makes from the frozen RTL (run 19's placement and routes, then the
+fix and trim stages of run 22), unless the row names another run. Figures that rest on the SRAMs' typical-only timing views are
 estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup | 10 ns at ss 1.60 V 100 C, 0.3 ns uncertainty, 5% OCV | +0.132 ns worst (estimate) | full3, slack |
-| Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.081 ns worst | full3, slack |
-| Ring clock | 40 ns, asynchronous | met | full3, slack, crossings |
-| Port budgets | core 4.0/4.5, DMA 5.0/5.0, AXI 5.5/5.5, timer 5.0, ring 16/16 ns | met in both modes | full3, slack, sdc |
-| Hit latency | at most 9 cycles | 9 | full3, bench, workload run |
-| Peak throughput | 1 line per cycle | 1.000 | full3, bench, workload run |
-| Port throughput | min(0.5, depth/9) lines per cycle | 0.500 at depth 12 | full3, bench, workload run |
+| Core clock, setup | 10 ns at ss 1.60 V 100 C, 0.3 ns uncertainty, 5% OCV | +0.126 ns worst (estimate) | full4, slack |
+| Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.081 ns worst | full4, slack |
+| Ring clock | 40 ns, asynchronous | met | full4, slack, crossings |
+| Port budgets | core 4.0/4.5, DMA 5.0/5.0, AXI 5.5/5.5, timer 5.0, ring 16/16 ns | met in both modes | full4, slack, sdc |
+| Hit latency | at most 9 cycles | 9 | full4, bench, workload run |
+| Peak throughput | 1 line per cycle | 1.000 | full4, bench, workload run |
+| Port throughput | min(0.5, depth/9) lines per cycle | 0.500 at depth 12 | full4, bench, workload run |
 | Queue depth | 2 to 12, planned 8 | 12 (nearest 80,000 cells) | runs/00_synthesis.rst |
-| Size | about 80,000 cells | 60,922 synthesized cells; 1.447 mm2 of cells after scan, tree, repair and the fix stage | full3, size and figures |
-| Outline | 4:3 rectangle, at most 7 mm2 | 3050 x 2287.5 um, 6.977 mm2 | full3; specification, "Outline at RTL freeze" |
+| Size | about 80,000 cells | 60,922 synthesized cells; 1.447 mm2 of cells after scan, tree, repair and the fix and trim stages | full4, size and figures |
+| Outline | 4:3 rectangle, at most 7 mm2 | 3050 x 2287.5 um, 6.977 mm2 | full4; specification, "Outline at RTL freeze" |
 | Utilization | 55% | 40.4% (miss) | check_floorplan, t8 |
-| Equivalence | final netlist equal to synthesis and RTL | equal (25,114 registers, 927 outputs) | full3, equiv and rtl |
-| Signal layers | met1 to met4, straps met4 and met5 | met1 to met4 | full3, routing |
-| IR drop | 3% per rail with 8 mW per macro | 0.042% on VDD, 0.035% on VSS (estimate, fed over every met5 pin shape) | full3, ir |
-| Power, workload | | 312.5 mW at tt (estimate) | full3, power |
+| Equivalence | final netlist equal to synthesis and RTL | equal (25,114 registers, 927 outputs) | full4, equiv and rtl |
+| Signal layers | met1 to met4, straps met4 and met5 | met1 to met4 | full4, routing |
+| IR drop | 3% per rail with 8 mW per macro | 0.042% worst rail (estimate, fed over every met5 pin shape) | full4, ir |
+| Power, workload | | 312.5 mW at tt (estimate) | full4, power |
 | Idle standard-cell power | at most 15% of full load | 5.5% (11.0 of 202.5 mW at tt, on the layout of run 15) | runs/15_project_scripts.rst |
-| Slew, capacitance | Liberty and 0.75 ns | 5 slew pins over at ss, at most 0.767 ns (miss); met at tt and ff; capacitance met | full3, electrical |
-| Port buffers | a buffer at every port that switches | every port buffered | full3, electrical |
-| Antennas | no net over the ratio | none | full3, antenna |
-| DRC | clean | clean (density not checked) | full3, drc |
-| LVS | clean | clean | full3, lvs |
-| Testbench | self-checking, 12 runs | pass; coverage 99.6% of lines, 98.8% of branches; mutants 90% | full3, bench, coverage and mutants |
+| Slew, capacitance | Liberty and 0.75 ns | met at every corner in both modes | full4, electrical |
+| Port buffers | a buffer at every port that switches | every port buffered | full4, electrical |
+| Antennas | no net over the ratio | none | full4, antenna |
+| DRC | clean | clean (density not checked) | full4, drc |
+| LVS | clean | clean | full4, lvs |
+| Testbench | self-checking, 12 runs | pass; coverage 99.6% of lines, 98.8% of branches; mutants 90% | full4, bench, coverage and mutants |
 
 ## What is closed and what is open
 
@@ -69,15 +68,12 @@ Closed: the specification, interface and review documents; the Murphi models of 
 coverage; the constraints of both modes; synthesis, scan, floorplan, power grid, placement,
 clock tree, routing, the fix stage on the routed database, fill and GDS at full size; setup
 and hold at every corner in both modes; routing, DRC and LVS; antennas and port buffers;
-capacitance, and slew at tt and ff; equivalence of the final netlist; the early sign-off of both modes on the
+slew and load at every corner; equivalence of the final netlist; the early sign-off of both modes on the
 placed design; the project's checks of the floorplan, the routed design, reset values
 (four-state), equivalence, idle power, the clock tree and the scan shift, and the hand-off views.
 
 Open, each with its figure in `signoff/pending`:
 
-- slew at 5 pins at ss, 0.751 to 0.767 ns against 0.75 ns, in full3. The trim stage
-  (run 22) cleared them in a partial sign-off of its layout (`trim_part`); the whole sign-off
-  of that layout has not finished;
 - the utilization (40.4% against 55%), which the channels that route fix with the outline, and
   channels over the 70% track rule of the floorplan;
 - the placed timing of the flow is -1.88 ns at the ideal clock, against the -0.5 ns target
