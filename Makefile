@@ -75,7 +75,7 @@ STAGE_repair := $(BUILD)/cts.odb
 STAGE_global_route := $(BUILD)/repair.odb
 STAGE_detail_route := $(BUILD)/global_route.odb
 STAGE_fix := $(BUILD)/detail_route.odb flow/routed_edit.tcl flow/antenna_check.tcl flow/antenna_report.tcl
-STAGE_trim := $(BUILD)/fix.odb flow/routed_edit.tcl flow/antenna_check.tcl flow/antenna_report.tcl
+STAGE_trim := $(BUILD)/fix.odb flow/slew_edit.tcl flow/routed_edit.tcl flow/antenna_check.tcl flow/antenna_report.tcl
 STAGE_fill := $(BUILD)/trim.odb
 STAGE_final := $(BUILD)/fill.odb
 

@@ -44,7 +44,7 @@ $(ECO)/compare.v: $(ECO)/rtl.stamp eco/urgent_compare.sdc tools/synth.tcl
 $(ECO)/cone.txt: $(ECO)/compare.v flow/eco_cone.py
 	python3 flow/eco_cone.py $< urgent > $@
 
-$(ECO)/final.odb: $(BUILD)/final.odb $(ECO)/cone.txt flow/eco.tcl $(FLOW_COMMON)
+$(ECO)/final.odb: $(BUILD)/final.odb $(ECO)/cone.txt flow/eco.tcl flow/slew_edit.tcl flow/routed_edit.tcl flow/antenna_report.tcl $(FLOW_COMMON)
 	@mkdir -p $(ECO)/logs $(ECO)/reports
 	rm -rf $(ECO)/lef $(ECO)/lib
 	cp -r $(BUILD)/lef $(BUILD)/lib $(ECO)/

@@ -1,5 +1,7 @@
 # Revision B on the routed revision A database: the urgency comparator in front of fill_urgent
 source flow/open.tcl
+source flow/routed_edit.tcl
+source flow/slew_edit.tcl
 set eco_dir $::env(ECO_DIR)
 open_stage final
 read_constraints 1
@@ -163,6 +165,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Routed length of every signal net, to find the nets of revision A whose wires the change's
+# route moves.
+proc routed_lengths {} {
+  set lengths [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    dict set lengths [$net getName] [$wire getLength]
+  }
+  return $lengths
+}
+set lengths_before [routed_lengths]
+
 # nets that break an antenna rule in revision A already
 set start_antennas [antenna_nets $eco_dir/reports/start_antennas.rpt]
 
@@ -303,6 +319,139 @@ for {set round 0} {$round < 3} {incr round} {
 set eco_antennas [llength $new_violations]
 set markers [mend_route_markers]
 
+# Slew on the nets of the change and on every net of revision A whose routed length the
+# change's route altered: the router moves the wires of held neighbours too. On the layout of
+# run 24 such a net beside the preload table went from 1,098 to 1,321 um and read 0.776 ns of
+# slew at sign-off, against the limit of 0.75 ns. A pin of these nets within 10% of the limit
+# on the router's extraction, which read up to 8.8% less slew than sign-off (run 22), gets its
+# driver the next drive strength, in up to three rounds. A driver of revision A grows in
+# place into the free sites beside it, so that no cell of revision A moves; one without the
+# room has its net routed again alone, with every other net held, since the net that the
+# change pushed aside may find a shorter way once the change is in; a net left near the limit
+# is reported. Buffers were tried here first: placed by the estimate of the wire rather than
+# its route round the macro, they left a net of 1,252 um on a buf_6.
+proc moved_nets {lengths_before} {
+  set moved [dict create]
+  dict for {name length} [routed_lengths] {
+    if {[dict exists $lengths_before $name] && [dict get $lengths_before $name] != $length} {
+      dict set moved $name 1
+    }
+  }
+  return $moved
+}
+
+# Gives a placed cell a wider master without moving it: the sites that the wider cell takes
+# beyond its right edge may hold only fill, which is removed. Returns 1 if the cell grew.
+proc grow_in_place {inst master_name} {
+  global block core
+  set master [[ord::get_db] findMaster $master_name]
+  set box [$inst getBBox]
+  set x_end [expr {[$box xMin] + [$master getWidth]}]
+  if {$x_end > [$core xMax]} { return 0 }
+  set fill {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
+    if {[$other_box xMin] >= $x_end || [$other_box xMax] <= [$box xMax]} continue
+    if {![[$other getMaster] isFiller]} { return 0 }
+    lappend fill $other
+  }
+  foreach other $fill { odb::dbInst_destroy $other }
+  replace_cell [$inst getName] $master_name
+  return 1
+}
+
+proc output_net_name {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [[$iterm getNet] getName] }
+  }
+  return ""
+}
+
+set core [$block getCoreArea]
+set eco_slew_share 0.90
+set slew_checked [moved_nets $lengths_before]
+foreach net $touched { dict set slew_checked [$net getName] 1 }
+set eco_drivers_resized {}
+set eco_drivers_without_room {}
+set eco_nets_routed_alone {}
+for {set round 0} {$round < 3} {incr round} {
+  extract_for_repair $extraction_rules
+  set resized_now {}
+  set alone_now {}
+  foreach entry [pins_near_limit $eco_slew_share $eco_dir/reports/eco_slew.rpt] {
+    lassign $entry pin slew
+    set driver [driver_of $pin]
+    if {$driver eq "NULL" || $driver in $resized_now} continue
+    if {![dict exists $slew_checked [output_net_name $driver]]} continue
+    set master [[$driver getMaster] getName]
+    set stronger [next_drive $master]
+    if {$stronger eq "" || ($driver ni $new_cells && ![grow_in_place $driver $stronger])} {
+      set net_name [output_net_name $driver]
+      if {$net_name in $eco_nets_routed_alone} {
+        puts "eco: $pin at $slew ns, driver [$driver getName] ($master) cannot grow, its net routed alone already"
+        lappend eco_drivers_without_room [$driver getName]
+      } elseif {$net_name ni $alone_now} {
+        puts "eco: $pin at $slew ns, driver [$driver getName] ($master) cannot grow; net $net_name routed again alone"
+        lappend alone_now $net_name
+        lappend eco_nets_routed_alone $net_name
+      }
+      continue
+    }
+    if {$driver in $new_cells} { replace_cell [$driver getName] $stronger }
+    puts "eco: $pin at $slew ns, driver [$driver getName] $master to $stronger"
+    lappend resized_now $driver
+    lappend eco_drivers_resized [$driver getName]
+  }
+  if {[llength $resized_now] == 0 && [llength $alone_now] == 0} break
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && !($inst in $new_cells && $inst in $resized_now)} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement 60
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+  global_connect
+  set rerouted {}
+  foreach inst $resized_now {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || $net in $rerouted} continue
+      lappend rerouted $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  foreach name $alone_now {
+    set net [$block findNet $name]
+    lappend rerouted $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  route_change $rerouted $eco_dir/reports/eco_slew_route_drc.rpt
+  set markers [mend_route_markers]
+  set slew_checked [dict merge $slew_checked [moved_nets $lengths_before]]
+  foreach net $rerouted { dict set slew_checked [$net getName] 1 }
+}
+extract_for_repair $extraction_rules
+set eco_slew_left 0
+foreach entry [pins_near_limit $eco_slew_share $eco_dir/reports/eco_slew.rpt] {
+  set driver [driver_of [lindex $entry 0]]
+  if {$driver eq "NULL"} continue
+  if {[dict exists $slew_checked [output_net_name $driver]]} { incr eco_slew_left }
+}
+set after_antennas {}
+foreach name [antenna_nets $eco_dir/reports/eco_slew_antennas.rpt] {
+  if {$name ni $start_antennas} { lappend after_antennas $name }
+}
+set eco_antennas [llength $after_antennas]
+
 filler_placement -prefix eco_filler_ $fill_cells
 global_connect
 check_placement
@@ -318,6 +467,11 @@ puts "eco_constant_cells_unloaded [llength $constant_cells]"
 puts "eco_fillers_removed $fillers_removed"
 puts "eco_nets_rerouted [llength $touched]"
 puts "eco_route_markers $markers"
+puts "eco_nets_checked_for_slew [dict size $slew_checked]"
+puts "eco_drivers_resized [llength [lsort -unique $eco_drivers_resized]]: $eco_drivers_resized"
+puts "eco_nets_routed_alone [llength $eco_nets_routed_alone]: $eco_nets_routed_alone"
+puts "eco_drivers_left_near_slew_limit [llength [lsort -unique $eco_drivers_without_room]]: $eco_drivers_without_room"
+puts "eco_pins_near_slew_limit_left $eco_slew_left"
 puts "eco_new_antenna_nets $eco_antennas_routed after the route, $eco_antennas after $antenna_rounds_run rounds of diodes"
 
 # closing timing on the routed change, as the final stage of revision A reads it
