@@ -22,6 +22,7 @@ module slc_ring_driver (
   bit [7:0] received[5];
   int receive_count;
   bit released_edge;
+  bit reset_acted;
   bit out_stalled;
   logic [7:0] out_held;
   bit present_next;
@@ -38,6 +39,7 @@ module slc_ring_driver (
     send_index = 0;
     receive_count = 0;
     released_edge = 0;
+    reset_acted = 0;
     out_stalled = 0;
     frames_answered = 0;
     frames_aborted = 0;
@@ -75,8 +77,12 @@ module slc_ring_driver (
 
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      if (checking && ring_in_ready !== 1'b0) fail($sformatf("ring_in_ready is %b while ring_rst_n is asserted", ring_in_ready));
-      if (checking && ring_out_valid !== 1'b0) fail($sformatf("ring_out_valid is %b while ring_rst_n is asserted", ring_out_valid));
+      // A simulator clears an asynchronously reset flop only on a falling reset edge. From a
+      // random start the ring reset synchronizer may already read 0, so the bridge's outputs
+      // clear only at the first ring_clk edge, which this block samples before the update.
+      if (checking && reset_acted && ring_in_ready !== 1'b0) fail($sformatf("ring_in_ready is %b while ring_rst_n is asserted", ring_in_ready));
+      if (checking && reset_acted && ring_out_valid !== 1'b0) fail($sformatf("ring_out_valid is %b while ring_rst_n is asserted", ring_out_valid));
+      reset_acted = 1;
       drop_frames();
       released_edge = 1;
     end else if (checking) begin
