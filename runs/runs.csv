@@ -87,5 +87,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 24_trim_part,signoff part,0.126,0.00,0.081,,,,trim stage at 90% of the slew limit on the layout of full3: 33 drivers resized; electrical and slack pass (trim_part)
 24_eco_part8,signoff part,0.126,0.00,0.081,,0,,ECO on the trimmed layout: design structure equiv frozen antenna slack routing pass; 1 slew pin 0.776 ns on a revision A net
 24_fourth_signoff,signoff,0.126,0.00,0.081,,0,1.447,sign-off run full4 on the flow of commit 675e51c: SIGNOFF PASS with 29 groups
-25_eco_part9,signoff part,,,,,,,ECO with slew and load repair on the nets that its route moved: 2 slew pins (1.025 ns); not kept
-25_eco_part10,signoff part,0.125,0.00,0.081,,0,,ECO with the next drive strength in place or the net routed again alone: design structure equiv frozen antenna slack routing pass; no slew pin
+26_eco_part9,signoff part,,,,,,,ECO with slew and load repair on the nets that its route moved: 2 slew pins (1.025 ns); not kept
+26_eco_part10,signoff part,0.125,0.00,0.081,,0,,ECO with the next drive strength in place or the net routed again alone: design structure equiv frozen antenna slack routing pass; no slew pin

@@ -6,7 +6,7 @@ Revision B (``slc_eco``) on the layout of run 24 left one slew pin at ss in the 
 detailed route had lengthened from 1,098 to 1,321 um beside the preload table. The ECO holds
 every other net while it routes, but the router still moves the wires of held neighbours.
 
-Run 25 adds a step to ``flow/eco.tcl``, after the change is routed and its antenna rounds are
+Run 26 adds a step to ``flow/eco.tcl``, after the change is routed and its antenna rounds are
 done. It records the routed length of every signal net before the change, and takes as moved
 every net whose length then differs. On the router's extraction (the kit's worst-case rules),
 a pin within 10% of the 0.75 ns limit on a moved net or a net of the change gets the next drive
