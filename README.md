@@ -25,8 +25,11 @@ and IR drop. A clean-checkout CI run of the same commit rebuilt the identical fi
 **RTL freeze is declared** at commit 9fd1a5c; the RTL commits merged after it change comments
 and line wrapping only. Open beside sign-off: the outline stays 3050 x 2287.5 um (6.977 mm2),
 at 40.4% utilization against the 55% target, which the specification derives in "Outline at
-RTL freeze"; the placed timing of the flow misses its -0.5 ns target (run 21); revision B is
-not signed off (one slew pin). After freeze every RTL change names the report, review or
+RTL freeze", and the placed timing of the flow misses its -0.5 ns target (run 21).
+**SIGNOFF PASS for revision B (`slc_eco`)** in its first whole sign-off run (`eco_full1`,
+`runs/27_eco_signoff.rst`) on the ECO of commit 70e5763 over the layout of `full4`: 30 groups
+passed, among them frozen (94 cells added, none moved), equivalence with the patched RTL, slew
+and setup and hold at every corner. After freeze every RTL change names the report, review or
 failing test that asks for it.
 
 ## Targets and results
@@ -84,13 +87,19 @@ Open, each with its figure in `signoff/pending`:
   where sign-off, one corner at a time, finds hold met;
 - each port's clock gate still takes `req_valid` from its pin, which met timing with little
   margin;
-- with Verilator's random register start (`+verilator+rand+reset+2 +verilator+seed+4`) the bench
-  stops on "ring_in_ready is 1 while ring_rst_n is asserted", on the RTL before and after run 16;
-  the sign-off bench runs pass;
-- revision B: on the trimmed layout the ECO adds 94 cells, and a partial sign-off
-  (`eco_part8`) passes design, structure, equivalence, frozen, antenna, slack and routing, with
-  one slew pin at ss (0.776 ns) on a net of revision A that the ECO's route lengthened; its
-  whole sign-off has not been run.
+- revision B's own project checks (`make check-route-eco check-scan-eco equivalence-eco`)
+  were not run on the layout of `eco_full1`.
+
+Closed in this round: revision B's slew pin, on a net of revision A that the ECO's route had
+lengthened, is gone since the ECO gives such a net's driver the next drive strength in place
+or routes the net again alone (run 26). The bench's stop under a random register start
+("ring_in_ready is 1 while ring_rst_n is asserted", with `+verilator+rand+reset+2`) came from
+the simulator clearing the ring bridge's flops only on a falling reset edge, which a ring
+reset synchronizer that starts at 0 never gives. The ring driver now judges its outputs in
+reset from the second ring clock edge on (commit 31d9f5f); Verilator with seeds 1, 4, 7 and 9
+and the simulator's random two-state start pass all twelve runs, and a bridge without
+`in_ready`'s reset still fails `reset_ring`. The whole sign-off runs of this README were made
+before that change.
 
 ## Use
 
