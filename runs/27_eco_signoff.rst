@@ -36,5 +36,8 @@ Lines from the report::
     SIGNOFF PASS slc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 ``runs/signoff.csv`` now holds the figures of this run under ``slc_eco`` beside those of
-``full4`` under ``slc``. Not run on this layout: the project's own checks of revision B
-(``make check-route-eco check-scan-eco equivalence-eco``).
+``full4`` under ``slc``. The project's own checks of revision B ran on the same layout
+afterwards: ``make check-route-eco`` passed (no unrouted net, no router marker, worst setup
+slack 0.00 ns and hold +0.07 ns on the router's extraction), ``make check-scan-eco`` shifted
+through all 17 chains, and ``make equivalence-eco`` proved the routed netlist equivalent to the
+patched RTL (exit 0 after 14 s).

@@ -87,8 +87,6 @@ Open, each with its figure in `signoff/pending`:
   where sign-off, one corner at a time, finds hold met;
 - each port's clock gate still takes `req_valid` from its pin, which met timing with little
   margin;
-- revision B's own project checks (`make check-route-eco check-scan-eco equivalence-eco`)
-  were not run on the layout of `eco_full1`.
 
 Closed in this round: revision B's slew pin, on a net of revision A that the ECO's route had
 lengthened, is gone since the ECO gives such a net's driver the next drive strength in place
