@@ -82,3 +82,9 @@ proc extract_for_repair {rules} {
 proc keep_net_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# Setup repair on the placement to zero slack, which keeps the buffers already in: those of
+# synthesis and of the electrical repair.
+proc repair_placed_setup {} {
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal
+}
