@@ -17,7 +17,7 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(BUILD)/lef/$(macro).lef)
 SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/open.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/settings.tcl flow/open.tcl tools/router_hooks.tcl $(CONSTRAINTS)
 
 .PHONY: synth floorplan place cts route fix finish picture check-floorplan check-route flow-ci clean-slc FORCE \
 	ci test model check-reset-x check-scan signoff
