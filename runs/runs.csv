@@ -90,3 +90,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 26_eco_part9,signoff part,,,,,,,ECO with slew and load repair on the nets that its route moved: 2 slew pins (1.025 ns); not kept
 26_eco_part10,signoff part,0.125,0.00,0.081,,0,,ECO with the next drive strength in place or the net routed again alone: design structure equiv frozen antenna slack routing pass; no slew pin
 27_eco_signoff,signoff,0.125,0.00,0.081,,0,1.448,sign-off run eco_full1 of revision B on the layout of run 24: SIGNOFF PASS with 30 groups
+25_placement_repair_t11,signoff part,-0.136,-0.21,0.127,69331,0,,setup repair on the legal placement with buffers kept: placed +0.33 ns; trim cleared its markers by routing their nets anew; slew pin 0.776 ns and DMA clock gate enable -0.136 ns at sign-off; not kept
