@@ -31,7 +31,7 @@ data macro 1, where wires from core 0's front end turn round the macro towards c
 round of diodes left four antenna pins. Further detailed routes on the same wires did not clear
 the markers (7, then 6). The trim stage now routes the nets named in the marker report anew,
 up to three times, and repeats its antenna rounds until none is left: the markers went from 6
-to 1, then 5, then 0, with no antenna pin, in 43 minutes for the stage.
+to 1, then 5, then 0, with no antenna pin, in 37 minutes of router time for the stage.
 
 A partial sign-off (``--only equiv,antenna,slack,electrical,routing``, out folder
 ``t11_part``) on the layout of t11 passed equivalence, antennas and routing, and failed on two
