@@ -80,9 +80,11 @@ Open, each with its figure in `signoff/pending`:
 - the utilization (40.4% against 55%), which the channels that route fix with the outline, and
   channels over the 70% track rule of the floorplan;
 - the placed timing of the flow is -1.88 ns at the ideal clock, against the -0.5 ns target
-  for placement, at the DMA port's offer and bank 0's error record. A setup repair at
-  placement met it (run 21), but its layout routed worse, so the flow does not run it; after
-  the tree and on the routed layout setup is met;
+  for placement, at the DMA port's offer and bank 0's error record; after the tree and on the
+  routed layout setup is met. A setup repair on the legal placement that keeps the buffers
+  already in (`PLACE_SETUP_REPAIR=1`, run 25) reaches +0.33 ns placed and routes clean, but its
+  layout missed sign-off on one slew pin (0.776 ns) and on the DMA port's clock gate enable
+  (-0.136 ns), so the flow does not run it;
 - the flow's own final report reads hold at -0.14 ns with both corners loaded in one session,
   where sign-off, one corner at a time, finds hold met;
 - each port's clock gate still takes `req_valid` from its pin, which met timing with little
