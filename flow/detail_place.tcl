@@ -13,22 +13,18 @@ detailed_placement
 check_placement
 global_connect
 
-# Trial of runs 21 and 25, off in the flow: setup repair at the ideal clock ahead of the tree,
-# on the legal placement, with the buffers already in kept, when PLACE_SETUP_REPAIR=1 is set in
-# a build folder of its own (the stage's stamp does not see the variable). It met the placed
-# target, but its routed layout missed setup at the DMA port's clock gate and one slew pin at
-# sign-off (runs/25_placement_repair_kept_buffers.rst).
-if {[info exists ::env(PLACE_SETUP_REPAIR)] && $::env(PLACE_SETUP_REPAIR) eq "1"} {
-  estimate_parasitics -placement
-  set report $build_dir/reports/placed_timing_unrepaired.txt
-  report_checks -path_delay max -group_path_count 20 -format end > $report
-  report_wns >> $report
-  report_tns >> $report
-  repair_placed_setup
-  detailed_placement
-  check_placement
-  global_connect
-}
+# Setup repair at the ideal clock ahead of the tree, on the legal placement, with the buffers
+# already in kept (runs 21, 25 and 28): without it the placement missed the -0.5 ns target at
+# -1.88 ns; with it the placement met it at +0.33 ns and routed clean.
+estimate_parasitics -placement
+set report $build_dir/reports/placed_timing_unrepaired.txt
+report_checks -path_delay max -group_path_count 20 -format end > $report
+report_wns >> $report
+report_tns >> $report
+repair_placed_setup
+detailed_placement
+check_placement
+global_connect
 
 estimate_parasitics -placement
 set report $build_dir/reports/placed_timing.txt
