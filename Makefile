@@ -76,7 +76,9 @@ STAGE_global_route := $(BUILD)/repair.odb
 STAGE_detail_route := $(BUILD)/global_route.odb
 STAGE_fix := $(BUILD)/detail_route.odb flow/routed_edit.tcl flow/antenna_check.tcl flow/antenna_report.tcl
 STAGE_trim := $(BUILD)/fix.odb flow/slew_edit.tcl flow/routed_edit.tcl flow/antenna_check.tcl flow/antenna_report.tcl
-STAGE_fill := $(BUILD)/trim.odb
+STAGE_close := $(BUILD)/trim.odb $(BUILD)/close_probe.txt tools/router_close.tcl flow/routed_edit.tcl \
+  flow/antenna_check.tcl flow/antenna_report.tcl
+STAGE_fill := $(BUILD)/close.odb
 STAGE_final := $(BUILD)/fill.odb
 
 define layout_stage
@@ -88,8 +90,25 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	$(ROUTER) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
 endef
 LAYOUT_STAGES := floorplan scan_swap pdn pins global_place scan_stitch detail_place cts repair global_route \
-  detail_route fix trim fill final
+  detail_route fix trim close fill final
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+# Sign-off's own extraction of the trim stage's layout, for the closing stage: its slack and
+# electrical checks on a view folder that holds the trim stage's DEF. Failed items are to be
+# expected here, since the closing stage repairs them; a run that ends in an error, gives no
+# verdict or leaves no parasitics stops the build. The file lists the parasitics by content.
+export CLOSE_PROBE := build/signoff/close_probe
+$(BUILD)/close_probe.txt: $(BUILD)/trim.odb
+	@mkdir -p $(BUILD)/close_view $(BUILD)/logs
+	ln -sfn ../trim.def $(BUILD)/close_view/final.def
+	ln -sfn ../synth.v $(BUILD)/close_view/synth.v
+	ln -sfn ../lef $(BUILD)/close_view/lef
+	signoff run signoff/slc.toml -D layout=$(BUILD)/close_view --only slack,electrical -j $(THREADS) \
+	  --out $(CLOSE_PROBE) > $(BUILD)/logs/close_probe.log 2>&1; test $$? -le 1 || (tail -20 $(BUILD)/logs/close_probe.log; exit 1)
+	grep -E '^SIGNOFF (PARTIAL|FAIL)' $(BUILD)/logs/close_probe.log
+	! grep -E '^ERROR' $(BUILD)/logs/close_probe.log
+	sha256sum $(CLOSE_PROBE)/parasitics/*.spef > $@.new
+	mv $@.new $@
 
 floorplan: $(BUILD)/pins.odb
 place: $(BUILD)/detail_place.odb

@@ -1,6 +1,6 @@
 # Fillers in the rows that are left
 source flow/open.tcl
-open_stage trim
+open_stage close
 
 filler_placement $fill_cells
 global_connect

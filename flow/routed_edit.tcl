@@ -97,16 +97,21 @@ proc add_diodes {violations round} {
   return $rerouted
 }
 
-# Master of every instance, to find the new and resized ones after an edit.
+# Master, place and orientation of an instance
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# State of every instance, to find the new, resized and moved ones after an edit.
 proc cell_snapshot {} {
   global block
   set cells {}
-  foreach inst [$block getInsts] { dict set cells [$inst getName] [[$inst getMaster] getName] }
+  foreach inst [$block getInsts] { dict set cells [$inst getName] [cell_state $inst] }
   return $cells
 }
 
-# Legalizes the new and resized cells with every other cell locked, takes the wires off the
-# nets whose pins changed, apart from those that only gained a diode, and off the given nets,
+# Legalizes the new, resized and moved cells with every other cell locked, takes the wires off
+# the nets whose pins changed, apart from those that only gained a diode, and off the given nets,
 # then updates the global routes. Returns how many cells changed.
 proc place_and_release {before rerouted} {
   global block diode_cell
@@ -114,7 +119,7 @@ proc place_and_release {before rerouted} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -174,11 +179,68 @@ proc repair_slew {} {
     set name [$inst getName]
     if {![dict exists $before $name]} {
       incr added
-    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    } elseif {[dict get $before $name] ne [cell_state $inst]} {
       incr resized
     }
   }
   dict incr ::fix_facts repair_buffers $added
   dict incr ::fix_facts repair_resized $resized
   return [expr {$added + $resized}]
+}
+
+# Nets that the router's marker report names
+proc marker_nets {report} {
+  global block
+  set nets {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} { lappend nets $net }
+    }
+  }
+  close $channel
+  return $nets
+}
+
+# Route what was released. Markers that the router leaves get their nets' wires taken off and
+# routed anew, up to three times: on the layout of run 25 the trim stage's reroutes left shorts
+# at a data macro's corner that further detailed routes on the same wires did not clear.
+proc route_clean {} {
+  global build_dir
+  set markers [route_again]
+  for {set attempt 0} {$attempt < 3 && $markers > 0} {incr attempt} {
+    set nets [marker_nets $build_dir/reports/fix_route_drc.rpt]
+    puts "[llength $nets] nets of the route markers routed anew"
+    global_route -start_incremental
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    set markers [route_again]
+  }
+  return $markers
+}
+
+# Routes what an edit released, then checks the rerouted nets against the antenna rule and adds
+# diodes where they break it, in up to four rounds (on the layout of run 25 one round of 27
+# diodes left four antenna pins). The tag names the diodes and reports. Returns the route
+# markers and the antenna pins that are left.
+proc settle_routes {tag} {
+  set markers [route_clean]
+  set violations [open_antenna_check $tag]
+  for {set round 1} {$round <= 4 && ([llength $violations] || $markers > 0)} {incr round} {
+    if {[llength $violations]} {
+      global_route -start_incremental
+      set before [cell_snapshot]
+      set rerouted [add_diodes $violations ${tag}_$round]
+      place_and_release $before $rerouted
+    }
+    set markers [route_clean]
+    set violations [open_antenna_check ${tag}_$round]
+  }
+  dict set ::fix_facts antenna_rounds [expr {$round - 1}]
+  global_connect
+  return [list $markers $violations]
 }

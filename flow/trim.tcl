@@ -20,41 +20,6 @@ set trim_share 0.90
 source flow/routed_edit.tcl
 source flow/slew_edit.tcl
 
-# Nets that the router's marker report names
-proc marker_nets {report} {
-  global block
-  set nets {}
-  set channel [open $report]
-  foreach line [split [read $channel] "\n"] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} { lappend nets $net }
-    }
-  }
-  close $channel
-  return $nets
-}
-
-# Route what was released. Markers that the router leaves get their nets' wires taken off and
-# routed anew, up to three times: on the layout of run 25 the trim's reroutes left shorts at a
-# data macro's corner that further detailed routes on the same wires did not clear.
-proc route_clean {} {
-  global build_dir
-  set markers [route_again]
-  for {set attempt 0} {$attempt < 3 && $markers > 0} {incr attempt} {
-    set nets [marker_nets $build_dir/reports/fix_route_drc.rpt]
-    puts "trim: [llength $nets] nets of the route markers routed anew"
-    global_route -start_incremental
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
-    set markers [route_again]
-  }
-  return $markers
-}
-
 extract_for_repair $extraction_rules
 set near [pins_near_limit $trim_share $build_dir/reports/trim_slew.rpt]
 dict set fix_facts pins_near_limit [llength $near]
@@ -80,22 +45,7 @@ dict set fix_facts drivers_resized [llength $resized]
 
 if {[llength $resized]} {
   place_and_release $before {}
-  set markers [route_clean]
-  # The rerouted nets against the antenna rule, with diodes where they break it, in up to four
-  # rounds. On the layout of run 25 one round of 27 diodes left four antenna pins.
-  set violations [open_antenna_check trim]
-  for {set round 1} {$round <= 4 && ([llength $violations] || $markers > 0)} {incr round} {
-    if {[llength $violations]} {
-      global_route -start_incremental
-      set before [cell_snapshot]
-      set rerouted [add_diodes $violations trim_$round]
-      place_and_release $before $rerouted
-    }
-    set markers [route_clean]
-    set violations [open_antenna_check trim_$round]
-  }
-  dict set fix_facts antenna_rounds [expr {$round - 1}]
-  global_connect
+  lassign [settle_routes trim] markers violations
 } else {
   global_route -end_incremental
   set markers 0
@@ -113,3 +63,5 @@ puts [read [set channel [open $trim_report]]]
 close $channel
 
 save_stage trim
+# the DEF from which sign-off's probe extracts for the closing stage
+write_def $build_dir/trim.def
