@@ -1,10 +1,11 @@
-# Closing stage on the routed design: the setup, hold, slew and load misses that are left after
-# the trim stage, repaired on the parasitics that the sign-off command extracted itself from the
+# Closing stage on the routed design: the setup, slew and load misses that are left after the
+# trim stage, repaired on the parasitics that the sign-off command extracted itself from the
 # trim stage's layout (its slack and electrical checks, run by the build as a probe). The
 # router's own extraction read slew 6.5 to 8.8% lower than sign-off (run 22), and on the layout
 # of run 25 it read the DMA port's clock gate enable as met where sign-off read -0.136 ns.
 # New and changed nets carry estimates until sign-off extracts them again, so the repairs aim
-# a little past the limits.
+# a little past the limits. Hold is reported, not repaired: with both corners in one session
+# the flow reads hold misses that sign-off, one corner at a time, does not find.
 source flow/open.tcl
 open_stage trim
 read_constraints 1
@@ -22,7 +23,7 @@ set close_slew_margin 5
 source flow/routed_edit.tcl
 source tools/router_close.tcl
 
-# sign-off's parasitics: the slow corner's file for setup, the fast corner's for hold
+# sign-off's parasitics: the slow corner's file for setup, slew and load, the fast corner's for hold
 set probe $::env(CLOSE_PROBE)
 foreach {corner prefix} {slow ss_ fast ff_} {
   set files [glob -nocomplain $probe/parasitics/${prefix}*.spef]
@@ -63,7 +64,6 @@ global_route -start_incremental
 set before [cell_snapshot]
 repair_design -slew_margin $close_slew_margin -cap_margin 0
 repair_closing_setup $close_setup_margin
-if {[sta::worst_slack -min] < 0} { repair_closing_hold 0 }
 close_figures repaired
 
 set changed 0
