@@ -282,23 +282,26 @@ set bad {}
 set flops {}
 foreach inst $cells { if {[$inst findITerm SCD] ne "NULL"} { dict set flops [$inst getName] 0 } }
 if {$clk_chains != 16} { lappend bad "the flow stitches $clk_chains clk chains" }
-# The next scan data pin or the scan output on a net, through buffers that repair added.
-proc follow {net out} {
-  if {$net eq $out} { return [list port $net] }
+# The next scan data pin or the scan output on a net, through the buffers and inverters that
+# repair added, with the count of inversions on the way.
+proc follow {net out {inversions 0}} {
+  if {$net eq $out} { return [list port $net $inversions] }
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop $iterm] }
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop $iterm $inversions] }
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)} $master]} continue
+    set step [regexp {__(inv|clkinv)_} $master]
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        set found [follow [$output getNet] $out]
+        set found [follow [$output getNet] $out [expr {$inversions + $step}]]
         if {[lindex $found 0] ne "none"} { return $found }
       }
     }
   }
-  return {none {}}
+  return {none {} 0}
 }
 
 set lengths {}
@@ -308,7 +311,8 @@ for {set chain 0} {$chain <= 16} {incr chain} {
   set last ""
   set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
   while {$net ne "NULL"} {
-    lassign [follow $net $out] kind next
+    lassign [follow $net $out] kind next inversions
+    if {$inversions % 2} { lappend bad "chain $chain inverted before [expr {$kind eq "flop" ? [[$next getInst] getName] : "its output"}]" }
     if {$kind ne "flop"} break
     set inst [$next getInst]
     if {[dict get $flops [$inst getName]]} { lappend bad "[$inst getName] in two chains"; break }
@@ -326,6 +330,19 @@ if {$loose} { lappend bad "$loose scan flops in no chain" }
 set clk_lengths [lrange $lengths 0 15]
 if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 2} { lappend bad "clk chains of [lsort -integer -unique $clk_lengths] flops" }
 check scan_chains [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 3] "; "] : "lengths $lengths"}]
+
+# placed timing at the slow corner with an ideal clock, scan flops and clock gates in: at most
+# 0.5 ns short, about 5% of the period
+set ::env(SLC_SCAN_FREE) 1
+set clock_tree_built 0
+read_liberty [dict get $cell_libs slow]
+foreach lib $macro_libs { read_liberty $lib }
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set placed_slack [sta::worst_slack -max]
+check placed_timing [expr {$placed_slack >= -0.5}] \
+  "worst setup slack [format %.3f $placed_slack] ns at ss 1.60 V 100 C (at least -0.500)"
 
 if {$failures} {
   puts "check_floorplan: $failures checks failed"

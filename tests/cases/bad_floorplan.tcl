@@ -1,5 +1,6 @@
 # A placed database with faults that check_floorplan must find: a data macro turned back
-# to R0, a core 1 pin moved west of core 0, a scan chain cut, a macro supply pin left open.
+# to R0, a core 1 pin moved west of core 0, a scan chain cut, a macro supply pin left open,
+# one inverter put into another chain.
 source flow/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
@@ -17,7 +18,13 @@ foreach inst [$block getInsts] {
   }
 }
 place_pin -pin_name core1_req_valid -layer met2 -location {100 2130} -force_to_die_boundary
-foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} { $iterm disconnect }
+foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] { $iterm disconnect }
+set net [[$block findBTerm {scan_in[5]}] getNet]
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_2] bad_scan_inverter]
+set inverted [odb::dbNet_create $block bad_scan_inverted]
+foreach iterm [$net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SCD"} { $iterm disconnect; $iterm connect $inverted }
 }
+[$inverter findITerm A] connect $net
+[$inverter findITerm Y] connect $inverted
 write_db $build_dir/bad_floorplan.odb
