@@ -76,9 +76,7 @@ STAGE_global_route := $(BUILD)/repair.odb
 STAGE_detail_route := $(BUILD)/global_route.odb
 STAGE_fix := $(BUILD)/detail_route.odb flow/routed_edit.tcl flow/antenna_check.tcl flow/antenna_report.tcl
 STAGE_trim := $(BUILD)/fix.odb flow/slew_edit.tcl flow/routed_edit.tcl flow/antenna_check.tcl flow/antenna_report.tcl
-STAGE_close := $(BUILD)/trim.odb $(BUILD)/close_probe.txt tools/router_close.tcl flow/routed_edit.tcl \
-  flow/antenna_check.tcl flow/antenna_report.tcl
-STAGE_fill := $(BUILD)/close.odb
+STAGE_fill := $(BUILD)/close_3.odb
 STAGE_final := $(BUILD)/fill.odb
 
 define layout_stage
@@ -90,25 +88,48 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	$(ROUTER) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
 endef
 LAYOUT_STAGES := floorplan scan_swap pdn pins global_place scan_stitch detail_place cts repair global_route \
-  detail_route fix trim close fill final
+  detail_route fix trim fill final
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-# Sign-off's own extraction of the trim stage's layout, for the closing stage: its slack and
-# electrical checks on a view folder that holds the trim stage's DEF. Failed items are to be
-# expected here, since the closing stage repairs them; a run that ends in an error, gives no
-# verdict or leaves no parasitics stops the build. The file lists the parasitics by content.
-export CLOSE_PROBE := build/signoff/close_probe
-$(BUILD)/close_probe.txt: $(BUILD)/trim.odb
-	@mkdir -p $(BUILD)/close_view $(BUILD)/logs
-	ln -sfn ../trim.def $(BUILD)/close_view/final.def
-	ln -sfn ../synth.v $(BUILD)/close_view/synth.v
-	ln -sfn ../lef $(BUILD)/close_view/lef
-	signoff run signoff/slc.toml -D layout=$(BUILD)/close_view --only slack,electrical -j $(THREADS) \
-	  --out $(CLOSE_PROBE) > $(BUILD)/logs/close_probe.log 2>&1; test $$? -le 1 || (tail -20 $(BUILD)/logs/close_probe.log; exit 1)
-	grep -E '^SIGNOFF (PARTIAL|FAIL)' $(BUILD)/logs/close_probe.log
-	! grep -E '^ERROR' $(BUILD)/logs/close_probe.log
-	sha256sum $(CLOSE_PROBE)/parasitics/*.spef > $@.new
-	mv $@.new $@
+# Closing stage in three rounds on the routed database (flow/close.tcl). Each round repairs on the
+# parasitics that sign-off extracts from the layout before it, by its slack and electrical checks
+# on a view folder that holds that layout's DEF. Failed items are to be expected there, since
+# the round repairs them; a probe that ends in an error, gives no verdict or leaves no
+# parasitics stops the build. Its file lists the parasitics by content. A round whose probe
+# passes keeps the layout as it is, since a repair towards the margins would only move wires
+# that sign-off has passed.
+export CLOSE_PROBES := build/signoff
+CLOSE_INPUT_1 := trim
+CLOSE_INPUT_2 := close_1
+CLOSE_INPUT_3 := close_2
+define close_round
+$(BUILD)/close_probe_$(1).txt: $(BUILD)/$(CLOSE_INPUT_$(1)).odb
+	@mkdir -p $(BUILD)/close_view_$(1) $(BUILD)/logs
+	ln -sfn ../$(CLOSE_INPUT_$(1)).def $(BUILD)/close_view_$(1)/final.def
+	ln -sfn ../synth.v $(BUILD)/close_view_$(1)/synth.v
+	ln -sfn ../lef $(BUILD)/close_view_$(1)/lef
+	signoff run signoff/slc.toml -D layout=$(BUILD)/close_view_$(1) --only slack,electrical -j $(THREADS) \
+	  --out $(CLOSE_PROBES)/close_probe_$(1) > $(BUILD)/logs/close_probe_$(1).log 2>&1; \
+	  test $$$$? -le 1 || (tail -20 $(BUILD)/logs/close_probe_$(1).log; exit 1)
+	grep -E '^SIGNOFF (PARTIAL|FAIL)' $(BUILD)/logs/close_probe_$(1).log
+	! grep -E '^ERROR' $(BUILD)/logs/close_probe_$(1).log
+	sha256sum $(CLOSE_PROBES)/close_probe_$(1)/parasitics/*.spef > $$@.new
+	mv $$@.new $$@
+
+$(BUILD)/close_$(1).stamp: FORCE flow/close.tcl $(FLOW_COMMON) $(BUILD)/$(CLOSE_INPUT_$(1)).odb $(BUILD)/close_probe_$(1).txt \
+  tools/router_close.tcl flow/routed_edit.tcl flow/slew_edit.tcl flow/antenna_check.tcl flow/antenna_report.tcl
+	$$(stamp)
+
+$(BUILD)/close_$(1).odb: $(BUILD)/close_$(1).stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	if grep -q '^SIGNOFF PARTIAL' $(BUILD)/logs/close_probe_$(1).log; then \
+	  echo "probe_passed 1" > $(BUILD)/reports/close_$(1).txt; \
+	  cp $(BUILD)/$(CLOSE_INPUT_$(1)).odb $$@; cp $(BUILD)/$(CLOSE_INPUT_$(1)).def $(BUILD)/close_$(1).def; \
+	else \
+	  CLOSE_ROUND=$(1) $(ROUTER) flow/close.tcl > $(BUILD)/logs/close_$(1).log 2>&1 || (tail -20 $(BUILD)/logs/close_$(1).log; exit 1); \
+	fi
+endef
+$(foreach round,1 2 3,$(eval $(call close_round,$(round))))
 
 floorplan: $(BUILD)/pins.odb
 place: $(BUILD)/detail_place.odb
