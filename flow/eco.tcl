@@ -56,15 +56,20 @@ set register_name [$flag getName]
 set flag_d [$flag findITerm D]
 set constant_net [$flag_d getNet]
 set constant_cells {}
+set constant_diodes {}
 foreach iterm [$constant_net getITerms] {
   set inst [$iterm getInst]
-  if {$inst ne $flag} {
-    if {![string match *__conb_* [[$inst getMaster] getName]] || [llength [$constant_net getITerms]] != 2} {
-      error "eco: the D input of $register_name is not driven by a tie cell of its own"
-    }
+  if {$inst eq $flag} continue
+  set master [[$inst getMaster] getName]
+  if {$master eq $diode_cell} {
+    lappend constant_diodes $iterm
+  } elseif {[string match *__conb_* $master]} {
     lappend constant_cells $inst
+  } else {
+    error "eco: the D input of $register_name is not driven by a tie cell of its own"
   }
 }
+if {[llength $constant_cells] != 1} { error "eco: the D input of $register_name is not driven by a tie cell of its own" }
 
 # comparator inputs: the Q nets of the count and cycles-left registers
 set q_nets {}
@@ -185,8 +190,10 @@ set start_antennas [antenna_nets $eco_dir/reports/start_antennas.rpt]
 global_route -start_incremental
 
 # The tie cell stays where it is, with its output left unloaded, so that the frozen placement
-# keeps every cell of revision A.
+# keeps every cell of revision A. An antenna diode that revision A put on that net protected the
+# flag's D input alone, so it stays placed and is disconnected with it.
 $flag_d disconnect
+foreach iterm $constant_diodes { $iterm disconnect }
 set constant_wire [$constant_net getWire]
 if {$constant_wire ne "NULL"} { odb::dbWire_destroy $constant_wire }
 set flag_net [odb::dbNet_create $block eco_fill_urgent_next]
@@ -464,6 +471,7 @@ puts "eco_cells_added [llength $new_cells]"
 puts "eco_output_repeaters [llength $points] over [format %.0f [expr {$output_length / double($dbu)}]] um"
 puts "eco_cells_added_in_all [expr {[logic_cell_count $block] - $cells_before}]"
 puts "eco_constant_cells_unloaded [llength $constant_cells]"
+puts "eco_constant_diodes_disconnected [llength $constant_diodes]"
 puts "eco_fillers_removed $fillers_removed"
 puts "eco_nets_rerouted [llength $touched]"
 puts "eco_route_markers $markers"
