@@ -986,9 +986,9 @@ Hit latency, uncontended                 testbench ``workload`` run             
 Peak hits over both banks                testbench ``workload`` run                      1.000 lines per cycle
 One port streaming hits                  testbench ``workload`` run                      0.500 lines per cycle
 Requests accepted with responses held    testbench ``workload`` run                      12
-Die and utilization                      floorplan check on the current placement        6.98 mm2, 39.8%
-Idle power against full load             ``idle`` and ``workload`` runs on the final      5.5%
-                                         netlist, ``make check-idle-power``, run 15
+Die and utilization                      floorplan check on the placement of run 28      6.98 mm2, 41.6%
+Idle power against full load             ``idle`` and ``workload`` runs on the final      5.7%
+                                         netlist, ``make check-idle-power``, run 29
 Protocol models                          ``make model``                                  no error, see
                                                                                          `Protocol models`_
 =======================================  ==============================================  ======================

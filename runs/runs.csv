@@ -91,3 +91,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 26_eco_part10,signoff part,0.125,0.00,0.081,,0,,ECO with the next drive strength in place or the net routed again alone: design structure equiv frozen antenna slack routing pass; no slew pin
 27_eco_signoff,signoff,0.125,0.00,0.081,,0,1.448,sign-off run eco_full1 of revision B on the layout of run 24: SIGNOFF PASS with 30 groups
 25_placement_repair_t11,signoff part,-0.136,-0.21,0.127,69331,0,,setup repair on the legal placement with buffers kept: placed +0.33 ns; trim cleared its markers by routing their nets anew; slew pin 0.776 ns and DMA clock gate enable -0.136 ns at sign-off; not kept
+28_placement_t12,placement,0.328,0.00,,,,,setup repair on the legal placement in every build: placed +0.328 ns against -1.879 ns; routes and fix and trim stages as t11
+28_probe_trim_t12,signoff part,-0.136,-0.21,0.127,,0,,sign-off's slack and electrical on the trim stage's layout: slew pin 0.776 ns and DMA clock gate enable -0.136 ns again
+28_close_one_round,signoff part,-0.127,-0.22,,,0,,one closing round on sign-off's parasitics with the DMA enable rebuilt: 5 slew pins (0.801 ns); not kept
+28_close_two_rounds,signoff part,-0.046,-0.08,0.128,,0,,two closing rounds at 0.05 ns: slew pass; routes of resized cells cost 0.08 ns; not kept
+28_close_three_rounds,signoff part,0.024,0.00,0.128,,0,,three closing rounds at 0.1 ns; the second round's probe passed and the third kept the layout
+29_fifth_signoff,signoff,0.024,0.00,0.128,,0,1.461,sign-off run full5 on the flow of trial t12: SIGNOFF PASS with 28 groups
+30_eco_signoff,signoff,0.025,0.00,0.128,,0,1.462,sign-off run eco_full2 of revision B on the layout of run 29: SIGNOFF PASS with 29 groups

@@ -5,38 +5,38 @@ slc,bench_idle_start_ns,11195
 slc,bench_peak_lines_per_cycle,1
 slc,bench_port_lines_per_cycle,0.5
 slc,bench_queue_depth,12
-slc,cell_area_um2,1.44749e+06
+slc,cell_area_um2,1.46146e+06
 slc,core_area_um2,6.92026e+06
 slc,die_area_um2,6.97688e+06
 slc,excepted_endpoints,7360
 slc,exceptions,10
-slc,hold_slack_ns,0.081321
+slc,hold_slack_ns,0.127748
 slc,max_delays_ns,50
 slc,period_ns,10
 slc,port_throughput_margin,0
-slc,power_mw,312.461
-slc,setup_slack_ns,0.126447
+slc,power_mw,313.68
+slc,setup_slack_ns,0.02365
 slc,synth_cells,60922
 slc,timed_endpoints,151128
-slc,wire_length_um,8.65678e+06
+slc,wire_length_um,8.71228e+06
 slc_eco,bench_hit_latency_cycles,9
 slc_eco,bench_idle_end_ns,40755
 slc_eco,bench_idle_start_ns,11195
 slc_eco,bench_peak_lines_per_cycle,1
 slc_eco,bench_port_lines_per_cycle,0.5
 slc_eco,bench_queue_depth,12
-slc_eco,cell_area_um2,1.44824e+06
+slc_eco,cell_area_um2,1.46221e+06
 slc_eco,core_area_um2,6.92026e+06
 slc_eco,die_area_um2,6.97688e+06
 slc_eco,eco_cells_changed,94
 slc_eco,excepted_endpoints,7360
 slc_eco,exceptions,10
-slc_eco,hold_slack_ns,0.081474
+slc_eco,hold_slack_ns,0.127748
 slc_eco,max_delays_ns,50
 slc_eco,period_ns,10
 slc_eco,port_throughput_margin,0
-slc_eco,power_mw,312.494
-slc_eco,setup_slack_ns,0.124998
+slc_eco,power_mw,313.715
+slc_eco,setup_slack_ns,0.024738
 slc_eco,synth_cells,61036
 slc_eco,timed_endpoints,151130
-slc_eco,wire_length_um,8.66783e+06
+slc_eco,wire_length_um,8.72326e+06
