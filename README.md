@@ -111,8 +111,8 @@ The test command, which CI runs, is
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutant checks beside the layout flow at full
-size (placement, the floorplan check, the early sign-off of both modes, routing and the routed
-design's checks), then the four-state reset check and the equivalence check of the flow's last
+size (placement, the floorplan check, the early sign-off of both modes, routing, the closing
+stage with its sign-off probes, and the routed design's checks), then the four-state reset check and the equivalence check of the flow's last
 netlist against the RTL. It ends with a line of passes and failures.
 
 | Command | What it does |
