@@ -45,4 +45,6 @@ Setup now holds 24 ps, against 126 ps on the layout of run 24. The worst path ru
 front end to bank 1's tag address through long wires between inverters of 16 drive. The
 closing stage's second round left it at +0.081 ns on sign-off's parasitics, before the nets of
 its resized cells were routed again. The project's own checks ran on the same layout afterwards, with the results that
-``README.md`` lists. ``runs/slc_routed.png`` is this run's layout.
+``README.md`` lists. A CI run of commit f6c51e7 on a clean checkout (``.ci/run`` with an empty
+HOME, 104 minutes) passed and rebuilt the same final DEF byte for byte; its closing rounds
+read the same figures. ``runs/slc_routed.png`` is this run's layout.

@@ -23,6 +23,8 @@ RTL: 28 groups passed, among them setup and hold at every corner in both modes, 
 port buffers, antennas, routing, DRC, LVS, equivalence, the gate-level runs, power and IR drop.
 That flow repairs setup on the legal placement, which meets the placed-timing target at
 +0.328 ns, and ends with a closing stage that repairs on sign-off's own parasitics (run 28).
+A clean-checkout CI run of commit f6c51e7 (`.ci/run` with an empty HOME, 104 minutes) passed
+and rebuilt the same final DEF byte for byte.
 **RTL freeze is declared** at commit 9fd1a5c; the RTL commits merged after it change comments
 and line wrapping only. The layout of revision A was made again after freeze by that flow, and
 revision B's ECO was applied to it again. Open beside sign-off: the outline stays 3050 x 2287.5
