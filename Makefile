@@ -26,10 +26,10 @@ FORCE:
 
 # A stamp holds the hash of a step's inputs and is rewritten only when that hash changes,
 # so a step runs again on new content and not on new dates.
+# The new hash goes to a file of the shell's own, since two makes may check a stamp at once.
 define stamp
-	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(dir $@); new=$@.$$$$; sha256sum $(filter-out FORCE,$^) | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
@@ -37,8 +37,8 @@ RTL_FILES = $(shell test -f $(DESIGN_JSON) && python3 -c "import json; print(' '
 
 $(BUILD)/rtl_files.txt: FORCE
 	@mkdir -p $(BUILD)
-	@python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['files']))" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['files']))" > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(BUILD)/synth.stamp: FORCE $(BUILD)/rtl_files.txt tools/synth.tcl $(CONSTRAINTS) $(RTL_FILES)
 	$(stamp)
@@ -210,14 +210,11 @@ check-reset-x:
 check-scan: $(BUILD)/final.odb
 	python3 scripts/check_scan_shift.py --netlist $(BUILD)/final.v --chains $(BUILD)/reports/scan_chains.json
 
-# the whole sign-off from a clean checkout: the layout to GDS, the sign-off command, the
-# project's own checks that it does not make and the hand-off views, then the same for revision B
-signoff: $(BUILD)/final.gds
-	signoff run signoff/slc.toml --record
-	$(MAKE) check-floorplan check-route check-reset-x check-scan check-idle-power check-clock-tree equivalence handoff
-	$(MAKE) eco
-	signoff run signoff/slc_eco.toml --record
-	$(MAKE) check-route-eco check-scan-eco equivalence-eco
+# The whole sign-off from a clean checkout: the layout to GDS, the sign-off command for each
+# revision, the project's own checks that it does not make, and the hand-off views of both
+# (scripts/signoff_all.sh, with a log of each step in build/release).
+signoff:
+	bash scripts/signoff_all.sh
 
 # protocol models, run outside CI
 model:
@@ -230,5 +227,5 @@ ci test:
 include tools/equiv.mk
 
 # the project's own sign-off scripts and hand-off views, and revision B
--include scripts/checks.mk
 -include eco/eco.mk
+-include scripts/checks.mk

@@ -910,36 +910,41 @@ counts are of synthesized cells with all 13 macros, before scan and layout.
 ===========  ========  ===============================================================
 Queue depth  Cells     Run
 ===========  ========  ===============================================================
-8            53,014    ``00_synthesis``, the same RTL run at depth 8
+8            53,014    ``00_synthesis``, an earlier RTL run at depth 8
 10           58,096    trial synthesis of an earlier RTL, which gave 53,182 at depth 8
                        and 62,395 at depth 12
-12           62,052    ``00_synthesis``
+12           62,052    ``00_synthesis``, the RTL before the timing changes of run 16
+12           60,922    the frozen RTL, sign-off's size check in run 36
 ===========  ========  ===============================================================
 
-``QUEUE_DEPTH`` is set to 12, the accepted value whose size comes nearest the planned 80,000 cells. The count stays
-about 22% short of that plan, because no function was added to fill it. Run ``00_synthesis`` gives the cells of
-each unit at depth 12.
+The planned size was about 80,000 cells. As built, the design has 60,922 synthesized cells at ``QUEUE_DEPTH`` 12,
+the top of its accepted range, and so stands about 24% under the plan. Nothing was padded to reach the estimate
+and no function was cut to fall below it. The layout adds scan, the clock tree and repair buffers, which
+brought 93,250 placed cells and 1.386 mm2 of cell area in run 36.
+
+The cells of each unit in the frozen RTL's synthesis, as the flow's ``make synth`` reports them
+(``reports/synth/units.txt``, written by ``flow/unit_cells.py``), are as follows.
 
 =====================  ========  ======
 Unit                   Cells     Macros
 =====================  ========  ======
-``u_bank0``            8,674     6
-``u_bank1``            8,660     6
-``u_dma_fe``           7,599
-``u_core0_fe``         5,893
-``u_core1_fe``         5,830
-``u_core2_fe``         5,801
-``u_core3_fe``         5,768
-top level              4,802
-``u_arb``              4,285
-``u_wtb``              1,881
-``u_axi``              1,474
-``u_preload``          650       1
-``u_part``             434
-``u_ring``             291
-``u_axi_clock_gate``   8
+``u_bank0``            9,850     6
+``u_bank1``            9,578     6
+``u_dma_fe``           7,704
+``u_core0_fe``         5,440
+``u_core1_fe``         5,440
+``u_core2_fe``         5,440
+``u_core3_fe``         5,440
+``u_arb``              4,213
+``u_wtb``              2,647
+top level              2,291
+``u_axi``              1,472
+``u_preload``          666       1
+``u_part``             435
+``u_ring``             294
+``u_axi_clock_gate``   10
 ``u_reset_sync``       2
-Total                  62,052    13
+Total                  60,922    13
 =====================  ========  ======
 
 Other figures
@@ -952,9 +957,9 @@ Hit latency, uncontended                 testbench ``workload`` run             
 Peak hits over both banks                testbench ``workload`` run                      1.000 lines per cycle
 One port streaming hits                  testbench ``workload`` run                      0.500 lines per cycle
 Requests accepted with responses held    testbench ``workload`` run                      12
-Die and utilization                      floorplan check on the placement of run 28      6.98 mm2, 41.6%
-Idle power against full load             ``idle`` and ``workload`` runs on the final      5.7%
-                                         netlist, ``make check-idle-power``, run 29
+Die and utilization                      floorplan check on the placement of run 36      6.15 mm2, 53.0%
+Idle power against full load             ``idle`` and ``workload`` runs on the final      5.6%
+                                         netlist, ``make check-idle-power``, run 36
 Protocol models                          ``make model``                                  no error, see
                                                                                          `Protocol models`_
 =======================================  ==============================================  ======================

@@ -1,6 +1,6 @@
 # The project's own checks beside sign-off, and the hand-off views
 
-.PHONY: check-idle-power check-clock-tree handoff check-handoff
+.PHONY: check-idle-power check-clock-tree handoff handoff-slc handoff-slc_eco check-handoff
 
 # idle standard-cell power against the workload, from gate-level activity of the final netlist
 POWER_NETLIST ?= $(BUILD)/final.v
@@ -29,20 +29,33 @@ check-clock-tree: $(BUILD)/final.odb
 	  test -s $$report || { echo "FAIL no clock tree report at $$corner ($$report)"; status=1; }; \
 	done; exit $$status
 
-# hand-off views of the final database: GDS, abstract, netlist, constraints, and timing
-# models and parasitics at the slow and the fast corner, one session a corner
-HANDOFF := $(BUILD)/handoff
+# Hand-off views of each revision's final database: GDS, abstract, netlist, constraints of
+# each mode, and timing models and parasitics at the slow and the fast corner, one session a
+# corner. The sessions of one step run side by side.
+define handoff_level
+handoff-$(1): $(2)/final.gds
+	@mkdir -p $(2)/handoff/work $(2)/logs
+	rm -f $(2)/handoff/$(TOP).* $(2)/handoff/$(TOP)_*
+	cp $(2)/final.gds $(2)/handoff/$(TOP).gds
+	@status=0; \
+	  BUILD_DIR=$(2) $(ROUTER) scripts/handoff_views.tcl > $(2)/logs/handoff_views.log 2>&1 & views=$$$$!; \
+	  for mode in func shift; do \
+	    BUILD_DIR=$(2) SLC_MODE=$$$$mode $(ROUTER) scripts/handoff_sdc.tcl > $(2)/logs/handoff_$$$$mode.log 2>&1 & eval sdc_$$$$mode=$$$$!; \
+	  done; \
+	  for job in $$$$views $$$$sdc_func $$$$sdc_shift; do wait $$$$job || status=1; done; \
+	  test $$$$status = 0 || { tail -5 $(2)/logs/handoff_views.log $(2)/logs/handoff_func.log $(2)/logs/handoff_shift.log; exit 1; }; \
+	  for corner in slow fast; do \
+	    BUILD_DIR=$(2) SLC_CORNER=$$$$corner $(ROUTER) scripts/handoff_corner.tcl > $(2)/logs/handoff_$$$$corner.log 2>&1 & eval corner_$$$$corner=$$$$!; \
+	  done; \
+	  for job in $$$$corner_slow $$$$corner_fast; do wait $$$$job || status=1; done; \
+	  test $$$$status = 0 || { tail -5 $(2)/logs/handoff_slow.log $(2)/logs/handoff_fast.log; exit 1; }
+	python3 scripts/check_handoff.py $(2)/handoff --top $(TOP)
+endef
+$(eval $(call handoff_level,slc,$(BUILD)))
+$(eval $(call handoff_level,slc_eco,$(ECO)))
 
-handoff: $(BUILD)/final.gds
-	@mkdir -p $(HANDOFF) $(BUILD)/logs
-	rm -f $(HANDOFF)/$(TOP).* $(HANDOFF)/$(TOP)_*
-	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
-	$(ROUTER) scripts/handoff_views.tcl > $(BUILD)/logs/handoff_views.log 2>&1 || (tail -20 $(BUILD)/logs/handoff_views.log; exit 1)
-	for corner in slow fast; do \
-	  SLC_CORNER=$$corner $(ROUTER) scripts/handoff_corner.tcl > $(BUILD)/logs/handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/handoff_$$corner.log; exit 1; }; \
-	done
-	$(MAKE) check-handoff
+handoff: handoff-slc handoff-slc_eco
 
 check-handoff:
-	python3 scripts/check_handoff.py $(HANDOFF) --top $(TOP)
+	python3 scripts/check_handoff.py $(BUILD)/handoff --top $(TOP)
+	python3 scripts/check_handoff.py $(ECO)/handoff --top $(TOP)

@@ -1,26 +1,66 @@
 #!/usr/bin/env bash
-# Every check of a landing. The function checks run beside the flow; a step that cannot run counts as failed.
+# Every check of a landing, for both revisions. Independent steps run side by side; a step that
+# cannot run counts as failed.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.status build/ci/*.log
+names=()
 
 start() {
   local name=$1
   shift
+  names+=("$name")
   echo "=== $name started $(date -u +%H:%M:%S)"
-  ("$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status") &
+  ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status"; echo "=== $name ended $(date -u +%H:%M:%S)" ) &
 }
 
-finish() {
+run() {
   local name=$1
-  wait
-  local status
-  status=$(cat "build/ci/$name.status" 2>/dev/null || echo 1)
+  shift
+  names+=("$name")
+  echo "=== $name started $(date -u +%H:%M:%S)"
+  "$@" > "build/ci/$name.log" 2>&1
+  echo $? > "build/ci/$name.status"
   echo "=== $name ended $(date -u +%H:%M:%S)"
-  tail -n 30 "build/ci/$name.log"
+}
+
+# revision B's patched sources, which its function checks and its synthesis both read
+run eco_sources make eco-sources
+
+# sign-off of the locked limits, the design description, the testbench, its coverage and its
+# mutants, for each revision
+start function signoff run signoff/slc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4
+if [ "$(cat build/ci/eco_sources.status)" = 0 ]; then
+  start function_eco signoff run signoff/slc_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco -j 4
+  start eco_synthesis make eco-synth
+fi
+
+# four-state check that no control output is unknown after reset
+run reset_x make check-reset-x
+
+# revision A at full size: placement, the floorplan check, the early sign-off of both modes,
+# routing and the routed design's checks
+run flow make flow-ci
+
+# revision A's last netlist against the RTL, beside revision B's ECO on the routed database, its
+# router checks, its netlist against the patched RTL and its early sign-off
+start equivalence make equivalence
+if [ "$(cat build/ci/flow.status)" = 0 ]; then
+  start eco bash -c 'wait_for() { while [ ! -f "build/ci/$1.status" ]; do sleep 10; done; [ "$(cat build/ci/$1.status)" = 0 ]; }
+    wait_for eco_synthesis && make eco && make check-route-eco && make equivalence-eco &&
+    signoff run signoff/slc_eco.toml --early build/slc_eco/final.def --out build/signoff/ci_early_eco'
+fi
+wait
+
+passed=0
+failed=0
+failures=()
+for name in "${names[@]}"; do
+  status=$(cat "build/ci/$name.status" 2>/dev/null || echo 1)
+  echo
+  echo "--- $name"
+  tail -n 25 "build/ci/$name.log"
   if [ "$status" = 0 ]; then
     passed=$((passed + 1))
     echo "PASS $name"
@@ -29,29 +69,13 @@ finish() {
     failures+=("$name")
     echo "FAIL $name (build/ci/$name.log)"
   fi
-}
-
-rm -f build/ci/*.status
-
-# sign-off of the locked limits, the design description, the testbench, its coverage and its mutants
-start function signoff run signoff/slc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
-
-# four-state check that no control output is unknown after reset
-make check-reset-x > build/ci/reset_x.log 2>&1
-echo $? > build/ci/reset_x.status
-
-# the flow at full size: placement, the floorplan check, the early sign-off of both modes, routing
-# and the routed design's checks
-make flow-ci > build/ci/flow.log 2>&1
-echo $? > build/ci/flow.status
-
-# the flow's last netlist against the RTL
-make equivalence > build/ci/equivalence.log 2>&1
-echo $? > build/ci/equivalence.status
-
-wait
-for name in function reset_x flow equivalence; do
-  finish "$name"
+done
+# steps that never started count as failed
+for name in function_eco eco_synthesis eco; do
+  case " ${names[*]} " in
+    *" $name "*) ;;
+    *) failed=$((failed + 1)); failures+=("$name"); echo "FAIL $name (not started: a step before it failed)" ;;
+  esac
 done
 
 echo

@@ -1,4 +1,4 @@
-# Parasitics and timing model of the final slc database at one corner a session
+# Parasitics and timing model of the final database at one corner a session
 source flow/settings.tcl
 source tools/router_hooks.tcl
 set_thread_count $threads

@@ -1,4 +1,4 @@
-# Corner-free hand-off views of slc: abstract, netlist and constraints of the final database
+# Corner-free hand-off views of one revision: abstract and netlist of the final database
 source flow/settings.tcl
 set_thread_count $threads
 set handoff $build_dir/handoff
@@ -11,29 +11,5 @@ read_liberty [dict get $cell_libs slow]
 foreach lib $macro_libs { read_liberty $lib }
 read_db $build_dir/final.odb
 
-# abstract and netlist
 write_abstract_lef $handoff/$design.lef
 write_verilog $handoff/$design.v
-
-# Functional constraints as they apply to the built tree, with scan held off. The port
-# budgets then count from the tree's mean arrival.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $handoff/$design.sdc
-
-# The timing models take a copy without the port drivers. A driver resolves to the slow
-# library's cell here and would be counted into every arc of the model, also of the fast one.
-set input [open $handoff/$design.sdc]
-set output [open $handoff/work/$design.model.sdc w]
-set dropped 0
-foreach line [split [read $input] "\n"] {
-  if {[string match "set_driving_cell*" $line]} {
-    incr dropped
-    continue
-  }
-  puts $output $line
-}
-close $input
-close $output
-puts "handoff_views: $dropped driver lines left out of $handoff/work/$design.model.sdc"

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# The whole sign-off of both revisions from the committed files: the layout to GDS, the sign-off
+# command for each level, and the project's own checks and hand-off views beside it.
+set -u
+cd "$(dirname "$0")/.."
+log=build/release
+mkdir -p "$log"
+rm -f "$log"/*.status "$log"/*.log
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name started $(date -u +%H:%M:%S)"
+  "$@" > "$log/$name.log" 2>&1
+  local status=$?
+  echo "$status" > "$log/$name.status"
+  echo "=== $name ended $(date -u +%H:%M:%S), exit $status"
+  return $status
+}
+
+# revision A's layout beside revision B's synthesis
+step layout make finish &
+layout=$!
+( step eco_sources make eco-sources && step eco_synthesis make eco-synth ) &
+synthesis=$!
+wait $layout
+wait $synthesis
+
+# revision A's sign-off beside revision B's ECO and the project's checks of both
+if [ "$(cat $log/layout.status)" = 0 ]; then
+  step signoff_slc signoff run signoff/slc.toml --record -j 8 &
+  signoff_slc=$!
+  (
+    step eco make eco
+    for check in check-floorplan check-route check-reset-x check-scan check-idle-power check-clock-tree \
+      equivalence handoff check-route-eco check-scan-eco equivalence-eco; do
+      step "$check" make "$check"
+    done
+  ) &
+  checks=$!
+  wait $signoff_slc
+  wait $checks
+  if [ "$(cat $log/eco.status 2>/dev/null)" = 0 ]; then
+    step signoff_slc_eco signoff run signoff/slc_eco.toml --record -j 8
+  fi
+fi
+
+echo
+failed=0
+for name in layout eco_sources eco_synthesis signoff_slc eco check-floorplan check-route check-reset-x check-scan \
+  check-idle-power check-clock-tree equivalence handoff check-route-eco check-scan-eco equivalence-eco signoff_slc_eco; do
+  status=$(cat "$log/$name.status" 2>/dev/null || echo "not run")
+  verdict=$(grep -h -E '^SIGNOFF ' "$log/$name.log" 2>/dev/null | tail -1)
+  if [ "$status" = 0 ]; then
+    echo "PASS $name ${verdict}"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (exit $status) ${verdict} $log/$name.log"
+  fi
+done
+echo "signoff_all: $failed steps failed"
+[ "$failed" -eq 0 ]
