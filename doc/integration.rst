@@ -16,8 +16,25 @@ and no clock output. The only crossing between the two is inside the register ri
 relation between the clocks. In ``shift`` both clocks run at 25 MHz from the tester, with ``scan_en`` and
 ``scan_mode`` at 1. In ``func`` both must be held at 0.
 
-The clock gates inside the block sit high in its own tree, and the tree's root is on the west edge. The block's
-Liberty views carry its clock insertion delay, so the SoC's clock tree balances against the ``clk`` pin.
+The tree's root is at the ``clk`` pin on the west edge, at half the block's height. The block's Liberty views carry
+its clock insertion delay, so the SoC's clock tree balances against the ``clk`` pin. In run 36 the mean insertion
+delay of ``clk`` was 5.178 ns at ss and 1.867 ns at ff, with 0.355 ns and 0.111 ns of skew, and that of ``ring_clk``
+2.806 ns and 1.002 ns. The port budgets below count from the mean clock arrival at the block's flops, so they hold for a
+SoC whose flops at these ports are clocked at about the same time as the block's.
+
+Clock gates
+===========
+
+Each port front end, each bank with its macros, the preload engine with the table, and the AXI master with the
+write-through buffer have a clock gate (``sky130_fd_sc_hd__sdlclkp``) high in the ``clk`` tree. A unit's gate is
+shut while it has nothing to do and opens in the cycle of the work that wakes it, so gating adds no latency at the
+ports. A port's gate opens from its ``req_valid`` pin in the same cycle, and the SoC needs to do nothing for it.
+About 1,400 flops stay on the free clock (the arbiter's budgets and counters, the partition unit with the timer's
+registers, and the ring bridge's core side), so ``clk`` must run in every window, idle ones too. The ports' and
+the banks' gates are open while ``rst_n`` is asserted, and in ``shift`` the gates' test enable holds every gate
+open. With the clock running and
+no traffic for a window, the standard cells take 5.6% of their full-load power (10.3 of 185.6 mW at tt, an
+estimate, ``make check-idle-power`` on the layout of run 36).
 
 Resets
 ======
@@ -57,8 +74,26 @@ Budgets are checked with every input driven by ``sky130_fd_sc_hd__buf_4`` and ev
 AXI outputs come straight from flops or are constant. The response outputs of a request port come from two
 response slots through a 2:1 select, whose select is a flop too.
 
-The block is 2864 x 2148 um (6.15 mm2). Pins are on its edges as follows: core ports north in core order with core
-0 at the west, AXI south, DMA and timer east, and ring, clocks, resets and scan west.
+Pins
+====
+
+The block is 2864 x 2148 um (6.15 mm2). Its pins are on its edges as follows, with coordinates in um from the
+lower left corner. The hand-off LEF holds each pin's exact shape.
+
+=====================================  ======  ==============================  ==============
+Pins                                   Edge    Span                            Layer
+=====================================  ======  ==============================  ==============
+``core0_`` to ``core3_``               north   x 41 to 2119, core 0 at west    met2
+``axi_``                               south   x 1753 to 2151                  met2 and met4
+``dma_``                               east    y 1842 to 2108                  met3
+``tmr_``                               east    y 1718 to 1829                  met3
+``ring_``, ``ring_clk``, scan data     west    y 1844 to 2106                  met3
+``clk``, ``rst_n``, scan controls      west    y 921 to 948                    met3
+``VDD``, ``VSS``                       top     44 met5 straps each             met5
+=====================================  ======  ==============================  ==============
+
+The AXI pins alternate between met2 and met4, so the SoC's wires to the memory controller can leave on both
+layers. Each core port sits over its front end's part of the north edge.
 
 Timer
 =====
@@ -96,30 +131,64 @@ PRELOAD_MARGIN shows how many cycles were left in the window when the next parti
 is the margin that software watches. A frame waits, and is served later, while ``rst_n`` is asserted or the tag
 sweep after it runs. Frames are served during a region change.
 
+Scan
+====
+
+Scan is muxed-D, in 17 chains stitched by location: 16 on ``clk`` of 1,563 or 1,564 flops each, ``scan_in[15:0]``
+to ``scan_out[15:0]``, and one of 97 flops on ``ring_clk``, ``scan_in[16]`` to ``scan_out[16]``. No chain inverts.
+In ``shift`` the tester holds ``scan_en`` and ``scan_mode`` at 1 and runs both clocks at 25 MHz. Then every clock
+gate is open and both reset synchronizers pass their raw reset, so the tester controls the resets at the pins.
+In ``func`` both controls must be 0, and the scan outputs are then of no use. The SDC of ``shift`` in the hand-off
+gives 16 ns to every scan port. ``make check-scan`` shifts a pattern through every chain of the final netlist.
+
 Power
 =====
 
-The block has one supply and one ground net, which feed the standard cells and the 13 macros (``vccd1`` and
-``vssd1`` on the macros). Their pins and names are those of the hand-off LEF. The grid uses met4 straps over the logic
+The block has one supply and one ground net, ``VDD`` and ``VSS``, which feed the standard cells and the 13 macros
+(``vccd1`` and ``vssd1`` on the macros). Their pins are the 44 met5 straps of each net across the whole block, and
+the SoC's grid must join every strap. The grid uses met4 straps over the logic
 and met5 straps over the whole core, and signals use met1 to met4 only.
 
 Static IR drop inside the block is at most 3% of the supply on each rail, with every macro taken at 8 mW and the
 standard cells at the power of the workload run. That is 54 mV at 1.80 V, measured from the block's pins. The drop
 of the SoC grid up to those pins adds to it, so the SoC must budget its own share on top. For example, if the SoC
-allows 5% at the cells, its grid must keep the drop to the block's pins within 2%.
+allows 5% at the cells, its grid must keep the drop to the block's pins within 2%. In run 36 the block's own drop
+was 0.103% on its worst rail, fed over every met5 strap (an estimate, since the macros' power is the 8 mW
+assumed).
 
 Idle standard-cell power, with the clock running and no traffic for a window, is at most 15% of full load. The
 figure is measured by the project's power script on the testbench's idle run.
 
+Revisions
+=========
+
+Revision A is the frozen design and can be used as it is. Revision B is a functional change: late in a window it
+ranks the next partition's preload fills above the running partition's demand writes at the banks' write ports.
+A late write of the running partition can then wait behind the fills, so the system integrator must approve
+revision B against the partitions' timing analysis before it is used. Both revisions have the same outline, pins,
+LEF and port budgets, and revision B adds 93 cells and moves none (run 37).
+
 Hand-off
 ========
 
-For each revision the hand-off contains the following:
+``make handoff`` builds the views of each revision from a clean checkout, revision A in ``build/slc/handoff/`` and
+revision B in ``build/slc_eco/handoff/``, and ``check_handoff`` then reads every view of both.
 
-* GDS of the routed block, and its LEF (outline, pins and obstructions)
-* Liberty timing views at the slow and fast corners, made from the routed block
-* the routed netlist, its SPEF, and the SDC of each mode (``func`` and ``shift``)
-* the sign-off results at the same limits for both revisions, and the closure notes of the runs.
+=====================  ==============================  ==========================================================
+View                   File                            Contents
+=====================  ==============================  ==========================================================
+layout                 ``slc.gds``                     the routed block with the macros and cells merged
+abstract               ``slc.lef``                     outline, pins and obstructions
+netlist                ``slc.v``                       the final netlist with scan and the clock tree
+constraints            ``slc_func.sdc``,               each mode's SDC as it applies to the built tree
+                       ``slc_shift.sdc``
+timing models          ``slc_slow.lib``,               Liberty at ss 1.60 V 100 C and at ff 1.95 V -40 C, each
+                       ``slc_fast.lib``                written in a session with that corner alone
+parasitics             ``slc_slow.spef``,              extraction with the kit's maximum and minimum rules
+                       ``slc_fast.spef``
+=====================  ==============================  ==========================================================
 
-The Makefile builds these views from a clean checkout. Every figure that rests on the macros' typical-only views is
-an estimate, and the hand-off says which.
+The timing models are written from the functional SDC without its driving cells, so that no driver's delay is
+counted into the arcs. The sign-off results of both revisions at the same limits are in the run records, and
+``doc/closure.rst`` gives the closure notes of each. Every figure that rests on the macros' typical-only views is
+an estimate.

@@ -1,0 +1,140 @@
+=============================
+Barbacena-SLC closure notes
+=============================
+
+Both revisions of ``slc`` are closed at the specification's limits on one layout: revision A from the frozen RTL
+by the flow, and revision B as an ECO on revision A's routed database. The run records under ``runs/`` hold the
+detail, and each figure here names its run. The SRAM views are typical only, so every slack and power figure that
+involves the macros is an estimate.
+
+Revision A (level ``slc``)
+==========================
+
+What was closed and how
+-----------------------
+
+The block was signed off at its final outline, 2864 x 2148 um (6,151,872 um2 against the goal of at most
+6,160,000), in run 36, with 29 groups passed. The outline and the floorplan came last. Closure before them, on a
+7 mm2 outline, went through these steps.
+
+* Routing. The first layouts overflowed where the placer filled the channels between the macros, and where the
+  AXI pins sat far from the table. Channel widths, soft blockages and the pins' places followed the congestion maps
+  (runs 01 to 08). Repairs that remapped logic broke equivalence at a macro input (run 11), so every repair keeps the
+  synthesized logic (run 14).
+* Setup. The four kinds of failing path at ss were closed in the RTL before freeze (run 16): the checked line
+  registered ahead of the response crossbar, clock-gate enables from flops, the arbiter's grant as a short pick from
+  flops, and the write buffer's line-read check a cycle earlier. The placement is repaired at the ideal clock on the
+  legal placement with the buffers kept (runs 25 and 28), which took the placed slack from -1.88 ns to +0.33 ns.
+* Electrical and antennas. A fix stage on the routed database buffers every port that meets logic, repairs slew and
+  load on extracted routes and adds diodes (runs 20 and 22). A trim stage resizes the drivers of pins over 90% of
+  the slew limit (run 24). The closing stage repairs in up to three rounds on the parasitics that sign-off extracts
+  from the layout before each round (run 28).
+* Hold. The flow's own hold figure disagreed with sign-off's, because the final stage extracted the layout but
+  never read the extraction back into the timer. It now reads the parasitics and then the constraints (run 32).
+
+At the 55% outline, three arrangements went to global route on one netlist (run 31). Today's rows of rotated
+macros overflowed by 106,051 tracks. Three columns of unrotated macros with a logic corridor, banks by rows, had no
+overflow and met timing at global route, and were kept. The channels that no cell may use were closed to the core's
+edge (run 33, after a buffer stood 16.56 um from a tap), and then lost their rows too (run 36, after the early
+sign-off found 4.3% of the rows untapped). Clock gates are placed before the tree, which brought the mean ``clk``
+latency at ss from 6.935 to 5.178 ns.
+
+Figures
+-------
+
+======================================  ===================  ======
+Figure                                  Value                Run
+======================================  ===================  ======
+setup slack, ss 1.60 V 100 C            +0.276 ns            36
+hold slack, ff -40 C 1.95 V             +0.104 ns            36
+placed setup slack, ideal clock         +0.557 ns            36
+cell area                               1.386 mm2            36
+utilization (placed)                    53.0%                36
+wire length                             7.49 m               36
+power at tt, workload (estimate)        302.1 mW             36
+IR drop, worst rail (estimate)          0.103%               36
+clk latency and skew, ss                5.178 ns, 0.355 ns   36
+ring_clk latency and skew, ss           2.806 ns, 0.027 ns   36
+idle standard-cell power                5.6% of full load    36
+router violations, DRC, LVS             0, clean, clean      36
+======================================  ===================  ======
+
+What failed on the way
+----------------------
+
+==========  ===========================================================================================
+Run         Failure and its cure
+==========  ===========================================================================================
+11          Equivalence failed at one macro input after the router's logic remap; repairs now keep the logic
+19          Slew at 68 pins, 247 ports without a buffer and 4 antenna nets; the fix stage followed
+23          SIGNOFF OPEN on 5 slew pins of at most 0.767 ns; the trim stage followed
+21, 25      A placement repair that ran ahead of legalization lost 1.13 ns at the table's read port; it was
+            moved onto the legal placement
+28          A DMA clock-gate enable 0.136 ns short at sign-off; the closing rounds repaired it
+31          Rows of rotated macros overflowed at the new outline; three columns replaced them
+33          A buffer 16.56 um from a tap in a south-channel pocket; the closed channels reach the core's edge
+34          The early sign-off found 4.3% of the rows untapped; the closed channels lose their rows
+==========  ===========================================================================================
+
+What stays open
+---------------
+
+* ``check_floorplan.channels`` in ``signoff/pending``: by the floorplan's own count, the corridor's foot east of
+  the table carries 82% of its tracks and the 40 um slot west of it 101%, against the floorplan's 70% rule. The
+  trial route of the same placement had no overflow and the detailed route no violation (runs 31 and 36).
+* The row gaps carry up to 90% of their horizontal tracks and the corridor below its head 79%, which leaves little
+  room for change there.
+* Utilization is 53.0%, under the 55% target, because the outline was fixed from an earlier layout's cell area.
+* On the placement of run 34 the clock tree missed its ss latency targets by 38 ps (``clk``) and 0.35 ns
+  (``ring_clk``), so its margin depends on the placement.
+
+Revision B (level ``slc_eco``)
+==============================
+
+What was closed and how
+-----------------------
+
+Revision B drives the preload urgency flag, which revision A ties to 0, from a comparator of the remaining preload
+line count and the registered cycles left. The ECO (``flow/eco.tcl``) synthesizes the comparator alone to a budget of
+its own, places its cells in free sites beside the flag register and its input buffers beside their registers,
+and routes only the nets of the change while every other net is held. Every other cell stays where it was, so
+sign-off's frozen check passes on ports, pins, outline, clock tree and placement.
+
+* The comparator's cone taken from the whole synthesis missed its path by 0.70 ns. Synthesized alone, it met it
+  with 4.27 ns to spare (run 17).
+* Its long input wires broke the slew and load limits, so each input got a buffer beside its register (run 17).
+  The comparator's outputs got repeaters (four in run 27, three in run 37).
+* The ECO's route lengthened a neighbouring net of revision A to 0.776 ns of slew. A step now finds every net whose
+  routed length changed, and gives a pin within 10% of the limit the next drive strength or routes its net again
+  alone (run 26).
+
+Figures
+-------
+
+======================================  ===================  ======
+Figure                                  Value                Run
+======================================  ===================  ======
+cells added, cells moved                93, 0 (limit 300)    37
+setup slack, ss                         +0.271 ns            37
+hold slack, ff                          +0.105 ns            37
+equivalence with the patched RTL        equal                37
+======================================  ===================  ======
+
+What failed on the way
+----------------------
+
+======  ===========================================================================================
+Run     Failure and its cure
+======  ===========================================================================================
+17      The whole synthesis's cone missed by 0.70 ns; the comparator is synthesized alone
+17      3 load and 45 slew misses on the inputs; input buffers and output repeaters
+24      One revision A net at 0.776 ns after the ECO's route; the slew step of run 26
+26      Slew and load repair on the moved nets left 2 pins at 1.025 ns; replaced by the next drive
+        strength or a new route of the net alone
+======  ===========================================================================================
+
+What stays open
+---------------
+
+Revision B needs the system integrator's approval before use, because it can delay the running partition's late
+writes behind preload fills. Nothing of its sign-off is open.
