@@ -21,7 +21,7 @@
            read_answers.push_back(reply);
 --- tb/slc_tb.sv
 +++ tb/slc_tb.sv
-@@ -1482,6 +1482,78 @@
+@@ -1505,6 +1505,78 @@
        fixed_latency.delete();
      end
      drain();

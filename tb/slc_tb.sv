@@ -243,6 +243,7 @@ module slc_tb;
   longint open_at [NUM_PORTS];
   bit open_with_request [NUM_PORTS];
   longint last_accept_any;
+  int accepted_since_reset [NUM_PORTS];
   longint closed_since;
   longint longest_closed;
   longint longest_closed_end;
@@ -256,8 +257,12 @@ module slc_tb;
     for (int i = 0; i < NUM_PORTS; i++) begin
       if (!rst_n) begin
         opened[i] = 0;
+        accepted_since_reset[i] = 0;
       end else begin
-        if (req_valid[i] && req_ready[i] === 1'b1) last_accept_any = cycle;
+        if (req_valid[i] && req_ready[i] === 1'b1) begin
+          last_accept_any = cycle;
+          accepted_since_reset[i]++;
+        end
         if (rsp_valid[i] === 1'b1 && rsp_ready[i]) begin
           delivered++;
           if (recording) response_log[i].push(cycle);
@@ -625,30 +630,48 @@ module slc_tb;
     $display("FIGURE peak_lines_per_cycle %0.3f", real'(best) / 32.0);
   endtask
 
+  // Every port takes QUEUE_DEPTH hits while its responses are held. Once rsp_ready rises, the held
+  // responses must leave one a cycle, because the two slots at the pins keep the next two of them.
   task automatic measure_queue_depth();
-    slc_request list[$];
-    int accepted;
-    longint quiet_since;
-    ready_percent[1] = 0;
-    wait_cycles(2);
-    for (int n = 0; n < 2 * QUEUE_DEPTH + 4; n++) list.push_back(issue(1, 0, line_address(6'h00, 16'h013, 16 + n % 8, n % 2)));
-    quiet_since = cycle;
-    accepted = 0;
-    while (cycle - quiet_since < 64) begin
-      int now = 0;
-      @(posedge clk);
-      foreach (list[i]) if (list[i].accepted >= 0) now++;
-      if (now != accepted) begin
-        accepted = now;
-        quiet_since = cycle;
+    int fewest = QUEUE_DEPTH + 1;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      slc_request list[$];
+      int accepted;
+      longint quiet_since;
+      int tag = port < NUM_CORES ? 16'h012 + port : 16'h012;
+      int first_set = port < NUM_CORES ? 16 * port : 0;
+      ready_percent[port] = 0;
+      wait_cycles(2);
+      for (int n = 0; n < 2 * QUEUE_DEPTH + 4; n++)
+        list.push_back(issue(port, 0, line_address(6'h00, tag, first_set + n % 8, n % 2)));
+      quiet_since = cycle;
+      accepted = 0;
+      while (cycle - quiet_since < 64) begin
+        int now = 0;
+        @(posedge clk);
+        foreach (list[i]) if (list[i].accepted >= 0) now++;
+        if (now != accepted) begin
+          accepted = now;
+          quiet_since = cycle;
+        end
       end
+      if (accepted < fewest) fewest = accepted;
+      if (accepted != QUEUE_DEPTH)
+        fail($sformatf("port %0d accepted %0d requests while its responses were held, expected QUEUE_DEPTH = %0d", port,
+                       accepted, QUEUE_DEPTH));
+      ready_percent[port] = 100;
+      wait_all(list);
+
+      // held responses back to back
+      check_count++;
+      for (int k = 1; k < QUEUE_DEPTH; k++)
+        if (list[k].responded != list[k - 1].responded + 1) begin
+          fail($sformatf("port %0d: held response %0d transferred at cycle %0d, %0d cycles after the one before it", port,
+                         k, list[k].responded, list[k].responded - list[k - 1].responded));
+          break;
+        end
     end
-    $display("FIGURE queue_depth %0d", accepted);
-    if (accepted != QUEUE_DEPTH)
-      fail($sformatf("port 1 accepted %0d requests while its responses were held, expected QUEUE_DEPTH = %0d", accepted,
-                     QUEUE_DEPTH));
-    ready_percent[1] = 100;
-    wait_all(list);
+    $display("FIGURE queue_depth %0d", fewest);
   endtask
 
   task automatic run_workload();
@@ -1738,6 +1761,59 @@ module slc_tb;
 
   // region base change in mid-traffic, with a fill in flight
 
+  // REGION_BASE written twice in one change, the second time in its drain or in its sweep. The block
+  // ends with the last value either way. A write in the drain is taken by the change in progress, so
+  // the ports reopen one sweep after a fill in flight is answered. A write in the sweep adds a second
+  // drain and sweep.
+  task automatic region_write_in_change(bit in_sweep, bit [5:0] first_base, bit [5:0] last_base);
+    slc_request fill;
+    bit [31:0] value, slow, kept, passed;
+    longint closed;
+    slow = line_address(region_base, 16'h110, 30, 1);
+    kept = line_address(last_base, 16'h111, 31, 0);
+    passed = line_address(first_base, 16'h112, 32, 1);
+    fill = null;
+    if (!in_sweep) begin
+      fixed_latency[slow >> 4] = 300;
+      fill = issue(0, 0, slow);
+      while (fetches(slow) == 0) @(posedge clk);
+    end
+
+    // both writes, the second once the first is answered
+    recording = 1;
+    longest_closed = 0;
+    region_next = last_base;
+    region_changing = 1;
+    ring_write(REG_REGION_BASE, 32'(first_base));
+    ring_write(REG_REGION_BASE, 32'(last_base));
+    value = 1;
+    while (value[0]) ring_read(REG_STATUS, value);
+    region_base = last_base;
+    region_changing = 0;
+    recording = 0;
+
+    // one sweep or two
+    check_count++;
+    if (in_sweep) begin
+      closed = longest_closed;
+      note($sformatf("REGION_BASE written in the sweep: ports closed for %0d cycles", closed));
+      if (closed < 768 || closed > 1280)
+        fail($sformatf("REGION_BASE written in the sweep: ports closed for %0d cycles, expected two sweeps", closed));
+    end else begin
+      wait_request(fill);
+      closed = longest_closed_end - fill.responded;
+      note($sformatf("REGION_BASE written in the drain: ports reopened %0d cycles after the fill was answered", closed));
+      if (closed > 768)
+        fail($sformatf("REGION_BASE written in the drain: ports reopened %0d cycles after the fill was answered, expected one sweep",
+                       closed));
+    end
+    ring_expect(REG_REGION_BASE, 32'(last_base), "REGION_BASE after two writes in one change");
+    expect_read(0, kept, 1, "line of the last base written");
+    expect_read(1, kept, 0, "the last base written is cacheable");
+    expect_read(2, passed, 1, "line of the base written first");
+    expect_read(3, passed, 1, "the base written first is not cacheable");
+  endtask
+
   task automatic run_region();
     bit [31:0] pool[$];
     bit [31:0] a0, a20, f0, f20, value;
@@ -1820,11 +1896,51 @@ module slc_tb;
     expect_read(0, a0, 1, "every line misses once after a region change");
     expect_read(1, a0, 0, "then hits");
     expect_read(1, a20, 1, "region 0x20 is non-cacheable again");
+
+    // REGION_BASE written again in the drain and in the sweep
+    region_write_in_change(0, 6'h20, 6'h30);
+    region_write_in_change(1, 6'h08, 6'h00);
     fixed_latency.delete();
     drain();
   endtask
 
   // ordering cases of the design review
+
+  // A read that misses, then a write and a read of its line from the same port. The write must reach
+  // memory only after the first read's data has come back. For a write_entry of 0 or more, hits on a
+  // pad line first bring the port's entry count to the one before it, since a queue fills its entries
+  // in turn from rst_n.
+  task automatic read_then_write(int port, bit [31:0] addr, int write_entry, string why);
+    slc_request first, write, list[$];
+    longint data_cycle;
+    int pads;
+    int waited = 0;
+    pads = 0;
+    if (write_entry >= 0) begin
+      pads = (write_entry - 1 - accepted_since_reset[port]) % QUEUE_DEPTH;
+      if (pads < 0) pads += QUEUE_DEPTH;
+    end
+    for (int n = 0; n < pads; n++) list.push_back(issue(port, 0, line_address(6'h00, 16'h138, 0, 0)));
+    fixed_latency[addr >> 4] = 30;
+    first = issue(port, 0, addr);
+    write = issue_write(port, addr);
+    list.push_back(first);
+    list.push_back(write);
+    list.push_back(issue(port, 0, addr));
+    wait_request(first);
+    data_cycle = sb.last_data_cycle[addr >> 4];
+    wait_all(list);
+    while (write.entry.memory_cycle < 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check_count++;
+    if (write.entry.memory_cycle < 0)
+      fail($sformatf("%s: %s did not reach memory", why, write.describe()));
+    else if (write.entry.memory_cycle <= data_cycle)
+      fail($sformatf("%s: %s reached memory at cycle %0d, before the data of the port's older read came back at cycle %0d",
+                     why, write.describe(), write.entry.memory_cycle, data_cycle));
+  endtask
 
   task automatic run_ordering();
     bit [31:0] l, value;
@@ -1941,15 +2057,16 @@ module slc_tb;
       x[0] = line_address(6'h00, 16'h0F0, 61, 1);
       x[1] = line_address(6'h10, 16'h0F1, 62, 0);
       x[2] = line_address(6'h00, 16'h0F2, 63, 1);
-      for (int k = 0; k < 3; k++) begin
-        fixed_latency[x[k] >> 4] = 30;
-        list.delete();
-        list.push_back(issue(ports[k], 0, x[k]));
-        list.push_back(issue_write(ports[k], x[k]));
-        list.push_back(issue(ports[k], 0, x[k]));
-        wait_all(list);
-      end
+      for (int k = 0; k < 3; k++) read_then_write(ports[k], x[k], -1, "R2-2");
     end
+
+    // R2-2 with the write in each queue entry of each port. Address bit 15 of these lines is 0, so a
+    // compare bit stuck at 1 shows too.
+    install_lines(0, 16'h138, 0, 1, 0);
+    for (int port = 0; port < NUM_PORTS; port++)
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++)
+        read_then_write(port, line_address(6'h00, 16'h140 + entry, 20 + port, entry % 2), entry,
+                        $sformatf("R2-2 in entry %0d", entry));
 
     // R2-4: a DMA miss is answered in bounded time while four cores stream hits
     for (int c = 0; c < NUM_CORES; c++) install_lines(c, 16'h0F8 + c, 8 * c, 8, -1);
