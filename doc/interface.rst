@@ -132,7 +132,8 @@ Field                             Value
 ``axi_awid``                      0 for every write, so write responses return in order
 ``axi_arid``                      {0, bank, fill entry}, one ID for each outstanding read, so reads may return
                                   in any order
-``axi_rready``, ``axi_bready``    1 whenever a transaction is outstanding, so R and B are never stalled
+``axi_rready``, ``axi_bready``    0 from reset until the master's first use (a line read, a write or a register
+                                  access), then 1, so R and B are never stalled
 ================================  ================================================================================
 
 Every AXI output comes straight from a flop, and the payload of a channel is stable while its valid is high and its

@@ -370,7 +370,9 @@ freed in order once its write response is back, and its token returns to the arb
 
 All AXI transactions are single beats of 16 bytes (len 0, size 3'b100, burst INCR) at line-aligned addresses. A
 line read uses the ID {0, bank, fill entry}, so up to 8 reads are outstanding and they may return in any order.
-``axi_rready`` and ``axi_bready`` are held high after reset, and the R and B channels are registered before they
+``axi_rready`` and ``axi_bready`` come from flops behind the AXI master's clock gate. They are 0 from reset until
+the gate first opens, for a line read, a write or a register access on the chain, and 1 from then on until the next
+reset, so R and B are never stalled once a transaction is out. The R and B channels are registered before they
 reach the banks and the buffer. ``axi_cache`` is 4'b0011 for cacheable accesses and 4'b0000 for non-cacheable ones,
 and ``axi_prot`` is 3'b000. Every AXI output comes straight from a flop or is a constant.
 
@@ -405,8 +407,9 @@ lookup or fill left. Posted writes may still wait in the write-through buffer, s
 line address. The new base is then taken and all tags are swept invalid, 256 words in each bank, both banks together
 at one tag write every other cycle, which takes 512 cycles. The ports then reopen. STATUS bit 0 is 1 from the write
 to the reopening. A fill in flight at the write is finished and answered before the base changes, and the sweep
-then removes its line, so nothing fetched for the old region survives. A second write of REGION_BASE during a change
-runs another drain and sweep after this one, with the latest value. Ring frames are served during a region change.
+then removes its line, so nothing fetched for the old region survives. A second write of REGION_BASE during the drain
+is taken by the change in progress. A second write during the sweep, or in the drain's last cycle, when the base is
+taken, runs another drain and sweep after this one with the latest value. Ring frames are served during a region change.
 
 Protocol models
 ===============
