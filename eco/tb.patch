@@ -21,7 +21,7 @@
            read_answers.push_back(reply);
 --- tb/slc_tb.sv
 +++ tb/slc_tb.sv
-@@ -1505,6 +1505,78 @@
+@@ -1545,6 +1545,78 @@
        fixed_latency.delete();
      end
      drain();

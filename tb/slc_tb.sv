@@ -294,6 +294,46 @@ module slc_tb;
     end
   end
 
+  // AXI ready outputs before and after the master's first use
+  bit axi_quiet;
+  bit axi_ready_cleared;
+  bit axi_used;
+
+  always @(negedge rst_n) begin
+    axi_quiet = 1;
+    axi_ready_cleared = 0;
+    axi_used = 0;
+  end
+
+  always @(posedge clk) begin
+    // The zero check waits until the reset has been seen to clear both outputs, because a simulator
+    // from a random start may leave a gated flop's asynchronous reset unapplied.
+    if (!rst_n) begin
+      if (axi_rready === 1'b0 && axi_bready === 1'b0) axi_ready_cleared = 1;
+      axi_used = 0;
+    end
+
+    // A frame in flight when rst_n falls is served after the sweep, so it ends the quiet time too.
+    if (!u_ring.idle() || tmr_tick) axi_quiet = 0;
+
+    // checks
+    if (checking && axi_ready_cleared && axi_quiet && (axi_rready !== 1'b0 || axi_bready !== 1'b0)) begin
+      fail($sformatf("axi_rready %b axi_bready %b %s, with no request, tick or ring frame since the reset", axi_rready,
+                     axi_bready, rst_n ? $sformatf("%0d cycles after rst_n release", cycle - release_cycle) : "in reset"));
+      axi_quiet = 0;
+    end
+    if (checking && rst_n && axi_used && (axi_rready !== 1'b1 || axi_bready !== 1'b1)) begin
+      fail($sformatf("axi_rready %b axi_bready %b after an AXI request since rst_n", axi_rready, axi_bready));
+      axi_used = 0;
+    end
+
+    // first use
+    if (rst_n) begin
+      for (int i = 0; i < NUM_PORTS; i++) if (req_valid[i] && req_ready[i] === 1'b1) axi_quiet = 0;
+      if (axi_arvalid === 1'b1 || axi_awvalid === 1'b1) axi_used = 1;
+    end
+  end
+
   // common helpers
 
   task automatic wait_cycles(int count);
