@@ -59,6 +59,9 @@ idle standard-cell power                5.6% of full load    36
 router violations, DRC, LVS             0, clean, clean      36
 ======================================  ===================  ======
 
+The release run (run 38) made the same layout byte for byte from a clean checkout and repeated these figures,
+except the workload power (299.4 mW) and the idle power (5.5%), which follow the testbench's workload run.
+
 What failed on the way
 ----------------------
 

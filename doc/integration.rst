@@ -89,7 +89,7 @@ Pins                                   Edge    Span                            L
 ``tmr_``                               east    y 1718 to 1829                  met3
 ``ring_``, ``ring_clk``, scan data     west    y 1844 to 2106                  met3
 ``clk``, ``rst_n``, scan controls      west    y 921 to 948                    met3
-``VDD``, ``VSS``                       top     44 met5 straps each             met5
+``VDD``, ``VSS``                       top     met5 straps across the block    met5
 =====================================  ======  ==============================  ==============
 
 The AXI pins alternate between met2 and met4, so the SoC's wires to the memory controller can leave on both
@@ -145,9 +145,9 @@ Power
 =====
 
 The block has one supply and one ground net, ``VDD`` and ``VSS``, which feed the standard cells and the 13 macros
-(``vccd1`` and ``vssd1`` on the macros). Their pins are the 44 met5 straps of each net across the whole block, and
-the SoC's grid must join every strap. The grid uses met4 straps over the logic
-and met5 straps over the whole core, and signals use met1 to met4 only.
+(``vccd1`` and ``vssd1`` on the macros). Their pins are the horizontal met5 straps of each net across the whole
+block (43 pin shapes a net, as sign-off counts them), and the SoC's grid must join every strap. The grid uses met4
+straps over the logic and met5 straps over the whole core, and signals use met1 to met4 only.
 
 Static IR drop inside the block is at most 3% of the supply on each rail, with every macro taken at 8 mW and the
 standard cells at the power of the workload run. That is 54 mV at 1.80 V, measured from the block's pins. The drop

@@ -107,3 +107,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 35_eco_signoff,signoff,0.122,0.00,0.047,0,0,1.393,sign-off of revision B on the layout of run 34: SIGNOFF PASS with 30 groups, 93 cells changed
 36_eighth_signoff,signoff,0.276,0.00,0.104,0,0,1.386,sign-off of the flow of commit 73bc0bb (rows cut in the closed channels): SIGNOFF PASS with 29 groups; clock tree targets met
 37_eco_signoff,signoff,0.271,0.00,0.105,0,0,1.387,sign-off of revision B on the layout of run 36: SIGNOFF PASS with 30 groups, 93 cells changed
+38_release_slc,signoff,0.276,0.00,0.104,0,0,1.386,release run from a clean checkout of commit 2a0523f: SIGNOFF PASS with 29 groups; layout byte for byte that of run 36
+38_release_slc_eco,signoff,0.271,0.00,0.105,0,0,1.387,release run: revision B on the layout of run 38: SIGNOFF PASS with 30 groups, 93 cells changed

@@ -14,7 +14,7 @@ slc,hold_slack_ns,0.104393
 slc,max_delays_ns,50
 slc,period_ns,10
 slc,port_throughput_margin,0
-slc,power_mw,302.113
+slc,power_mw,299.386
 slc,setup_slack_ns,0.276081
 slc,synth_cells,60922
 slc,timed_endpoints,151128
@@ -35,7 +35,7 @@ slc_eco,hold_slack_ns,0.105043
 slc_eco,max_delays_ns,50
 slc_eco,period_ns,10
 slc_eco,port_throughput_margin,0
-slc_eco,power_mw,302.144
+slc_eco,power_mw,299.417
 slc_eco,setup_slack_ns,0.270926
 slc_eco,synth_cells,61036
 slc_eco,timed_endpoints,151130
