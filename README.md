@@ -29,7 +29,8 @@ corridor between the second and the third column that holds the crossbar, both b
 the AXI master (`runs/31_floorplan_arrangements.rst`). The layout of run 38 is byte for byte that
 of run 36. RTL freeze is at commit 9fd1a5c, and the RTL commits after it change comments and
 line wrapping only. CI builds and checks both levels; a clean-checkout run of `.ci/run` with an
-empty HOME passed in 19 minutes (1,117 s, commit 08c84e4).
+empty HOME passed in 19 minutes (1,117 s) on commit 08c84e4, and in 22 minutes (1,344 s) on
+commit 680872c, the release record's.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review result is in `doc/design_review.rst`, the integration notes
