@@ -11,8 +11,14 @@ read_liberty $pdk/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p
 read_liberty $pdk/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 read_lef -tech $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
-# Cells that the router cannot reach or that belong to other power domains.
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# Cells that the router cannot reach or that belong to other power domains. A change that
+# lands on spare cells names their types in SYNTH_ONLY_CELLS and bars every other cell.
+if {[info exists ::env(SYNTH_ONLY_CELLS)]} {
+  set_dont_use {sky130_fd_sc_hd__*}
+  unset_dont_use $::env(SYNTH_ONLY_CELLS)
+} else {
+  set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+}
 
 # Registers keep their names and values, so that the sign-off check against the RTL can
 # pair them. gatesyn would otherwise join registers that are equal or constant from reset.
