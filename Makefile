@@ -68,7 +68,8 @@ STAGE_scan_swap := $(BUILD)/floorplan.odb
 STAGE_pdn := $(BUILD)/scan_swap.odb
 STAGE_pins := $(BUILD)/pdn.odb
 STAGE_global_place := $(BUILD)/pins.odb
-STAGE_scan_stitch := $(BUILD)/global_place.odb
+STAGE_spares := $(BUILD)/global_place.odb
+STAGE_scan_stitch := $(BUILD)/spares.odb
 STAGE_detail_place := $(BUILD)/scan_stitch.odb
 STAGE_cts := $(BUILD)/detail_place.odb
 STAGE_repair := $(BUILD)/cts.odb
@@ -87,7 +88,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@mkdir -p $(BUILD)/logs
 	$(ROUTER) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
 endef
-LAYOUT_STAGES := floorplan scan_swap pdn pins global_place scan_stitch detail_place cts repair global_route \
+LAYOUT_STAGES := floorplan scan_swap pdn pins global_place spares scan_stitch detail_place cts repair global_route \
   detail_route fix trim fill final
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 

@@ -198,3 +198,93 @@ FP-11  none      Outline, 55%, 4:3, 7 mm2, pin sides, the      None.            
 FP-12  none      IR drop with 8 mW a macro, and every macro    None: ``flow/pdn.tcl`` connects ``vccd1``     run 34 (``grid``, ``ir``);
                  supply reached by the met5 straps.            and ``vssd1`` by name.                        floorplan check (``supplies``)
 =====  ========  ============================================  ============================================  ==================================
+
+Spare cells and the metal-only ECO
+==================================
+
+Release 1.1 puts spare cells into revision A's base and makes revision B a change in metal only (specification,
+sections "Spare cells" and "Metal-only ECO"). The two plans were reviewed before their stages were written, in the
+same way, by a reviewer who had no part in them and had the requirements and those sections. The reviewer worked
+revision B's cone through the pools with the slow corner's Liberty (OpenSTA on RC ladders of 0.2 fF/um), replayed
+the gate matching on the synthesized cone and counted masks, chains and margins (SP-01 to SP-11). The plan as
+reviewed matched the cone gate by gate over two pools 450 um apart; the fixes below are in the sections as they
+now stand. The run records named are ``runs/39_spare_cells`` (revision A with its spares) and
+``runs/40_metal_only_eco`` (revision B).
+
+=====  ========  ============================================  ============================================  ==================================
+ID     Severity  Failing case                                  Fix, or reason for none                       Covered by
+=====  ========  ============================================  ============================================  ==================================
+SP-01  serious   Gates matched one by one to the centre of     The comparator stands as one block in one     run 40 (the ECO's mapping report,
+                 their drivers split the cone across the two   cluster that holds it whole, the pool beside  sign-off ``electrical``)
+                 foot pools, leaving 21 to 32 nets of up to    the cycles-left registers, sized for the
+                 490 um on 2x gates (a nor2_2 on 442 um: 1.60  cone with 25% to spare; only the count's
+                 ns of slew against 0.75).                     bits cross, through buffers.
+
+SP-02  serious   The last gate, placed by the flag or left     The last gate stays in the block, and an      run 40 (sign-off ``electrical``
+                 in the foot, drives 330 to 561 um from a 2x   output over 400 um from the flag gets one     on the flag's D net)
+                 gate (0.95 to 1.8 ns of slew).                8x buffer of the block (0.42 ns over
+                                                               670 um).
+
+SP-03  serious   A scan flop's output reaches the slew limit   Registers are buffered beyond 200 um, the     run 40 (sign-off ``electrical``)
+                 at 265 um and a 2x buffer at 470 um, below    long-wire buffer is buf_4 (0.43 ns at
+                 the plan's 300 um and 500 um; a 2x NOR2,      450 um), and the reach figures are
+                 AOI21 or OAI21 drives only 165 to 180 um.     corrected.
+
+SP-04  none      Setup and hold of the longest path: 4.95 ns   None.                                         run 40 (sign-off ``slack``)
+                 of setup slack on the planned path, four
+                 gate levels on the shortest.
+
+SP-05  minor     The comparator's budget assumed it beside     The budget now puts the block beside the      run 40 (synthesis of the cone)
+                 the flag, with 1.4 ns for its gates.          cycles-left registers, the count 0.6 ns
+                                                               later and 2.5 ns for the output.
+
+SP-06  minor     The margin for a second fix of the same size  The specification states that the margin     the spare stage's report (run 39)
+                 holds only across the die: near the foot a    near the foot is spread over several
+                 second cone finds about 12 INV for 19.        clusters and would need buffers.
+
+SP-07  minor     Three figures were wrong: spare flops are     Corrected.                                    the spare stage's report, the
+                 0.1% of the registers, a general cluster                                                    floorplan check (run 39)
+                 needs two ties, the pool margin assumed both
+                 pools.
+
+SP-08  minor     A spare flop could end a chain and so never   Spares at a chain's end move to its start,    the scan shift check (run 39)
+                 serve as a synchronizer's first stage.        and each spare flop joins the chains of the
+                                                               clock that it takes.
+
+SP-09  none      Equivalence with spare flops and unused       None.                                         ``make equivalence``, sign-off
+                 gates: no compared point depends on them.                                                   ``equiv`` and ``rtl`` (runs 39, 40)
+
+SP-10  minor     17 of the 40 Q nets that revision B reroutes  Revision A routes the 40 nets on met1 to      run 39 (layer query), run 40
+                 used met4 on the first routed layout with     met3, and the ECO stops if a changed net      (sign-off ``frozen``)
+                 spares, so rerouting them whole changes met4. has met4 wiring.
+
+SP-11  minor     Without diodes in the base, a met1 or met2    Spare diodes: 8 in each foot pool and 2 in    run 40 (sign-off ``antenna``)
+                 run over about 283 um on a 2x input breaks    each write-port pool.
+                 the antenna rule, and no diode can be added.
+=====  ========  ============================================  ============================================  ==================================
+
+Findings of release 1.0 carried into release 1.1:
+
+=====  ========  ============================================  ============================================  ==================================
+ID     Severity  Failing case                                  Fix, or reason for none                       Covered by
+=====  ========  ============================================  ============================================  ==================================
+R3-1   minor     Utilization was 53.0%, at the bottom of the   The floorplan check gives it with the spares  floorplan check (run 39)
+                 floorplan check's band.                       counted and without them.
+
+R3-2   minor     The tree met its ss latency target by 0.32    The spares' placement is read against it.     ``make check-clock-tree`` (run 39)
+                 ns on run 36's placement and missed it by
+                 38 ps on run 34's.
+
+R3-3   minor     The corridor's foot is over the 70% channel   No spare or repair cell goes into the slot;   floorplan check ``channels``
+                 rule (82%, and 101% in the slot west of the   the row stays in ``signoff/pending`` with     (run 39)
+                 table).                                       its figure.
+
+R3-4   minor     The protocol models were not run at release   ``make model`` is run at release 1.1.         release run
+                 1.0.
+
+R3-5   minor     Each port's clock gate takes req_valid from   The integration notes state the slack at ss.  ``doc/integration.rst``, sign-off
+                 its pin against the gate's early clock.                                                     ``slack`` (run 39)
+
+R3-6   minor     check_floorplan ended with "all checks        Its last line names the open checks.          floorplan check (run 39)
+                 passed" while its channels item was OPEN.
+=====  ========  ============================================  ============================================  ==================================

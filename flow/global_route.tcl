@@ -4,6 +4,18 @@ open_stage repair
 read_constraints 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The Q nets that revision B's comparator reads stay below met4, so that the metal-only change
+# can route them again without touching met4.
+set tapped {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  foreach pattern $eco_input_registers {
+    if {[string match $pattern [$inst getName]]} { lappend tapped [[[$inst findITerm Q] getNet] getName] }
+  }
+}
+keep_net_layers $tapped met1-met3
+puts "nets held below met4 for revision B: [llength $tapped]"
+
 # A route left with overflow goes on to the detailed router, which clears some of it; the
 # overflow stands in the congestion report.
 global_route -allow_congestion -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose

@@ -1,8 +1,8 @@
-# Scan stitch by location: 16 chains on clk of equal length and one on ring_clk. Each clk
-# chain runs east through the lower half of a horizontal band of flops and back west
-# through its upper half, so that it starts and ends near its pins on the west edge.
+# Scan stitch by location: 16 chains on clk of equal length and one on ring_clk, spare flops
+# included. Each clk chain runs east through the lower half of a horizontal band of flops and
+# back west through its upper half, so that it starts and ends near its pins on the west edge.
 source flow/open.tcl
-open_stage global_place
+open_stage spares
 
 set block [ord::get_db_block]
 
@@ -91,6 +91,17 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set start $end
 }
 lappend chains [expand [u_turn [dict get $flops ring_clk]]]
+
+# No chain ends on a spare flop, which a later change may make a synchronizer's first stage:
+# spares at a chain's end move to its start.
+set chains [lmap chain $chains {
+  set moved {}
+  while {[llength $chain] && [string match spare_* [[lindex $chain end] getName]]} {
+    set moved [linsert $moved 0 [lindex $chain end]]
+    set chain [lrange $chain 0 end-1]
+  }
+  concat $moved $chain
+}]
 
 # Wire each chain from its scan_in port through the flops' SCD pins to its scan_out port,
 # which loses the constant that drove it. The chain list goes to the scan shift check.

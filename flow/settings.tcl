@@ -59,6 +59,9 @@ set pin_corner_keepout 40.0
 # placement
 set place_density 0.72
 
+# spares: the registers whose outputs revision B's comparator reads
+set eco_input_registers {u_preload.remaining* u_part.cycles_left*}
+
 # scan
 set clk_chains 16
 set scan_flops {

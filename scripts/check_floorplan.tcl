@@ -21,11 +21,13 @@ if {[file exists signoff/pending]} {
   close $file
 }
 set failures 0
+set open_checks {}
 proc check {name ok detail} {
-  global failures pending
+  global failures pending open_checks
   set verdict [expr {$ok ? "PASS" : ($name in $pending ? "OPEN" : "FAIL")}]
   puts [format "%-4s %-22s %s" $verdict $name $detail]
   if {$verdict eq "FAIL"} { incr failures }
+  if {$verdict eq "OPEN"} { lappend open_checks $name }
 }
 proc um {value} { global dbu; expr {$value / $dbu} }
 
@@ -42,11 +44,19 @@ foreach inst [$block getInsts] {
 }
 
 # utilization: cell area without taps, fill and decap, over the core less macros and halos
+# Spare cells and their ties count, and are also given apart.
 set cell_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst $cells {
   set master [$inst getMaster]
   if {[regexp {tapvpwrvgnd|__fill_|__decap_|__fakediode|__filler} [$master getName]]} continue
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+  }
 }
 set blocked 0.0
 foreach inst $macros {
@@ -59,8 +69,10 @@ foreach inst $macros {
 }
 set free [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
 set utilization [expr {100.0 * $cell_area / $free}]
+set logic_utilization [expr {100.0 * ($cell_area - $spare_area) / $free}]
 check utilization [expr {$utilization >= 53.0 && $utilization <= 57.0}] \
-  [format "%.1f%% of %.3f mm2 (target 55%%, band 53 to 57%%), cells %.3f mm2" $utilization [expr {$free / 1e6}] [expr {$cell_area / 1e6}]]
+  [format "%.1f%% of %.3f mm2 (target 55%%, band 53 to 57%%), cells %.3f mm2; without the %d spare cells of %.0f um2, %.1f%%" \
+    $utilization [expr {$free / 1e6}] [expr {$cell_area / 1e6}] $spare_count $spare_area $logic_utilization]
 check outline [expr {abs($die_w / $die_h - 4.0 / 3.0) < 0.01 && $die_w * $die_h <= 7.0e6}] \
   [format "%.0f x %.0f um, %.2f mm2, ratio %.3f" $die_w $die_h [expr {$die_w * $die_h / 1e6}] [expr {$die_w / $die_h}]]
 
@@ -297,8 +309,62 @@ foreach row $rows {
 set detail [expr {[llength $bad] ? "[join $bad {; }]; wires/tracks by channel: [join $figures { }]" : "every channel within 70%, wires/tracks by channel: [join $figures { }]"}]
 check channels [expr {![llength $bad]}] $detail
 
+# spares: each gate with its inputs tied and its output open, each flop clocked, reset and
+# tied, and none in a row gap, the south channel or the slot west of the table
+set table [$block findInst u_preload.u_table.u_macro]
+set table_box [$table getBBox]
+set west_edge 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {$inst eq $table || [$box xMax] > [$table_box xMin] || [$box yMax] <= [$table_box yMin] || [$box yMin] >= [$table_box yMax]} continue
+  set west_edge [expr {max($west_edge, [$box xMax])}]
+}
+set closed [list [list slot $west_edge [$table_box yMin] [$table_box xMin] [$table_box yMax]]]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend closed [list "a row gap or the south channel" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match *__conb_* [[[$other getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+set bad {}
+set spare_types [dict create]
+set spare_ties 0
+foreach inst $cells {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {[string match *__conb_* [$master getName]]} { incr spare_ties; continue }
+  dict incr spare_types [string map {sky130_fd_sc_hd__ {}} [$master getName]]
+  set box [$inst getBBox]
+  foreach area $closed {
+    lassign $area name x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} { lappend bad "[$inst getName] in $name" }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isSequential]} {
+      if {$pin in {CLK RESET_B SCE} && [$iterm getNet] eq "NULL"} { lappend bad "[$inst getName]/$pin open" }
+      if {$pin eq "D" && ![tied $iterm]} { lappend bad "[$inst getName]/D not tied" }
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend bad "[$inst getName]/$pin drives a net"
+    } elseif {[$iterm isInputSignal] && ![tied $iterm]} {
+      lappend bad "[$inst getName]/$pin not tied"
+    }
+  }
+}
+set spare_total [tcl::mathop::+ 0 {*}[dict values $spare_types]]
+check spares [expr {$spare_total > 0 && ![llength $bad]}] [expr {[llength $bad] ? "[llength $bad] faults: [join [lrange $bad 0 3] {; }]" : \
+  "$spare_total spares and $spare_ties ties, tied and clear of the gaps and the slot: [join [lmap {type count} $spare_types { string cat $type = $count }] {, }]"}]
+
 # scan chains: 16 balanced on clk and one on ring_clk, each from scan_in to scan_out,
-# every scan flop in one chain, none ending on a synchronizer's first stage
+# every scan flop in one chain, none ending on a synchronizer's first stage or a spare
 set bad {}
 set flops {}
 foreach inst $cells { if {[$inst findITerm SCD] ne "NULL"} { dict set flops [$inst getName] 0 } }
@@ -343,7 +409,7 @@ for {set chain 0} {$chain <= 16} {incr chain} {
     set net [[$inst findITerm Q] getNet]
   }
   if {$kind ne "port"} { lappend bad "chain $chain breaks after $length flops" }
-  if {$last ne "" && [string match *first_stage* [$last getName]]} { lappend bad "chain $chain ends on [$last getName]" }
+  if {$last ne "" && [regexp {first_stage|^spare_} [$last getName]]} { lappend bad "chain $chain ends on [$last getName]" }
   lappend lengths $length
 }
 set loose [llength [lsearch -all [dict values $flops] 0]]
@@ -369,4 +435,8 @@ if {$failures} {
   puts "check_floorplan: $failures checks failed"
   exit 1
 }
-puts "check_floorplan: all checks passed"
+if {[llength $open_checks]} {
+  puts "check_floorplan: no check failed; open, as signoff/pending lists: [join $open_checks {, }]"
+} else {
+  puts "check_floorplan: all checks passed"
+}
