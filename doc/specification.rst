@@ -802,6 +802,96 @@ that is about 160 wires at the corridor's edge, against 198 horizontal tracks in
 cells, hence the placement blockage. The floorplan check holds the placed layout to the 55% target in a band of 53
 to 57%.
 
+Spare cells
+-----------
+
+Revision A carries spare cells in its base layers, so that a later change of function or a late repair needs new
+metal only (section `Metal-only ECO`_). Spares are cells kept for such a change. They are not logic added to reach
+a size or a utilization: their count and area are reported apart from the logic's, and the utilization is given
+with them and without them.
+
+Types. The types are those that a late fix of this design is made of: the gates of a compare or a select, two
+buffer strengths for long wires, a delay cell for a hold repair, the design's own scan flop with reset, and an
+antenna diode, since a metal-only change cannot add one. The gates are the kit's 2x drives. At the slow corner,
+with the slew limit of 0.75 ns, a 2x NOR2, AOI21 or OAI21 drives about 170 um of wire, a 2x NAND2 or INV about
+430 um, a 4x buffer about 750 um, an 8x buffer over 1 mm, and a 1x scan flop's output only about 265 um.
+
+==================  ==================================  ==========  ======  ====================================
+Function            Cell                                Revision B  Total   Use
+==================  ==================================  ==========  ======  ====================================
+INV                 ``sky130_fd_sc_hd__inv_2``          19          56      any polarity
+NAND2               ``sky130_fd_sc_hd__nand2_2``        12          45      compare, decode
+NOR2                ``sky130_fd_sc_hd__nor2_2``         13          45      compare, decode
+AOI21               ``sky130_fd_sc_hd__a21oi_2``        13          45      carry and compare chains
+OAI21               ``sky130_fd_sc_hd__o21ai_2``        10          38      carry and compare chains
+MUX2                ``sky130_fd_sc_hd__mux2_2``         0           23      a select in a data path
+XNOR2               ``sky130_fd_sc_hd__xnor2_2``        0           23      equality, parity (ECC)
+BUF                 ``sky130_fd_sc_hd__buf_4``          16          48      a register's output over 200 um
+BUF, strong         ``sky130_fd_sc_hd__buf_8``          1           24      a wire of up to 1 mm
+DELAY               ``sky130_fd_sc_hd__dlygate4sd3_1``  0           25      hold repair, about 0.5 ns
+Scan flop, reset    ``sky130_fd_sc_hd__sdfrtp_1``       0           23      a new register or pipeline stage
+Antenna diode       ``sky130_fd_sc_hd__diode_2``        0           20      an input at the end of a long wire
+==================  ==================================  ==========  ======  ====================================
+
+Count. Revision B's comparator, synthesized onto these types alone to its budget (section `Metal-only ECO`_), is 67
+gates: 19 INV, 12 NAND2, 13 NOR2, 13 AOI21 and 10 OAI21. It stands as one block in the pool beside the 24
+cycles-left registers. On the first global placement the 16 remaining-count registers lie about 450 um away (the
+count at x 1790, y 369 um, the cycles left at x 2066, y 535 um), so each of their bits reaches the block through a
+4x buffer beside its register, and the flag register, about 670 um north-west of the block, is driven by one 8x
+buffer. Each type's total is at least twice what revision B takes, so that one further fix of the same size finds
+every type on the die after revision B has used its own. Near the foot of the corridor, that second fix finds its
+gates spread over the count's pool, bank 1's write-port pool and three general clusters rather than in one block,
+so it would need buffers between them. In all there are 415 spares and 60 tie cells, one for every 16 tied inputs
+or fewer in each cluster.
+
+Places. The spares stand in clusters, found by query on the first global placement, which the scan chains are then
+stitched on:
+
+==========================  ======  ==================================================================================
+Cluster                     Number  Contents
+==========================  ======  ==================================================================================
+General                     16      one of each type but the diode (11 cells) and two ties. The placed standard
+                                    cells, sorted into four bands of equal count by height and each band into four
+                                    groups by width, give 16 groups of equal cell count, and each cluster stands at
+                                    its group's cell-weighted centre.
+Comparator pool             1       the whole comparator with about 25% to spare: 24 INV, 15 NAND2, 17 NOR2,
+                                    17 AOI21, 13 OAI21, 2 each of MUX2, XNOR2, 8x buffer, delay and flop, 4 4x
+                                    buffers and 8 diodes, at the centre of the partition unit's cycles-left registers
+Count pool                  1       20 4x buffers for the count's bits, and 8 INV, 6 NAND2, 6 NOR2, 6 AOI21,
+                                    5 OAI21, one each of MUX2, XNOR2, delay and flop, 2 8x buffers and 8 diodes, at
+                                    the centre of the preload engine's remaining-count registers
+Write-port pools            2       4 INV, 4 NAND2, 3 NOR2, 3 AOI21, 2 OAI21, 2 MUX2, 2 XNOR2, 4 4x and 2 8x
+                                    buffers, 3 delay cells, 2 flops and 2 diodes, at the centre of each bank's
+                                    write-command registers, where the flag's priority acts
+==========================  ======  ==================================================================================
+
+A cluster's point must lie on rows and outside every placement blockage (the closed channels, the row gaps and the
+south channel), every macro halo and the 40 um slot between the bottom tag and the table at the corridor's foot,
+which is over the 70% channel rule already. A point that is not is moved to the nearest that is. The cells are set
+out from that point in a compact block, and the detailed placement legalizes them with the rest.
+
+Connections. Every input of a spare gate, buffer, delay cell or diode is tied low through its cluster's tie cells,
+and every output is left open. These spares and their tie cells and nets are set dont_touch, so that no repair
+resizes or removes them. A spare flop takes its data input from a tie, its clock from the clock port of the
+nearest register with a reset, before the tree is built, and that register's reset net. The tree builder then
+hangs it on a leaf of that domain; every spare flop landed on ``clk``. Its scan enable is ``scan_en``, and it joins
+the chains of its clock when they are stitched, never as the last flop of a chain, since a later change may make it
+a synchronizer's first stage. Spare flops are not set dont_touch, because the tree builder does not connect a
+dont_touch flop. A later fix that uses a spare flop therefore changes neither the tree nor the chains.
+
+Cost. The spares take 3,874 um2 and their ties 225 um2, about 0.3% of the cell area, so utilization rises by about
+0.15 points, within the band of 53 to 57%. Their inputs load only tie cells and their outputs nothing. The 23
+spare flops are about 0.1% of the registers, so they add little to the clock tree's load and the idle power. The
+pools displace the logic that the global placement put at their points, the comparator pool most, with 108 cells
+and about 800 um2. The placed slack and the clock tree's latency on this placement are compared with release 1.0's
+in the run record ``39_spare_cells``.
+
+Proofs. The spare flops are registers that the RTL does not have. In functional mode their outputs reach only the
+scan inputs of other flops, which ``scan_en`` at 0 deselects, or a scan output, which is not compared, so no output
+or register of the RTL depends on them, and their next state is the tie's 0. The unused spare gates have tied
+inputs and open outputs. The equivalence checks (``make equivalence`` and sign-off's equivalence items) run with
+them in; a spare that a check cannot pair or leave out is listed with its reason in the closure notes.
+
 Clock tree
 ==========
 
@@ -881,16 +971,41 @@ existing clock leaves and scan chains. The ECO is a script on the routed ``slc``
 testbench changes as patches in ``eco/``, and ``slc_eco`` is signed off at the same limits as ``slc``. It waits for
 the system integrator's approval, because it can delay the running partition's late writes, so both revisions ship.
 
-The patched RTL puts the comparator into a module of its own, ``slc_urgent_compare``. The patched RTL is
-synthesized whole for equivalence and sign-off, and the comparator is also synthesized alone, to a budget that
-leaves its gates 1.4 ns, which gives 50 cells in six levels of logic. The ECO copies those cells into the routed
-database and drives the flag's D input from them. The tie cell that held the input at 0 stays in place, unloaded,
-so that every cell of revision A keeps its place. Each of the 40 inputs comes through a buffer beside its register,
-because the input registers can lie far from the flag register (about 1 mm on the layout of run 19) and their Q
-pins could not drive that wire within the slew and load limits. The comparator is placed into the free sites
-within 50 um of the flag register and each buffer within reach of its register, with every other cell locked, and
-only the nets whose pins changed are routed again. Nets of the change, or beside it, that the route leaves over an
-antenna ratio which they kept in revision A get diodes. The results are in the run record ``17_eco``.
+The patched RTL puts the comparator into a module of its own, ``slc_urgent_compare``, and is synthesized whole for
+equivalence and sign-off. In release 1.0 the ECO copied the comparator's cells into the routed database as new
+cells, with a buffer beside each of its 40 input registers and repeaters to the flag: 93 cells added, none moved
+(run record ``38_release``). From release 1.1 it is a change in metal only, as follows.
+
+Metal-only ECO
+--------------
+
+Revision B changes metal only, so that both revisions share every base mask and the approval can come after the
+base layers are taped out. It uses the spare cells of revision A (section `Spare cells`_) and adds, removes, moves
+or resizes no cell.
+
+1. The comparator is synthesized alone onto the types of the spare gates and buffers, every other cell of the kit
+   barred, to the budget of ``eco/urgent_compare.sdc``: 67 gates.
+2. The comparator stands as one block, so that none of its own nets runs far. The ECO script finds the spare
+   clusters by query, and takes the one nearest the centre of the 40 input registers, within 500 um, that holds
+   every gate of the cone. Each gate takes the free spare of its type nearest that cluster's centre. The script
+   stops with a plain message, naming the clusters in reach and the types that each lacks, when no cluster holds
+   the cone, and likewise for a buffer with no free spare within 500 um.
+3. A register more than 200 um from the block reaches it through a 4x spare buffer nearest the register, which
+   gives the 16 count bits their buffers in the count's pool. An output more than 400 um from the flag gets an 8x
+   spare buffer of the block.
+4. Only connections change: each used spare's inputs leave their tie net, the flag's D input leaves its tie cell,
+   which stays in place with its output unloaded, and the spares' pins join the comparator's nets.
+5. The changed nets are the comparator's own nets, the Q nets of the 40 input registers, the flag's D net and the
+   tie nets that lost a pin. Revision A routes the 40 Q nets on met1 to met3, so that they can be routed again
+   without touching met4, and the script stops if a changed net has wiring on met4. The changed nets are routed on
+   met1 to met3 with every other net held: in a scratch session from the DEF, every other net is made special,
+   with its routed shapes as special wires, so that the router cannot move it. The changed nets' wiring is then
+   spliced into the edited DEF. The local interconnect, via3, met4, via4 and met5 stay unchanged, besides the
+   base layers.
+6. Any slew, hold or setup miss of the change is repaired with further spares and wires only, and an antenna miss
+   with a spare diode.
+7. The frozen check of ``slc_eco`` keeps ``base_layers`` and names the unchanged layers, and the change stays within
+   the goal of 300 cells added or moved, with none added or moved.
 
 The testbench shows the new priority in the ``preload`` run of revision B. Two demand fills and two preload fills
 of bank 0 arrive on four cycles in a row while a core writes a cached word of that bank and another core reads it
