@@ -34,22 +34,32 @@ $(ECO)/synth.v: $(ECO)/rtl.stamp $(ECO)/synth_files.txt tools/synth.tcl $(CONSTR
 
 eco-synth: $(ECO)/synth.v
 
-# The comparator is synthesized alone, to a budget of its own, and its cells are placed and
-# routed into the frozen database.
-$(ECO)/compare.v: $(ECO)/rtl.stamp eco/urgent_compare.sdc tools/synth.tcl
+# The comparator is synthesized alone, to a budget of its own, onto the types of revision A's
+# spare gates and buffers, which the spare stage's report lists.
+SPARE_REPORT := $(BUILD)/reports/spares.txt
+spare_logic_types = $(filter-out sdfrtp_% dlygate% diode_%,$(shell sed -n 's/^by type: //p' $(SPARE_REPORT) | tr ',' '\n' | sed 's/=.*//'))
+
+$(ECO)/compare.v: $(ECO)/rtl.stamp eco/urgent_compare.sdc tools/synth.tcl $(SPARE_REPORT)
 	@mkdir -p $(ECO)/logs $(ECO)/reports
+	@test -n "$(spare_logic_types)" || { echo "eco: no spare types in $(SPARE_REPORT)"; exit 1; }
 	echo $(ECO)/rtl/slc_urgent_compare.sv > $(ECO)/compare_files.txt
-	$(SYNTHESIS) slc_urgent_compare $(ECO)/compare_files.txt eco/urgent_compare.sdc $@ $(ECO)/reports/compare 1 > $(ECO)/logs/compare.log 2>&1 || (tail -20 $(ECO)/logs/compare.log; exit 1)
+	SYNTH_ONLY_CELLS="$(addprefix sky130_fd_sc_hd__,$(spare_logic_types))" \
+	  $(SYNTHESIS) slc_urgent_compare $(ECO)/compare_files.txt eco/urgent_compare.sdc $@ $(ECO)/reports/compare 1 > $(ECO)/logs/compare.log 2>&1 || (tail -20 $(ECO)/logs/compare.log; exit 1)
 
 $(ECO)/cone.txt: $(ECO)/compare.v flow/eco_cone.py
 	python3 flow/eco_cone.py $< urgent > $@
 
-$(ECO)/final.odb: $(BUILD)/final.odb $(ECO)/cone.txt flow/eco.tcl flow/slew_edit.tcl flow/routed_edit.tcl flow/antenna_report.tcl $(FLOW_COMMON)
+# The comparator's gates are mapped onto free spares and connected, the changed nets are routed
+# in a scratch session with every other wire held, their wiring is spliced into the DEF, and up
+# to two repair rounds buffer the nets of the change that come out near the slew limit.
+ECO_SCRIPTS := flow/eco.tcl flow/eco_spares.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_splice.py \
+  flow/eco_final.tcl flow/eco_rounds.sh flow/routed_edit.tcl flow/slew_edit.tcl flow/antenna_report.tcl
+
+$(ECO)/final.odb: $(BUILD)/final.odb $(ECO)/cone.txt $(ECO_SCRIPTS) $(FLOW_COMMON)
 	@mkdir -p $(ECO)/logs $(ECO)/reports
 	rm -rf $(ECO)/lef $(ECO)/lib
 	cp -r $(BUILD)/lef $(BUILD)/lib $(ECO)/
-	ECO_DIR=$(ECO) $(ROUTER) flow/eco.tcl > $(ECO)/logs/eco.log 2>&1 || (tail -20 $(ECO)/logs/eco.log; exit 1)
-	@grep -E '^eco_' $(ECO)/logs/eco.log
+	ROUTER="$(ROUTER)" ECO_DIR=$(ECO) bash flow/eco_rounds.sh
 
 $(ECO)/final.gds: $(ECO)/final.odb flow/def2gds.py
 	klayout -zz -r flow/def2gds.py -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \

@@ -4,17 +4,48 @@ open_stage repair
 read_constraints 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The Q nets that revision B's comparator reads stay below met4, so that the metal-only change
-# can route them again without touching met4.
-set tapped {}
+# The nets that revision B reconnects stay below met4, so that the metal-only change can route
+# them again without touching met4: the Q nets of its comparator's registers, its flag's D
+# net and the spares' tie nets.
+set held {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst findITerm CLK] eq "NULL"} continue
-  foreach pattern $eco_input_registers {
-    if {[string match $pattern [$inst getName]]} { lappend tapped [[[$inst findITerm Q] getNet] getName] }
+  set name [$inst getName]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    foreach pattern $eco_input_registers {
+      if {[string match $pattern $name]} { lappend held [[[$inst findITerm Q] getNet] getName] }
+    }
+    if {[string match $eco_flag_register $name]} { lappend held [[[$inst findITerm D] getNet] getName] }
   }
+  if {[string match spare_*_tie_* $name]} { lappend held [[[$inst findITerm LO] getNet] getName] }
 }
-keep_net_layers $tapped met1-met3
-puts "nets held below met4 for revision B: [llength $tapped]"
+keep_net_layers $held met1-met3
+puts "nets held below met4 for revision B: [llength $held]"
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+# Revision A's wires leave a third of the tracks on met1 to met3 free over the comparator's
+# pool and the count's pool, where revision B's nets must find their way among held wires
+# (run 40: nets there ran three to four times their pins' span).
+foreach pool {cycles count} {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_${pool}_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  if {$x1 < $x0} { error "no spare pool $pool" }
+  set region [list [expr {$x0 / $dbu - 10}] [expr {$y0 / $dbu - 10}] [expr {$x1 / $dbu + 10}] [expr {$y1 / $dbu + 10}]]
+  foreach layer {met1 met2 met3} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.33
+  }
+  puts "pool $pool: region $region"
+}
 
 # A route left with overflow goes on to the detailed router, which clears some of it; the
 # overflow stands in the congestion report.

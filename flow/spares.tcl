@@ -10,8 +10,9 @@ proc dbu {value} { global dbu; expr {round($value * $dbu)} }
 
 # kits by cluster
 set general_kit {inv_2 1 nand2_2 1 nor2_2 1 a21oi_2 1 o21ai_2 1 mux2_2 1 xnor2_2 1 buf_4 1 buf_8 1 dlygate4sd3_1 1 sdfrtp_1 1}
-set cone_kit {inv_2 24 nand2_2 15 nor2_2 17 a21oi_2 17 o21ai_2 13 mux2_2 2 xnor2_2 2 buf_4 4 buf_8 2 dlygate4sd3_1 2 sdfrtp_1 2 diode_2 8}
-set count_kit {inv_2 8 nand2_2 6 nor2_2 6 a21oi_2 6 o21ai_2 5 mux2_2 1 xnor2_2 1 buf_4 20 buf_8 2 dlygate4sd3_1 1 sdfrtp_1 1 diode_2 8}
+set cone_kit {inv_2 24 nand2_2 15 nor2_2 17 a21oi_2 17 o21ai_2 13 mux2_2 2 xnor2_2 2 buf_4 16 buf_8 6 dlygate4sd3_1 2 sdfrtp_1 2 diode_2 8}
+set count_kit {inv_2 8 nand2_2 6 nor2_2 6 a21oi_2 6 o21ai_2 5 mux2_2 1 xnor2_2 1 buf_4 4 buf_8 18 dlygate4sd3_1 1 sdfrtp_1 1 diode_2 8}
+set flag_kit {inv_2 2 buf_4 2 buf_8 2 dlygate4sd3_1 1 diode_2 2}
 set write_kit {inv_2 4 nand2_2 4 nor2_2 3 a21oi_2 3 o21ai_2 2 mux2_2 2 xnor2_2 2 buf_4 4 buf_8 2 dlygate4sd3_1 3 sdfrtp_1 2 diode_2 2}
 set general_clusters 16
 set density_bands 4
@@ -80,15 +81,13 @@ foreach row [$block getRows] {
   lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# A block of cells fits at a point when its whole square, 30 um across, lies on rows and
-# clear of every keep-out.
-set block_half [dbu 15]
-proc fits {x y} {
-  global keepouts rows block_half
-  set x0 [expr {$x - $block_half}]
-  set y0 [expr {$y - $block_half}]
-  set x1 [expr {$x + $block_half}]
-  set y1 [expr {$y + $block_half}]
+# A cluster's block fits at a point when it lies on rows and clear of every keep-out.
+proc fits {x y half_x half_y} {
+  global keepouts rows
+  set x0 [expr {$x - $half_x}]
+  set y0 [expr {$y - $half_y}]
+  set x1 [expr {$x + $half_x}]
+  set y1 [expr {$y + $half_y}]
   foreach keepout $keepouts {
     lassign $keepout kx0 ky0 kx1 ky1
     if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} { return 0 }
@@ -106,9 +105,9 @@ proc fits {x y} {
 }
 
 # nearest point that fits, on rings of 5 um steps out to 400 um
-proc legal_point {point} {
+proc legal_point {point half_x half_y} {
   lassign $point x y
-  if {[fits $x $y]} { return $point }
+  if {[fits $x $y $half_x $half_y]} { return $point }
   set step [dbu 5]
   for {set ring 1} {$ring <= 80} {incr ring} {
     set best {}
@@ -117,7 +116,7 @@ proc legal_point {point} {
       foreach {dx dy} [list $i -$ring $i $ring -$ring $i $ring $i] {
         set px [expr {$x + $dx * $step}]
         set py [expr {$y + $dy * $step}]
-        if {![fits $px $py]} continue
+        if {![fits $px $py $half_x $half_y]} continue
         set d [expr {hypot($dx, $dy)}]
         if {$best_distance < 0 || $d < $best_distance} {
           set best [list $px $py]
@@ -153,9 +152,11 @@ for {set band 0} {$band < $density_bands} {incr band} {
 }
 
 # pools where revision B lands: the comparator's block beside the cycles-left registers, the
-# count's buffers beside its registers, and one pool beside each bank's write port
+# count's buffers beside its registers, a few buffers and diodes beside the flag that it
+# drives, and one pool beside each bank's write port
 lappend clusters [list cycles [mean_place [registers_named [lindex $eco_input_registers 1]]] $cone_kit]
 lappend clusters [list count [mean_place [registers_named [lindex $eco_input_registers 0]]] $count_kit]
+lappend clusters [list flag [mean_place [registers_named $eco_flag_register]] $flag_kit]
 lappend clusters [list write0 [mean_place [registers_named {u_bank0.write_cmd_*}]] $write_kit]
 lappend clusters [list write1 [mean_place [registers_named {u_bank1.write_cmd_*}]] $write_kit]
 
@@ -201,8 +202,10 @@ proc nearest_reset_flop {point} {
   return $best
 }
 
-# Spares and their ties, set out from the cluster's point in a compact block for the
-# detailed placement to legalize
+# Spares and their ties, set out from the cluster's point for the detailed placement to
+# legalize, one on every second row and every 18 sites, so that the logic keeps about half
+# the block's area. Set out side by side, the comparator's pool left the change's router 4
+# markers on met1 to met3 (run 40).
 proc next_place {} {
   global slot columns x y pitch_x pitch_y
   set column [expr {$slot % $columns}]
@@ -213,8 +216,8 @@ proc next_place {} {
 
 set tie_master [$db findMaster $tie_cell]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set pitch_x [dbu 5.52]
-set pitch_y [dbu 2.72]
+set pitch_x [dbu 8.28]
+set pitch_y [dbu 5.44]
 set spares 0
 set spare_area 0
 set ties 0
@@ -222,10 +225,15 @@ set by_type [dict create]
 set report [open $build_dir/reports/spares.txt w]
 foreach cluster $clusters {
   lassign $cluster name wanted kit
-  lassign [legal_point $wanted] x y
+  # Types take turns across the block, so that each is near every part of it.
   set cells {}
-  dict for {type count} $kit {
-    for {set i 0} {$i < $count} {incr i} { lappend cells $type }
+  set left $kit
+  while {[tcl::mathop::+ {*}[dict values $left]] > 0} {
+    dict for {type count} $left {
+      if {$count == 0} continue
+      lappend cells $type
+      dict incr left $type -1
+    }
   }
   set inputs 0
   foreach type $cells {
@@ -235,6 +243,9 @@ foreach cluster $clusters {
   }
   set tie_count [expr {max(1, int(ceil(double($inputs) / $inputs_per_tie)))}]
   set columns [expr {int(ceil(sqrt([llength $cells] + $tie_count)))}]
+  set half_x [expr {($columns + 1) * $pitch_x / 2}]
+  set half_y [expr {($columns + 1) * $pitch_y / 2}]
+  lassign [legal_point $wanted $half_x $half_y] x y
   set slot 0
 
   set tie_nets {}

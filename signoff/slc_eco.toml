@@ -104,12 +104,13 @@ names = ["axi_bid", "axi_rid[3]", "axi_rlast",
          "dma_req_addr[0]", "dma_req_addr[1]"]
 reason = "writes use one ID and answer in order, so BID carries nothing; every read is one beat with IDs below 8, so RLAST and RID[3] carry nothing; core and DMA addresses are word and line aligned"
 
-# The ECO starts from the routed revision A layout. Its comparator goes into the free sites
-# beside the flag register and its input buffers beside their registers, and every other cell
-# stays where it was.
+# The ECO starts from the routed revision A layout and changes metal only: its comparator takes
+# revision A's spare cells, and its nets are routed on met1 to met3 with every other wire held,
+# so that the cells, the local interconnect and every layer from via3 up stay as they were.
 [frozen]
 start = "$frozen/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["li1", "via3", "met4", "via4", "met5"]
 
 # at most 300 cells added or moved
 [[goal]]
