@@ -826,8 +826,8 @@ AOI21               ``sky130_fd_sc_hd__a21oi_2``        13          45      carr
 OAI21               ``sky130_fd_sc_hd__o21ai_2``        10          38      carry and compare chains
 MUX2                ``sky130_fd_sc_hd__mux2_2``         0           23      a select in a data path
 XNOR2               ``sky130_fd_sc_hd__xnor2_2``        0           23      equality, parity (ECC)
-BUF                 ``sky130_fd_sc_hd__buf_4``          16          48      a register's output over 200 um
-BUF, strong         ``sky130_fd_sc_hd__buf_8``          1           24      a wire of up to 1 mm
+BUF                 ``sky130_fd_sc_hd__buf_4``          4           36      a wire of up to about 400 um
+BUF, strong         ``sky130_fd_sc_hd__buf_8``          17          40      a wire of up to 1 mm
 DELAY               ``sky130_fd_sc_hd__dlygate4sd3_1``  0           25      hold repair, about 0.5 ns
 Scan flop, reset    ``sky130_fd_sc_hd__sdfrtp_1``       0           23      a new register or pipeline stage
 Antenna diode       ``sky130_fd_sc_hd__diode_2``        0           20      an input at the end of a long wire
@@ -836,12 +836,12 @@ Antenna diode       ``sky130_fd_sc_hd__diode_2``        0           20      an i
 Count. Revision B's comparator, synthesized onto these types alone to its budget (section `Metal-only ECO`_), is 67
 gates: 19 INV, 12 NAND2, 13 NOR2, 13 AOI21 and 10 OAI21. It stands as one block in the pool beside the 24
 cycles-left registers. On the first global placement the 16 remaining-count registers lie about 450 um away (the
-count at x 1790, y 369 um, the cycles left at x 2066, y 535 um), so each of their bits reaches the block through a
-4x buffer beside its register, and the flag register, about 670 um north-west of the block, is driven by one 8x
-buffer. Each type's total is at least twice what revision B takes, so that one further fix of the same size finds
+count at x 1790, y 369 um, the cycles left at x 2066, y 535 um), so each of their bits reaches the block through an
+8x buffer beside its register, the cycles-left registers with a 1x output (four on this layout) through a 4x
+buffer, and the flag register, about 670 um north-west of the block, is driven by one 8x buffer. Each type's total is at least twice what revision B takes, so that one further fix of the same size finds
 every type on the die after revision B has used its own. Near the foot of the corridor, that second fix finds its
 gates spread over the count's pool, bank 1's write-port pool and three general clusters rather than in one block,
-so it would need buffers between them. In all there are 415 spares and 60 tie cells, one for every 16 tied inputs
+so it would need buffers between them. In all there are 419 spares and 60 tie cells, one for every 16 tied inputs
 or fewer in each cluster.
 
 Places. The spares stand in clusters, found by query on the first global placement, which the scan chains are then
@@ -855,10 +855,10 @@ General                     16      one of each type but the diode (11 cells) an
                                     groups by width, give 16 groups of equal cell count, and each cluster stands at
                                     its group's cell-weighted centre.
 Comparator pool             1       the whole comparator with about 25% to spare: 24 INV, 15 NAND2, 17 NOR2,
-                                    17 AOI21, 13 OAI21, 2 each of MUX2, XNOR2, 8x buffer, delay and flop, 4 4x
+                                    17 AOI21, 13 OAI21, 2 each of MUX2, XNOR2, 8x buffer, delay and flop, 8 4x
                                     buffers and 8 diodes, at the centre of the partition unit's cycles-left registers
-Count pool                  1       20 4x buffers for the count's bits, and 8 INV, 6 NAND2, 6 NOR2, 6 AOI21,
-                                    5 OAI21, one each of MUX2, XNOR2, delay and flop, 2 8x buffers and 8 diodes, at
+Count pool                  1       18 8x buffers for the count's bits, and 8 INV, 6 NAND2, 6 NOR2, 6 AOI21,
+                                    5 OAI21, one each of MUX2, XNOR2, delay and flop, 4 4x buffers and 8 diodes, at
                                     the centre of the preload engine's remaining-count registers
 Write-port pools            2       4 INV, 4 NAND2, 3 NOR2, 3 AOI21, 2 OAI21, 2 MUX2, 2 XNOR2, 4 4x and 2 8x
                                     buffers, 3 delay cells, 2 flops and 2 diodes, at the centre of each bank's
@@ -868,7 +868,9 @@ Write-port pools            2       4 INV, 4 NAND2, 3 NOR2, 3 AOI21, 2 OAI21, 2 
 A cluster's point must lie on rows and outside every placement blockage (the closed channels, the row gaps and the
 south channel), every macro halo and the 40 um slot between the bottom tag and the table at the corridor's foot,
 which is over the 70% channel rule already. A point that is not is moved to the nearest that is. The cells are set
-out from that point in a compact block, and the detailed placement legalizes them with the rest.
+out from that point on every second row and every 18 sites, so that the logic keeps about half of the block's area
+and revision B's wires find tracks on met1 to met3, and the detailed placement legalizes them with the rest. Set
+out side by side, the comparator's pool left the change's router four markers (run record ``40_metal_only_eco``).
 
 Connections. Every input of a spare gate, buffer, delay cell or diode is tied low through its cluster's tie cells,
 and every output is left open. These spares and their tie cells and nets are set dont_touch, so that no repair
@@ -883,7 +885,7 @@ Cost. The spares take 3,874 um2 and their ties 225 um2, about 0.3% of the cell a
 0.15 points, within the band of 53 to 57%. Their inputs load only tie cells and their outputs nothing. The 23
 spare flops are about 0.1% of the registers, so they add little to the clock tree's load and the idle power. The
 pools displace the logic that the global placement put at their points, the comparator pool most, with 108 cells
-and about 800 um2. The placed slack and the clock tree's latency on this placement are compared with release 1.0's
+and about 800 um2 over about 90 by 60 um. The placed slack and the clock tree's latency on this placement are compared with release 1.0's
 in the run record ``39_spare_cells``.
 
 Proofs. The spare flops are registers that the RTL does not have. In functional mode their outputs reach only the
@@ -990,21 +992,27 @@ or resizes no cell.
    every gate of the cone. Each gate takes the free spare of its type nearest that cluster's centre. The script
    stops with a plain message, naming the clusters in reach and the types that each lacks, when no cluster holds
    the cone, and likewise for a buffer with no free spare within 500 um.
-3. A register more than 200 um from the block reaches it through a 4x spare buffer nearest the register, which
-   gives the 16 count bits their buffers in the count's pool. An output more than 400 um from the flag gets an 8x
-   spare buffer of the block.
+3. A register reaches the block through a spare buffer within 120 um of it when its wire to the farthest gate would
+   pass 200 um, or when its output is a 1x drive, which reaches only about 265 um within the slew limit and
+   already carries revision A's loads: an 8x buffer beyond 300 um, which gives the 16 count bits theirs in the
+   count's pool, and a 4x buffer, or an 8x one where no 4x one is near, below. An output more than 400 um from the
+   flag gets an 8x spare buffer of the block.
 4. Only connections change: each used spare's inputs leave their tie net, the flag's D input leaves its tie cell,
    which stays in place with its output unloaded, and the spares' pins join the comparator's nets.
 5. The changed nets are the comparator's own nets, the Q nets of the 40 input registers, the flag's D net and the
-   tie nets that lost a pin. Revision A routes the 40 Q nets on met1 to met3, so that they can be routed again
-   without touching met4, and the script stops if a changed net has wiring on met4. The changed nets are routed on
-   met1 to met3 with every other net held: in a scratch session from the DEF, every other net is made special,
-   with its routed shapes as special wires, so that the router cannot move it. The changed nets' wiring is then
-   spliced into the edited DEF. The local interconnect, via3, met4, via4 and met5 stay unchanged, besides the
-   base layers.
-6. Any slew, hold or setup miss of the change is repaired with further spares and wires only, and an antenna miss
-   with a spare diode.
-7. The frozen check of ``slc_eco`` keeps ``base_layers`` and names the unchanged layers, and the change stays within
+   tie nets that lost a pin. They are routed on met1 to met3 with every other net held: in a scratch session from
+   the DEF, every other net is made special, with its routed shapes as special wires, so that the router cannot
+   move it, and the router may cure antennas with metal only. The changed nets' wiring is then spliced into the
+   edited DEF. The local interconnect, via3, met4, via4 and met5 stay unchanged, besides the base layers.
+6. Revision A prepares for this. It routes the 40 Q nets, the flag's D net and every spare tie net on met1 to met3,
+   so that they can be routed again without touching met4, and the script stops if a changed net has wiring on
+   met4. It keeps met1 clear over every spare gate's output, so that the held wires cannot shut it in, and it
+   leaves a third of the met1 to met3 tracks free over the comparator's pool and the count's pool, where the
+   change's nets must find their way among held wires.
+7. Any slew, hold or setup miss of the change is repaired with further spares and wires only. The changed nets
+   are extracted, and each one with a pin over 90% of the slew limit is driven through a spare buffer within 80 um
+   of its driver and routed again in the same way, in up to two rounds. An antenna miss would take a spare diode.
+8. The frozen check of ``slc_eco`` keeps ``base_layers`` and names the unchanged layers, and the change stays within
    the goal of 300 cells added or moved, with none added or moved.
 
 The testbench shows the new priority in the ``preload`` run of revision B. Two demand fills and two preload fills
