@@ -1003,7 +1003,9 @@ or resizes no cell.
    tie nets that lost a pin. They are routed on met1 to met3 with every other net held: in a scratch session from
    the DEF, every other net is made special, with its routed shapes as special wires, so that the router cannot
    move it, and the router may cure antennas with metal only. The changed nets' wiring is then spliced into the
-   edited DEF. The local interconnect, via3, met4, via4 and met5 stay unchanged, besides the base layers.
+   edited DEF. via3, met4, via4 and met5 stay unchanged, besides the base layers. The local interconnect changes
+   only by the li1 pads of the contacts at the spares' pins, so the change takes new masks for li1, mcon, met1,
+   via, met2, via2 and met3.
 6. Revision A prepares for this. It routes the 40 Q nets, the flag's D net and every spare tie net on met1 to met3,
    so that they can be routed again without touching met4, and the script stops if a changed net has wiring on
    met4. It keeps met1 clear over every spare gate's output, so that the held wires cannot shut it in, and it

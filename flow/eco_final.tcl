@@ -59,16 +59,20 @@ foreach file [glob $eco_dir/changed_*.txt] {
   close $channel
 }
 set slow_nets {}
+set worst_slew 0
 foreach entry [pins_near_limit 0.90 $eco_dir/reports/slew_$round.rpt] {
-  set pin [lindex $entry 0]
+  lassign $entry pin slew
   regexp {^(.*)/([^/]+)$} $pin -> inst_name term
   set net [[[find_instance $inst_name] findITerm $term] getNet]
-  if {$net ne "NULL" && [dict exists $changed [$net getName]] && [$net getName] ni $slow_nets} { lappend slow_nets [$net getName] }
+  if {$net eq "NULL" || ![dict exists $changed [$net getName]]} continue
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  if {[$net getName] ni $slow_nets} { lappend slow_nets [$net getName] }
 }
 set out [open $eco_dir/slew_$round.txt w]
 foreach name $slow_nets { puts $out $name }
 close $out
 puts "eco_round_${round}_slow_nets [llength $slow_nets]: [join $slow_nets { }]"
+puts "eco_round_${round}_worst_slew $worst_slew"
 
 # pins of the change's nets over an antenna ratio, for a spare diode in the next round
 set antenna_pins {}

@@ -41,6 +41,21 @@ for round in $(seq 0 $last_round); do
   if [ ! -s "$ECO_DIR/slew_$round.txt" ] && [ ! -s "$ECO_DIR/antenna_$round.txt" ]; then
     exit 0
   fi
+
+  # A round whose route came out slower than the one before is given up, and the layout of the
+  # round before stands.
+  worst=$(sed -n "s/^eco_round_${round}_worst_slew //p" "$log")
+  if [ "$round" -gt 0 ] && [ ! -s "$ECO_DIR/antenna_$round.txt" ] && \
+     python3 -c "import sys; sys.exit(0 if float('$worst') >= float('$previous_worst') else 1)"; then
+    kept=$((round - 1))
+    echo "eco: round $round left a worst slew of $worst ns against $previous_worst ns; the layout of round $kept stands"
+    export ECO_ROUND=$kept
+    log="$ECO_DIR/logs/eco_final_kept.log"
+    $ROUTER flow/eco_final.tcl > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
+    grep -E '^eco_' "$log"
+    exit 0
+  fi
+  previous_worst=$worst
 done
 echo "eco: after $last_round repair rounds, nets over 90% of the slew limit: $(tr '\n' ' ' < "$ECO_DIR/slew_$last_round.txt")"
 echo "eco: after $last_round repair rounds, pins over an antenna ratio: $(tr '\n' ';' < "$ECO_DIR/antenna_$last_round.txt")"

@@ -63,7 +63,7 @@ foreach name [dict keys $changed] {
 puts "eco_route_changed_nets $unrouted"
 
 set_routing_layers -signal met1-met3
-global_route -verbose
+global_route -allow_congestion -verbose
 detailed_route -bridge_antennas -output_drc $eco_dir/reports/eco_route_drc.rpt
 set markers [mend_route_markers]
 if {$markers} { error "eco_route: $markers route markers left on the changed nets" }

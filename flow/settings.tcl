@@ -59,8 +59,9 @@ set pin_corner_keepout 40.0
 # placement
 set place_density 0.72
 
-# spares: the registers whose outputs revision B's comparator reads
+# spares: the registers whose outputs revision B's comparator reads, and the flag that it drives
 set eco_input_registers {u_preload.remaining* u_part.cycles_left*}
+set eco_flag_register {u_preload.fill_urgent$*}
 
 # scan
 set clk_chains 16

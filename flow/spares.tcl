@@ -160,7 +160,10 @@ lappend clusters [list flag [mean_place [registers_named $eco_flag_register]] $f
 lappend clusters [list write0 [mean_place [registers_named {u_bank0.write_cmd_*}]] $write_kit]
 lappend clusters [list write1 [mean_place [registers_named {u_bank1.write_cmd_*}]] $write_kit]
 
-# Nearest register's clock port, through buffers, inverters and clock gates, and its reset
+# A spare flop takes the clock net of the nearest register, behind the same clock gate if there
+# is one: on the port's own net, the spare flops spread over the die lengthened the ungated
+# branch, and the gated ones with it, to a mean latency of 5.567 ns at ss (run 39).
+# The clock port behind a register, through buffers, inverters and clock gates
 proc clock_port {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -276,9 +279,8 @@ foreach cluster $clusters {
       switch -- $pin {
         CLK {
           set flop [nearest_reset_flop [centre $inst]]
-          set port [clock_port [$flop findITerm CLK]]
-          if {$port eq "NULL"} { error "spares: no clock port behind [$flop getName]" }
-          $iterm connect [$port getNet]
+          if {[clock_port [$flop findITerm CLK]] eq "NULL"} { error "spares: no clock port behind [$flop getName]" }
+          $iterm connect [[$flop findITerm CLK] getNet]
         }
         RESET_B {
           $iterm connect [[[nearest_reset_flop [centre $inst]] findITerm RESET_B] getNet]

@@ -106,11 +106,12 @@ reason = "writes use one ID and answer in order, so BID carries nothing; every r
 
 # The ECO starts from the routed revision A layout and changes metal only: its comparator takes
 # revision A's spare cells, and its nets are routed on met1 to met3 with every other wire held,
-# so that the cells, the local interconnect and every layer from via3 up stay as they were.
+# so that the cells and every layer from via3 up stay as they were. The local interconnect
+# changes only by the pads of the contacts at the spares' pins.
 [frozen]
 start = "$frozen/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["li1", "via3", "met4", "via4", "met5"]
+layers = ["via3", "met4", "via4", "met5"]
 
 # at most 300 cells added or moved
 [[goal]]

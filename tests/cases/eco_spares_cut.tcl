@@ -18,6 +18,10 @@ foreach inst [$block getInsts] {
   if {[string match *__conb_* $master]} continue
   dict incr seen $master
   if {[dict get $seen $master] % 2 == 0} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+    }
     odb::dbInst_destroy $inst
     incr removed
   }
