@@ -79,6 +79,21 @@ Run         Failure and its cure
 34          The early sign-off found 4.3% of the rows untapped; the closed channels lose their rows
 ==========  ===========================================================================================
 
+Spare cells (release 1.1)
+-------------------------
+
+Release 1.1 adds 440 spare cells and 62 ties in the base (specification, section "Spare cells") and closes revision
+A again on the same outline (run 39). The spares cost 0.2 points of utilization (53.2% with them, 53.0% without),
+20 ps of placed slack and 0.10 ns of setup slack at ss (+0.172 ns against +0.276 ns), and revision A keeps every
+sign-off group and project check. Three things in the base serve revision B: its 40 input nets, its flag's D net
+and the spares' tie nets are routed on met1 to met3, a third of the met1 to met3 tracks stays free over the two
+pools where its nets run, and the pools stand at half density.
+
+* Spare flops first took the clock port's own net, and the tree's mean ``clk`` latency at ss rose to 5.567 ns
+  against the 5.5 ns target (run 39a). On their nearest register's clock net it is 5.209 ns.
+* met1 obstructions over the spares' outputs, meant to keep revision A's wires off them, left the detailed route
+  761 markers and were dropped (run 39).
+
 What stays open
 ---------------
 
@@ -87,9 +102,11 @@ What stays open
   trial route of the same placement had no overflow and the detailed route no violation (runs 31 and 36).
 * The row gaps carry up to 90% of their horizontal tracks and the corridor below its head 79%, which leaves little
   room for change there.
-* Utilization is 53.0%, under the 55% target, because the outline was fixed from an earlier layout's cell area.
-* On the placement of run 34 the clock tree missed its ss latency targets by 38 ps (``clk``) and 0.35 ns
-  (``ring_clk``), so its margin depends on the placement.
+* Utilization is 53.2% with the spares and 53.0% without them, under the 55% target, because the outline was fixed
+  from an earlier layout's cell area.
+* The clock tree's ss latency has 0.29 ns of margin on run 39's placement (5.209 ns against 5.5 ns), but missed by
+  38 ps on run 34's and by 67 ps with the spare flops on the port's net (run 39a), so its margin depends on the
+  placement and on where new sinks hang.
 
 Revision B (level ``slc_eco``)
 ==============================
@@ -98,30 +115,38 @@ What was closed and how
 -----------------------
 
 Revision B drives the preload urgency flag, which revision A ties to 0, from a comparator of the remaining preload
-line count and the registered cycles left. The ECO (``flow/eco.tcl``) synthesizes the comparator alone to a budget of
-its own, places its cells in free sites beside the flag register and its input buffers beside their registers,
-and routes only the nets of the change while every other net is held. Every other cell stays where it was, so
-sign-off's frozen check passes on ports, pins, outline, clock tree and placement.
+line count and the registered cycles left. From release 1.1 the ECO changes metal only (specification, section
+"Metal-only ECO"): the comparator, synthesized onto the spare types, takes the spares of the pool beside the
+cycles-left registers as one block, its nets are routed on met1 to met3 in a scratch session in which every other
+net is held as special wiring, and their wiring is spliced into the edited DEF. Repair rounds buffer slow nets and
+put diodes on antenna pins, with spares only. Sign-off's frozen check passes on ports, pins, outline, clock tree,
+placement and base layers, and on via3, met4, via4 and met5 (run 40).
 
-* The comparator's cone taken from the whole synthesis missed its path by 0.70 ns. Synthesized alone, it met it
-  with 4.27 ns to spare (run 17).
-* Its long input wires broke the slew and load limits, so each input got a buffer beside its register (run 17).
-  The comparator's outputs got repeaters (four in run 27, three in run 37).
-* The ECO's route lengthened a neighbouring net of revision A to 0.776 ns of slew. A step now finds every net whose
-  routed length changed, and gives a pin within 10% of the limit the next drive strength or routes its net again
-  alone (run 26).
+* Release 1.0 copied the comparator's cells in as new cells: 93 added, none moved (runs 17 to 37).
+* On spares, gates matched one by one split the cone over two pools, and its 2x gates' nets, routed three to four
+  times their span among held wires, reached 1.04 ns of slew. The cone now stands as one block, each gate next to
+  its drivers and loads, and registers far off or with a 1x output reach it through spare buffers (run 40,
+  tries 1 to 3).
+* Q nets of the input registers are routed again whole, and came out up to 2.8 times their old length, with met4
+  held or not; a repair round drives such a net through an 8x spare buffer (run 40, try 4).
+* The 670 um wire to the flag broke the antenna rule at the flag's input; it now ends on a buffer of a small pool
+  beside the flag (run 40, try 7).
 
 Figures
 -------
 
-======================================  ===================  ======
-Figure                                  Value                Run
-======================================  ===================  ======
-cells added, cells moved                93, 0 (limit 300)    37
-setup slack, ss                         +0.271 ns            37
-hold slack, ff                          +0.105 ns            37
-equivalence with the patched RTL        equal                37
-======================================  ===================  ======
+======================================  =======================================  ======
+Figure                                  Value                                    Run
+======================================  =======================================  ======
+cells added, moved, resized             0, 0, 0 (limit 300 added or moved)       40
+spares used                             97 (67 gates, 10 4x and 20 8x buffers)   40
+nets rerouted                           159                                      40
+masks unchanged                         base layers, via3, met4, via4, met5      40
+masks changed                           li1, mcon, met1, via, met2, via2, met3   40
+setup slack, ss                         +0.171 ns                                40
+hold slack, ff                          +0.063 ns                                40
+equivalence with the patched RTL        equal                                    40
+======================================  =======================================  ======
 
 What failed on the way
 ----------------------
@@ -134,6 +159,8 @@ Run     Failure and its cure
 24      One revision A net at 0.776 ns after the ECO's route; the slew step of run 26
 26      Slew and load repair on the moved nets left 2 pins at 1.025 ns; replaced by the next drive
         strength or a new route of the net alone
+40      The tries that set the metal-only ECO (run 40's table): pool density, gate placement, buffer
+        strengths, met4, the router's antenna cells, the flag's antenna, shut-in pins
 ======  ===========================================================================================
 
 What stays open

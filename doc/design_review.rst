@@ -217,18 +217,27 @@ ID     Severity  Failing case                                  Fix, or reason fo
 SP-01  serious   Gates matched one by one to the centre of     The comparator stands as one block in one     run 40 (the ECO's mapping report,
                  their drivers split the cone across the two   cluster that holds it whole, the pool beside  sign-off ``electrical``)
                  foot pools, leaving 21 to 32 nets of up to    the cycles-left registers, sized for the
-                 490 um on 2x gates (a nor2_2 on 442 um: 1.60  cone with 25% to spare; only the count's
-                 ns of slew against 0.75).                     bits cross, through buffers.
+                 490 um on 2x gates (a nor2_2 on 442 um: 1.60  cone with 25% to spare, and placed there
+                 ns of slew against 0.75).                     gate by gate next to its drivers and loads;
+                                                               only the count's bits cross, through 8x
+                                                               buffers. Nets that still pass 90% of the
+                                                               limit once routed get a spare buffer in a
+                                                               repair round.
 
 SP-02  serious   The last gate, placed by the flag or left     The last gate stays in the block, and an      run 40 (sign-off ``electrical``
-                 in the foot, drives 330 to 561 um from a 2x   output over 400 um from the flag gets one     on the flag's D net)
-                 gate (0.95 to 1.8 ns of slew).                8x buffer of the block (0.42 ns over
-                                                               670 um).
+                 in the foot, drives 330 to 561 um from a 2x   output over 400 um from the flag gets an 8x   and ``antenna`` on the flag's
+                 gate (0.95 to 1.8 ns of slew).                buffer of the block and one of a small pool   nets)
+                                                               beside the flag, whose larger input also
+                                                               keeps the long wire within the antenna rule
+                                                               (the flag's own D input broke it, 820
+                                                               against 400, on a trial).
 
-SP-03  serious   A scan flop's output reaches the slew limit   Registers are buffered beyond 200 um, the     run 40 (sign-off ``electrical``)
-                 at 265 um and a 2x buffer at 470 um, below    long-wire buffer is buf_4 (0.43 ns at
-                 the plan's 300 um and 500 um; a 2x NOR2,      450 um), and the reach figures are
-                 AOI21 or OAI21 drives only 165 to 180 um.     corrected.
+SP-03  serious   A scan flop's output reaches the slew limit   Registers are buffered beyond 200 um and      run 40 (sign-off ``electrical``)
+                 at 265 um and a 2x buffer at 470 um, below    every 1x register is buffered, the count's
+                 the plan's 300 um and 500 um; a 2x NOR2,      bits by 8x buffers (a 4x one read 0.77 ns
+                 AOI21 or OAI21 drives only 165 to 180 um.     at the far end of its 570 um route on a
+                                                               trial), and the reach figures are
+                                                               corrected.
 
 SP-04  none      Setup and hold of the longest path: 4.95 ns   None.                                         run 40 (sign-off ``slack``)
                  of setup slack on the planned path, four
@@ -254,9 +263,11 @@ SP-08  minor     A spare flop could end a chain and so never   Spares at a chain
 SP-09  none      Equivalence with spare flops and unused       None.                                         ``make equivalence``, sign-off
                  gates: no compared point depends on them.                                                   ``equiv`` and ``rtl`` (runs 39, 40)
 
-SP-10  minor     17 of the 40 Q nets that revision B reroutes  Revision A routes the 40 nets on met1 to      run 39 (layer query), run 40
-                 used met4 on the first routed layout with     met3, and the ECO stops if a changed net      (sign-off ``frozen``)
-                 spares, so rerouting them whole changes met4. has met4 wiring.
+SP-10  minor     17 of the 40 Q nets that revision B reroutes  Revision A routes the 40 nets, the flag's D   run 39 (layer query), run 40
+                 used met4 on the first routed layout with     net and the spares' tie nets on met1 to met3  (sign-off ``frozen``)
+                 spares, so rerouting them whole changes met4. (two tie nets of the comparator pool had used
+                                                               met4 too), and the ECO stops if a changed
+                                                               net has met4 wiring.
 
 SP-11  minor     Without diodes in the base, a met1 or met2    Spare diodes: 8 in each foot pool and 2 in    run 40 (sign-off ``antenna``)
                  run over about 283 um on a 2x input breaks    each write-port pool.

@@ -17,9 +17,9 @@ relation between the clocks. In ``shift`` both clocks run at 25 MHz from the tes
 ``scan_mode`` at 1. In ``func`` both must be held at 0.
 
 The tree's root is at the ``clk`` pin on the west edge, at half the block's height. The block's Liberty views carry
-its clock insertion delay, so the SoC's clock tree balances against the ``clk`` pin. In run 36 the mean insertion
-delay of ``clk`` was 5.178 ns at ss and 1.867 ns at ff, with 0.355 ns and 0.111 ns of skew, and that of ``ring_clk``
-2.806 ns and 1.002 ns. The port budgets below count from the mean clock arrival at the block's flops, so they hold for a
+its clock insertion delay, so the SoC's clock tree balances against the ``clk`` pin. In run 39 the mean insertion
+delay of ``clk`` was 5.209 ns at ss and 1.901 ns at ff, with 0.404 ns and 0.140 ns of skew, and that of ``ring_clk``
+2.731 ns and 0.984 ns. The port budgets below count from the mean clock arrival at the block's flops, so they hold for a
 SoC whose flops at these ports are clocked at about the same time as the block's.
 
 Clock gates
@@ -28,13 +28,17 @@ Clock gates
 Each port front end, each bank with its macros, the preload engine with the table, and the AXI master with the
 write-through buffer have a clock gate (``sky130_fd_sc_hd__sdlclkp``) high in the ``clk`` tree. A unit's gate is
 shut while it has nothing to do and opens in the cycle of the work that wakes it, so gating adds no latency at the
-ports. A port's gate opens from its ``req_valid`` pin in the same cycle, and the SoC needs to do nothing for it.
+ports. A port's gate opens from its ``req_valid`` pin in the same cycle, and the SoC needs to do nothing for it beyond the
+port budget below. That path, from the pin to the gate's enable against the gate's early clock, is the ports'
+tightest input path: with ``req_valid`` at the budget of 4.0 ns (cores) or 5.0 ns (DMA), it had +0.499, +0.542,
++1.009 and +1.589 ns of slack at ss on cores 0 to 3 and +0.467 ns on the DMA port (run 39, sign-off's extraction).
+A SoC that delivers ``req_valid`` later than its budget by more than that breaks the gate's setup.
 About 1,400 flops stay on the free clock (the arbiter's budgets and counters, the partition unit with the timer's
 registers, and the ring bridge's core side), so ``clk`` must run in every window, idle ones too. The ports' and
 the banks' gates are open while ``rst_n`` is asserted, and in ``shift`` the gates' test enable holds every gate
 open. With the clock running and
-no traffic for a window, the standard cells take 5.6% of their full-load power (10.3 of 185.6 mW at tt, an
-estimate, ``make check-idle-power`` on the layout of run 36).
+no traffic for a window, the standard cells take 6.5% of their full-load power (12.5 of 193.1 mW at tt, an
+estimate, ``make check-idle-power`` on the layout of run 39, with the 23 spare flops clocked).
 
 Resets
 ======
@@ -166,7 +170,13 @@ Revision A is the frozen design and can be used as it is. Revision B is a functi
 ranks the next partition's preload fills above the running partition's demand writes at the banks' write ports.
 A late write of the running partition can then wait behind the fills, so the system integrator must approve
 revision B against the partitions' timing analysis before it is used. Both revisions have the same outline, pins,
-LEF and port budgets, and revision B adds 93 cells and moves none (run 37).
+LEF and port budgets.
+
+Revision B changes metal only (run 40). It uses 97 of revision A's 440 spare cells, adds, removes, moves and resizes
+no cell, and reroutes 159 nets on met1 to met3. The two revisions share every base layer and the via3, met4, via4
+and met5 masks, and differ in li1, mcon, met1, via, met2, via2 and met3. Revision A's base can therefore be taped
+out before the approval, and revision B needs only those seven masks. The other 343 spares stay in both revisions
+for later fixes; the specification lists their types and places (section "Spare cells").
 
 Hand-off
 ========

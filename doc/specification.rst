@@ -819,18 +819,18 @@ with the slew limit of 0.75 ns, a 2x NOR2, AOI21 or OAI21 drives about 170 um of
 ==================  ==================================  ==========  ======  ====================================
 Function            Cell                                Revision B  Total   Use
 ==================  ==================================  ==========  ======  ====================================
-INV                 ``sky130_fd_sc_hd__inv_2``          19          56      any polarity
+INV                 ``sky130_fd_sc_hd__inv_2``          19          58      any polarity
 NAND2               ``sky130_fd_sc_hd__nand2_2``        12          45      compare, decode
 NOR2                ``sky130_fd_sc_hd__nor2_2``         13          45      compare, decode
 AOI21               ``sky130_fd_sc_hd__a21oi_2``        13          45      carry and compare chains
 OAI21               ``sky130_fd_sc_hd__o21ai_2``        10          38      carry and compare chains
 MUX2                ``sky130_fd_sc_hd__mux2_2``         0           23      a select in a data path
 XNOR2               ``sky130_fd_sc_hd__xnor2_2``        0           23      equality, parity (ECC)
-BUF                 ``sky130_fd_sc_hd__buf_4``          4           36      a wire of up to about 400 um
-BUF, strong         ``sky130_fd_sc_hd__buf_8``          17          40      a wire of up to 1 mm
-DELAY               ``sky130_fd_sc_hd__dlygate4sd3_1``  0           25      hold repair, about 0.5 ns
+BUF                 ``sky130_fd_sc_hd__buf_4``          10          46      a wire of up to about 400 um
+BUF, strong         ``sky130_fd_sc_hd__buf_8``          20          46      a wire of up to 1 mm
+DELAY               ``sky130_fd_sc_hd__dlygate4sd3_1``  0           26      hold repair, about 0.5 ns
 Scan flop, reset    ``sky130_fd_sc_hd__sdfrtp_1``       0           23      a new register or pipeline stage
-Antenna diode       ``sky130_fd_sc_hd__diode_2``        0           20      an input at the end of a long wire
+Antenna diode       ``sky130_fd_sc_hd__diode_2``        0           22      an input at the end of a long wire
 ==================  ==================================  ==========  ======  ====================================
 
 Count. Revision B's comparator, synthesized onto these types alone to its budget (section `Metal-only ECO`_), is 67
@@ -838,10 +838,12 @@ gates: 19 INV, 12 NAND2, 13 NOR2, 13 AOI21 and 10 OAI21. It stands as one block 
 cycles-left registers. On the first global placement the 16 remaining-count registers lie about 450 um away (the
 count at x 1790, y 369 um, the cycles left at x 2066, y 535 um), so each of their bits reaches the block through an
 8x buffer beside its register, the cycles-left registers with a 1x output (four on this layout) through a 4x
-buffer, and the flag register, about 670 um north-west of the block, is driven by one 8x buffer. Each type's total is at least twice what revision B takes, so that one further fix of the same size finds
+buffer, and the flag register, about 670 um north-west of the block, is reached through two 8x buffers, one in
+the block and one beside the flag. The repair rounds (section `Metal-only ECO`_) may take a few more buffers; on
+the release layout they took two 8x buffers of the block. The table's column for revision B counts them all. Each type's total is at least twice what revision B takes, so that one further fix of the same size finds
 every type on the die after revision B has used its own. Near the foot of the corridor, that second fix finds its
 gates spread over the count's pool, bank 1's write-port pool and three general clusters rather than in one block,
-so it would need buffers between them. In all there are 419 spares and 60 tie cells, one for every 16 tied inputs
+so it would need buffers between them. In all there are 440 spares and 62 tie cells, one for every 16 tied inputs
 or fewer in each cluster.
 
 Places. The spares stand in clusters, found by query on the first global placement, which the scan chains are then
@@ -855,11 +857,13 @@ General                     16      one of each type but the diode (11 cells) an
                                     groups by width, give 16 groups of equal cell count, and each cluster stands at
                                     its group's cell-weighted centre.
 Comparator pool             1       the whole comparator with about 25% to spare: 24 INV, 15 NAND2, 17 NOR2,
-                                    17 AOI21, 13 OAI21, 2 each of MUX2, XNOR2, 8x buffer, delay and flop, 8 4x
+                                    17 AOI21, 13 OAI21, 2 each of MUX2, XNOR2, delay and flop, 16 4x and 6 8x
                                     buffers and 8 diodes, at the centre of the partition unit's cycles-left registers
 Count pool                  1       18 8x buffers for the count's bits, and 8 INV, 6 NAND2, 6 NOR2, 6 AOI21,
                                     5 OAI21, one each of MUX2, XNOR2, delay and flop, 4 4x buffers and 8 diodes, at
                                     the centre of the preload engine's remaining-count registers
+Flag pool                   1       2 INV, 2 4x and 2 8x buffers, a delay cell and 2 diodes, at the flag register
+                                    ``fill_urgent``, so that the long wire from the comparator can end on a buffer
 Write-port pools            2       4 INV, 4 NAND2, 3 NOR2, 3 AOI21, 2 OAI21, 2 MUX2, 2 XNOR2, 4 4x and 2 8x
                                     buffers, 3 delay cells, 2 flops and 2 diodes, at the centre of each bank's
                                     write-command registers, where the flag's priority acts
@@ -874,19 +878,22 @@ out side by side, the comparator's pool left the change's router four markers (r
 
 Connections. Every input of a spare gate, buffer, delay cell or diode is tied low through its cluster's tie cells,
 and every output is left open. These spares and their tie cells and nets are set dont_touch, so that no repair
-resizes or removes them. A spare flop takes its data input from a tie, its clock from the clock port of the
-nearest register with a reset, before the tree is built, and that register's reset net. The tree builder then
-hangs it on a leaf of that domain; every spare flop landed on ``clk``. Its scan enable is ``scan_en``, and it joins
-the chains of its clock when they are stitched, never as the last flop of a chain, since a later change may make it
-a synchronizer's first stage. Spare flops are not set dont_touch, because the tree builder does not connect a
-dont_touch flop. A later fix that uses a spare flop therefore changes neither the tree nor the chains.
+resizes or removes them. A spare flop takes its data input from a tie, and its clock and reset from the nets of the
+nearest register with a reset, behind the same clock gate if that register has one, before the tree is built. The
+tree builder then hangs it on a leaf of that register's branch, and every spare flop landed on ``clk``. On the
+port's own net instead, the spare flops spread over the die lengthened the ungated branch and, balanced against it,
+the gated ones, to a mean latency of 5.567 ns at ss against the target of 5.5 ns. A spare flop's scan enable is
+``scan_en``, and it joins the chains of its clock when they are stitched, never as the last flop of a chain, since a
+later change may make it a synchronizer's first stage. Spare flops are not set dont_touch, because the tree builder
+does not connect a dont_touch flop. A later fix that uses a spare flop therefore changes neither the tree nor the
+chains.
 
-Cost. The spares take 3,874 um2 and their ties 225 um2, about 0.3% of the cell area, so utilization rises by about
-0.15 points, within the band of 53 to 57%. Their inputs load only tie cells and their outputs nothing. The 23
-spare flops are about 0.1% of the registers, so they add little to the clock tree's load and the idle power. The
-pools displace the logic that the global placement put at their points, the comparator pool most, with 108 cells
-and about 800 um2 over about 90 by 60 um. The placed slack and the clock tree's latency on this placement are compared with release 1.0's
-in the run record ``39_spare_cells``.
+Cost. The spares take 4,212 um2 and their ties 232 um2, 0.33% of the 1.350 mm2 of placed cells, so utilization rises
+from 53.0% without them to 53.2% with them, within the band of 53 to 57%. Their inputs load only tie cells and their
+outputs nothing. The 23 spare flops are about 0.1% of the registers, so they add little to the clock tree's load and
+the idle power. The pools displace the logic that the global placement put at their points, the comparator pool
+most, with 124 cells and about 1,000 um2 over about 95 by 65 um. The placed slack and the clock tree's latency on
+this placement are compared with release 1.0's in the run record ``39_spare_cells``.
 
 Proofs. The spare flops are registers that the RTL does not have. In functional mode their outputs reach only the
 scan inputs of other flops, which ``scan_en`` at 0 deselects, or a scan output, which is not compared, so no output

@@ -109,3 +109,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 37_eco_signoff,signoff,0.271,0.00,0.105,0,0,1.387,sign-off of revision B on the layout of run 36: SIGNOFF PASS with 30 groups, 93 cells changed
 38_release_slc,signoff,0.276,0.00,0.104,0,0,1.386,release run from a clean checkout of commit 2a0523f: SIGNOFF PASS with 29 groups; layout byte for byte that of run 36
 38_release_slc_eco,signoff,0.271,0.00,0.105,0,0,1.387,release run: revision B on the layout of run 38: SIGNOFF PASS with 30 groups, 93 cells changed
+39a_spare_flops_on_port_net,signoff,,,,0,,1.396,revision A with 440 spares and their flops on the clock port's net: sign-off groups passed but the clock tree check missed clk's ss latency (5.567 ns against 5.5); DRC not finished when stopped
+39_spare_cells,signoff,0.172,0.00,0.065,0,0,1.396,revision A with 440 spares and 62 ties: 29 groups passed and record failed on 48 more untimed endpoints (spare flops); every project check passed
+40_metal_only_eco,signoff,0.171,0.00,0.063,0,0,1.396,revision B in metal only on run 39: 97 spares used; no cell added moved or resized; 159 nets rerouted; base layers via3 met4 via4 met5 unchanged

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The whole sign-off of both revisions from the committed files: the layout to GDS, the sign-off
-# command for each level, and the project's own checks and hand-off views beside it.
+# command for each level, and the project's own checks, the protocol models and the hand-off views beside it.
 set -u
 cd "$(dirname "$0")/.."
 log=build/release
@@ -33,7 +33,7 @@ if [ "$(cat $log/layout.status)" = 0 ]; then
   (
     step eco make eco
     for check in check-floorplan check-route check-reset-x check-scan check-idle-power check-clock-tree \
-      equivalence handoff check-route-eco check-scan-eco equivalence-eco; do
+      equivalence handoff check-route-eco check-scan-eco equivalence-eco model; do
       step "$check" make "$check"
     done
   ) &
@@ -48,7 +48,7 @@ fi
 echo
 failed=0
 for name in layout eco_sources eco_synthesis signoff_slc eco check-floorplan check-route check-reset-x check-scan \
-  check-idle-power check-clock-tree equivalence handoff check-route-eco check-scan-eco equivalence-eco signoff_slc_eco; do
+  check-idle-power check-clock-tree equivalence handoff check-route-eco check-scan-eco equivalence-eco model signoff_slc_eco; do
   status=$(cat "$log/$name.status" 2>/dev/null || echo "not run")
   verdict=$(grep -h -E '^SIGNOFF ' "$log/$name.log" 2>/dev/null | tail -1)
   if [ "$status" = 0 ]; then

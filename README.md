@@ -8,10 +8,27 @@ locked way group. While a window runs, a preload engine fills the next partition
 table, and every client is held to its per-bank, per-partition slot budget. The block is one flat
 level, `slc`, on sky130 (sky130_fd_sc_hd) at 100 MHz, with a 128-bit AXI4 master to memory and a
 byte-wide register ring. The functional ECO (revision B, level `slc_eco`) ranks preload fills above
-demand writes late in a window. It is a patch in `eco/` and a script on the routed revision A
-layout, described in the specification's section "Revision B".
+demand writes late in a window. From release 1.1 it is a change in metal only, made on spare
+cells that revision A carries in its base (the specification's sections "Spare cells" and
+"Metal-only ECO"), so that both revisions share every base mask.
 
 ![Routed layout of slc, release run 38](runs/slc_routed.png)
+
+## Release 1.1 (in progress)
+
+Release 1.1 puts 440 spare cells and 62 ties into revision A's base and makes revision B a
+metal-only change on them. Function does not change in either revision. The figures so far come
+from runs 39 and 40 on commit RUN_COMMIT; the release run from a clean checkout has not been
+made yet.
+
+* Revision A with spares (`runs/39_spare_cells.rst`): every sign-off group passed but `record`,
+  whose figures (48 more endpoints left untimed by the scan controls' case analysis, from the
+  spare flops) the release run records anew; every project check passed, the clock tree with
+  5.209 ns of mean `clk` latency at ss against 5.5 ns.
+* Revision B in metal only (`runs/40_metal_only_eco.rst`): 97 spares used, no cell added,
+  removed, moved or resized, 159 nets rerouted on met1 to met3, and the base layers, via3,
+  met4, via4 and met5 unchanged. Every sign-off group passed but `record`, for the same
+  endpoints and for the cell count that changed from 93 to 0.
 
 ## Release 1.0
 
