@@ -18,7 +18,7 @@ cells that revision A carries in its base (the specification's sections "Spare c
 
 Release 1.1 puts 440 spare cells and 62 ties into revision A's base and makes revision B a
 metal-only change on them. Function does not change in either revision. The figures so far come
-from runs 39 and 40 on commit RUN_COMMIT; the release run from a clean checkout has not been
+from runs 39 and 40 on commit aa79862; the release run from a clean checkout has not been
 made yet.
 
 * Revision A with spares (`runs/39_spare_cells.rst`): every sign-off group passed but `record`,
