@@ -290,7 +290,7 @@ R3-3   minor     The corridor's foot is over the 70% channel   No spare or repai
                  rule (82%, and 101% in the slot west of the   the row stays in ``signoff/pending`` with     (run 39)
                  table).                                       its figure.
 
-R3-4   minor     The protocol models were not run at release   ``make model`` is run at release 1.1.         release run
+R3-4   minor     The protocol models were not run at release   ``make model`` is run at release 1.1.         run 41 (both models pass)
                  1.0.
 
 R3-5   minor     Each port's clock gate takes req_valid from   The integration notes state the slack at ss.  ``doc/integration.rst``, sign-off

@@ -1092,10 +1092,13 @@ Hit latency, uncontended                 testbench ``workload`` run             
 Peak hits over both banks                testbench ``workload`` run                      1.000 lines per cycle
 One port streaming hits                  testbench ``workload`` run                      0.500 lines per cycle
 Requests accepted with responses held    testbench ``workload`` run                      12
-Die and utilization                      floorplan check on the placement of run 36      6.15 mm2, 53.0%
-Idle power against full load             ``idle`` and ``workload`` runs on the final      5.6%
-                                         netlist, ``make check-idle-power``, run 36
-Protocol models                          ``make model``                                  no error, see
+Die and utilization                      floorplan check on the placement of run 41      6.15 mm2, 53.2% (53.0%
+                                                                                         without the spares)
+Spare cells                              spare stage and floorplan check, run 41         440 and 62 ties,
+                                                                                         4,444 um2
+Idle power against full load             ``idle`` and ``workload`` runs on the final      6.5%
+                                         netlist, ``make check-idle-power``, run 41
+Protocol models                          ``make model``, run 41                          no error, see
                                                                                          `Protocol models`_
 =======================================  ==============================================  ======================
 
