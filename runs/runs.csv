@@ -112,3 +112,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 39a_spare_flops_on_port_net,signoff,,,,0,,1.396,revision A with 440 spares and their flops on the clock port's net: sign-off groups passed but the clock tree check missed clk's ss latency (5.567 ns against 5.5); DRC not finished when stopped
 39_spare_cells,signoff,0.172,0.00,0.065,0,0,1.396,revision A with 440 spares and 62 ties: 29 groups passed and record failed on 48 more untimed endpoints (spare flops); every project check passed
 40_metal_only_eco,signoff,0.171,0.00,0.063,0,0,1.396,revision B in metal only on run 39: 97 spares used; no cell added moved or resized; 159 nets rerouted; base layers via3 met4 via4 met5 unchanged
+41_release_slc,signoff,0.172,0.00,0.065,0,0,1.396,release run from a clean checkout of commit 9d0e821: SIGNOFF PASS with 29 groups; layout byte for byte that of run 39; 440 spares
+41_release_slc_eco,signoff,0.171,0.00,0.063,0,0,1.396,release run: revision B in metal only on the layout of run 41: SIGNOFF PASS with 30 groups; no cell changed; byte for byte run 40

@@ -12,42 +12,43 @@ demand writes late in a window. From release 1.1 it is a change in metal only, m
 cells that revision A carries in its base (the specification's sections "Spare cells" and
 "Metal-only ECO"), so that both revisions share every base mask.
 
-![Routed layout of slc, release run 38](runs/slc_routed.png)
+![Routed layout of slc with its spare cells, release run 41](runs/slc_routed.png)
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 puts 440 spare cells and 62 ties into revision A's base and makes revision B a
-metal-only change on them. Function does not change in either revision. The figures so far come
-from runs 39 and 40 on commit aa79862; the release run from a clean checkout has not been
-made yet.
+**Release 1.1 is commit 9d0e821.** It puts 440 spare cells and 62 ties into revision A's base
+and makes revision B a change in metal only on them; function does not change in either
+revision. Its release run (`runs/41_release.rst`) is `make signoff` on a clean checkout of that
+commit with an empty build folder:
 
-* Revision A with spares (`runs/39_spare_cells.rst`): every sign-off group passed but `record`,
-  whose figures (48 more endpoints left untimed by the scan controls' case analysis, from the
-  spare flops) the release run records anew; every project check passed, the clock tree with
-  5.209 ns of mean `clk` latency at ss against 5.5 ns.
-* Revision B in metal only (`runs/40_metal_only_eco.rst`): 97 spares used, no cell added,
-  removed, moved or resized, 159 nets rerouted on met1 to met3, and the base layers, via3,
-  met4, via4 and met5 unchanged. Every sign-off group passed but `record`, for the same
-  endpoints and for the cell count that changed from 93 to 0.
+* **SIGNOFF PASS** for `slc` (revision A with its spares), 29 groups;
+* **SIGNOFF PASS** for `slc_eco` (revision B in metal only), 30 groups, whose frozen check found no cell
+  added, removed, moved or resized, and the base layers, via3, met4, via4 and met5 unchanged;
+* every project check passed on both revisions (floorplan with one open item, route, reset,
+  scan shift, idle power, clock tree, equivalence), `check_handoff` read all 36 items of the
+  hand-off views of each revision, and both protocol models passed (`make model`).
+
+The spares are cells kept for a later change, not logic added to reach a size or a utilization:
+16 general clusters by logic density and five pools where revision B lands, with 4,212 um2 of
+spares and 232 um2 of ties, apart from the 1.346 mm2 of logic (the specification's section
+"Spare cells", run 39). Revision B uses 97 of them (67 gates of its comparator, 10 4x and 20 8x
+buffers), reroutes 159 nets on met1 to met3 with every other wire held, and needs new masks for
+li1, mcon, met1, via, met2, via2 and met3 only, so its approval can come after revision A's base
+layers are taped out (run 40). CI builds and checks both levels, spares and the metal-only ECO
+included; a clean-checkout run of `.ci/run` with an empty HOME passed in 21 minutes (1,276 s) on
+the release commit.
 
 ## Release 1.0
 
-**Release 1.0 is commit 2a0523f.** Its release run (`runs/38_release.rst`) is `make signoff` on a
-clean checkout of that commit with an empty build folder:
-
-* **SIGNOFF PASS for `slc`** (revision A), 29 groups passed;
-* **SIGNOFF PASS for `slc_eco`** (revision B, the ECO on that layout), 30 groups passed;
-* every project check passed on both revisions (floorplan with one open item, route, reset,
-  scan shift, idle power, clock tree, equivalence), and `check_handoff` read all 36 items of the
-  hand-off views of each revision.
+Release 1.0 is commit 2a0523f, and its design builds from that commit. Its release run
+(`runs/38_release.rst`) gave SIGNOFF PASS for `slc` (29 groups) and `slc_eco` (30 groups), with
+revision B as 93 cells added to revision A's routed layout, and every project check and the
+hand-off views of both revisions passing.
 
 The die is 2864 x 2148 um: three columns of unrotated macros, four rows each, with a logic
 corridor between the second and the third column that holds the crossbar, both banks' logic and
-the AXI master (`runs/31_floorplan_arrangements.rst`). The layout of run 38 is byte for byte that
-of run 36. RTL freeze is at commit 9fd1a5c, and the RTL commits after it change comments and
-line wrapping only. CI builds and checks both levels; a clean-checkout run of `.ci/run` with an
-empty HOME passed in 19 minutes (1,117 s) on commit 08c84e4, and in 22 minutes (1,344 s) on
-commit 680872c, the release record's.
+the AXI master (`runs/31_floorplan_arrangements.rst`). RTL freeze is at commit 9fd1a5c, and the
+RTL commits after it change comments and line wrapping only.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review result is in `doc/design_review.rst`, the integration notes
@@ -55,60 +56,67 @@ are in `doc/integration.rst`, and the closure notes of both revisions in `doc/cl
 
 ## Targets and results
 
-Figures come from release run 38 unless the row names another run. Figures that rest on the
+Figures come from release run 41 unless the row names another run. Figures that rest on the
 SRAMs' typical-only timing views are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup | 10 ns at ss 1.60 V 100 C, 0.3 ns uncertainty, 5% OCV | +0.276 ns worst (estimate) | slack |
-| Placed timing | at most 0.5 ns short at ss, ideal clock | +0.557 ns | check_floorplan |
-| Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.104 ns worst | slack |
+| Core clock, setup | 10 ns at ss 1.60 V 100 C, 0.3 ns uncertainty, 5% OCV | +0.172 ns worst (estimate) | slack |
+| Placed timing | at most 0.5 ns short at ss, ideal clock | +0.537 ns | check_floorplan |
+| Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.065 ns worst | slack |
 | Ring clock | 40 ns, asynchronous | met | slack, crossings |
 | Port budgets | core 4.0/4.5, DMA 5.0/5.0, AXI 5.5/5.5, timer 5.0, ring 16/16 ns | met in both modes | slack, sdc |
 | Hit latency | at most 9 cycles | 9 | bench, workload run |
 | Peak throughput | 1 line per cycle | 1.000 | bench, workload run |
 | Port throughput | min(0.5, depth/9) lines per cycle | 0.500 at depth 12 | bench, workload run |
 | Queue depth | 2 to 12, planned 8 | 12 on every port | bench, workload run |
-| Size | about 80,000 cells | 60,922 synthesized cells at `QUEUE_DEPTH` 12, nothing padded and no function cut; 93,250 placed cells, 1.386 mm2 | size and figures |
+| Size | about 80,000 cells | 60,922 synthesized cells at `QUEUE_DEPTH` 12, nothing padded and no function cut; 92,773 placed cells, 1.396 mm2 with the spares | size and figures |
+| Spare cells | a later fix in metal only | 440 spares and 62 ties, 4,444 um2 (0.33% of the cells) | check_floorplan, run 39 |
 | Outline | 4:3 rectangle, at most 7 mm2; die area at most 6,160,000 um2 | 2864 x 2148 um, 6.152 mm2 | goals |
-| Utilization | 55% (floorplan check band 53 to 57%) | 53.0% | check_floorplan |
-| Clock tree, clk | mean latency 5.5 / 2.5 ns, skew 0.8 / 0.4 ns at ss / ff | 5.178 / 1.867 ns, 0.355 / 0.111 ns | check_clock_tree |
-| Clock tree, ring_clk | mean latency 3.0 / 1.5 ns, skew 0.3 / 0.15 ns at ss / ff | 2.806 / 1.002 ns, 0.027 / 0.021 ns | check_clock_tree |
-| Equivalence | final netlist equal to synthesis and RTL | equal | equiv, rtl, make equivalence |
+| Utilization | 55% (floorplan check band 53 to 57%) | 53.2% with the spares, 53.0% without | check_floorplan |
+| Clock tree, clk | mean latency 5.5 / 2.5 ns, skew 0.8 / 0.4 ns at ss / ff | 5.209 / 1.901 ns, 0.404 / 0.140 ns | check_clock_tree |
+| Clock tree, ring_clk | mean latency 3.0 / 1.5 ns, skew 0.3 / 0.15 ns at ss / ff | 2.731 / 0.984 ns, 0.020 / 0.019 ns | check_clock_tree |
+| Equivalence | final netlist equal to synthesis and RTL | equal, the spare flops in | equiv, rtl, make equivalence |
 | Signal layers | met1 to met4, straps met4 and met5 | met1 to met4 | routing |
 | IR drop | 3% per rail with 8 mW per macro | 0.103% worst rail (estimate, fed over every met5 pin shape) | ir |
-| Power, workload | | 299.4 mW at tt (estimate) | power |
-| Idle standard-cell power | at most 15% of full load | 5.5% (10.3 of 187.3 mW at tt, estimate) | check_idle_power |
+| Power, workload | | 304.5 mW at tt (estimate) | power |
+| Idle standard-cell power | at most 15% of full load | 6.5% (12.5 of 193.1 mW at tt, estimate, spare flops clocked) | check_idle_power |
 | Slew, capacitance | Liberty and 0.75 ns | met at every corner in both modes | electrical |
 | Port buffers | a buffer at every port that switches | every port buffered | electrical |
 | Antennas | no net over the ratio | none | antenna |
 | DRC | clean | clean (density not checked) | drc |
 | LVS | clean | clean | lvs |
 | Testbench | self-checking, 12 runs | pass; coverage 99.6% of lines, 99.0% of branches; mutants 96.7% (all) and 95% (control) | bench, coverage, mutants |
-| Revision B | same limits, up to 300 cells added or moved | SIGNOFF PASS; 93 cells added, none moved; setup +0.271 ns, hold +0.105 ns | run 38, slc_eco |
+| Protocol models | no error | both models pass (4,714,076 and 15,753,586 states) | make model |
+| Revision B | same limits, up to 300 cells added or moved | SIGNOFF PASS; no cell added, removed, moved or resized, 97 spares used, 159 nets rerouted on met1 to met3, base layers and via3 to met5 unchanged; setup +0.171 ns, hold +0.063 ns | run 41, slc_eco, frozen | slc_eco |
 
 ## What is signed off, what is open
 
-Signed off in run 38: revision A (`slc`) and revision B (`slc_eco`) at the locked limits, with
-the hand-off views of both (`make handoff`: GDS, LEF, netlist, SDC of `func` and `shift`, and
-Liberty and SPEF at ss and ff, each corner's views written in a session of its own).
+Signed off in run 41: revision A (`slc`) with its spares and revision B (`slc_eco`) in metal
+only, at the locked limits, with the hand-off views of both (`make handoff`: GDS, LEF, netlist,
+SDC of `func` and `shift`, and Liberty and SPEF at ss and ff, each corner's views written in a
+session of its own).
 
 Open, with its figure in `signoff/pending`: `check_floorplan.channels`, the floorplan's own
 count of wires on tracks, over its 70% rule at the corridor's foot (82%, and 101% in the 40 um
-slot west of the table). The trial route had no overflow there and the detailed route no
-violation (runs 31, 36 and 38).
+slot west of the table). No spare or repair cell stands in the slot. The trial route had no
+overflow there and the detailed route no violation (runs 31, 36, 39 and 41).
 
 Weaknesses, not limits that fail:
 
 * By the review's counts the row gaps carry up to 90% of their horizontal tracks, the corridor
   below its head 79% and the north strip 62% (FP-01, FP-03, FP-04), which leaves little room for
   change there.
-* Utilization is 53.0%, inside the band but under 55%, because the outline was fixed from the
-  1.401 mm2 of cells of trial t12 and the new floorplan needed fewer repair buffers.
-* The clock tree met its latency targets at ss with 0.32 ns (`clk`) and 0.19 ns (`ring_clk`) to
-  spare, but missed them by 38 ps and 0.35 ns on the placement of run 34, so the margin depends
-  on the placement.
-* Each port's clock gate takes `req_valid` from its pin, against the gate's early clock.
+* Utilization is 53.2% with the spares and 53.0% without, inside the band but under 55%,
+  because the outline was fixed from the 1.401 mm2 of cells of trial t12.
+* The clock tree meets its ss latency target with 0.29 ns to spare, but missed it by 38 ps on the
+  placement of run 34 and by 67 ps with the spare flops on the clock port's net (run 39a), so
+  its margin depends on the placement and on where new sinks hang.
+* Each port's clock gate takes `req_valid` from its pin against the gate's early clock; at the
+  port budgets that path has +0.467 to +1.589 ns at ss (run 39, `doc/integration.rst`).
+* Revision B's nets are routed among held wires, and the Q nets that it reroutes came out up to
+  2.8 times their old length; a repair round buffers those that pass 90% of the slew limit. A
+  later change there has less room than revision B had.
 * Two mutants survive on both levels, with their reasons in `runs/38_release.rst`: an ECC
   check-bit term that no syndrome reachable at the ports exercises (7), and the arbiter's drain
   condition, which only changes a REGION_BASE write in the drain's last cycle, a cycle that the
@@ -116,7 +124,6 @@ Weaknesses, not limits that fail:
 * The memory model of the testbench answers a read that races a write with the newer data only
   half the time, so order cases that rest on the returned value alone are weak; the ordering run
   also checks the order at the AXI side.
-* The protocol models were not run again for this release.
 
 ## Use
 
@@ -145,7 +152,7 @@ passes and failures.
 | `make check-idle-power` | idle standard-cell power against full load, from gate-level runs of the final netlist (limit 15%) |
 | `make check-clock-tree` | insertion delay and skew of each clock at the slow and fast corners (`build/slc/reports/clock_tree_*.txt`) |
 | `make handoff` | the hand-off views of both revisions in `build/slc/handoff/` and `build/slc_eco/handoff/`: GDS, LEF, netlist, SDC of each mode, and Liberty and SPEF at the slow and fast corners, then `check_handoff` on each |
-| `make eco` | revision B: the patched RTL and bench, their synthesis, and the ECO on the routed layout to GDS (`build/slc_eco/`) |
+| `make eco` | revision B: the patched RTL and bench, their synthesis, and the metal-only ECO on the routed layout's spare cells to GDS (`build/slc_eco/`) |
 | `make equivalence-eco` | revision B's routed netlist against its patched RTL |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs
