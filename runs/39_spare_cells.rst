@@ -52,7 +52,7 @@ idle standard-cell power          5.5% of full load      6.5% of full load
 
 The project's checks on this layout passed: floorplan (with ``channels`` open as before), route, scan shift through
 all 17 chains with the 23 spare flops in them, clock tree at ss and ff, idle power (12.5 of 193.1 mW at tt),
-``make equivalence`` (eqcheck, exit 0 in 22 s, the spare flops in) and sign-off's ``equiv`` and ``rtl``. The
+``make equivalence`` (the equivalence checker, exit 0 in 22 s, the spare flops in) and sign-off's ``equiv`` and ``rtl``. The
 reset check reads only the RTL, which did not change. The port clock gates' enables from ``req_valid`` had +0.499
 (core 0), +0.542, +1.009, +1.589 and +0.467 ns (DMA) of slack at ss on sign-off's extraction.
 

@@ -73,7 +73,7 @@ power at tt (estimate)            299.4 mW               304.6 mW
 ================================  =====================  =====================
 
 The project's revision B checks passed on this layout: the route check, scan shift through all 17 chains, and
-``make equivalence-eco`` (eqcheck, exit 0) of the routed netlist against the patched RTL.
+``make equivalence-eco`` (the equivalence checker, exit 0) of the routed netlist against the patched RTL.
 
 Spares cut in half
 ------------------

@@ -1,8 +1,8 @@
 # Revision A's routed database with every second spare of each type taken out, on which the
-# ECO must stop for want of spares. Run from the project root after make finish:
-#   BUILD_DIR=build/slc laypnr -exit tests/cases/eco_spares_cut.tcl
-#   mkdir -p build/tests/eco_spares_cut/reports && cp build/slc_eco/cone.txt build/tests/eco_spares_cut/
-#   ECO_DIR=build/tests/eco_spares_cut ECO_START=build/tests/eco_spares_cut/start.odb laypnr -exit flow/eco.tcl
+# ECO must stop for want of spares. Run from the project root after make eco:
+#   make eco-spares-cut
+# which runs this script in the layout tool, then the ECO's first round (flow/eco.tcl) on its
+# database in build/tests/eco_spares_cut, and passes only if that round stops for want of spares.
 source flow/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
