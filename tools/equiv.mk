@@ -56,7 +56,7 @@ EQUIV_LIB_LIST = $(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(patsubst 
 $(EQUIV_DIR)/in/stages/hints.lec: $(BUILD)/rtl_files.txt $(RTL_FILES) tools/synth.tcl tools/synth_stages.tcl $(CONSTRAINTS)
 	@mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/synth
 	rm -rf $(EQUIV_DIR)/in/stages
-	gatesyn tools/synth_stages.tcl $(TOP) $(BUILD)/rtl_files.txt constraints/func.sdc $(EQUIV_DIR)/synth/synth.v \
+	gatesyn tools/synth_stages.tcl $(TOP) $(BUILD)/rtl_files.txt constraints/func_fast.sdc $(EQUIV_DIR)/synth/synth.v \
 	  $(EQUIV_DIR)/synth/reports $(EQUIV_THREADS) $(EQUIV_DIR)/in/stages > $(EQUIV_DIR)/synth/synth.log 2>&1 \
 	  || (tail -20 $(EQUIV_DIR)/synth/synth.log; exit 1)
 
