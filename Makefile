@@ -45,7 +45,7 @@ $(BUILD)/synth.stamp: FORCE $(BUILD)/rtl_files.txt tools/synth.tcl $(CONSTRAINTS
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	$(SYNTHESIS) $(TOP) $(BUILD)/rtl_files.txt constraints/func.sdc $@ $(BUILD)/reports/synth $(THREADS) > $(BUILD)/logs/synth.log 2>&1 || (tail -20 $(BUILD)/logs/synth.log; exit 1)
+	$(SYNTHESIS) $(TOP) $(BUILD)/rtl_files.txt constraints/func_fast.sdc $@ $(BUILD)/reports/synth $(THREADS) > $(BUILD)/logs/synth.log 2>&1 || (tail -20 $(BUILD)/logs/synth.log; exit 1)
 	python3 flow/unit_cells.py $(BUILD)/reports/synth/cells.txt $@ > $(BUILD)/reports/synth/units.txt
 	@cat $(BUILD)/reports/synth/units.txt
 
@@ -118,7 +118,7 @@ $(BUILD)/close_probe_$(1).txt: $(BUILD)/$(CLOSE_INPUT_$(1)).odb
 	  rm -rf $(CLOSE_PROBES)/close_probe_$(1); cp -r $(CLOSE_PROBES)/close_probe_$(CLOSE_PREVIOUS_$(1)) $(CLOSE_PROBES)/close_probe_$(1); \
 	  cp $(BUILD)/logs/close_probe_$(CLOSE_PREVIOUS_$(1)).log $(BUILD)/logs/close_probe_$(1).log; \
 	else \
-	  signoff run signoff/slc.toml -D layout=$(BUILD)/close_view_$(1) --only slack,electrical -j $(THREADS) \
+	  signoff run signoff/slc_fast.toml -D layout=$(BUILD)/close_view_$(1) --only slack,electrical -j $(THREADS) \
 	    --out $(CLOSE_PROBES)/close_probe_$(1) > $(BUILD)/logs/close_probe_$(1).log 2>&1; \
 	  test $$$$? -le 1 || (tail -20 $(BUILD)/logs/close_probe_$(1).log; exit 1); \
 	fi
@@ -193,9 +193,11 @@ check-route: $(BUILD)/final.odb
 	  grep -E '^(PASS|FAIL|OPEN) |^check_route' $(BUILD)/logs/check_route.log; exit $$status
 
 # The flow as far as it goes: placement, the floorplan check and the early sign-off checks
-# of both modes on the placed DEF, then routing to the final database and its targets.
+# of both modes at both grades on the placed DEF, then routing to the final database and its
+# targets, whose slack gate is the flow's own grade, clk at 9.5 ns.
 flow-ci: place
 	$(MAKE) check-floorplan
+	signoff run signoff/slc_fast.toml --early $(BUILD)/placed.def --out build/signoff/early_fast
 	signoff run signoff/slc.toml --early $(BUILD)/placed.def --out build/signoff/early
 	$(MAKE) finish
 	$(MAKE) check-route

@@ -4,7 +4,7 @@
 ECO := build/slc_eco
 ECO_DESIGN_JSON := eco/design.json
 
-.PHONY: eco eco-sources eco-synth equivalence-eco check-scan-eco check-route-eco
+.PHONY: eco eco-sources eco-synth equivalence-eco check-scan-eco check-route-eco eco-spares-cut
 
 # patched copies of the RTL and the testbench
 $(ECO)/rtl.stamp: eco/rtl.patch $(wildcard rtl/*.sv)
@@ -30,7 +30,7 @@ $(ECO)/synth_files.txt: $(ECO_DESIGN_JSON)
 
 $(ECO)/synth.v: $(ECO)/rtl.stamp $(ECO)/synth_files.txt tools/synth.tcl $(CONSTRAINTS)
 	@mkdir -p $(ECO)/logs $(ECO)/reports
-	$(SYNTHESIS) $(TOP) $(ECO)/synth_files.txt constraints/func.sdc $@ $(ECO)/reports/synth $(THREADS) > $(ECO)/logs/synth.log 2>&1 || (tail -20 $(ECO)/logs/synth.log; exit 1)
+	$(SYNTHESIS) $(TOP) $(ECO)/synth_files.txt constraints/func_fast.sdc $@ $(ECO)/reports/synth $(THREADS) > $(ECO)/logs/synth.log 2>&1 || (tail -20 $(ECO)/logs/synth.log; exit 1)
 
 eco-synth: $(ECO)/synth.v
 
@@ -81,3 +81,14 @@ check-scan-eco: $(ECO)/final.odb
 check-route-eco: $(ECO)/final.odb
 	BUILD_DIR=$(ECO) $(ROUTER) scripts/check_route.tcl > $(ECO)/logs/check_route.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN) |^check_route' $(ECO)/logs/check_route.log; exit $$status
+
+# The ECO on a copy of revision A's routed database with every second spare of each type taken
+# out (tests/cases/eco_spares_cut.tcl) must stop with its message for want of spares.
+CUT := build/tests/eco_spares_cut
+eco-spares-cut: $(BUILD)/final.odb $(ECO)/final.odb
+	@mkdir -p $(CUT)/reports $(CUT)/logs
+	cp $(ECO)/cone.txt $(CUT)/
+	BUILD_DIR=$(BUILD) $(ROUTER) tests/cases/eco_spares_cut.tcl > $(CUT)/logs/cut.log 2>&1 || (tail -20 $(CUT)/logs/cut.log; exit 1)
+	if ECO_DIR=$(CUT) ECO_START=$(CUT)/start.odb $(ROUTER) flow/eco.tcl > $(CUT)/logs/eco.log 2>&1; then \
+	  echo "eco-spares-cut: the ECO ran on halved spares; it should have stopped"; exit 1; fi
+	grep -E 'eco: no spare cluster within .* holds the comparator' $(CUT)/logs/eco.log

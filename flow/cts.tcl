@@ -9,6 +9,7 @@ set_wire_rc -clock -layer met3
 # that the enable, which comes from that pin late in the cycle, has a short way; every other
 # gate goes to the centre of its registers, so that its branch of the tree is short.
 set block [ord::get_db_block]
+set port_gate_cells {}
 foreach gate [$block getInsts] {
   if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} continue
   set enable_cells {}
@@ -39,13 +40,24 @@ foreach gate [$block getInsts] {
   foreach inst [concat [list $gate] $enable_cells] {
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
   }
+  if {[info exists port]} { lappend port_gate_cells $gate {*}$enable_cells }
+  unset -nocomplain port
   puts "clock gate [$gate getName] at [format {%.1f %.1f} [expr {$x / 1000.0}] [expr {$y / 1000.0}]] um with [llength $enable_cells] enable cell(s)"
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
+# The tree builder moved the core 0 port gate 800 um towards its registers in a run at 9.5 ns,
+# which put its enable 0.23 ns short (run 42). The port gates and their enable cells are held
+# firm while the tree is built, and free again after it.
+foreach inst $port_gate_cells { $inst setPlacementStatus FIRM }
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew
+foreach inst $port_gate_cells {
+  $inst setPlacementStatus PLACED
+  set location [$inst getLocation]
+  puts "port clock gate cell [$inst getName] at [format {%.1f %.1f} [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] um after the tree"
+}
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement

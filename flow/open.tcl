@@ -22,14 +22,15 @@ proc open_stage {name} {
   }
 }
 
-# Constraints of the flow: functional mode with the scan controls left free. Behind the
-# clock tree the port budgets count from the tree's mean arrival, so the stages from the
-# tree on read them with clock_tree_built set.
+# Constraints of the flow: functional mode at the 105 MHz grade (clk at 9.5 ns), with the
+# scan controls left free. One layout serves both grades, and one that meets 9.5 ns with the
+# budgets' shares of it meets 10 ns too. Behind the clock tree the port budgets count from
+# the tree's mean arrival, so the stages from the tree on read them with clock_tree_built set.
 proc read_constraints {{tree_built 0}} {
   global platform dont_use
   set ::env(SLC_SCAN_FREE) 1
   set ::clock_tree_built $tree_built
-  read_sdc constraints/func.sdc
+  read_sdc constraints/func_fast.sdc
   source $platform/setRC.tcl
   set_dont_use $dont_use
   keep_synthesized_logic

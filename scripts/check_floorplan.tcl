@@ -418,13 +418,13 @@ set clk_lengths [lrange $lengths 0 15]
 if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 2} { lappend bad "clk chains of [lsort -integer -unique $clk_lengths] flops" }
 check scan_chains [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 3] "; "] : "lengths $lengths"}]
 
-# placed timing at the slow corner with an ideal clock, scan flops and clock gates in: at most
+# placed timing at the flow's grade (clk at 9.5 ns), slow corner, ideal clock, scan flops and clock gates in: at most
 # 0.5 ns short, about 5% of the period
 set ::env(SLC_SCAN_FREE) 1
 set clock_tree_built 0
 read_liberty [dict get $cell_libs slow]
 foreach lib $macro_libs { read_liberty $lib }
-read_sdc constraints/func.sdc
+read_sdc constraints/func_fast.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 set placed_slack [sta::worst_slack -max]

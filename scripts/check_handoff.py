@@ -8,7 +8,8 @@ import struct
 import sys
 from pathlib import Path
 
-MODES = {"func": 10.0, "shift": 40.0}
+# functional mode at 100 MHz and at 105 MHz, and scan shift at 25 MHz for both grades
+MODES = {"func": 10.0, "func_fast": 9.5, "shift": 40.0}
 RING_PERIOD = 40.0
 CORNERS = {"slow": 1.60, "fast": 1.95}
 POWER_PINS = {"VDD", "VSS"}

@@ -30,8 +30,10 @@ check-clock-tree: $(BUILD)/final.odb
 	done; exit $$status
 
 # Hand-off views of each revision's final database: GDS, abstract, netlist, constraints of
-# each mode, and timing models and parasitics at the slow and the fast corner, one session a
-# corner. The sessions of one step run side by side.
+# each mode at each grade (func at 100 MHz, func_fast at 105 MHz, shift for both), and timing
+# models and parasitics at the slow and the fast corner, one session a corner. The models are
+# written from the 100 MHz functional mode; their arcs do not depend on the period. The
+# sessions of one step run side by side.
 define handoff_level
 handoff-$(1): $(2)/final.gds
 	@mkdir -p $(2)/handoff/work $(2)/logs
@@ -39,11 +41,11 @@ handoff-$(1): $(2)/final.gds
 	cp $(2)/final.gds $(2)/handoff/$(TOP).gds
 	@status=0; \
 	  BUILD_DIR=$(2) $(ROUTER) scripts/handoff_views.tcl > $(2)/logs/handoff_views.log 2>&1 & views=$$$$!; \
-	  for mode in func shift; do \
+	  for mode in func func_fast shift; do \
 	    BUILD_DIR=$(2) SLC_MODE=$$$$mode $(ROUTER) scripts/handoff_sdc.tcl > $(2)/logs/handoff_$$$$mode.log 2>&1 & eval sdc_$$$$mode=$$$$!; \
 	  done; \
-	  for job in $$$$views $$$$sdc_func $$$$sdc_shift; do wait $$$$job || status=1; done; \
-	  test $$$$status = 0 || { tail -5 $(2)/logs/handoff_views.log $(2)/logs/handoff_func.log $(2)/logs/handoff_shift.log; exit 1; }; \
+	  for job in $$$$views $$$$sdc_func $$$$sdc_func_fast $$$$sdc_shift; do wait $$$$job || status=1; done; \
+	  test $$$$status = 0 || { tail -5 $(2)/logs/handoff_views.log $(2)/logs/handoff_func.log $(2)/logs/handoff_func_fast.log $(2)/logs/handoff_shift.log; exit 1; }; \
 	  for corner in slow fast; do \
 	    BUILD_DIR=$(2) SLC_CORNER=$$$$corner $(ROUTER) scripts/handoff_corner.tcl > $(2)/logs/handoff_$$$$corner.log 2>&1 & eval corner_$$$$corner=$$$$!; \
 	  done; \

@@ -28,11 +28,17 @@ run() {
 # revision B's patched sources, which its function checks and its synthesis both read
 run eco_sources make eco-sources
 
+# the 105 MHz configurations against the 100 MHz ones that they are written from
+run grade_configs python3 scripts/grade_configs.py --check
+
 # sign-off of the locked limits, the design description, the testbench, its coverage and its
-# mutants, for each revision
+# mutants, for each revision at 100 MHz; the locked limits, the design and the testbench at
+# 105 MHz, whose RTL and testbench are the same
 start function signoff run signoff/slc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4
+start function_fast signoff run signoff/slc_fast.toml --only lock,design,bench --out build/signoff/ci_function_fast -j 2
 if [ "$(cat build/ci/eco_sources.status)" = 0 ]; then
   start function_eco signoff run signoff/slc_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco -j 4
+  start function_fast_eco signoff run signoff/slc_fast_eco.toml --only lock,design,bench --out build/signoff/ci_function_fast_eco -j 2
   start eco_synthesis make eco-synth
 fi
 
@@ -49,6 +55,7 @@ start equivalence make equivalence
 if [ "$(cat build/ci/flow.status)" = 0 ]; then
   start eco bash -c 'wait_for() { while [ ! -f "build/ci/$1.status" ]; do sleep 10; done; [ "$(cat build/ci/$1.status)" = 0 ]; }
     wait_for eco_synthesis && make eco && make check-route-eco && make equivalence-eco &&
+    signoff run signoff/slc_fast_eco.toml --early build/slc_eco/final.def --out build/signoff/ci_early_fast_eco &&
     signoff run signoff/slc_eco.toml --early build/slc_eco/final.def --out build/signoff/ci_early_eco'
 fi
 wait
@@ -71,7 +78,7 @@ for name in "${names[@]}"; do
   fi
 done
 # steps that never started count as failed
-for name in function_eco eco_synthesis eco; do
+for name in function_eco function_fast_eco eco_synthesis eco; do
   case " ${names[*]} " in
     *" $name "*) ;;
     *) failed=$((failed + 1)); failures+=("$name"); echo "FAIL $name (not started: a step before it failed)" ;;

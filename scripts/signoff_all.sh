@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
-# The whole sign-off of both revisions from the committed files: the layout to GDS, the sign-off
-# command for each level, and the project's own checks, the protocol models and the hand-off views beside it.
+# The whole sign-off of both revisions at both grades from the committed files: the layout to GDS,
+# the sign-off command for each level (slc and slc_fast on revision A's layout, slc_eco and
+# slc_fast_eco on revision B's), one at a time, and the project's own checks, the protocol models
+# and the hand-off views beside the first.
 set -u
 cd "$(dirname "$0")/.."
 log=build/release
@@ -26,29 +28,33 @@ synthesis=$!
 wait $layout
 wait $synthesis
 
-# revision A's sign-off beside revision B's ECO and the project's checks of both
+# revision A's sign-off at 105 MHz beside revision B's ECO and the project's checks of both, then
+# the other three levels one after another
 if [ "$(cat $log/layout.status)" = 0 ]; then
-  step signoff_slc signoff run signoff/slc.toml --record -j 8 &
+  step signoff_slc_fast signoff run signoff/slc_fast.toml --record -j 8 &
   signoff_slc=$!
   (
     step eco make eco
     for check in check-floorplan check-route check-reset-x check-scan check-idle-power check-clock-tree \
-      equivalence handoff check-route-eco check-scan-eco equivalence-eco model; do
+      equivalence handoff check-route-eco check-scan-eco equivalence-eco eco-spares-cut model; do
       step "$check" make "$check"
     done
   ) &
   checks=$!
   wait $signoff_slc
   wait $checks
+  step signoff_slc signoff run signoff/slc.toml --record -j 8
   if [ "$(cat $log/eco.status 2>/dev/null)" = 0 ]; then
+    step signoff_slc_fast_eco signoff run signoff/slc_fast_eco.toml --record -j 8
     step signoff_slc_eco signoff run signoff/slc_eco.toml --record -j 8
   fi
 fi
 
 echo
 failed=0
-for name in layout eco_sources eco_synthesis signoff_slc eco check-floorplan check-route check-reset-x check-scan \
-  check-idle-power check-clock-tree equivalence handoff check-route-eco check-scan-eco equivalence-eco model signoff_slc_eco; do
+for name in layout eco_sources eco_synthesis signoff_slc_fast signoff_slc eco check-floorplan check-route check-reset-x check-scan \
+  check-idle-power check-clock-tree equivalence handoff check-route-eco check-scan-eco equivalence-eco eco-spares-cut model \
+  signoff_slc_fast_eco signoff_slc_eco; do
   status=$(cat "$log/$name.status" 2>/dev/null || echo "not run")
   verdict=$(grep -h -E '^SIGNOFF ' "$log/$name.log" 2>/dev/null | tail -1)
   if [ "$status" = 0 ]; then
