@@ -116,11 +116,101 @@ proc shorten_gate_enables {} {
   return $changed
 }
 
+# Port clock gates' enables. req_valid reaches its gate's enable cell beside the pin, but repair
+# hangs that cell at the end of the buffer tree that spreads req_valid over its port: on the
+# layout of run 42d core 0's enable came five inverters (1.8 ns) after the pin and missed by
+# 0.067 ns. An enable cell's input that a chain of buffers and inverters drives from a port takes
+# the node of the same polarity nearest the port, past the port's own first cell, so that the
+# port still drives one cell. Drivers left with no load are taken out. Returns the nets whose
+# loads changed.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+proc direct_port_enables {} {
+  global block
+  set released {}
+  set count 0
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_(core[0-3]|dma)_fe\.u_clock_gate\.} [$inst getName]] && [regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach gate $gates {
+    set cell [net_driver [[$gate findITerm GATE] getNet]]
+    if {$cell eq "NULL"} continue
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set chain [list [$iterm getNet]]
+      set inverts {}
+      set at_port 0
+      for {set depth 0} {$depth < 30} {incr depth} {
+        set node [lindex $chain end]
+        if {[llength [$node getBTerms]]} { set at_port 1; break }
+        set driver [net_driver $node]
+        if {$driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
+        if {[regexp {__(clk)?inv_} $master]} {
+          lappend inverts 1
+        } elseif {[regexp {__(clk)?buf_|__dlygate|__clkdlybuf} $master]} {
+          lappend inverts 0
+        } else {
+          break
+        }
+        set input [[$driver findITerm A] getNet]
+        if {$input eq "NULL"} break
+        lappend chain $input
+      }
+      if {!$at_port || [llength $chain] < 3} continue
+      # parity of each node against the port; the node nearest the port, past its first cell,
+      # with the parity of the enable's input
+      set last [expr {[llength $chain] - 1}]
+      set parity 0
+      set parities [lrepeat [llength $chain] 0]
+      for {set j [expr {$last - 1}]} {$j >= 0} {incr j -1} {
+        set parity [expr {$parity ^ [lindex $inverts $j]}]
+        lset parities $j $parity
+      }
+      set target -1
+      for {set j [expr {$last - 1}]} {$j > 0} {incr j -1} {
+        if {[lindex $parities $j] == [lindex $parities 0]} { set target $j; break }
+      }
+      if {$target < 0} continue
+      set old [lindex $chain 0]
+      set new [lindex $chain $target]
+      puts "closing: [$cell getName]/[[$iterm getMTerm] getName] from [$old getName] to [$new getName], [expr {$target}] cells nearer [[lindex [[lindex $chain $last] getBTerms] 0] getName]"
+      $iterm disconnect
+      $iterm connect $new
+      lappend released $old $new
+      incr count
+      # drivers left without a load go, back along the chain
+      set net $old
+      while {[llength [signal_iterms $net]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set input [[$driver findITerm A] getNet]
+        puts "closing: [$driver getName] drives nothing and is taken out"
+        odb::dbInst_destroy $driver
+        set released [lsearch -all -inline -not -exact $released $net]
+        odb::dbNet_destroy $net
+        lappend released $input
+        set net $input
+      }
+    }
+  }
+  dict set ::fix_facts port_enables_direct $count
+  return $released
+}
+
 close_figures before
 
 global_route -start_incremental
 set before [cell_snapshot]
 set released [shorten_gate_enables]
+lappend released {*}[direct_port_enables]
 
 # Slew: the drivers of pins near the limit take the next drive strength, which adds no net;
 # repair_design buffers what is left. Its new nets carry estimates, and on the layout of run 28
@@ -150,7 +240,7 @@ foreach inst [$block getInsts] {
 }
 dict set fix_facts cells_changed $changed
 
-if {$changed} {
+if {$changed || [llength $released]} {
   place_and_release $before $released
   lassign [settle_routes close] markers violations
 } else {

@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # Revision B's rounds: the comparator on spare cells, then up to two repair rounds for nets of
 # the change that pass 90% of the slew limit on the extracted route or break an antenna rule.
-# A spare whose pin the router finds shut in by held wires is passed over, and the round is
-# tried again. ROUTER is the router's command line and ECO_DIR the build folder.
+# A spare whose pin the router finds shut in by held wires, or that stands beside a route marker
+# left among them, is passed over, and the round is tried again. ROUTER is the router's command
+# line and ECO_DIR the build folder.
 set -euo pipefail
 : "${ROUTER:?}" "${ECO_DIR:?}"
 last_round=2
 tries=4
 rm -f "$ECO_DIR"/edited_*.def "$ECO_DIR"/routed_*.def "$ECO_DIR"/spliced_*.def "$ECO_DIR"/changed_*.txt \
-  "$ECO_DIR"/slew_*.txt "$ECO_DIR"/antenna_*.txt "$ECO_DIR"/blocked_spares.txt
+  "$ECO_DIR"/slew_*.txt "$ECO_DIR"/antenna_*.txt "$ECO_DIR"/blocked_spares.txt "$ECO_DIR"/crowded_spares.txt
 touch "$ECO_DIR/blocked_spares.txt"
 
 for round in $(seq 0 $last_round); do
@@ -25,12 +26,19 @@ for round in $(seq 0 $last_round); do
       break
     fi
     shut=$(grep -o 'No access point for spare_[^/ ]*' "$log" | sed 's/No access point for //' | sort -u || true)
-    if [ -z "$shut" ]; then
+    if [ -n "$shut" ]; then
+      echo "eco: round $round, try $try: pins shut in on $(echo $shut | tr '\n' ' '); those spares are passed over"
+      echo "$shut" >> "$ECO_DIR/blocked_spares.txt"
+      continue
+    fi
+    # route markers left among held wires: the spares beside them are passed over
+    crowded=$(cat "$ECO_DIR/crowded_spares.txt" 2>/dev/null || true)
+    if [ -z "$crowded" ]; then
       tail -20 "$log"
       exit 1
     fi
-    echo "eco: round $round, try $try: pins shut in on $(echo $shut | tr '\n' ' '); those spares are passed over"
-    echo "$shut" >> "$ECO_DIR/blocked_spares.txt"
+    echo "eco: round $round, try $try: route markers beside $(echo $crowded | tr '\n' ' '); those spares are passed over"
+    echo "$crowded" >> "$ECO_DIR/blocked_spares.txt"
   done
   [ "$routed" = 1 ] || { echo "eco: round $round found no routable spares in $tries tries"; exit 1; }
   grep -E '^eco_' "$log"

@@ -13,6 +13,7 @@ read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 read_def $eco_dir/edited_$round.def
 
+file delete $eco_dir/crowded_spares.txt
 set block [ord::get_db_block]
 set changed [dict create]
 set file [open $eco_dir/changed_$round.txt]
@@ -64,9 +65,45 @@ puts "eco_route_changed_nets $unrouted"
 
 set_routing_layers -signal met1-met3
 global_route -allow_congestion -verbose
+# Where markers are left, the router goes on from its own wires in up to two more calls: on the
+# layout of run 42 the first call left 12 shorts among the comparator's nets in its pool.
 detailed_route -bridge_antennas -output_drc $eco_dir/reports/eco_route_drc.rpt
 set markers [mend_route_markers]
-if {$markers} { error "eco_route: $markers route markers left on the changed nets" }
+for {set call 2} {$markers && $call <= 3} {incr call} {
+  puts "eco_route: $markers route markers left; detailed routing call $call"
+  detailed_route -bridge_antennas -output_drc $eco_dir/reports/eco_route_drc.rpt
+  set markers [mend_route_markers]
+}
+if {$markers} {
+  # The spares with a pin on a net of a marker, within 10 um of it, are written out, so that the
+  # next try maps the change onto other spares, away from the crowded spot (run 42: the last
+  # four shorts lay among the comparator's gates in a strip of the pool that held wires filled).
+  set file [open $eco_dir/reports/eco_route_drc.rpt]
+  set text [read $file]
+  close $file
+  set crowded [dict create]
+  set pattern {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+  foreach {- sources x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set dx [expr {max(0.0, max($x0 - [$box xMax] / double($dbu), [$box xMin] / double($dbu) - $x1))}]
+        set dy [expr {max(0.0, max($y0 - [$box yMax] / double($dbu), [$box yMin] / double($dbu) - $y1))}]
+        if {$dx <= 10.0 && $dy <= 10.0} { dict set crowded [$inst getName] 1 }
+      }
+    }
+  }
+  set file [open $eco_dir/crowded_spares.txt w]
+  puts -nonewline $file [join [dict keys $crowded] "\n"]
+  close $file
+  puts "eco_route_crowded_spares [dict size $crowded]: [dict keys $crowded]"
+  error "eco_route: $markers route markers left on the changed nets"
+}
 
 # The held nets go back to having no wires before the DEF is written, since the router's small
 # patches cannot stand as special wires there; only the changed nets' wiring is taken from it.

@@ -23,10 +23,12 @@ puts "nets held below met4 for revision B: [llength $held]"
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
-# Revision A's wires leave a third of the tracks on met1 to met3 free over the comparator's
-# pool and the count's pool, where revision B's nets must find their way among held wires
-# (run 40: nets there ran three to four times their pins' span).
-foreach pool {cycles count} {
+# Revision A's wires leave tracks on met1 to met3 free over the comparator's pool and the
+# count's pool, where revision B's nets must find their way among held wires (run 40: nets
+# there ran three to four times their pins' span): a third over the count's pool, and half over
+# the comparator's, whose 67 gates' nets left 12 shorts on met2 at a third (run 42, where
+# revision A's wires took 62% of the met2 tracks over that pool).
+foreach {pool adjustment} {cycles 0.5 count 0.33} {
   set x0 1e12
   set y0 1e12
   set x1 -1e12
@@ -42,9 +44,9 @@ foreach pool {cycles count} {
   if {$x1 < $x0} { error "no spare pool $pool" }
   set region [list [expr {$x0 / $dbu - 10}] [expr {$y0 / $dbu - 10}] [expr {$x1 / $dbu + 10}] [expr {$y1 / $dbu + 10}]]
   foreach layer {met1 met2 met3} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.33
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
   }
-  puts "pool $pool: region $region"
+  puts "pool $pool: region $region, adjustment $adjustment"
 }
 
 # A route left with overflow goes on to the detailed router, which clears some of it; the

@@ -153,12 +153,17 @@ for {set band 0} {$band < $density_bands} {incr band} {
 
 # pools where revision B lands: the comparator's block beside the cycles-left registers, the
 # count's buffers beside its registers, a few buffers and diodes beside the flag that it
-# drives, and one pool beside each bank's write port
-lappend clusters [list cycles [mean_place [registers_named [lindex $eco_input_registers 1]]] $cone_kit]
-lappend clusters [list count [mean_place [registers_named [lindex $eco_input_registers 0]]] $count_kit]
-lappend clusters [list flag [mean_place [registers_named $eco_flag_register]] $flag_kit]
-lappend clusters [list write0 [mean_place [registers_named {u_bank0.write_cmd_*}]] $write_kit]
-lappend clusters [list write1 [mean_place [registers_named {u_bank1.write_cmd_*}]] $write_kit]
+# drives, and one pool beside each bank's write port. The pools are set out first, and each
+# block set out is a keep-out for the blocks after it, so that no general cluster lands inside a
+# pool: on the placement of run 42 cluster g2 stood in the middle of the comparator's pool, and
+# revision B's route left its markers in the rows that both filled.
+set pools {}
+lappend pools [list cycles [mean_place [registers_named [lindex $eco_input_registers 1]]] $cone_kit]
+lappend pools [list count [mean_place [registers_named [lindex $eco_input_registers 0]]] $count_kit]
+lappend pools [list flag [mean_place [registers_named $eco_flag_register]] $flag_kit]
+lappend pools [list write0 [mean_place [registers_named {u_bank0.write_cmd_*}]] $write_kit]
+lappend pools [list write1 [mean_place [registers_named {u_bank1.write_cmd_*}]] $write_kit]
+set clusters [concat $pools $clusters]
 
 # A spare flop takes the clock net of the nearest register, behind the same clock gate if there
 # is one: on the port's own net, the spare flops spread over the die lengthened the ungated
@@ -249,6 +254,7 @@ foreach cluster $clusters {
   set half_x [expr {($columns + 1) * $pitch_x / 2}]
   set half_y [expr {($columns + 1) * $pitch_y / 2}]
   lassign [legal_point $wanted $half_x $half_y] x y
+  lappend keepouts [list [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]]
   set slot 0
 
   set tie_nets {}
