@@ -71,8 +71,11 @@ set free [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
 set utilization [expr {100.0 * $cell_area / $free}]
 set logic_utilization [expr {100.0 * ($cell_area - $spare_area) / $free}]
 check utilization [expr {$utilization >= 53.0 && $utilization <= 57.0}] \
-  [format "%.1f%% of %.3f mm2 (target 55%%, band 53 to 57%%), cells %.3f mm2; without the %d spare cells of %.0f um2, %.1f%%" \
-    $utilization [expr {$free / 1e6}] [expr {$cell_area / 1e6}] $spare_count $spare_area $logic_utilization]
+  [format "%.1f%% of %.3f mm2 (target 55%%, band 53 to 57%%), cells %.3f mm2 with the spares" \
+    $utilization [expr {$free / 1e6}] [expr {$cell_area / 1e6}]]
+# the same band without the spare cells and their ties, so that the spares do not fill a generous outline
+check utilization_logic [expr {$logic_utilization >= 53.0 && $logic_utilization <= 57.0}] \
+  [format "%.1f%% without the %d spare cells of %.0f um2 (band 53 to 57%%)" $logic_utilization $spare_count $spare_area]
 check outline [expr {abs($die_w / $die_h - 4.0 / 3.0) < 0.01 && $die_w * $die_h <= 7.0e6}] \
   [format "%.0f x %.0f um, %.2f mm2, ratio %.3f" $die_w $die_h [expr {$die_w * $die_h / 1e6}] [expr {$die_w / $die_h}]]
 
@@ -310,7 +313,8 @@ set detail [expr {[llength $bad] ? "[join $bad {; }]; wires/tracks by channel: [
 check channels [expr {![llength $bad]}] $detail
 
 # spares: each gate with its inputs tied and its output open, each flop clocked, reset and
-# tied, and none in a row gap, the south channel or the slot west of the table
+# tied, none in a row gap, the south channel or the slot west of the table, and no general
+# cluster inside a pool
 set table [$block findInst u_preload.u_table.u_macro]
 set table_box [$table getBBox]
 set west_edge 0
@@ -359,9 +363,31 @@ foreach inst $cells {
     }
   }
 }
+# no general cluster's spare or tie inside a pool's box (the pools' own spares and ties span it)
+set pool_boxes [dict create]
+foreach inst $cells {
+  if {![regexp {^spare_(cycles|count|flag|write0|write1)_} [$inst getName] -> pool]} continue
+  set box [$inst getBBox]
+  if {![dict exists $pool_boxes $pool]} {
+    dict set pool_boxes $pool [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign [dict get $pool_boxes $pool] x0 y0 x1 y1
+    dict set pool_boxes $pool [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+if {[dict size $pool_boxes] != 5} { lappend bad "[dict size $pool_boxes] of the 5 pools found" }
+foreach inst $cells {
+  if {![string match spare_g* [$inst getName]]} continue
+  set box [$inst getBBox]
+  dict for {pool area} $pool_boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} { lappend bad "[$inst getName] inside pool $pool" }
+  }
+}
 set spare_total [tcl::mathop::+ 0 {*}[dict values $spare_types]]
 check spares [expr {$spare_total > 0 && ![llength $bad]}] [expr {[llength $bad] ? "[llength $bad] faults: [join [lrange $bad 0 3] {; }]" : \
-  "$spare_total spares and $spare_ties ties, tied and clear of the gaps and the slot: [join [lmap {type count} $spare_types { string cat $type = $count }] {, }]"}]
+  "$spare_total spares and $spare_ties ties, tied, clear of the gaps and the slot, and no general cluster inside a pool: [join [lmap {type count} $spare_types { string cat $type = $count }] {, }]"}]
 
 # scan chains: 16 balanced on clk and one on ring_clk, each from scan_in to scan_out,
 # every scan flop in one chain, none ending on a synchronizer's first stage or a spare

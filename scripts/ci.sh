@@ -28,8 +28,10 @@ run() {
 # revision B's patched sources, which its function checks and its synthesis both read
 run eco_sources make eco-sources
 
-# the 105 MHz configurations against the 100 MHz ones that they are written from
+# the 105 MHz configurations against the 100 MHz ones that they are written from, and the
+# team's tools named only in tools/
 run grade_configs python3 scripts/grade_configs.py --check
+run tool_names bash tools/check_names.sh
 
 # sign-off of the locked limits, the design description, the testbench, its coverage and its
 # mutants, for each revision at 100 MHz; the locked limits, the design and the testbench at

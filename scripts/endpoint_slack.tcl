@@ -10,10 +10,12 @@ foreach lef $macro_lefs { read_lef $lef }
 read_liberty [dict get $cell_libs slow]
 foreach lib $macro_libs { read_liberty $lib }
 read_db $::env(SLC_DATABASE)
+# The parasitics come first, as in sign-off's own session, so that the port budgets' reference
+# register (the one at the tree's mean arrival) is chosen on the extracted clock tree.
+read_spef $::env(SLC_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SLC_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SLC_SPEF)
 
 set bound $::env(SLC_SLACK_BOUND)
 set out [open $::env(SLC_ENDPOINTS) w]

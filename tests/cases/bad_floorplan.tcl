@@ -1,6 +1,7 @@
 # A placed database with faults that check_floorplan must find: a data macro turned back
 # to R0, a core 1 pin moved west of core 0, a scan chain cut, a macro supply pin left open,
-# one inverter put into another chain.
+# one inverter put into another chain, and one spare of a general cluster moved into the middle
+# of the comparator's pool.
 source flow/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
@@ -27,4 +28,11 @@ foreach iterm [$net getITerms] {
 }
 [$inverter findITerm A] connect $net
 [$inverter findITerm Y] connect $inverted
+set pool {}
+foreach inst [$block getInsts] {
+  if {[string match spare_cycles_* [$inst getName]]} { lappend pool [$inst getLocation] }
+}
+set middle [lindex [lsort -integer -index 1 $pool] [expr {[llength $pool] / 2}]]
+set stray [$block findInst spare_g0_inv_2_0]
+$stray setLocation {*}$middle
 write_db $build_dir/bad_floorplan.odb
