@@ -12,13 +12,28 @@ Ports
 =====
 
 The delay column gives the SoC side's input delay for an input and output delay for an output, from the edge of the
-port's clock. In ``shift`` every port has 16 ns in and out. Every input is driven by the equivalent of
-``sky130_fd_sc_hd__buf_4`` and every output drives 10 fF, clocks and resets included.
+port's clock, at the 100 MHz grade (``clk`` at 10 ns). In ``shift`` every port has 16 ns in and out. Every input is
+driven by the equivalent of ``sky130_fd_sc_hd__buf_4`` and every output drives 10 fF, clocks and resets included.
+
+The part comes in two speed grades on one layout. At the 105 MHz grade ``clk`` runs at 9.5 ns, and every ``clk`` port
+budget keeps its share of the period, as the SoC's other blocks speed up with it:
+
+==========================  ===========  ==================  ==================
+Ports                       Share        100 MHz (10 ns)     105 MHz (9.5 ns)
+==========================  ===========  ==================  ==================
+core inputs / outputs       40% / 45%    4.0 / 4.5 ns        3.8 / 4.275 ns
+DMA inputs / outputs        50% / 50%    5.0 / 5.0 ns        4.75 / 4.75 ns
+AXI4 inputs / outputs       55% / 55%    5.5 / 5.5 ns        5.225 / 5.225 ns
+timer inputs                50%          5.0 ns              4.75 ns
+ring ports, scan shift      fixed        16 / 16 ns          16 / 16 ns
+==========================  ===========  ==================  ==================
+
+The ring clock (40 ns) and scan shift (25 MHz) are the same at both grades.
 
 ============================  ===  =====  ============  =========  ============================================================
 Port                          Dir  Width  Clock         Delay ns   Notes
 ============================  ===  =====  ============  =========  ============================================================
-``clk``                       in   1                               10 ns in ``func``, 40 ns in ``shift``
+``clk``                       in   1                               10 ns in ``func`` (9.5 ns at 105 MHz), 40 ns in ``shift``
 ``rst_n``                     in   1      async                    active low, also resets the AXI link
 ``ring_clk``                  in   1                               40 ns, asynchronous to ``clk``
 ``ring_rst_n``                in   1      async                    active low

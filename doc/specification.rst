@@ -611,7 +611,8 @@ Clocks, resets and modes
 ============  ============================  ==============================================
 Clock         Period                        Domain
 ============  ============================  ==============================================
-``clk``       10 ns (func), 40 ns (shift)   everything except the ring framing
+``clk``       10 ns or 9.5 ns (func, by     everything except the ring framing
+              grade), 40 ns (shift)
 ``ring_clk``  40 ns                         ring framing and its half of the crossing
 ============  ============================  ==============================================
 
@@ -929,6 +930,81 @@ Clock         Corner  Mean register latency, at most  Register skew, at most
 ``ring_clk``  ss      3.0 ns                          0.3 ns
 ``ring_clk``  ff      1.5 ns                          0.15 ns
 ============  ======  ==============================  ======================
+
+Speed grades
+============
+
+The part is sorted by speed into two grades on one layout per revision. At the 105 MHz grade the core clock runs at
+9.5 ns; the corner (ss, 1.60 V, 100 C for setup, ff too for hold), the 0.3 ns setup and 50 ps hold uncertainty and
+the 5% derate are those of the 100 MHz grade. The SoC's other blocks speed up with the core clock, so every ``clk``
+port budget keeps its share of the period. The ring clock (40 ns) and scan shift (25 MHz) do not change.
+
+==========================  ==================  ==================  ====================================
+Item                        100 MHz             105 MHz             Constraints
+==========================  ==================  ==================  ====================================
+``clk`` period, ``func``    10 ns               9.5 ns              ``func.sdc``, ``func_fast.sdc``
+core ports in / out         4.0 / 4.5 ns        3.8 / 4.275 ns      40% / 45% of the period
+DMA in / out                5.0 / 5.0 ns        4.75 / 4.75 ns      50% / 50%
+AXI4 in / out               5.5 / 5.5 ns        5.225 / 5.225 ns    55% / 55%
+timer in                    5.0 ns              4.75 ns             50%
+ring ports, scan shift      16 / 16 ns          16 / 16 ns          ``ring_clk`` and shift at 40 ns
+==========================  ==================  ==================  ====================================
+
+Both functional files set the period and source ``constraints/func_common.sdc``, which gives each budget as its
+share of the period, so that the two grades cannot drift apart. ``shift.sdc`` serves both grades.
+
+Levels and layouts
+------------------
+
+==================  ================================  ==========================
+Level               Layout                            Grade
+==================  ================================  ==========================
+``slc``             revision A (``build/slc``)        100 MHz, ``func.sdc``
+``slc_fast``        revision A (``build/slc``)        105 MHz, ``func_fast.sdc``
+``slc_eco``         revision B (``build/slc_eco``)    100 MHz, ``func.sdc``
+``slc_fast_eco``    revision B (``build/slc_eco``)    105 MHz, ``func_fast.sdc``
+==================  ================================  ==========================
+
+The flow closes revision A at the faster grade: synthesis, placement, the tree, every repair and the closing
+rounds' sign-off probes read ``func_fast.sdc``. A layout that meets 9.5 ns meets 10 ns as well, since at 10 ns a
+register path gains 0.5 ns, a half-period path 0.25 ns and a port path 5% of what its budget leaves, while hold
+paths do not change. Revision B is the metal-only ECO on that layout, as before. ``slc_fast.toml`` and
+``slc_fast_eco.toml`` are written by ``scripts/grade_configs.py`` from ``slc.toml`` and ``slc_eco.toml`` and differ
+only in their limits and their functional SDC.
+
+Budgets at 9.5 ns
+-----------------
+
+Register to register
+   9.5 ns less 0.3 ns of uncertainty leaves 9.2 ns. The 5% derate on the clock paths that two registers do not
+   share costs up to about 0.3 ns between branches (section `Clock tree`_), so about 8.9 ns remain for the clock
+   to output, the logic, the wires and the setup. At 10 ns that was 9.4 ns.
+
+SRAM read, half a period
+   The macros give read data after the falling edge, so a read path runs from the falling edge at 4.75 ns to the
+   register beside the pins at the next rising edge. The macro's output delay is 0.38 to 0.53 ns in its typical
+   view, and sign-off raises it by the 10% derate of ``slc_common.sdc``, so about 3.6 ns remain for the wire, the
+   2:1 select and the register's setup, 0.25 ns less than at 10 ns.
+
+SRAM address, data, mask and control
+   The macros take these at the rising edge, so these are register paths of a whole period, with the macro's
+   setup from its typical view under the same 10% derate.
+
+Ports
+   The SoC takes its share, and the block has the rest of the period, less the uncertainty: 5.7 ns for a core
+   input (5.225 ns for a core output), 4.75 ns for DMA and timer inputs and DMA outputs, and 4.275 ns for AXI
+   inputs and outputs, each counted from the tree's mean arrival at the block's flops. A port clock gate's enable
+   has less: the gate takes its clock about 3 ns before the registers' mean, so ``req_valid`` must reach it within
+   about 2.4 ns of the pin at 9.5 ns. The port gates therefore stand beside their ``req_valid`` pins and are held
+   there while the tree is built (section `Clock tree`_).
+
+Clock tree
+   The targets of section `Clock tree`_ hold at both grades. The tree's ss latency counts against both grades in
+   the same way, through the derate on the unshared part of the clock paths; every 0.1 ns of extra latency on a
+   branch costs about 5 ps of setup there.
+
+Every slack of a path through a macro rests on the macros' typical-only views and is an estimate. The results at
+each grade, by path class, are in the run records named in section `Results`_.
 
 Power grid and IR drop
 ======================

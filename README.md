@@ -14,6 +14,38 @@ cells that revision A carries in its base (the specification's sections "Spare c
 
 ![Routed layout of slc with its spare cells, release run 41](runs/slc_routed.png)
 
+## The 105 MHz grade (release 1.2, in progress)
+
+The part is to ship in two speed grades on one layout per revision: 100 MHz (levels `slc` and
+`slc_eco`, clk at 10 ns) and 105 MHz (levels `slc_fast` and `slc_fast_eco`, clk at 9.5 ns, every
+core-clock port budget the same share of the period; the specification's section "Speed
+grades"). **Release 1.2 is not made yet, and the 105 MHz grade is not signed off.** The latest
+release is still 1.1 below.
+
+Done on main (run record `runs/42_speed_grade.rst`):
+
+* The limits of `slc_fast` and `slc_fast_eco` are in `signoff/`; `scripts/grade_configs.py`
+  writes their configurations from `slc.toml` and `slc_eco.toml`. `constraints/func.sdc` (10 ns)
+  and `constraints/func_fast.sdc` (9.5 ns) share `func_common.sdc`, which gives the budgets as
+  shares of the period. The hand-off views carry `slc_func.sdc` (100 MHz), `slc_func_fast.sdc`
+  (105 MHz) and `slc_shift.sdc` (both grades).
+* Release 1.1's layout at 9.5 ns: setup -0.214 ns, 442 of 71,192 endpoints short (sign-off's
+  timing group). The flow now closes revision A at 9.5 ns: on the layout of run 42 sign-off's
+  probe (slack and electrical) passes at 9.5 ns with setup +0.088 ns and hold +0.107 ns
+  (estimates, typical SRAM views), with no RTL change. The cures were in the flow: port clock
+  gates held in place while the tree is built, port gate enables taken from the front of their
+  port's buffer tree, and the spare pools set out clear of the general spare clusters.
+* Revision B's metal-only ECO routes on that layout (92 spares used, 155 nets changed).
+* `make signoff` runs all four levels one at a time; CI runs lock, design and bench on the
+  105 MHz levels, the early checks of both grades and `tools/check_names.sh`.
+
+Open for release 1.2: the whole sign-off of the four levels on the new layouts and the release
+run from a clean checkout; `check_floorplan.utilization_logic` (52.8% without the spares, under
+the band's 53%, in `signoff/pending`); the closure and integration notes for the grade, and the
+review rows of release 1.1's findings (R4-1 to R4-5; R4-1, the tool names outside `tools/`, is
+fixed and checked in CI). The figures of the tables below are release 1.1's unless a row says
+otherwise.
+
 ## Release 1.1
 
 **Release 1.1 is commit 9d0e821.** It puts 440 spare cells and 62 ties into revision A's base
@@ -131,8 +163,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs, side by side where they are independent, sign-off's lock, design, bench, coverage and
-mutant checks of both revisions, revision B's synthesis, the four-state reset check and the
+It runs, side by side where they are independent, the configurations' and tool-name checks,
+sign-off's lock, design, bench, coverage and mutant checks of both revisions (lock, design and
+bench at the 105 MHz grade), revision B's synthesis, the four-state reset check and the
 layout flow at full size (placement, the floorplan check, the early sign-off of both modes,
 routing, the closing stage with its sign-off probes, and the routed design's checks). Then
 revision A's equivalence check runs beside revision B's ECO on the routed database, its router
@@ -143,7 +176,8 @@ passes and failures.
 |---|---|
 | `make synth`, `make place`, `make finish` | synthesis, the layout to placement, the layout to GDS (`build/slc/`) |
 | `make fix` | the layout to the fix stage on the routed database (`build/slc/fix.odb`): port buffers, slew, load and setup repair, antenna diodes (run 22); the trim stage (`build/slc/trim.odb`) and the closing stage's rounds (`build/slc/close_1.odb` to `close_3.odb`, each after sign-off's slack and electrical checks of the layout before it, run 28) follow it on the way to fill |
-| `make signoff` | the release run: both revisions to GDS, the sign-off command for each with its record, the project's own checks and the hand-off views of both (`scripts/signoff_all.sh`, logs in `build/release/`) |
+| `make signoff` | the release run: both revisions to GDS, the sign-off command for each of the four levels, one at a time, with its record, the project's own checks and the hand-off views of both (`scripts/signoff_all.sh`, logs in `build/release/`) |
+| `make eco-spares-cut` | revision B's ECO on a copy of revision A with every second spare taken out, which must stop for want of spares |
 | `make model` | the Murphi models of the protocol (outside CI; needs the Debian package rumur) |
 | `make picture` | pictures and density maps of the placed design |
 | `make counts` | wires between units, macro edges and die sides of the netlist, and their load on each channel of the floorplan (`build/slc/reports/channels.txt`) |
@@ -161,8 +195,9 @@ changes.
 ## Tools
 
 Sign-off is the installed `signoff` command, configured in `signoff/slc.toml` and, for revision
-B, `signoff/slc_eco.toml`, with the locked limits in `signoff/slc.limits.toml` and
-`signoff/slc_eco.limits.toml`. Synthesis, place and route,
+B, `signoff/slc_eco.toml`, and at the 105 MHz grade in `signoff/slc_fast.toml` and
+`signoff/slc_fast_eco.toml` (written by `scripts/grade_configs.py`), with the locked limits in
+`signoff/*.limits.toml`. Synthesis, place and route,
 simulation and equivalence run on the team's tools, which `tools/README.rst` names with their
 versions and steps. Pictures and the GDS merge use OpenROAD and KLayout, the testbench also runs
 in Verilator, and the protocol models need Rumur. The process kit is sky130A with
