@@ -168,3 +168,17 @@ What stays open
 
 Revision B needs the system integrator's approval before use, because it can delay the running partition's late
 writes behind preload fills. Nothing of its sign-off is open.
+
+The 105 MHz grade (in progress for release 1.2)
+===============================================
+
+Revision A is closed by the flow at 9.5 ns (level ``slc_fast``) on the outline of release 1.1, with no RTL change
+(run record ``42_speed_grade``). Release 1.1's layout had -0.214 ns and 442 short endpoints at 9.5 ns, nearly all
+of them the banks' lookup result to ``victim_pointer``; synthesis, placement and repair at the new period closed
+every register class. What failed on the way and its cure: the tree builder moved a port clock gate away from its
+pin (held firm since), repair hung a port gate's enable at the end of its port's buffer tree (the closing stage
+now takes the enable from the front of the tree), and a general spare cluster stood inside the comparator's pool,
+where revision B's route could not close (pools are set out first). Sign-off's probe of the closed layout passes
+slack and electrical at 9.5 ns with +0.088 ns of setup and +0.107 ns of hold; the whole sign-off of the four
+levels on the new layouts has not been run yet. The tree's ss latency has 55 ps to spare against its target.
+

@@ -265,8 +265,8 @@ SP-09  none      Equivalence with spare flops and unused       None.            
 
 SP-10  minor     17 of the 40 Q nets that revision B reroutes  Revision A routes the 40 nets, the flag's D   run 39 (layer query), run 40
                  used met4 on the first routed layout with     net and the spares' tie nets on met1 to met3  (sign-off ``frozen``)
-                 spares, so rerouting them whole changes met4. (two tie nets of the comparator pool had used
-                                                               met4 too), and the ECO stops if a changed
+                 spares, so rerouting them whole changes       (two tie nets of the comparator pool had used
+                 met4.                                         met4 too), and the ECO stops if a changed
                                                                net has met4 wiring.
 
 SP-11  minor     Without diodes in the base, a met1 or met2    Spare diodes: 8 in each foot pool and 2 in    run 40 (sign-off ``antenna``)
@@ -298,4 +298,38 @@ R3-5   minor     Each port's clock gate takes req_valid from   The integration n
 
 R3-6   minor     check_floorplan ended with "all checks        Its last line names the open checks.          floorplan check (run 39)
                  passed" while its channels item was OPEN.
+=====  ========  ============================================  ============================================  ==================================
+
+Findings of release 1.1 carried into release 1.2 (the 105 MHz grade):
+
+=====  ========  ============================================  ============================================  ==================================
+ID     Severity  Failing case                                  Fix, or reason for none                       Covered by
+=====  ========  ============================================  ============================================  ==================================
+R4-1   minor     Run records 39 and 40 and the spare-cut case  The records speak of the equivalence          ``tools/check_names.sh`` in CI
+                 named the team's tools outside ``tools/``.    checker, the case runs as ``make              (seen failing on a bad file)
+                                                               eco-spares-cut``, and a check lists every
+                                                               file outside ``tools/`` that names a tool.
+
+R4-2   serious   ``dma_req_addr[27]`` to ``u_dma_fe.issue_``   None in the RTL: placement and repair at      run 42 (class table), sign-off
+                 ``noncacheable`` had +0.172 ns at 10 ns and   9.5 ns took the class to +0.096 ns (worst     probe of the closed layout
+                 fails at 9.5 ns (-0.080 ns on release 1.1's   ``core0_req_addr[28]`` to
+                 layout).                                      ``issue_noncacheable``). It is the block's
+                                                               worst path at 9.5 ns.
+
+R4-3   minor     The half-period SRAM read paths rest on the   Their margin is stated as an estimate: the    run 42 (class table); not yet
+                 typical-only view.                            worst ``dout1`` to ``captured`` had +0.850    in the specification's results
+                                                               ns at 9.5 ns on run 42b. With a read of
+                                                               about 0.5 ns in the typical view, the read
+                                                               could be about 2.8 times slower before
+                                                               that path fails; not worked out for the
+                                                               final layout.
+
+R4-4   serious   The tree's ss latency margin depends on the   Read on the final layout of run 42: 5.445 ns  ``make check-clock-tree`` (run 42)
+                 placement.                                    against 5.5 ns, 55 ps to spare (0.29 ns on
+                                                               release 1.1's). Listed as a weakness in the
+                                                               README.
+
+R4-5   minor     ``check_floorplan.channels`` stays open at    Counted again on run 42's placement: 73% at   floorplan check (run 42),
+                 the corridor's foot.                          the foot and 86% in the slot, still over      ``signoff/pending``
+                                                               70%, so the row stays with the new figures.
 =====  ========  ============================================  ============================================  ==================================

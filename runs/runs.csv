@@ -114,3 +114,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 40_metal_only_eco,signoff,0.171,0.00,0.063,0,0,1.396,revision B in metal only on run 39: 97 spares used; no cell added moved or resized; 159 nets rerouted; base layers via3 met4 via4 met5 unchanged
 41_release_slc,signoff,0.172,0.00,0.065,0,0,1.396,release run from a clean checkout of commit 9d0e821: SIGNOFF PASS with 29 groups; layout byte for byte that of run 39; 440 spares
 41_release_slc_eco,signoff,0.171,0.00,0.063,0,0,1.396,release run: revision B in metal only on the layout of run 41: SIGNOFF PASS with 30 groups; no cell changed; byte for byte run 40
+42_before,signoff,-0.214,-47.5,0.065,,,1.396,release 1.1's layout (run 41) timed at the 105 MHz limits by sign-off's timing group: 442 of 71192 endpoints short
+42a,probe,-0.231,-0.23,0.118,,,,flow at 9.5 ns: one endpoint short (core 0 port gate enable after the tree builder moved the gate 800 um); 2 slew pins
+42a_firm,probe,0.188,0.00,0.075,0,0,,port gates held firm through the tree: slack and electrical pass at 9.5 ns; +0.456 ns at 10 ns; revision B left 12 shorts in the comparator's pool
+42b,probe,0.096,0.00,0.088,0,0,,half the tracks free over the comparator's pool: passes at 9.5 ns; revision B left 4 shorts; passing over crowded spares did not converge
+42c,probe,-0.067,-0.07,0.111,0,0,,pools set out before the general clusters (g2 had stood inside the comparator's pool): core 0 gate enable 0.067 ns short
+42d,probe,0.088,0.00,0.107,0,0,,port gate enables from the front of their port's buffer tree: slack and electrical pass at 9.5 ns; revision B routes at its first try (92 spares, 155 nets)

@@ -31,8 +31,11 @@ Done on main (run record `runs/42_speed_grade.rst`):
   (105 MHz) and `slc_shift.sdc` (both grades).
 * Release 1.1's layout at 9.5 ns: setup -0.214 ns, 442 of 71,192 endpoints short (sign-off's
   timing group). The flow now closes revision A at 9.5 ns: on the layout of run 42 sign-off's
-  probe (slack and electrical) passes at 9.5 ns with setup +0.088 ns and hold +0.107 ns
-  (estimates, typical SRAM views), with no RTL change. The cures were in the flow: port clock
+  probe (slack and electrical) passes at 9.5 ns with setup +0.088 ns and hold +0.107 ns, and
+  at 10 ns with setup +0.361 ns (estimates, typical SRAM views), with no RTL change. The
+  project's floorplan, route, clock-tree, scan and equivalence checks pass on it, with
+  `utilization_logic` and `channels` open; the clock tree's ss latency is 5.445 ns against
+  5.5 ns, 55 ps to spare (0.29 ns on release 1.1's layout). The cures were in the flow: port clock
   gates held in place while the tree is built, port gate enables taken from the front of their
   port's buffer tree, and the spare pools set out clear of the general spare clusters.
 * Revision B's metal-only ECO routes on that layout (92 spares used, 155 nets changed).
