@@ -88,6 +88,14 @@ against the target of 5.5 ns (55 ps to spare, against 0.29 ns on release 1.1's l
 scan shift of all 17 chains, equivalence of revision A with the RTL, and revision B's route check and equivalence
 with the patched RTL passed. Idle power was measured on run 42b only (5.8%).
 
+Revision B at 9.5 ns
+--------------------
+
+``signoff run signoff/slc_fast_eco.toml --only frozen,slack,electrical`` on revision B's final layout: frozen
+passed (11 items: no cell added, removed, moved or resized, base layers, via3, met4, via4 and met5 unchanged),
+slack and electrical passed, setup +0.085 ns and hold +0.107 ns. Revision A's probe at 10 ns
+(``signoff/slc.toml --only slack,electrical``): setup +0.361 ns, hold +0.107 ns.
+
 What was not run
 ----------------
 

@@ -120,3 +120,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 42b,probe,0.096,0.00,0.088,0,0,,half the tracks free over the comparator's pool: passes at 9.5 ns; revision B left 4 shorts; passing over crowded spares did not converge
 42c,probe,-0.067,-0.07,0.111,0,0,,pools set out before the general clusters (g2 had stood inside the comparator's pool): core 0 gate enable 0.067 ns short
 42d,probe,0.088,0.00,0.107,0,0,,port gate enables from the front of their port's buffer tree: slack and electrical pass at 9.5 ns; revision B routes at its first try (92 spares, 155 nets)
+42d_eco,probe,0.085,0.00,0.107,0,0,,revision B on run 42d at 9.5 ns: frozen slack and electrical pass (no base-layer change)
+42d_10ns,probe,0.361,0.00,0.107,0,0,,revision A's layout of run 42d at 10 ns: slack and electrical pass

@@ -22,7 +22,8 @@ core-clock port budget the same share of the period; the specification's section
 grades"). **Release 1.2 is not made yet, and the 105 MHz grade is not signed off.** The latest
 release is still 1.1 below.
 
-Done on main (run record `runs/42_speed_grade.rst`):
+Done on main (run record `runs/42_speed_grade.rst`; the layout figures come from run 42d,
+built with the flow of commit 23feb43):
 
 * The limits of `slc_fast` and `slc_fast_eco` are in `signoff/`; `scripts/grade_configs.py`
   writes their configurations from `slc.toml` and `slc_eco.toml`. `constraints/func.sdc` (10 ns)
@@ -39,6 +40,9 @@ Done on main (run record `runs/42_speed_grade.rst`):
   gates held in place while the tree is built, port gate enables taken from the front of their
   port's buffer tree, and the spare pools set out clear of the general spare clusters.
 * Revision B's metal-only ECO routes on that layout (92 spares used, 155 nets changed).
+  Sign-off's frozen, slack and electrical checks of `slc_fast_eco` pass on it: no base-layer
+  cell added, removed, moved or resized, via3 to met5 unchanged, setup +0.085 ns and hold
+  +0.107 ns at 9.5 ns; its route check and its equivalence with the patched RTL pass.
 * `make signoff` runs all four levels one at a time; CI runs lock, design and bench on the
   105 MHz levels, the early checks of both grades and `tools/check_names.sh`.
 
