@@ -1,7 +1,12 @@
 package slc_pkg;
 
   // sizing
+  // a testbench build may set another depth (2 to 12)
+`ifdef SLC_QUEUE_DEPTH
+  localparam int QUEUE_DEPTH = `SLC_QUEUE_DEPTH;
+`else
   localparam int QUEUE_DEPTH = 12;
+`endif
   localparam int NUM_CORES = 4;
   localparam int NUM_PORTS = 5;
   localparam int NUM_CLIENTS = 6;
