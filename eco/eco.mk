@@ -4,7 +4,8 @@
 ECO := build/slc_eco
 ECO_DESIGN_JSON := eco/design.json
 
-.PHONY: eco eco-sources eco-synth equivalence-eco check-scan-eco check-route-eco eco-spares-cut
+.PHONY: eco eco-sources eco-synth equivalence-eco check-scan-eco check-route-eco eco-spares-cut check-reset-x-eco \
+	check-idle-power-eco
 
 # patched copies of the RTL and the testbench
 $(ECO)/rtl.stamp: eco/rtl.patch $(wildcard rtl/*.sv)
@@ -76,6 +77,21 @@ equivalence-eco: $(ECO)/final.odb
 # the ECO adds no flop, so the chains are those of revision A
 check-scan-eco: $(ECO)/final.odb
 	python3 scripts/check_scan_shift.py --netlist $(ECO)/final.v --chains $(BUILD)/reports/scan_chains.json
+
+# four-state reset check of the patched RTL
+check-reset-x-eco: eco-sources
+	python3 scripts/check_reset_x.py --design $(ECO_DESIGN_JSON) --out build/checks/reset_x_eco
+
+# Idle power of revision B's own netlist under its own bench. The comparator's inputs move in
+# every cycle of an idle window, so revision A's figure does not stand for it.
+check-idle-power-eco: $(ECO)/final.odb
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	python3 scripts/power_activity.py --netlist $(ECO)/final.v --design $(ECO_DESIGN_JSON) \
+	  --limits signoff/slc_eco.limits.toml --out $(ECO)/power
+	BUILD_DIR=$(ECO) SLC_ACTIVITY_DIR=$(ECO)/power SLC_POWER_REPORT=$(ECO)/reports/idle_power.txt \
+	  $(ROUTER) scripts/check_idle_power.tcl > $(ECO)/logs/check_idle_power.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) |^check_idle_power' $(ECO)/logs/check_idle_power.log || { tail -5 $(ECO)/logs/check_idle_power.log; status=1; }; \
+	  exit $$status
 
 # the routed change against the routing targets of revision A
 check-route-eco: $(ECO)/final.odb

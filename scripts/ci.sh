@@ -44,8 +44,9 @@ if [ "$(cat build/ci/eco_sources.status)" = 0 ]; then
   start eco_synthesis make eco-synth
 fi
 
-# four-state check that no control output is unknown after reset
+# four-state check that no control output is unknown after reset, for each revision's RTL
 run reset_x make check-reset-x
+run reset_x_eco make check-reset-x-eco
 
 # revision A at full size: placement, the floorplan check, the early sign-off of both modes,
 # routing and the routed design's checks

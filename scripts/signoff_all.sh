@@ -36,7 +36,8 @@ if [ "$(cat $log/layout.status)" = 0 ]; then
   (
     step eco make eco
     for check in check-floorplan check-route check-reset-x check-scan check-idle-power check-clock-tree \
-      equivalence handoff check-route-eco check-scan-eco equivalence-eco eco-spares-cut model; do
+      equivalence handoff check-route-eco check-scan-eco check-reset-x-eco check-idle-power-eco equivalence-eco \
+      eco-spares-cut model; do
       step "$check" make "$check"
     done
   ) &
@@ -53,7 +54,8 @@ fi
 echo
 failed=0
 for name in layout eco_sources eco_synthesis signoff_slc_fast signoff_slc eco check-floorplan check-route check-reset-x check-scan \
-  check-idle-power check-clock-tree equivalence handoff check-route-eco check-scan-eco equivalence-eco eco-spares-cut model \
+  check-idle-power check-clock-tree equivalence handoff check-route-eco check-scan-eco check-reset-x-eco \
+  check-idle-power-eco equivalence-eco eco-spares-cut model \
   signoff_slc_fast_eco signoff_slc_eco; do
   status=$(cat "$log/$name.status" 2>/dev/null || echo "not run")
   verdict=$(grep -h -E '^SIGNOFF ' "$log/$name.log" 2>/dev/null | tail -1)
