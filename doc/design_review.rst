@@ -247,7 +247,7 @@ SP-05  minor     The comparator's budget assumed it beside     The budget now pu
                  the flag, with 1.4 ns for its gates.          cycles-left registers, the count 0.6 ns
                                                                later and 2.5 ns for the output.
 
-SP-06  minor     The margin for a second fix of the same size  The specification states that the margin     the spare stage's report (run 39)
+SP-06  minor     The margin for a second fix of the same size  The specification states that the margin      the spare stage's report (run 39)
                  holds only across the die: near the foot a    near the foot is spread over several
                  second cone finds about 12 INV for 19.        clusters and would need buffers.
 
@@ -265,9 +265,9 @@ SP-09  none      Equivalence with spare flops and unused       None.            
 
 SP-10  minor     17 of the 40 Q nets that revision B reroutes  Revision A routes the 40 nets, the flag's D   run 39 (layer query), run 40
                  used met4 on the first routed layout with     net and the spares' tie nets on met1 to met3  (sign-off ``frozen``)
-                 spares, so rerouting them whole changes       (two tie nets of the comparator pool had used
-                 met4.                                         met4 too), and the ECO stops if a changed
-                                                               net has met4 wiring.
+                 spares, so rerouting them whole changes       (two tie nets of the comparator pool had
+                 met4.                                         used met4 too), and the ECO stops if a
+                                                               changed net has met4 wiring.
 
 SP-11  minor     Without diodes in the base, a met1 or met2    Spare diodes: 8 in each foot pool and 2 in    run 40 (sign-off ``antenna``)
                  run over about 283 um on a 2x input breaks    each write-port pool.
