@@ -117,7 +117,9 @@ Ordering and visibility
 Each port's requests take effect in its own order, so a read after a write of the same address from the same port
 returns the written word, and a read before a write of it does not. Between ports, the order of requests that are
 in flight together is free. Once a write's response has transferred, every read accepted after that, from any port,
-returns that word or a later write's. A port's writes reach memory in the order it sent them.
+returns that word or a later write's. Once a read has returned a write's word, every read accepted after that
+response, from any port, returns that word or a later one. These rules hold for every word of the returned line. A
+port's writes reach memory in the order it sent them.
 
 Timer
 =====
@@ -228,9 +230,10 @@ Address         Name                    Access  Reset       Fields
 
 After reset, and until the first tick sets bit 2, STATUS shows running partition 0 and, in bits 7:6, the
 ``tmr_next_part`` that the timer presents.
-The reset values of the way masks give partition 0 ways 0 and 1, partition 1 ways 2 and 3, and so on. Clients are
-numbered 0 to 3 for the core ports, 4 for the DMA port and 5 for the preload engine. For example BUDGET[2][1][3],
-core 2 in bank 1 while partition 3 runs, is at 0x040 + 16 + 4 + 3 = 0x057.
+The reset values of the way masks give partition 0 ways 0 and 1, partition 1 ways 2 and 3, and so on. A partition
+whose way mask is 0 has every read miss, fetched and answered without install. Clients are numbered 0 to 3 for the
+core ports, 4 for the DMA port and 5 for the preload engine. For example BUDGET[2][1][3], core 2 in bank 1 while
+partition 3 runs, is at 0x040 + 16 + 4 + 3 = 0x057.
 
 Partition p's preload list is PRELOAD_TABLE[64p] to PRELOAD_TABLE[64p+63], and it also ends after its last entry.
 The table is a macro without a reset, so software must write every list that can be walked, at least up to its
@@ -297,7 +300,8 @@ Region change in mid-traffic          Every port closes. Every request accepted 
                                       new one.
 REGION_BASE written in a change       The block ends with the last value written. A write during the drain is
                                       taken by the change in progress, and a write during the sweep starts a
-                                      second drain and sweep after it. Ring frames are served throughout.
+                                      second drain and sweep after it. The ports stay closed until the last sweep
+                                      ends. Ring frames are served throughout.
 Budget exhausted                      The client is served only in slots that no in-budget client wants. Responses
                                       and their order are unchanged.
 ====================================  ============================================================================

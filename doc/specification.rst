@@ -217,8 +217,9 @@ Replay                                                     1 more for each repla
 Write with copies to invalidate                            1 + one for each tag word invalidated
 Core read miss that installs                               3 (lookup, tag write, response cycle)
 Read miss without install (DMA, or partition unknown)      2 (lookup, response cycle)
-Read miss whose memory read fails                          1 more than above (the tag write that clears the
-                                                           victim)
+Read miss whose memory read fails                          1 more than above for a miss that installs (the tag
+                                                           write that clears the victim), and 2 for a miss
+                                                           without install
 Read that meets a double-bit error                         2 (lookup, invalidation), then its replay misses
 Non-cacheable read or write                                2 (lookup, response cycle)
 Preload lookup that hits, or that misses                   1, or 2 (lookup, tag write)
@@ -227,7 +228,8 @@ Preload lookup that hits, or that misses                   1, or 2 (lookup, tag 
 Each client has a budget in slots per budget period for each bank and each partition (BUDGET[c][b][p]). The live
 counter of a client and bank reloads from the running partition's budget at every period boundary and at every
 tick, and the period counter restarts at the tick. A client whose counter is above zero is in budget, and a
-counter that reaches zero stays there until the next reload. In-budget clients are served round-robin ahead of
+counter that reaches zero stays there until the next reload. A booked slot is granted whatever its client's counter
+holds, and charged only while the counter is above zero. In-budget clients are served round-robin ahead of
 clients that have run out, which get only slots that nobody in budget wants. Until the first tick after reset no
 budget is enforced and every client counts as in budget. The arbiter keeps ``live != 0`` in a flop of its own, so
 that the grant does not wait for a 16-bit compare, and likewise ``write_tokens != 0``. The round robin is a
@@ -242,10 +244,12 @@ count inside the budgets, so a client that misses spends its own slots and never
 
 As an example, take BUDGET_PERIOD = 1000, so each bank has 500 slots a period. Partition 0 gives the four cores 110
 slots each in bank 0, the DMA port 30 and the preload engine 30, which sums to 500. If every read of core 0 misses,
-each miss costs 3 slots and core 0 is served 36 misses in the period (108 slots) before it runs out, while cores 1 to
-3 still get their 110 slots each. Had the tag writes and response cycles gone uncharged, core 0 would have taken 330
-slots of bank 0 and left the other cores short. With all traffic striding onto bank 0 and none onto bank 1, each
-client still gets exactly its bank 0 budget, because budgets are kept per bank.
+one miss at a time, each miss costs 3 slots and core 0 is served 37 misses in the period before it runs out. After
+36 misses (108 slots) its counter still holds 2. A 37th miss then starts, its lookup and tag write take those 2
+slots, and its response cycle is granted with the counter at zero and not charged. Cores 1 to 3 still get their 110
+slots each. Had the tag writes and response cycles gone uncharged, core 0 would have taken 330 slots of bank 0 and
+left the other cores short. With all traffic striding onto bank 0 and none onto bank 1, each client still gets
+exactly its bank 0 budget, because budgets are kept per bank.
 
 Misses and fills
 ================
@@ -335,7 +339,8 @@ Preload engine
 The table macro holds 256 words, 64 for each partition (partition p at words 64p to 64p+63). An entry gives a run
 length in lines in bits 29:22 (0 ends the list) and a start line in bits 21:0 (address bits 25:4 inside the cacheable
 region). Bits 31:30 are stored but not used. A list also ends after its 64th entry. Lines of a run are consecutive,
-so a run alternates between bank 0 and bank 1.
+and a run that passes the region's last line (0x3FFFFF) goes on at its first, so a run alternates between bank 0 and
+bank 1.
 
 At a tick the engine stops sending lookups. Once its lookup and its fills of the old list have finished, it takes the
 registered ``tmr_next_part`` (two cycles after the tick at the earliest), clears the marks of the last walk and
@@ -350,7 +355,7 @@ is marked, and for each preload fill entry that the bank frees, whether the line
 demand write or ended by an error response. A lost line is so never left in the count, which would otherwise keep
 the revision B priority on for the rest of the window. When the list is done and its fills have finished, the
 engine records the registered cycles left in PRELOAD_MARGIN with bit 31 set. A region change stops the walk, and the
-list is abandoned until the next tick.
+list is abandoned until the next tick. Until then PRELOAD_LEFT keeps the lines not yet done.
 
 A preload lookup is charged to client 5 in the bank of the line, and so is its tag write. A line that another
 group also holds is fetched again into the target group. The two copies stay coherent because every write
@@ -409,7 +414,8 @@ at one tag write every other cycle, which takes 512 cycles. The ports then reope
 to the reopening. A fill in flight at the write is finished and answered before the base changes, and the sweep
 then removes its line, so nothing fetched for the old region survives. A second write of REGION_BASE during the drain
 is taken by the change in progress. A second write during the sweep, or in the drain's last cycle, when the base is
-taken, runs another drain and sweep after this one with the latest value. Ring frames are served during a region change.
+taken, runs another drain and sweep after this one with the latest value. The ports stay closed until the last sweep
+ends. Ring frames are served during a region change.
 
 Protocol models
 ===============
