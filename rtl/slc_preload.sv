@@ -133,6 +133,17 @@ module slc_preload
   end
 
   assign take_outcome = outcome_valid & outstanding;
+
+  // pause in the cycle before, on the free clock, since the gate may be shut when a change starts
+  logic pause_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pause_seen <= 1'b1;
+    end else begin
+      pause_seen <= pause;
+    end
+  end
   assign replay = take_outcome & (outcome_kind == RSP_REPLAY);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -160,15 +171,24 @@ module slc_preload
       end else if (take_outcome) begin
         outstanding <= 1'b0;
       end
+      // A region change abandons the list when it starts, but a tick during the change still
+      // has its list walked once the ports reopen.
+      if (pause && !pause_seen) begin
+        restart <= 1'b0;
+      end
       if (tick) begin
         restart <= 1'b1;
       end
 
-      // A tick or a region change stops the walk. A tick then starts the new list once the old
-      // lookups and fills have finished, and the partition number has settled by then.
+      // A tick or a region change stops the walk and drops any table read in flight, since its
+      // word belongs to the old list. A tick then starts the new list once the old lookups and
+      // fills have finished, and the partition number has settled by then.
+      if (pause || tick) begin
+        read_wait <= 1'b0;
+        word_valid <= 1'b0;
+      end
       if (pause) begin
         state <= IDLE;
-        restart <= 1'b0;
       end else if (tick) begin
         state <= SETTLE;
       end else begin
@@ -379,7 +399,7 @@ module slc_preload
 
   assign chain_out = '{valid: stage_valid, write: stage_write, addr: stage_addr, data: stage_data, ack: stage_ack};
 
-  assign gate_enable = busy | tick | access | stage_valid | (table_phase != 2'd0) | ring_enable | outstanding
+  assign gate_enable = busy | tick | restart | access | stage_valid | (table_phase != 2'd0) | ring_enable | outstanding
                      | (finished != '0) | walk_read | read_wait | word_valid | mark_clear | outcome_valid;
 
 endmodule
