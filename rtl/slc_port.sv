@@ -1,8 +1,8 @@
 // Port front end: takes requests into QUEUE_DEPTH entries, offers one at a time to the arbiter and
-// returns the responses in request order. New requests are offered strictly in order, and replayed
-// reads are offered again ahead of them, oldest first. A write waits while an older read of its line
-// from this port waits for data, and a non-cacheable request goes alone. An idle port puts an arriving
-// request straight into its offer register, so that it can be granted in the cycle after the handshake.
+// returns the responses in request order through two slots at the pins. New requests are offered
+// strictly in order, and replayed reads go again ahead of them, oldest first, with every younger read
+// of the same set that has already started behind them. A write waits while an older read of its set
+// waits for data, and a non-cacheable request goes alone.
 module slc_port
   import slc_pkg::*;
 #(
@@ -49,6 +49,8 @@ module slc_port
 
   localparam int DEPTH = QUEUE_DEPTH;
   localparam int INDEX_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 3);
+  localparam int SET_BITS = 7;  // a set of the cache, bank bit included
 
   function automatic logic [INDEX_BITS-1:0] following(input logic [INDEX_BITS-1:0] index);
     return (index == INDEX_BITS'(DEPTH - 1)) ? '0 : index + 1'b1;
@@ -78,6 +80,7 @@ module slc_port
   logic [DEPTH-1:0]                  entry_valid;
   logic [DEPTH-1:0]                  entry_started;
   logic [DEPTH-1:0]                  entry_waiting;
+  logic [DEPTH-1:0]                  entry_stale;
   logic [DEPTH-1:0]                  entry_done;
   logic [DEPTH-1:0]                  entry_write;
   logic [DEPTH-1:0]                  entry_noncacheable;
@@ -93,7 +96,7 @@ module slc_port
   logic [DEPTH-1:0]      issue_slot;
   logic [INDEX_BITS-1:0] issue_index;
   logic [INDEX_BITS-1:0] response_index;
-  logic [INDEX_BITS:0]   count;
+  logic [COUNT_BITS-1:0] count;
 
   logic accept;
   logic transfer;
@@ -102,6 +105,15 @@ module slc_port
   assign accept = req_valid & req_ready;
   assign transfer = rsp_valid & rsp_ready;
   assign request_noncacheable = (req_addr[31:26] != region_base);
+  assign response_index = response_entry[INDEX_BITS-1:0];
+
+  // A stale entry had its lookup in flight when an older read of its set was replayed, so its
+  // response is taken as a replay, whatever its kind.
+  logic landed_data;
+  logic landed_replay;
+
+  assign landed_data = response_valid & (response_kind == RSP_DATA) & ~entry_stale[response_index];
+  assign landed_replay = response_valid & ((response_kind == RSP_REPLAY) | entry_stale[response_index]);
 
   // ---------------------------------------------------------------------------------------------
   // next offer
@@ -130,21 +142,23 @@ module slc_port
   assign quiet = ((entry_valid & ~entry_done) == '0);
   assign fresh_exists = entry_valid[issue_pointer] & ~entry_started[issue_pointer];
 
-  // The line at the issue pointer is selected by a one-hot copy of the pointer, so that the compare
+  // The set at the issue pointer is selected by a one-hot copy of the pointer, so that the compare
   // behind a write starts from flops without a decoder.
-  logic [LINE_BITS-1:0] pointer_line;
+  logic [SET_BITS-1:0] pointer_set;
 
   always_comb begin
-    pointer_line = '0;
+    pointer_set = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      pointer_line = pointer_line | (entry_line[entry] & {LINE_BITS{issue_slot[entry]}});
+      pointer_set = pointer_set | (entry_line[entry][SET_BITS-1:0] & {SET_BITS{issue_slot[entry]}});
     end
   end
 
+  // A write waits behind every older read of its bank and set, not only of its line, because such a
+  // read may be made to look up again after a replay (see below).
   always_comb begin
     write_blocked = 1'b0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (outstanding[entry] && !entry_write[entry] && entry_line[entry] == pointer_line) begin
+      if (outstanding[entry] && !entry_write[entry] && entry_line[entry][SET_BITS-1:0] == pointer_set) begin
         write_blocked = 1'b1;
       end
     end
@@ -173,27 +187,48 @@ module slc_port
     end
   end
 
+  // direct offer from the pins
+  // When the entries hold nothing to offer, the pins go straight into the offer register, so that a
+  // request is granted in the cycle after its handshake. A quiet port takes any request this way. A
+  // busy one takes a cacheable read, or a write while no read is outstanding, and never in the cycle
+  // when a replay lands. Nothing is on offer then, so the port was not granted in this cycle either.
+  logic busy_direct;
+  logic direct_select;
+  logic direct_read;
+  logic direct_write;
+  logic reads_outstanding;
+
+  assign busy_direct = ~quiet & ~fresh_exists & (replays == '0) & ((outstanding & entry_noncacheable) == '0);
+  assign direct_select = quiet | busy_direct;
+  assign reads_outstanding = ((outstanding & ~entry_write) != '0);
+  assign direct_read = req_ready & busy_direct & ~landed_replay;
+  assign direct_write = direct_read & ~reads_outstanding;
+
   // The offer is a cycle old, so it is dropped for one cycle after a grant. That is also the rule
   // that a port is granted at most once every two cycles. It is dropped as well after a cycle in
   // which a replay landed, because the replayed entry may be older than the one on offer and must
   // go first. Only replays drop it, because hits land seven cycles after their grant, in the
   // parity of the next grant of a streaming port.
-  // A quiet port loads the pins into the offer register in every cycle, so req_valid, which
-  // arrives late, only sets the valid bit.
-  logic replay_landed;
+  // The offer register loads the pins whenever direct_select is high, so req_valid, which arrives
+  // late, only sets the valid bit. The region compare meets it in the last gate, as it meets the
+  // select of issue_noncacheable.
+  logic offer_kept;
+  logic direct_taken;
 
-  assign replay_landed = response_valid & (response_kind == RSP_REPLAY);
+  assign offer_kept = offer_valid & ~grant & ~landed_replay;
+  assign direct_taken = req_ready & quiet
+                      | ((req_write ? direct_write : direct_read) & ~request_noncacheable);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= (accept & quiet) | (offer_valid & ~grant & ~replay_landed);
+      issue_valid <= offer_kept | (req_valid & direct_taken);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (quiet) begin
+    if (direct_select) begin
       issue_index <= tail;
       issue_write <= req_write;
       issue_noncacheable <= request_noncacheable;
@@ -212,23 +247,50 @@ module slc_port
 
   assign issue_bank = issue_line[0];
   assign issue_entry = ENTRY_BITS'(issue_index);
-  assign response_index = response_entry[INDEX_BITS-1:0];
+
+  // ---------------------------------------------------------------------------------------------
+  // reads that look up again
+
+  // When an entry's response is taken as a replay, every younger read that has started and whose
+  // bank and set match must look up again after it, or it would take effect first. A done one is
+  // offered again, and one in flight is marked stale. Only the bank and set are compared, so a
+  // different line of the set costs a repeated lookup and nothing else.
+  logic [SET_BITS-1:0] replayed_set;
+  logic                replayed_from_head;
+  logic [DEPTH-1:0]    younger;
+  logic [DEPTH-1:0]    granted_now;
+  logic [DEPTH-1:0]    repeat_read;
+
+  assign replayed_set = entry_line[response_index][SET_BITS-1:0];
+  assign replayed_from_head = from_head[response_index];
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (from_head[entry] == replayed_from_head) begin
+        younger[entry] = (INDEX_BITS'(entry) > response_index);
+      end else begin
+        younger[entry] = replayed_from_head;
+      end
+      granted_now[entry] = grant & (issue_index == INDEX_BITS'(entry));
+      repeat_read[entry] = landed_replay & younger[entry] & entry_valid[entry] & ~entry_write[entry]
+                         & (entry_started[entry] | granted_now[entry])
+                         & (entry_line[entry][SET_BITS-1:0] == replayed_set);
+    end
+  end
 
   // ---------------------------------------------------------------------------------------------
   // response slots at the pins
 
   // Two slots hold the next responses in order, and the pins show the one that slot_out names. Only
-  // the slot valid bits, slot_out and the registered transfer see rsp_ready, which arrives late. The
-  // slot registers load from flops and from the response bus alone, so a slot that a transfer frees
-  // is filled again a cycle later, while the other slot goes out.
+  // the slot valid bits, slot_out and req_ready see rsp_ready, which arrives late. The slot
+  // registers load from flops and from the response bus alone, so a slot that a transfer frees is
+  // filled again a cycle later, while the other slot goes out. The entry at the head is freed when
+  // its response is loaded.
   logic [1:0]            slot_valid;
   logic [1:0][127:0]     slot_data;
   logic [1:0]            slot_error;
   logic                  slot_out;
   logic                  slot_in;
-  logic                  transferred;
-  logic [INDEX_BITS-1:0] load_index;
-  logic [DEPTH-1:0]      entry_loaded;
   logic                  load_done;
   logic                  arriving;
   logic                  load_data;
@@ -238,11 +300,11 @@ module slc_port
   assign rsp_data = slot_data[slot_out];
   assign rsp_error = slot_error[slot_out];
 
-  // A slot takes whatever arrives for the next entry, and a replay leaves it empty.
-  assign load_done = entry_valid[load_index] & entry_done[load_index] & ~entry_loaded[load_index];
-  assign arriving = response_valid & (response_index == load_index);
+  // A slot takes whatever arrives for the head, and a replay leaves it empty.
+  assign load_done = entry_valid[head] & entry_done[head];
+  assign arriving = response_valid & (response_index == head);
   assign load_data = ~slot_valid[slot_in] & (load_done | arriving);
-  assign load_slot = ~slot_valid[slot_in] & (load_done | (arriving & (response_kind == RSP_DATA)));
+  assign load_slot = ~slot_valid[slot_in] & (load_done | (arriving & landed_data));
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,66 +312,52 @@ module slc_port
       slot_error <= '0;
       slot_out <= 1'b0;
       slot_in <= 1'b0;
-      transferred <= 1'b0;
-      load_index <= '0;
     end else begin
-      transferred <= transfer;
       if (transfer) begin
         slot_valid[slot_out] <= 1'b0;
         slot_out <= ~slot_out;
       end
       if (load_data) begin
-        slot_error[slot_in] <= load_done ? entry_error[load_index] : response_error;
+        slot_error[slot_in] <= load_done ? entry_error[head] : response_error;
       end
       if (load_slot) begin
         slot_valid[slot_in] <= 1'b1;
         slot_in <= ~slot_in;
-        load_index <= following(load_index);
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (load_data) begin
-      slot_data[slot_in] <= load_done ? entry_data[load_index] : response_data;
+      slot_data[slot_in] <= load_done ? entry_data[head] : response_data;
     end
   end
 
   // ---------------------------------------------------------------------------------------------
   // entry state
 
-  // An entry is freed in the cycle after its transfer. Both counts for the late accept are ready
-  // before it arrives.
-  logic [INDEX_BITS:0] count_kept;
-  logic [INDEX_BITS:0] count_next;
-  logic                room_kept;
-  logic                room_taken;
-
-  assign count_kept = count - (INDEX_BITS + 1)'(transferred);
-  assign count_next = accept ? count_kept + 1'b1 : count_kept;
-  assign room_kept = port_open & (count_kept < (INDEX_BITS + 1)'(DEPTH));
-  assign room_taken = port_open & (count_kept < (INDEX_BITS + 1)'(DEPTH - 1));
-
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_started <= '0;
       entry_waiting <= '0;
+      entry_stale <= '0;
       entry_done <= '0;
-      entry_loaded <= '0;
       head <= '0;
       tail <= '0;
       issue_pointer <= '0;
       issue_slot <= DEPTH'(1);
-      count <= '0;
     end else begin
-      count <= count_next;
+      if (load_slot) begin
+        entry_valid[head] <= 1'b0;
+        head <= following(head);
+      end
       if (accept) begin
         entry_valid[tail] <= 1'b1;
         entry_started[tail] <= 1'b0;
         entry_waiting[tail] <= 1'b0;
+        entry_stale[tail] <= 1'b0;
         entry_done[tail] <= 1'b0;
-        entry_loaded[tail] <= 1'b0;
         tail <= following(tail);
       end
       if (grant) begin
@@ -320,18 +368,22 @@ module slc_port
           issue_slot <= {issue_slot[DEPTH-2:0], issue_slot[DEPTH-1]};
         end
       end
-      if (response_valid && response_kind == RSP_DATA) begin
+      if (landed_data) begin
         entry_done[response_index] <= 1'b1;
       end
-      if (response_valid && response_kind == RSP_REPLAY) begin
+      if (landed_replay) begin
         entry_waiting[response_index] <= 1'b1;
+        entry_stale[response_index] <= 1'b0;
       end
-      if (load_slot) begin
-        entry_loaded[load_index] <= 1'b1;
-      end
-      if (transferred) begin
-        entry_valid[head] <= 1'b0;
-        head <= following(head);
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (repeat_read[entry]) begin
+          if (entry_done[entry]) begin
+            entry_done[entry] <= 1'b0;
+            entry_waiting[entry] <= 1'b1;
+          end else if (granted_now[entry] || !entry_waiting[entry]) begin
+            entry_stale[entry] <= 1'b1;
+          end
+        end
       end
     end
   end
@@ -354,15 +406,56 @@ module slc_port
   end
 
   // ---------------------------------------------------------------------------------------------
+  // held requests and req_ready
+
+  // count holds the requests accepted and not yet answered, in entries and slots. req_ready is high
+  // for the next cycle when the count after this edge, less a response that will then be on the pins
+  // and is expected to leave because rsp_ready is high now, is below the depth. That lets an entry
+  // turn in nine cycles. When rsp_ready falls in that very cycle, the count reaches DEPTH + 1 once,
+  // with the response that stayed in a slot, so the entries never overflow. The four outcomes are
+  // made from flops, and the late rsp_ready and accept only choose among them.
+  logic [COUNT_BITS-1:0] leaving;
+  logic                  ready_held_kept;
+  logic                  ready_held_taken;
+  logic                  ready_flowing_kept;
+  logic                  ready_flowing_taken;
+  logic                  ready_held;
+  logic                  ready_flowing;
+
+  assign leaving = COUNT_BITS'(rsp_valid) + COUNT_BITS'((&slot_valid) | load_slot);
+  assign ready_held_kept = port_open & (count < COUNT_BITS'(DEPTH));
+  assign ready_held_taken = port_open & (count < COUNT_BITS'(DEPTH - 1));
+  assign ready_flowing_kept = port_open & (count < COUNT_BITS'(DEPTH) + leaving);
+  assign ready_flowing_taken = port_open & (count < COUNT_BITS'(DEPTH - 1) + leaving);
+  assign ready_held = accept ? ready_held_taken : ready_held_kept;
+  assign ready_flowing = accept ? ready_flowing_taken : ready_flowing_kept;
+
+  logic [COUNT_BITS-1:0] count_flowing;
+  logic [COUNT_BITS-1:0] count_held_next;
+  logic [COUNT_BITS-1:0] count_flowing_next;
+
+  assign count_flowing = count - COUNT_BITS'(rsp_valid);
+  assign count_held_next = accept ? count + 1'b1 : count;
+  assign count_flowing_next = accept ? count_flowing + 1'b1 : count_flowing;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= rsp_ready ? count_flowing_next : count_held_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
   // status and gate
 
   // req_ready runs on the free clock, so that it follows port_open while the gate is shut. The
-  // counts that it reads only move in cycles when the gate is open.
+  // flops that it reads only move in cycles when the gate is open.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= accept ? room_taken : room_kept;
+      req_ready <= rsp_ready ? ready_flowing : ready_held;
     end
   end
 
@@ -376,12 +469,26 @@ module slc_port
     if (!rst_n) begin
       awake <= 1'b1;
     end else begin
-      awake <= req_valid | (count != '0) | transferred | (slot_valid != '0) | issue_valid;
+      awake <= req_valid | (count != '0);
     end
   end
 
   assign drained = ~req_ready & quiet;
   assign gate_enable = req_valid | awake;
+
+  // ---------------------------------------------------------------------------------------------
+  // checks
+
+  // The tail entry is free at every handshake, so DEPTH entries hold every request that is not in
+  // a slot. Every entry has at most one lookup in flight. An unknown comparison passes, so that the
+  // checks hold from the first reset on.
+  always_ff @(posedge gated_clk) begin
+    a_tail_free: assert ((accept && entry_valid[tail]) !== 1'b1);
+    a_count_held: assert ((count != COUNT_BITS'($countones(entry_valid)) + COUNT_BITS'($countones(slot_valid))) !== 1'b1);
+    a_count_bound: assert ((count > COUNT_BITS'(DEPTH) && slot_valid == '0) !== 1'b1);
+    a_one_lookup: assert ((grant && entry_started[issue_index] && !entry_waiting[issue_index]) !== 1'b1);
+    a_direct_unoffered: assert ((busy_direct && issue_valid) !== 1'b1);
+  end
 
   // the low address bits are ignored, and so are entry bits above the queue depth
   /* verilator lint_off UNUSEDSIGNAL */
