@@ -165,7 +165,8 @@ module slc_arbiter
   logic [NUM_BANKS-1:0]   write_ready;
   logic [NUM_CLIENTS-1:0] eligible;
   logic [NUM_CLIENTS-1:0] first_choice;
-  logic [NUM_CLIENTS-1:0] after_last;
+  logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0] after_last;
+  logic [NUM_CLIENTS-1:0] after_last_own;
   logic [NUM_CLIENTS-1:0] pick;
   logic                   client_slot;
   logic                   client_wins;
@@ -182,21 +183,23 @@ module slc_arbiter
     for (int client = 0; client < NUM_CLIENTS; client++) begin
       eligible[client] = request_valid[client] & (request_write[client] ? write_ready[request_bank[client]]
                                                                         : read_ready[request_bank[client]]);
+      after_last_own[client] = after_last[request_bank[client]][client];
     end
     eligible[CLIENT_PRELOAD] = eligible[CLIENT_PRELOAD] & ~preload_pause;
   end
 
   assign first_choice = eligible & in_budget;
 
-  // Round robin after the last winner, in-budget clients first. after_last marks the clients
-  // numbered above the last winner, so each group is a fixed-priority pick.
+  // Round robin after the last winner, in-budget clients first. Each bank keeps its own mask of the
+  // clients numbered above its last winner, and a client is judged in the mask of the bank that it
+  // asks for, so winners in one bank never push a waiting client of the other bank back.
   always_comb begin
-    if ((first_choice & after_last) != '0) begin
-      pick = lowest(first_choice & after_last);
+    if ((first_choice & after_last_own) != '0) begin
+      pick = lowest(first_choice & after_last_own);
     end else if (first_choice != '0) begin
       pick = lowest(first_choice);
-    end else if ((eligible & after_last) != '0) begin
-      pick = lowest(eligible & after_last);
+    end else if ((eligible & after_last_own) != '0) begin
+      pick = lowest(eligible & after_last_own);
     end else begin
       pick = lowest(eligible);
     end
@@ -258,7 +261,7 @@ module slc_arbiter
       bank_taken[0] <= tag_grant[0] | sweep_valid | (client_wins & ~lookup_bank);
       bank_taken[1] <= tag_grant[1] | sweep_valid | (client_wins & lookup_bank);
       if (client_wins) begin
-        after_last <= ~(client_grant | (client_grant - 1'b1));
+        after_last[lookup_bank] <= ~(client_grant | (client_grant - 1'b1));
       end
       write_tokens <= write_tokens_next;
       tokens_left <= (write_tokens_next != 4'd0);
