@@ -192,6 +192,14 @@ module slc
   logic [NUM_BANKS-1:0]              response_grant;
   logic [NUM_BANKS-1:0]              client_ok;
   logic [NUM_BANKS-1:0]              write_ok;
+  logic [NUM_BANKS-1:0]              decision_valid;
+  logic [NUM_BANKS-1:0][2:0]         decision_client;
+  logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] decision_entry;
+  logic [NUM_BANKS-1:0]              decision_replay;
+  logic [NUM_BANKS-1:0]              fill_held;
+  logic [NUM_BANKS-1:0]              fill_sent;
+  logic [NUM_BANKS-1:0][2:0]         fill_report_client;
+  logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] fill_report_entry;
 
   // lookup bus
   logic [NUM_BANKS-1:0]              lookup_valid;
@@ -505,6 +513,14 @@ module slc
     .client_ok            (client_ok),
     .write_ok             (write_ok),
     .wtb_release          (wtb_release),
+    .decision_valid       (decision_valid),
+    .decision_client      (decision_client),
+    .decision_entry       (decision_entry),
+    .decision_replay      (decision_replay),
+    .fill_held            (fill_held),
+    .fill_sent            (fill_sent),
+    .fill_report_client   (fill_report_client),
+    .fill_report_entry    (fill_report_entry),
     .tick                 (tick),
     .part_known           (part_known),
     .running_part         (running_part),
@@ -593,6 +609,14 @@ module slc
     .client_ok            (client_ok[0]),
     .write_ok             (write_ok[0]),
     .idle                 (bank_idle[0]),
+    .decision_valid       (decision_valid[0]),
+    .decision_client      (decision_client[0]),
+    .decision_entry       (decision_entry[0]),
+    .decision_replay      (decision_replay[0]),
+    .fill_held            (fill_held[0]),
+    .fill_sent            (fill_sent[0]),
+    .fill_report_client   (fill_report_client[0]),
+    .fill_report_entry    (fill_report_entry[0]),
     .sweep_valid          (sweep_valid),
     .sweep_index          (sweep_index),
     .response_valid       (bank_response_valid[0]),
@@ -614,6 +638,7 @@ module slc
     .read_line_next       (read_line_next[0]),
     .read_noncacheable    (read_noncacheable[0]),
     .read_ready           (read_ready[0]),
+    .read_held            (read_busy[0]),
     .fill_valid           (fill_valid[0]),
     .fill_index           (fill_index),
     .fill_data            (fill_data),
@@ -656,6 +681,14 @@ module slc
     .client_ok            (client_ok[1]),
     .write_ok             (write_ok[1]),
     .idle                 (bank_idle[1]),
+    .decision_valid       (decision_valid[1]),
+    .decision_client      (decision_client[1]),
+    .decision_entry       (decision_entry[1]),
+    .decision_replay      (decision_replay[1]),
+    .fill_held            (fill_held[1]),
+    .fill_sent            (fill_sent[1]),
+    .fill_report_client   (fill_report_client[1]),
+    .fill_report_entry    (fill_report_entry[1]),
     .sweep_valid          (sweep_valid),
     .sweep_index          (sweep_index),
     .response_valid       (bank_response_valid[1]),
@@ -677,6 +710,7 @@ module slc
     .read_line_next       (read_line_next[1]),
     .read_noncacheable    (read_noncacheable[1]),
     .read_ready           (read_ready[1]),
+    .read_held            (read_busy[1]),
     .fill_valid           (fill_valid[1]),
     .fill_index           (fill_index),
     .fill_data            (fill_data),

@@ -37,6 +37,16 @@ module slc_arbiter
   input  logic [NUM_BANKS-1:0]              write_ok,
   input  logic                              wtb_release,
 
+  // read decisions of each bank, a cycle after the compare
+  input  logic [NUM_BANKS-1:0]              decision_valid,
+  input  logic [NUM_BANKS-1:0][2:0]         decision_client,
+  input  logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] decision_entry,
+  input  logic [NUM_BANKS-1:0]              decision_replay,
+  input  logic [NUM_BANKS-1:0]              fill_held,
+  input  logic [NUM_BANKS-1:0]              fill_sent,
+  input  logic [NUM_BANKS-1:0][2:0]         fill_report_client,
+  input  logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] fill_report_entry,
+
   // partition state
   input  logic                              tick,
   input  logic                              part_known,
@@ -167,6 +177,7 @@ module slc_arbiter
   logic [NUM_CLIENTS-1:0] first_choice;
   logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0] after_last;
   logic [NUM_CLIENTS-1:0] after_last_own;
+  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0] locked_out;
   logic [NUM_CLIENTS-1:0] pick;
   logic                   client_slot;
   logic                   client_wins;
@@ -174,15 +185,16 @@ module slc_arbiter
   assign bank_free = ~bank_taken;
 
   // Every term is a flop or close to one, so that the grant is a short pick. tokens_left holds
-  // write_tokens != 0 a cycle ahead, like live_left.
+  // write_tokens != 0 a cycle ahead, like live_left, and locked_out is the replay token's block.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       read_ready[bank] = bank_free[bank] & client_ok[bank];
       write_ready[bank] = read_ready[bank] & write_ok[bank] & tokens_left;
     end
     for (int client = 0; client < NUM_CLIENTS; client++) begin
-      eligible[client] = request_valid[client] & (request_write[client] ? write_ready[request_bank[client]]
-                                                                        : read_ready[request_bank[client]]);
+      eligible[client] = request_valid[client] & ~locked_out[client][request_bank[client]]
+                       & (request_write[client] ? write_ready[request_bank[client]]
+                                                : read_ready[request_bank[client]]);
       after_last_own[client] = after_last[request_bank[client]][client];
     end
     eligible[CLIENT_PRELOAD] = eligible[CLIENT_PRELOAD] & ~preload_pause;
@@ -288,6 +300,195 @@ module slc_arbiter
   end
 
   // ---------------------------------------------------------------------------------------------
+  // replay token
+
+  // A read that its compare replays marks its client as waiting, with that read's bank and entry.
+  // One token goes round the waiting clients that are in budget for their bank, and while a client
+  // holds it no other client is granted a lookup in the token's bank. The updates and fills that
+  // replayed the read then finish, and the read, which its port offers again, is decided without a
+  // replay. The block reaches the grant from flops (locked_out), a cycle after the token moves.
+  // A hold ends within about 2L + 128 cycles for a memory latency of L (a write response that a fill
+  // waits for, then the fill, then the read's next lookup). HOLD_LIMIT covers L up to 400 cycles and
+  // only ends a hold that waits on something outside the bank, and a_token_progress flags one.
+  localparam int HOLD_LIMIT = 1023;
+
+  logic [NUM_CLIENTS-1:0]                 waiting;
+  logic [NUM_CLIENTS-1:0]                 waiting_bank;
+  logic [NUM_CLIENTS-1:0][ENTRY_BITS-1:0] waiting_entry;
+  logic [NUM_CLIENTS-1:0]                 waiting_next;
+  logic [NUM_CLIENTS-1:0]                 waiting_bank_next;
+  logic [NUM_CLIENTS-1:0][ENTRY_BITS-1:0] waiting_entry_next;
+  logic [NUM_CLIENTS-1:0]                 candidate;
+  logic [NUM_CLIENTS-1:0]                 token_after_last;
+  logic [NUM_CLIENTS-1:0]                 token_pick;
+  logic                                   token_valid;
+  logic [2:0]                             token_client;
+  logic                                   token_bank;
+  logic [ENTRY_BITS-1:0]                  token_entry;
+  logic                                   token_valid_next;
+  logic [2:0]                             token_client_next;
+  logic                                   token_bank_next;
+  logic [ENTRY_BITS-1:0]                  token_entry_next;
+  logic                                   token_done;
+  logic                                   holder_spent;
+  logic                                   holder_elsewhere;
+  logic                                   token_release;
+  logic [9:0]                             hold_cycles;
+  logic                                   preload_stop;
+  logic                                   preload_in_flight;
+  logic                                   preload_in_flight_next;
+  logic                                   preload_stale;
+  logic [NUM_BANKS-1:0]                   decision_taken;
+
+  // A tick or a region change ends the preload walk, and the engine abandons its lookup, so the
+  // decision of a lookup granted before that is ignored.
+  assign preload_stop = tick | preload_pause;
+  assign preload_in_flight_next = client_grant[CLIENT_PRELOAD]
+                                | (preload_in_flight & ~(decision_valid[0] & (decision_client[0] == 3'(CLIENT_PRELOAD)))
+                                                     & ~(decision_valid[1] & (decision_client[1] == 3'(CLIENT_PRELOAD))));
+
+  // Reports from both banks: a read that is replayed or whose line read is held back starts a wait,
+  // and the same read decided otherwise or sent to memory ends it.
+  localparam int REPORTS = 2 * NUM_BANKS;
+
+  logic [REPORTS-1:0]                 report_start;
+  logic [REPORTS-1:0]                 report_end;
+  logic [REPORTS-1:0]                 report_bank;
+  logic [REPORTS-1:0][2:0]            report_client;
+  logic [REPORTS-1:0][ENTRY_BITS-1:0] report_entry;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      decision_taken[bank] = decision_valid[bank]
+                           & ~(preload_stale & (decision_client[bank] == 3'(CLIENT_PRELOAD)));
+      report_start[bank] = decision_taken[bank] & decision_replay[bank];
+      report_end[bank] = decision_taken[bank] & ~decision_replay[bank];
+      report_bank[bank] = bank[0];
+      report_client[bank] = decision_client[bank];
+      report_entry[bank] = decision_entry[bank];
+      report_start[NUM_BANKS + bank] = fill_held[bank];
+      report_end[NUM_BANKS + bank] = fill_sent[bank];
+      report_bank[NUM_BANKS + bank] = bank[0];
+      report_client[NUM_BANKS + bank] = fill_report_client[bank];
+      report_entry[NUM_BANKS + bank] = fill_report_entry[bank];
+    end
+  end
+
+  // waiting flags, the first read of a client that starts a wait is kept until it ends
+  always_comb begin
+    for (int client = 0; client < NUM_CLIENTS; client++) begin
+      waiting_next[client] = waiting[client];
+      waiting_bank_next[client] = waiting_bank[client];
+      waiting_entry_next[client] = waiting_entry[client];
+      for (int report = 0; report < REPORTS; report++) begin
+        if (report_client[report] == 3'(client)) begin
+          if (report_start[report] && !waiting_next[client]) begin
+            waiting_next[client] = 1'b1;
+            waiting_bank_next[client] = report_bank[report];
+            waiting_entry_next[client] = report_entry[report];
+          end else if (report_end[report] && waiting_next[client] && waiting_bank_next[client] == report_bank[report]
+                       && waiting_entry_next[client] == report_entry[report]) begin
+            waiting_next[client] = 1'b0;
+          end
+        end
+      end
+      if (region_state == SWEEP) begin
+        waiting_next[client] = 1'b0;
+      end
+    end
+    if (preload_stop) begin
+      waiting_next[CLIENT_PRELOAD] = 1'b0;
+    end
+  end
+
+  // the next holder, round-robin after the last one among waiting clients in budget for their bank
+  always_comb begin
+    for (int client = 0; client < NUM_CLIENTS; client++) begin
+      candidate[client] = waiting[client] & waiting_next[client]
+                        & (~part_known | live_left[client][waiting_bank[client]]);
+    end
+    if ((candidate & token_after_last) != '0) begin
+      token_pick = lowest(candidate & token_after_last);
+    end else begin
+      token_pick = lowest(candidate);
+    end
+  end
+
+  // release
+  always_comb begin
+    token_done = 1'b0;
+    for (int report = 0; report < REPORTS; report++) begin
+      if (report_end[report] && report_client[report] == token_client && report_bank[report] == token_bank
+          && report_entry[report] == token_entry) begin
+        token_done = 1'b1;
+      end
+    end
+  end
+
+  // A holder whose port offers an older request of the other bank, where it has run out of budget,
+  // may not be granted there for the rest of the period, and its read in the token's bank waits
+  // behind that offer, so the token is let go.
+  assign holder_spent = part_known & ~live_left[token_client][token_bank];
+  assign holder_elsewhere = request_valid[token_client] & (request_bank[token_client] != token_bank)
+                          & ~in_budget[token_client];
+  assign token_release = token_done | holder_spent | holder_elsewhere
+                       | ((token_client == 3'(CLIENT_PRELOAD)) & preload_stop)
+                       | (region_state == SWEEP) | (hold_cycles == 10'(HOLD_LIMIT));
+
+  always_comb begin
+    token_valid_next = token_valid & ~token_release;
+    token_client_next = token_client;
+    token_bank_next = token_bank;
+    token_entry_next = token_entry;
+    if (!token_valid) begin
+      token_valid_next = (candidate != '0);
+      for (int client = 0; client < NUM_CLIENTS; client++) begin
+        if (token_pick[client]) begin
+          token_client_next = 3'(client);
+          token_bank_next = waiting_bank[client];
+          token_entry_next = waiting_entry[client];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+      token_valid <= 1'b0;
+      token_client <= 3'd0;
+      token_after_last <= '0;
+      hold_cycles <= 10'd0;
+      locked_out <= '0;
+      preload_in_flight <= 1'b0;
+      preload_stale <= 1'b0;
+    end else begin
+      waiting <= waiting_next;
+      token_valid <= token_valid_next;
+      token_client <= token_client_next;
+      if (!token_valid && candidate != '0) begin
+        token_after_last <= ~(token_pick | (token_pick - 1'b1));
+      end
+      hold_cycles <= (token_valid & token_valid_next) ? hold_cycles + 10'd1 : 10'd0;
+      for (int client = 0; client < NUM_CLIENTS; client++) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          locked_out[client][bank] <= token_valid_next & (token_bank_next == bank[0])
+                                    & (token_client_next != 3'(client));
+        end
+      end
+      preload_in_flight <= preload_in_flight_next;
+      preload_stale <= (preload_stale | preload_stop) & preload_in_flight_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    waiting_bank <= waiting_bank_next;
+    waiting_entry <= waiting_entry_next;
+    token_bank <= token_bank_next;
+    token_entry <= token_entry_next;
+  end
+
+  // ---------------------------------------------------------------------------------------------
   // BUDGET registers
 
   logic        access;
@@ -358,6 +559,9 @@ module slc_arbiter
   always_ff @(posedge clk) begin
     a_one_slot: assert ((slot_taken & (slot_taken - 1'b1)) == '0);
     a_bank_spacing: assert (!(bank_taken[0] && (tag_grant[0] || (client_wins && !lookup_bank))));
+    a_token_block: assert (!(token_valid && client_wins && lookup_bank == token_bank
+                             && (client_grant & ~(NUM_CLIENTS'(1) << token_client)) != '0));
+    a_token_progress: assert (!(token_valid && hold_cycles == 10'(HOLD_LIMIT)));
   end
 
 endmodule

@@ -40,6 +40,18 @@ module slc_bank
   output logic                  write_ok,
   output logic                  idle,
 
+  // each read's decision, a cycle after its compare
+  output logic                  decision_valid,
+  output logic [2:0]            decision_client,
+  output logic [ENTRY_BITS-1:0] decision_entry,
+  output logic                  decision_replay,
+
+  // a line read that the write buffer holds back, and its release
+  output logic                  fill_held,
+  output logic                  fill_sent,
+  output logic [2:0]            fill_report_client,
+  output logic [ENTRY_BITS-1:0] fill_report_entry,
+
   // tag sweep
   input  logic                  sweep_valid,
   input  logic [7:0]            sweep_index,
@@ -68,6 +80,7 @@ module slc_bank
   output logic [LINE_BITS-1:0]  read_line_next,
   output logic                  read_noncacheable,
   input  logic                  read_ready,
+  input  logic                  read_held,
   input  logic                  fill_valid,
   input  logic [1:0]            fill_index,
   input  logic [127:0]          fill_data,
@@ -762,6 +775,7 @@ module slc_bank
   logic [ENTRY_BITS-1:0] post_entry;
   logic [1:0]            post_kind;
   logic                  post_read;
+  logic                  post_lookup_read;
   logic [5:0]            post_set;
   logic [2:0]            post_way;
 
@@ -778,11 +792,13 @@ module slc_bank
     if (!rst_n) begin
       post_valid <= 1'b0;
       post_read <= 1'b0;
+      post_lookup_read <= 1'b0;
       out_valid <= 1'b0;
       out_read <= 1'b0;
     end else begin
       post_valid <= decide;
       post_read <= decide & decide_read_data;
+      post_lookup_read <= decide & ~back_write;
       out_valid <= post_valid;
       out_read <= post_read;
     end
@@ -804,6 +820,12 @@ module slc_bank
       out_way <= post_way;
     end
   end
+
+  // The arbiter keeps replayed reads from being replayed again without bound, from these flops.
+  assign decision_valid = post_lookup_read;
+  assign decision_client = post_client;
+  assign decision_entry = post_entry;
+  assign decision_replay = (post_kind == RSP_REPLAY);
 
   // read capture beside the macros
   logic read_captured;
@@ -1425,6 +1447,33 @@ module slc_bank
     read_fill <= pick_read_fill;
     read_line <= read_line_next;
     read_noncacheable <= fill_noncacheable[pick_read_fill];
+  end
+
+  // A line read waits while the buffer holds a write of its line, so a stream of writes to that
+  // line could hold it for ever. Once no line read has gone out for 64 cycles with one pending, the
+  // read on the request register is reported as held, and the arbiter stops other clients' lookups
+  // in this bank until it goes out. A shorter wait is normal behind one write response.
+  logic [5:0] read_stall;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stall <= 6'd0;
+      fill_held <= 1'b0;
+      fill_sent <= 1'b0;
+    end else begin
+      if ((read_valid && read_ready) || (fill_active & fill_read_pending) == '0) begin
+        read_stall <= 6'd0;
+      end else if (read_stall != 6'h3F) begin
+        read_stall <= read_stall + 6'd1;
+      end
+      fill_held <= read_valid & read_held & (read_stall == 6'h3F);
+      fill_sent <= read_valid & read_ready;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    fill_report_client <= fill_client[read_fill];
+    fill_report_entry <= fill_entry[read_fill];
   end
 
   // ---------------------------------------------------------------------------------------------
