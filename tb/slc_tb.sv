@@ -2153,6 +2153,561 @@ module slc_tb;
     drain();
   endtask
 
+  // defect cases at the ports: read order, round robin, replay bound, preload ticks, port rate
+
+  // Keeps a port busy until end_cycle. With most = 0 a request is offered in every cycle, otherwise
+  // at most that many are issued and not yet answered.
+  task automatic stream(int port, bit write, bit [31:0] lines[$], int gap, int most, longint end_cycle);
+    slc_request open[$];
+    int n = 0;
+    while (cycle < end_cycle && !traffic_stop) begin
+      while (open.size() > 0 && open[0].done) void'(open.pop_front());
+      if (port_queue[port].size() < 2 && (most == 0 || open.size() < most)) begin
+        open.push_back(issue(port, write, lines[n % lines.size()], fresh_data(port), gap));
+        n++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Fails and stops the streams when a watched port has had a request outstanding and no response
+  // for more than bound cycles.
+  task automatic watch_progress(bit [NUM_PORTS-1:0] watched, int bound, longint end_cycle, string why);
+    int seen[NUM_PORTS];
+    longint progress[NUM_PORTS];
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      seen[p] = sb.responses[p];
+      progress[p] = cycle;
+    end
+    while (cycle < end_cycle && !traffic_stop) begin
+      @(posedge clk);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (sb.responses[p] != seen[p] || sb.outstanding[p].size() == 0) begin
+          seen[p] = sb.responses[p];
+          progress[p] = cycle;
+        end else if (watched[p] && cycle - progress[p] > bound) begin
+          fail($sformatf("%s: port %0d has had %s outstanding and no response for %0d cycles", why, p,
+                         sb.outstanding[p].at(0).describe(), bound));
+          traffic_stop = 1;
+        end
+      end
+    end
+    check_count++;
+  endtask
+
+  task automatic stop_streams(int limit = 3000);
+    traffic_stop = 1;
+    wait_cycles(2);
+    drain(limit);
+    traffic_stop = 0;
+  endtask
+
+  task automatic region_sweep();
+    bit [31:0] value;
+    region_next = region_base;
+    region_changing = 1;
+    ring_write(REG_REGION_BASE, 32'(region_base));
+    value = 1;
+    while (value[0]) ring_read(REG_STATUS, value);
+    region_changing = 0;
+  endtask
+
+  // A port's reads of one word return values in its request order: R1 and R2 of word w by one port
+  // while core 3's fill of the line is in flight, and core 1's write of w at a range of times.
+
+  task automatic port_order_trial(int reader, int lead, int write_at, int trial);
+    bit [31:0] x, w, value;
+    bit [31:0] first_word, second_word;
+    slc_request miss, first, second, write;
+    longint at;
+    x = line_address(6'h00, 16'h700 + trial / 128, (trial / 2) % 64, trial % 2);
+    w = x | 32'h8;
+    at = cycle + 24;
+    fixed_latency[x >> 4] = 10;
+    miss = issue(3, 0, x, 0, 0, at - lead);
+    first = issue(reader, 0, w, 0, 0, at);
+    second = issue(reader, 0, w, 0, 0, at + 1);
+    write = issue_write(1, w, 0, at + write_at);
+    wait_request(miss);
+    wait_request(first);
+    wait_request(second);
+    wait_request(write);
+    value = write.wdata[31:0];
+    first_word = first.rdata[95:64];
+    second_word = second.rdata[95:64];
+    check_count++;
+    if (first_word == value && second_word != value)
+      fail($sformatf("port order: port %0d read %08h twice (accepted at %0d and %0d) and got the written %08h, then the older %08h (core 1 write accepted at %0d, core 3 miss at %0d)",
+                     reader, w, first.accepted, second.accepted, value, second_word, write.accepted, miss.accepted));
+    fixed_latency.delete();
+  endtask
+
+  task automatic run_port_order();
+    int ports[3] = '{0, 2, CLIENT_DMA};
+    int trial = 0;
+    start_up();
+    clear_lists();
+    ring_write(REG_WAY_MASK, 32'hFF);
+    announce(0);
+    tick(0);
+    memory_ready_percent = 100;
+    for (int k = 0; k < 3; k++)
+      for (int lead = 11; lead <= 15; lead++)
+        for (int write_at = 10; write_at <= 21; write_at++) begin
+          port_order_trial(ports[k], lead, write_at, trial);
+          trial++;
+        end
+    memory_ready_percent = 80;
+    drain();
+  endtask
+
+  // Round robin: every waiting in-budget client is granted within a round of the others, while two
+  // other clients alternate between the banks.
+
+  function automatic void bank_lines(ref bit [31:0] lines[$], input int tag, input int first_set, input int bank);
+    lines.delete();
+    for (int s = 0; s < 16; s++) lines.push_back(line_address(6'h00, tag, first_set + s, bank));
+  endfunction
+
+  task automatic round_robin_case(string why, int streams[$], bit stream_write, int tags[$], int banks[$],
+                                  int reader, bit [31:0] target, int bound, int length);
+    longint start = cycle;
+    bit [NUM_PORTS-1:0] watched = '0;
+    slc_request read;
+    read = null;
+    foreach (streams[i]) watched[streams[i]] = 1;
+    if (reader >= 0) watched[reader] = 1;
+    traffic_stop = 0;
+    fork
+      begin
+        bit [31:0] lines[$];
+        bank_lines(lines, tags[0], 0, banks[0]);
+        stream(streams[0], stream_write, lines, 0, 0, start + length);
+      end
+      begin
+        bit [31:0] lines[$];
+        bank_lines(lines, tags[1], 16, banks[1]);
+        stream(streams[1], stream_write, lines, 0, 0, start + length);
+      end
+      if (streams.size() > 2) begin
+        bit [31:0] lines[$];
+        bank_lines(lines, tags[2], 32, banks[2]);
+        stream(streams[2], stream_write, lines, 0, 0, start + length);
+      end
+      if (streams.size() > 3) begin
+        bit [31:0] lines[$];
+        bank_lines(lines, tags[3], 48, banks[3]);
+        stream(streams[3], stream_write, lines, 0, 0, start + length);
+      end
+      if (reader >= 0) read = issue(reader, 0, target, 0, 0, start + 200);
+      watch_progress(watched, bound, start + length, why);
+    join
+    stop_streams();
+  endtask
+
+  task automatic run_round_robin();
+    int streams[$], tags[$], banks[$];
+    start_up();
+    clear_lists();
+    memory_ready_percent = 100;
+    memory_latency_min = 2;
+    memory_latency_max = 4;
+
+    // (a) no tick yet, so no budget is enforced: core 2 writes bank 0, the DMA port bank 1
+    streams = '{2, CLIENT_DMA};
+    tags = '{16'h740, 16'h741};
+    banks = '{0, 1};
+    round_robin_case("round robin, writes before the first tick", streams, 1, tags, banks, 1,
+                     line_address(6'h00, 16'h742, 40, 1), 100, 1200);
+
+    // (b) budgets at their reset values: core 2 hits in bank 0, the DMA port in bank 1
+    announce(0);
+    tick(0);
+    install_lines(2, 16'h750, 0, 16, 0);
+    install_lines(0, 16'h751, 16, 16, 1);
+    install_lines(0, 16'h752, 40, 1, -1);
+    install_lines(0, 16'h753, 32, 16, 1);
+    install_lines(0, 16'h754, 48, 16, 1);
+    tags = '{16'h750, 16'h751};
+    streams = '{2, CLIENT_DMA};
+    round_robin_case("round robin, core 2 and DMA hits, core 1 reads bank 1", streams, 0, tags, banks, 1,
+                     line_address(6'h00, 16'h752, 40, 1), 40, 1200);
+    round_robin_case("round robin, core 2 and DMA hits, core 3 reads bank 0", streams, 0, tags, banks, 3,
+                     line_address(6'h00, 16'h752, 40, 0), 40, 1200);
+
+    // (c) cores 0 and 1 hit in bank 0, cores 2 and 3 in bank 1
+    install_lines(1, 16'h750, 16, 16, 0);
+    streams = '{0, 1, 2, 3};
+    tags = '{16'h750, 16'h750, 16'h753, 16'h754};
+    banks = '{0, 0, 1, 1};
+    round_robin_case("round robin, two cores on each bank", streams, 0, tags, banks, -1, 0, 40, 5000);
+    memory_ready_percent = 80;
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+  endtask
+
+  // Replay bound: a read that meets a row in the pending-update table, a fill entry of its line or no
+  // free fill entry is answered within a bound while the traffic that renews the conflict goes on.
+
+  task automatic replay_case(string why, int writer, bit writer_write, bit [31:0] writer_lines[$], int gap, int most,
+                             int reader, bit [31:0] target, int bound, int length, int reader_at = 200);
+    longint start = cycle;
+    bit [NUM_PORTS-1:0] watched = '0;
+    watched[reader] = 1;
+    traffic_stop = 0;
+    fork
+      stream(writer, writer_write, writer_lines, gap, most, start + length);
+      void'(issue(reader, 0, target, 0, 0, start + reader_at));
+      watch_progress(watched, bound, start + length, why);
+    join
+    stop_streams();
+  endtask
+
+  task automatic replay_misses_case(string why, int bound, int length);
+    longint start = cycle;
+    bit [NUM_PORTS-1:0] watched = '0;
+    bit [31:0] lines[NUM_PORTS][$];
+    watched[0] = 1;
+    for (int p = 1; p < NUM_PORTS; p++)
+      for (int n = 0; n < 64; n++) lines[p].push_back(line_address(6'h00, 16'h1000 + 64 * p + n, n % 64, 0));
+    traffic_stop = 0;
+    fork
+      stream(1, 0, lines[1], 0, 0, start + length);
+      stream(2, 0, lines[2], 0, 0, start + length);
+      stream(3, 0, lines[3], 0, 0, start + length);
+      stream(CLIENT_DMA, 0, lines[4], 0, 0, start + length);
+      void'(issue(0, 0, line_address(6'h00, 16'h1400, 20, 0), 0, 0, start + 300));
+      watch_progress(watched, bound, start + length, why);
+    join
+    stop_streams();
+  endtask
+
+  task automatic replay_same_line(string when, int tag);
+    for (int latency = 45; latency <= 52; latency++) begin
+      bit [31:0] x = line_address(6'h00, tag + latency - 45, 21, 1);
+      bit [31:0] lines[$];
+      lines = '{x};
+      fixed_latency[x >> 4] = latency;
+      replay_case($sformatf("replay bound, DMA reads of X %s, memory latency %0d, core 0 reads X", when, latency), CLIENT_DMA, 0,
+                  lines, 2, 3, 0, x, 300, 700);
+    end
+    fixed_latency.delete();
+  endtask
+
+  task automatic run_replay_bound();
+    bit [31:0] y, x, lines[$], dma_lines[$];
+    bit [31:0] value;
+    slc_request request;
+    longint tick_cycle;
+    start_up();
+    clear_lists();
+
+    // (c) before the first tick: the DMA port reads uncached line X every 3 cycles with up to three
+    // reads in flight, and the memory latency is swept, since it sets the phase of the DMA's misses
+    memory_ready_percent = 100;
+    replay_same_line("before the first tick", 16'h760);
+
+    // (a) writes of cached line Y every 2 or 3 cycles
+    announce(0);
+    tick(0);
+    y = line_address(6'h00, 16'h761, 22, 0);
+    expect_read(0, y, 1, "replay bound line Y");
+    lines = '{y | 32'h4};
+    replay_case("replay bound, core 1 writes Y back to back, core 0 reads", 1, 1, lines, 0, 0, 0, y, 300, 900);
+    replay_case("replay bound, core 1 writes Y with a gap, core 0 reads", 1, 1, lines, 1, 0, 0, y, 300, 900);
+    dma_lines = '{y};
+    replay_case("replay bound, DMA writes Y back to back, core 0 reads", CLIENT_DMA, 1, dma_lines, 0, 0, 0, y, 300, 900);
+    do_read(0, y, request);
+    replay_case("replay bound, DMA writes Y every 4 cycles, core 0 reads", CLIENT_DMA, 1, dma_lines, 2, 0, 0, y, 300, 900);
+    do_read(0, y, request);
+    replay_case("replay bound, DMA writes Y every 5 cycles, core 0 reads", CLIENT_DMA, 1, dma_lines, 3, 0, 0, y, 300, 900);
+    do_read(0, y, request);
+    replay_case("replay bound, core 1 writes Y, the DMA port reads", 1, 1, lines, 0, 0, CLIENT_DMA, y, 300, 900);
+
+    // (a) with every budget at 80 of a 1000-cycle period
+    ring_write(REG_BUDGET_PERIOD, 1000);
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      for (int b = 0; b < NUM_BANKS; b++) ring_write(budget_register(c, b, 0), 80);
+    tick(0);
+    replay_case("replay bound, budgets of 80 in 1000, core 1 writes Y, core 0 reads", 1, 1, lines, 0, 0, 0, y, 300, 1500);
+    ring_write(REG_BUDGET_PERIOD, 1024);
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      for (int b = 0; b < NUM_BANKS; b++) ring_write(budget_register(c, b, 0), 32'hFFFF);
+    tick(0);
+
+    // (a) a preload lookup of Y, which partition 1's group shares with partition 0's, while core 1
+    // writes Y every 2 cycles
+    ring_write(REG_WAY_MASK + 16'd1, 32'h0F);
+    ring_write(REG_PRELOAD_TABLE + 16'd64, list_entry(1, y));
+    ring_write(REG_PRELOAD_TABLE + 16'd65, 0);
+    traffic_stop = 0;
+    fork
+      stream(1, 1, lines, 0, 0, cycle + 1200);
+      begin
+        wait_cycles(100);
+        tick(1);
+        tick_cycle = last_tick_cycle;
+        value = 0;
+        while (!value[31] && cycle - tick_cycle < 400) ring_read(REG_PRELOAD_MARGIN, value);
+        check_count++;
+        if (!value[31])
+          fail($sformatf("replay bound: preload of line %08h, written by core 1 every 2 cycles, not done %0d cycles after the tick (PRELOAD_MARGIN %08h)",
+                         y, cycle - tick_cycle, value));
+        traffic_stop = 1;
+      end
+    join
+    stop_streams();
+    wait_preload_done("preload of Y once the writes stop", 3000);
+    ring_write(REG_WAY_MASK + 16'd1, 32'h0C);
+    tick(0);
+    tick(0);
+
+    // (b) all ways to partition 0, memory at 61 cycles, four ports streaming misses into bank 0
+    ring_write(REG_WAY_MASK, 32'hFF);
+    tick(0);
+    memory_latency_min = 61;
+    memory_latency_max = 61;
+    replay_misses_case("replay bound, core 0 miss behind four streams of bank 0 misses", 400, 1200);
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    ring_write(REG_WAY_MASK, 32'h03);
+    tick(0);
+
+    // (c) after a tick
+    replay_same_line("after a tick", 16'h768);
+    fixed_latency.delete();
+    memory_ready_percent = 80;
+    drain();
+  endtask
+
+  // A tick while the preload engine reads partition 1's list: partition 2's list of 3 lines is then
+  // walked alone. The table words after its ending entry hold runs that no walk may use.
+
+  task automatic preload_tick_read_trial(int second_at, bit [31:0] first_lines[$], bit [31:0] second_lines[$], string list);
+    int before_total, before_listed, after_total, after_listed;
+    bit [31:0] value;
+    longint first_tick, second_tick;
+    string why;
+    why = $sformatf("preload tick read, %s, second tick %0d cycles after the first", list, second_at);
+    region_sweep();
+
+    // tick, running 0 and next 1, then tick, running 1 and next 2
+    following_part = 1;
+    tick_at = cycle + 3;
+    while (cycle <= tick_at + 1) @(posedge clk);
+    first_tick = last_tick_cycle;
+    following_part = 2;
+    tick_at = first_tick + second_at;
+    while (cycle < tick_at) @(posedge clk);
+    before_total = sb.axi_reads_total;
+    before_listed = 0;
+    foreach (first_lines[k]) before_listed += fetches(first_lines[k]);
+    foreach (second_lines[k]) before_listed += fetches(second_lines[k]);
+    while (cycle <= tick_at + 1) @(posedge clk);
+    second_tick = last_tick_cycle;
+
+    value = 0;
+    while (!value[31] && cycle - second_tick < 1000) ring_read(REG_PRELOAD_MARGIN, value);
+    wait_cycles(100);
+    after_total = sb.axi_reads_total;
+    after_listed = 0;
+    foreach (first_lines[k]) after_listed += fetches(first_lines[k]);
+    foreach (second_lines[k]) after_listed += fetches(second_lines[k]);
+    check_count++;
+    if (after_total - before_total != after_listed - before_listed)
+      fail($sformatf("%s: %0d lines fetched that no list holds", why, (after_total - before_total) - (after_listed - before_listed)));
+    foreach (second_lines[k]) begin
+      int count = fetches(second_lines[k]) - fetched_before[second_lines[k]];
+      if (count != 1) fail($sformatf("%s: listed line %08h fetched %0d times, expected once", why, second_lines[k], count));
+      fetched_before[second_lines[k]] = fetches(second_lines[k]);
+    end
+    ring_read(REG_PRELOAD_MARGIN, value);
+    if (!value[31])
+      fail($sformatf("%s: PRELOAD_MARGIN %08h without bit 31 %0d cycles after the tick", why, value, cycle - second_tick));
+    ring_expect(REG_PRELOAD_LEFT, 0, $sformatf("%s: PRELOAD_LEFT", why));
+
+    // back to running 2 with 0 next, whose list is empty
+    tick(0);
+    wait_cycles(50);
+  endtask
+
+  int fetched_before[bit [31:0]];
+
+  // The region sweep before each trial makes every line miss again, so the lists are written once.
+  task automatic run_preload_tick_read();
+    bit [31:0] first_lines[$], second_lines[$];
+    start_up();
+    clear_lists();
+    memory_ready_percent = 100;
+    memory_latency_min = 12;
+    memory_latency_max = 12;
+    for (int k = 0; k < 64; k++) begin
+      first_lines.push_back(line_address(6'h00, 16'h780 + k / 32, k % 32, k % 2));
+      ring_write(REG_PRELOAD_TABLE + 16'(64 + k), list_entry(1, first_lines[k]));
+    end
+    for (int k = 0; k < 3; k++) second_lines.push_back(line_address(6'h00, 16'h790, 40 + k / 2, k % 2));
+    ring_write(REG_PRELOAD_TABLE + 16'd128, list_entry(3, second_lines[0]));
+    ring_write(REG_PRELOAD_TABLE + 16'd129, 0);
+    for (int k = 2; k < 64; k++)
+      ring_write(REG_PRELOAD_TABLE + 16'(128 + k), list_entry(1 + k % 8, line_address(6'h00, 16'h7A0 + k, k, k % 2)));
+    foreach (second_lines[k]) fetched_before[second_lines[k]] = 0;
+    announce(0);
+    for (int second_at = 150; second_at <= 160; second_at++)
+      preload_tick_read_trial(second_at, first_lines, second_lines, "partition 1 with 64 runs of one line");
+
+    first_lines.delete();
+    for (int k = 0; k < 60; k++) first_lines.push_back(line_address(6'h00, 16'h7B0, k / 2, k % 2));
+    ring_write(REG_PRELOAD_TABLE + 16'd64, list_entry(60, first_lines[0]));
+    ring_write(REG_PRELOAD_TABLE + 16'd65, 0);
+    for (int second_at = 5; second_at <= 9; second_at++)
+      preload_tick_read_trial(second_at, first_lines, second_lines, "partition 1 with one run of 60 lines");
+    memory_ready_percent = 80;
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    drain();
+  endtask
+
+  // A tick that comes while the preload engine is paused, in the tag sweep after rst_n or in a
+  // region change, has its list walked once the ports reopen.
+
+  function automatic bit [31:0] pause_line(int part, int k, int trial);
+    return line_address(6'h00, 16'h7C0 + trial, 20 + part, k % 2);
+  endfunction
+
+  task automatic expect_walk(string why, int part, int trial, longint tick_cycle, int window);
+    bit [31:0] lines[$];
+    int earlier[2];
+    int waited = 0;
+    bit fetched;
+    for (int k = 0; k < 2; k++) lines.push_back(pause_line(part, k, trial));
+    fetched = 0;
+    while (!fetched && waited < 800) begin
+      @(posedge clk);
+      waited++;
+      fetched = fetches(lines[0]) > 0 && fetches(lines[1]) > 0;
+    end
+    check_count++;
+    if (!fetched) begin
+      bit [31:0] margin, left;
+      ring_read(REG_PRELOAD_MARGIN, margin);
+      ring_read(REG_PRELOAD_LEFT, left);
+      fail($sformatf("%s: partition %0d's list (%08h, %08h) not walked 800 cycles after the ports reopened, PRELOAD_MARGIN %08h, PRELOAD_LEFT %0d",
+                     why, part, lines[0], lines[1], margin, left));
+      return;
+    end
+    wait_preload_done(why, 3000);
+    check_list_done(why, tick_cycle, window, lines, cycle);
+    foreach (lines[k])
+      if (fetches(lines[k]) != 1) fail($sformatf("%s: listed line %08h fetched %0d times, expected once", why, lines[k], fetches(lines[k])));
+  endtask
+
+  task automatic write_pause_lists(int trial);
+    for (int p = 0; p < NUM_PARTS; p++) begin
+      ring_write(REG_PRELOAD_TABLE + 16'(64 * p), list_entry(1, pause_line(p, 0, trial)));
+      ring_write(REG_PRELOAD_TABLE + 16'(64 * p + 1), list_entry(1, pause_line(p, 1, trial)));
+      ring_write(REG_PRELOAD_TABLE + 16'(64 * p + 2), 0);
+    end
+  endtask
+
+  task automatic run_preload_tick_pause();
+    int offsets[5] = '{5, 120, 240, 360, 480};
+    int delays[3] = '{2, 150, 400};
+    int paused = 0;
+    int trial = 0;
+    start_up();
+    window_cycles = 4000;
+
+    // (a) a tick in the tag sweep after rst_n
+    foreach (offsets[i]) begin
+      bit [1:0] p = 2'(i);
+      bit [1:0] q = 2'(i + 1);
+      longint tick_cycle;
+      string why;
+      write_pause_lists(trial);
+      core_reset(period_ns * 5.3);
+      announced_part = p;
+      following_part = q;
+      window_cycles = 4000;
+      tick_at = release_cycle + offsets[i];
+      while (cycle <= tick_at + 1) @(posedge clk);
+      tick_cycle = last_tick_cycle;
+      why = $sformatf("preload tick pause, tick %0d cycles after rst_n release, running %0d next %0d", offsets[i], p, q);
+      if (!opened[0]) paused++;
+      else note($sformatf("%s: the ports had opened at cycle %0d, before the tick", why, open_at[0]));
+      wait_open(why);
+      expect_walk(why, q, trial, tick_cycle, 4000);
+      trial++;
+    end
+
+    // (b) a tick in a region change, after the REGION_BASE write's ring response
+    announced_part = 0;
+    tick(1);
+    wait_preload_done("walk before the region changes");
+    foreach (delays[i]) begin
+      bit [1:0] q = 2'(i + 2);
+      bit [31:0] value;
+      longint tick_cycle;
+      bit closed;
+      string why;
+      write_pause_lists(trial);
+      region_next = region_base;
+      region_changing = 1;
+      ring_write(REG_REGION_BASE, 32'(region_base));
+      following_part = q;
+      tick_at = cycle + delays[i];
+      while (cycle < tick_at) @(posedge clk);
+      closed = req_ready[0] !== 1'b1 && req_ready[4] !== 1'b1;
+      while (cycle <= tick_at + 1) @(posedge clk);
+      tick_cycle = last_tick_cycle;
+      why = $sformatf("preload tick pause, tick %0d cycles after the REGION_BASE write's response, next %0d", delays[i], q);
+      if (closed) paused++;
+      else note($sformatf("%s: the ports were open at the tick", why));
+      value = 1;
+      while (value[0]) ring_read(REG_STATUS, value);
+      region_changing = 0;
+      expect_walk(why, q, trial, tick_cycle, 4000);
+      trial++;
+    end
+    check_count++;
+    if (paused < 4) fail($sformatf("preload tick pause: only %0d ticks came while the ports were closed", paused));
+    drain();
+  endtask
+
+  // Port rate at any queue depth: one core streams hits with rsp_ready high and a request offered in
+  // every cycle, and reaches min(0.5, QUEUE_DEPTH / 9) lines per cycle.
+
+  task automatic run_port_rate();
+    slc_request list[$], request;
+    int earlier;
+    real rate, target;
+    start_up();
+    clear_lists();
+    announce(0);
+    tick(0);
+    install_lines(0, 16'h7E0, 0, 8, -1);
+    wait_cycles(20);
+
+    do_read(0, line_address(6'h00, 16'h7E0, 3, 1), request);
+    check_count++;
+    if (request.first_valid - request.accepted != 9)
+      fail($sformatf("port rate: uncontended hit %s took %0d cycles, expected 9", request.describe(),
+                     request.first_valid - request.accepted));
+    wait_cycles(20);
+
+    earlier = sb.axi_reads_total;
+    for (int n = 0; n < 160; n++) list.push_back(issue(0, 0, line_address(6'h00, 16'h7E0, (n / 2) % 8, n % 2)));
+    wait_all(list);
+    if (sb.axi_reads_total != earlier) fail("port rate: the hit stream fetched lines");
+    rate = real'(160 - 1 - 32) / real'(list[159].responded - list[32].responded);
+    target = QUEUE_DEPTH >= 5 ? 0.5 : real'(QUEUE_DEPTH) / 9.0;
+    note($sformatf("port rate at queue depth %0d: %0.3f lines per cycle, target %0.3f", QUEUE_DEPTH, rate, target));
+    check_count++;
+    if (rate < target - 0.001)
+      fail($sformatf("port rate: one core streaming hits gets %0.3f lines per cycle at queue depth %0d, expected at least %0.3f",
+                     rate, QUEUE_DEPTH, target));
+    drain();
+  endtask
+
   // run selection
   initial begin
     int seed;
@@ -2205,6 +2760,12 @@ module slc_tb;
       "registers": run_registers();
       "region": run_region();
       "ordering": run_ordering();
+      "port_order": run_port_order();
+      "round_robin": run_round_robin();
+      "replay_bound": run_replay_bound();
+      "preload_tick_read": run_preload_tick_read();
+      "preload_tick_pause": run_preload_tick_pause();
+      "port_rate": run_port_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase
     finish_run();
