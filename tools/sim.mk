@@ -5,7 +5,8 @@ SIM_TEST ?= workload
 SIM_SEED ?= 1
 SIM_PERIOD ?= 10
 SIM_THREADS ?= 2
-SIM_RUNS := workload idle reset_core reset_ring partition budget preload ecc axi_error registers region ordering
+SIM_RUNS := workload idle reset_core reset_ring partition budget preload ecc axi_error registers region ordering \
+	port_order round_robin replay_bound preload_tick_read preload_tick_pause port_rate
 
 SIM_DIR := build/tb/sim
 SIM_KIT := $(PDK_ROOT)/sky130A/libs.ref
@@ -13,7 +14,7 @@ SIM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 SIM_BENCH := tb/slc_tb_pkg.sv tb/slc_ref_model.sv tb/slc_port_driver.sv tb/slc_axi_memory.sv \
 	tb/slc_ring_driver.sv tb/slc_timer_driver.sv tb/slc_tb.sv
 
-.PHONY: sim-bench sim-bench-all
+.PHONY: sim-bench sim-bench-all sim-depth
 
 # The kit's SRAM models print every access, so the run takes a quiet copy of them.
 $(SIM_DIR)/%.v: $(SIM_KIT)/sky130_sram_macros/verilog/%.v
@@ -34,4 +35,19 @@ sim-bench-all: $(SIM_DIR)/files.f
 	@for run in $(SIM_RUNS); do \
 	  poppy sim -f $< --top slc_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) +test=$$run +period_ns=$(SIM_PERIOD) \
 	    > $(SIM_DIR)/$$run.log 2>&1 && echo "$$run passed" || { echo "$$run failed, see $(SIM_DIR)/$$run.log"; failed=1; }; \
+	done; test -z "$$failed"
+
+# The port rate run at small queue depths, each depth built from its own file list and cache:
+#   make -f tools/sim.mk sim-depth SIM_DEPTHS="2 3 4 5"
+SIM_DEPTHS ?= 2 3 4 5
+
+sim-depth: $(SIM_DIR)/files.f
+	@for depth in $(SIM_DEPTHS); do \
+	  mkdir -p build/tb/depth$$depth; \
+	  { echo -DSLC_QUEUE_DEPTH=$$depth; cat $<; } > build/tb/depth$$depth/files.f; \
+	  poppy sim -f build/tb/depth$$depth/files.f --cache build/tb/depth$$depth --top slc_tb --seed $(SIM_SEED) \
+	    --threads $(SIM_THREADS) +test=port_rate +period_ns=$(SIM_PERIOD) > build/tb/depth$$depth/port_rate.log 2>&1 \
+	    && echo "port_rate at depth $$depth passed" \
+	    || { echo "port_rate at depth $$depth failed, see build/tb/depth$$depth/port_rate.log"; failed=1; }; \
+	  grep -E "BENCH FAIL|port rate at" build/tb/depth$$depth/port_rate.log; \
 	done; test -z "$$failed"
