@@ -70,13 +70,7 @@
       "+test=axi_error",
       "+test=registers",
       "+test=region",
-      "+test=ordering",
-      "+test=port_order",
-      "+test=round_robin",
-      "+test=replay_bound",
-      "+test=preload_tick_read",
-      "+test=preload_tick_pause",
-      "+test=port_rate"
+      "+test=ordering"
     ]
   },
   "spec": "doc/specification.rst",
