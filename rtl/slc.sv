@@ -167,6 +167,7 @@ module slc
   logic [NUM_PORTS-1:0]                 issue_write;
   logic [NUM_PORTS-1:0]                 issue_noncacheable;
   logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] issue_entry;
+  logic [NUM_PORTS-1:0]                 issue_again;
   logic [NUM_PORTS-1:0][LINE_BITS-1:0]  issue_line;
   logic [NUM_PORTS-1:0][1:0]            issue_word;
   logic [NUM_PORTS-1:0][127:0]          issue_wdata;
@@ -337,6 +338,7 @@ module slc
     .issue_write        (issue_write[0]),
     .issue_noncacheable (issue_noncacheable[0]),
     .issue_entry        (issue_entry[0]),
+    .issue_again        (issue_again[0]),
     .issue_line         (issue_line[0]),
     .issue_word         (issue_word[0]),
     .issue_wdata        (issue_wdata[0]),
@@ -369,6 +371,7 @@ module slc
     .issue_write        (issue_write[1]),
     .issue_noncacheable (issue_noncacheable[1]),
     .issue_entry        (issue_entry[1]),
+    .issue_again        (issue_again[1]),
     .issue_line         (issue_line[1]),
     .issue_word         (issue_word[1]),
     .issue_wdata        (issue_wdata[1]),
@@ -401,6 +404,7 @@ module slc
     .issue_write        (issue_write[2]),
     .issue_noncacheable (issue_noncacheable[2]),
     .issue_entry        (issue_entry[2]),
+    .issue_again        (issue_again[2]),
     .issue_line         (issue_line[2]),
     .issue_word         (issue_word[2]),
     .issue_wdata        (issue_wdata[2]),
@@ -433,6 +437,7 @@ module slc
     .issue_write        (issue_write[3]),
     .issue_noncacheable (issue_noncacheable[3]),
     .issue_entry        (issue_entry[3]),
+    .issue_again        (issue_again[3]),
     .issue_line         (issue_line[3]),
     .issue_word         (issue_word[3]),
     .issue_wdata        (issue_wdata[3]),
@@ -465,6 +470,7 @@ module slc
     .issue_write        (issue_write[CLIENT_DMA]),
     .issue_noncacheable (issue_noncacheable[CLIENT_DMA]),
     .issue_entry        (issue_entry[CLIENT_DMA]),
+    .issue_again        (issue_again[CLIENT_DMA]),
     .issue_line         (issue_line[CLIENT_DMA]),
     .issue_word         (issue_word[CLIENT_DMA]),
     .issue_wdata        (issue_wdata[CLIENT_DMA]),
@@ -494,6 +500,7 @@ module slc
     .request_valid        (request_valid),
     .request_bank         (request_bank),
     .request_write        ({1'b0, issue_write}),
+    .request_again        ({1'b1, issue_again}),
     .preload_part         (preload_request_part),
     .client_grant         (client_grant),
     .lookup_grant         (lookup_grant),

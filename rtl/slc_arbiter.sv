@@ -13,6 +13,7 @@ module slc_arbiter
   input  logic [NUM_CLIENTS-1:0]            request_valid,
   input  logic [NUM_CLIENTS-1:0]            request_bank,
   input  logic [NUM_CLIENTS-1:0]            request_write,
+  input  logic [NUM_CLIENTS-1:0]            request_again,
   input  logic [1:0]                        preload_part,
   output logic [NUM_CLIENTS-1:0]            client_grant,
 
@@ -178,6 +179,7 @@ module slc_arbiter
   logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0] after_last;
   logic [NUM_CLIENTS-1:0] after_last_own;
   logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0] locked_out;
+  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0] fresh_out;
   logic [NUM_CLIENTS-1:0] pick;
   logic                   client_slot;
   logic                   client_wins;
@@ -193,6 +195,7 @@ module slc_arbiter
     end
     for (int client = 0; client < NUM_CLIENTS; client++) begin
       eligible[client] = request_valid[client] & ~locked_out[client][request_bank[client]]
+                       & ~(fresh_out[client][request_bank[client]] & ~request_again[client])
                        & (request_write[client] ? write_ready[request_bank[client]]
                                                 : read_ready[request_bank[client]]);
       after_last_own[client] = after_last[request_bank[client]][client];
@@ -304,9 +307,11 @@ module slc_arbiter
 
   // A read that its compare replays marks its client as waiting, with that read's bank and entry.
   // One token goes round the waiting clients that are in budget for their bank, and while a client
-  // holds it no other client is granted a lookup in the token's bank. The updates and fills that
-  // replayed the read then finish, and the read, which its port offers again, is decided without a
-  // replay. The block reaches the grant from flops (locked_out), a cycle after the token moves.
+  // holds it no other client is granted a lookup in the token's bank, and the holder only its reads
+  // offered again, so that its own new misses cannot take the fill entries that free up. The
+  // updates and fills that replayed the read then finish, and the read, which its port offers
+  // again, is decided without a replay. The block reaches the grant from flops (locked_out and
+  // fresh_out), a cycle after the token moves.
   // A hold ends within about 2L + 128 cycles for a memory latency of L (a write response that a fill
   // waits for, then the fill, then the read's next lookup). HOLD_LIMIT covers L up to 400 cycles and
   // only ends a hold that waits on something outside the bank, and a_token_progress flags one.
@@ -460,6 +465,7 @@ module slc_arbiter
       token_after_last <= '0;
       hold_cycles <= 10'd0;
       locked_out <= '0;
+      fresh_out <= '0;
       preload_in_flight <= 1'b0;
       preload_stale <= 1'b0;
     end else begin
@@ -474,6 +480,8 @@ module slc_arbiter
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
           locked_out[client][bank] <= token_valid_next & (token_bank_next == bank[0])
                                     & (token_client_next != 3'(client));
+          fresh_out[client][bank] <= token_valid_next & (token_bank_next == bank[0])
+                                   & (token_client_next == 3'(client));
         end
       end
       preload_in_flight <= preload_in_flight_next;

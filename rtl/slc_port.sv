@@ -34,6 +34,7 @@ module slc_port
   output logic                  issue_write,
   output logic                  issue_noncacheable,
   output logic [ENTRY_BITS-1:0] issue_entry,
+  output logic                  issue_again,
   output logic [LINE_BITS-1:0]  issue_line,
   output logic [1:0]            issue_word,
   output logic [127:0]          issue_wdata,
@@ -81,6 +82,8 @@ module slc_port
   logic [DEPTH-1:0]                  entry_started;
   logic [DEPTH-1:0]                  entry_waiting;
   logic [DEPTH-1:0]                  entry_stale;
+  logic [DEPTH-1:0]                  entry_replayed;
+  logic [DEPTH-1:0]                  entry_behind;
   logic [DEPTH-1:0]                  entry_done;
   logic [DEPTH-1:0]                  entry_write;
   logic [DEPTH-1:0]                  entry_noncacheable;
@@ -138,7 +141,13 @@ module slc_port
     end
   end
 
-  assign first_replays = ((replays & from_head) != '0) ? (replays & from_head) : replays;
+  // A replayed read goes first in its set: younger reads of the set wait until it is answered, so
+  // that they cannot take the fill entry or the row that it waits for, nor take effect before it.
+  logic [DEPTH-1:0] replays_ready;
+  logic             fresh_blocked;
+
+  assign replays_ready = replays & ~entry_behind;
+  assign first_replays = ((replays_ready & from_head) != '0) ? (replays_ready & from_head) : replays_ready;
   assign quiet = ((entry_valid & ~entry_done) == '0);
   assign fresh_exists = entry_valid[issue_pointer] & ~entry_started[issue_pointer];
 
@@ -157,9 +166,13 @@ module slc_port
   // read may be made to look up again after a replay (see below).
   always_comb begin
     write_blocked = 1'b0;
+    fresh_blocked = 1'b0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (outstanding[entry] && !entry_write[entry] && entry_line[entry][SET_BITS-1:0] == pointer_set) begin
         write_blocked = 1'b1;
+        if (entry_replayed[entry]) begin
+          fresh_blocked = 1'b1;
+        end
       end
     end
   end
@@ -167,7 +180,7 @@ module slc_port
   always_comb begin
     offer_valid = 1'b0;
     offer_entry = issue_pointer;
-    if (replays != '0) begin
+    if (replays_ready != '0) begin
       offer_valid = 1'b1;
       for (int entry = DEPTH - 1; entry >= 0; entry--) begin
         if (first_replays[entry]) begin
@@ -182,7 +195,7 @@ module slc_port
       end else if (entry_write[issue_pointer]) begin
         offer_valid = ~write_blocked;
       end else begin
-        offer_valid = 1'b1;
+        offer_valid = ~fresh_blocked;
       end
     end
   end
@@ -198,7 +211,8 @@ module slc_port
   logic direct_write;
   logic reads_outstanding;
 
-  assign busy_direct = ~quiet & ~fresh_exists & (replays == '0) & ((outstanding & entry_noncacheable) == '0);
+  assign busy_direct = ~quiet & ~fresh_exists & (replays == '0) & ((outstanding & entry_noncacheable) == '0)
+                     & ((outstanding & (entry_replayed | entry_behind)) == '0);
   assign direct_select = quiet | busy_direct;
   assign reads_outstanding = ((outstanding & ~entry_write) != '0);
   assign direct_read = req_ready & busy_direct & ~landed_replay;
@@ -229,6 +243,7 @@ module slc_port
 
   always_ff @(posedge gated_clk) begin
     if (direct_select) begin
+      issue_again <= 1'b0;
       issue_index <= tail;
       issue_write <= req_write;
       issue_noncacheable <= request_noncacheable;
@@ -236,6 +251,7 @@ module slc_port
       issue_word <= req_addr[3:2];
       issue_wdata <= widen(req_wdata);
     end else begin
+      issue_again <= entry_waiting[offer_entry];
       issue_index <= offer_entry;
       issue_write <= entry_write[offer_entry];
       issue_noncacheable <= entry_noncacheable[offer_entry];
@@ -259,6 +275,7 @@ module slc_port
   logic                replayed_from_head;
   logic [DEPTH-1:0]    younger;
   logic [DEPTH-1:0]    granted_now;
+  logic [DEPTH-1:0]    same_set;
   logic [DEPTH-1:0]    repeat_read;
 
   assign replayed_set = entry_line[response_index][SET_BITS-1:0];
@@ -272,9 +289,9 @@ module slc_port
         younger[entry] = replayed_from_head;
       end
       granted_now[entry] = grant & (issue_index == INDEX_BITS'(entry));
+      same_set[entry] = (entry_line[entry][SET_BITS-1:0] == replayed_set);
       repeat_read[entry] = landed_replay & younger[entry] & entry_valid[entry] & ~entry_write[entry]
-                         & (entry_started[entry] | granted_now[entry])
-                         & (entry_line[entry][SET_BITS-1:0] == replayed_set);
+                         & (entry_started[entry] | granted_now[entry]) & same_set[entry];
     end
   end
 
@@ -342,6 +359,8 @@ module slc_port
       entry_started <= '0;
       entry_waiting <= '0;
       entry_stale <= '0;
+      entry_replayed <= '0;
+      entry_behind <= '0;
       entry_done <= '0;
       head <= '0;
       tail <= '0;
@@ -357,6 +376,8 @@ module slc_port
         entry_started[tail] <= 1'b0;
         entry_waiting[tail] <= 1'b0;
         entry_stale[tail] <= 1'b0;
+        entry_replayed[tail] <= 1'b0;
+        entry_behind[tail] <= 1'b0;
         entry_done[tail] <= 1'b0;
         tail <= following(tail);
       end
@@ -370,13 +391,19 @@ module slc_port
       end
       if (landed_data) begin
         entry_done[response_index] <= 1'b1;
+        entry_replayed[response_index] <= 1'b0;
       end
       if (landed_replay) begin
         entry_waiting[response_index] <= 1'b1;
         entry_stale[response_index] <= 1'b0;
+        entry_replayed[response_index] <= 1'b1;
       end
       for (int entry = 0; entry < DEPTH; entry++) begin
+        if (landed_data && same_set[entry]) begin
+          entry_behind[entry] <= 1'b0;
+        end
         if (repeat_read[entry]) begin
+          entry_behind[entry] <= 1'b1;
           if (entry_done[entry]) begin
             entry_done[entry] <= 1'b0;
             entry_waiting[entry] <= 1'b1;
