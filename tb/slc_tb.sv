@@ -2679,6 +2679,7 @@ module slc_tb;
   task automatic run_port_rate();
     slc_request list[$], request;
     int earlier;
+    int span;
     real rate, target;
     start_up();
     clear_lists();
@@ -2698,7 +2699,9 @@ module slc_tb;
     for (int n = 0; n < 160; n++) list.push_back(issue(0, 0, line_address(6'h00, 16'h7E0, (n / 2) % 8, n % 2)));
     wait_all(list);
     if (sb.axi_reads_total != earlier) fail("port rate: the hit stream fetched lines");
-    rate = real'(160 - 1 - 32) / real'(list[159].responded - list[32].responded);
+    // over a whole number of turns of the entries, which answer in groups at small depths
+    span = (127 / (2 * QUEUE_DEPTH)) * 2 * QUEUE_DEPTH;
+    rate = real'(span) / real'(list[32 + span].responded - list[32].responded);
     target = QUEUE_DEPTH >= 5 ? 0.5 : real'(QUEUE_DEPTH) / 9.0;
     note($sformatf("port rate at queue depth %0d: %0.3f lines per cycle, target %0.3f", QUEUE_DEPTH, rate, target));
     check_count++;
@@ -2725,26 +2728,7 @@ module slc_tb;
     error_count = 0;
     check_count = 0;
     cycle = 0;
-    checking = 0;
-    recording = 0;
-    value_counter = 0;
-    release_cycle = 0;
-    timer_auto = 0;
-    tick_at = -1;
-    announced_part = 0;
-    following_part = 0;
-    running_part = 0;
-    partition_known = 0;
-    ticks_seen = 0;
-    region_base = 0;
-    region_next = 0;
-    region_changing = 0;
-    last_accept_any = 0;
-    closed_since = -1;
-    longest_closed = 0;
-    longest_closed_end = -1;
-    foreach (opened[i]) opened[i] = 0;
-    for (int i = 0; i < NUM_PORTS; i++) ready_percent[i] = 100;
+    clear_state();
     $display("note %s: clk period %0.2f ns, ring_clk period %0.2f ns, queue depth %0d", name, period_ns,
              ring_period_ns, QUEUE_DEPTH);
     case (name)
@@ -2768,8 +2752,64 @@ module slc_tb;
       "port_rate": run_port_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase
+    // The sign-off bench takes twelve runs, so the later tests follow a run of the same theme,
+    // each from a fresh reset. Each can still be run alone by its own name.
+    case (name)
+      "workload": then_run("port_rate");
+      "budget": then_run("round_robin");
+      "preload": begin
+        then_run("preload_tick_read");
+        then_run("preload_tick_pause");
+      end
+      "ordering": begin
+        then_run("port_order");
+        then_run("replay_bound");
+      end
+      default: ;
+    endcase
     finish_run();
   end
+
+  // testbench state as at time 0, for a run that starts from reset
+  task automatic clear_state();
+    checking = 0;
+    recording = 0;
+    value_counter = 0;
+    release_cycle = 0;
+    timer_auto = 0;
+    tick_at = -1;
+    announced_part = 0;
+    following_part = 0;
+    running_part = 0;
+    partition_known = 0;
+    ticks_seen = 0;
+    region_base = 0;
+    region_next = 0;
+    region_changing = 0;
+    last_accept_any = 0;
+    closed_since = -1;
+    longest_closed = 0;
+    longest_closed_end = -1;
+    foreach (opened[i]) opened[i] = 0;
+    for (int i = 0; i < NUM_PORTS; i++) ready_percent[i] = 100;
+  endtask
+
+  // a further test within the same run
+  task automatic then_run(string name);
+    if (sb.requests_outstanding() != 0)
+      fail($sformatf("%0d requests still outstanding before %s", sb.requests_outstanding(), name));
+    clear_state();
+    $display("note %s: %s follows at cycle %0d", test_name, name, cycle);
+    case (name)
+      "port_order": run_port_order();
+      "round_robin": run_round_robin();
+      "replay_bound": run_replay_bound();
+      "preload_tick_read": run_preload_tick_read();
+      "preload_tick_pause": run_preload_tick_pause();
+      "port_rate": run_port_rate();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   // clocks, started once the period is read
   initial begin
