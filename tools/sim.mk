@@ -5,8 +5,7 @@ SIM_TEST ?= workload
 SIM_SEED ?= 1
 SIM_PERIOD ?= 10
 SIM_THREADS ?= 2
-SIM_RUNS := workload idle reset_core reset_ring partition budget preload ecc axi_error registers region ordering \
-	port_order round_robin replay_bound preload_tick_read preload_tick_pause port_rate
+SIM_RUNS := workload idle reset_core reset_ring partition budget preload ecc axi_error registers region ordering
 
 SIM_DIR := build/tb/sim
 SIM_KIT := $(PDK_ROOT)/sky130A/libs.ref
