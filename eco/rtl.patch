@@ -1,6 +1,6 @@
 --- rtl/slc_preload.sv
 +++ rtl/slc_preload.sv
-@@ -283,14 +283,22 @@
+@@ -303,14 +303,22 @@
      end
    end
  
