@@ -82,8 +82,11 @@ response transfers. Every request, write included, gets exactly one response, an
 request order.
 
 ``req_ready`` is low while ``rst_n`` is asserted, during the tag sweep after reset, during a region change (drain and
-sweep), and while the port's request queue is full. A port accepts ``QUEUE_DEPTH`` requests (12 as built) while its
-responses are held with ``rsp_ready`` low. No port accepts a transfer while the logic behind it is in reset.
+sweep), and while the port's request queue is full. While ``rsp_ready`` stays high, a port holds at most
+``QUEUE_DEPTH`` requests (12 as built) accepted and not yet answered. An empty port accepts exactly ``QUEUE_DEPTH``
+requests while its responses are held with ``rsp_ready`` low. When ``rsp_ready`` falls in a cycle in which a request
+is accepted, the port may hold ``QUEUE_DEPTH`` + 1 until its responses transfer again. No port accepts a transfer
+while the logic behind it is in reset.
 
 An address is cacheable when its bits 31:26 equal REGION_BASE. The response depends on the kind of request.
 
@@ -105,8 +108,8 @@ allocate.
 
 The hit latency, from the edge at which the request transfers to the edge at which ``rsp_valid`` is first sampled
 high, is 9 cycles on an uncontended hit, which is the limit. Each port is granted at most once every two cycles,
-so a port streaming hits alone sustains 0.5 lines per cycle, and two ports on different banks together reach one
-line per cycle.
+so a port streaming hits alone with ``rsp_ready`` high sustains min(0.5, ``QUEUE_DEPTH`` / 9) lines per cycle (0.5
+as built), and two ports on different banks together reach one line per cycle.
 
 A port with a non-cacheable request outstanding accepts further requests into its queue but sends nothing else
 until that request's response, and it sends a non-cacheable request only when nothing else from it is outstanding.
@@ -115,11 +118,12 @@ Ordering and visibility
 -----------------------
 
 Each port's requests take effect in its own order, so a read after a write of the same address from the same port
-returns the written word, and a read before a write of it does not. Between ports, the order of requests that are
-in flight together is free. Once a write's response has transferred, every read accepted after that, from any port,
-returns that word or a later write's. Once a read has returned a write's word, every read accepted after that
-response, from any port, returns that word or a later one. These rules hold for every word of the returned line. A
-port's writes reach memory in the order it sent them.
+returns the written word, a read before a write of it does not, and a port's second read of a word returns the first
+one's value or a later one. Between ports, the order of requests that are in flight together is free. Once a write's
+response has transferred, every read accepted after that, from any port, returns that word or a later write's. Once
+a read has returned a write's word, every read accepted after that response, from any port, returns that word or a
+later one. These rules hold for every word of the returned line. A port's writes reach memory in the order it sent
+them.
 
 Timer
 =====
@@ -129,6 +133,11 @@ The timer's inputs are registered once inside the block. At a ``tmr_tick`` the r
 for the rest of the window, because the preload engine samples it two cycles after the tick. Until the first tick
 after ``rst_n`` the running partition is unknown. Reads then hit in any way and never allocate (a miss is fetched
 and answered without being installed), budgets are not enforced, and the preload engine stays idle.
+
+A tick ends the preload walk in progress and starts a walk of the list of the partition that ``tmr_next_part`` names
+for the rest of the window. A tick during the tag sweep after ``rst_n``, or during the drain or sweep of a region
+change, has that list walked once the ports reopen. A region change abandons the walk in progress, so a tick that
+comes before the REGION_BASE write is taken may have its walk abandoned.
 
 At every tick, and at every budget period boundary, each client's budget counters reload from the running
 partition's BUDGET registers. The budget period counter restarts at the tick.
@@ -303,7 +312,13 @@ REGION_BASE written in a change       The block ends with the last value written
                                       second drain and sweep after it. The ports stay closed until the last sweep
                                       ends. Ring frames are served throughout.
 Budget exhausted                      The client is served only in slots that no in-budget client wants. Responses
-                                      and their order are unchanged.
+                                      and their order are unchanged. Its replayed reads have no bound until the
+                                      next reload.
+Read replayed by other traffic        Writes of its line, other clients' misses in its bank or reads of a line
+                                      being fetched may replay a read. A read of a client in budget for its bank
+                                      is still answered within a bound while that traffic goes on. To give that
+                                      bound, other clients may be refused lookups in its bank for a while, even in
+                                      budget (specification, section "Replay token").
 ====================================  ============================================================================
 
 Resets

@@ -73,8 +73,9 @@ Instance                              Module                Job
                                                             decode, replay, ordering holds, port clock gate
 ``u_dma_fe``                          ``slc_port``          the same for the DMA port, with 128-bit write data
 ``u_arb``                             ``slc_arbiter``       one slot per cycle over both banks, budget charge on the
-                                                            grant edge, booked slots, write tokens, the region
-                                                            change and tag sweep, BUDGET registers
+                                                            grant edge, booked slots, write tokens, the replay
+                                                            token, the region change and tag sweep, BUDGET
+                                                            registers
 ``u_xbar``                            ``slc_xbar``          request crossbar onto one lookup bus, response crossbar
                                                             from three sources to six clients
 ``u_bank0``, ``u_bank1``              ``slc_bank``          tag lookup, compare, data read and write, ECC, fill
@@ -100,14 +101,17 @@ the bus to one source a cycle. Every signal of the response bus leaves a flop.
 Interface                 From and to                 Contents
 ========================  ==========================  ================================================================
 Offer                     each port to the arbiter    valid, bank, write, non-cacheable, entry, line (address bits
-                          and the request crossbar    31:4), word, write data widened to 128 bits, all from an offer
-                                                      register, and a grant back
+                          and the request crossbar    31:4), word, write data widened to 128 bits, a flag for a read
+                                                      offered again, all from an offer register, and a grant back
 Lookup bus                crossbar to both banks      a valid for each bank, client, entry, write, non-cacheable,
                                                       line, word, write data, partition known, and the way mask of
                                                       the partition sampled at the grant (the target partition for a
                                                       preload lookup)
 Bank status               each bank to the arbiter    booked tag write and its client, booked response cycle and its
                                                       client, ``client_ok``, ``write_ok`` and ``idle``, all from flops
+Read reports              each bank to the arbiter    a cycle after each read's compare, its client, entry and whether
+                                                      it was replayed, and the client and entry of a line read held
+                                                      back by the buffer (see `Replay token`_) and of its sending
 Write tokens              write buffer to arbiter     a booked non-cacheable write response, and a token back when an
                                                       entry is freed
 Response bus              bank 0, bank 1 or write     client, entry, kind (data, replay, pending or skip), error and
@@ -129,14 +133,25 @@ Register chain            ``u_ring``, ``u_part``,     ``reg_chain_t`` (valid, wr
                           ``u_ring``
 ========================  ==========================  ================================================================
 
-A port offers its oldest waiting request. Replays come first, oldest from the head of its entries, then new
-requests in order. The offer is a cycle old, so it is dropped for one cycle after a grant, which is what limits a
-port to one grant every two cycles. It is also dropped for one cycle after a replay lands, because the replayed
-entry may be older than the one on offer and must go first. Other responses leave the offer alone. Hits land seven
-cycles after their grant, in the cycle of a streaming port's next grant, so dropping the offer on every response
-would cost that port a grant. A quiet port loads its offer register from the pins in every cycle, and ``req_valid``
-sets only the valid bit, so a request is granted in the cycle after its handshake. At the pins a port keeps its next
-two responses in two slots with a select flop, so that the late ``rsp_ready`` reaches only a few flops.
+A port offers its oldest waiting request. Replays come first, oldest from the head of its entries, then new requests
+in order, and reads of a replayed read's set wait behind it (see `Pending-update table and ordering`_). The offer is
+a cycle old, so it is dropped for one cycle after a grant, which is what limits a port to one grant every two
+cycles. It is also dropped for one cycle after a replay lands, because the replayed entry may be older than the one
+on offer and must go first. Other responses leave the offer alone. Hits land seven cycles after their grant, in the
+cycle of a streaming port's next grant, so dropping the offer on every response would cost that port a grant. A port
+with nothing else to offer loads its offer register from the pins, and ``req_valid`` sets only the valid bit, so a
+request is granted in the cycle after its handshake. A quiet port takes any request this way. A busy port takes a
+cacheable read, or a cacheable write while none of its reads is outstanding, but not while a non-cacheable request,
+a replayed read or a read held behind one is outstanding, nor in a cycle when a replay lands.
+
+At the pins a port keeps its next two responses in two slots with a select flop, so that the late ``rsp_ready``
+reaches only a few flops. An entry is freed when its response is loaded into a slot. The port counts the requests
+accepted and not yet answered, in entries and slots. ``req_ready`` is high in the next cycle when that count after
+the edge, less one response that will then be on the pins and is expected to leave because ``rsp_ready`` is high in
+this cycle, is below ``QUEUE_DEPTH``. A request accepted at the edge where a response transfers thus takes the place
+of that response, and an entry turns in the nine cycles of a hit. When ``rsp_ready`` falls in the cycle in which
+that response should leave, the count reaches ``QUEUE_DEPTH`` + 1 once, with the response that stayed in a slot, so
+the entries never overflow.
 
 Hit pipeline
 ============
@@ -176,7 +191,8 @@ macro.
 The partition sampled at the grant travels with the request, and compare and allocation use that partition's way
 mask, so a request granted in the cycle before a tick still belongs to the old window. A read whose compare finds a
 hit on a pending-update row, or a matching fill entry, is answered with a replay in cycle 7. The port offers the
-request again, and the second grant is charged like the first.
+request again, and the second grant is charged like the first. The replay token (see `Replay token`_) keeps a read
+from being replayed without bound.
 
 The testbench figure ``hit_latency_cycles`` measures this latency on an uncontended hit.
 
@@ -194,7 +210,8 @@ bank that it serves. The arbiter grants in this fixed order:
 1. a booked tag write of bank 0, then of bank 1, each only when its bank is free in that cycle,
 2. a booked response cycle of bank 0, then of bank 1, for data that came from memory,
 3. a booked response cycle of the write-through buffer, for a non-cacheable write whose BRESP has come,
-4. one client lookup, in-budget clients round-robin ahead of clients that have run out.
+4. one client lookup, in-budget clients round-robin ahead of clients that have run out, except those that the replay
+   token holds back.
 
 A tag write is booked in the slot after the compare that caused it, and is charged to that client: the missing port
 or the preload engine for a fill, the writer for an invalidation (one slot for each tag word written), and the
@@ -213,7 +230,7 @@ The cost of each access in slots of its bank is then as follows.
 Access                                                     Slots
 =========================================================  ===================================================
 Hit, or a write with no copy to invalidate                 1
-Replay                                                     1 more for each replay
+Replay, or a repeated lookup behind a replayed read        1 more for each
 Write with copies to invalidate                            1 + one for each tag word invalidated
 Core read miss that installs                               3 (lookup, tag write, response cycle)
 Read miss without install (DMA, or partition unknown)      2 (lookup, response cycle)
@@ -232,15 +249,19 @@ counter that reaches zero stays there until the next reload. A booked slot is gr
 holds, and charged only while the counter is above zero. In-budget clients are served round-robin ahead of
 clients that have run out, which get only slots that nobody in budget wants. Until the first tick after reset no
 budget is enforced and every client counts as in budget. The arbiter keeps ``live != 0`` in a flop of its own, so
-that the grant does not wait for a 16-bit compare, and likewise ``write_tokens != 0``. The round robin is a
-registered mask of the clients numbered above the last winner, and the grant is the lowest client of the first
-non-empty group among in-budget clients above the last winner, all in-budget clients, eligible clients above the
-last winner and all eligible clients. The grant is thus a short pick from flops, because it drives the request
-crossbar and the banks' front registers in the same cycle.
+that the grant does not wait for a 16-bit compare, and likewise ``write_tokens != 0``. Each bank keeps a
+registered mask of the clients numbered above its last winner, and a client is placed by the mask of the bank that
+it asks for, so a grant moves only that bank's order and winners in one bank never push back a client waiting for
+the other. The grant is the lowest client of the first non-empty group among in-budget clients above the last
+winner of their bank, all in-budget clients, eligible clients above the last winner of their bank and all eligible
+clients. The grant is thus a short pick from flops, because it drives the request crossbar and the banks' front
+registers in the same cycle.
 
 A bank offers BUDGET_PERIOD / 2 slots in a period, so the guarantee holds when, for every bank and every partition,
 the budgets of the six clients sum to at most half of BUDGET_PERIOD. Software must keep to that rule. Booked slots
-count inside the budgets, so a client that misses spends its own slots and never another client's.
+count inside the budgets, so a client that misses spends its own slots and never another client's. The exception is
+a hold of the replay token: while another client holds it for a bank, an in-budget client may be refused a lookup
+there.
 
 As an example, take BUDGET_PERIOD = 1000, so each bank has 500 slots a period. Partition 0 gives the four cores 110
 slots each in bank 0, the DMA port 30 and the preload engine 30, which sums to 500. If every read of core 0 misses,
@@ -250,6 +271,40 @@ slots, and its response cycle is granted with the counter at zero and not charge
 slots each. Had the tag writes and response cycles gone uncharged, core 0 would have taken 330 slots of bank 0 and
 left the other cores short. With all traffic striding onto bank 0 and none onto bank 1, each client still gets
 exactly its bank 0 budget, because budgets are kept per bank.
+
+Replay token
+------------
+
+A replayed read competes again as a new lookup, and the traffic that replayed it (writes of its line, other
+clients' misses taking the free fill entries, reads of a line in a fill) can renew the conflict every time. The
+arbiter therefore passes one replay token, which keeps a bank for one waiting read until that read is decided
+without a replay.
+
+Each bank reports every read's decision a cycle after its compare, with its client and entry. It also reports a line
+read that has waited behind the write-through buffer for 64 cycles (``fill_held``), and the cycle in which that read
+is sent. A read that is replayed, or whose line read is held, marks its client as waiting, with the read's bank and
+entry. A client keeps its first such read until that read ends. The token goes round-robin to the waiting clients
+that are in budget for their bank. While a client holds it, no other client is granted a lookup in the token's bank,
+and the holder itself is granted there only reads offered again, not new requests, so that its own misses cannot
+take the fill entries that free up. Booked tag writes and response cycles go on, the updates and fills that replayed
+the read finish, and the read is decided without a replay. The block reaches the grant from flops, a cycle after the
+token moves.
+
+The token is released in any of these cases:
+
+* the tracked read is decided without a replay, or its held line read is sent,
+* the holder runs out of budget in the token's bank,
+* the holder's port offers a request for the other bank, where the holder is out of budget,
+* the holder is the preload engine and a tick or a region change stops the walk,
+* the tag sweep runs, which also clears every waiting client,
+* the hold has lasted ``HOLD_LIMIT`` (1023) cycles.
+
+A hold ends within about 2L + 128 cycles for a memory latency of L cycles: a write response that the fill waits for,
+then the fill, then the read's next lookup. ``HOLD_LIMIT`` covers L up to 400 cycles and ends only a hold that waits
+on something outside the bank. The assertion ``a_token_progress`` flags such a hold, and no testbench run reaches
+it. The token reaches a waiting client that stays in budget for its bank after at most one hold of each other
+waiting client, so its replayed reads are answered within a bound while the other traffic goes on. A client out of
+budget never gets the token, so its replayed reads have no bound until its next reload.
 
 Misses and fills
 ================
@@ -271,7 +326,7 @@ A fill runs as follows.
    line waits for its write response. The buffer checks the line that the bank's read request register takes at
    the next edge, against its waiting entries and the write pushed in that cycle, and registers the answer, so
    the check never crosses the die twice in one cycle. An entry that gets its response meanwhile only delays the
-   read by a cycle.
+   read by a cycle. A read held back for long is reported to the arbiter (see `Replay token`_).
 4. The check bits are made as the line arrives. The line is written through data port 0 at the priority given
    below.
 5. A demand fill books a response cycle. Seven cycles later the line leaves through the capture register beside the
@@ -311,7 +366,11 @@ it at cycle 4. It holds the following rows:
 
 The rules are these.
 
-* A read that hits a row in the table, or whose line matches a fill entry, is replayed.
+* A read that hits a row in the table, or whose line matches a fill entry, is replayed. Every younger read of the
+  same port whose bank and set match (line bits 6:0) and that has been granted then looks up again after it. One
+  that has its data is offered again, and the response of one still in flight is taken as a replay. These reads,
+  and the port's new reads of that set, wait until the replayed read has its data. Only bank and set are compared,
+  so another line of the set costs a repeated lookup and nothing else.
 * A write is never replayed. A core write updates the lowest matching way of its own group (of any group while the
   partition is unknown) and invalidates every other matching way. A DMA write invalidates every matching way. A
   write whose copy is in the table, or whose line matches a fill entry, invalidates that copy instead of updating
@@ -320,18 +379,20 @@ The rules are these.
   cancelled, and if it is granted in that very cycle it is turned into an invalidation. If it has already been
   done, the write books the invalidation of the victim row. The fill then answers its own requester with the line
   from memory, without installing it, and the row never holds the new tag over old data.
-* A port does not send a write while an older read of the same line from that port still waits for its data,
-  because AXI does not order a read against a later write.
+* A port does not send a write while an older read of the same bank and set from that port still waits for its
+  data, because AXI does not order a read against a later write, and because that read may yet look up again after
+  a replay.
 * A read from memory (a miss, a preload fetch or a non-cacheable read) waits while any write-through buffer entry
   for its line is waiting for its write response.
 * A port with a non-cacheable request outstanding sends nothing else, and sends one only when nothing else from it
   is outstanding.
 * Every request, write included, gets one response, in the port's request order.
 
-With these rules a port's writes reach memory in the order sent, and a read after a write of the same address
-from the same port returns the written word. The outcomes at the ports are listed in the interface document
-(Barbacena-SLC interface, section "Requests that meet"). The rules were model-checked before the bank's miss logic
-was written, as described in `Protocol models`_.
+With these rules a port's writes reach memory in the order sent, a read after a write of the same address from the
+same port returns the written word, and a port's later read of a word never returns an older value than its earlier
+read. The outcomes at the ports are listed in the interface document (Barbacena-SLC interface, section "Requests
+that meet"). The rules were model-checked before the bank's miss logic was written, as described in `Protocol
+models`_.
 
 Preload engine
 ==============
@@ -342,20 +403,24 @@ region). Bits 31:30 are stored but not used. A list also ends after its 64th ent
 and a run that passes the region's last line (0x3FFFFF) goes on at its first, so a run alternates between bank 0 and
 bank 1.
 
-At a tick the engine stops sending lookups. Once its lookup and its fills of the old list have finished, it takes the
-registered ``tmr_next_part`` (two cycles after the tick at the earliest), clears the marks of the last walk and
-PRELOAD_MARGIN bit 31, and walks the new partition's list twice. The first pass sums the run lengths into the
-remaining line count (PRELOAD_LEFT). The second pass sends one lookup per line, compared against that partition's
-group. The engine keeps one lookup in flight, which takes about 9 cycles per line. A hit marks the row, and a miss
-fetches the line into a victim of that group, which is marked when it is installed. Marked rows are left out of
-victim choice for the rest of the walk, so the engine never evicts a line that it has just found or loaded.
+At a tick the engine stops sending lookups and drops any table read in flight, whose word belongs to the old list.
+Once its lookup and its fills of the old list have finished, it takes the registered ``tmr_next_part`` (two cycles
+after the tick at the earliest), clears the marks of the last walk and PRELOAD_MARGIN bit 31, and walks the new
+partition's list twice. The first pass sums the run lengths into the remaining line count (PRELOAD_LEFT). The second
+pass sends one lookup per line, compared against that partition's group. The engine keeps one lookup in flight,
+which takes about 9 cycles per line. A hit marks the row, and a miss fetches the line into a victim of that group,
+which is marked when it is installed. Marked rows are left out of victim choice for the rest of the walk, so the
+engine never evicts a line that it has just found or loaded.
 
 The remaining count falls by one for each line found, for each line skipped because every row of its target group
 is marked, and for each preload fill entry that the bank frees, whether the line was installed, cancelled by a
 demand write or ended by an error response. A lost line is so never left in the count, which would otherwise keep
 the revision B priority on for the rest of the window. When the list is done and its fills have finished, the
-engine records the registered cycles left in PRELOAD_MARGIN with bit 31 set. A region change stops the walk, and the
-list is abandoned until the next tick. Until then PRELOAD_LEFT keeps the lines not yet done.
+engine records the registered cycles left in PRELOAD_MARGIN with bit 31 set.
+
+A region change stops the walk and drops its table read, and the list is abandoned when the change starts. Until the
+next walk PRELOAD_LEFT keeps the lines not yet done. A tick during the change (in the drain or the sweep, after the
+REGION_BASE write) has its list walked once the ports reopen, and so does a tick during the tag sweep after reset.
 
 A preload lookup is charged to client 5 in the bank of the line, and so is its tag write. A line that another
 group also holds is fetched again into the target group. The two copies stay coherent because every write
@@ -406,16 +471,17 @@ Region change
 =============
 
 The arbiter runs the region change. A write of REGION_BASE closes every port (``req_ready`` low) and pauses the
-preload engine. The arbiter then waits until every port has answered every accepted request into its response
-slots, both banks are idle (no lookup, fill, queued write or invalidation left) and the preload engine has no
-lookup or fill left. Posted writes may still wait in the write-through buffer, since their entries keep the full
-line address. The new base is then taken and all tags are swept invalid, 256 words in each bank, both banks together
-at one tag write every other cycle, which takes 512 cycles. The ports then reopen. STATUS bit 0 is 1 from the write
-to the reopening. A fill in flight at the write is finished and answered before the base changes, and the sweep
-then removes its line, so nothing fetched for the old region survives. A second write of REGION_BASE during the drain
-is taken by the change in progress. A second write during the sweep, or in the drain's last cycle, when the base is
-taken, runs another drain and sweep after this one with the latest value. The ports stay closed until the last sweep
-ends. Ring frames are served during a region change.
+preload engine, which abandons its list (see `Preload engine`_). The arbiter then waits until every port has
+answered every accepted request into its response slots, both banks are idle (no lookup, fill, queued write or
+invalidation left) and the preload engine has no lookup or fill left. Posted writes may still wait in the
+write-through buffer, since their entries keep the full line address. The new base is then taken and all tags are
+swept invalid, 256 words in each bank, both banks together at one tag write every other cycle, which takes 512
+cycles. The ports then reopen. STATUS bit 0 is 1 from the write to the reopening. A fill in flight at the write is
+finished and answered before the base changes, and the sweep then removes its line, so nothing fetched for the old
+region survives. A second write of REGION_BASE during the drain is taken by the change in progress. A second write
+during the sweep, or in the drain's last cycle, when the base is taken, runs another drain and sweep after this one
+with the latest value. The ports stay closed until the last sweep ends. Ring frames are served during a region
+change.
 
 Protocol models
 ===============
@@ -497,10 +563,11 @@ No deadlock                                                                     
 The preload engine never evicts a row that it hit or filled in this window                  P
 ==========================================================================================  ====================
 
-The models leave out budgets and round-robin order, the second bank and the shared buses, ECC, the
-partition-unknown phase, the tick and a preload restart, non-cacheable accesses, and more than one set. The message
-model has no pipeline timing, no preload engine and no region change. The pipeline model has no DMA port, no core of
-another partition, no AXI error response, and sweeps the tags in one step.
+The models leave out budgets and round-robin order, a port's repeated lookups behind a replayed read, the second
+bank and the shared buses, ECC, the partition-unknown phase, the tick and a preload restart, non-cacheable accesses,
+and more than one set. The message model has no pipeline timing, no preload engine and no region change. The
+pipeline model has no DMA port, no core of another partition, no AXI error response, and sweeps the tags in one
+step.
 
 Decisions
 ---------
@@ -659,8 +726,8 @@ about 3 ns before the flops that it feeds, so every enable is an or of flops wit
 enable waits for the arbitration.
 
 A port's gate opens from ``req_valid`` in the same cycle, so gating adds no latency. ``req_valid`` meets a single or
-gate there, with ``awake``, a flop on the free clock that holds whether the port had entries, responses, an offer,
-a transfer or a request in the cycle before. A port's state only moves after an accepted request, and the request
+gate there, with ``awake``, a flop on the free clock that holds whether the port had a request not yet answered or
+``req_valid`` high in the cycle before. A port's state only moves after an accepted request, and the request
 opens the gate in its own cycle, so the flop a cycle late is enough. ``req_ready`` is a flop on the free clock, so
 that it follows ``port_open`` while the gate is shut. ``awake`` is 1 in reset, which keeps the gate open while the
 reset is low.
