@@ -112,8 +112,9 @@ R2-1   serious   A write cancels a fill whose tag write is     The write also bo
                  new tag, valid, over the old line's data.     update table until it is done.
 
 R2-2   serious   A port reads an uncached line and then        A port does not send a write while an older   ``ordering`` (R2-2 case), both
-                 writes it, and AXI, which does not order the  read of the same line from that port waits    protocol models
-                 two, lets the read return the written data.   for its data.
+                 writes it, and AXI, which does not order the  read of the same bank and set (so of the      protocol models
+                 two, lets the read return the written data.   same line) from that port waits for its
+                                                               data.
 
 R2-3   minor     The preload engine finds one line of a set    Rows that the current preload has hit or      ``preload`` (lines of one set in a
                  in a two-way group and then evicts it to      filled are marked and left out of victim      two-way group), pipeline model

@@ -699,6 +699,14 @@ module slc_tb;
       if (accepted != QUEUE_DEPTH)
         fail($sformatf("port %0d accepted %0d requests while its responses were held, expected QUEUE_DEPTH = %0d", port,
                        accepted, QUEUE_DEPTH));
+      // req_ready stays high until the queue is full, so the held requests go in on consecutive cycles
+      check_count++;
+      for (int k = 1; k < QUEUE_DEPTH && k < accepted; k++)
+        if (list[k].accepted != list[k - 1].accepted + 1) begin
+          fail($sformatf("port %0d: held request %0d accepted at cycle %0d, %0d cycles after the one before it", port, k,
+                         list[k].accepted, list[k].accepted - list[k - 1].accepted));
+          break;
+        end
       ready_percent[port] = 100;
       wait_all(list);
 
