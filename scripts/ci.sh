@@ -44,6 +44,9 @@ if [ "$(cat build/ci/eco_sources.status)" = 0 ]; then
   start eco_synthesis make eco-synth
 fi
 
+# the port rate test at queue depths 2 to 5, each its own build of the testbench
+run port_rate_depths make -f tools/sim.mk sim-depth
+
 # four-state check that no control output is unknown after reset, for each revision's RTL
 run reset_x make check-reset-x
 run reset_x_eco make check-reset-x-eco
