@@ -224,8 +224,7 @@ module slc_port
   // go first. Only replays drop it, because hits land seven cycles after their grant, in the
   // parity of the next grant of a streaming port.
   // The offer register loads the pins whenever direct_select is high, so req_valid, which arrives
-  // late, only sets the valid bit. The region compare meets it in the last gate, as it meets the
-  // select of issue_noncacheable.
+  // late, only sets the valid bit. The region compare meets it in the last gate.
   logic offer_kept;
   logic direct_taken;
 
@@ -246,7 +245,6 @@ module slc_port
       issue_again <= 1'b0;
       issue_index <= tail;
       issue_write <= req_write;
-      issue_noncacheable <= request_noncacheable;
       issue_line <= req_addr[31:4];
       issue_word <= req_addr[3:2];
       issue_wdata <= widen(req_wdata);
@@ -254,13 +252,15 @@ module slc_port
       issue_again <= entry_waiting[offer_entry];
       issue_index <= offer_entry;
       issue_write <= entry_write[offer_entry];
-      issue_noncacheable <= entry_noncacheable[offer_entry];
       issue_line <= entry_line[offer_entry];
       issue_word <= entry_word[offer_entry];
       issue_wdata <= widen(entry_wdata[offer_entry]);
     end
   end
 
+  // The offer's kind is decoded from its line, since the base only changes while the ports are
+  // closed. That keeps the region compare of the pins off the offer register.
+  assign issue_noncacheable = (issue_line[LINE_BITS-1 -: 6] != region_base);
   assign issue_bank = issue_line[0];
   assign issue_entry = ENTRY_BITS'(issue_index);
 
