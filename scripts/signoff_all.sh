@@ -28,10 +28,10 @@ synthesis=$!
 wait $layout
 wait $synthesis
 
-# revision A's sign-off at 105 MHz beside revision B's ECO and the project's checks of both, then
-# the other three levels one after another
+# revision A's sign-off at 100 MHz beside revision B's ECO and the project's checks of both, then
+# the other three levels one after another, the 100 MHz grade first
 if [ "$(cat $log/layout.status)" = 0 ]; then
-  step signoff_slc_fast signoff run signoff/slc_fast.toml --record -j 8 &
+  step signoff_slc signoff run signoff/slc.toml --record -j 8 &
   signoff_slc=$!
   (
     step eco make eco
@@ -44,19 +44,21 @@ if [ "$(cat $log/layout.status)" = 0 ]; then
   checks=$!
   wait $signoff_slc
   wait $checks
-  step signoff_slc signoff run signoff/slc.toml --record -j 8
+  if [ "$(cat $log/eco.status 2>/dev/null)" = 0 ]; then
+    step signoff_slc_eco signoff run signoff/slc_eco.toml --record -j 8
+  fi
+  step signoff_slc_fast signoff run signoff/slc_fast.toml --record -j 8
   if [ "$(cat $log/eco.status 2>/dev/null)" = 0 ]; then
     step signoff_slc_fast_eco signoff run signoff/slc_fast_eco.toml --record -j 8
-    step signoff_slc_eco signoff run signoff/slc_eco.toml --record -j 8
   fi
 fi
 
 echo
 failed=0
-for name in layout eco_sources eco_synthesis signoff_slc_fast signoff_slc eco check-floorplan check-route check-reset-x check-scan \
+for name in layout eco_sources eco_synthesis signoff_slc signoff_slc_eco eco check-floorplan check-route check-reset-x check-scan \
   check-idle-power check-clock-tree equivalence handoff check-route-eco check-scan-eco check-reset-x-eco \
   check-idle-power-eco equivalence-eco eco-spares-cut model \
-  signoff_slc_fast_eco signoff_slc_eco; do
+  signoff_slc_fast signoff_slc_fast_eco; do
   status=$(cat "$log/$name.status" 2>/dev/null || echo "not run")
   verdict=$(grep -h -E '^SIGNOFF ' "$log/$name.log" 2>/dev/null | tail -1)
   if [ "$status" = 0 ]; then
