@@ -122,3 +122,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 42d,probe,0.088,0.00,0.107,0,0,,port gate enables from the front of their port's buffer tree: slack and electrical pass at 9.5 ns; revision B routes at its first try (92 spares, 155 nets)
 42d_eco,probe,0.085,0.00,0.107,0,0,,revision B on run 42d at 9.5 ns: frozen slack and electrical pass (no base-layer change)
 42d_10ns,probe,0.361,0.00,0.107,0,0,,revision A's layout of run 42d at 10 ns: slack and electrical pass
+43a_probe1,probe,-0.043,-0.04,0.060,0,0,,mended RTL at 9.5 ns: dma_req_addr[30] to the DMA port's issue_noncacheable short; electrical clean
+43a_probe3,probe,-0.041,-0.04,0.060,0,0,,after two closing rounds: the same path short; round 2's buffers on a tag macro input at 2.0 ns of slew
+43a_final_10ns,probe,0.209,0.00,0.060,0,0,,final layout at 10 ns: setup met, two pins over the slew limit; revision B's ECO stopped for want of an input buffer
+43b_probe1,probe,-0.500,-1.39,0.105,0,0,,offer's kind from its registered line: port gate enables short (21 endpoints); electrical clean
+43b_probe3,probe,0.041,0.00,0.104,0,0,,after two closing rounds: slack and electrical pass at 9.5 ns
+43b_eco,probe,0.040,0.00,0.104,0,0,,revision B on run 43b at 9.5 ns: 91 spares and 153 nets; slack and electrical pass
