@@ -3,7 +3,8 @@ Barbacena-SLC integration notes
 =================================
 
 Barbacena-SLC is delivered as one hard block, ``slc``, in two revisions that share one outline, one pin list and one
-LEF. Revision A is the frozen design. Revision B (level ``slc_eco``) changes only the priority of preload fills at
+LEF, and in two speed grades on the same layout of each revision: 100 MHz (levels ``slc`` and ``slc_eco``) and
+105 MHz (levels ``slc_fast`` and ``slc_fast_eco``). Revision A is the frozen design. Revision B (level ``slc_eco``) changes only the priority of preload fills at
 the banks' write ports late in a window, and needs the system integrator's approval before it is used, because it
 can delay the running partition's late writes. The ports and registers are specified in the interface document
 (Barbacena-SLC interface). These notes cover what the SoC must provide and what it gets.
@@ -11,15 +12,17 @@ can delay the running partition's late writes. The ports and registers are speci
 Clocks
 ======
 
-``clk`` runs at 100 MHz in ``func``, and ``ring_clk`` at 25 MHz, asynchronous to it. The block has no other clock
+``clk`` runs at 100 MHz in ``func`` (10 ns), or at 105 MHz (9.5 ns) in the faster grade, and ``ring_clk`` at 25 MHz,
+asynchronous to it. The block has no other clock
 and no clock output. The only crossing between the two is inside the register ring bridge, so the SoC needs no
 relation between the clocks. In ``shift`` both clocks run at 25 MHz from the tester, with ``scan_en`` and
 ``scan_mode`` at 1. In ``func`` both must be held at 0.
 
 The tree's root is at the ``clk`` pin on the west edge, at half the block's height. The block's Liberty views carry
-its clock insertion delay, so the SoC's clock tree balances against the ``clk`` pin. In run 39 the mean insertion
-delay of ``clk`` was 5.209 ns at ss and 1.901 ns at ff, with 0.404 ns and 0.140 ns of skew, and that of ``ring_clk``
-2.731 ns and 0.984 ns. The port budgets below count from the mean clock arrival at the block's flops, so they hold for a
+its clock insertion delay, so the SoC's clock tree balances against the ``clk`` pin. In run 44 the mean insertion
+delay of ``clk`` was 6.963 ns at ss and 2.495 ns at ff, with 0.505 ns and 0.178 ns of skew, and that of ``ring_clk``
+3.373 ns and 1.212 ns. The ss figures are over the design's targets of 5.5 ns and 3.0 ns (an open item), so the
+SoC's tree must allow for about 1.5 ns more insertion delay at ss than those targets give. The port budgets below count from the mean clock arrival at the block's flops, so they hold for a
 SoC whose flops at these ports are clocked at about the same time as the block's.
 
 Clock gates
@@ -30,15 +33,27 @@ write-through buffer have a clock gate (``sky130_fd_sc_hd__sdlclkp``) high in th
 shut while it has nothing to do and opens in the cycle of the work that wakes it, so gating adds no latency at the
 ports. A port's gate opens from its ``req_valid`` pin in the same cycle, and the SoC needs to do nothing for it beyond the
 port budget below. That path, from the pin to the gate's enable against the gate's early clock, is the ports'
-tightest input path: with ``req_valid`` at the budget of 4.0 ns (cores) or 5.0 ns (DMA), it had +0.499, +0.542,
-+1.009 and +1.589 ns of slack at ss on cores 0 to 3 and +0.467 ns on the DMA port (run 39, sign-off's extraction).
+tightest input path. With ``req_valid`` at its budget, the slack at ss on sign-off's extraction of run 43b's layout
+(the layout of run 44) was:
+
+======================  ================================  ================================
+Port                    100 MHz (budget 4.0 / 5.0 ns)     105 MHz (budget 3.8 / 4.75 ns)
+======================  ================================  ================================
+core 0                  +0.419 ns                         +0.119 ns
+core 1                  +0.696 ns                         +0.396 ns
+core 2                  over +1.0 ns                      +0.803 ns
+core 3                  +0.643 ns                         +0.343 ns
+DMA                     +0.495 ns                         +0.245 ns
+======================  ================================  ================================
+
 A SoC that delivers ``req_valid`` later than its budget by more than that breaks the gate's setup.
 About 1,400 flops stay on the free clock (the arbiter's budgets and counters, the partition unit with the timer's
 registers, and the ring bridge's core side), so ``clk`` must run in every window, idle ones too. The ports' and
 the banks' gates are open while ``rst_n`` is asserted, and in ``shift`` the gates' test enable holds every gate
 open. With the clock running and
-no traffic for a window, the standard cells take 6.5% of their full-load power (12.5 of 193.1 mW at tt, an
-estimate, ``make check-idle-power`` on the layout of run 39, with the 23 spare flops clocked).
+no traffic for a window, the standard cells of revision B take 6.2% of their full-load power (11.9 of 190.2 mW at
+tt, an estimate, ``make check-idle-power-eco`` on the layout of run 43b, with the spare flops clocked); revision A's
+figure is in the run 44 record.
 
 Resets
 ======
@@ -61,18 +76,19 @@ Port timing
 The block meets these budgets at the slow corner (ss, 1.60 V, 100 C), with 0.3 ns setup uncertainty and 5% derate,
 and holds at the fast corner with 50 ps. Input figures are the time after the clock edge at which the SoC delivers
 the input at the block pin, and output figures are the time that the SoC takes from the block pin to its own
-register. Every minimum is 0 ns, so inputs may change right after the edge.
+register. Every ``clk`` budget is the same share of the period at both grades. Every minimum is 0 ns, so inputs may
+change right after the edge.
 
-============================================  =========  =========  ==================================================
-Interface                                     Input ns   Output ns  Clock
-============================================  =========  =========  ==================================================
-Core ports (``core0_`` to ``core3_``)         4.0        4.5        ``clk``, 10 ns
-DMA (``dma_``)                                5.0        5.0        ``clk``
-AXI4 master (``axi_``)                        5.5        5.5        ``clk``, for a memory controller across the die
-Timer (``tmr_``)                              5.0                   ``clk``
-Register ring (``ring_in_``, ``ring_out_``)   16         16         ``ring_clk``, 40 ns
-Every port in ``shift``                       16         16         both clocks at 40 ns
-============================================  =========  =========  ==================================================
+============================================  ================  ================  ================================================
+Interface                                     100 MHz in/out    105 MHz in/out    Clock
+============================================  ================  ================  ================================================
+Core ports (``core0_`` to ``core3_``)         4.0 / 4.5 ns      3.8 / 4.275 ns    ``clk``
+DMA (``dma_``)                                5.0 / 5.0 ns      4.75 / 4.75 ns    ``clk``
+AXI4 master (``axi_``)                        5.5 / 5.5 ns      5.225 / 5.225 ns  ``clk``, for a memory controller across the die
+Timer (``tmr_``)                              5.0 ns in         4.75 ns in        ``clk``
+Register ring (``ring_in_``, ``ring_out_``)   16 / 16 ns        16 / 16 ns        ``ring_clk``, 40 ns
+Every port in ``shift``                       16 / 16 ns        16 / 16 ns        both clocks at 40 ns
+============================================  ================  ================  ================================================
 
 Budgets are checked with every input driven by ``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF. The
 AXI outputs come straight from flops or are constant. The response outputs of a request port come from two
@@ -172,11 +188,12 @@ A late write of the running partition can then wait behind the fills, so the sys
 revision B against the partitions' timing analysis before it is used. Both revisions have the same outline, pins,
 LEF and port budgets.
 
-Revision B changes metal only (run 40). It uses 97 of revision A's 440 spare cells, adds, removes, moves and resizes
-no cell, and reroutes 159 nets on met1 to met3. The two revisions share every base layer and the via3, met4, via4
-and met5 masks, and differ in li1, mcon, met1, via, met2, via2 and met3. Revision A's base can therefore be taped
-out before the approval, and revision B needs only those seven masks. The other 343 spares stay in both revisions
-for later fixes; the specification lists their types and places (section "Spare cells").
+Revision B changes metal only (runs 40 and 44). On the layout of release 1.2 it uses 91 of revision A's 440 spare
+cells, adds, removes, moves and resizes no cell, and reroutes 153 nets on met1 to met3. The two revisions share
+every base layer and the via3, met4, via4 and met5 masks, and differ in li1, mcon, met1, via, met2, via2 and met3.
+Revision A's base can therefore be taped out before the approval, and revision B needs only those seven masks. The
+other 349 spares stay in both revisions for later fixes; the specification lists their types and places (section
+"Spare cells").
 
 Hand-off
 ========
@@ -190,8 +207,9 @@ View                   File                            Contents
 layout                 ``slc.gds``                     the routed block with the macros and cells merged
 abstract               ``slc.lef``                     outline, pins and obstructions
 netlist                ``slc.v``                       the final netlist with scan and the clock tree
-constraints            ``slc_func.sdc``,               each mode's SDC as it applies to the built tree
-                       ``slc_shift.sdc``
+constraints            ``slc_func.sdc``,               each mode's SDC as it applies to the built tree:
+                       ``slc_func_fast.sdc``,          ``func`` at 100 MHz and at 105 MHz, and ``shift`` for
+                       ``slc_shift.sdc``               both grades
 timing models          ``slc_slow.lib``,               Liberty at ss 1.60 V 100 C and at ff 1.95 V -40 C, each
                        ``slc_fast.lib``                written in a session with that corner alone
 parasitics             ``slc_slow.spef``,              extraction with the kit's maximum and minimum rules
