@@ -169,16 +169,25 @@ What stays open
 Revision B needs the system integrator's approval before use, because it can delay the running partition's late
 writes behind preload fills. Nothing of its sign-off is open.
 
-The 105 MHz grade (in progress for release 1.2)
-===============================================
+The 105 MHz grade and the mended RTL (release 1.2)
+==================================================
 
-Revision A is closed by the flow at 9.5 ns (level ``slc_fast``) on the outline of release 1.1, with no RTL change
-(run record ``42_speed_grade``). Release 1.1's layout had -0.214 ns and 442 short endpoints at 9.5 ns, nearly all
-of them the banks' lookup result to ``victim_pointer``; synthesis, placement and repair at the new period closed
-every register class. What failed on the way and its cure: the tree builder moved a port clock gate away from its
-pin (held firm since), repair hung a port gate's enable at the end of its port's buffer tree (the closing stage
-now takes the enable from the front of the tree), and a general spare cluster stood inside the comparator's pool,
-where revision B's route could not close (pools are set out first). Sign-off's probe of the closed layout passes
-slack and electrical at 9.5 ns with +0.088 ns of setup and +0.107 ns of hold; the whole sign-off of the four
-levels on the new layouts has not been run yet. The tree's ss latency has 55 ps to spare against its target.
+Revision A is closed by the flow at 9.5 ns (level ``slc_fast``) on the outline of release 1.1 (run records
+``42_speed_grade`` and ``43_port_and_replay_mends``). Release 1.1's layout had -0.214 ns and 442 short endpoints at
+9.5 ns, nearly all of them the banks' lookup result to ``victim_pointer``; synthesis, placement and repair at the
+new period closed every register class. What failed on the way and its cure: the tree builder moved a port clock
+gate away from its pin (held firm since), repair hung a port gate's enable at the end of its port's buffer tree
+(the closing stage takes the enable from the front of the tree), and a general spare cluster stood inside the
+comparator's pool, where revision B's route could not close (pools are set out first).
 
+The mended RTL of release 1.2 added a direct offer from the pins on a busy port, and with it the region compare of
+the address pins into the offer register came back 0.043 ns short at 9.5 ns on the DMA port (run 43a). The offer's
+kind is decoded from its registered line since, and the layout of run 43b, which the release run rebuilt byte for
+byte, passes sign-off's slack and electrical probe at 9.5 ns with +0.041 ns of setup and +0.104 ns of hold after
+two closing rounds; revision B's metal-only change on it passes with +0.040 ns. The closing rounds can leave a new
+slew miss behind them (run 43a), which only the next round's probe finds.
+
+The clock tree of this layout misses its ss latency targets: 6.963 ns for ``clk`` against 5.5 ns and 3.373 ns for
+``ring_clk`` against 3.0 ns, with skew within its limits and timing met at both grades. The tree builder hangs the
+unit clock gates at the leaves of the top tree and pads the ungated registers to the depth of the gated branches.
+The miss is open in ``signoff/pending``.

@@ -1200,36 +1200,37 @@ Queue depth  Cells     Run
                        and 62,395 at depth 12
 12           62,052    ``00_synthesis``, the RTL before the timing changes of run 16
 12           60,922    the frozen RTL, sign-off's size check in run 36
+12           63,187    the RTL of release 1.2, synthesized at 9.5 ns (runs 43b and 44)
 ===========  ========  ===============================================================
 
-The planned size was about 80,000 cells. As built, the design has 60,922 synthesized cells at ``QUEUE_DEPTH`` 12,
-the top of its accepted range, and so stands about 24% under the plan. Nothing was padded to reach the estimate
+The planned size was about 80,000 cells. As built, the design has 63,187 synthesized cells at ``QUEUE_DEPTH`` 12,
+the top of its accepted range, and so stands about 21% under the plan. Nothing was padded to reach the estimate
 and no function was cut to fall below it. The layout adds scan, the clock tree and repair buffers, which
 brought 93,250 placed cells and 1.386 mm2 of cell area in run 36.
 
-The cells of each unit in the frozen RTL's synthesis, as the flow's ``make synth`` reports them
+The cells of each unit in the synthesis of release 1.2's RTL at 9.5 ns, as the flow's ``make synth`` reports them
 (``reports/synth/units.txt``, written by ``flow/unit_cells.py``), are as follows.
 
 =====================  ========  ======
 Unit                   Cells     Macros
 =====================  ========  ======
-``u_bank0``            9,850     6
-``u_bank1``            9,578     6
-``u_dma_fe``           7,704
-``u_core0_fe``         5,440
-``u_core1_fe``         5,440
-``u_core2_fe``         5,440
-``u_core3_fe``         5,440
-``u_arb``              4,213
-``u_wtb``              2,647
-top level              2,291
-``u_axi``              1,472
-``u_preload``          666       1
-``u_part``             435
-``u_ring``             294
+``u_bank0``            9,989     6
+``u_bank1``            9,826     6
+``u_dma_fe``           7,830
+``u_core0_fe``         5,432
+``u_core1_fe``         5,432
+``u_core2_fe``         5,432
+``u_core3_fe``         5,432
+``u_arb``              5,404
+top level              2,895
+``u_wtb``              2,635
+``u_axi``              1,467
+``u_preload``          665       1
+``u_part``             438
+``u_ring``             298
 ``u_axi_clock_gate``   10
 ``u_reset_sync``       2
-Total                  60,922    13
+Total                  63,187    13
 =====================  ========  ======
 
 Other figures
