@@ -93,9 +93,20 @@ check-idle-power-eco: $(ECO)/final.odb
 	  grep -E '^(PASS|FAIL) |^check_idle_power' $(ECO)/logs/check_idle_power.log || { tail -5 $(ECO)/logs/check_idle_power.log; status=1; }; \
 	  exit $$status
 
+# Sign-off's slack and electrical probe of revision B's layout, whose extraction the route check
+# times on, as revision A's final stage times on its last probe: the router's own extraction
+# reads setup about 0.1 ns low (run 44).
+$(ECO)/probe.txt: $(ECO)/final.odb
+	@mkdir -p $(ECO)/logs
+	signoff run signoff/slc_fast_eco.toml -D layout=$(ECO) --only slack,electrical -j $(THREADS) \
+	  --out $(CLOSE_PROBES)/eco_probe > $(ECO)/logs/eco_probe.log 2>&1; test $$? -le 1 || (tail -20 $(ECO)/logs/eco_probe.log; exit 1)
+	grep -E '^SIGNOFF (PARTIAL|FAIL)' $(ECO)/logs/eco_probe.log
+	sha256sum $(CLOSE_PROBES)/eco_probe/parasitics/*.spef > $@
+
 # the routed change against the routing targets of revision A
-check-route-eco: $(ECO)/final.odb
-	BUILD_DIR=$(ECO) $(ROUTER) scripts/check_route.tcl > $(ECO)/logs/check_route.log 2>&1; status=$$?; \
+check-route-eco: $(ECO)/probe.txt
+	BUILD_DIR=$(ECO) SLC_ROUTE_PARASITICS=$(CLOSE_PROBES)/eco_probe/parasitics $(ROUTER) scripts/check_route.tcl \
+	  > $(ECO)/logs/check_route.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN) |^check_route' $(ECO)/logs/check_route.log; exit $$status
 
 # The ECO on a copy of revision A's routed database with every second spare of each type taken

@@ -2,11 +2,19 @@
 # DRC marker, no negative setup or hold slack, each unless signoff/pending lists it under
 # flow.unrouted, flow.router_drc, flow.setup_slack or flow.hold_slack with its figure.
 # Run by the router from the project root after the final stage; exits 1 on a failure.
-source flow/settings.tcl
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-read_db $build_dir/final.odb
+# With SLC_ROUTE_PARASITICS naming a folder of sign-off's parasitics of this layout, the slack
+# is timed here on them; otherwise it is read from the final stage's report.
+set retime [info exists ::env(SLC_ROUTE_PARASITICS)]
+if {$retime} {
+  source flow/open.tcl
+  open_stage final
+} else {
+  source flow/settings.tcl
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs { read_lef $lef }
+  read_db $build_dir/final.odb
+}
 set block [ord::get_db_block]
 
 set pending {}
@@ -41,13 +49,30 @@ foreach line [split [read $file] "\n"] { if {[string match "violation type:*" $l
 close $file
 check router_drc [expr {$markers == 0}] "$markers markers in $build_dir/reports/final_drc.rpt"
 
-# slack of the final stage's report, at the slow corner for setup and the fast for hold
-set file [open $build_dir/reports/final.txt]
-set text [read $file]
-close $file
-regexp {wns max (\S+)} $text -> setup
-regexp {worst slack min (\S+)} $text -> hold
-regexp {parasitics ([^\n]+)} $text -> parasitics
+# slack at the slow corner for setup and the fast for hold
+if {$retime} {
+  set parasitics {}
+  foreach {corner prefix} {slow ss_ fast ff_} {
+    set files [glob -nocomplain $::env(SLC_ROUTE_PARASITICS)/${prefix}*.spef]
+    if {[llength $files] != 1} {
+      puts "FAIL parasitics     expected one ${prefix}* file in $::env(SLC_ROUTE_PARASITICS), found [llength $files]"
+      exit 1
+    }
+    read_spef -corner $corner [lindex $files 0]
+    lappend parasitics "$corner: sign-off's [file tail [lindex $files 0]]"
+  }
+  read_constraints 1
+  set setup [format %.2f [sta::worst_slack -max]]
+  set hold [format %.2f [sta::worst_slack -min]]
+  set parasitics [join $parasitics {, }]
+} else {
+  set file [open $build_dir/reports/final.txt]
+  set text [read $file]
+  close $file
+  regexp {wns max (\S+)} $text -> setup
+  regexp {worst slack min (\S+)} $text -> hold
+  regexp {parasitics ([^\n]+)} $text -> parasitics
+}
 check setup_slack [expr {$setup >= 0}] "worst setup slack $setup ns on $parasitics"
 check hold_slack [expr {$hold >= 0}] "worst hold slack $hold ns on $parasitics"
 
