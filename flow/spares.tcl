@@ -187,11 +187,31 @@ proc clock_port {iterm} {
   return NULL
 }
 
+# A spare flop takes the clock and reset of the nearest flop, but never of a reset synchronizer's
+# own flops, whose reset comes from a pin through buffers only: a spare there would be reset
+# asynchronously on release (sign-off's crossings check found spare_g4_sdfrtp_1_10 on rst_n in
+# run 44).
+proc reset_from_pin {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set next "NULL"
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set input [[$other getInst] findITerm A]
+      if {$input ne "NULL"} { set next [$input getNet] }
+    }
+    set net $next
+  }
+  return 0
+}
+
 set reset_flops {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} continue
   set reset [$inst findITerm RESET_B]
   if {$reset eq "NULL" || [$reset getNet] eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+  if {[reset_from_pin $reset]} continue
   lappend reset_flops [list {*}[centre $inst] $inst]
 }
 proc nearest_reset_flop {point} {
