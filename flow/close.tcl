@@ -233,6 +233,18 @@ repair_design -slew_margin $close_slew_margin -cap_margin 0
 repair_closing_setup $close_setup_margin
 close_figures repaired
 
+# A repair that is taken back leaves its cells as they were but has removed the detailed wires
+# of the nets it touched (GRT-1347), so every signal net left without wire is routed again too
+# (run 44b: a round that changed no cell left 2,319 nets unrouted).
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unwired $net }
+}
+dict set fix_facts nets_unwired [llength $unwired]
+lappend released {*}$unwired
+
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
