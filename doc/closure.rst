@@ -182,12 +182,16 @@ comparator's pool, where revision B's route could not close (pools are set out f
 
 The mended RTL of release 1.2 added a direct offer from the pins on a busy port, and with it the region compare of
 the address pins into the offer register came back 0.043 ns short at 9.5 ns on the DMA port (run 43a). The offer's
-kind is decoded from its registered line since, and the layout of run 43b, which the release run rebuilt byte for
-byte, passes sign-off's slack and electrical probe at 9.5 ns with +0.041 ns of setup and +0.104 ns of hold after
-two closing rounds; revision B's metal-only change on it passes with +0.040 ns. The closing rounds can leave a new
-slew miss behind them (run 43a), which only the next round's probe finds.
+kind is decoded from its registered line since, and the layout of run 43b passed sign-off's slack and electrical
+probe at 9.5 ns with +0.041 ns of setup and +0.104 ns of hold, and revision B's change on it with +0.040 ns.
 
-The clock tree of this layout misses its ss latency targets: 6.963 ns for ``clk`` against 5.5 ns and 3.373 ns for
-``ring_clk`` against 3.0 ns, with skew within its limits and timing met at both grades. The tree builder hangs the
-unit clock gates at the leaves of the top tree and pads the ungated registers to the depth of the gated branches.
-The miss is open in ``signoff/pending``.
+The release run then found a spare flop on the raw ``rst_n`` (run 44a), and the spare stage's cure moved the
+placement. On the placement of release 1.2 (run 44) the closing rounds did not repair the banks' lookup result to
+``victim_pointer``: 33 endpoints miss 9.5 ns by up to 0.055 ns on sign-off's extraction, while the same layout has
++0.22 ns at 10 ns. Release 1.2 is therefore signed off at 100 MHz only, and the 105 MHz grade stays open with its
+figure in ``signoff/pending`` (``flow.setup_slack``). Two faults of the closing stage were found and mended on the
+way: a round's edits can leave a slew miss that only the next round's probe finds (run 43a), and a round whose setup
+repair was taken back left the nets it had touched without wire (run 44b), which the stage now routes again.
+
+The clock tree's ss latency depends on the placement: 6.963 ns for ``clk`` on run 43b's placement, over the target
+of 5.5 ns, and 4.724 ns on the placement of release 1.2.

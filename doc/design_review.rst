@@ -311,32 +311,34 @@ R4-1   minor     Run records 39 and 40 and the spare-cut case  The records speak
                                                                eco-spares-cut``, and a check lists every
                                                                file outside ``tools/`` that names a tool.
 
-R4-2   serious   ``dma_req_addr[27]`` to ``u_dma_fe.issue_``   Placement and repair at 9.5 ns took the       runs 42 and 43 (class tables,
+R4-2   serious   ``dma_req_addr[27]`` to ``u_dma_fe.issue_``   Placement and repair at 9.5 ns took the       runs 42 to 44 (class tables,
                  ``noncacheable`` had +0.172 ns at 10 ns and   class to +0.096 ns in run 42. With the        sign-off probes)
                  fails at 9.5 ns (-0.080 ns on release 1.1's   direct offer of a busy port (run 43a) it
                  layout).                                      came back 0.043 ns short, and the offer's
                                                                kind is now decoded from the offer's
                                                                registered line, so no region compare of the
-                                                               pins ends in that register. The worst port
-                                                               path at 9.5 ns is ``core0_req_addr[28]`` to
-                                                               ``u_core0_fe.issue_valid``, +0.074 ns.
+                                                               pins ends in that register. On the layout of
+                                                               release 1.2 the worst port path is
+                                                               ``core1_req_addr[28]`` to
+                                                               ``u_core1_fe.issue_valid``, +0.730 ns at 10
+                                                               ns and +0.430 ns at 9.5 ns.
 
-R4-3   minor     The half-period SRAM read paths rest on the   Their margin is stated as an estimate: on     endpoint listing of run 43b at
-                 typical-only view.                            the layout of release 1.2 (run 43b) the       both periods
-                                                               worst ``dout1`` to ``captured`` has +0.714    (``scripts/endpoint_classes.py``)
-                                                               ns at 10 ns and +0.464 ns at 9.5 ns. With a
+R4-3   minor     The half-period SRAM read paths rest on the   Their margin is stated as an estimate: on     endpoint listing of run 44 at both
+                 typical-only view.                            the layout of release 1.2 (run 44) the worst  periods
+                                                               ``dout1`` to ``captured`` has over +1.0 ns    (``scripts/endpoint_classes.py``)
+                                                               at 10 ns and +0.788 ns at 9.5 ns. With a
                                                                read of about 0.5 ns in the typical view,
-                                                               the read could be about 2.4 times slower at
-                                                               100 MHz, and 1.9 times at 105 MHz, before
+                                                               the read could be about three times slower
+                                                               at 100 MHz, and 2.5 times at 105 MHz, before
                                                                that path fails.
 
 R4-4   serious   The tree's ss latency margin depends on the   Run 42 met the target with 55 ps to spare.    ``make check-clock-tree`` (runs 42
-                 placement.                                    On the layout of run 43b the mean register    and 44)
-                                                               latency of ``clk`` is 6.963 ns at ss against
-                                                               5.5 ns, and that of ``ring_clk`` 3.373 ns
-                                                               against 3.0 ns, with timing met at both
-                                                               grades. The miss is open in
-                                                               ``signoff/pending`` and the README.
+                 placement.                                    On the placement of run 43b the mean          to 44)
+                                                               register latency of ``clk`` was 6.963 ns at
+                                                               ss against 5.5 ns, and on that of release
+                                                               1.2 (run 44) it is 4.724 ns, so the margin
+                                                               still rests on the placement. Listed as a
+                                                               weakness in the README.
 
 R4-5   minor     ``check_floorplan.channels`` stays open at    Counted again on run 42's placement: 73% at   floorplan check (run 42),
                  the corridor's foot.                          the foot and 86% in the slot, still over      ``signoff/pending``

@@ -3,8 +3,9 @@ Barbacena-SLC integration notes
 =================================
 
 Barbacena-SLC is delivered as one hard block, ``slc``, in two revisions that share one outline, one pin list and one
-LEF, and in two speed grades on the same layout of each revision: 100 MHz (levels ``slc`` and ``slc_eco``) and
-105 MHz (levels ``slc_fast`` and ``slc_fast_eco``). Revision A is the frozen design. Revision B (level ``slc_eco``) changes only the priority of preload fills at
+LEF, and is planned in two speed grades on the same layout of each revision: 100 MHz (levels ``slc`` and
+``slc_eco``) and 105 MHz (levels ``slc_fast`` and ``slc_fast_eco``). Release 1.2 is signed off at 100 MHz only; on
+its layout 33 endpoints miss 9.5 ns by up to 0.055 ns, so the 105 MHz grade is not yet available. Revision A is the frozen design. Revision B (level ``slc_eco``) changes only the priority of preload fills at
 the banks' write ports late in a window, and needs the system integrator's approval before it is used, because it
 can delay the running partition's late writes. The ports and registers are specified in the interface document
 (Barbacena-SLC interface). These notes cover what the SoC must provide and what it gets.
@@ -20,9 +21,8 @@ relation between the clocks. In ``shift`` both clocks run at 25 MHz from the tes
 
 The tree's root is at the ``clk`` pin on the west edge, at half the block's height. The block's Liberty views carry
 its clock insertion delay, so the SoC's clock tree balances against the ``clk`` pin. In run 44 the mean insertion
-delay of ``clk`` was 6.963 ns at ss and 2.495 ns at ff, with 0.505 ns and 0.178 ns of skew, and that of ``ring_clk``
-3.373 ns and 1.212 ns. The ss figures are over the design's targets of 5.5 ns and 3.0 ns (an open item), so the
-SoC's tree must allow for about 1.5 ns more insertion delay at ss than those targets give. The port budgets below count from the mean clock arrival at the block's flops, so they hold for a
+delay of ``clk`` was 4.724 ns at ss and 1.727 ns at ff, with 0.451 ns and 0.167 ns of skew, and that of ``ring_clk``
+2.632 ns and 0.978 ns. The port budgets below count from the mean clock arrival at the block's flops, so they hold for a
 SoC whose flops at these ports are clocked at about the same time as the block's.
 
 Clock gates
@@ -33,27 +33,17 @@ write-through buffer have a clock gate (``sky130_fd_sc_hd__sdlclkp``) high in th
 shut while it has nothing to do and opens in the cycle of the work that wakes it, so gating adds no latency at the
 ports. A port's gate opens from its ``req_valid`` pin in the same cycle, and the SoC needs to do nothing for it beyond the
 port budget below. That path, from the pin to the gate's enable against the gate's early clock, is the ports'
-tightest input path. With ``req_valid`` at its budget, the slack at ss on sign-off's extraction of run 43b's layout
-(the layout of run 44) was:
-
-======================  ================================  ================================
-Port                    100 MHz (budget 4.0 / 5.0 ns)     105 MHz (budget 3.8 / 4.75 ns)
-======================  ================================  ================================
-core 0                  +0.419 ns                         +0.119 ns
-core 1                  +0.696 ns                         +0.396 ns
-core 2                  over +1.0 ns                      +0.803 ns
-core 3                  +0.643 ns                         +0.343 ns
-DMA                     +0.495 ns                         +0.245 ns
-======================  ================================  ================================
-
+tightest input path. With ``req_valid`` at its budget, every port's gate enable had over +1.0 ns of slack at ss at
+100 MHz (budget 4.0 ns for the cores, 5.0 ns for the DMA port) on sign-off's extraction of run 44's layout. At the
+105 MHz budgets (3.8 and 4.75 ns) core 1 had +0.896 ns, the DMA port +0.875 ns and the others over +1.0 ns.
 A SoC that delivers ``req_valid`` later than its budget by more than that breaks the gate's setup.
 About 1,400 flops stay on the free clock (the arbiter's budgets and counters, the partition unit with the timer's
 registers, and the ring bridge's core side), so ``clk`` must run in every window, idle ones too. The ports' and
 the banks' gates are open while ``rst_n`` is asserted, and in ``shift`` the gates' test enable holds every gate
 open. With the clock running and
-no traffic for a window, the standard cells of revision B take 6.2% of their full-load power (11.9 of 190.2 mW at
-tt, an estimate, ``make check-idle-power-eco`` on the layout of run 43b, with the spare flops clocked); revision A's
-figure is in the run 44 record.
+no traffic for a window, the standard cells take 6.5% of their full-load power (12.2 of 185.7 mW at tt, an
+estimate, ``make check-idle-power`` on the layout of run 44, with the spare flops clocked); revision B's figure,
+from its own netlist, is in the run 44 record.
 
 Resets
 ======

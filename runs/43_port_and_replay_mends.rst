@@ -136,8 +136,8 @@ electrical checks of ``slc_fast``.
    changed 153 nets; sign-off's probe of it at 9.5 ns passed slack and electrical (setup +0.040 ns, hold +0.104
    ns). Its idle standard-cell power came out at 6.2% of full load (11.874 of 190.194 mW at tt, an estimate).
 
-The release run of commit 5972508 (this layout, with the release run's order changed) is run 44
-(``runs/44_release.rst``).
+The release run (run 44, ``runs/44_release.rst``) first rebuilt this layout byte for byte (44a); two flow fixes
+that it led to moved the placement of the final release layout.
 
 What stays weak: revision B's input buffers took every buffer of the comparator's pool and two from elsewhere, and
 on run 43a's placement one register found none within 120 um, so the pool's buffer count has little margin. The
