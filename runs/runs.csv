@@ -128,3 +128,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 43b_probe1,probe,-0.500,-1.39,0.105,0,0,,offer's kind from its registered line: port gate enables short (21 endpoints); electrical clean
 43b_probe3,probe,0.041,0.00,0.104,0,0,,after two closing rounds: slack and electrical pass at 9.5 ns
 43b_eco,probe,0.040,0.00,0.104,0,0,,revision B on run 43b at 9.5 ns: 91 spares and 153 nets; slack and electrical pass
+44a,signoff,,,,,,,release run on commit 5972508 (run 43b's layout byte for byte): slc failed crossings (a spare flop on the raw rst_n); stopped
+44b_probe3,probe,-0.054,-0.79,0.067,0,0,,spare flops clear of the reset synchronizers moved the placement: bank lookup to victim_pointer 26 endpoints short at 9.5 ns
+44b,route,,,,,,,third closing round took its repair back and left 2319 nets without wire; route check failed; stopped
+44c_slc,signoff,0.446,0.00,0.067,0,0,1.428,release 1.2 at 10 ns: SIGNOFF PASS slc (29 groups)
+44c_slc_eco,signoff,0.446,0.00,0.068,0,0,1.428,release 1.2 revision B at 10 ns: SIGNOFF PASS slc_eco (30 groups); 91 spares and 153 nets
+44c_9.5ns,probe,-0.055,-1.01,0.067,0,0,,release layout at 9.5 ns: 33 endpoints short (endpoint listing on sign-off's extraction)
