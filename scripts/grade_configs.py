@@ -2,8 +2,8 @@
 """Writes the sign-off configurations of the 105 MHz grade from those of the 100 MHz grade.
 
 signoff/slc_fast.toml and signoff/slc_fast_eco.toml judge the same layouts as slc.toml and
-slc_eco.toml. They differ only in the limits that they include and in the functional mode's
-SDC (constraints/func_fast.sdc, clk at 9.5 ns). With --check the script writes nothing and
+slc_eco.toml. They differ only in the limits that they include, in the functional mode's SDC
+(constraints/func_fast.sdc, clk at 9.5 ns) and in the power workload's period. With --check the script writes nothing and
 fails if a committed file differs from what it would write.
 """
 import sys
@@ -23,6 +23,10 @@ def derive(base_name, text):
               "# run the script again.\n")
     text = text.replace(old_include, f'include = "signoff/{fast_name}.limits.toml"\n')
     text = text.replace(old_sdc, 'sdc = ["constraints/func_fast.sdc"]\n')
+    if "[power]" in text:
+        raise SystemExit(f"grade_configs: signoff/{base_name}.toml has a [power] table; merge the workload's period by hand")
+    # The bench runs at the design's first period unless told; power is taken at the grade's.
+    text += '\n[power]\nworkload = "test=workload +period_ns=9.5"\n'
     return header + text
 
 
