@@ -167,7 +167,6 @@ module slc
   logic [NUM_PORTS-1:0]                 issue_write;
   logic [NUM_PORTS-1:0]                 issue_noncacheable;
   logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] issue_entry;
-  logic [NUM_PORTS-1:0]                 issue_again;
   logic [NUM_PORTS-1:0][LINE_BITS-1:0]  issue_line;
   logic [NUM_PORTS-1:0][1:0]            issue_word;
   logic [NUM_PORTS-1:0][127:0]          issue_wdata;
@@ -197,10 +196,11 @@ module slc
   logic [NUM_BANKS-1:0][2:0]         decision_client;
   logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] decision_entry;
   logic [NUM_BANKS-1:0]              decision_replay;
-  logic [NUM_BANKS-1:0]              fill_held;
-  logic [NUM_BANKS-1:0]              fill_sent;
-  logic [NUM_BANKS-1:0][2:0]         fill_report_client;
-  logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] fill_report_entry;
+  logic [NUM_BANKS-1:0]              decision_ordered;
+  logic [NUM_PORTS-1:0]              order_hold;
+  logic [NUM_BANKS-1:0]              reserve_valid;
+  logic [2:0]                        reserve_client;
+  logic [ENTRY_BITS-1:0]             reserve_entry;
 
   // lookup bus
   logic [NUM_BANKS-1:0]              lookup_valid;
@@ -237,6 +237,8 @@ module slc
   logic [NUM_BANKS-1:0]                 wtb_push_noncacheable;
   logic [NUM_BANKS-1:0][2:0]            wtb_push_client;
   logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] wtb_push_entry;
+  logic [NUM_BANKS-1:0]                 wtb_push_held;
+  logic [NUM_BANKS-1:0][1:0]            wtb_push_held_fill;
   logic                              wtb_book_valid;
   logic [2:0]                        wtb_book_client;
   logic                              wtb_book_bank;
@@ -264,6 +266,8 @@ module slc
   logic [NUM_BANKS-1:0][LINE_BITS-1:0] read_line_next;
   logic [NUM_BANKS-1:0]              read_noncacheable;
   logic [NUM_BANKS-1:0]              read_busy;
+  logic [NUM_BANKS-1:0]              read_sent;
+  logic [NUM_BANKS-1:0][1:0]         read_sent_fill;
   logic [NUM_BANKS-1:0]              read_ready;
   logic [NUM_BANKS-1:0]              fill_valid;
   logic [1:0]                        fill_index;
@@ -338,7 +342,6 @@ module slc
     .issue_write        (issue_write[0]),
     .issue_noncacheable (issue_noncacheable[0]),
     .issue_entry        (issue_entry[0]),
-    .issue_again        (issue_again[0]),
     .issue_line         (issue_line[0]),
     .issue_word         (issue_word[0]),
     .issue_wdata        (issue_wdata[0]),
@@ -371,7 +374,6 @@ module slc
     .issue_write        (issue_write[1]),
     .issue_noncacheable (issue_noncacheable[1]),
     .issue_entry        (issue_entry[1]),
-    .issue_again        (issue_again[1]),
     .issue_line         (issue_line[1]),
     .issue_word         (issue_word[1]),
     .issue_wdata        (issue_wdata[1]),
@@ -404,7 +406,6 @@ module slc
     .issue_write        (issue_write[2]),
     .issue_noncacheable (issue_noncacheable[2]),
     .issue_entry        (issue_entry[2]),
-    .issue_again        (issue_again[2]),
     .issue_line         (issue_line[2]),
     .issue_word         (issue_word[2]),
     .issue_wdata        (issue_wdata[2]),
@@ -437,7 +438,6 @@ module slc
     .issue_write        (issue_write[3]),
     .issue_noncacheable (issue_noncacheable[3]),
     .issue_entry        (issue_entry[3]),
-    .issue_again        (issue_again[3]),
     .issue_line         (issue_line[3]),
     .issue_word         (issue_word[3]),
     .issue_wdata        (issue_wdata[3]),
@@ -470,7 +470,6 @@ module slc
     .issue_write        (issue_write[CLIENT_DMA]),
     .issue_noncacheable (issue_noncacheable[CLIENT_DMA]),
     .issue_entry        (issue_entry[CLIENT_DMA]),
-    .issue_again        (issue_again[CLIENT_DMA]),
     .issue_line         (issue_line[CLIENT_DMA]),
     .issue_word         (issue_word[CLIENT_DMA]),
     .issue_wdata        (issue_wdata[CLIENT_DMA]),
@@ -500,7 +499,7 @@ module slc
     .request_valid        (request_valid),
     .request_bank         (request_bank),
     .request_write        ({1'b0, issue_write}),
-    .request_again        ({1'b1, issue_again}),
+    .request_entry        (issue_entry),
     .preload_part         (preload_request_part),
     .client_grant         (client_grant),
     .lookup_grant         (lookup_grant),
@@ -524,10 +523,11 @@ module slc
     .decision_client      (decision_client),
     .decision_entry       (decision_entry),
     .decision_replay      (decision_replay),
-    .fill_held            (fill_held),
-    .fill_sent            (fill_sent),
-    .fill_report_client   (fill_report_client),
-    .fill_report_entry    (fill_report_entry),
+    .decision_ordered     (decision_ordered),
+    .order_hold           (order_hold),
+    .reserve_valid        (reserve_valid),
+    .reserve_client       (reserve_client),
+    .reserve_entry        (reserve_entry),
     .tick                 (tick),
     .part_known           (part_known),
     .running_part         (running_part),
@@ -620,10 +620,11 @@ module slc
     .decision_client      (decision_client[0]),
     .decision_entry       (decision_entry[0]),
     .decision_replay      (decision_replay[0]),
-    .fill_held            (fill_held[0]),
-    .fill_sent            (fill_sent[0]),
-    .fill_report_client   (fill_report_client[0]),
-    .fill_report_entry    (fill_report_entry[0]),
+    .decision_ordered     (decision_ordered[0]),
+    .order_hold           (order_hold),
+    .reserve_valid        (reserve_valid[0]),
+    .reserve_client       (reserve_client),
+    .reserve_entry        (reserve_entry),
     .sweep_valid          (sweep_valid),
     .sweep_index          (sweep_index),
     .response_valid       (bank_response_valid[0]),
@@ -639,13 +640,16 @@ module slc
     .wtb_noncacheable     (wtb_push_noncacheable[0]),
     .wtb_client           (wtb_push_client[0]),
     .wtb_entry            (wtb_push_entry[0]),
+    .wtb_held             (wtb_push_held[0]),
+    .wtb_held_fill        (wtb_push_held_fill[0]),
     .read_valid           (read_valid[0]),
     .read_fill            (read_fill[0]),
     .read_line            (read_line[0]),
     .read_line_next       (read_line_next[0]),
     .read_noncacheable    (read_noncacheable[0]),
     .read_ready           (read_ready[0]),
-    .read_held            (read_busy[0]),
+    .read_sent            (read_sent[0]),
+    .read_sent_fill       (read_sent_fill[0]),
     .fill_valid           (fill_valid[0]),
     .fill_index           (fill_index),
     .fill_data            (fill_data),
@@ -692,10 +696,11 @@ module slc
     .decision_client      (decision_client[1]),
     .decision_entry       (decision_entry[1]),
     .decision_replay      (decision_replay[1]),
-    .fill_held            (fill_held[1]),
-    .fill_sent            (fill_sent[1]),
-    .fill_report_client   (fill_report_client[1]),
-    .fill_report_entry    (fill_report_entry[1]),
+    .decision_ordered     (decision_ordered[1]),
+    .order_hold           (order_hold),
+    .reserve_valid        (reserve_valid[1]),
+    .reserve_client       (reserve_client),
+    .reserve_entry        (reserve_entry),
     .sweep_valid          (sweep_valid),
     .sweep_index          (sweep_index),
     .response_valid       (bank_response_valid[1]),
@@ -711,13 +716,16 @@ module slc
     .wtb_noncacheable     (wtb_push_noncacheable[1]),
     .wtb_client           (wtb_push_client[1]),
     .wtb_entry            (wtb_push_entry[1]),
+    .wtb_held             (wtb_push_held[1]),
+    .wtb_held_fill        (wtb_push_held_fill[1]),
     .read_valid           (read_valid[1]),
     .read_fill            (read_fill[1]),
     .read_line            (read_line[1]),
     .read_line_next       (read_line_next[1]),
     .read_noncacheable    (read_noncacheable[1]),
     .read_ready           (read_ready[1]),
-    .read_held            (read_busy[1]),
+    .read_sent            (read_sent[1]),
+    .read_sent_fill       (read_sent_fill[1]),
     .fill_valid           (fill_valid[1]),
     .fill_index           (fill_index),
     .fill_data            (fill_data),
@@ -792,6 +800,10 @@ module slc
     .push_noncacheable (wtb_push_noncacheable),
     .push_client       (wtb_push_client),
     .push_entry        (wtb_push_entry),
+    .push_held         (wtb_push_held),
+    .push_held_fill    (wtb_push_held_fill),
+    .read_sent         (read_sent),
+    .read_sent_fill    (read_sent_fill),
     .send_valid        (send_valid),
     .send_line         (send_line),
     .send_data         (send_data),

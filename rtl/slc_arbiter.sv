@@ -1,8 +1,10 @@
 // Slot arbiter: at most one operation a cycle over both banks, charged to its client on the grant edge.
 // Booked operations (tag writes and invalidations of a bank, response cycles for data from memory) go
 // first, then client lookups, in-budget clients round-robin ahead of those that have run out. A bank
-// takes at most one operation every other cycle. The arbiter also runs the region change: it closes
-// the ports, waits for every accepted request and fill to finish, takes the new base and sweeps the tags.
+// takes at most one operation every other cycle. After a replay the arbiter holds the port's later reads
+// back for order and reserves the bank's fill entries for the replayed read. It also runs the region
+// change: it closes the ports, waits for every accepted request and fill to finish, takes the new base
+// and sweeps the tags.
 module slc_arbiter
   import slc_pkg::*;
 (
@@ -13,7 +15,7 @@ module slc_arbiter
   input  logic [NUM_CLIENTS-1:0]            request_valid,
   input  logic [NUM_CLIENTS-1:0]            request_bank,
   input  logic [NUM_CLIENTS-1:0]            request_write,
-  input  logic [NUM_CLIENTS-1:0]            request_again,
+  input  logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] request_entry,
   input  logic [1:0]                        preload_part,
   output logic [NUM_CLIENTS-1:0]            client_grant,
 
@@ -43,10 +45,13 @@ module slc_arbiter
   input  logic [NUM_BANKS-1:0][2:0]         decision_client,
   input  logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] decision_entry,
   input  logic [NUM_BANKS-1:0]              decision_replay,
-  input  logic [NUM_BANKS-1:0]              fill_held,
-  input  logic [NUM_BANKS-1:0]              fill_sent,
-  input  logic [NUM_BANKS-1:0][2:0]         fill_report_client,
-  input  logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] fill_report_entry,
+  input  logic [NUM_BANKS-1:0]              decision_ordered,
+
+  // port order and fill reservation, to the banks
+  output logic [NUM_PORTS-1:0]              order_hold,
+  output logic [NUM_BANKS-1:0]              reserve_valid,
+  output logic [2:0]                        reserve_client,
+  output logic [ENTRY_BITS-1:0]             reserve_entry,
 
   // partition state
   input  logic                              tick,
@@ -178,8 +183,6 @@ module slc_arbiter
   logic [NUM_CLIENTS-1:0] first_choice;
   logic [NUM_BANKS-1:0][NUM_CLIENTS-1:0] after_last;
   logic [NUM_CLIENTS-1:0] after_last_own;
-  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0] locked_out;
-  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0] fresh_out;
   logic [NUM_CLIENTS-1:0] pick;
   logic                   client_slot;
   logic                   client_wins;
@@ -187,15 +190,14 @@ module slc_arbiter
   assign bank_free = ~bank_taken;
 
   // Every term is a flop or close to one, so that the grant is a short pick. tokens_left holds
-  // write_tokens != 0 a cycle ahead, like live_left, and locked_out is the replay token's block.
+  // write_tokens != 0 a cycle ahead, like live_left.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       read_ready[bank] = bank_free[bank] & client_ok[bank];
       write_ready[bank] = read_ready[bank] & write_ok[bank] & tokens_left;
     end
     for (int client = 0; client < NUM_CLIENTS; client++) begin
-      eligible[client] = request_valid[client] & ~locked_out[client][request_bank[client]]
-                       & ~(fresh_out[client][request_bank[client]] & ~request_again[client])
+      eligible[client] = request_valid[client]
                        & (request_write[client] ? write_ready[request_bank[client]]
                                                 : read_ready[request_bank[client]]);
       after_last_own[client] = after_last[request_bank[client]][client];
@@ -303,20 +305,66 @@ module slc_arbiter
   end
 
   // ---------------------------------------------------------------------------------------------
-  // replay token
+  // port order hold
 
-  // A read that its compare replays marks its client as waiting, with that read's bank and entry.
-  // One token goes round the waiting clients that are in budget for their bank, and while a client
-  // holds it no other client is granted a lookup in the token's bank, and the holder only its reads
-  // offered again, so that its own new misses cannot take the fill entries that free up. The
-  // updates and fills that replayed the read then finish, and the read, which its port offers
-  // again, is decided without a replay. The block reaches the grant from flops (locked_out and
-  // fresh_out), a cycle after the token moves.
-  // A hold ends within about 2L + 128 cycles for a memory latency of L (a write response that a fill
-  // waits for, then the fill, then the read's next lookup). HOLD_LIMIT covers L up to 400 cycles and
-  // only ends a hold that waits on something outside the bank, and a_token_progress flags one.
-  localparam int HOLD_LIMIT = 1023;
+  // A port's reads take effect in its order, so once a read is replayed, every later read of that
+  // port is replayed as well until the first one is granted again. The hold is set from the
+  // decision report, two cycles after the compare, which is the earliest compare of the port's
+  // next read, and the banks sample it in every cycle of a lookup, so a read granted before the
+  // hold clears is caught too. Replays that the hold itself causes leave it alone.
+  logic [NUM_PORTS-1:0]                 hold_valid;
+  logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] hold_entry;
+  logic [NUM_PORTS-1:0]                 hold_valid_next;
+  logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] hold_entry_next;
+  logic [NUM_BANKS-1:0]                 own_replay;
+  logic [NUM_PORTS-1:0]                 hold_overlap;
 
+  assign own_replay = decision_valid & decision_replay & ~decision_ordered;
+
+  always_comb begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      hold_valid_next[port] = hold_valid[port];
+      hold_entry_next[port] = hold_entry[port];
+      hold_overlap[port] = 1'b0;
+      if (client_grant[port] && request_entry[port] == hold_entry[port]) begin
+        hold_valid_next[port] = 1'b0;
+      end
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (own_replay[bank] && decision_client[bank] == 3'(port)) begin
+          hold_overlap[port] = hold_valid[port];
+          hold_valid_next[port] = 1'b1;
+          hold_entry_next[port] = decision_entry[bank];
+        end
+      end
+      if (region_state == SWEEP) begin
+        hold_valid_next[port] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= '0;
+    end else begin
+      hold_valid <= hold_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hold_entry <= hold_entry_next;
+  end
+
+  assign order_hold = hold_valid;
+
+  // ---------------------------------------------------------------------------------------------
+  // fill reservation
+
+  // A replayed read competes again as a new lookup, and other clients' misses can take the fill
+  // entries and victims that free up, or fetch its line again, every time. One reservation goes
+  // round the clients that wait with a replayed read, and while a client holds it for a bank, that
+  // bank replays every other lookup that would take a fill entry. Hits, writes and booked slots
+  // go on as before, so no client loses a slot. The fills in flight finish, and the holder's read
+  // is decided without a replay.
   logic [NUM_CLIENTS-1:0]                 waiting;
   logic [NUM_CLIENTS-1:0]                 waiting_bank;
   logic [NUM_CLIENTS-1:0][ENTRY_BITS-1:0] waiting_entry;
@@ -338,12 +386,13 @@ module slc_arbiter
   logic                                   holder_spent;
   logic                                   holder_elsewhere;
   logic                                   token_release;
-  logic [9:0]                             hold_cycles;
   logic                                   preload_stop;
   logic                                   preload_in_flight;
   logic                                   preload_in_flight_next;
   logic                                   preload_stale;
   logic [NUM_BANKS-1:0]                   decision_taken;
+  logic [NUM_BANKS-1:0]                   report_start;
+  logic [NUM_BANKS-1:0]                   report_end;
 
   // A tick or a region change ends the preload walk, and the engine abandons its lookup, so the
   // decision of a lookup granted before that is ignored.
@@ -352,30 +401,14 @@ module slc_arbiter
                                 | (preload_in_flight & ~(decision_valid[0] & (decision_client[0] == 3'(CLIENT_PRELOAD)))
                                                      & ~(decision_valid[1] & (decision_client[1] == 3'(CLIENT_PRELOAD))));
 
-  // Reports from both banks: a read that is replayed or whose line read is held back starts a wait,
-  // and the same read decided otherwise or sent to memory ends it.
-  localparam int REPORTS = 2 * NUM_BANKS;
-
-  logic [REPORTS-1:0]                 report_start;
-  logic [REPORTS-1:0]                 report_end;
-  logic [REPORTS-1:0]                 report_bank;
-  logic [REPORTS-1:0][2:0]            report_client;
-  logic [REPORTS-1:0][ENTRY_BITS-1:0] report_entry;
-
+  // A read replayed by a bank starts a wait, and the same read decided otherwise ends it. A replay
+  // for the port order does neither, since the read that the port waits for is older.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       decision_taken[bank] = decision_valid[bank]
                            & ~(preload_stale & (decision_client[bank] == 3'(CLIENT_PRELOAD)));
-      report_start[bank] = decision_taken[bank] & decision_replay[bank];
+      report_start[bank] = decision_taken[bank] & decision_replay[bank] & ~decision_ordered[bank];
       report_end[bank] = decision_taken[bank] & ~decision_replay[bank];
-      report_bank[bank] = bank[0];
-      report_client[bank] = decision_client[bank];
-      report_entry[bank] = decision_entry[bank];
-      report_start[NUM_BANKS + bank] = fill_held[bank];
-      report_end[NUM_BANKS + bank] = fill_sent[bank];
-      report_bank[NUM_BANKS + bank] = bank[0];
-      report_client[NUM_BANKS + bank] = fill_report_client[bank];
-      report_entry[NUM_BANKS + bank] = fill_report_entry[bank];
     end
   end
 
@@ -385,14 +418,14 @@ module slc_arbiter
       waiting_next[client] = waiting[client];
       waiting_bank_next[client] = waiting_bank[client];
       waiting_entry_next[client] = waiting_entry[client];
-      for (int report = 0; report < REPORTS; report++) begin
-        if (report_client[report] == 3'(client)) begin
-          if (report_start[report] && !waiting_next[client]) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (decision_client[bank] == 3'(client)) begin
+          if (report_start[bank] && !waiting_next[client]) begin
             waiting_next[client] = 1'b1;
-            waiting_bank_next[client] = report_bank[report];
-            waiting_entry_next[client] = report_entry[report];
-          end else if (report_end[report] && waiting_next[client] && waiting_bank_next[client] == report_bank[report]
-                       && waiting_entry_next[client] == report_entry[report]) begin
+            waiting_bank_next[client] = bank[0];
+            waiting_entry_next[client] = decision_entry[bank];
+          end else if (report_end[bank] && waiting_next[client] && waiting_bank_next[client] == bank[0]
+                       && waiting_entry_next[client] == decision_entry[bank]) begin
             waiting_next[client] = 1'b0;
           end
         end
@@ -422,23 +455,23 @@ module slc_arbiter
   // release
   always_comb begin
     token_done = 1'b0;
-    for (int report = 0; report < REPORTS; report++) begin
-      if (report_end[report] && report_client[report] == token_client && report_bank[report] == token_bank
-          && report_entry[report] == token_entry) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (report_end[bank] && decision_client[bank] == token_client && bank[0] == token_bank
+          && decision_entry[bank] == token_entry) begin
         token_done = 1'b1;
       end
     end
   end
 
   // A holder whose port offers an older request of the other bank, where it has run out of budget,
-  // may not be granted there for the rest of the period, and its read in the token's bank waits
-  // behind that offer, so the token is let go.
+  // may not be granted there for the rest of the period, and its read in the reserved bank waits
+  // behind that offer, so the reservation is let go.
   assign holder_spent = part_known & ~live_left[token_client][token_bank];
   assign holder_elsewhere = request_valid[token_client] & (request_bank[token_client] != token_bank)
                           & ~in_budget[token_client];
   assign token_release = token_done | holder_spent | holder_elsewhere
                        | ((token_client == 3'(CLIENT_PRELOAD)) & preload_stop)
-                       | (region_state == SWEEP) | (hold_cycles == 10'(HOLD_LIMIT));
+                       | (region_state == SWEEP);
 
   always_comb begin
     token_valid_next = token_valid & ~token_release;
@@ -463,9 +496,6 @@ module slc_arbiter
       token_valid <= 1'b0;
       token_client <= 3'd0;
       token_after_last <= '0;
-      hold_cycles <= 10'd0;
-      locked_out <= '0;
-      fresh_out <= '0;
       preload_in_flight <= 1'b0;
       preload_stale <= 1'b0;
     end else begin
@@ -474,15 +504,6 @@ module slc_arbiter
       token_client <= token_client_next;
       if (!token_valid && candidate != '0) begin
         token_after_last <= ~(token_pick | (token_pick - 1'b1));
-      end
-      hold_cycles <= (token_valid & token_valid_next) ? hold_cycles + 10'd1 : 10'd0;
-      for (int client = 0; client < NUM_CLIENTS; client++) begin
-        for (int bank = 0; bank < NUM_BANKS; bank++) begin
-          locked_out[client][bank] <= token_valid_next & (token_bank_next == bank[0])
-                                    & (token_client_next != 3'(client));
-          fresh_out[client][bank] <= token_valid_next & (token_bank_next == bank[0])
-                                   & (token_client_next == 3'(client));
-        end
       end
       preload_in_flight <= preload_in_flight_next;
       preload_stale <= (preload_stale | preload_stop) & preload_in_flight_next;
@@ -495,6 +516,10 @@ module slc_arbiter
     token_bank <= token_bank_next;
     token_entry <= token_entry_next;
   end
+
+  assign reserve_valid = {token_valid & token_bank, token_valid & ~token_bank};
+  assign reserve_client = token_client;
+  assign reserve_entry = token_entry;
 
   // ---------------------------------------------------------------------------------------------
   // BUDGET registers
@@ -567,9 +592,7 @@ module slc_arbiter
   always_ff @(posedge clk) begin
     a_one_slot: assert ((slot_taken & (slot_taken - 1'b1)) == '0);
     a_bank_spacing: assert (!(bank_taken[0] && (tag_grant[0] || (client_wins && !lookup_bank))));
-    a_token_block: assert (!(token_valid && client_wins && lookup_bank == token_bank
-                             && (client_grant & ~(NUM_CLIENTS'(1) << token_client)) != '0));
-    a_token_progress: assert (!(token_valid && hold_cycles == 10'(HOLD_LIMIT)));
+    a_hold_single: assert ((hold_overlap == '0) !== 1'b0);
   end
 
 endmodule

@@ -45,12 +45,13 @@ module slc_bank
   output logic [2:0]            decision_client,
   output logic [ENTRY_BITS-1:0] decision_entry,
   output logic                  decision_replay,
+  output logic                  decision_ordered,
 
-  // a line read that the write buffer holds back, and its release
-  output logic                  fill_held,
-  output logic                  fill_sent,
-  output logic [2:0]            fill_report_client,
-  output logic [ENTRY_BITS-1:0] fill_report_entry,
+  // port order and fill reservation
+  input  logic [NUM_PORTS-1:0]  order_hold,
+  input  logic                  reserve_valid,
+  input  logic [2:0]            reserve_client,
+  input  logic [ENTRY_BITS-1:0] reserve_entry,
 
   // tag sweep
   input  logic                  sweep_valid,
@@ -72,6 +73,8 @@ module slc_bank
   output logic                  wtb_noncacheable,
   output logic [2:0]            wtb_client,
   output logic [ENTRY_BITS-1:0] wtb_entry,
+  output logic                  wtb_held,
+  output logic [1:0]            wtb_held_fill,
 
   // line reads through the AXI master
   output logic                  read_valid,
@@ -80,7 +83,8 @@ module slc_bank
   output logic [LINE_BITS-1:0]  read_line_next,
   output logic                  read_noncacheable,
   input  logic                  read_ready,
-  input  logic                  read_held,
+  output logic                  read_sent,
+  output logic [1:0]            read_sent_fill,
   input  logic                  fill_valid,
   input  logic [1:0]            fill_index,
   input  logic [127:0]          fill_data,
@@ -190,6 +194,7 @@ module slc_bank
   logic [127:0]          front_wdata;
   logic                  front_part_known;
   logic [NUM_WAYS-1:0]   front_mask;
+  logic                  front_ordered;
 
   // back: cycles 3 and 4, while the ways are compared
   logic                  back_valid;
@@ -203,6 +208,8 @@ module slc_bank
   logic [127:0]          back_wdata;
   logic                  back_part_known;
   logic [NUM_WAYS-1:0]   back_mask;
+  logic                  back_ordered;
+  logic                  back_reserved;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,11 +262,46 @@ module slc_bank
     end
   end
 
+  // port order hold, sampled in every cycle of the lookup
+  logic hold_front;
+  logic hold_back;
+
+  always_comb begin
+    hold_front = 1'b0;
+    hold_back = 1'b0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (front_client == 3'(port)) begin
+        hold_front = order_hold[port];
+      end
+      if (back_client == 3'(port)) begin
+        hold_back = order_hold[port];
+      end
+    end
+  end
+
+  // The reservation is taken a cycle before the compare, from flops.
+  always_ff @(posedge gated_clk) begin
+    if (lookup_valid) begin
+      front_ordered <= 1'b0;
+    end else begin
+      front_ordered <= front_ordered | hold_front;
+    end
+    if (front_valid && front_phase) begin
+      back_ordered <= front_ordered | hold_front;
+    end else begin
+      back_ordered <= back_ordered | hold_back;
+    end
+    if (back_valid && !back_phase) begin
+      back_reserved <= reserve_valid & ~((reserve_client == back_client) & (reserve_entry == back_entry));
+    end
+  end
+
   logic [5:0]  back_set;
   logic [TAG_BITS-1:0] back_tag;
   logic        back_is_core;
   logic        back_is_dma;
   logic        back_is_preload;
+  logic        back_in_order;
   logic        decide;
 
   assign back_set = back_line[6:1];
@@ -268,6 +310,7 @@ module slc_bank
   assign back_is_dma = (back_client == 3'(CLIENT_DMA));
   assign back_is_preload = (back_client == 3'(CLIENT_PRELOAD));
   assign decide = back_valid & back_phase;
+  assign back_in_order = back_ordered | hold_back;
 
   // ---------------------------------------------------------------------------------------------
   // tag macro
@@ -653,8 +696,10 @@ module slc_bank
         end
         push_inval = |inval_new;
       end
+    end else if (back_in_order) begin
+      decide_kind = RSP_REPLAY;
     end else if (back_noncacheable) begin
-      if (any_free_fill) begin
+      if (any_free_fill && !back_reserved) begin
         allocate = 1'b1;
         decide_kind = RSP_PENDING;
       end else begin
@@ -682,13 +727,13 @@ module slc_bank
       if (allocate_group == '0) begin
         if (back_is_preload) begin
           decide_kind = RSP_SKIP;
-        end else if (any_free_fill) begin
+        end else if (any_free_fill && !back_reserved) begin
           allocate = 1'b1;
           decide_kind = RSP_PENDING;
         end else begin
           decide_kind = RSP_REPLAY;
         end
-      end else if (victim_candidates == '0 || !fill_available) begin
+      end else if (victim_candidates == '0 || !fill_available || back_reserved) begin
         decide_kind = RSP_REPLAY;
       end else begin
         allocate = 1'b1;
@@ -716,6 +761,22 @@ module slc_bank
   assign wtb_noncacheable = back_noncacheable;
   assign wtb_client = back_client;
   assign wtb_entry = back_entry;
+
+  // A write of a line whose fill has not sent its line read yet is held in the buffer behind it.
+  logic [FILLS-1:0] fill_read_waits;
+
+  always_comb begin
+    wtb_held = 1'b0;
+    wtb_held_fill = 2'd0;
+    for (int fill = 0; fill < FILLS; fill++) begin
+      fill_read_waits[fill] = fill_active[fill] & fill_read_pending[fill]
+                            & (fill_line[fill][LINE_BITS-1:1] == back_line[LINE_BITS-1:1]);
+      if (fill_read_waits[fill]) begin
+        wtb_held = 1'b1;
+        wtb_held_fill = 2'(fill);
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------------------------
   // data macros
@@ -774,6 +835,7 @@ module slc_bank
   logic [2:0]            post_client;
   logic [ENTRY_BITS-1:0] post_entry;
   logic [1:0]            post_kind;
+  logic                  post_ordered;
   logic                  post_read;
   logic                  post_lookup_read;
   logic [5:0]            post_set;
@@ -809,6 +871,7 @@ module slc_bank
       post_client <= back_client;
       post_entry <= back_entry;
       post_kind <= decide_kind;
+      post_ordered <= back_in_order;
       post_set <= back_set;
       post_way <= hit_way;
     end
@@ -826,6 +889,7 @@ module slc_bank
   assign decision_client = post_client;
   assign decision_entry = post_entry;
   assign decision_replay = (post_kind == RSP_REPLAY);
+  assign decision_ordered = post_ordered;
 
   // read capture beside the macros
   logic read_captured;
@@ -1449,31 +1513,20 @@ module slc_bank
     read_noncacheable <= fill_noncacheable[pick_read_fill];
   end
 
-  // A line read waits while the buffer holds a write of its line, so a stream of writes to that
-  // line could hold it for ever. Once no line read has gone out for 64 cycles with one pending, the
-  // read on the request register is reported as held, and the arbiter stops other clients' lookups
-  // in this bank until it goes out. A shorter wait is normal behind one write response.
-  logic [5:0] read_stall;
-
+  // A line read waits only for the buffer's writes of its line that came before its fill entry.
+  // A later write of the line is held in the buffer until the read has gone out, so that a stream
+  // of writes cannot hold the read back for ever. The buffer learns of the read a cycle after it
+  // goes, which is after any write that saw its fill still waiting has been pushed.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_stall <= 6'd0;
-      fill_held <= 1'b0;
-      fill_sent <= 1'b0;
+      read_sent <= 1'b0;
     end else begin
-      if ((read_valid && read_ready) || (fill_active & fill_read_pending) == '0) begin
-        read_stall <= 6'd0;
-      end else if (read_stall != 6'h3F) begin
-        read_stall <= read_stall + 6'd1;
-      end
-      fill_held <= read_valid & read_held & (read_stall == 6'h3F);
-      fill_sent <= read_valid & read_ready;
+      read_sent <= read_valid & read_ready;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    fill_report_client <= fill_client[read_fill];
-    fill_report_entry <= fill_entry[read_fill];
+    read_sent_fill <= read_fill;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -1630,12 +1683,14 @@ module slc_bank
 
   // No macro row is read on port 1 on the edge at which port 0 writes it. Data macro 4 takes every
   // write, so a data row collides whenever the rows match, whatever words are written. A write is
-  // never replayed.
+  // never replayed, and its port sends it only when no older read can still be replayed, so it never
+  // meets the port's order hold.
   always_ff @(posedge gated_clk) begin
     a_row_collision: assert (!(read_issue && write_cmd_valid
                               && write_cmd_set == back_set && write_cmd_way == read_way));
     a_tag_collision: assert (!(tag1_enable && tag0_enable && tag0_write && tag0_addr == {tag1_row, 1'b1}));
     a_write_not_replayed: assert (!(decide && back_write && decide_kind == RSP_REPLAY));
+    a_write_in_order: assert (!(decide && back_write && back_in_order));
   end
 
 endmodule

@@ -1,8 +1,8 @@
 // Port front end: takes requests into QUEUE_DEPTH entries, offers one at a time to the arbiter and
 // returns the responses in request order through two slots at the pins. New requests are offered
-// strictly in order, and replayed reads go again ahead of them, oldest first, with every younger read
-// of the same set that has already started behind them. A write waits while an older read of its set
-// waits for data, and a non-cacheable request goes alone.
+// strictly in order, and replayed reads go again ahead of them, oldest first, together with every
+// younger read that had already started. A write waits while any older read waits for data, and a
+// non-cacheable request goes alone.
 module slc_port
   import slc_pkg::*;
 #(
@@ -34,7 +34,6 @@ module slc_port
   output logic                  issue_write,
   output logic                  issue_noncacheable,
   output logic [ENTRY_BITS-1:0] issue_entry,
-  output logic                  issue_again,
   output logic [LINE_BITS-1:0]  issue_line,
   output logic [1:0]            issue_word,
   output logic [127:0]          issue_wdata,
@@ -51,7 +50,6 @@ module slc_port
   localparam int DEPTH = QUEUE_DEPTH;
   localparam int INDEX_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 3);
-  localparam int SET_BITS = 7;  // a set of the cache, bank bit included
 
   function automatic logic [INDEX_BITS-1:0] following(input logic [INDEX_BITS-1:0] index);
     return (index == INDEX_BITS'(DEPTH - 1)) ? '0 : index + 1'b1;
@@ -82,8 +80,6 @@ module slc_port
   logic [DEPTH-1:0]                  entry_started;
   logic [DEPTH-1:0]                  entry_waiting;
   logic [DEPTH-1:0]                  entry_stale;
-  logic [DEPTH-1:0]                  entry_replayed;
-  logic [DEPTH-1:0]                  entry_behind;
   logic [DEPTH-1:0]                  entry_done;
   logic [DEPTH-1:0]                  entry_write;
   logic [DEPTH-1:0]                  entry_noncacheable;
@@ -96,7 +92,6 @@ module slc_port
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
   logic [INDEX_BITS-1:0] issue_pointer;
-  logic [DEPTH-1:0]      issue_slot;
   logic [INDEX_BITS-1:0] issue_index;
   logic [INDEX_BITS-1:0] response_index;
   logic [COUNT_BITS-1:0] count;
@@ -110,8 +105,8 @@ module slc_port
   assign request_noncacheable = (req_addr[31:26] != region_base);
   assign response_index = response_entry[INDEX_BITS-1:0];
 
-  // A stale entry had its lookup in flight when an older read of its set was replayed, so its
-  // response is taken as a replay, whatever its kind.
+  // A stale entry had its lookup in flight when an older read was replayed, so its response is
+  // taken as a replay, whatever its kind.
   logic landed_data;
   logic landed_replay;
 
@@ -129,7 +124,6 @@ module slc_port
   logic                  fresh_exists;
   logic                  offer_valid;
   logic [INDEX_BITS-1:0] offer_entry;
-  logic                  write_blocked;
 
   assign outstanding = entry_valid & entry_started & ~entry_done;
   assign replays = outstanding & entry_waiting;
@@ -141,46 +135,25 @@ module slc_port
     end
   end
 
-  // A replayed read goes first in its set: younger reads of the set wait until it is answered, so
-  // that they cannot take the fill entry or the row that it waits for, nor take effect before it.
-  logic [DEPTH-1:0] replays_ready;
-  logic             fresh_blocked;
+  // Replayed reads go again oldest first, and nothing is offered while a stale lookup is still in
+  // flight, because that read is older than the requests behind it. A write waits behind every
+  // older read that has no data yet, because that read may still be replayed and AXI does not order
+  // a read against a later write.
+  logic stale_outstanding;
+  logic write_blocked;
 
-  assign replays_ready = replays & ~entry_behind;
-  assign first_replays = ((replays_ready & from_head) != '0) ? (replays_ready & from_head) : replays_ready;
+  assign stale_outstanding = ((outstanding & entry_stale) != '0);
+  assign first_replays = ((replays & from_head) != '0) ? (replays & from_head) : replays;
   assign quiet = ((entry_valid & ~entry_done) == '0);
   assign fresh_exists = entry_valid[issue_pointer] & ~entry_started[issue_pointer];
-
-  // The set at the issue pointer is selected by a one-hot copy of the pointer, so that the compare
-  // behind a write starts from flops without a decoder.
-  logic [SET_BITS-1:0] pointer_set;
-
-  always_comb begin
-    pointer_set = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      pointer_set = pointer_set | (entry_line[entry][SET_BITS-1:0] & {SET_BITS{issue_slot[entry]}});
-    end
-  end
-
-  // A write waits behind every older read of its bank and set, not only of its line, because such a
-  // read may be made to look up again after a replay (see below).
-  always_comb begin
-    write_blocked = 1'b0;
-    fresh_blocked = 1'b0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (outstanding[entry] && !entry_write[entry] && entry_line[entry][SET_BITS-1:0] == pointer_set) begin
-        write_blocked = 1'b1;
-        if (entry_replayed[entry]) begin
-          fresh_blocked = 1'b1;
-        end
-      end
-    end
-  end
+  assign write_blocked = ((outstanding & ~entry_write) != '0);
 
   always_comb begin
     offer_valid = 1'b0;
     offer_entry = issue_pointer;
-    if (replays_ready != '0) begin
+    if (stale_outstanding) begin
+      offer_valid = 1'b0;
+    end else if (replays != '0) begin
       offer_valid = 1'b1;
       for (int entry = DEPTH - 1; entry >= 0; entry--) begin
         if (first_replays[entry]) begin
@@ -195,7 +168,7 @@ module slc_port
       end else if (entry_write[issue_pointer]) begin
         offer_valid = ~write_blocked;
       end else begin
-        offer_valid = ~fresh_blocked;
+        offer_valid = 1'b1;
       end
     end
   end
@@ -212,7 +185,7 @@ module slc_port
   logic reads_outstanding;
 
   assign busy_direct = ~quiet & ~fresh_exists & (replays == '0) & ((outstanding & entry_noncacheable) == '0)
-                     & ((outstanding & (entry_replayed | entry_behind)) == '0);
+                     & ~stale_outstanding;
   assign direct_select = quiet | busy_direct;
   assign reads_outstanding = ((outstanding & ~entry_write) != '0);
   assign direct_read = req_ready & busy_direct & ~landed_replay;
@@ -242,14 +215,12 @@ module slc_port
 
   always_ff @(posedge gated_clk) begin
     if (direct_select) begin
-      issue_again <= 1'b0;
       issue_index <= tail;
       issue_write <= req_write;
       issue_line <= req_addr[31:4];
       issue_word <= req_addr[3:2];
       issue_wdata <= widen(req_wdata);
     end else begin
-      issue_again <= entry_waiting[offer_entry];
       issue_index <= offer_entry;
       issue_write <= entry_write[offer_entry];
       issue_line <= entry_line[offer_entry];
@@ -267,18 +238,15 @@ module slc_port
   // ---------------------------------------------------------------------------------------------
   // reads that look up again
 
-  // When an entry's response is taken as a replay, every younger read that has started and whose
-  // bank and set match must look up again after it, or it would take effect first. A done one is
-  // offered again, and one in flight is marked stale. Only the bank and set are compared, so a
-  // different line of the set costs a repeated lookup and nothing else.
-  logic [SET_BITS-1:0] replayed_set;
-  logic                replayed_from_head;
-  logic [DEPTH-1:0]    younger;
-  logic [DEPTH-1:0]    granted_now;
-  logic [DEPTH-1:0]    same_set;
-  logic [DEPTH-1:0]    repeat_read;
+  // When an entry's response is taken as a replay, every younger read that has started must look
+  // up again after it, or it would take effect first. The arbiter's order hold already replays
+  // those lookups in the banks, except one that a double-bit error overtook, so marking them is
+  // cheap. A done one is offered again, and one in flight is marked stale.
+  logic             replayed_from_head;
+  logic [DEPTH-1:0] younger;
+  logic [DEPTH-1:0] granted_now;
+  logic [DEPTH-1:0] repeat_read;
 
-  assign replayed_set = entry_line[response_index][SET_BITS-1:0];
   assign replayed_from_head = from_head[response_index];
 
   always_comb begin
@@ -289,9 +257,8 @@ module slc_port
         younger[entry] = replayed_from_head;
       end
       granted_now[entry] = grant & (issue_index == INDEX_BITS'(entry));
-      same_set[entry] = (entry_line[entry][SET_BITS-1:0] == replayed_set);
       repeat_read[entry] = landed_replay & younger[entry] & entry_valid[entry] & ~entry_write[entry]
-                         & (entry_started[entry] | granted_now[entry]) & same_set[entry];
+                         & (entry_started[entry] | granted_now[entry]);
     end
   end
 
@@ -359,13 +326,10 @@ module slc_port
       entry_started <= '0;
       entry_waiting <= '0;
       entry_stale <= '0;
-      entry_replayed <= '0;
-      entry_behind <= '0;
       entry_done <= '0;
       head <= '0;
       tail <= '0;
       issue_pointer <= '0;
-      issue_slot <= DEPTH'(1);
     end else begin
       if (load_slot) begin
         entry_valid[head] <= 1'b0;
@@ -376,8 +340,6 @@ module slc_port
         entry_started[tail] <= 1'b0;
         entry_waiting[tail] <= 1'b0;
         entry_stale[tail] <= 1'b0;
-        entry_replayed[tail] <= 1'b0;
-        entry_behind[tail] <= 1'b0;
         entry_done[tail] <= 1'b0;
         tail <= following(tail);
       end
@@ -386,24 +348,17 @@ module slc_port
         entry_waiting[issue_index] <= 1'b0;
         if (issue_index == issue_pointer && !entry_started[issue_index]) begin
           issue_pointer <= following(issue_pointer);
-          issue_slot <= {issue_slot[DEPTH-2:0], issue_slot[DEPTH-1]};
         end
       end
       if (landed_data) begin
         entry_done[response_index] <= 1'b1;
-        entry_replayed[response_index] <= 1'b0;
       end
       if (landed_replay) begin
         entry_waiting[response_index] <= 1'b1;
         entry_stale[response_index] <= 1'b0;
-        entry_replayed[response_index] <= 1'b1;
       end
       for (int entry = 0; entry < DEPTH; entry++) begin
-        if (landed_data && same_set[entry]) begin
-          entry_behind[entry] <= 1'b0;
-        end
         if (repeat_read[entry]) begin
-          entry_behind[entry] <= 1'b1;
           if (entry_done[entry]) begin
             entry_done[entry] <= 1'b0;
             entry_waiting[entry] <= 1'b1;

@@ -1,7 +1,8 @@
 // Write-through buffer: WTB_DEPTH line writes, sent to AXI strictly in the order the banks compared
 // them and freed in order once their write response is back. A non-cacheable write keeps its entry
 // until its response cycle has been booked, since its requester waits for BRESP. Line reads from
-// memory ask here whether a write of their line still waits for its response.
+// memory ask here whether an older write of their line still waits for its response, and a write
+// that came after a line read's fill is held until that read has gone out.
 module slc_write_buffer
   import slc_pkg::*;
 (
@@ -16,6 +17,12 @@ module slc_write_buffer
   input  logic [NUM_BANKS-1:0]                 push_noncacheable,
   input  logic [NUM_BANKS-1:0][2:0]            push_client,
   input  logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] push_entry,
+  input  logic [NUM_BANKS-1:0]                 push_held,
+  input  logic [NUM_BANKS-1:0][1:0]            push_held_fill,
+
+  // line reads that have gone out, releasing the writes held behind them
+  input  logic [NUM_BANKS-1:0]                 read_sent,
+  input  logic [NUM_BANKS-1:0][1:0]            read_sent_fill,
 
   // oldest unsent write, to the AXI master
   output logic                                 send_valid,
@@ -53,6 +60,8 @@ module slc_write_buffer
 
   logic [DEPTH-1:0]                  entry_acked;
   logic [DEPTH-1:0]                  entry_waiting;
+  logic [DEPTH-1:0]                  entry_held;
+  logic [DEPTH-1:0][1:0]             entry_held_fill;
   logic [DEPTH-1:0][LINE_BITS-1:0]   entry_line;
   logic [DEPTH-1:0][127:0]           entry_data;
   logic [DEPTH-1:0][15:0]            entry_strobe;
@@ -87,6 +96,7 @@ module slc_write_buffer
     if (!rst_n) begin
       entry_acked <= '0;
       entry_waiting <= '0;
+      entry_held <= '0;
       tail <= '0;
       send_pointer <= '0;
       ack_pointer <= '0;
@@ -95,9 +105,15 @@ module slc_write_buffer
       unsent <= '0;
       release_slot <= 1'b0;
     end else begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (read_sent[entry_bank[entry]] && read_sent_fill[entry_bank[entry]] == entry_held_fill[entry]) begin
+          entry_held[entry] <= 1'b0;
+        end
+      end
       if (push) begin
         entry_acked[tail] <= 1'b0;
         entry_waiting[tail] <= 1'b1;
+        entry_held[tail] <= push_held[push_bank];
         tail <= tail + 1'b1;
       end
       if (send_take) begin
@@ -126,14 +142,15 @@ module slc_write_buffer
       entry_client[tail] <= push_client[push_bank];
       entry_entry[tail] <= push_entry[push_bank];
       entry_bank[tail] <= push_bank;
+      entry_held_fill[tail] <= push_held_fill[push_bank];
     end
     if (ack_valid) begin
       entry_error[ack_pointer] <= ack_error;
     end
   end
 
-  // oldest unsent entry
-  assign send_valid = (unsent != '0);
+  // oldest unsent entry, unless it is held behind a line read
+  assign send_valid = (unsent != '0) & ~entry_held[send_pointer];
   assign send_line = entry_line[send_pointer];
   assign send_data = entry_data[send_pointer];
   assign send_strobe = entry_strobe[send_pointer];
@@ -181,18 +198,19 @@ module slc_write_buffer
   assign response_entry = delay_entry[RESPONSE_DELAY-1];
   assign response_error = delay_error[RESPONSE_DELAY-1];
 
-  // Line read hazard: any entry still waiting for its write response. check_line is the line that
-  // each bank's read request takes at the next edge, and the answer is registered with it, so
-  // that the check does not cross the die twice in one cycle. The write pushed in this cycle is
-  // checked too, because it is waiting by the time the read goes out. An entry that is acked
-  // meanwhile only delays the read by a cycle.
+  // Line read hazard: any entry still waiting for its write response and not held. A held entry
+  // of the line is held behind this very read, since a line has one fill at a time. check_line is
+  // the line that each bank's read request takes at the next edge, and the answer is registered
+  // with it, so that the check does not cross the die twice in one cycle. The write pushed in this
+  // cycle is checked too, because it is waiting by the time the read goes out. An entry that is
+  // acked meanwhile only delays the read by a cycle.
   logic [NUM_BANKS-1:0] check_next;
 
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      check_next[bank] = push & (push_line[push_bank] == check_line[bank]);
+      check_next[bank] = push & ~push_held[push_bank] & (push_line[push_bank] == check_line[bank]);
       for (int entry = 0; entry < DEPTH; entry++) begin
-        if (entry_waiting[entry] && entry_line[entry] == check_line[bank]) begin
+        if (entry_waiting[entry] && !entry_held[entry] && entry_line[entry] == check_line[bank]) begin
           check_next[bank] = 1'b1;
         end
       end
