@@ -112,7 +112,8 @@ so a port streaming hits alone with ``rsp_ready`` high sustains min(0.5, ``QUEUE
 as built), and two ports on different banks together reach one line per cycle.
 
 A port with a non-cacheable request outstanding accepts further requests into its queue but sends nothing else
-until that request's response, and it sends a non-cacheable request only when nothing else from it is outstanding.
+until that request's response, and it sends a non-cacheable request only when nothing else from it is outstanding. A
+port sends a write on only when every older read of that port has its data.
 
 Ordering and visibility
 -----------------------
@@ -164,7 +165,9 @@ Field                             Value
 
 Every AXI output comes straight from a flop, and the payload of a channel is stable while its valid is high and its
 ready low. Writes reach memory strictly in the order in which they entered the write-through buffer (8 entries). A
-line read waits while a buffer entry for the same line waits for its write response. ``rst_n`` resets both ends of the
+line read is never sent while a write of the same line waits for its write response. A write that enters the buffer
+while a line read of its line waits to be sent is held until that read has gone out, and so are the writes behind
+it. ``rst_n`` resets both ends of the
 link, so the memory side must drop its transactions with it.
 
 Register ring
@@ -316,9 +319,10 @@ Budget exhausted                      The client is served only in slots that no
                                       next reload.
 Read replayed by other traffic        Writes of its line, other clients' misses in its bank or reads of a line
                                       being fetched may replay a read. A read of a client in budget for its bank
-                                      is still answered within a bound while that traffic goes on. To give that
-                                      bound, other clients may be refused lookups in its bank for a while, even in
-                                      budget (specification, section "Replay token").
+                                      is still answered within a bound that depends only on the memory latency,
+                                      while that traffic goes on and every other client keeps its budget. Other
+                                      clients' misses in that bank may be replayed meanwhile, in their own slots.
+                                      The port's later requests take effect after the replayed read.
 ====================================  ============================================================================
 
 Resets

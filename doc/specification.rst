@@ -73,9 +73,9 @@ Instance                              Module                Job
                                                             decode, replay, ordering holds, port clock gate
 ``u_dma_fe``                          ``slc_port``          the same for the DMA port, with 128-bit write data
 ``u_arb``                             ``slc_arbiter``       one slot per cycle over both banks, budget charge on the
-                                                            grant edge, booked slots, write tokens, the replay
-                                                            token, the region change and tag sweep, BUDGET
-                                                            registers
+                                                            grant edge, booked slots, write tokens, the port
+                                                            order holds and the fill reservation, the region
+                                                            change and tag sweep, BUDGET registers
 ``u_xbar``                            ``slc_xbar``          request crossbar onto one lookup bus, response crossbar
                                                             from three sources to six clients
 ``u_bank0``, ``u_bank1``              ``slc_bank``          tag lookup, compare, data read and write, ECC, fill
@@ -109,9 +109,14 @@ Lookup bus                crossbar to both banks      a valid for each bank, cli
                                                       preload lookup)
 Bank status               each bank to the arbiter    booked tag write and its client, booked response cycle and its
                                                       client, ``client_ok``, ``write_ok`` and ``idle``, all from flops
-Read reports              each bank to the arbiter    a cycle after each read's compare, its client, entry and whether
-                                                      it was replayed, and the client and entry of a line read held
-                                                      back by the buffer (see `Replay token`_) and of its sending
+Read reports              each bank to the arbiter    a cycle after each read's compare, its client, entry, whether it
+                                                      was replayed and whether the replay came from its port's order
+                                                      hold (see `Replays, order and their bound`_)
+Order and reservation     arbiter to both banks       the order hold of each port, and the reserved bank with the
+                                                      client and entry of the read that holds it, all from flops
+Held writes               each bank to the write      with each pushed write, whether it waits behind a line read of
+                          buffer                      its line and which fill entry that read belongs to, and a cycle
+                                                      after each line read goes out, its fill entry
 Write tokens              write buffer to arbiter     a booked non-cacheable write response, and a token back when an
                                                       entry is freed
 Response bus              bank 0, bank 1 or write     client, entry, kind (data, replay, pending or skip), error and
@@ -134,15 +139,15 @@ Register chain            ``u_ring``, ``u_part``,     ``reg_chain_t`` (valid, wr
 ========================  ==========================  ================================================================
 
 A port offers its oldest waiting request. Replays come first, oldest from the head of its entries, then new requests
-in order, and reads of a replayed read's set wait behind it (see `Pending-update table and ordering`_). The offer is
+in order (see `Replays, order and their bound`_). The offer is
 a cycle old, so it is dropped for one cycle after a grant, which is what limits a port to one grant every two
 cycles. It is also dropped for one cycle after a replay lands, because the replayed entry may be older than the one
 on offer and must go first. Other responses leave the offer alone. Hits land seven cycles after their grant, in the
 cycle of a streaming port's next grant, so dropping the offer on every response would cost that port a grant. A port
 with nothing else to offer loads its offer register from the pins, and ``req_valid`` sets only the valid bit, so a
 request is granted in the cycle after its handshake. A quiet port takes any request this way. A busy port takes a
-cacheable read, or a cacheable write while none of its reads is outstanding, but not while a non-cacheable request,
-a replayed read or a read held behind one is outstanding, nor in a cycle when a replay lands.
+cacheable read, or a cacheable write while none of its reads is outstanding, but not while a non-cacheable request
+or a replayed read is outstanding, nor in a cycle when a replay lands.
 
 At the pins a port keeps its next two responses in two slots with a select flop, so that the late ``rsp_ready``
 reaches only a few flops. An entry is freed when its response is loaded into a slot. The port counts the requests
@@ -191,8 +196,8 @@ macro.
 The partition sampled at the grant travels with the request, and compare and allocation use that partition's way
 mask, so a request granted in the cycle before a tick still belongs to the old window. A read whose compare finds a
 hit on a pending-update row, or a matching fill entry, is answered with a replay in cycle 7. The port offers the
-request again, and the second grant is charged like the first. The replay token (see `Replay token`_) keeps a read
-from being replayed without bound.
+request again, and the second grant is charged like the first. The port's order hold and the fill reservation (see
+`Replays, order and their bound`_) keep the port's requests in order and bound the replays.
 
 The testbench figure ``hit_latency_cycles`` measures this latency on an uncontended hit.
 
@@ -210,8 +215,7 @@ bank that it serves. The arbiter grants in this fixed order:
 1. a booked tag write of bank 0, then of bank 1, each only when its bank is free in that cycle,
 2. a booked response cycle of bank 0, then of bank 1, for data that came from memory,
 3. a booked response cycle of the write-through buffer, for a non-cacheable write whose BRESP has come,
-4. one client lookup, in-budget clients round-robin ahead of clients that have run out, except those that the replay
-   token holds back.
+4. one client lookup, in-budget clients round-robin ahead of clients that have run out.
 
 A tag write is booked in the slot after the compare that caused it, and is charged to that client: the missing port
 or the preload engine for a fill, the writer for an invalidation (one slot for each tag word written), and the
@@ -259,9 +263,8 @@ registers in the same cycle.
 
 A bank offers BUDGET_PERIOD / 2 slots in a period, so the guarantee holds when, for every bank and every partition,
 the budgets of the six clients sum to at most half of BUDGET_PERIOD. Software must keep to that rule. Booked slots
-count inside the budgets, so a client that misses spends its own slots and never another client's. The exception is
-a hold of the replay token: while another client holds it for a bank, an in-budget client may be refused a lookup
-there.
+count inside the budgets, so a client that misses spends its own slots and never another client's. Nothing refuses
+an in-budget client its lookup. A replayed lookup is a slot of its own client's budget.
 
 As an example, take BUDGET_PERIOD = 1000, so each bank has 500 slots a period. Partition 0 gives the four cores 110
 slots each in bank 0, the DMA port 30 and the preload engine 30, which sums to 500. If every read of core 0 misses,
@@ -272,39 +275,61 @@ slots each. Had the tag writes and response cycles gone uncharged, core 0 would 
 left the other cores short. With all traffic striding onto bank 0 and none onto bank 1, each client still gets
 exactly its bank 0 budget, because budgets are kept per bank.
 
-Replay token
-------------
+Replays, order and their bound
+------------------------------
 
-A replayed read competes again as a new lookup, and the traffic that replayed it (writes of its line, other
-clients' misses taking the free fill entries, reads of a line in a fill) can renew the conflict every time. The
-arbiter therefore passes one replay token, which keeps a bank for one waiting read until that read is decided
-without a replay.
+A replayed read competes again as a new lookup. Two things must then hold. The port's later requests must not take
+effect ahead of it, and the traffic that replayed it (writes of its line, other clients' misses taking the free fill
+entries, reads of a line in a fill) must not renew the conflict for ever. The arbiter keeps two structures for this,
+fed by the banks' read reports, and neither refuses any client a slot.
 
-Each bank reports every read's decision a cycle after its compare, with its client and entry. It also reports a line
-read that has waited behind the write-through buffer for 64 cycles (``fill_held``), and the cycle in which that read
-is sent. A read that is replayed, or whose line read is held, marks its client as waiting, with the read's bank and
-entry. A client keeps its first such read until that read ends. The token goes round-robin to the waiting clients
-that are in budget for their bank. While a client holds it, no other client is granted a lookup in the token's bank,
-and the holder itself is granted there only reads offered again, not new requests, so that its own misses cannot
-take the fill entries that free up. Booked tag writes and response cycles go on, the updates and fills that replayed
-the read finish, and the read is decided without a replay. The block reaches the grant from flops, a cycle after the
-token moves.
+**Order hold.** When a port's read is replayed, the arbiter sets that port's order hold and keeps the read's entry.
+While the hold is set, the banks replay every read of that port at its compare, whatever the tags say, and the
+replay has no other effect: no fill entry, no victim and no data read. The hold clears when the port is granted the
+held entry again. The decision report reaches the arbiter a cycle after the compare and the hold is set on the next
+edge, which is the earliest compare of the port's next read, because a port is granted at most every other cycle.
+A bank samples the hold in each of the four cycles of a lookup, so a read granted before the held read is granted
+again is still replayed even when its compare comes after the hold has cleared. Replays that the hold causes are
+reported as such and leave the hold alone. With the hold, every read of a port takes effect after its older reads.
+Writes never meet the hold, because a port sends a write only while none of its older reads lacks data, and the
+assertion ``a_write_in_order`` checks this.
 
-The token is released in any of these cases:
+The port itself re-offers replayed reads oldest first. When a replay lands, every younger read that has started is
+made to look up again: one that has its data is offered again, and one still in flight is marked stale, and its
+response is taken as a replay. The port offers nothing while a stale lookup is in flight. The order hold has already
+replayed such lookups in the bank, except for a read whose hit turned into a replay in cycle 6 on a double-bit
+error. That read is reported as a hit, so the hold is not set, and the port's next read may have been decided
+meanwhile. Marking it stale keeps the order in that case.
 
-* the tracked read is decided without a replay, or its held line read is sent,
-* the holder runs out of budget in the token's bank,
+**Fill reservation.** A read that is replayed, other than by the order hold, marks its client as waiting, with the
+read's bank and entry. A client keeps its first such read until that read is decided without a replay. One
+reservation goes round-robin to the waiting clients that are in budget for their bank. While a client holds it for
+a bank, the bank replays every other lookup that would take a fill entry there (a miss, a non-cacheable read or a
+preload fetch). Hits, writes, tag writes and response cycles go on as before. The fills in flight then finish, no
+new fill of another client takes an entry, a victim or the read's line, and the holder's read finds what it needs
+at its next lookup. The bank takes the reservation a cycle before the compare, from flops.
+
+The reservation is released in any of these cases:
+
+* the held read is decided without a replay,
+* the holder runs out of budget in the reserved bank,
 * the holder's port offers a request for the other bank, where the holder is out of budget,
 * the holder is the preload engine and a tick or a region change stops the walk,
-* the tag sweep runs, which also clears every waiting client,
-* the hold has lasted ``HOLD_LIMIT`` (1023) cycles.
+* the tag sweep runs, which also clears every waiting client.
 
-A hold ends within about 2L + 128 cycles for a memory latency of L cycles: a write response that the fill waits for,
-then the fill, then the read's next lookup. ``HOLD_LIMIT`` covers L up to 400 cycles and ends only a hold that waits
-on something outside the bank. The assertion ``a_token_progress`` flags such a hold, and no testbench run reaches
-it. The token reaches a waiting client that stays in budget for its bank after at most one hold of each other
-waiting client, so its replayed reads are answered within a bound while the other traffic goes on. A client out of
-budget never gets the token, so its replayed reads have no bound until its next reload.
+**Held writes.** A line read from memory must wait for the buffer's older writes of its line, but a stream of later
+writes of the line could keep the buffer busy with it for ever. So a write whose line has a fill entry that has not
+sent its line read yet is held in the write-through buffer until that read goes out, and the read waits only for
+the writes of its line that are not held. A line has at most one fill entry at a time, so the held writes of a
+line are exactly those that came after its fill. See `Write-through buffer and AXI`_.
+
+**The bound.** A holder's read waits for the fills already in flight in its bank (at most four, each within one
+memory latency once its older writes are answered), for the word writes and invalidations already queued, and for
+its port to offer it again. No other client's fill can start in the bank meanwhile, and writes of the line after
+the first one only invalidate it. The reservation reaches a waiting client that stays in budget for its bank after
+at most one hold of each other waiting client, so its replayed reads are answered within a bound that grows with
+the memory latency and nothing else, while the other clients keep their slots. A client out of budget never gets
+the reservation, so its replayed reads have no bound until its next reload.
 
 Misses and fills
 ================
@@ -326,7 +351,8 @@ A fill runs as follows.
    line waits for its write response. The buffer checks the line that the bank's read request register takes at
    the next edge, against its waiting entries and the write pushed in that cycle, and registers the answer, so
    the check never crosses the die twice in one cycle. An entry that gets its response meanwhile only delays the
-   read by a cycle. A read held back for long is reported to the arbiter (see `Replay token`_).
+   read by a cycle. Writes of the line that came after the fill are held in the buffer and do not hold the read
+   (see `Replays, order and their bound`_).
 4. The check bits are made as the line arrives. The line is written through data port 0 at the priority given
    below.
 5. A demand fill books a response cycle. Seven cycles later the line leaves through the capture register beside the
@@ -341,7 +367,9 @@ error never overtakes the clearing. A non-cacheable read, a DMA read and a core 
 a fill entry with no victim and never install.
 
 A read is replayed when its line is in a fill entry, when it hits a row in the table, when no fill entry is free
-(for the preload engine, when it already holds two), or when every way of its group is in the table.
+(for the preload engine, when it already holds two), or when every way of its group is in the table. It is also
+replayed while its port's order hold is set, and, when it would take a fill entry, while another read holds the
+bank's fill reservation (see `Replays, order and their bound`_).
 
 Bank write port
 ---------------
@@ -367,10 +395,8 @@ it at cycle 4. It holds the following rows:
 The rules are these.
 
 * A read that hits a row in the table, or whose line matches a fill entry, is replayed. Every younger read of the
-  same port whose bank and set match (line bits 6:0) and that has been granted then looks up again after it. One
-  that has its data is offered again, and the response of one still in flight is taken as a replay. These reads,
-  and the port's new reads of that set, wait until the replayed read has its data. Only bank and set are compared,
-  so another line of the set costs a repeated lookup and nothing else.
+  same port is then replayed too, by the port's order hold, until the replayed read is granted again, and looks up
+  again after it. Such a repeated lookup costs a slot and nothing else: it takes no fill entry and fetches nothing.
 * A write is never replayed. A core write updates the lowest matching way of its own group (of any group while the
   partition is unknown) and invalidates every other matching way. A DMA write invalidates every matching way. A
   write whose copy is in the table, or whose line matches a fill entry, invalidates that copy instead of updating
@@ -379,11 +405,12 @@ The rules are these.
   cancelled, and if it is granted in that very cycle it is turned into an invalidation. If it has already been
   done, the write books the invalidation of the victim row. The fill then answers its own requester with the line
   from memory, without installing it, and the row never holds the new tag over old data.
-* A port does not send a write while an older read of the same bank and set from that port still waits for its
-  data, because AXI does not order a read against a later write, and because that read may yet look up again after
-  a replay.
-* A read from memory (a miss, a preload fetch or a non-cacheable read) waits while any write-through buffer entry
-  for its line is waiting for its write response.
+* A port does not send a write while an older read from that port still waits for its data, because AXI does not
+  order a read against a later write, and because that read may yet be replayed and take effect after the write.
+* A read from memory (a miss, a preload fetch or a non-cacheable read) waits while a write-through buffer entry for
+  its line that came before its fill is waiting for its write response. A write of a line whose fill has not sent
+  its read yet is held in the buffer until the read goes out, so no write of the line is open on AXI when the read
+  is sent.
 * A port with a non-cacheable request outstanding sends nothing else, and sends one only when nothing else from it
   is outstanding.
 * Every request, write included, gets one response, in the port's request order.
@@ -437,6 +464,12 @@ and one W beat per entry on ID 0. A core write has the strobes of its word, and 
 (cacheable) write is answered in the lookup's own response cycle, because the write token guaranteed its buffer
 entry. A non-cacheable write keeps its entry until BRESP, and the buffer then books its response cycle. An entry is
 freed in order once its write response is back, and its token returns to the arbiter.
+
+A write pushed while a fill of its line has not sent its line read is marked held, with the bank and fill entry of
+that read. The buffer does not send a held entry, and so none behind it, until the bank reports a cycle later that
+the read has gone out. The read's check against the buffer counts only entries that are not held, so it waits for
+the older writes of its line alone. An older write of the line was held, if at all, behind an earlier fill of the
+line, whose read has gone out, so the wait always ends once the older writes are answered.
 
 All AXI transactions are single beats of 16 bytes (len 0, size 3'b100, burst INCR) at line-aligned addresses. A
 line read uses the ID {0, bank, fill entry}, so up to 8 reads are outstanding and they may return in any order.
