@@ -1,4 +1,4 @@
-// AXI4 memory model with random latency, read reordering across IDs and error lines
+// AXI4 memory model with random latency, read reordering across IDs, error lines and held read data
 module slc_axi_memory (
   input  logic         clk,
   input  logic         rst_n,
@@ -287,7 +287,7 @@ module slc_axi_memory (
           break;
         end
       end
-      if (!r_busy) begin
+      if (!r_busy && cycle >= read_hold_until) begin
         automatic int pick = choose(read_answers);
         if (pick >= 0) begin
           r_current = read_answers[pick];

@@ -2719,6 +2719,273 @@ module slc_tb;
     drain();
   endtask
 
+  // Replayed reads against the budgets: the budget example of the specification with memory at 73
+  // cycles. Core 0 misses on every read of bank 0 and finds the fill entries busy, so its reads are
+  // replayed, while cores 1 to 3 and the DMA port hit on 24 cached lines there. Every client in
+  // budget must still get its slots in each period.
+
+  function automatic bit [31:0] budget_list_line(int k);
+    return line_address(6'h00, 16'h810 + k / 32, 32 + k % 32, 0);
+  endfunction
+
+  task automatic replay_budget_case(int latency, bit walk, int periods, int tag, string why);
+    bit [31:0] lines[NUM_PORTS][$];
+    longint start, finish;
+    int budget[NUM_PORTS];
+
+    // DMA writes drop the copies that an earlier walk left, so that the walk fetches every line again
+    if (walk) begin
+      slc_request writes[$];
+      memory_latency_min = 4;
+      memory_latency_max = 4;
+      for (int k = 0; k < 64; k++) writes.push_back(issue_write(CLIENT_DMA, budget_list_line(k)));
+      wait_all(writes);
+      drain();
+    end
+
+    for (int n = 0; n < 128 + 128 * periods; n++) lines[0].push_back(line_address(6'h00, tag + n, 32 + n % 32, 0));
+    for (int p = 1; p < NUM_PORTS; p++)
+      for (int k = 0; k < 24; k++) lines[p].push_back(line_address(6'h00, 16'h800, (k + 6 * p) % 24, 0));
+    budget = '{110, 110, 110, 110, walk ? 30 : 60};
+    ring_write(budget_register(CLIENT_DMA, 0, 0), budget[CLIENT_DMA]);
+    ring_write(budget_register(CLIENT_PRELOAD, 0, 0), walk ? 30 : 0);
+    memory_latency_min = latency;
+    memory_latency_max = latency;
+    announce(0);
+
+    // tick at cycle 0 of the case, then partition 1's list walked or partition 2's empty one
+    start = cycle + 4;
+    finish = start + 1000 * periods + 1020;
+    following_part = walk ? 2'd1 : 2'd2;
+    window_cycles = 100000;
+    tick_at = start;
+    for (int p = 0; p < NUM_PORTS; p++) response_log[p].clear();
+    recording = 1;
+    while (cycle < start - 1) @(posedge clk);
+    traffic_stop = 0;
+    fork
+      stream(0, 0, lines[0], 0, 0, finish);
+      stream(1, 0, lines[1], 0, 0, finish);
+      stream(2, 0, lines[2], 0, 0, finish);
+      stream(3, 0, lines[3], 0, 0, finish);
+      stream(CLIENT_DMA, 0, lines[CLIENT_DMA], 0, 0, finish);
+    join
+    recording = 0;
+    while (sb.requests_outstanding() != 0 && cycle < finish + 4000) @(posedge clk);
+    if (sb.requests_outstanding() != 0)
+      fail($sformatf("replay budget, %s: %0d requests still outstanding 4000 cycles after the streams stopped", why,
+                     sb.requests_outstanding()));
+
+    // The tick is registered at the pins, the budget counters reload behind it and the in-budget flags a
+    // cycle later, so a grant first sees the new period's budget 3 cycles after the tick. A hit is
+    // answered 8 cycles after its grant, so full period k shows as the responses from 1000k + 11 to
+    // 1000k + 1010 cycles after the tick.
+    for (int k = 1; k <= periods; k++) begin
+      longint from = last_tick_cycle + 1000 * k + 11;
+      longint to = from + 1000;
+      int served[NUM_PORTS];
+      for (int p = 0; p < NUM_PORTS; p++) served[p] = count_between(response_log[p], from, to);
+      $display("replay_budget core 0 misses %0d in period %0d, %s, queue depth %0d", served[0], k, why, QUEUE_DEPTH);
+      for (int p = 1; p < NUM_PORTS; p++)
+        $display("replay_budget %s hits %0d in period %0d (responses %0d to %0d after the tick), budget %0d, %s, queue depth %0d",
+                 p == CLIENT_DMA ? "DMA" : $sformatf("core %0d", p), served[p], k, from - last_tick_cycle,
+                 to - 1 - last_tick_cycle, budget[p], why, QUEUE_DEPTH);
+      for (int c = 1; c < NUM_CORES; c++) begin
+        check_count++;
+        if (served[c] < budget[c])
+          fail($sformatf("replay budget, %s: core %0d got %0d hits in full budget period %0d after the tick, its budget is %0d slots",
+                         why, c, served[c], k, budget[c]));
+      end
+    end
+  endtask
+
+  task automatic run_replay_budget();
+    bit [31:0] hits[$];
+    start_up();
+    ring_out_ready_percent = 100;
+    ring_gap_percent = 0;
+    clear_lists();
+    ring_write(REG_WAY_MASK, 32'hFF);
+    ring_write(REG_BUDGET_PERIOD, 1000);
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      ring_write(budget_register(c, 0, 0), c < NUM_CORES ? 110 : 0);
+      ring_write(budget_register(c, 1, 0), 83);
+    end
+    announce(0);
+    tick(0, 100000);
+    memory_ready_percent = 100;
+
+    // partition 1's list of 64 one-line runs of bank 0 goes in while the first case runs
+    fork
+      begin
+        for (int s = 0; s < 24; s++) hits.push_back(line_address(6'h00, 16'h800, s, 0));
+        read_all(hits);
+        replay_budget_case(73, 0, 1, 16'h3000, "memory 73 cycles, no preload walk");
+      end
+      for (int k = 0; k < 64; k++)
+        ring_write(REG_PRELOAD_TABLE + 16'(64 + k), list_entry(1, budget_list_line(k)));
+    join
+    replay_budget_case(50, 1, 1, 16'h3100, "memory 50 cycles, partition 1's list walked");
+
+    // At small depths core 0 keeps too few misses in flight to take every fill entry, and the preload
+    // engine's misses are replayed instead. Both cases run again with memory at 39 cycles, over three
+    // periods.
+    if (QUEUE_DEPTH <= 4) begin
+      replay_budget_case(39, 0, 3, 16'h3200, "memory 39 cycles, no preload walk");
+      replay_budget_case(39, 1, 3, 16'h3400, "memory 39 cycles, partition 1's list walked");
+    end
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    memory_ready_percent = 80;
+    ring_out_ready_percent = 70;
+    ring_gap_percent = 10;
+    drain();
+  endtask
+
+  // Slow memory: every R beat is held back for 2000 cycles while each port has four misses out,
+  // alternating between the banks. The fill entries are all taken and the other misses are replayed.
+  // AXI sets no bound on read latency, so no assertion of the block may fire, and every request must be
+  // answered with its data once memory answers again.
+
+  task automatic run_slow_memory();
+    slc_request list[$];
+    longint release_at;
+    start_up();
+    clear_lists();
+    announce(0);
+    tick(0);
+    memory_ready_percent = 100;
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    release_at = cycle + 2000;
+    read_hold_until = release_at;
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < 4; k++) list.push_back(issue(p, 0, line_address(6'h00, 16'h820 + p, 8 * p + k, k % 2)));
+    wait_all(list, 6000);
+    check_count++;
+    foreach (list[i])
+      if (list[i].done && list[i].responded < release_at)
+        fail($sformatf("slow memory: %s answered at cycle %0d, while memory held every read", list[i].describe(),
+                       list[i].responded));
+    note($sformatf("slow memory: %0d reads answered, the last %0d cycles after memory answered again", list.size(),
+                   list[list.size() - 1].responded - release_at));
+    read_hold_until = -1;
+    memory_ready_percent = 80;
+    drain();
+  endtask
+
+  // Order against another set: core 0 reads a word of line A, whose fill for core 3 is in flight, then a
+  // word of line B, cached in another set, while core 1 writes B and then A. R_A is replayed. When it
+  // returns core 1's new A it took effect after core 1's write of B, so the younger R_B must return the
+  // new B too. The reads and the writes are shifted by up to 6 cycles against each other.
+
+  task automatic order_other_set_trial(int reader, int latency, bit [31:0] a, bit [31:0] b, int read_shift,
+                                       int write_shift, inout int new_a);
+    slc_request miss, read_a, read_b, write_b, write_a;
+    longint at;
+    bit [31:0] seen_a, seen_b;
+    memory_latency_min = latency;
+    memory_latency_max = latency;
+    at = cycle + 4;
+    miss = issue(3, 0, a, 0, 0, at);
+    read_a = issue(reader, 0, a, 0, 0, at + 7 + read_shift);
+    read_b = issue(reader, 0, b, 0, 0, at + 8 + read_shift);
+    write_b = issue_write(1, b, 0, at + 11 + write_shift);
+    write_a = issue_write(1, a, 0, at + 12 + write_shift);
+    wait_request(miss);
+    wait_request(read_a);
+    wait_request(read_b);
+    wait_request(write_b);
+    wait_request(write_a);
+    seen_a = read_a.rdata[32 * a[3:2] +: 32];
+    seen_b = read_b.rdata[32 * b[3:2] +: 32];
+    check_count++;
+    if (seen_a == write_a.wdata[31:0]) begin
+      new_a++;
+      if (seen_b != write_b.wdata[31:0])
+        fail($sformatf("order against another set, memory %0d cycles: port %0d read %08h (accepted at %0d) and got core 1's new %08h, then read %08h (accepted at %0d) and got %08h, not core 1's %08h written before (writes accepted at %0d and %0d, core 3 miss at %0d)",
+                       latency, reader, a, read_a.accepted, seen_a, b, read_b.accepted, seen_b, write_b.wdata[31:0],
+                       write_b.accepted, write_a.accepted, miss.accepted));
+    end
+  endtask
+
+  task automatic run_order_other_set();
+    int readers[2] = '{0, CLIENT_DMA};
+    int latencies[2] = '{12, 30};
+    int new_a = 0;
+    bit [31:0] a_lines[$], b_lines[$];
+    int reader_of[$], latency_of[$], shift_of[$];
+    start_up();
+    clear_lists();
+    ring_write(REG_WAY_MASK, 32'hFF);
+    announce(0);
+    tick(0);
+    memory_ready_percent = 100;
+
+    // each trial has its own uncached A in bank 0 and cached B in either bank, in another set
+    for (int r = 0; r < 2; r++)
+      for (int l = 0; l < 2; l++)
+        for (int bank = 0; bank < NUM_BANKS; bank++)
+          for (int shift = -6; shift <= 6; shift++) begin
+            int trial = a_lines.size();
+            int set = trial % 64;
+            b_lines.push_back(line_address(6'h00, 16'h830 + trial / 64, set, bank) | 32'(4 * ((trial + 1) % 4)));
+            a_lines.push_back(line_address(6'h00, 16'h900 + trial, (set + 1 + trial % 7) % 64, 0) | 32'(4 * (trial % 4)));
+            reader_of.push_back(readers[r]);
+            latency_of.push_back(latencies[l]);
+            shift_of.push_back(shift);
+          end
+    read_all(b_lines);
+
+    foreach (a_lines[trial])
+      order_other_set_trial(reader_of[trial], latency_of[trial], a_lines[trial], b_lines[trial],
+                            shift_of[trial] > 0 ? shift_of[trial] : 0, shift_of[trial] < 0 ? -shift_of[trial] : 0, new_a);
+    $display("order_other_set: R_A returned the new A in %0d of %0d trials", new_a, a_lines.size());
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    memory_ready_percent = 80;
+    drain();
+  endtask
+
+  // One fetch for each read: the five ports read the 1024 lines at 0x00FFC000 once each, the ports in
+  // turn from the DMA port, sets in order and the eight tags of each set together. Memory answers in 2 to
+  // 40 cycles. A read that only looks up again behind a replayed read of its set must not be fetched
+  // twice.
+
+  task automatic run_double_fetch();
+    slc_request list[$];
+    bit [31:0] lines[$];
+    int earlier[$];
+    int failed_lines = 0;
+    start_up();
+    clear_lists();
+    ring_write(REG_WAY_MASK, 32'hFF);
+    announce(0);
+    tick(0);
+    memory_ready_percent = 100;
+    memory_latency_min = 2;
+    memory_latency_max = 40;
+    for (int n = 0; n < 1024; n++) begin
+      lines.push_back(32'h00FF_C000 | 32'((n % 8) << 11) | 32'((n / 8) << 4));
+      earlier.push_back(fetches(lines[n]));
+    end
+    foreach (lines[n]) list.push_back(issue(n % 5 == 0 ? CLIENT_DMA : n % 5 - 1, 0, lines[n]));
+    wait_all(list);
+    foreach (lines[n]) begin
+      int count = fetches(lines[n]) - earlier[n];
+      check_count++;
+      if (count != 1) begin
+        failed_lines++;
+        fail($sformatf("double fetch: %s, its line read from memory %0d times", list[n].describe(), count));
+      end
+    end
+    $display("double_fetch: %0d of %0d lines read from memory other than once", failed_lines, lines.size());
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    memory_ready_percent = 80;
+    drain();
+  endtask
+
   // run selection
   initial begin
     int seed;
@@ -2758,19 +3025,29 @@ module slc_tb;
       "preload_tick_read": run_preload_tick_read();
       "preload_tick_pause": run_preload_tick_pause();
       "port_rate": run_port_rate();
+      "replay_budget": run_replay_budget();
+      "slow_memory": run_slow_memory();
+      "order_other_set": run_order_other_set();
+      "double_fetch": run_double_fetch();
       default: fail($sformatf("unknown test %s", name));
     endcase
     // The sign-off bench takes twelve runs, so the later tests follow a run of the same theme,
     // each from a fresh reset. Each can still be run alone by its own name.
     case (name)
       "workload": then_run("port_rate");
-      "budget": then_run("round_robin");
+      "partition": then_run("double_fetch");
+      "budget": begin
+        then_run("round_robin");
+        then_run("replay_budget");
+      end
       "preload": begin
         then_run("preload_tick_read");
         then_run("preload_tick_pause");
       end
+      "axi_error": then_run("slow_memory");
       "ordering": begin
         then_run("port_order");
+        then_run("order_other_set");
         then_run("replay_bound");
       end
       default: ;
@@ -2791,6 +3068,7 @@ module slc_tb;
     running_part = 0;
     partition_known = 0;
     ticks_seen = 0;
+    read_hold_until = -1;
     region_base = 0;
     region_next = 0;
     region_changing = 0;
@@ -2815,6 +3093,10 @@ module slc_tb;
       "preload_tick_read": run_preload_tick_read();
       "preload_tick_pause": run_preload_tick_pause();
       "port_rate": run_port_rate();
+      "replay_budget": run_replay_budget();
+      "slow_memory": run_slow_memory();
+      "order_other_set": run_order_other_set();
+      "double_fetch": run_double_fetch();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -70,6 +70,7 @@ package slc_tb_pkg;
   int memory_latency_min = 4;
   int memory_latency_max = 30;
   int read_address_period = 0;
+  longint read_hold_until = -1;
   int fixed_latency[bit [27:0]];
 
   // timer control
