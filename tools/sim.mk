@@ -36,7 +36,8 @@ sim-bench-all: $(SIM_DIR)/files.f
 	    > $(SIM_DIR)/$$run.log 2>&1 && echo "$$run passed" || { echo "$$run failed, see $(SIM_DIR)/$$run.log"; failed=1; }; \
 	done; test -z "$$failed"
 
-# The port rate run at small queue depths, each depth built from its own file list and cache:
+# The port rate run at small queue depths, and at depth 2 the budget example with replayed misses,
+# each depth built from its own file list and cache:
 #   make -f tools/sim.mk sim-depth SIM_DEPTHS="2 3 4 5"
 SIM_DEPTHS ?= 2 3 4 5
 
@@ -44,9 +45,13 @@ sim-depth: $(SIM_DIR)/files.f
 	@for depth in $(SIM_DEPTHS); do \
 	  mkdir -p build/tb/depth$$depth; \
 	  { echo -DSLC_QUEUE_DEPTH=$$depth; cat $<; } > build/tb/depth$$depth/files.f; \
-	  poppy sim -f build/tb/depth$$depth/files.f --cache build/tb/depth$$depth --top slc_tb --seed $(SIM_SEED) \
-	    --threads $(SIM_THREADS) +test=port_rate +period_ns=$(SIM_PERIOD) > build/tb/depth$$depth/port_rate.log 2>&1 \
-	    && echo "port_rate at depth $$depth passed" \
-	    || { echo "port_rate at depth $$depth failed, see build/tb/depth$$depth/port_rate.log"; failed=1; }; \
-	  grep -E "BENCH FAIL|port rate at" build/tb/depth$$depth/port_rate.log; \
+	  runs=port_rate; \
+	  if [ $$depth = 2 ]; then runs="port_rate replay_budget"; fi; \
+	  for run in $$runs; do \
+	    poppy sim -f build/tb/depth$$depth/files.f --cache build/tb/depth$$depth --top slc_tb --seed $(SIM_SEED) \
+	      --threads $(SIM_THREADS) +test=$$run +period_ns=$(SIM_PERIOD) > build/tb/depth$$depth/$$run.log 2>&1 \
+	      && echo "$$run at depth $$depth passed" \
+	      || { echo "$$run at depth $$depth failed, see build/tb/depth$$depth/$$run.log"; failed=1; }; \
+	    grep -E "BENCH FAIL|port rate at|replay_budget (core|DMA)" build/tb/depth$$depth/$$run.log; \
+	  done; \
 	done; test -z "$$failed"
