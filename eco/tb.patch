@@ -1,8 +1,8 @@
 --- tb/slc_tb_pkg.sv
 +++ tb/slc_tb_pkg.sv
-@@ -71,6 +71,7 @@
-   int memory_latency_max = 30;
+@@ -72,6 +72,7 @@
    int read_address_period = 0;
+   longint read_hold_until = -1;
    int fixed_latency[bit [27:0]];
 +  longint due_cycle[bit [27:0]];
  
@@ -21,7 +21,7 @@
            read_answers.push_back(reply);
 --- tb/slc_tb.sv
 +++ tb/slc_tb.sv
-@@ -1545,6 +1545,78 @@
+@@ -1553,6 +1553,78 @@
        fixed_latency.delete();
      end
      drain();
