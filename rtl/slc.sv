@@ -197,6 +197,10 @@ module slc
   logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] decision_entry;
   logic [NUM_BANKS-1:0]              decision_replay;
   logic [NUM_BANKS-1:0]              decision_ordered;
+  logic [NUM_BANKS-1:0]              decision_self;
+  logic [NUM_BANKS-1:0]              late_replay;
+  logic [NUM_BANKS-1:0][2:0]         late_replay_client;
+  logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] late_replay_entry;
   logic [NUM_PORTS-1:0]              order_hold;
   logic [NUM_BANKS-1:0]              reserve_valid;
   logic [2:0]                        reserve_client;
@@ -266,8 +270,8 @@ module slc
   logic [NUM_BANKS-1:0][LINE_BITS-1:0] read_line_next;
   logic [NUM_BANKS-1:0]              read_noncacheable;
   logic [NUM_BANKS-1:0]              read_busy;
-  logic [NUM_BANKS-1:0]              read_sent;
-  logic [NUM_BANKS-1:0][1:0]         read_sent_fill;
+  logic [NUM_BANKS-1:0]              fill_landed;
+  logic [NUM_BANKS-1:0][1:0]         fill_landed_fill;
   logic [NUM_BANKS-1:0]              read_ready;
   logic [NUM_BANKS-1:0]              fill_valid;
   logic [1:0]                        fill_index;
@@ -524,6 +528,10 @@ module slc
     .decision_entry       (decision_entry),
     .decision_replay      (decision_replay),
     .decision_ordered     (decision_ordered),
+    .decision_self        (decision_self),
+    .late_replay          (late_replay),
+    .late_replay_client   (late_replay_client),
+    .late_replay_entry    (late_replay_entry),
     .order_hold           (order_hold),
     .reserve_valid        (reserve_valid),
     .reserve_client       (reserve_client),
@@ -621,6 +629,10 @@ module slc
     .decision_entry       (decision_entry[0]),
     .decision_replay      (decision_replay[0]),
     .decision_ordered     (decision_ordered[0]),
+    .decision_self        (decision_self[0]),
+    .late_replay          (late_replay[0]),
+    .late_replay_client   (late_replay_client[0]),
+    .late_replay_entry    (late_replay_entry[0]),
     .order_hold           (order_hold),
     .reserve_valid        (reserve_valid[0]),
     .reserve_client       (reserve_client),
@@ -648,8 +660,8 @@ module slc
     .read_line_next       (read_line_next[0]),
     .read_noncacheable    (read_noncacheable[0]),
     .read_ready           (read_ready[0]),
-    .read_sent            (read_sent[0]),
-    .read_sent_fill       (read_sent_fill[0]),
+    .fill_landed          (fill_landed[0]),
+    .fill_landed_fill     (fill_landed_fill[0]),
     .fill_valid           (fill_valid[0]),
     .fill_index           (fill_index),
     .fill_data            (fill_data),
@@ -697,6 +709,10 @@ module slc
     .decision_entry       (decision_entry[1]),
     .decision_replay      (decision_replay[1]),
     .decision_ordered     (decision_ordered[1]),
+    .decision_self        (decision_self[1]),
+    .late_replay          (late_replay[1]),
+    .late_replay_client   (late_replay_client[1]),
+    .late_replay_entry    (late_replay_entry[1]),
     .order_hold           (order_hold),
     .reserve_valid        (reserve_valid[1]),
     .reserve_client       (reserve_client),
@@ -724,8 +740,8 @@ module slc
     .read_line_next       (read_line_next[1]),
     .read_noncacheable    (read_noncacheable[1]),
     .read_ready           (read_ready[1]),
-    .read_sent            (read_sent[1]),
-    .read_sent_fill       (read_sent_fill[1]),
+    .fill_landed          (fill_landed[1]),
+    .fill_landed_fill     (fill_landed_fill[1]),
     .fill_valid           (fill_valid[1]),
     .fill_index           (fill_index),
     .fill_data            (fill_data),
@@ -802,8 +818,8 @@ module slc
     .push_entry        (wtb_push_entry),
     .push_held         (wtb_push_held),
     .push_held_fill    (wtb_push_held_fill),
-    .read_sent         (read_sent),
-    .read_sent_fill    (read_sent_fill),
+    .fill_landed       (fill_landed),
+    .fill_landed_fill  (fill_landed_fill),
     .send_valid        (send_valid),
     .send_line         (send_line),
     .send_data         (send_data),

@@ -46,6 +46,10 @@ module slc_arbiter
   input  logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] decision_entry,
   input  logic [NUM_BANKS-1:0]              decision_replay,
   input  logic [NUM_BANKS-1:0]              decision_ordered,
+  input  logic [NUM_BANKS-1:0]              decision_self,
+  input  logic [NUM_BANKS-1:0]              late_replay,
+  input  logic [NUM_BANKS-1:0][2:0]         late_replay_client,
+  input  logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] late_replay_entry,
 
   // port order and fill reservation, to the banks
   output logic [NUM_PORTS-1:0]              order_hold,
@@ -311,7 +315,9 @@ module slc_arbiter
   // port is replayed as well until the first one is granted again. The hold is set from the
   // decision report, two cycles after the compare, which is the earliest compare of the port's
   // next read, and the banks sample it in every cycle of a lookup, so a read granted before the
-  // hold clears is caught too. Replays that the hold itself causes leave it alone.
+  // hold clears is caught too. Replays that the hold itself causes leave it alone. A hit that a
+  // double-bit error turns into a replay is reported three cycles later. It was not held back, so
+  // it is the port's oldest read without data, and the hold moves to it.
   logic [NUM_PORTS-1:0]                 hold_valid;
   logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] hold_entry;
   logic [NUM_PORTS-1:0]                 hold_valid_next;
@@ -334,6 +340,12 @@ module slc_arbiter
           hold_overlap[port] = hold_valid[port];
           hold_valid_next[port] = 1'b1;
           hold_entry_next[port] = decision_entry[bank];
+        end
+      end
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (late_replay[bank] && late_replay_client[bank] == 3'(port)) begin
+          hold_valid_next[port] = 1'b1;
+          hold_entry_next[port] = late_replay_entry[bank];
         end
       end
       if (region_state == SWEEP) begin
@@ -401,13 +413,14 @@ module slc_arbiter
                                 | (preload_in_flight & ~(decision_valid[0] & (decision_client[0] == 3'(CLIENT_PRELOAD)))
                                                      & ~(decision_valid[1] & (decision_client[1] == 3'(CLIENT_PRELOAD))));
 
-  // A read replayed by a bank starts a wait, and the same read decided otherwise ends it. A replay
-  // for the port order does neither, since the read that the port waits for is older.
+  // A read replayed by other clients' traffic starts a wait, and the same read decided otherwise
+  // ends it. A replay that the client caused itself does neither: the read that its port waits for
+  // is older, or the fills that it waits for are its own.
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       decision_taken[bank] = decision_valid[bank]
                            & ~(preload_stale & (decision_client[bank] == 3'(CLIENT_PRELOAD)));
-      report_start[bank] = decision_taken[bank] & decision_replay[bank] & ~decision_ordered[bank];
+      report_start[bank] = decision_taken[bank] & decision_replay[bank] & ~decision_self[bank];
       report_end[bank] = decision_taken[bank] & ~decision_replay[bank];
     end
   end
@@ -453,22 +466,58 @@ module slc_arbiter
   end
 
   // release
+  logic held_replayed;
+
   always_comb begin
     token_done = 1'b0;
+    held_replayed = 1'b0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (report_end[bank] && decision_client[bank] == token_client && bank[0] == token_bank
+      if (decision_taken[bank] && decision_client[bank] == token_client && bank[0] == token_bank
           && decision_entry[bank] == token_entry) begin
-        token_done = 1'b1;
+        token_done = token_done | ~decision_replay[bank];
+        held_replayed = held_replayed | decision_replay[bank];
       end
     end
   end
 
   // A holder whose port offers an older request of the other bank, where it has run out of budget,
   // may not be granted there for the rest of the period, and its read in the reserved bank waits
-  // behind that offer, so the reservation is let go.
+  // behind that offer, so the reservation is let go. The offer is older only while the held read
+  // waits at its port, which is neither while it is granted and in the bank nor in the five
+  // cycles after a replay is reported or the reservation is taken, before the port has the read
+  // back and offers it.
+  logic       held_granted;
+  logic       held_out;
+  logic [2:0] held_settle;
+
+  always_comb begin
+    held_granted = client_grant[CLIENT_PRELOAD] & (token_client == 3'(CLIENT_PRELOAD));
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (token_client == 3'(port) && client_grant[port] && request_entry[port] == token_entry) begin
+        held_granted = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_out <= 1'b0;
+      held_settle <= 3'd0;
+    end else begin
+      if (!token_valid || held_replayed) begin
+        held_out <= 1'b0;
+        held_settle <= 3'd5;
+      end else if (token_valid && held_granted) begin
+        held_out <= 1'b1;
+      end else if (held_settle != 3'd0) begin
+        held_settle <= held_settle - 3'd1;
+      end
+    end
+  end
+
   assign holder_spent = part_known & ~live_left[token_client][token_bank];
   assign holder_elsewhere = request_valid[token_client] & (request_bank[token_client] != token_bank)
-                          & ~in_budget[token_client];
+                          & ~in_budget[token_client] & ~held_out & (held_settle == 3'd0);
   assign token_release = token_done | holder_spent | holder_elsewhere
                        | ((token_client == 3'(CLIENT_PRELOAD)) & preload_stop)
                        | (region_state == SWEEP);

@@ -46,6 +46,12 @@ module slc_bank
   output logic [ENTRY_BITS-1:0] decision_entry,
   output logic                  decision_replay,
   output logic                  decision_ordered,
+  output logic                  decision_self,
+
+  // a hit that a double-bit error turned into a replay, a cycle after its check
+  output logic                  late_replay,
+  output logic [2:0]            late_replay_client,
+  output logic [ENTRY_BITS-1:0] late_replay_entry,
 
   // port order and fill reservation
   input  logic [NUM_PORTS-1:0]  order_hold,
@@ -83,8 +89,8 @@ module slc_bank
   output logic [LINE_BITS-1:0]  read_line_next,
   output logic                  read_noncacheable,
   input  logic                  read_ready,
-  output logic                  read_sent,
-  output logic [1:0]            read_sent_fill,
+  output logic                  fill_landed,
+  output logic [1:0]            fill_landed_fill,
   input  logic                  fill_valid,
   input  logic [1:0]            fill_index,
   input  logic [127:0]          fill_data,
@@ -210,6 +216,7 @@ module slc_bank
   logic [NUM_WAYS-1:0]   back_mask;
   logic                  back_ordered;
   logic                  back_reserved;
+  logic                  back_holder;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -293,6 +300,7 @@ module slc_bank
     end
     if (back_valid && !back_phase) begin
       back_reserved <= reserve_valid & ~((reserve_client == back_client) & (reserve_entry == back_entry));
+      back_holder <= reserve_valid & (reserve_client == back_client) & (reserve_entry == back_entry);
     end
   end
 
@@ -677,7 +685,7 @@ module slc_bank
           update_candidates = match_all & (back_part_known ? back_mask : {NUM_WAYS{1'b1}});
         end
         update_way = lowest_way(update_candidates);
-        can_update = (|update_candidates) & ~any_fill_match & ~pending_ways[update_way];
+        can_update = (|update_candidates) & ~any_fill_match & ~pending_ways[update_way] & ~holder_line_write;
         inval_new = match_all;
         if (can_update) begin
           inval_new[update_way] = 1'b0;
@@ -744,6 +752,51 @@ module slc_bank
     end
   end
 
+  // A replay that the client caused itself (its port's order hold, the preload engine's own limit of
+  // fills, or its own fill of the line) does not make it wait for the fill reservation.
+  logic own_fill_match;
+  logic replay_self;
+
+  always_comb begin
+    own_fill_match = 1'b0;
+    for (int fill = 0; fill < FILLS; fill++) begin
+      if (fill_match[fill] && fill_client[fill] == back_client) begin
+        own_fill_match = 1'b1;
+      end
+    end
+  end
+
+  assign replay_self = back_in_order | (back_is_preload & (preload_fill_count >= 3'(PRELOAD_FILLS))) | own_fill_match;
+
+  // The line of the read that holds the reservation, once that read has looked up here. A write of
+  // that line invalidates its copy rather than updating it, so that a stream of writes cannot keep
+  // the row in the table at every lookup of the read. The read then misses and takes its own fill.
+  logic                  holder_line_valid;
+  logic [LINE_BITS-1:1]  holder_line;
+  logic [2:0]            holder_line_client;
+  logic [ENTRY_BITS-1:0] holder_line_entry;
+  logic                  holder_line_write;
+
+  assign holder_line_write = holder_line_valid & (holder_line == back_line[LINE_BITS-1:1]);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holder_line_valid <= 1'b0;
+    end else begin
+      holder_line_valid <= (decide & back_holder)
+                         | (holder_line_valid & reserve_valid & (reserve_client == holder_line_client)
+                            & (reserve_entry == holder_line_entry));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (decide && back_holder) begin
+      holder_line <= back_line[LINE_BITS-1:1];
+      holder_line_client <= back_client;
+      holder_line_entry <= back_entry;
+    end
+  end
+
   // A writer that meets a fill whose tag write is granted in this very cycle turns that write into
   // an invalidation of the victim, because the writer has already decided not to fold the victim.
   assign cancel_fill_tag = decide & back_write & ~back_noncacheable & fill_cancel[book_tag_fill];
@@ -762,14 +815,15 @@ module slc_bank
   assign wtb_client = back_client;
   assign wtb_entry = back_entry;
 
-  // A write of a line whose fill has not sent its line read yet is held in the buffer behind it.
+  // A write of a line whose fill has no data yet is held in the buffer until the data lands, so
+  // that the line from memory never holds a write that came after the read's compare.
   logic [FILLS-1:0] fill_read_waits;
 
   always_comb begin
     wtb_held = 1'b0;
     wtb_held_fill = 2'd0;
     for (int fill = 0; fill < FILLS; fill++) begin
-      fill_read_waits[fill] = fill_active[fill] & fill_read_pending[fill]
+      fill_read_waits[fill] = fill_active[fill] & ~fill_data_valid[fill]
                             & (fill_line[fill][LINE_BITS-1:1] == back_line[LINE_BITS-1:1]);
       if (fill_read_waits[fill]) begin
         wtb_held = 1'b1;
@@ -836,6 +890,7 @@ module slc_bank
   logic [ENTRY_BITS-1:0] post_entry;
   logic [1:0]            post_kind;
   logic                  post_ordered;
+  logic                  post_self;
   logic                  post_read;
   logic                  post_lookup_read;
   logic [5:0]            post_set;
@@ -872,6 +927,7 @@ module slc_bank
       post_entry <= back_entry;
       post_kind <= decide_kind;
       post_ordered <= back_in_order;
+      post_self <= replay_self;
       post_set <= back_set;
       post_way <= hit_way;
     end
@@ -890,6 +946,7 @@ module slc_bank
   assign decision_entry = post_entry;
   assign decision_replay = (post_kind == RSP_REPLAY);
   assign decision_ordered = post_ordered;
+  assign decision_self = post_self;
 
   // read capture beside the macros
   logic read_captured;
@@ -952,9 +1009,16 @@ module slc_bank
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       ecc_events_out <= 2'd0;
+      late_replay <= 1'b0;
     end else begin
       ecc_events_out <= {double_error, single_error};
+      late_replay <= double_error;
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    late_replay_client <= out_client;
+    late_replay_entry <= out_entry;
   end
 
   // Booked memory responses are checked a cycle before they leave, like a hit, so the delay line
@@ -1514,19 +1578,19 @@ module slc_bank
   end
 
   // A line read waits only for the buffer's writes of its line that came before its fill entry.
-  // A later write of the line is held in the buffer until the read has gone out, so that a stream
-  // of writes cannot hold the read back for ever. The buffer learns of the read a cycle after it
-  // goes, which is after any write that saw its fill still waiting has been pushed.
+  // A later write of the line is held in the buffer until the fill's data has landed, so that a
+  // stream of writes cannot hold the read back for ever. The buffer learns of the data a cycle
+  // after it lands, which is after any write that saw the fill still without data has been pushed.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_sent <= 1'b0;
+      fill_landed <= 1'b0;
     end else begin
-      read_sent <= read_valid & read_ready;
+      fill_landed <= fill_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    read_sent_fill <= read_fill;
+    fill_landed_fill <= fill_index;
   end
 
   // ---------------------------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 // them and freed in order once their write response is back. A non-cacheable write keeps its entry
 // until its response cycle has been booked, since its requester waits for BRESP. Line reads from
 // memory ask here whether an older write of their line still waits for its response, and a write
-// that came after a line read's fill is held until that read has gone out.
+// that came after a line read's fill is held until that fill's data has landed.
 module slc_write_buffer
   import slc_pkg::*;
 (
@@ -20,9 +20,9 @@ module slc_write_buffer
   input  logic [NUM_BANKS-1:0]                 push_held,
   input  logic [NUM_BANKS-1:0][1:0]            push_held_fill,
 
-  // line reads that have gone out, releasing the writes held behind them
-  input  logic [NUM_BANKS-1:0]                 read_sent,
-  input  logic [NUM_BANKS-1:0][1:0]            read_sent_fill,
+  // fills whose data has landed, releasing the writes held behind them
+  input  logic [NUM_BANKS-1:0]                 fill_landed,
+  input  logic [NUM_BANKS-1:0][1:0]            fill_landed_fill,
 
   // oldest unsent write, to the AXI master
   output logic                                 send_valid,
@@ -106,7 +106,7 @@ module slc_write_buffer
       release_slot <= 1'b0;
     end else begin
       for (int entry = 0; entry < DEPTH; entry++) begin
-        if (read_sent[entry_bank[entry]] && read_sent_fill[entry_bank[entry]] == entry_held_fill[entry]) begin
+        if (fill_landed[entry_bank[entry]] && fill_landed_fill[entry_bank[entry]] == entry_held_fill[entry]) begin
           entry_held[entry] <= 1'b0;
         end
       end
@@ -149,7 +149,7 @@ module slc_write_buffer
     end
   end
 
-  // oldest unsent entry, unless it is held behind a line read
+  // oldest unsent entry, unless it is held behind a fill
   assign send_valid = (unsent != '0) & ~entry_held[send_pointer];
   assign send_line = entry_line[send_pointer];
   assign send_data = entry_data[send_pointer];
