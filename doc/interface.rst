@@ -112,8 +112,9 @@ so a port streaming hits alone with ``rsp_ready`` high sustains min(0.5, ``QUEUE
 as built), and two ports on different banks together reach one line per cycle.
 
 A port with a non-cacheable request outstanding accepts further requests into its queue but sends nothing else
-until that request's response, and it sends a non-cacheable request only when nothing else from it is outstanding. A
-port sends a write on only when every older read of that port has its data.
+until that request's response, and it sends a non-cacheable request only when nothing else from it is outstanding.
+A port's write takes effect only once every older read of that port has its data, so its AXI write never goes out
+before those reads' line reads have returned.
 
 Ordering and visibility
 -----------------------
@@ -166,8 +167,8 @@ Field                             Value
 Every AXI output comes straight from a flop, and the payload of a channel is stable while its valid is high and its
 ready low. Writes reach memory strictly in the order in which they entered the write-through buffer (8 entries). A
 line read is never sent while a write of the same line waits for its write response. A write that enters the buffer
-while a line read of its line waits to be sent is held until that read has gone out, and so are the writes behind
-it. ``rst_n`` resets both ends of the
+while a line read of its line has not returned is held until that read's data has come back, and so are the writes
+behind it. ``rst_n`` resets both ends of the
 link, so the memory side must drop its transactions with it.
 
 Register ring
@@ -286,10 +287,10 @@ Write then read, one port             The read returns the written word, also wh
 Read then write, one port             The read returns the old value, also when the line is not cached. The write
                                       is sent only after the read's data has returned.
 Write against a fill of its line      The write reaches memory in its order and the fill is not installed. The
-                                      read that caused the fill returns the line from memory, with or without the
-                                      write's word (free, unless the read and the write come from one port, see
-                                      above). The next read of the line fetches it again and returns the written
-                                      word. The victim row never holds the new tag over old data.
+                                      read that caused the fill returns the line from memory without the write's
+                                      word, because the write is held in the buffer until the fill's data is back.
+                                      The next read of the line fetches it again and returns the written word. The
+                                      victim row never holds the new tag over old data.
 Preload against a demand read         Both are answered from their own groups. The running partition's read never
                                       allocates in the next partition's group.
 Preload fill against a demand write   The write wins, as for any fill. The preload line is not installed, but

@@ -110,13 +110,15 @@ Lookup bus                crossbar to both banks      a valid for each bank, cli
 Bank status               each bank to the arbiter    booked tag write and its client, booked response cycle and its
                                                       client, ``client_ok``, ``write_ok`` and ``idle``, all from flops
 Read reports              each bank to the arbiter    a cycle after each read's compare, its client, entry, whether it
-                                                      was replayed and whether the replay came from its port's order
-                                                      hold (see `Replays, order and their bound`_)
+                                                      was replayed, whether the replay came from its port's order
+                                                      hold and whether the client caused it itself; three cycles
+                                                      later, a hit that a double-bit error replayed (see `Replays,
+                                                      order and their bound`_)
 Order and reservation     arbiter to both banks       the order hold of each port, and the reserved bank with the
                                                       client and entry of the read that holds it, all from flops
-Held writes               each bank to the write      with each pushed write, whether it waits behind a line read of
-                          buffer                      its line and which fill entry that read belongs to, and a cycle
-                                                      after each line read goes out, its fill entry
+Held writes               each bank to the write      with each pushed write, whether it is held behind a fill of its
+                          buffer                      line and which fill entry that is, and a cycle after a fill's
+                                                      data lands, its fill entry
 Write tokens              write buffer to arbiter     a booked non-cacheable write response, and a token back when an
                                                       entry is freed
 Response bus              bank 0, bank 1 or write     client, entry, kind (data, replay, pending or skip), error and
@@ -126,7 +128,8 @@ Buffer push               each bank to the buffer     the write, driven in its c
                                                       edge
 Line read                 each bank to the AXI        one request at a time per bank, with its fill entry, line and
                           master                      non-cacheable flag, held back while the buffer has a write of
-                                                      that line waiting for its response
+                                                      that line waiting for its response that is not held behind
+                                                      this fill
 Fill data                 AXI master to the banks     the registered R channel, steered by its ID to a bank and fill
                                                       entry
 Region control            arbiter to the ports,       ports open, preload pause, the base in use, sweep index, and the
@@ -286,50 +289,69 @@ fed by the banks' read reports, and neither refuses any client a slot.
 **Order hold.** When a port's read is replayed, the arbiter sets that port's order hold and keeps the read's entry.
 While the hold is set, the banks replay every read of that port at its compare, whatever the tags say, and the
 replay has no other effect: no fill entry, no victim and no data read. The hold clears when the port is granted the
-held entry again. The decision report reaches the arbiter a cycle after the compare and the hold is set on the next
-edge, which is the earliest compare of the port's next read, because a port is granted at most every other cycle.
-A bank samples the hold in each of the four cycles of a lookup, so a read granted before the held read is granted
-again is still replayed even when its compare comes after the hold has cleared. Replays that the hold causes are
-reported as such and leave the hold alone. With the hold, every read of a port takes effect after its older reads.
-Writes never meet the hold, because a port sends a write only while none of its older reads lacks data, and the
-assertion ``a_write_in_order`` checks this.
+held entry again, on the edge that ends the grant cycle, so the held read's own lookup never sees it. The decision
+report reaches the arbiter a cycle after the compare and the hold is set on the next edge, which is the earliest
+compare of the port's next read, because a port is granted at most every other cycle. A bank samples the hold in
+each of the four cycles of a lookup, so a read granted before the held read is granted again is still replayed even
+when its compare comes after the hold has cleared. Replays that the hold causes are reported as such and leave the
+hold alone. With the hold, every read of a port takes effect after its older reads. Writes never meet the hold,
+because a port sends a write only while none of its older reads lacks data, and the assertion ``a_write_in_order``
+checks this.
+
+A hit that a double-bit error turns into a replay in cycle 6 is reported to the arbiter three cycles after its
+compare, and the hold moves to it, even from a younger held read. Such a read was not replayed by the hold itself,
+so it is the port's oldest read without data. Reads of the port granted two or more cycles after it compare after
+the move and are replayed.
 
 The port itself re-offers replayed reads oldest first. When a replay lands, every younger read that has started is
 made to look up again: one that has its data is offered again, and one still in flight is marked stale, and its
-response is taken as a replay. The port offers nothing while a stale lookup is in flight. The order hold has already
-replayed such lookups in the bank, except for a read whose hit turned into a replay in cycle 6 on a double-bit
-error. That read is reported as a hit, so the hold is not set, and the port's next read may have been decided
-meanwhile. Marking it stale keeps the order in that case.
+response is taken as a replay, whatever its kind. The port offers nothing while a stale lookup is in flight. The
+order hold has already replayed such lookups in the bank, except the port's read granted two cycles after a read
+that meets a double-bit error, which compared before the hold moved. Marking it stale keeps the order in that case.
+If that read was a miss without install, its line is fetched again at its next lookup.
 
-**Fill reservation.** A read that is replayed, other than by the order hold, marks its client as waiting, with the
-read's bank and entry. A client keeps its first such read until that read is decided without a replay. One
-reservation goes round-robin to the waiting clients that are in budget for their bank. While a client holds it for
-a bank, the bank replays every other lookup that would take a fill entry there (a miss, a non-cacheable read or a
-preload fetch). Hits, writes, tag writes and response cycles go on as before. The fills in flight then finish, no
-new fill of another client takes an entry, a victim or the read's line, and the holder's read finds what it needs
-at its next lookup. The bank takes the reservation a cycle before the compare, from flops.
+**Fill reservation.** A read that other clients' traffic replays marks its client as waiting, with the read's
+bank and entry. Replays that a client causes itself do not: those of its port's order hold, those of the preload
+engine at its own limit of two fills, and those of a read whose line is in its own client's fill. A client keeps its
+first such read until that read is decided without a replay, and a tick or a region change clears the preload
+engine's mark, since its walk is then abandoned. One reservation goes round-robin to the waiting clients that are
+in budget for their bank. While a client holds it for a bank, the bank replays every other lookup that would take a
+fill entry there (a miss, a non-cacheable read or a preload fetch). Hits, writes, tag writes and response cycles go
+on as before. The fills in flight then finish, no new fill of another client takes an entry, a victim or the read's
+line, and the holder's read finds what it needs at its next lookup. The bank takes the reservation a cycle before
+the compare, from flops. Once the held read has looked up in the bank, the bank keeps its line, and a write of that
+line invalidates its copy instead of updating it, so that writes timed against the read cannot keep the row in the
+table at each of its lookups. The read then misses and takes a fill of its own.
 
 The reservation is released in any of these cases:
 
 * the held read is decided without a replay,
 * the holder runs out of budget in the reserved bank,
-* the holder's port offers a request for the other bank, where the holder is out of budget,
+* the holder's port offers a request for the other bank, where the holder is out of budget, while the held read
+  waits at the port (not while it is granted and in the bank, nor in the five cycles after its replay is reported
+  or the reservation is taken, in which the port's offer may still be a younger request),
 * the holder is the preload engine and a tick or a region change stops the walk,
 * the tag sweep runs, which also clears every waiting client.
 
 **Held writes.** A line read from memory must wait for the buffer's older writes of its line, but a stream of later
-writes of the line could keep the buffer busy with it for ever. So a write whose line has a fill entry that has not
-sent its line read yet is held in the write-through buffer until that read goes out, and the read waits only for
-the writes of its line that are not held. A line has at most one fill entry at a time, so the held writes of a
-line are exactly those that came after its fill. See `Write-through buffer and AXI`_.
+writes of the line could keep the buffer busy with it for ever. So a write whose line has a fill entry without data
+yet is held in the write-through buffer until the data lands, and the fill's read waits only for the writes of its
+line that are not held. A line has at most one fill entry at a time, so the held writes of a line are exactly those
+that came after its fill. Every fill gets its data before it is freed, so every held write is released. Holding the
+write until the data lands, not only until the read goes out, also means that the line from memory never holds a
+write that came after the miss's compare, which AXI would otherwise allow, so a miss takes effect at its compare
+like a hit. See `Write-through buffer and AXI`_.
 
 **The bound.** A holder's read waits for the fills already in flight in its bank (at most four, each within one
 memory latency once its older writes are answered), for the word writes and invalidations already queued, and for
-its port to offer it again. No other client's fill can start in the bank meanwhile, and writes of the line after
-the first one only invalidate it. The reservation reaches a waiting client that stays in budget for its bank after
-at most one hold of each other waiting client, so its replayed reads are answered within a bound that grows with
-the memory latency and nothing else, while the other clients keep their slots. A client out of budget never gets
-the reservation, so its replayed reads have no bound until its next reload.
+its port to offer it again. No other client's fill can start in the bank meanwhile, and a write of the read's line
+invalidates it. The reservation reaches a waiting client that is in budget for its bank when the reservation
+comes free, after at most one hold of each other waiting client, so its replayed reads are answered within a bound
+that grows with the memory latency and nothing else, while the other clients keep their slots. A client out of
+budget never gets the reservation, so its replayed reads have no bound until its next reload. A waiting client
+keeps offering its read meanwhile, and each replay is charged to it, so with holds much longer than its budget
+lasts it can be out of budget at each of its turns (a weakness; the requirements have the charge made at the
+grant).
 
 Misses and fills
 ================
@@ -348,11 +370,12 @@ A fill runs as follows.
    writes the new tag, valid, into the victim row. The row stays in the table, so any hit on it is replayed until
    the fill is freed.
 3. The bank sends a line read to the AXI master. The read waits while a write-through buffer entry for the same
-   line waits for its write response. The buffer checks the line that the bank's read request register takes at
-   the next edge, against its waiting entries and the write pushed in that cycle, and registers the answer, so
-   the check never crosses the die twice in one cycle. An entry that gets its response meanwhile only delays the
-   read by a cycle. Writes of the line that came after the fill are held in the buffer and do not hold the read
-   (see `Replays, order and their bound`_).
+   line that came before the fill waits for its write response. The buffer checks the line that the bank's read
+   request register takes at the next edge, against its waiting entries and the write pushed in that cycle, and
+   registers the answer, so the check never crosses the die twice in one cycle. An entry that gets its response
+   meanwhile only delays the read by a cycle. The register takes the bank's pending reads in turn, a different one
+   each cycle, so a read that waits never stops the others. Writes of the line that came after the fill are held
+   in the buffer until its data lands (see `Replays, order and their bound`_).
 4. The check bits are made as the line arrives. The line is written through data port 0 at the priority given
    below.
 5. A demand fill books a response cycle. Seven cycles later the line leaves through the capture register beside the
@@ -465,11 +488,13 @@ and one W beat per entry on ID 0. A core write has the strobes of its word, and 
 entry. A non-cacheable write keeps its entry until BRESP, and the buffer then books its response cycle. An entry is
 freed in order once its write response is back, and its token returns to the arbiter.
 
-A write pushed while a fill of its line has not sent its line read is marked held, with the bank and fill entry of
-that read. The buffer does not send a held entry, and so none behind it, until the bank reports a cycle later that
-the read has gone out. The read's check against the buffer counts only entries that are not held, so it waits for
-the older writes of its line alone. An older write of the line was held, if at all, behind an earlier fill of the
-line, whose read has gone out, so the wait always ends once the older writes are answered.
+A write pushed while a fill of its line has no data yet is marked held, with the bank and fill entry of that fill.
+The buffer does not send a held entry, and so none behind it, until the bank reports, a cycle after the data
+lands, that the fill has its data. A write decided in the very cycle of the data is still held and is released by
+that report. The read's check against the buffer counts only entries that are not held, so it waits for the older
+writes of its line alone. There is no deadlock: the oldest held entry waits for a fill whose read waits only for
+writes older than that entry, which are ahead of it in the buffer and not held, and the bank's read register takes
+its pending reads in turn.
 
 All AXI transactions are single beats of 16 bytes (len 0, size 3'b100, burst INCR) at line-aligned addresses. A
 line read uses the ID {0, bank, fill entry}, so up to 8 reads are outstanding and they may return in any order.
