@@ -520,16 +520,18 @@ Protocol models
 ===============
 
 The miss, fill and ordering rules of the bank were model-checked in Murphi before the bank's miss logic was
-written. ``make model`` runs ``model/run.sh``, which translates each model with Rumur, compiles the verifier with
-``cc -O2 -mcx16``, runs it on two threads with a limit of 300 s, and fails on an error, a deadlock or a time-out.
-It runs outside CI.
+written, and again when the port's order hold and the held writes in the buffer came in. ``make model`` runs
+``model/run.sh``, which translates each model with Rumur, compiles the verifier with ``cc -O2 -mcx16``, runs it on
+two threads with a limit of 300 s, and fails on an error, a deadlock or a time-out. It runs outside CI.
 
 The message model takes a lookup as one atomic step, and everything that happens later travels as a message: the
 fill's tag write, the read address, the read data or error, the buffered write, its write response and the
 responses to the ports. Memory may answer reads in any order and at any time relative to the buffered writes, as
 AXI allows. A message that its receiver does not expect stops the check, for example read data for a fill entry that
 is not waiting for it, fill data with no read waiting, a write response with no write outstanding, or a second read
-on one ID.
+on one ID. A write pushed while a fill of its line has not sent its read is held, and the step that sends the read
+releases it. A port looks up only its oldest waiting request, so its requests take effect in order without the
+order hold.
 
 The pipeline model steps one bank through the hit pipeline, one rule firing per clock cycle. The slot is granted in
 cycle 0, the tags are read at edges 1 and 2, compare and table check happen in cycle 3, data is read at edge 4, a
@@ -539,40 +541,43 @@ the same order of events. A bank starts at most one slot every other cycle. A fi
 write or an invalidation is booked in the slot after its compare, ahead of a booked response slot, which goes ahead
 of the clients. Any eligible client may take a free slot. Port 0 of the data macros follows the revision A order, or
 in revision B puts preload fills above demand writes while the urgency flag is set. A read and a write of one data
-row on the same edge give unknown data. Way 0 stands for a way in tag word 0 and way 1 for a way in tag word 2.
+row on the same edge give unknown data. Way 0 stands for a way in tag word 0 and way 1 for a way in tag word 2. A
+port may have a second lookup in flight behind the first. A replayed read sets its port's order hold, every lookup
+of that port samples the hold in each cycle from its grant to its compare, and the held read's next grant clears
+it. The bank's report of a sent line read releases the writes held behind it in the next cycle.
 
 ===============  ================================================  ===========================================
 Model            Size                                              Result (two threads)
 ===============  ================================================  ===========================================
-``messages.m``   2 ports: port 0 a core of partition 0 with 3      4,714,076 states, 17,808,829 rules fired,
-                 requests, port 1 with 2 requests as a core of     41 s, no error
+``messages.m``   2 ports: port 0 a core of partition 0 with 3      4,183,312 states, 15,941,574 rules fired,
+                 requests, port 1 with 2 requests as a core of     36 s, no error
                  the same partition, a core of another partition
                  or the DMA port (one start state each). 1 set of
                  2 ways (way 0 in partition 0's group, way 1 in
                  partition 1's), 2 lines, 2 fill entries, 2
                  buffer entries, 2 requests queued per port, at
                  most one RRESP error in a run
-``pipeline.m``   2 cores of the running partition and the          15,753,586 states, 52,368,027 rules fired,
-                 preload engine. 1 set of 2 ways, one in each      208 s for the four start states, no error
+``pipeline.m``   2 cores of the running partition and the          15,140,937 states, 50,693,127 rules fired,
+                 preload engine. 1 set of 2 ways, one in each      229 s for the four start states, no error
                  group, 2 lines, 2 fill entries (the preload
                  engine may hold 1), 2 buffer entries, 2 requests
                  queued per port, a preload list of lines 0 and 1
                  with line 1 already in the preload group
 ===============  ================================================  ===========================================
 
-The pipeline model has four start states, which were also run one at a time.
+The pipeline model has four start states, which were also run one at a time, two runs side by side.
 
 =====================================================================  ===========  ======
 Start state                                                            States       Time
 =====================================================================  ===========  ======
-Demand only, 2 requests per port                                       3,232,151    39 s
-Preload, revision A                                                    2,219,730    27 s
-Preload, revision B, with the urgency flag free in every cycle         4,443,660    63 s
-Region change at any point, then drain, sweep and traffic to the new   5,858,045    73 s
+Demand only, 2 requests per port                                       2,949,969    38 s
+Preload, revision A                                                    2,165,145    29 s
+Preload, revision B, with the urgency flag free in every cycle         4,334,408    68 s
+Region change at any point, then drain, sweep and traffic to the new   5,691,415    78 s
 region
 =====================================================================  ===========  ======
 
-With 3 requests on port 0 the demand-only case grows to 21,084,130 states in 258 s, with no error. It is not part of
+With 3 requests on port 0 the demand-only case grows to 18,814,547 states in 255 s, with no error. It is not part of
 ``make model``, because with the other start states it would pass the five-minute limit.
 
 Both models check the following. M stands for the message model and P for the pipeline model.
@@ -586,21 +591,34 @@ A valid row outside the table holds the latest write of its line (in P, of the c
 region)
 A read returns its own line, at least the latest write whose response transferred before    M, P
 it was accepted, at least its port's older writes, and none of its port's younger writes
+A port's later read of a line returns no older version than its earlier one (checked while  M, P
+both are in the port's queue)
+A port's read takes effect only after its older reads, and no write meets its port's order  P (M by construction)
+hold
 A row with unknown data is never returned                                                   M, P
 A port's writes reach memory in port order                                                  M (P by construction)
 Memory holds the latest write once the buffer is empty                                      M, P
+A held write waits for the read of its line's fill, and no write of a line is open on AXI   M, P
+when a read of that line goes out
 No deadlock                                                                                 M by stuttering
                                                                                             detection, P by a
                                                                                             watchdog of 8 cycles
-                                                                                            with no progress
+                                                                                            with no progress (a
+                                                                                            buffer stopped by a
+                                                                                            held write counts as
+                                                                                            idle)
 The preload engine never evicts a row that it hit or filled in this window                  P
 ==========================================================================================  ====================
 
-The models leave out budgets and round-robin order, a port's repeated lookups behind a replayed read, the second
-bank and the shared buses, ECC, the partition-unknown phase, the tick and a preload restart, non-cacheable accesses,
-and more than one set. The message model has no pipeline timing, no preload engine and no region change. The
-pipeline model has no DMA port, no core of another partition, no AXI error response, and sweeps the tags in one
-step.
+The models leave out budgets and round-robin order, the fill reservation, the second bank and the shared buses,
+ECC and with it the port's stale lookups (which matter only for a hit that a double-bit error turns into a replay),
+the partition-unknown phase, the tick and a preload restart, non-cacheable accesses, and more than one set. The
+fill reservation only adds replays of other clients' allocating misses. Neither model checks that replays are
+bounded or that a line's read gets past a stream of writes. With writes never held, the message model still
+passes, so the bound rests on the argument in `Replays, order and their bound`_. With one set, a write that passes
+an older read of another line shows only in the pipeline model, where it meets the order hold. The message model
+has no pipeline timing, no order hold, no preload engine and no region change. The pipeline model has no DMA port,
+no core of another partition, no AXI error response, and sweeps the tags in one step.
 
 Decisions
 ---------
@@ -628,6 +646,18 @@ Writing the models forced these decisions, and the RTL follows them.
     counted as finished, like a cancelled or failed preload fill, so that a list longer than its group does not keep
     the revision B priority on for the rest of the window.
 11. A tag write changes only the ways that it names (the tag macro's byte write mask).
+12. A write pushed while a fill of its line has not sent its read is held, and that read waits only for the writes
+    that are not held. A read that also waited for the held writes would deadlock at once (a read of L misses,
+    another port writes L, and each then waits for the other). One that waited only for the writes already sent
+    on AXI would install the old line.
+13. A fill's held writes are released by the bank's report of its read, and the report must come before that fill
+    can take its data and free its entry. We checked this in the message model with the report sent as a message
+    of its own. A fill of L then sends its read and finishes before the report, a new fill of L takes the same
+    entry, and its read passes the older write still held under that entry's number and installs the old line.
+    In the RTL the report comes a cycle after the read goes out, and read data takes longer than that to return.
+14. A lookup samples its port's order hold in every cycle up to its compare. If it sampled the hold at compare
+    alone, a read granted before the held read's second grant would compare after the hold had cleared and take
+    effect first.
 
 Three rules did not fail when they were removed from the models. The do-not-install flag is covered at this size by
 decision 2 and by the read address waiting for the buffer. Freeing a fill without waiting for the lookups that read
@@ -656,26 +686,54 @@ No.  Counterexample                                                  Testbench c
      returns SLVERR and the requester gets ``rsp_error``. Nothing    core, which must miss and fetch again.
      clears the tag, so the next read of L1 hits. Fixed by
      decision 2.
+3    Pipeline model without the order hold. The preload engine's     ``port_order``: two reads of one word from one port
+     fill of L is in flight. Core 0 reads L twice (granted at 6 and  while core 3's fill of the line is in flight, and
+     8) and core 1 writes L (granted at 10). The first read          core 1's write of the word at a range of times.
+     compares at 9, finds L in the fill and is replayed. The fill
+     is freed, and the second read hits at 11 and gets the old
+     word. The write updates the row at 14, and the first read,
+     granted again at 12, hits at 15 and gets the new word, so core
+     0 sees the new word before the old one. Fixed by the order
+     hold.
 ===  ==============================================================  ===================================================
 
 Broken-model cases
 ------------------
 
 Each case in ``tests/cases/model`` is a patch that removes one rule from a model, with the message the check must
-fail on. ``model/run.sh --cases`` runs them, and all twelve fail as named.
+fail on. ``model/run.sh --cases`` runs them, and all eighteen fail as named.
 
 ========================================  ===========================  =============================  ========================
 Case                                      Rule removed                 Fails on                       Testbench run
 ========================================  ===========================  =============================  ========================
-``messages_write_passes_older_read``,     a port holds a write while   read returned a younger write  ``ordering`` (R2-2)
-``pipeline_write_passes_older_read``      an older read of its line    of its own port
-                                          waits
-``messages_fill_ignores_buffer``          a read address waits while   a settled row holds the        every run (the AXI
-                                          the buffer holds a write of  latest write                   memory fails a read
-                                          its line                                                    of a line whose
-                                                                                                      write is open on
-                                                                                                      AXI), aimed at by
+``messages_write_passes_older_read``      a port holds a write while   read returned a younger write  ``ordering`` (R2-2)
+                                          an older read of its own     of its own port
+                                          lacks data
+``pipeline_write_passes_older_read``      the same                     a write met its port's order   ``ordering`` (R2-2)
+                                                                       hold
+``pipeline_write_passes_other_read``      the same for an older read   a write met its port's order   every run
+                                          of another line              hold                           (``a_write_in_order``)
+``messages_fill_ignores_buffer``          a read address waits while   a line read went out while a   every run (the AXI
+                                          the buffer holds an older    write of its line was open on  memory fails a read of a
+                                          write of its line            AXI                            line whose write is open
+                                                                                                      on AXI), aimed at by
                                                                                                       ``ordering`` (DR-07)
+``messages_fill_passes_queued_write``     a read address waits for     a settled row holds the        ``ordering`` (DR-02
+                                          older writes still queued    latest write                   traffic, not aimed)
+``messages_held_write_sent``              the buffer does not send a   a line read went out while a   every run (the AXI
+                                          held write                   write of its line was open on  memory check), aimed at
+                                                                       AXI                            by ``replay_bound``
+                                                                                                      (writes of Y back to
+                                                                                                      back)
+``messages_fill_waits_for_held_write``    a read address does not      deadlock                       ``replay_bound`` (writes
+                                          wait for held writes                                        of Y back to back)
+                                          (decision 12)
+``pipeline_no_order_hold``                a replayed read sets its     a request took effect ahead    ``port_order``
+                                          port's order hold            of an older read of its port
+                                          (counterexample 3)
+``pipeline_hold_sampled_at_compare``      every cycle of a lookup      a request took effect ahead    ``port_order``
+                                          samples the hold (decision   of an older read of its port
+                                          14)
 ``messages_cancel_keeps_tag``,            a write that matches a       a settled row holds the        ``ordering`` (R2-1)
 ``pipeline_write_keeps_victim_tag``       granted fill invalidates     latest write
                                           the victim

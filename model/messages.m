@@ -79,6 +79,8 @@ type
     line : LineId;
     data : Version;
     port : PortId;
+    held : boolean;
+    holder : FillId;
   end;
 
 var
@@ -147,7 +149,6 @@ begin
   for j : QueueIndex do
     if j < i
        & ports[p].queue[j].operation = Read
-       & ports[p].queue[j].line = ports[p].queue[i].line
        & ports[p].queue[j].stage != Ready then
       return true;
     end;
@@ -295,6 +296,14 @@ begin
   wtb[wtbCount].line := l;
   wtb[wtbCount].data := v;
   wtb[wtbCount].port := p;
+  wtb[wtbCount].held := false;
+  undefine wtb[wtbCount].holder;
+  for f : FillId do
+    if fills[f].busy & fills[f].line = l & fills[f].state != DataWait then
+      wtb[wtbCount].held := true;
+      wtb[wtbCount].holder := f;
+    end;
+  end;
   wtbCount := wtbCount + 1;
 
   -- posted response
@@ -367,6 +376,13 @@ ruleset p : PortId do
       elsif !r.failed then
         assert r.data >= r.floor "read returned a version older than it must see";
         assert isundefined(r.ceiling) | r.data < r.ceiling "read returned a younger write of its own port";
+
+        -- a later read of the line on this port sees at least this version
+        for j : QueueIndex do
+          if j > 0 & j < ports[p].count & ports[p].queue[j].operation = Read & ports[p].queue[j].line = r.line then
+            ports[p].queue[j].floor := Maximum(ports[p].queue[j].floor, r.data);
+          end;
+        end;
       end;
     end;
     PopResponse(p);
@@ -394,11 +410,24 @@ ruleset f : FillId do
 
   rule "fill sends its read address"
     fills[f].busy & fills[f].state = AddressWait
-    & !exists e : WtbIndex do e < wtbCount & wtb[e].line = fills[f].line end
+    & !exists e : WtbIndex do e < wtbCount & wtb[e].line = fills[f].line & !wtb[e].held end
   ==>
   begin
+    for e : WtbIndex do
+      if e < wtbCount & wtb[e].line = fills[f].line & wtb[e].state = Written then
+        error "a line read went out while a write of its line was open on AXI";
+      end;
+    end;
     fills[f].state := DataWait;
     addressChannel[f] := true;
+
+    -- writes held behind this read
+    for e : WtbIndex do
+      if e < wtbCount & wtb[e].held & wtb[e].holder = f then
+        wtb[e].held := false;
+        undefine wtb[e].holder;
+      end;
+    end;
   end;
 
   rule "fill takes its read data"
@@ -482,7 +511,7 @@ end;
 -- write-through buffer and AXI write channel
 
 rule "memory takes the oldest buffered write"
-  exists e : WtbIndex do e < wtbCount & wtb[e].state = Queued end
+  responsesInFlight < wtbCount & !wtb[responsesInFlight].held
 ==>
 var
   e : WtbIndex;
@@ -589,6 +618,13 @@ invariant "a line has at most one fill"
   forall f : FillId do forall g : FillId do
     f != g & fills[f].busy & fills[g].busy -> fills[f].line != fills[g].line
   end end;
+
+invariant "a held write waits for the read of its line's fill"
+  forall e : WtbIndex do
+    e < wtbCount & wtb[e].held
+    -> fills[wtb[e].holder].busy & fills[wtb[e].holder].line = wtb[e].line
+       & fills[wtb[e].holder].state != DataWait
+  end;
 
 invariant "a line has at most one way in a group"
   forall v : WayId do forall w : WayId do

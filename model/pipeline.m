@@ -65,6 +65,8 @@ type
     head : QueueIndex;
     count : QueueCount;
     accepted : RequestCount;
+    hold : boolean;
+    holdEntry : QueueIndex;
   end;
 
   Slot : record
@@ -75,6 +77,7 @@ type
     line : LineId;
     region : RegionId;
     seen : array [WayId] of Tag;
+    held : boolean;
     outcome : Outcome;
     way : WayId;
     read : LineData;
@@ -110,6 +113,8 @@ type
     line : LineId;
     region : RegionId;
     version : Version;
+    held : boolean;
+    holder : FillId;
   end;
 
   Booking : record
@@ -132,6 +137,7 @@ var
   booking : Booking;
   wtb : array [WtbIndex] of WtbEntry;
   wtbCount : WtbCount;
+  readReport : array [FillId] of boolean;
   memory : array [RegionId] of array [LineId] of Version;
   latest : array [RegionId] of array [LineId] of Version;
   responded : array [RegionId] of array [LineId] of Version;
@@ -308,7 +314,6 @@ begin
   j := ports[p].head;
   while j != i do
     if ports[p].queue[j].operation = Read
-       & ports[p].queue[j].line = ports[p].queue[i].line
        & ports[p].queue[j].stage != Ready then
       return true;
     end;
@@ -409,7 +414,12 @@ begin
     pipe[0].operation := ports[client].queue[i].operation;
     pipe[0].line := ports[client].queue[i].line;
     pipe[0].region := ports[client].queue[i].region;
+    pipe[0].held := false;
     ports[client].queue[i].stage := Issued;
+    if ports[client].hold & ports[client].holdEntry = i then
+      ports[client].hold := false;
+      undefine ports[client].holdEntry;
+    end;
   end;
 end;
 
@@ -641,8 +651,50 @@ begin
   end;
 end;
 
+-- An older request is undecided while it waits to be granted again or has not reached compare.
+function OlderUndecided(p : PortId; i : QueueIndex) : boolean;
+var
+  j : QueueIndex;
+begin
+  j := ports[p].head;
+  while j != i do
+    if ports[p].queue[j].stage = Waiting
+       | exists s : StageIndex do
+           s < 3 & pipe[s].kind = Lookup & pipe[s].operation != PreloadRead
+           & pipe[s].client = p & pipe[s].entry = j
+         end then
+      return true;
+    end;
+    j := Next(j);
+  end;
+  return false;
+end;
+
+-- A port's lookups granted before its held read comes back are replayed even when they
+-- compare after the hold has cleared, so every cycle of the lookup samples the hold.
+procedure SampleHolds();
+begin
+  for s : StageIndex do
+    if s <= 3 & pipe[s].kind = Lookup & pipe[s].operation != PreloadRead then
+      if ports[pipe[s].client].hold then
+        pipe[s].held := true;
+      end;
+    end;
+  end;
+end;
+
 procedure Compare(var s : Slot);
 begin
+  if s.operation != PreloadRead & s.held then
+    -- order hold: a replay with no other effect
+    if s.operation = Write then
+      error "a write met its port's order hold";
+    end;
+    s.outcome := Replayed;
+    ports[s.client].queue[s.entry].stage := Waiting;
+    return;
+  end;
+
   switch s.operation
   case Read:
     CompareRead(s);
@@ -656,12 +708,18 @@ begin
     progress := true;
   end;
   if s.operation != PreloadRead then
+    if s.outcome != Replayed & OlderUndecided(s.client, s.entry) then
+      error "a request took effect ahead of an older read of its port";
+    end;
     alias e : ports[s.client].queue[s.entry] do
       if s.outcome = Posted then
         e.data := s.write;
       end;
       if s.outcome = Replayed then
         e.stage := Waiting;
+        ports[s.client].hold := true;
+        ports[s.client].holdEntry := s.entry;
+        SampleHolds();
       elsif s.outcome = Missed then
         e.stage := InBank;
       end;
@@ -763,10 +821,34 @@ begin
   for f : FillId do
     if fills[f].busy & fills[f].state = AddressWait
        & !exists e : WtbIndex do
-            e < wtbCount & wtb[e].line = fills[f].line & wtb[e].region = fills[f].region end then
+            e < wtbCount & wtb[e].line = fills[f].line & wtb[e].region = fills[f].region & !wtb[e].held end then
+      for e : WtbIndex do
+        if e < wtbCount & wtb[e].line = fills[f].line & wtb[e].region = fills[f].region
+           & wtb[e].state = Written then
+          error "a line read went out while a write of its line was open on AXI";
+        end;
+      end;
       fills[f].state := DataWait;
+      readReport[f] := true;
       progress := true;
       return;
+    end;
+  end;
+end;
+
+-- The bank reports a read a cycle after it went out, and only then are its held writes free to go.
+procedure ReleaseHeldWrites();
+begin
+  for f : FillId do
+    if readReport[f] then
+      for e : WtbIndex do
+        if e < wtbCount & wtb[e].held & wtb[e].holder = f then
+          wtb[e].held := false;
+          undefine wtb[e].holder;
+        end;
+      end;
+      readReport[f] := false;
+      progress := true;
     end;
   end;
 end;
@@ -786,12 +868,30 @@ begin
   progress := true;
 end;
 
+-- write-through buffer
+
+function FirstQueued() : WtbCount;
+begin
+  for e : WtbIndex do
+    if e < wtbCount & wtb[e].state = Queued then
+      return e;
+    end;
+  end;
+  return wtbCount;
+end;
+
+function BufferMoves() : boolean;
+begin
+  return (wtbCount > 0 & wtb[0].state = Written)
+       | (FirstQueued() < wtbCount & !wtb[FirstQueued()].held);
+end;
+
 -- The watchdog only counts cycles in which nothing outside the bank could move, so a
 -- wait for memory or for a port taking its response is never reported as a deadlock.
 function EnvironmentIdle() : boolean;
 begin
   return !(exists f : FillId do fills[f].busy & fills[f].state = DataWait end)
-       & wtbCount = 0
+       & !BufferMoves()
        & !(exists p : PortId do ports[p].count > 0 & ports[p].queue[ports[p].head].stage = Ready end);
 end;
 
@@ -803,9 +903,11 @@ var
   collide : boolean;
 begin
   progress := false;
+  ReleaseHeldWrites();
 
   -- cycle 0: arbitration
   Arbitrate(c);
+  SampleHolds();
 
   -- write port selection from the tables at the start of the cycle
   port := WritePortChoice();
@@ -824,6 +926,15 @@ begin
     wtb[wtbCount].line := pipe[4].write.line;
     wtb[wtbCount].region := pipe[4].write.region;
     wtb[wtbCount].version := pipe[4].write.version;
+    wtb[wtbCount].held := false;
+    undefine wtb[wtbCount].holder;
+    for f : FillId do
+      if fills[f].busy & fills[f].line = pipe[4].write.line & fills[f].region = pipe[4].write.region
+         & (fills[f].state = TagWait | fills[f].state = AddressWait) then
+        wtb[wtbCount].held := true;
+        wtb[wtbCount].holder := f;
+      end;
+    end;
     wtbCount := wtbCount + 1;
     progress := true;
   end;
@@ -917,6 +1028,7 @@ begin
   -- only the outcome and the data travel past compare
   if pipe[3].kind = Lookup then
     undefine pipe[3].seen;
+    undefine pipe[3].held;
     undefine pipe[3].line;
     undefine pipe[3].region;
     undefine pipe[3].way;
@@ -1009,6 +1121,16 @@ ruleset p : PortId do
         assert e.data.line = e.line & e.data.region = e.region "read returned another line";
         assert e.data.version >= e.floor "read returned a version older than it must see";
         assert isundefined(e.ceiling) | e.data.version < e.ceiling "read returned a younger write of its own port";
+
+        -- a later read of the line on this port sees at least this version
+        for j : QueueIndex do
+          alias o : ports[p].queue[j] do
+            if j != ports[p].head & !isundefined(o.stage) & o.operation = Read
+               & o.line = e.line & o.region = e.region then
+              o.floor := Maximum(o.floor, e.data.version);
+            end;
+          end;
+        end;
       end;
     end;
     undefine ports[p].queue[ports[p].head];
@@ -1034,7 +1156,7 @@ ruleset f : FillId do
 end;
 
 rule "memory takes the oldest buffered write"
-  exists e : WtbIndex do e < wtbCount & wtb[e].state = Queued end
+  FirstQueued() < wtbCount & !wtb[FirstQueued()].held
 ==>
 var
   e : WtbIndex;
@@ -1110,6 +1232,8 @@ ruleset r : Scenario do
       ports[p].head := 0;
       ports[p].count := 0;
       ports[p].accepted := 0;
+      ports[p].hold := false;
+      undefine ports[p].holdEntry;
     end;
     for s : StageIndex do
       ClearSlot(pipe[s]);
@@ -1128,6 +1252,7 @@ ruleset r : Scenario do
     for f : FillId do
       undefine fills[f];
       fills[f].busy := false;
+      readReport[f] := false;
     end;
     undefine booking;
     booking.valid := false;
@@ -1165,6 +1290,21 @@ invariant "a line has at most one fill"
 invariant "a fill victim has no demand write waiting"
   forall f : FillId do
     fills[f].busy -> !pending[fills[f].victim].write
+  end;
+
+invariant "a held write waits for the read of its line's fill"
+  forall e : WtbIndex do
+    e < wtbCount & wtb[e].held
+    -> fills[wtb[e].holder].busy & fills[wtb[e].holder].line = wtb[e].line
+       & fills[wtb[e].holder].region = wtb[e].region
+       & (fills[wtb[e].holder].state = TagWait | fills[wtb[e].holder].state = AddressWait
+          | readReport[wtb[e].holder])
+  end;
+
+invariant "an order hold names its port's replayed read"
+  forall p : PortId do
+    ports[p].hold -> ports[p].queue[ports[p].holdEntry].stage = Waiting
+                     & ports[p].queue[ports[p].holdEntry].operation = Read
   end;
 
 invariant "a line has at most one way in a group"
