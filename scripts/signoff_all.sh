@@ -6,6 +6,9 @@
 set -u
 cd "$(dirname "$0")/.."
 log=build/release
+
+# SIGNOFF_GRADES=100 leaves out the two 105 MHz levels.
+grades=${SIGNOFF_GRADES:-all}
 mkdir -p "$log"
 rm -f "$log"/*.status "$log"/*.log
 
@@ -47,9 +50,11 @@ if [ "$(cat $log/layout.status)" = 0 ]; then
   if [ "$(cat $log/eco.status 2>/dev/null)" = 0 ]; then
     step signoff_slc_eco signoff run signoff/slc_eco.toml --record -j 8
   fi
-  step signoff_slc_fast signoff run signoff/slc_fast.toml --record -j 8
-  if [ "$(cat $log/eco.status 2>/dev/null)" = 0 ]; then
-    step signoff_slc_fast_eco signoff run signoff/slc_fast_eco.toml --record -j 8
+  if [ "$grades" != 100 ]; then
+    step signoff_slc_fast signoff run signoff/slc_fast.toml --record -j 8
+    if [ "$(cat $log/eco.status 2>/dev/null)" = 0 ]; then
+      step signoff_slc_fast_eco signoff run signoff/slc_fast_eco.toml --record -j 8
+    fi
   fi
 fi
 
@@ -58,7 +63,7 @@ failed=0
 for name in layout eco_sources eco_synthesis signoff_slc signoff_slc_eco eco check-floorplan check-route check-reset-x check-scan \
   check-idle-power check-clock-tree equivalence handoff check-route-eco check-scan-eco check-reset-x-eco \
   check-idle-power-eco equivalence-eco eco-spares-cut model \
-  signoff_slc_fast signoff_slc_fast_eco; do
+  $([ "$grades" != 100 ] && echo signoff_slc_fast signoff_slc_fast_eco); do
   status=$(cat "$log/$name.status" 2>/dev/null || echo "not run")
   verdict=$(grep -h -E '^SIGNOFF ' "$log/$name.log" 2>/dev/null | tail -1)
   if [ "$status" = 0 ]; then
