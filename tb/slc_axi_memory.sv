@@ -291,8 +291,9 @@ module slc_axi_memory (
         automatic int pick = choose(read_answers);
         if (pick >= 0) begin
           r_current = read_answers[pick];
-          // AXI does not order a read against a later write, so either memory state may be returned
-          if (chance(50)) r_current.data = sb.memory_line(r_current.line);
+          // AXI does not order a read against a later write, so either memory state may be returned.
+          // With reads_see_later_writes set, a write that reached memory first is always served first.
+          if (reads_see_later_writes || chance(50)) r_current.data = sb.memory_line(r_current.line);
           r_busy = 1;
         end
       end

@@ -2986,10 +2986,469 @@ module slc_tb;
     drain();
   endtask
 
+  // The fill reservation against an abandoned walk. Core 1's read of a line in core 2's slow fill is
+  // replayed and takes the reservation of bank 0. The preload engine's lookup in bank 1 is replayed
+  // meanwhile, behind core 3's fills of its line and of every other fill entry there, or at its own
+  // limit of two fills. The walk then ends at a region change or at a tick whose new list holds no line
+  // of bank 1, while the DMA port and core 0 wait for fill entries in bank 1. The change must finish
+  // and every request must be answered. A later core miss in bank 1, with memory at 40 cycles and
+  // nothing else in flight, must be answered within 200 cycles, where a reservation left with the
+  // engine would hold it until the next tick, 100000 cycles away.
+
+  task automatic reserve_trial(bit by_region, bit at_limit, int trial);
+    bit [31:0] held, blockers[$], listed[$], waiting[$], value;
+    slc_request list[$], request;
+    longint at, written;
+    bit answered;
+    string why, taken;
+    why = $sformatf("reserve release trial %0d, walk ended by %s, preload %s", trial,
+                    by_region ? "a region change" : "a tick", at_limit ? "at its two-fill limit" : "behind core 3's fills");
+
+    // lines and their latencies
+    held = line_address(6'h00, 16'h840 + trial, 10, 0);
+    fixed_latency[held >> 4] = 200;
+    for (int k = 0; k < 3; k++) begin
+      listed.push_back(line_address(6'h00, 16'h848 + trial, 12 + k, 1));
+      fixed_latency[listed[k] >> 4] = 260;
+    end
+    if (!at_limit)
+      for (int k = 0; k < FILLS_PER_BANK; k++) begin
+        blockers.push_back(k == 0 ? listed[0] : line_address(6'h00, 16'h850 + trial, 16 + k, 1));
+        fixed_latency[blockers[k] >> 4] = 260;
+      end
+    for (int k = 0; k < 6; k++) begin
+      waiting.push_back(line_address(6'h00, 16'h858 + trial, 24 + k, 1));
+      fixed_latency[waiting[k] >> 4] = 150;
+    end
+    for (int k = 0; k < 3; k++) ring_write(REG_PRELOAD_TABLE + 16'(64 + k), list_entry(1, listed[k]));
+    ring_write(REG_PRELOAD_TABLE + 16'd67, 0);
+
+    // core 1 replayed behind core 2's fill, then the tick that starts partition 1's walk
+    announce(0);
+    at = cycle + 10;
+    list.push_back(issue(2, 0, held, 0, 0, at));
+    list.push_back(issue(1, 0, held, 0, 0, at + 4));
+    foreach (blockers[k]) list.push_back(issue(3, 0, blockers[k], 0, 0, at));
+    for (int k = 0; k < 3; k++) begin
+      list.push_back(issue(CLIENT_DMA, 0, waiting[k], 0, 0, at + 30));
+      list.push_back(issue(0, 0, waiting[3 + k], 0, 0, at + 30));
+    end
+    following_part = 1;
+    window_cycles = 100000;
+    tick_at = at + 16;
+    while (cycle < at + 40) @(posedge clk);
+
+    // the walk ends while core 1 still holds the reservation
+    if (by_region) begin
+      written = cycle;
+      region_next = region_base;
+      region_changing = 1;
+      ring_write(REG_REGION_BASE, 32'(region_base));
+      value = 1;
+      while (value[0] && cycle < written + 3000) ring_read(REG_STATUS, value);
+      check_count++;
+      if (value[0]) fail($sformatf("%s: the region change has not finished %0d cycles after the REGION_BASE write", why,
+                                   cycle - written));
+      else note($sformatf("%s: region change done %0d cycles after the REGION_BASE write", why, cycle - written));
+    end else begin
+      following_part = 2;
+      tick_at = at + 60;
+    end
+
+    // every request answered
+    answered = 0;
+    while (!answered && cycle < at + 3000) begin
+      @(posedge clk);
+      answered = 1;
+      foreach (list[i]) if (!list[i].done) answered = 0;
+    end
+    check_count++;
+    if (!answered) begin
+      foreach (list[i])
+        if (!list[i].done) begin
+          fail($sformatf("%s: %s not answered %0d cycles after the trial started", why, list[i].describe(), cycle - at));
+          break;
+        end
+    end
+
+    // a core miss in bank 1 afterwards, with nothing else in flight
+    taken = "";
+    for (int k = 0; answered && k < 3; k++) begin
+      bit [31:0] line = line_address(6'h00, 16'h860 + trial, 40 + k, 1);
+      fixed_latency[line >> 4] = 40;
+      request = issue(k == 1 ? 3 : 0, 0, line);
+      while (!request.done && cycle < at + 3400 + 300 * k) @(posedge clk);
+      check_count++;
+      if (!request.done || request.responded - request.accepted > 200) begin
+        fail($sformatf("%s: %s, a miss in bank 1 with memory at 40 cycles, %s", why, request.describe(),
+                       request.done ? $sformatf("took %0d cycles", request.responded - request.accepted) :
+                       "not answered after 200 cycles"));
+        answered = 0;
+      end else begin
+        taken = {taken, $sformatf(" %0d", request.responded - request.accepted)};
+      end
+    end
+    if (answered) note($sformatf("%s: later misses in bank 1 answered in%s cycles", why, taken));
+
+    // A block that stays stuck is reset, so that the run can go on to its end.
+    if (!answered) begin
+      core_reset(period_ns * 5.3);
+      wait_open(why);
+      region_changing = 0;
+      announce(0);
+      tick(0, 100000);
+    end
+    region_changing = 0;
+    drain();
+    fixed_latency.delete();
+  endtask
+
+  task automatic run_reserve_release();
+    start_up();
+    clear_lists();
+    ring_out_ready_percent = 100;
+    ring_gap_percent = 0;
+    memory_ready_percent = 100;
+    ring_write(REG_PRELOAD_TABLE + 16'd128, list_entry(1, line_address(6'h00, 16'h868, 40, 0)));
+    ring_write(REG_PRELOAD_TABLE + 16'd129, list_entry(1, line_address(6'h00, 16'h869, 42, 0)));
+    ring_write(REG_PRELOAD_TABLE + 16'd130, 0);
+    announce(0);
+    tick(0, 100000);
+    reserve_trial(1, 0, 0);
+    reserve_trial(1, 1, 1);
+    reserve_trial(0, 0, 2);
+    reserve_trial(0, 1, 3);
+    memory_ready_percent = 80;
+    ring_out_ready_percent = 70;
+    ring_gap_percent = 10;
+    drain();
+  endtask
+
+  // A holder with a read for its other bank. Core 0 has 110 slots of bank 0 and none of bank 1, and
+  // reads R (bank 0, a miss) and then B (bank 1, cached), three times in turn, while cores 1 to 3 and
+  // the DMA port keep two misses each in flight in bank 0 and memory answers every read in 400 cycles.
+  // The fills in flight when R is first replayed end within 400 + 50 cycles. No other client's fill
+  // starts while a client holds the reservation, so the holds of the four other clients end by then
+  // too, plus 50 cycles each for their ports to offer the held reads again, and each leaves one fill.
+  // R's own hold waits for one of those fills (400 + 50), and its own fill takes 400 + 50 more, so R
+  // must be answered within 3 x 400 + 7 x 50 = 1550 cycles. Core 0 stays in budget for bank 0: at
+  // each replay of R its read of B is still in flight, so R is looked up at most once in 10 cycles,
+  // 100 slots a period.
+
+  task automatic run_holder_elsewhere();
+    bit [31:0] lines[NUM_PORTS][$], r_line, b_line;
+    slc_request read_r, read_b;
+    longint start, finish;
+    int latency = 400;
+    int bound;
+    start_up();
+    clear_lists();
+    ring_write(REG_WAY_MASK, 32'hFF);
+    ring_write(REG_BUDGET_PERIOD, 1000);
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      ring_write(budget_register(c, 0, 0), c < NUM_CORES ? 110 : c == CLIENT_DMA ? 60 : 0);
+      ring_write(budget_register(c, 1, 0), c == 0 || c == CLIENT_PRELOAD ? 0 : 83);
+    end
+    announce(0);
+    tick(0, 100000);
+    b_line = line_address(6'h00, 16'h880, 8, 1);
+    expect_read(1, b_line, 1, "holder elsewhere: line B");
+    for (int p = 1; p < NUM_PORTS; p++)
+      for (int n = 0; n < 64; n++) lines[p].push_back(line_address(6'h00, 16'h1800 + 64 * p + n, n, 0));
+    memory_ready_percent = 100;
+    memory_latency_min = latency;
+    memory_latency_max = latency;
+    bound = 3 * latency + 7 * 50;
+
+    // R and B once the other four clients wait for fill entries of bank 0
+    start = cycle;
+    finish = start + 300 + 3 * (bound + 100);
+    traffic_stop = 0;
+    fork
+      stream(1, 0, lines[1], 0, 2, finish);
+      stream(2, 0, lines[2], 0, 2, finish);
+      stream(3, 0, lines[3], 0, 2, finish);
+      stream(CLIENT_DMA, 0, lines[CLIENT_DMA], 0, 2, finish);
+      begin
+        wait_cycles(300);
+        for (int k = 0; k < 3 && !traffic_stop; k++) begin
+          r_line = line_address(6'h00, 16'h881 + k, 9 + k, 0);
+          read_r = issue(0, 0, r_line);
+          read_b = issue(0, 0, b_line);
+          while (!read_r.done && cycle < finish) @(posedge clk);
+          check_count++;
+          if (!read_r.done) begin
+            fail($sformatf("holder elsewhere, read %0d: %s not answered in %0d cycles, bound %0d", k, read_r.describe(),
+                           cycle - read_r.accepted, bound));
+          end else begin
+            $display("holder_elsewhere: R %0d answered %0d cycles after its request, bound %0d, memory %0d cycles", k,
+                     read_r.responded - read_r.accepted, bound, latency);
+            if (read_r.responded - read_r.accepted > bound)
+              fail($sformatf("holder elsewhere, read %0d: %s took %0d cycles, bound %0d with memory at %0d cycles", k,
+                             read_r.describe(), read_r.responded - read_r.accepted, bound, latency));
+          end
+          wait_request(read_b);
+          wait_cycles(100);
+        end
+        traffic_stop = 1;
+      end
+    join
+    stop_streams(6000);
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    memory_ready_percent = 80;
+    drain();
+  endtask
+
+  // A write stream against a reader of the same line. Core 1 writes words 1 and 2 of line L, cached in
+  // partition 0's group, every 3 or 4 cycles in a fixed pattern, and core 0 reads L at a range of phases.
+  // Memory answers every read and write in 12 cycles. A read that the writes replay takes the fill
+  // reservation at once, since no other client waits, and the next write of L drops the copy instead
+  // of updating it. The read then misses by its fourth lookup, 37 cycles after its request, as a
+  // replayed read is looked up again within 12 cycles. Its line read waits for the writes of L already
+  // in the buffer (8 entries, answered within 8 + 12 cycles) and for memory (12), and the line reaches
+  // the port about 14 cycles later: 37 + 20 + 12 + 14 = 83 cycles, so 100 is the bound.
+
+  task automatic write_stream_trial(int spacing[$], int phase, bit [31:0] line, inout int longest, inout int slow);
+    slc_request writes[$], request;
+    longint at, next_write;
+    string pattern;
+    pattern = "";
+    foreach (spacing[i]) pattern = {pattern, $sformatf("%s%0d", i == 0 ? "" : " ", spacing[i])};
+    do_read(0, line, request);
+    at = cycle + 10;
+    next_write = at;
+    for (int n = 0; n < 48; n++) begin
+      writes.push_back(issue_write(1, line | 32'(4 * (1 + n % 2)), 0, next_write));
+      next_write += spacing[n % spacing.size()];
+    end
+    for (int k = 0; k < 4; k++) begin
+      while (cycle + 1 < at + 20 + phase + 37 * k) @(posedge clk);
+      do_read(0, line, request);
+      check_count++;
+      if (request.responded - request.accepted > longest) longest = int'(request.responded - request.accepted);
+      if (request.first_valid - request.accepted > 9) slow++;
+      if (request.responded - request.accepted > 100)
+        fail($sformatf("write stream, spacings %s, phase %0d: %s took %0d cycles while core 1 wrote the line, bound 100",
+                       pattern, phase, request.describe(), request.responded - request.accepted));
+    end
+    wait_all(writes);
+    drain();
+  endtask
+
+  task automatic run_write_stream();
+    int patterns[3][$];
+    int longest = 0;
+    int slow = 0;
+    bit [31:0] line;
+    start_up();
+    clear_lists();
+    announce(0);
+    tick(0);
+    memory_ready_percent = 100;
+    memory_latency_min = 12;
+    memory_latency_max = 12;
+    patterns[0] = '{3, 4};
+    patterns[1] = '{3, 3, 4};
+    patterns[2] = '{4, 4, 3};
+    for (int p = 0; p < 3; p++)
+      for (int phase = 0; phase < 6; phase++) begin
+        line = line_address(6'h00, 16'h888 + p, 10 + phase, phase % 2);
+        write_stream_trial(patterns[p], phase, line, longest, slow);
+      end
+    $display("write_stream: %0d of 72 reads of the written line took longer than a hit, the longest %0d cycles, bound 100",
+             slow, longest);
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    memory_ready_percent = 80;
+    drain();
+  endtask
+
+  // Order behind a double-bit error. A fill stores line LZ with a double-bit error in word 0. Port P
+  // reads LZ, which hits, meets the error and is replayed late, then LY of another set, granted two
+  // cycles later, while core 1 writes a word of LY and then a word of LZ (not word 0, so the error
+  // stays). In half of the trials core 3's fill of LY is in flight, so that P's read of LY is replayed
+  // as well. If P's read of LZ returns core 1's new word, its read of LY must return core 1's new word
+  // too. LY may be fetched twice, a known weakness of a DMA miss without install granted two cycles
+  // behind such a read, so that is counted and not failed.
+
+  task automatic dbe_order_trial(int reader, bit younger_replayed, int write_at, int trial, inout int new_z,
+                                 inout int twice, inout int plain, inout int met, inout int stuck);
+    bit [31:0] z, y, seen_z, seen_y, value;
+    int word_z, word_y, y_before;
+    slc_request miss, read_z, read_y, write_y, write_z, list[$];
+    longint at;
+    bit answered;
+    z = line_address(6'h00, 16'h8A0 + trial, trial % 32, 0);
+    y = line_address(6'h00, 16'h8E0 + trial, 32 + trial % 32, trial % 2);
+    word_z = 1 + trial % 3;
+    word_y = trial % 4;
+    ring_write(REG_ECC_INJECT, 2);
+    expect_read(2, z, 1, "fill that stores a double-bit error");
+    at = cycle + 8;
+    y_before = fetches(y);
+    miss = null;
+    if (younger_replayed) begin
+      miss = issue(3, 0, y, 0, 0, at - 2);
+      list.push_back(miss);
+    end
+    read_z = issue(reader, 0, z, 0, 0, at);
+    read_y = issue(reader, 0, y, 0, 0, at + 1);
+    write_y = issue_write(1, y | 32'(4 * word_y), 0, at + write_at);
+    write_z = issue_write(1, z | 32'(4 * word_z), 0, at + write_at + 1);
+    list.push_back(read_z);
+    list.push_back(read_y);
+    list.push_back(write_y);
+    list.push_back(write_z);
+
+    // Memory answers in 12 cycles, so 1000 cycles without an answer is a block that has stopped.
+    answered = 0;
+    while (!answered && cycle < at + 1000) begin
+      @(posedge clk);
+      answered = 1;
+      foreach (list[i]) if (!list[i].done) answered = 0;
+    end
+    check_count++;
+    if (!answered) begin
+      foreach (list[i])
+        if (!list[i].done)
+          fail($sformatf("order behind a double-bit error, trial %0d (port %0d, core 1's writes %0d cycles after its read of LZ%s): %s not answered in 1000 cycles",
+                         trial, reader, write_at, younger_replayed ? ", core 3's fill of LY in flight" : "", list[i].describe()));
+      stuck++;
+      ring_read(REG_ECC_UNCORRECTED, value);
+      met += value[15:0];
+      core_reset(period_ns * 5.3);
+      wait_open("order behind a double-bit error");
+      announce(0);
+      tick(0);
+      return;
+    end
+
+    seen_z = read_z.rdata[32 * word_z +: 32];
+    seen_y = read_y.rdata[32 * word_y +: 32];
+    if (seen_z == write_z.wdata[31:0]) begin
+      new_z++;
+      if (seen_y != write_y.wdata[31:0])
+        fail($sformatf("order behind a double-bit error: port %0d read %08h (accepted at %0d) and got core 1's new %08h, then read %08h (accepted at %0d) and got %08h, not core 1's %08h written before (writes accepted at %0d and %0d%s)",
+                       reader, z, read_z.accepted, seen_z, y, read_y.accepted, seen_y, write_y.wdata[31:0],
+                       write_y.accepted, write_z.accepted, miss != null ? $sformatf(", core 3 miss of LY at %0d", miss.accepted) : ""));
+    end
+    if (!younger_replayed) begin
+      plain++;
+      if (fetches(y) - y_before > 1) twice++;
+    end
+    drain();
+  endtask
+
+  task automatic run_dbe_order();
+    int readers[2] = '{0, CLIENT_DMA};
+    int new_z = 0;
+    int trial = 0;
+    int met = 0;
+    int stuck = 0;
+    int twice[2] = '{0, 0};
+    int plain[2] = '{0, 0};
+    bit [31:0] value;
+    start_up();
+    clear_lists();
+    ring_out_ready_percent = 100;
+    ring_gap_percent = 0;
+    announce(0);
+    tick(0);
+    memory_ready_percent = 100;
+    memory_latency_min = 12;
+    memory_latency_max = 12;
+    for (int r = 0; r < 2; r++)
+      for (int replayed = 0; replayed < 2; replayed++)
+        for (int write_at = 0; write_at < 10; write_at++) begin
+          dbe_order_trial(readers[r], replayed[0], write_at, trial, new_z, twice[r], plain[r], met, stuck);
+          trial++;
+        end
+    ring_read(REG_ECC_UNCORRECTED, value);
+    met += value[15:0];
+    $display("dbe_order: %0d trials, double-bit error met %0d times, LZ returned core 1's new word in %0d, %0d trials stopped the block",
+             trial, met, new_z, stuck);
+    $display("dbe_order: LY fetched twice in %0d of %0d trials of core 0 and %0d of %0d of the DMA port without core 3's fill",
+             twice[0], plain[0], twice[1], plain[1]);
+    check_count++;
+    if (met == 0) fail("dbe_order: no read met the double-bit errors, so the case was not exercised");
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    memory_ready_percent = 80;
+    ring_out_ready_percent = 70;
+    ring_gap_percent = 10;
+    drain();
+  endtask
+
+  // Order across lines with a miss of the reader's own. Port P reads A, which misses, and then B, cached
+  // in the other bank, while core 1 writes B and then A 0 to 8 cycles later. Memory serves a write that
+  // reaches it before an older read's data goes out first, as AXI allows. If P's read of A returns core
+  // 1's new A, its read of B must return core 1's new B.
+
+  task automatic order_miss_line_trial(int reader, int latency, int offset, bit [31:0] a, bit [31:0] b, inout int new_a);
+    slc_request read_a, read_b, write_b, write_a;
+    longint at;
+    bit [31:0] seen_a, seen_b;
+    memory_latency_min = latency;
+    memory_latency_max = latency;
+    at = cycle + 4;
+    read_a = issue(reader, 0, a, 0, 0, at);
+    read_b = issue(reader, 0, b, 0, 0, at + 1);
+    write_b = issue_write(1, b, 0, at + offset);
+    write_a = issue_write(1, a, 0, at + offset + 1);
+    wait_request(read_a);
+    wait_request(read_b);
+    wait_request(write_b);
+    wait_request(write_a);
+    seen_a = read_a.rdata[32 * a[3:2] +: 32];
+    seen_b = read_b.rdata[32 * b[3:2] +: 32];
+    check_count++;
+    if (seen_a == write_a.wdata[31:0]) begin
+      new_a++;
+      if (seen_b != write_b.wdata[31:0])
+        fail($sformatf("order across lines with a miss, memory %0d cycles: port %0d read %08h (accepted at %0d) and got core 1's new %08h, then read %08h (accepted at %0d) and got %08h, not core 1's %08h written before (writes accepted at %0d and %0d)",
+                       latency, reader, a, read_a.accepted, seen_a, b, read_b.accepted, seen_b, write_b.wdata[31:0],
+                       write_b.accepted, write_a.accepted));
+    end
+    drain();
+  endtask
+
+  task automatic run_order_miss_line();
+    int readers[2] = '{0, CLIENT_DMA};
+    int latencies[2] = '{12, 30};
+    int new_a = 0;
+    int trials = 0;
+    bit [31:0] a_lines[$], b_lines[$];
+    start_up();
+    clear_lists();
+    announce(0);
+    tick(0);
+    memory_ready_percent = 100;
+    reads_see_later_writes = 1;
+    for (int n = 0; n < 36; n++) begin
+      a_lines.push_back(line_address(6'h00, 16'h920 + n, n % 32, 0) | 32'(4 * (n % 4)));
+      b_lines.push_back(line_address(6'h00, 16'h960 + n, 32 + n % 32, 1) | 32'(4 * ((n + 1) % 4)));
+    end
+    read_all(b_lines);
+    for (int r = 0; r < 2; r++)
+      for (int l = 0; l < 2; l++)
+        for (int offset = 0; offset <= 8; offset++) begin
+          order_miss_line_trial(readers[r], latencies[l], offset, a_lines[trials], b_lines[trials], new_a);
+          trials++;
+        end
+    $display("order_miss_line: A returned core 1's new A in %0d of %0d trials", new_a, trials);
+    reads_see_later_writes = 0;
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    memory_ready_percent = 80;
+    drain();
+  endtask
+
   // run selection
   initial begin
     int seed;
     string name;
+    string later[$];
     sb = new();
     for (int i = 0; i < NUM_PORTS; i++) begin
       port_queue[i] = new();
@@ -3029,29 +3488,28 @@ module slc_tb;
       "slow_memory": run_slow_memory();
       "order_other_set": run_order_other_set();
       "double_fetch": run_double_fetch();
+      "reserve_release": run_reserve_release();
+      "holder_elsewhere": run_holder_elsewhere();
+      "write_stream": run_write_stream();
+      "dbe_order": run_dbe_order();
+      "order_miss_line": run_order_miss_line();
       default: fail($sformatf("unknown test %s", name));
     endcase
     // The sign-off bench takes twelve runs, so the later tests follow a run of the same theme,
-    // each from a fresh reset. Each can still be run alone by its own name.
+    // each from a fresh reset. Each can still be run alone by its own name. then_run is called in one
+    // place only, because the sign-off simulator copies a task's body into every call of it.
     case (name)
-      "workload": then_run("port_rate");
-      "partition": then_run("double_fetch");
-      "budget": begin
-        then_run("round_robin");
-        then_run("replay_budget");
-      end
-      "preload": begin
-        then_run("preload_tick_read");
-        then_run("preload_tick_pause");
-      end
-      "axi_error": then_run("slow_memory");
-      "ordering": begin
-        then_run("port_order");
-        then_run("order_other_set");
-        then_run("replay_bound");
-      end
+      "workload": later = '{"port_rate"};
+      "partition": later = '{"double_fetch", "write_stream"};
+      "budget": later = '{"round_robin", "replay_budget", "holder_elsewhere"};
+      "preload": later = '{"preload_tick_read", "preload_tick_pause"};
+      "ecc": later = '{"dbe_order"};
+      "axi_error": later = '{"slow_memory", "order_miss_line"};
+      "region": later = '{"reserve_release"};
+      "ordering": later = '{"port_order", "order_other_set", "replay_bound"};
       default: ;
     endcase
+    foreach (later[i]) then_run(later[i]);
     finish_run();
   end
 
@@ -3097,6 +3555,11 @@ module slc_tb;
       "slow_memory": run_slow_memory();
       "order_other_set": run_order_other_set();
       "double_fetch": run_double_fetch();
+      "reserve_release": run_reserve_release();
+      "holder_elsewhere": run_holder_elsewhere();
+      "write_stream": run_write_stream();
+      "dbe_order": run_dbe_order();
+      "order_miss_line": run_order_miss_line();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

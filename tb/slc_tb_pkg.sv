@@ -69,6 +69,7 @@ package slc_tb_pkg;
   int memory_ready_percent = 80;
   int memory_latency_min = 4;
   int memory_latency_max = 30;
+  bit reads_see_later_writes;
   int read_address_period = 0;
   longint read_hold_until = -1;
   int fixed_latency[bit [27:0]];
