@@ -1,6 +1,6 @@
 --- tb/slc_tb_pkg.sv
 +++ tb/slc_tb_pkg.sv
-@@ -72,6 +72,7 @@
+@@ -73,6 +73,7 @@
    int read_address_period = 0;
    longint read_hold_until = -1;
    int fixed_latency[bit [27:0]];

@@ -317,13 +317,17 @@ module slc_arbiter
   // next read, and the banks sample it in every cycle of a lookup, so a read granted before the
   // hold clears is caught too. Replays that the hold itself causes leave it alone. A hit that a
   // double-bit error turns into a replay is reported three cycles later. It was not held back, so
-  // it is the port's oldest read without data, and the hold moves to it.
+  // it is the port's oldest read without data, and the hold moves to it. The port's next read may
+  // compare before that move and be replayed on its own, and its report then leaves the hold with
+  // the older read.
   logic [NUM_PORTS-1:0]                 hold_valid;
   logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] hold_entry;
   logic [NUM_PORTS-1:0]                 hold_valid_next;
   logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] hold_entry_next;
   logic [NUM_BANKS-1:0]                 own_replay;
   logic [NUM_PORTS-1:0]                 hold_overlap;
+  logic [NUM_PORTS-1:0]                 hold_late;
+  logic [NUM_PORTS-1:0]                 hold_late_next;
 
   assign own_replay = decision_valid & decision_replay & ~decision_ordered;
 
@@ -331,25 +335,31 @@ module slc_arbiter
     for (int port = 0; port < NUM_PORTS; port++) begin
       hold_valid_next[port] = hold_valid[port];
       hold_entry_next[port] = hold_entry[port];
+      hold_late_next[port] = hold_late[port];
       hold_overlap[port] = 1'b0;
       if (client_grant[port] && request_entry[port] == hold_entry[port]) begin
         hold_valid_next[port] = 1'b0;
+        hold_late_next[port] = 1'b0;
       end
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         if (own_replay[bank] && decision_client[bank] == 3'(port)) begin
-          hold_overlap[port] = hold_valid[port];
-          hold_valid_next[port] = 1'b1;
-          hold_entry_next[port] = decision_entry[bank];
+          hold_overlap[port] = hold_valid[port] & ~hold_late[port];
+          if (!hold_valid[port]) begin
+            hold_valid_next[port] = 1'b1;
+            hold_entry_next[port] = decision_entry[bank];
+          end
         end
       end
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         if (late_replay[bank] && late_replay_client[bank] == 3'(port)) begin
           hold_valid_next[port] = 1'b1;
           hold_entry_next[port] = late_replay_entry[bank];
+          hold_late_next[port] = 1'b1;
         end
       end
       if (region_state == SWEEP) begin
         hold_valid_next[port] = 1'b0;
+        hold_late_next[port] = 1'b0;
       end
     end
   end
@@ -357,8 +367,10 @@ module slc_arbiter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= '0;
+      hold_late <= '0;
     end else begin
       hold_valid <= hold_valid_next;
+      hold_late <= hold_late_next;
     end
   end
 

@@ -286,7 +286,9 @@ module slc_bank
     end
   end
 
-  // The reservation is taken a cycle before the compare, from flops.
+  // The reservation is taken a cycle before the compare, from flops. It holds back the fills of
+  // other clients only, because the holder's own later reads wait behind its held read anyway, and
+  // an older read of the holder that a double-bit error sent back must still get its fill.
   always_ff @(posedge gated_clk) begin
     if (lookup_valid) begin
       front_ordered <= 1'b0;
@@ -299,7 +301,7 @@ module slc_bank
       back_ordered <= back_ordered | hold_back;
     end
     if (back_valid && !back_phase) begin
-      back_reserved <= reserve_valid & ~((reserve_client == back_client) & (reserve_entry == back_entry));
+      back_reserved <= reserve_valid & (reserve_client != back_client);
       back_holder <= reserve_valid & (reserve_client == back_client) & (reserve_entry == back_entry);
     end
   end
