@@ -300,23 +300,27 @@ checks this.
 
 A hit that a double-bit error turns into a replay in cycle 6 is reported to the arbiter three cycles after its
 compare, and the hold moves to it, even from a younger held read. Such a read was not replayed by the hold itself,
-so it is the port's oldest read without data. Reads of the port granted two or more cycles after it compare after
-the move and are replayed.
+so it is the port's oldest read without data. Reads of the port granted four or more cycles after it compare after
+the move and are replayed. One granted two or three cycles after it compares before the move, and if it is
+replayed on its own, its report leaves the hold with the older read.
 
 The port itself re-offers replayed reads oldest first. When a replay lands, every younger read that has started is
 made to look up again: one that has its data is offered again, and one still in flight is marked stale, and its
 response is taken as a replay, whatever its kind. The port offers nothing while a stale lookup is in flight. The
-order hold has already replayed such lookups in the bank, except the port's read granted two cycles after a read
+order hold has already replayed such lookups in the bank, except a read granted two or three cycles after a read
 that meets a double-bit error, which compared before the hold moved. Marking it stale keeps the order in that case.
-If that read was a miss without install, its line is fetched again at its next lookup.
+If that read was a miss, its line is fetched again at its next lookup unless the first fill installed it (a
+weakness of this rare case).
 
 **Fill reservation.** A read that other clients' traffic replays marks its client as waiting, with the read's
 bank and entry. Replays that a client causes itself do not: those of its port's order hold, those of the preload
 engine at its own limit of two fills, and those of a read whose line is in its own client's fill. A client keeps its
 first such read until that read is decided without a replay, and a tick or a region change clears the preload
 engine's mark, since its walk is then abandoned. One reservation goes round-robin to the waiting clients that are
-in budget for their bank. While a client holds it for a bank, the bank replays every other lookup that would take a
-fill entry there (a miss, a non-cacheable read or a preload fetch). Hits, writes, tag writes and response cycles go
+in budget for their bank. While a client holds it for a bank, the bank replays every lookup of another client that
+would take a fill entry there (a miss, a non-cacheable read or a preload fetch). The holder's own later reads wait
+behind its held read under the order hold anyway, and an older read of the holder that a double-bit error sent
+back must still get its fill. Hits, writes, tag writes and response cycles go
 on as before. The fills in flight then finish, no new fill of another client takes an entry, a victim or the read's
 line, and the holder's read finds what it needs at its next lookup. The bank takes the reservation a cycle before
 the compare, from flops. Once the held read has looked up in the bank, the bank keeps its line, and a write of that
