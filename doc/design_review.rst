@@ -344,3 +344,69 @@ R4-5   minor     ``check_floorplan.channels`` stays open at    Counted again on 
                  the corridor's foot.                          the foot and 86% in the slot, still over      ``signoff/pending``
                                                                70%, so the row stays with the new figures.
 =====  ========  ============================================  ============================================  ==================================
+
+Findings on the replay and order mend of release 1.3, from a review of the plan alone (specification and
+interface), with the cases worked through cycle by cycle:
+
+=====  ========  ============================================  ============================================  ==================================
+ID     Severity  Failing case                                  Fix, or reason for none                       Covered by
+=====  ========  ============================================  ============================================  ==================================
+R5-1   serious   The preload engine's waiting mark outlives    A tick or a region change clears the          ``reserve_release`` (after
+                 its walk: it takes the reservation after a    engine's mark, as the plan now states.        ``region``)
+                 region change and holds it while the drain
+                 waits for a miss that the reservation
+                 replays.
+
+R5-2   serious   The holder's port offers a younger request    The release applies only while the held read  ``holder_elsewhere`` (after
+                 for the other bank, where it is out of        waits at its port: not while it is granted    ``budget``)
+                 budget, right after the held read is granted  and in the bank, nor in the five cycles
+                 again, so the reservation is let go at every  after its replay is reported or the
+                 turn and the read is never answered.          reservation is taken.
+
+R5-3   serious   A read that waits on the buffer blocks the    The plan now states that the read register    ``write_stream``, message model
+                 bank's other line reads, and a held write of  takes the pending reads in turn, one each     (its seeded case of a read that
+                 another line ahead of the older writes that   cycle, and that the oldest held entry waits   waits for held writes deadlocks)
+                 it waits for stops the buffer.                only for writes ahead of it.
+
+R5-4   serious   Writes timed 3 to 4 cycles apart against a    A write of the holder's line invalidates its  ``write_stream`` (after
+                 replayed read find each earlier write         copy instead of updating it, so the read      ``partition``)
+                 already written, so each updates the row and  misses and takes its own fill.
+                 the read meets it in the table for ever.
+
+R5-5   minor     A replay that the client caused itself (the   Such replays do not mark the client as        ``replay_budget``, ``preload``
+                 preload engine at its own two fills, a read   waiting.
+                 of a line in its own fill) takes the
+                 reservation and replays others' misses.
+
+R5-6   minor     A waiting client keeps offering its read and  None in the RTL: the requirements put the     listed in the README's weaknesses
+                 pays a slot for each replay, so with holds    charge on the grant edge. Stated in the
+                 much longer than its budget lasts it can be   specification's bound.
+                 out of budget at each of its turns.
+
+R5-7   serious   A hit that meets a double-bit error is        The error's replay is reported three cycles   ``dbe_order`` (after ``ecc``)
+                 reported as a hit, so no hold is set, and     after the compare and the hold moves to it;
+                 the port's next reads may take effect first.  a read in the two cycles before that is
+                                                               marked stale by the port, and a replay of
+                                                               it leaves the hold with the older read. The
+                                                               stale read's line may be fetched twice
+                                                               (listed as a weakness).
+
+R5-8   serious   A miss's line read goes out, a write of its   Writes of a line whose fill has no data yet   ``order_miss_line`` (after
+                 line from another port reaches memory first,  are held in the buffer until the data lands,  ``axi_error``), pipeline model
+                 and the miss returns it while the port's      so a miss takes effect at its compare.
+                 younger hit of another line returned an
+                 older value.
+
+R5-9   minor     The changed rules were not in the protocol    Both models now hold the held writes, the     ``make model`` and its seeded
+                 models.                                       port's write rule and, in the pipeline        cases
+                                                               model, the order hold.
+
+R5-10  serious   A held write whose fill is freed without      Every fill gets its data before it is freed,  ``slow_memory``, ``order_miss_line``
+                 data would stay held for ever.                and the data releases the held writes.
+
+R5-11  minor     If the hold cleared a cycle late, the held    It clears on the edge that ends the grant     ``replay_bound``, ``order_other_set``
+                 read would replay itself for ever.            cycle, as the plan now states.
+
+R5-12  minor     The interface stated the port's write rule    Restated as what is seen on AXI.              (document)
+                 as internal state.
+=====  ========  ============================================  ============================================  ==================================
