@@ -545,17 +545,18 @@ Protocol models
 ===============
 
 The miss, fill and ordering rules of the bank were model-checked in Murphi before the bank's miss logic was
-written, and again when the port's order hold and the held writes in the buffer came in. ``make model`` runs
-``model/run.sh``, which translates each model with Rumur, compiles the verifier with ``cc -O2 -mcx16``, runs it on
-two threads with a limit of 300 s, and fails on an error, a deadlock or a time-out. It runs outside CI.
+written, again when the port's order hold and the held writes in the buffer came in, and once more when held writes
+came to wait for their fill's data instead of its read. ``make model`` runs ``model/run.sh``, which translates each
+model with Rumur, compiles the verifier with ``cc -O2 -mcx16``, runs it on two threads with a limit of 300 s, and
+fails on an error, a deadlock or a time-out. It runs outside CI.
 
 The message model takes a lookup as one atomic step, and everything that happens later travels as a message: the
 fill's tag write, the read address, the read data or error, the buffered write, its write response and the
 responses to the ports. Memory may answer reads in any order and at any time relative to the buffered writes, as
 AXI allows. A message that its receiver does not expect stops the check, for example read data for a fill entry that
 is not waiting for it, fill data with no read waiting, a write response with no write outstanding, or a second read
-on one ID. A write pushed while a fill of its line has not sent its read is held, and the step that sends the read
-releases it. A port looks up only its oldest waiting request, so its requests take effect in order without the
+on one ID. A write pushed while a fill of its line is in flight is held, and the step in which the fill takes its
+data releases it. A port looks up only its oldest waiting request, so its requests take effect in order without the
 order hold.
 
 The pipeline model steps one bank through the hit pipeline, one rule firing per clock cycle. The slot is granted in
@@ -569,21 +570,22 @@ in revision B puts preload fills above demand writes while the urgency flag is s
 row on the same edge give unknown data. Way 0 stands for a way in tag word 0 and way 1 for a way in tag word 2. A
 port may have a second lookup in flight behind the first. A replayed read sets its port's order hold, every lookup
 of that port samples the hold in each cycle from its grant to its compare, and the held read's next grant clears
-it. The bank's report of a sent line read releases the writes held behind it in the next cycle.
+it. A write pushed while a fill of its line has no data, or in the cycle in which the data lands, is held, and the
+bank's report of the data releases it in the next cycle.
 
 ===============  ================================================  ===========================================
 Model            Size                                              Result (two threads)
 ===============  ================================================  ===========================================
-``messages.m``   2 ports: port 0 a core of partition 0 with 3      4,183,312 states, 15,941,574 rules fired,
-                 requests, port 1 with 2 requests as a core of     36 s, no error
+``messages.m``   2 ports: port 0 a core of partition 0 with 3      3,737,805 states, 14,132,067 rules fired,
+                 requests, port 1 with 2 requests as a core of     32 s, no error
                  the same partition, a core of another partition
                  or the DMA port (one start state each). 1 set of
                  2 ways (way 0 in partition 0's group, way 1 in
                  partition 1's), 2 lines, 2 fill entries, 2
                  buffer entries, 2 requests queued per port, at
                  most one RRESP error in a run
-``pipeline.m``   2 cores of the running partition and the          15,140,937 states, 50,693,127 rules fired,
-                 preload engine. 1 set of 2 ways, one in each      229 s for the four start states, no error
+``pipeline.m``   2 cores of the running partition and the          12,829,052 states, 41,404,971 rules fired,
+                 preload engine. 1 set of 2 ways, one in each      180 s for the four start states, no error
                  group, 2 lines, 2 fill entries (the preload
                  engine may hold 1), 2 buffer entries, 2 requests
                  queued per port, a preload list of lines 0 and 1
@@ -595,14 +597,14 @@ The pipeline model has four start states, which were also run one at a time, two
 =====================================================================  ===========  ======
 Start state                                                            States       Time
 =====================================================================  ===========  ======
-Demand only, 2 requests per port                                       2,949,969    38 s
-Preload, revision A                                                    2,165,145    29 s
-Preload, revision B, with the urgency flag free in every cycle         4,334,408    68 s
-Region change at any point, then drain, sweep and traffic to the new   5,691,415    78 s
+Demand only, 2 requests per port                                       2,528,687    33 s
+Preload, revision A                                                    1,836,680    24 s
+Preload, revision B, with the urgency flag free in every cycle         3,678,282    57 s
+Region change at any point, then drain, sweep and traffic to the new   4,785,403    62 s
 region
 =====================================================================  ===========  ======
 
-With 3 requests on port 0 the demand-only case grows to 18,814,547 states in 255 s, with no error. It is not part of
+With 3 requests on port 0 the demand-only case grows to 15,581,110 states in 209 s, with no error. It is not part of
 ``make model``, because with the other start states it would pass the five-minute limit.
 
 Both models check the following. M stands for the message model and P for the pipeline model.
@@ -621,9 +623,10 @@ both are in the port's queue)
 A port's read takes effect only after its older reads, and no write meets its port's order  P (M by construction)
 hold
 A row with unknown data is never returned                                                   M, P
+The read that caused a fill returns no write decided after its compare                      M, P
 A port's writes reach memory in port order                                                  M (P by construction)
 Memory holds the latest write once the buffer is empty                                      M, P
-A held write waits for the read of its line's fill, and no write of a line is open on AXI   M, P
+A held write waits for the data of its line's fill, and no write of a line is open on AXI   M, P
 when a read of that line goes out
 No deadlock                                                                                 M by stuttering
                                                                                             detection, P by a
@@ -639,11 +642,12 @@ The models leave out budgets and round-robin order, the fill reservation, the se
 ECC and with it the port's stale lookups (which matter only for a hit that a double-bit error turns into a replay),
 the partition-unknown phase, the tick and a preload restart, non-cacheable accesses, and more than one set. The
 fill reservation only adds replays of other clients' allocating misses. Neither model checks that replays are
-bounded or that a line's read gets past a stream of writes. With writes never held, the message model still
-passes, so the bound rests on the argument in `Replays, order and their bound`_. With one set, a write that passes
-an older read of another line shows only in the pipeline model, where it meets the order hold. The message model
-has no pipeline timing, no order hold, no preload engine and no region change. The pipeline model has no DMA port,
-no core of another partition, no AXI error response, and sweeps the tags in one step.
+bounded or that a line's read gets past a stream of writes, so the bound rests on the argument in `Replays, order
+and their bound`_. With writes never held, the message model now fails, but only because a write decided after the
+read went out reaches memory first and the miss returns it. With one set, a write that passes an older read of
+another line shows only in the pipeline model, where it meets the order hold. The message model has no pipeline
+timing, no order hold, no preload engine and no region change. The pipeline model has no DMA port, no core of
+another partition, no AXI error response, and sweeps the tags in one step.
 
 Decisions
 ---------
@@ -671,15 +675,19 @@ Writing the models forced these decisions, and the RTL follows them.
     counted as finished, like a cancelled or failed preload fill, so that a list longer than its group does not keep
     the revision B priority on for the rest of the window.
 11. A tag write changes only the ways that it names (the tag macro's byte write mask).
-12. A write pushed while a fill of its line has not sent its read is held, and that read waits only for the writes
-    that are not held. A read that also waited for the held writes would deadlock at once (a read of L misses,
-    another port writes L, and each then waits for the other). One that waited only for the writes already sent
-    on AXI would install the old line.
-13. A fill's held writes are released by the bank's report of its read, and the report must come before that fill
-    can take its data and free its entry. We checked this in the message model with the report sent as a message
-    of its own. A fill of L then sends its read and finishes before the report, a new fill of L takes the same
-    entry, and its read passes the older write still held under that entry's number and installs the old line.
-    In the RTL the report comes a cycle after the read goes out, and read data takes longer than that to return.
+12. A write pushed while a fill of its line has no data yet is held until the data lands, and the fill's read waits
+    only for the writes that are not held. A read that also waited for the held writes would deadlock at once (a
+    read of L misses, another port writes L, and each then waits for the other). One that waited only for the
+    writes already sent on AXI would install the old line. Writes released when the read goes out, as the rule
+    first stood, can reach memory before the read is served, because AXI does not order them, and the miss then
+    returns a write decided after its compare (counterexample 4).
+13. A fill's held writes are released by the bank's report of its data, and the report must reach the buffer before
+    the fill's entry can take a new fill. We checked this in the message model with the report sent as a message of
+    its own and the entry freed at the data. A fill of L then takes its data and is freed before the report, a new
+    fill of L takes the same entry, and its read passes the older write still held under that entry's number and
+    installs the old line. In the pipeline model and the RTL the report clears the held marks at the same edge at
+    which the entry can first be freed, so a new fill of that entry is allocated, and holds writes, only after the
+    report.
 14. A lookup samples its port's order hold in every cycle up to its compare. If it sampled the hold at compare
     alone, a read granted before the held read's second grant would compare after the hold had cleared and take
     effect first.
@@ -687,7 +695,10 @@ Writing the models forced these decisions, and the RTL follows them.
 Three rules did not fail when they were removed from the models. The do-not-install flag is covered at this size by
 decision 2 and by the read address waiting for the buffer. Freeing a fill without waiting for the lookups that read
 the old tag is safe by timing alone, and the RTL keeps the wait. A sweep that waits only for the ports passes because
-the model sweeps in one step, and the RTL still waits for every fill.
+the model sweeps in one step, and the RTL still waits for every fill. A fourth rule, that a port sends a write only
+when none of its older reads lacks data, no longer fails in the message model. There an older read without data is
+always in a fill, and a write of its line is held until that fill's data lands. It still fails in the pipeline
+model, where the read can also be replayed.
 
 Counterexamples
 ---------------
@@ -720,22 +731,28 @@ No.  Counterexample                                                  Testbench c
      granted again at 12, hits at 15 and gets the new word, so core
      0 sees the new word before the old one. Fixed by the order
      hold.
+4    Pipeline model with writes held only until the read goes out.   Not yet aimed at by the testbench. ``ordering``
+     Core 0 reads line L, which misses (granted at 0, compare at     (DR-07, R2-1) writes the line after its fill's
+     3), and core 1 writes L (granted at 2). The fill's read goes    read has gone out, but its scoreboard accepts
+     out at 5, in the cycle of the write's compare, so the write     either word for the miss. The case is such a
+     is pushed at 6 without a hold. Memory takes the write before    write, with memory reading the line at R time, and
+     it answers the read, and the response at 14 gives core 0 the    a check that the miss returns the old word.
+     written word, decided two cycles after its compare. Fixed by
+     holding the write until the fill's data lands (decision 12).
 ===  ==============================================================  ===================================================
 
 Broken-model cases
 ------------------
 
 Each case in ``tests/cases/model`` is a patch that removes one rule from a model, with the message the check must
-fail on. ``model/run.sh --cases`` runs them, and all eighteen fail as named.
+fail on. ``model/run.sh --cases`` runs them, and all twenty fail as named.
 
 ========================================  ===========================  =============================  ========================
 Case                                      Rule removed                 Fails on                       Testbench run
 ========================================  ===========================  =============================  ========================
-``messages_write_passes_older_read``      a port holds a write while   read returned a younger write  ``ordering`` (R2-2)
-                                          an older read of its own     of its own port
+``pipeline_write_passes_older_read``      a port holds a write while   a write met its port's order   ``ordering`` (R2-2)
+                                          an older read of its own     hold
                                           lacks data
-``pipeline_write_passes_older_read``      the same                     a write met its port's order   ``ordering`` (R2-2)
-                                                                       hold
 ``pipeline_write_passes_other_read``      the same for an older read   a write met its port's order   every run
                                           of another line              hold                           (``a_write_in_order``)
 ``messages_fill_ignores_buffer``          a read address waits while   a line read went out while a   every run (the AXI
@@ -753,6 +770,14 @@ Case                                      Rule removed                 Fails on 
 ``messages_fill_waits_for_held_write``    a read address does not      deadlock                       ``replay_bound`` (writes
                                           wait for held writes                                        of Y back to back)
                                           (decision 12)
+``messages_held_write_released_at_read``  held writes wait for their   a miss returned a write        not yet aimed at
+                                          fill's data, not its read    decided after its compare      (counterexample 4)
+                                          (decision 12)
+``pipeline_held_write_released_at_read``  the same                     a miss returned a write        not yet aimed at
+                                                                       decided after its compare      (counterexample 4)
+``pipeline_write_held_after_data``        a write is held only while   a held write waits for the     not aimed at (a stopped
+                                          its fill has no data         data of its line's fill        buffer ends the run at
+                                                                                                      the testbench watchdog)
 ``pipeline_no_order_hold``                a replayed read sets its     a request took effect ahead    ``port_order``
                                           port's order hold            of an older read of its port
                                           (counterexample 3)

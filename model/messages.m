@@ -64,6 +64,7 @@ type
     victim : WayId;
     cancel : boolean;
     port : PortId;
+    newest : Version;
   end;
 
   ReadResponse : record
@@ -191,6 +192,7 @@ begin
   fills[f].allocate := allocate;
   fills[f].cancel := !allocate;
   fills[f].port := p;
+  fills[f].newest := latest[fills[f].line];
   if allocate then
     fills[f].state := TagWrite;
     fills[f].victim := victim;
@@ -299,7 +301,7 @@ begin
   wtb[wtbCount].held := false;
   undefine wtb[wtbCount].holder;
   for f : FillId do
-    if fills[f].busy & fills[f].line = l & fills[f].state != DataWait then
+    if fills[f].busy & fills[f].line = l then
       wtb[wtbCount].held := true;
       wtb[wtbCount].holder := f;
     end;
@@ -420,14 +422,6 @@ ruleset f : FillId do
     end;
     fills[f].state := DataWait;
     addressChannel[f] := true;
-
-    -- writes held behind this read
-    for e : WtbIndex do
-      if e < wtbCount & wtb[e].held & wtb[e].holder = f then
-        wtb[e].held := false;
-        undefine wtb[e].holder;
-      end;
-    end;
   end;
 
   rule "fill takes its read data"
@@ -466,6 +460,7 @@ ruleset f : FillId do
           if readChannel[f].failed then
             undefine q.queue[i].data;
           else
+            assert readChannel[f].data <= fills[f].newest "a miss returned a write decided after its compare";
             q.queue[i].data := readChannel[f].data;
           end;
           q.queue[i].failed := readChannel[f].failed;
@@ -477,6 +472,14 @@ ruleset f : FillId do
     end;
     if !answered then
       error "fill data with no read waiting for it";
+    end;
+
+    -- writes held behind this fill
+    for e : WtbIndex do
+      if e < wtbCount & wtb[e].held & wtb[e].holder = f then
+        wtb[e].held := false;
+        undefine wtb[e].holder;
+      end;
     end;
 
     undefine readChannel[f];
@@ -619,11 +622,10 @@ invariant "a line has at most one fill"
     f != g & fills[f].busy & fills[g].busy -> fills[f].line != fills[g].line
   end end;
 
-invariant "a held write waits for the read of its line's fill"
+invariant "a held write waits for the data of its line's fill"
   forall e : WtbIndex do
     e < wtbCount & wtb[e].held
     -> fills[wtb[e].holder].busy & fills[wtb[e].holder].line = wtb[e].line
-       & fills[wtb[e].holder].state != DataWait
   end;
 
 invariant "a line has at most one way in a group"

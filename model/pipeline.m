@@ -100,6 +100,7 @@ type
     data : LineData;
     written : boolean;
     answered : boolean;
+    newest : Version;
   end;
 
   Pending : record
@@ -137,7 +138,8 @@ var
   booking : Booking;
   wtb : array [WtbIndex] of WtbEntry;
   wtbCount : WtbCount;
-  readReport : array [FillId] of boolean;
+  landed : array [FillId] of boolean;
+  landReport : array [FillId] of boolean;
   memory : array [RegionId] of array [LineId] of Version;
   latest : array [RegionId] of array [LineId] of Version;
   responded : array [RegionId] of array [LineId] of Version;
@@ -501,6 +503,7 @@ begin
   if !preload then
     fills[f].port := s.client;
     fills[f].entry := s.entry;
+    fills[f].newest := latest[s.region][s.line];
   end;
   if booking.valid then
     error "one compare booked two tag writes";
@@ -829,26 +832,30 @@ begin
         end;
       end;
       fills[f].state := DataWait;
-      readReport[f] := true;
       progress := true;
       return;
     end;
   end;
 end;
 
--- The bank reports a read a cycle after it went out, and only then are its held writes free to go.
+-- The bank reports a fill's data in the cycle after it lands, and only that report frees the
+-- writes held behind the fill. A write pushed in the landing cycle is still held.
 procedure ReleaseHeldWrites();
 begin
   for f : FillId do
-    if readReport[f] then
+    if landReport[f] then
       for e : WtbIndex do
         if e < wtbCount & wtb[e].held & wtb[e].holder = f then
           wtb[e].held := false;
           undefine wtb[e].holder;
         end;
       end;
-      readReport[f] := false;
+      landReport[f] := false;
       progress := true;
+    end;
+    if landed[f] then
+      landReport[f] := true;
+      landed[f] := false;
     end;
   end;
 end;
@@ -930,7 +937,7 @@ begin
     undefine wtb[wtbCount].holder;
     for f : FillId do
       if fills[f].busy & fills[f].line = pipe[4].write.line & fills[f].region = pipe[4].write.region
-         & (fills[f].state = TagWait | fills[f].state = AddressWait) then
+         & (fills[f].state != DataBack | landReport[f]) then
         wtb[wtbCount].held := true;
         wtb[wtbCount].holder := f;
       end;
@@ -958,6 +965,7 @@ begin
         if e.stage != InBank then
           error "fill response for a request that does not wait for it";
         end;
+        assert x.data.version <= x.newest "a miss returned a write decided after its compare";
         e.data := x.data;
         e.stage := Ready;
         progress := true;
@@ -1058,7 +1066,7 @@ function Busy() : boolean;
 begin
   return (exists p : PortId do NextRequest(p) < QueueDepth end)
        | (exists s : StageIndex do pipe[s].kind != Empty end)
-       | (exists f : FillId do fills[f].busy end)
+       | (exists f : FillId do fills[f].busy | landReport[f] end)
        | (exists w : WayId do InTable(w) end)
        | booking.valid
        | PreloadWants()
@@ -1151,6 +1159,7 @@ ruleset f : FillId do
     fills[f].data.region := fills[f].region;
     fills[f].data.version := memory[fills[f].region][fills[f].line];
     fills[f].state := DataBack;
+    landed[f] := true;
     watchdog := 0;
   end;
 end;
@@ -1252,7 +1261,8 @@ ruleset r : Scenario do
     for f : FillId do
       undefine fills[f];
       fills[f].busy := false;
-      readReport[f] := false;
+      landed[f] := false;
+      landReport[f] := false;
     end;
     undefine booking;
     booking.valid := false;
@@ -1292,13 +1302,14 @@ invariant "a fill victim has no demand write waiting"
     fills[f].busy -> !pending[fills[f].victim].write
   end;
 
-invariant "a held write waits for the read of its line's fill"
+invariant "a held write waits for the data of its line's fill"
   forall e : WtbIndex do
     e < wtbCount & wtb[e].held
-    -> fills[wtb[e].holder].busy & fills[wtb[e].holder].line = wtb[e].line
-       & fills[wtb[e].holder].region = wtb[e].region
-       & (fills[wtb[e].holder].state = TagWait | fills[wtb[e].holder].state = AddressWait
-          | readReport[wtb[e].holder])
+    -> (fills[wtb[e].holder].busy
+        -> fills[wtb[e].holder].line = wtb[e].line & fills[wtb[e].holder].region = wtb[e].region)
+       & (landReport[wtb[e].holder]
+          | fills[wtb[e].holder].busy
+            & (fills[wtb[e].holder].state != DataBack | landed[wtb[e].holder]))
   end;
 
 invariant "an order hold names its port's replayed read"
