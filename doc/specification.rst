@@ -435,9 +435,9 @@ The rules are these.
 * A port does not send a write while an older read from that port still waits for its data, because AXI does not
   order a read against a later write, and because that read may yet be replayed and take effect after the write.
 * A read from memory (a miss, a preload fetch or a non-cacheable read) waits while a write-through buffer entry for
-  its line that came before its fill is waiting for its write response. A write of a line whose fill has not sent
-  its read yet is held in the buffer until the read goes out, so no write of the line is open on AXI when the read
-  is sent.
+  its line that came before its fill is waiting for its write response. A write of a line whose fill has no data
+  yet is held in the buffer until the data lands, so no write of the line is open on AXI when the read is sent, and
+  none reaches memory before the read is answered.
 * A port with a non-cacheable request outstanding sends nothing else, and sends one only when nothing else from it
   is outstanding.
 * Every request, write included, gets one response, in the port's request order.
