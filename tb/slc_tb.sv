@@ -1862,6 +1862,119 @@ module slc_tb;
     expect_read(3, passed, 1, "the base written first is not cacheable");
   endtask
 
+  // The ring runs on its own clock. A trial that must land a frame on a given clk cycle starts at a clk
+  // edge just after a ring_clk edge, so that the frames then land on the same cycles every time.
+  realtime ring_rise_ns;
+
+  always @(posedge ring_clk) ring_rise_ns = $realtime;
+
+  task automatic ring_phase_align();
+    longint from = cycle;
+    do @(posedge clk); while ($realtime - ring_rise_ns >= 0.3 && cycle < from + 2000);
+    if (cycle >= from + 2000) fail("no clk edge within 0.3 ns after a ring_clk edge in 2000 cycles");
+  endtask
+
+  // One change with two REGION_BASE writes, the first frame sent WRITE_FROM cycles after the aligned edge
+  // and the second as soon as the first is answered, while core 0's miss takes the given memory latency.
+  // The drain ends in the cycle in which that miss's response reaches the pins. The second write lands
+  // write_at cycles after the aligned edge, measured with the ports open, where req_ready reads low from
+  // the next cycle.
+  localparam int WRITE_FROM = 40;
+
+  task automatic region_write_at_drain_end(int latency, int write_at, output int fill_at);
+    slc_request fill;
+    bit [31:0] slow, kept, passed, value;
+    bit [5:0] first_base, last_base;
+    longint start, closed;
+    int sweeps, expected;
+    first_base = region_base ^ 6'h04;
+    last_base = region_base ^ 6'h09;
+    slow = line_address(region_base, 16'h118 + latency, 34, 0);
+    kept = line_address(last_base, 16'h119, 35 + latency % 8, 1);
+    passed = line_address(first_base, 16'h11A, 44 + latency % 8, 0);
+    fixed_latency[slow >> 4] = latency;
+    ring_phase_align();
+    start = cycle;
+    fill = issue(0, 0, slow);
+    while (cycle < start + WRITE_FROM) @(posedge clk);
+    check_count++;
+    if (fetches(slow) == 0) fail($sformatf("REGION_BASE written at the drain's end: %s not sent to memory in %0d cycles",
+                                           fill.describe(), WRITE_FROM));
+    recording = 1;
+    longest_closed = 0;
+    region_next = last_base;
+    region_changing = 1;
+    ring_write(REG_REGION_BASE, 32'(first_base));
+    ring_write(REG_REGION_BASE, 32'(last_base));
+    value = 1;
+    while (value[0]) ring_read(REG_STATUS, value);
+    region_base = last_base;
+    region_changing = 0;
+    recording = 0;
+    wait_request(fill);
+
+    // a write in the drain's last cycle, or later, starts a second drain and sweep
+    fill_at = int'(fill.first_valid - start);
+    closed = longest_closed_end - fill.responded;
+    sweeps = closed > 768 ? 2 : 1;
+    expected = write_at >= fill_at ? 2 : 1;
+    note($sformatf("REGION_BASE written %0d cycles after the drain's last cycle: ports reopened %0d cycles after the fill was answered",
+                   write_at - fill_at, closed));
+    if (sweeps != expected)
+      fail($sformatf("REGION_BASE written again %0d cycles after the drain's last cycle (the fill's response on the pins): %0d sweeps, expected %0d (ports reopened %0d cycles after the fill was answered)",
+                     write_at - fill_at, sweeps, expected, closed));
+    ring_expect(REG_REGION_BASE, 32'(last_base), "REGION_BASE after two writes at the drain's end");
+    expect_read(0, kept, 1, "line of the last base written at the drain's end");
+    expect_read(1, kept, 0, "the last base written at the drain's end is cacheable");
+    expect_read(2, passed, 1, "line of the base written first at the drain's end");
+    expect_read(3, passed, 1, "the base written first at the drain's end is not cacheable");
+    fixed_latency.delete();
+  endtask
+
+  // The second write in the drain's last cycle, where the base is taken. The landing cycle of a second
+  // frame is measured first, behind a write of ID, with the ports open.
+  task automatic region_write_drain_end();
+    bit [31:0] value;
+    longint start, fall;
+    int write_at, fill_at, offset;
+    memory_ready_percent = 100;
+    ring_out_ready_percent = 100;
+    ring_gap_percent = 0;
+    ring_phase_align();
+    start = cycle;
+    while (cycle < start + WRITE_FROM) @(posedge clk);
+    region_next = region_base;
+    region_changing = 1;
+    fall = -1;
+    fork
+      begin
+        ring_write(REG_ID, 0);
+        ring_write(REG_REGION_BASE, 32'(region_base));
+      end
+      begin
+        while (req_ready[1] === 1'b1) @(posedge clk);
+        fall = cycle;
+      end
+    join
+    value = 1;
+    while (value[0]) ring_read(REG_STATUS, value);
+    region_changing = 0;
+    write_at = int'(fall - 1 - start);
+    note($sformatf("second ring frame lands %0d cycles after the ring_clk edge", write_at));
+
+    // a guess, then the latency that ends the drain in the write's cycle
+    region_write_at_drain_end(write_at - 20, write_at, fill_at);
+    offset = fill_at - (write_at - 20);
+    region_write_at_drain_end(write_at - offset, write_at, fill_at);
+    check_count++;
+    if (fill_at != write_at)
+      fail($sformatf("REGION_BASE written at the drain's end: the fill reached the pins %0d cycles after the second write, so the case was not exercised",
+                     fill_at - write_at));
+    memory_ready_percent = 80;
+    ring_out_ready_percent = 70;
+    ring_gap_percent = 10;
+  endtask
+
   task automatic run_region();
     bit [31:0] pool[$];
     bit [31:0] a0, a20, f0, f20, value;
@@ -1949,6 +2062,7 @@ module slc_tb;
     region_write_in_change(0, 6'h20, 6'h30);
     region_write_in_change(1, 6'h08, 6'h00);
     fixed_latency.delete();
+    region_write_drain_end();
     drain();
   endtask
 
@@ -2371,22 +2485,25 @@ module slc_tb;
     stop_streams();
   endtask
 
-  task automatic replay_misses_case(string why, int bound, int length);
+  task automatic replay_misses_case(string why, int bound, int length, int reader = 0);
     longint start = cycle;
     bit [NUM_PORTS-1:0] watched = '0;
     bit [31:0] lines[NUM_PORTS][$];
-    watched[0] = 1;
-    for (int p = 1; p < NUM_PORTS; p++)
+    slc_request target;
+    watched[reader] = 1;
+    for (int p = 0; p < NUM_PORTS; p++)
       for (int n = 0; n < 64; n++) lines[p].push_back(line_address(6'h00, 16'h1000 + 64 * p + n, n % 64, 0));
     traffic_stop = 0;
     fork
-      stream(1, 0, lines[1], 0, 0, start + length);
-      stream(2, 0, lines[2], 0, 0, start + length);
-      stream(3, 0, lines[3], 0, 0, start + length);
-      stream(CLIENT_DMA, 0, lines[4], 0, 0, start + length);
-      void'(issue(0, 0, line_address(6'h00, 16'h1400, 20, 0), 0, 0, start + 300));
+      if (reader != 0) stream(0, 0, lines[0], 0, 0, start + length);
+      if (reader != 1) stream(1, 0, lines[1], 0, 0, start + length);
+      if (reader != 2) stream(2, 0, lines[2], 0, 0, start + length);
+      if (reader != 3) stream(3, 0, lines[3], 0, 0, start + length);
+      if (reader != CLIENT_DMA) stream(CLIENT_DMA, 0, lines[CLIENT_DMA], 0, 0, start + length);
+      target = issue(reader, 0, line_address(6'h00, 16'h1400 + reader, 20, 0), 0, 0, start + 300);
       watch_progress(watched, bound, start + length, why);
     join
+    if (target.done) note($sformatf("%s: answered %0d cycles after its request", why, target.responded - target.accepted));
     stop_streams();
   endtask
 
@@ -2476,6 +2593,7 @@ module slc_tb;
     memory_latency_min = 61;
     memory_latency_max = 61;
     replay_misses_case("replay bound, core 0 miss behind four streams of bank 0 misses", 400, 1200);
+    replay_misses_case("replay bound, DMA miss behind four streams of bank 0 misses", 400, 1200, CLIENT_DMA);
     memory_latency_min = 4;
     memory_latency_max = 30;
     ring_write(REG_WAY_MASK, 32'h03);
@@ -3200,6 +3318,84 @@ module slc_tb;
     drain();
   endtask
 
+  // A holder whose older read of its other bank comes back. Core 0 has 3 slots of bank 1 and reads LZ
+  // (bank 1, stored with a double-bit error) and then LY (bank 0), while core 1's fill of LY is in flight,
+  // so LY is replayed on its own before the error moves the order hold to LZ, and core 0 waits with LY.
+  // LZ misses on its second lookup and is replayed, because the DMA port holds the four fill entries of
+  // bank 1 for 400 cycles, and LY, looked up behind it with the reservation, is replayed by the hold.
+  // LZ is then offered with core 0 out of budget in bank 1, where cores 2 and 3 stream hits in budget,
+  // so it waits at the port and the reservation must be let go. Core 1's miss X in bank 0 must then be
+  // answered within 250 cycles with memory at 40, long before the DMA port's fills end.
+
+  task automatic run_holder_older_read();
+    bit [31:0] z, y, x, hits[2][$], value;
+    slc_request read_z, read_y, victim, list[$];
+    longint at;
+    start_up();
+    clear_lists();
+    ring_write(REG_BUDGET_PERIOD, 4000);
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      ring_write(budget_register(c, 0, 0), c == CLIENT_PRELOAD ? 0 : 300);
+      ring_write(budget_register(c, 1, 0), c == 0 ? 3 : c == 2 || c == 3 ? 600 : c == CLIENT_PRELOAD ? 0 : 200);
+    end
+    announce(0);
+    tick(0, 100000);
+    memory_ready_percent = 100;
+    memory_latency_min = 12;
+    memory_latency_max = 12;
+
+    // LZ with a double-bit error, and the lines of the two hit streams
+    z = line_address(6'h00, 16'h8C0, 5, 1);
+    ring_write(REG_ECC_INJECT, 2);
+    expect_read(2, z, 1, "holder's older read: fill that stores a double-bit error");
+    for (int c = 0; c < 2; c++)
+      for (int n = 0; n < 8; n++) hits[c].push_back(line_address(6'h00, 16'h8C4 + c, 8 + n, 1));
+    foreach (hits[c, n]) list.push_back(issue(2 + c, 0, hits[c][n]));
+    wait_all(list);
+    list.delete();
+
+    y = line_address(6'h00, 16'h8C1, 6, 0);
+    x = line_address(6'h00, 16'h8C9, 30, 0);
+    fixed_latency[y >> 4] = 40;
+    fixed_latency[x >> 4] = 40;
+    at = cycle + 10;
+    for (int k = 0; k < FILLS_PER_BANK; k++) begin
+      bit [31:0] line = line_address(6'h00, 16'h8C2 + k, 16 + k, 1);
+      fixed_latency[line >> 4] = 400;
+      list.push_back(issue(CLIENT_DMA, 0, line, 0, 0, at));
+    end
+    list.push_back(issue(1, 0, y, 0, 0, at + 20));
+    read_z = issue(0, 0, z, 0, 0, at + 24);
+    read_y = issue(0, 0, y, 0, 0, at + 24);
+    list.push_back(read_z);
+    list.push_back(read_y);
+    victim = issue(1, 0, x, 0, 0, at + 120);
+    traffic_stop = 0;
+    fork
+      stream(2, 0, hits[0], 0, 0, at + 520);
+      stream(3, 0, hits[1], 0, 0, at + 520);
+      begin
+        while (!victim.done && cycle < victim.not_before + 250) @(posedge clk);
+        check_count++;
+        if (!victim.done)
+          fail($sformatf("holder's older read: %s, a miss in bank 0 with memory at 40 cycles, not answered in 250 cycles while core 0 waited with its read of LY behind LZ",
+                         victim.describe()));
+        else
+          note($sformatf("holder's older read: core 1's miss answered in %0d cycles", victim.responded - victim.accepted));
+      end
+    join
+    stop_streams(3000);
+    wait_all(list);
+    ring_read(REG_ECC_UNCORRECTED, value);
+    check_count++;
+    if (value[15:0] == 0) fail("holder's older read: LZ did not meet its double-bit error, so the case was not exercised");
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    memory_ready_percent = 80;
+    fixed_latency.delete();
+    drain();
+  endtask
+
   // A write stream against a reader of the same line. Core 1 writes words 1 and 2 of line L, cached in
   // partition 0's group, every 3 or 4 cycles in a fixed pattern, and core 0 reads L at a range of phases.
   // Memory answers every read and write in 12 cycles. A read that the writes replay takes the fill
@@ -3493,6 +3689,7 @@ module slc_tb;
       "write_stream": run_write_stream();
       "dbe_order": run_dbe_order();
       "order_miss_line": run_order_miss_line();
+      "holder_older_read": run_holder_older_read();
       default: fail($sformatf("unknown test %s", name));
     endcase
     // The sign-off bench takes twelve runs, so the later tests follow a run of the same theme,
@@ -3503,7 +3700,7 @@ module slc_tb;
       "partition": later = '{"double_fetch", "write_stream"};
       "budget": later = '{"round_robin", "replay_budget", "holder_elsewhere"};
       "preload": later = '{"preload_tick_read", "preload_tick_pause"};
-      "ecc": later = '{"dbe_order"};
+      "ecc": later = '{"dbe_order", "holder_older_read"};
       "axi_error": later = '{"slow_memory", "order_miss_line"};
       "region": later = '{"reserve_release"};
       "ordering": later = '{"port_order", "order_other_set", "replay_bound"};
@@ -3560,6 +3757,7 @@ module slc_tb;
       "write_stream": run_write_stream();
       "dbe_order": run_dbe_order();
       "order_miss_line": run_order_miss_line();
+      "holder_older_read": run_holder_older_read();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
