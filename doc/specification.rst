@@ -735,12 +735,12 @@ No.  Counterexample                                                  Testbench c
      granted again at 12, hits at 15 and gets the new word, so core
      0 sees the new word before the old one. Fixed by the order
      hold.
-4    Pipeline model with writes held only until the read goes out.   Not yet aimed at by the testbench. ``ordering``
-     Core 0 reads line L, which misses (granted at 0, compare at     (DR-07, R2-1) writes the line after its fill's
-     3), and core 1 writes L (granted at 2). The fill's read goes    read has gone out, but its scoreboard accepts
-     out at 5, in the cycle of the write's compare, so the write     either word for the miss. The case is such a
-     is pushed at 6 without a hold. Memory takes the write before    write, with memory reading the line at R time, and
-     it answers the read, and the response at 14 gives core 0 the    a check that the miss returns the old word.
+4    Pipeline model with writes held only until the read goes out.   ``order_miss_line`` (after ``axi_error``): core 1
+     Core 0 reads line L, which misses (granted at 0, compare at     writes A 1 to 9 cycles after the miss of A, with
+     3), and core 1 writes L (granted at 2). The fill's read goes    memory serving a write that reaches it before an
+     out at 5, in the cycle of the write's compare, so the write     older read's data goes out, and the miss must not
+     is pushed at 6 without a hold. Memory takes the write before    return a write accepted two or more cycles after
+     it answers the read, and the response at 14 gives core 0 the    it.
      written word, decided two cycles after its compare. Fixed by
      holding the write until the fill's data lands (decision 12).
 ===  ==============================================================  ===================================================

@@ -3601,6 +3601,11 @@ module slc_tb;
     check_count++;
     if (seen_a == write_a.wdata[31:0]) begin
       new_a++;
+      // Counterexample 4 of the pipeline model: a miss takes effect at its compare, so it never returns a
+      // write of its line that another port sent two or more cycles after it.
+      if (write_a.accepted >= read_a.accepted + 2)
+        fail($sformatf("miss returned a later write, memory %0d cycles: port %0d read %08h (accepted at %0d) and got core 1's %08h, written after it (accepted at %0d)",
+                       latency, reader, a, read_a.accepted, seen_a, write_a.accepted));
       if (seen_b != write_b.wdata[31:0])
         fail($sformatf("order across lines with a miss, memory %0d cycles: port %0d read %08h (accepted at %0d) and got core 1's new %08h, then read %08h (accepted at %0d) and got %08h, not core 1's %08h written before (writes accepted at %0d and %0d)",
                        latency, reader, a, read_a.accepted, seen_a, b, read_b.accepted, seen_b, write_b.wdata[31:0],
