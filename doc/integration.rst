@@ -123,6 +123,13 @@ in order. Cacheable accesses carry ``axi_cache`` 4'b0011 and non-cacheable ones 
 OKAY is an error. A failed read is reported to its requester, and a failed posted write is counted in
 AXI_WRITE_ERRORS.
 
+The write channel waits on reads in two cases, which the memory controller's latency sets. A write of a line
+whose line read has not returned stays in the buffer, with the writes behind it, until that read's data is back.
+A port sends its write to the buffer only once every older read of the same port has its data, so a write that
+follows a miss of its own port enters the buffer, and reaches memory, one memory latency later than it would
+behind a hit. The memory controller sees no read of a line
+while a write of that line waits for its response.
+
 Register ring
 =============
 
