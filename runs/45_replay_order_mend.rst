@@ -73,6 +73,62 @@ Tries that failed
   broke the bench's check that no line read goes out while a write of its line waits for its response. That check
   stands, so later writes are held instead.
 
+Mutants
+-------
+
+Sign-off's mutant check on the mended RTL first left eight survivors (86.7% of all, 80% of control). New checks
+killed five: a REGION_BASE write in the drain's last cycle (``region``), a DMA miss behind four streams of misses
+(``ordering``), a holder whose older read of its other bank comes back (``holder_older_read``, after ``ecc``), and
+the tests of the review. The check then gave 90.0% of all and 100% of control. Three survive:
+
+* 7, of release 1.0 (``runs/38_release.rst``).
+* 27, ``entry_valid`` stuck at 1 in the port's ``repeat_read``. It marks only an entry that is not valid, whose
+  flags are read only once it has started, and the grant that starts it clears them: no output can differ. This is
+  an argument, not a proof.
+* 31, the entry compare of ``held_replayed`` stuck true in bank 1. It restarts the reservation's five-cycle settle
+  window on replays of the holder's other reads, which delays a release by a few cycles at most. Only a check tuned
+  to the exact cycle would see it, and none was written.
+
+Layout trials
+-------------
+
+Three layouts of the mend's steps went to GDS at the flow's 9.5 ns, each with sign-off's probes.
+
+=====  ========  ===================  ================  ===============  ======================  ===================
+Trial  RTL       9.5 ns setup         10 ns setup/hold  ``clk`` at ss    tree builder            Utilization
+=====  ========  ===================  ================  ===============  ======================  ===================
+30     31c75dd   -0.363 ns (probe 1)  (not run)         6.1 to 6.5 ns    18 levels               (not run)
+31     fd1f701   -0.058 ns            +0.293 / +0.101   5.499 ns mean    17 levels               52.6%, 52.4%
+32     c26a7fb   +0.103 ns            +0.353 / +0.116   6.491 ns mean    16 levels               51.5%, 51.3%
+=====  ========  ===================  ================  ===============  ======================  ===================
+
+Trial 30's worst path was the DMA port's gate enable, from ``dma_req_valid`` to the gate, which the closing stage
+repairs. The mend has 2,400 synthesized cells fewer than release 1.2 (60,745 against 63,187): the port lost its set
+compares, so utilization fell under the floorplan check's band on the same outline.
+
+The clock tree's latency swings with the placement, as in release 1.2. The tree builder joins far cells in twos to
+fours on some placements (release 1.2's, 4.724 ns) and not on others. On the placement of trial 32 the ``clk``
+registers' mean latency at ss is 6.491 ns, over the 5.5 ns target, while setup still passes at both periods.
+Settings of the tree builder were tried on the placements of trials 30 to 32 (the tree builder's own estimate,
+minimum to maximum latency):
+
+=======================================  ==================  ==================  ==================
+Setting                                  trial 30            trial 31            trial 32
+=======================================  ==================  ==================  ==================
+as built                                 6.10 to 6.51 ns     5.14 to 5.40 ns     5.82 to 6.27 ns
+sinks per leaf cluster 40                5.14 to 5.56 ns     5.45 to 5.81 ns
+sinks per leaf cluster 48                5.75 to 6.09 ns
+at most 300 um between tree cells                                                8.64 to 8.85 ns
+non-default rules on every level                                                 5.82 to 6.27 ns
+slew aim 0.15 ns                         5.33 to 5.56 ns     5.37 to 5.67 ns     5.28 to 5.53 ns
+slew aim 0.12 ns                                                                 6.60 to 6.77 ns
+slew aim 0.10 ns                                             5.88 to 6.04 ns     5.92 to 6.15 ns
+=======================================  ==================  ==================  ==================
+
+The slew aim of 0.15 ns made the builder join far cells on all three placements and narrowed the spread, but the
+routed latency runs about 0.2 to 0.45 ns over the builder's estimate, so trial 32 would still miss. No setting was
+taken into the flow.
+
 Open
 ----
 
