@@ -641,6 +641,7 @@ module slc_bank
   logic [NUM_WAYS-1:0] update_candidates;
   logic                can_update;
   logic                fill_available;
+  logic                holder_line_write;
   logic [1:0]          free_fill;
   logic                any_free_fill;
 
@@ -777,7 +778,6 @@ module slc_bank
   logic [LINE_BITS-1:1]  holder_line;
   logic [2:0]            holder_line_client;
   logic [ENTRY_BITS-1:0] holder_line_entry;
-  logic                  holder_line_write;
 
   assign holder_line_write = holder_line_valid & (holder_line == back_line[LINE_BITS-1:1]);
 
