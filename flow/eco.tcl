@@ -10,6 +10,7 @@ set spare_reach [expr {round(500 * $dbu)}]
 set input_buffer_reach [expr {round(200 * $dbu)}]
 set strong_buffer_reach [expr {round(300 * $dbu)}]
 set beside_register [expr {round(120 * $dbu)}]
+set beside_register_far [expr {round(200 * $dbu)}]
 set output_buffer_reach [expr {round(400 * $dbu)}]
 set buffer_master sky130_fd_sc_hd__buf_4
 set strong_buffer_master sky130_fd_sc_hd__buf_8
@@ -189,7 +190,10 @@ foreach net [dict values $net_of] { mark_changed $net }
 # A register reaches the comparator through a spare buffer within 120 um of it when its wire to
 # the farthest gate would pass 200 um, or when it is a 1x flop, whose output drives only about
 # 265 um within the slew limit and already has loads of revision A: an 8x buffer beyond 300 um,
-# which is about 400 um once routed, and a 4x or an 8x one below.
+# which is about 400 um once routed, and a 4x or an 8x one below. The comparator's pool holds
+# fewer buffers than the inputs that may want one, so where no free buffer is that near, one
+# within 200 um serves, which the 1x output still drives within its reach; the repair rounds
+# below check the slew of every changed net.
 set input_buffers {}
 foreach input $cone_inputs {
   set register [dict get $register_of $input]
@@ -205,7 +209,10 @@ foreach input $cone_inputs {
   set weak [string match *_1 [[$register getMaster] getName]]
   if {$farthest <= $input_buffer_reach && !$weak} continue
   set masters [expr {$farthest > $strong_buffer_reach ? [list $strong_buffer_master] : [list $buffer_master $strong_buffer_master]}]
-  set buffer [take_spare $masters [center $register] "the input buffer of $input" "" $beside_register]
+  if {[catch {take_spare $masters [center $register] "the input buffer of $input" "" $beside_register} buffer]} {
+    puts "eco: $buffer; taking one within [um $beside_register_far] um"
+    set buffer [take_spare $masters [center $register] "the input buffer of $input" "" $beside_register_far]
+  }
   set buffered [odb::dbNet_create $block eco_urgent_input_[llength $input_buffers]]
   foreach iterm $sinks {
     $iterm disconnect
