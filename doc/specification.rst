@@ -1296,7 +1296,8 @@ or resizes no cell.
 3. A register reaches the block through a spare buffer within 120 um of it when its wire to the farthest gate would
    pass 200 um, or when its output is a 1x drive, which reaches only about 265 um within the slew limit and
    already carries revision A's loads: an 8x buffer beyond 300 um, which gives the 16 count bits theirs in the
-   count's pool, and a 4x buffer, or an 8x one where no 4x one is near, below. An output more than 400 um from the
+   count's pool, and a 4x buffer, or an 8x one where no 4x one is near, below. Where no free buffer lies within
+   120 um, one within 200 um serves, still inside the 1x output's reach. An output more than 400 um from the
    flag gets an 8x spare buffer of the block and one of the flag's pool, whose input, larger than the flag's,
    keeps the long wire within the antenna rule.
 4. Only connections change: each used spare's inputs leave their tie net, the flag's D input leaves its tie cell,
