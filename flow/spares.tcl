@@ -163,6 +163,16 @@ lappend pools [list count [mean_place [registers_named [lindex $eco_input_regist
 lappend pools [list flag [mean_place [registers_named $eco_flag_register]] $flag_kit]
 lappend pools [list write0 [mean_place [registers_named {u_bank0.write_cmd_*}]] $write_kit]
 lappend pools [list write1 [mean_place [registers_named {u_bank1.write_cmd_*}]] $write_kit]
+
+# An 8x buffer beside each cycles-left register, for revision B's input buffers. The registers
+# spread with the placement, and a 1x output drives only about 265 um: on the first layout of
+# release 1.3, cycles_left[16] stood 400 um from the comparator's pool with no spare buffer
+# within 200 um, and the ECO stopped.
+set beside_index 0
+foreach register [registers_named [lindex $eco_input_registers 1]] {
+  lappend pools [list beside$beside_index [centre $register] {buf_8 1}]
+  incr beside_index
+}
 set clusters [concat $pools $clusters]
 
 # A spare flop takes the clock net of the nearest register, behind the same clock gate if there
