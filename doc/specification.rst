@@ -1062,8 +1062,10 @@ the block and one beside the flag. The repair rounds (section `Metal-only ECO`_)
 the release layout they took two 8x buffers of the block. The table's column for revision B counts them all. Each type's total is at least twice what revision B takes, so that one further fix of the same size finds
 every type on the die after revision B has used its own. Near the foot of the corridor, that second fix finds its
 gates spread over the count's pool, bank 1's write-port pool and three general clusters rather than in one block,
-so it would need buffers between them. In all there are 440 spares and 62 tie cells, one for every 16 tied inputs
-or fewer in each cluster.
+so it would need buffers between them. Beside each of the 24 cycles-left registers stands one more 8x buffer,
+because those registers spread with the placement, and on the first layout of release 1.3 one of them stood 400 um
+from the pool with no spare buffer within 200 um. In all there are 464 spares and 86 tie cells, one for every 16
+tied inputs or fewer in each cluster.
 
 Places. The spares stand in clusters, found by query on the first global placement, which the scan chains are then
 stitched on:
@@ -1086,6 +1088,7 @@ Flag pool                   1       2 INV, 2 4x and 2 8x buffers, a delay cell a
 Write-port pools            2       4 INV, 4 NAND2, 3 NOR2, 3 AOI21, 2 OAI21, 2 MUX2, 2 XNOR2, 4 4x and 2 8x
                                     buffers, 3 delay cells, 2 flops and 2 diodes, at the centre of each bank's
                                     write-command registers, where the flag's priority acts
+Register buffers            24      one 8x buffer and a tie at each cycles-left register
 ==========================  ======  ==================================================================================
 
 A cluster's point must lie on rows and outside every placement blockage (the closed channels, the row gaps and the
