@@ -195,3 +195,20 @@ repair was taken back left the nets it had touched without wire (run 44b), which
 
 The clock tree's ss latency depends on the placement: 6.963 ns for ``clk`` on run 43b's placement, over the target
 of 5.5 ns, and 4.724 ns on the placement of release 1.2.
+
+The replay and order mend (release 1.3)
+=======================================
+
+The mend of release 1.3 (run 45) took 2,400 synthesized cells out of the ports and put the order hold's sample and
+the reservation's replay into the banks' compare, and the held-write mark into the buffer's push. Three trial
+layouts of its steps closed at 10 ns, with between +0.29 and +0.35 ns of setup, and the last two at 9.5 ns within
+0.06 ns or better. On the first, the DMA port's gate enable came 0.36 ns short at 9.5 ns before the closing rounds,
+which repaired it.
+
+Two layout faults were found on the way. On the placement of the mended RTL the ``clk`` tree came out at 6.491 ns
+mean register latency at ss, over its 5.5 ns target, where the tree builder did not join far cells in twos to
+fours, and revision B's ECO stopped for want of a spare buffer near a cycles-left register, which stood 400 um from
+the comparator's pool. The cure was one 8x spare buffer beside each of the 24 cycles-left registers, in revision A's
+base. With it the ECO takes its input buffers there, and the placement that it gives has the tree at 5.400 ns. The
+tree builder's settings tried against the latency are in run 45's record; none was taken, because none held on
+every placement, so the latency still rests on the placement.

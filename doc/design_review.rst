@@ -338,7 +338,11 @@ R4-4   serious   The tree's ss latency margin depends on the   Run 42 met the ta
                                                                ss against 5.5 ns, and on that of release
                                                                1.2 (run 44) it is 4.724 ns, so the margin
                                                                still rests on the placement. Listed as a
-                                                               weakness in the README.
+                                                               weakness in the README. In release 1.3 a
+                                                               trial placement gave 6.491 ns and the
+                                                               release's 5.400 ns; none of the tree
+                                                               builder's settings tried (run 45) held on
+                                                               every placement.
 
 R4-5   minor     ``check_floorplan.channels`` stays open at    Counted again on run 42's placement: 73% at   floorplan check (run 42),
                  the corridor's foot.                          the foot and 86% in the slot, still over      ``signoff/pending``
