@@ -1394,16 +1394,16 @@ One port streaming hits                  testbench ``workload`` run             
 Requests accepted with responses held    testbench ``workload`` run                      12
 One port streaming hits, depths 2 to 5   ``port_rate`` test, ``sim-depth`` builds        0.222, 0.333, 0.444,
                                                                                          0.500 lines per cycle
-Die and utilization                      floorplan check on the placement of run 44      6.15 mm2, 53.8% (53.7%
+Die and utilization                      floorplan check on the placement of run 46      6.15 mm2, 53.0% (52.8%
                                                                                          without the spares)
-Spare cells                              spare stage and floorplan check, run 44         440 and 62 ties,
-                                                                                         4,444 um2
-Idle power against full load             ``idle`` and ``workload`` runs on the final      6.5% (revision A)
-                                         netlist, ``make check-idle-power``, run 44
-Protocol models                          ``make model``, run 44                          no error, see
+Spare cells                              spare stage and floorplan check, run 46         464 and 86 ties,
+                                                                                         4,572 um2
+Idle power against full load             ``idle`` and ``workload`` runs on the final      6.8% (revision A)
+                                         netlist, ``make check-idle-power``, run 46
+Protocol models                          ``make model``, run 46                          no error, see
                                                                                          `Protocol models`_
 =======================================  ==============================================  ======================
 
-The testbench figures come from the RTL at ``QUEUE_DEPTH`` 12, seed 1, where all twelve runs pass, the six tests
-that follow four of them included. The SRAM views are
+The testbench figures come from the RTL at ``QUEUE_DEPTH`` 12, seed 1, where all twelve runs pass, the tests
+that follow eight of them included. The SRAM views are
 typical only, so every timing and power figure that involves the macros is an estimate.

@@ -92,7 +92,7 @@ the tests of the review. The check then gave 90.0% of all and 100% of control. T
 Layout trials
 -------------
 
-Three layouts of the mend's steps went to GDS at the flow's 9.5 ns, each with sign-off's probes.
+Four layouts of the mend's steps went to GDS at the flow's 9.5 ns, each with sign-off's probes.
 
 =====  ========  ===================  ================  ===============  ======================  ===================
 Trial  RTL       9.5 ns setup         10 ns setup/hold  ``clk`` at ss    tree builder            Utilization
@@ -100,7 +100,12 @@ Trial  RTL       9.5 ns setup         10 ns setup/hold  ``clk`` at ss    tree bu
 30     31c75dd   -0.363 ns (probe 1)  (not run)         6.1 to 6.5 ns    18 levels               (not run)
 31     fd1f701   -0.058 ns            +0.293 / +0.101   5.499 ns mean    17 levels               52.6%, 52.4%
 32     c26a7fb   +0.103 ns            +0.353 / +0.116   6.491 ns mean    16 levels               51.5%, 51.3%
+33     004b248   +0.144 ns            +0.441 / +0.069   5.400 ns mean    18 levels               53.0%, 52.8%
 =====  ========  ===================  ================  ===============  ======================  ===================
+
+Trial 33 is trial 32's RTL with an 8x spare buffer beside each cycles-left register (section "Spare cells" of the
+specification), after revision B's ECO had stopped on trial 32 for want of one (run 46). Its 10 ns figures are
+release run 46's sign-off, whose layout is the same byte for byte.
 
 Trial 30's worst path was the DMA port's gate enable, from ``dma_req_valid`` to the gate, which the closing stage
 repairs. The mend has 2,400 synthesized cells fewer than release 1.2 (60,745 against 63,187): the port lost its set

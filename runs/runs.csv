@@ -134,3 +134,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 44c_slc,signoff,0.446,0.00,0.067,0,0,1.428,release 1.2 at 10 ns: SIGNOFF PASS slc (29 groups)
 44c_slc_eco,signoff,0.446,0.00,0.068,0,0,1.428,release 1.2 revision B at 10 ns: SIGNOFF PASS slc_eco (30 groups); 91 spares and 153 nets
 44c_9.5ns,probe,-0.055,-1.01,0.067,0,0,,release layout at 9.5 ns: 33 endpoints short (endpoint listing on sign-off's extraction)
+45_trial30,probe,-0.363,,0.120,,,,mend 31c75dd at 9.5 ns before the closing rounds: dma_req_valid to the DMA port's gate enable; clk tree 6.1 to 6.5 ns by the tree builder; stopped
+45_trial31,probe,-0.058,,0.101,,,,mend fd1f701 at 9.5 ns after the closing rounds; +0.293 ns at 10 ns; clk 5.499 ns mean at ss; utilization 52.6% / 52.4%
+45_trial32,probe,0.103,,0.116,,,,mend c26a7fb at 9.5 ns; +0.353 ns at 10 ns; clk 6.491 ns mean at ss over 5.5; revision B's ECO stopped for want of a spare buffer near cycles_left
+45_trial33,probe,0.144,,0.069,,,,with a spare 8x buffer beside each cycles-left register: clk 5.400 ns; utilization 53.0% / 52.8%; revision B's ECO through
+46_slc,signoff,0.441,0.00,0.069,0,0,1.434,release 1.3 at 10 ns: SIGNOFF PASS slc (29 groups)
+46_slc_eco,signoff,0.440,0.00,0.069,0,0,1.434,release 1.3 revision B at 10 ns: SIGNOFF PASS slc_eco (30 groups); 103 spares and 178 nets

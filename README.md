@@ -12,72 +12,67 @@ demand writes late in a window. From release 1.1 it is a change in metal only, m
 cells that revision A carries in its base (the specification's sections "Spare cells" and
 "Metal-only ECO"), so that both revisions share every base mask.
 
-![Routed layout of slc with its spare cells, release run 44](runs/slc_routed.png)
+![Routed layout of slc with its spare cells, release run 46](runs/slc_routed.png)
+
+## Release 1.3
+
+**Release 1.3 is commit 45baa3e, signed off at 100 MHz.** Its release run (run 46,
+`runs/46_release.rst`) is `SIGNOFF_GRADES=100 make signoff` on a clean checkout of that commit
+with an empty build folder and an empty HOME, which runs every check of `make signoff` but the two
+105 MHz levels.
+
+* **SIGNOFF PASS** for `slc` (revision A with its spares), 29 groups: setup +0.441 ns and hold
+  +0.069 ns at 10 ns (estimates), 99,371 placed cells, 305.0 mW at tt (estimate);
+* **SIGNOFF PASS** for `slc_eco` (revision B in metal only), 30 groups: no cell added, removed,
+  moved or resized, 103 spares used, setup +0.440 ns and hold +0.069 ns;
+* every project check passed on both revisions: floorplan (`utilization_logic` 52.8% and
+  `channels` open, listed in `signoff/pending`), route, four-state reset, scan shift, idle power
+  (6.8% each), clock tree (`clk` 5.400 ns at ss against 5.5 ns), equivalence, hand-off views (40
+  items each), the ECO on halved spares and both protocol models;
+* a clean-checkout `.ci/run` of the release commit passed in 48 minutes.
+
+The run took three tries: the first found a declaration that a strict SystemVerilog front end
+refused and revision B's ECO short of a spare buffer near a cycles-left register (cured by a spare
+buffer beside each of those registers), and the second stopped on a full disk.
+
+Release 1.3 mends four faults of release 1.2's port mends, found at the ports with inputs that the
+interface allows (run 45, `runs/45_replay_order_mend.rst`):
+
+* **The replay bound costs no client a slot.** Release 1.2 bounded a replayed read with a token
+  that refused every other client's lookups in its bank, so in the specification's own budget
+  example core 1 got 87 of its 110 slots. Now the holder of a fill reservation only has the other
+  clients' fills in that bank replayed, in their own slots, while hits, writes and booked slots go
+  on; cores 1 to 3 get 113 to 114 slots there. Nothing in the bound rests on the memory latency
+  (release 1.2's assertion `a_token_progress` failed when memory held its data for 2000 cycles).
+* **A port's requests take effect in its order across sets.** A replayed read puts its port on an
+  order hold, under which the banks replay the port's later reads, with no other effect, until the
+  replayed read is granted again. A write of a line whose fill has no data yet is held in the
+  write-through buffer until the data lands, so a miss never returns a later write, and a port
+  sends a write only once its older reads have their data.
+* **One memory read for each read.** A later read no longer reaches a fill while an older read of
+  its port waits, so a read made to look up again has no fetch of its own in flight (except after a
+  double-bit error, see the weaknesses).
+
+Each fault has a test that fails on release 1.2's RTL and passes now (`replay_budget`,
+`slow_memory`, `order_other_set`, `double_fetch`). A review of the mend's plan found twelve faults
+(`doc/design_review.rst`, R5-1 to R5-12), and each has a fix with a test, a model check or a
+document change (`reserve_release`, `holder_elsewhere`, `write_stream`, `dbe_order`,
+`order_miss_line`). Both protocol models hold the new rules. Uncontended hits still take 9 cycles,
+the grant and its charge share one cycle, and a port still streams min(0.5, depth/9) lines per
+cycle at every depth from 2 to 12. The layout adds an 8x spare buffer beside each of the 24
+cycles-left registers, which revision B's input buffers need wherever the placement puts those
+registers (run 45).
+
+No ECO script or patch was made unneeded: revision A is laid out anew and revision B's metal-only
+change runs again on it.
 
 ## Release 1.2
 
-**Release 1.2 is commit 9793ef7, signed off at 100 MHz.** Its release run (run 44,
-`runs/44_release.rst`) is `make signoff` on a clean checkout of that commit with an empty build
-folder and an empty HOME.
-
-* **SIGNOFF PASS** for `slc` (revision A with its spares), 29 groups: setup +0.446 ns and hold
-  +0.067 ns at 10 ns (estimates);
-* **SIGNOFF PASS** for `slc_eco` (revision B in metal only, 91 spares used and 153 nets changed),
-  30 groups, whose frozen check found no cell added, removed, moved or resized and the base
-  layers, via3, met4, via4 and met5 unchanged;
-* the 105 MHz levels `slc_fast` and `slc_fast_eco` are **not signed off**: on this layout 33
-  endpoints miss 9.5 ns by up to 0.055 ns. Sign-off's whole run of `slc_fast` failed slack
-  (-0.054 ns, 26 endpoints) and power and IR drop, whose workload ran at 10 ns (the 105 MHz
-  configurations now pass the bench 9.5 ns, and power then passes: 305.4 mW); `slc_fast_eco` was
-  stopped before its first result.
-
-The release run took three tries (44a to 44c), each after a fault that the one before had
-found in the flow: a spare flop on the raw reset, which sign-off's crossings check failed, and a
-closing round that left 2,319 nets without wire.
-
-Release 1.2 brings three changes over release 1.1.
-
-* **Mends at the ports** (run 43, `runs/43_port_and_replay_mends.rst`). Six defects found at the
-  ports with legal inputs, in both revisions: a port's second read of a word could return an
-  older value than its first; the round robin could starve a client while two others
-  alternated between the banks; a replayed read could be replayed without bound; a tick while
-  the preload engine read its table broke the next walk; a tick during a region change or the
-  sweep after reset was lost; and a port missed its rate at queue depths 2 to 5. Each has a
-  testbench test that failed on release 1.1's RTL and passes now (the port rate one at
-  `QUEUE_DEPTH` 2 to 5 as well, in CI). The RTL now keeps one round-robin order per bank, hands
-  a replay token round the clients whose reads are replayed, makes younger reads of a replayed
-  read's set wait and look up again after it, frees a port entry when its response reaches
-  the pins, and drops the preload engine's table read at a tick. The specification and the
-  interface describe each rule.
-* **The 105 MHz grade**: levels `slc_fast` and `slc_fast_eco`, clk at 9.5 ns with every port
-  budget the same share of the period (the specification's section "Speed grades", run 42).
-  The flow builds one layout of each revision for both grades, times it at 9.5 ns and probes it
-  with sign-off's checks; run 43b closed at 9.5 ns, but the release layout does not (open).
-* **Revision B's own checks**: `make signoff` now runs the idle-power check on revision B's
-  final netlist under its own testbench (`make check-idle-power-eco`) and the four-state reset
-  check on its patched RTL (`make check-reset-x-eco`); CI runs the reset check of both.
-
-The project's own checks of run 44, by revision:
-
-| Check | Revision A | Revision B |
-|---|---|---|
-| floorplan | pass, `channels` open | (revision A's placement) |
-| route | pass, setup at 9.5 ns open (-0.20 ns on the router's extraction) | pass, setup at 9.5 ns open (-0.06 ns on sign-off's extraction) |
-| four-state reset | pass (23 control outputs known) | pass (23 control outputs known) |
-| scan shift | pass (17 chains) | pass (17 chains) |
-| idle power | pass, 6.5% (12.153 of 185.707 mW at tt, estimate) | pass, 6.5% (12.164 of 185.737 mW at tt, estimate) |
-| clock tree | pass (`clk` 4.724 ns at ss) | (revision A's tree, held by the frozen check) |
-| equivalence | final netlist equal to the RTL | ECO's netlist equal to the patched RTL |
-| hand-off views | 40 of 40 items | 40 of 40 items |
-| ECO on halved spares | stops for want of spares, as it must | |
-| protocol models | both pass | (same protocol) |
-
-The route checks' setup item times each layout at the flow's 9.5 ns; the run itself gave them
-FAIL, and the item is listed open in `signoff/pending` since, with the 105 MHz grade.
-
-No ECO script was made unneeded by this release: revision A is laid out anew from the mended
-RTL, and revision B's metal-only change runs again on its spares (`flow/eco.tcl`), as in
-release 1.1.
+Release 1.2 is commit 9793ef7 (tag v1.2), signed off at 100 MHz for `slc` and `slc_eco` in run
+44 (`runs/44_release.rst`): setup +0.446 ns and hold +0.067 ns at 10 ns, revision B with 91 spares
+and 153 nets. It mended six faults at the ports (run 43), added the 105 MHz grade's levels, which
+it did not meet (33 endpoints up to 0.055 ns short at 9.5 ns), and ran revision B's idle-power and
+reset checks. Its replay token and same-set ordering are replaced in release 1.3.
 
 ## Release 1.1
 
@@ -123,76 +118,83 @@ are in `doc/integration.rst`, and the closure notes of both revisions in `doc/cl
 
 ## Targets and results
 
-Figures come from release run 44 (`runs/44_release.rst`, commit 9793ef7) unless the row names
-another run. Figures that rest on the SRAMs' typical-only timing views are estimates. The
-105 MHz column gives what the same layout reaches at 9.5 ns; that grade is not signed off.
+Figures come from release run 46 (`runs/46_release.rst`, commit 45baa3e) unless the row names
+another run. Figures that rest on the SRAMs' typical-only timing views are estimates. The 105 MHz
+column gives what the same layout reaches at 9.5 ns by the flow's own probes; that grade's levels
+were not run in release 1.3 and are not signed off.
 
 | Target | Specification | 100 MHz (`slc`, `slc_eco`) | 105 MHz (`slc_fast`, `slc_fast_eco`) | Source |
 |---|---|---|---|---|
-| Core clock, setup | 10 ns / 9.5 ns at ss 1.60 V 100 C, 0.3 ns uncertainty, 5% OCV | +0.446 ns worst (estimate) | **-0.055 ns, 33 endpoints short** (run 44 listing; -0.054 ns by sign-off's probe) | slack |
-| Placed timing | at most 0.5 ns short at ss, ideal clock | measured at 9.5 ns | +0.422 ns | check_floorplan |
-| Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.067 ns worst | +0.067 ns | slack |
-| Ring clock | 40 ns, asynchronous | met | met | slack, crossings |
-| Port budgets | shares of the period: core 40/45%, DMA 50/50%, AXI 55/55%, timer 50%; ring 16/16 ns | met in both modes | met (worst port path +0.430 ns) | slack, sdc |
+| Core clock, setup | 10 ns / 9.5 ns at ss 1.60 V 100 C, 0.3 ns uncertainty, 5% OCV | +0.441 ns worst (estimate) | +0.144 ns by sign-off's probe in the closing stage (not signed off) | slack |
+| Placed timing | at most 0.5 ns short at ss, ideal clock | measured at 9.5 ns | +0.484 ns | check_floorplan |
+| Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.069 ns worst | +0.069 ns (probe) | slack |
+| Ring clock | 40 ns, asynchronous | met | met (probe) | slack, crossings |
+| Port budgets | shares of the period: core 40/45%, DMA 50/50%, AXI 55/55%, timer 50%; ring 16/16 ns | met in both modes | met (probe) | slack, sdc |
 | Hit latency | at most 9 cycles | 9 | 9 | bench, workload run |
 | Peak throughput | 1 line per cycle | 1.000 | 1.000 | bench, workload run |
-| Port throughput | min(0.5, depth/9) lines per cycle | 0.500 at depth 12; 0.222, 0.333, 0.444, 0.500 at depths 2 to 5 | same | bench; `sim-depth` |
+| Port throughput | min(0.5, depth/9) lines per cycle | 0.500 at depth 12; 0.222, 0.333, 0.444, 0.500 at depths 2 to 5; 0.500 at 6 to 11 (run 45) | same | bench; `sim-depth` |
+| Bandwidth guarantee | each client its budget's slots while others miss | the specification's example at 73 cycles of memory: cores 1 to 3 113, 114, 114 slots of 110; 120 to 126 at depth 2 | same RTL | `replay_budget` |
 | Queue depth | 2 to 12, planned 8 | 12 on every port | 12 | bench, workload run |
-| Size | about 80,000 cells | 63,187 synthesized cells at `QUEUE_DEPTH` 12, nothing padded and no function cut; 97,408 placed cells | same layout | size and figures |
-| Spare cells | a later fix in metal only | 440 spares and 62 ties, 4,444 um2 | same | check_floorplan |
+| Size | about 80,000 cells | 60,745 synthesized cells at `QUEUE_DEPTH` 12, nothing padded and no function cut; 99,371 placed cells | same layout | size and figures |
+| Spare cells | a later fix in metal only | 464 spares and 86 ties, 4,572 um2 | same | check_floorplan |
 | Outline | 4:3 rectangle, at most 7 mm2; die area at most 6,160,000 um2 | 2864 x 2148 um, 6.152 mm2 | same | goals |
-| Utilization | 55% (floorplan check band 53 to 57%) | 53.8% with the spares, 53.7% without | same | check_floorplan |
-| Clock tree, clk | mean latency 5.5 / 2.5 ns, skew 0.8 / 0.4 ns at ss / ff | 4.724 / 1.727 ns, 0.451 / 0.167 ns | same tree | check_clock_tree |
-| Clock tree, ring_clk | mean latency 3.0 / 1.5 ns, skew 0.3 / 0.15 ns at ss / ff | 2.632 / 0.978 ns, 0.033 / 0.017 ns | same tree | check_clock_tree |
+| Utilization | 55% (floorplan check band 53 to 57%) | 53.0% with the spares, **52.8% without (open)** | same | check_floorplan |
+| Clock tree, clk | mean latency 5.5 / 2.5 ns, skew 0.8 / 0.4 ns at ss / ff | 5.400 / 1.969 ns, 0.406 / 0.160 ns | same tree | check_clock_tree |
+| Clock tree, ring_clk | mean latency 3.0 / 1.5 ns, skew 0.3 / 0.15 ns at ss / ff | 2.951 / 1.087 ns, 0.065 / 0.013 ns | same tree | check_clock_tree |
 | Equivalence | final netlist equal to synthesis and RTL | equal for both revisions | same netlists | equiv, rtl, make equivalence |
 | Signal layers | met1 to met4, straps met4 and met5 | met1 to met4 | same | routing |
-| IR drop | 3% per rail with 8 mW per macro | 0.103% worst rail (estimate, fed over every met5 pin shape) | | ir |
-| Power, workload | | 296.4 mW at tt (estimate) | | power |
-| Idle standard-cell power | at most 15% of full load | 6.5% for each revision (12.2 of 185.7 mW at tt, estimate) | | check_idle_power, check_idle_power_eco |
+| IR drop | 3% per rail with 8 mW per macro | 0.104% worst rail (estimate, fed over every met5 pin shape) | | ir |
+| Power, workload | | 305.0 mW at tt (estimate) | | power |
+| Idle standard-cell power | at most 15% of full load | 6.8% for each revision (12.84 of 187.94 mW and 12.87 of 187.97 mW at tt, estimates) | | check_idle_power, check_idle_power_eco |
 | Slew, capacitance | Liberty and 0.75 ns | met at every corner in both modes | met (probe) | electrical |
 | Antennas, DRC, LVS | clean | clean (density not checked) | same layout | antenna, drc, lvs |
-| Testbench | self-checking | 12 runs with 6 tests of the port defects in them, pass; coverage 99.5% of lines, 98.9% of branches; mutants 90% (all and control) | same RTL | bench, coverage, mutants |
-| Protocol models | no error | both models pass (4,714,076 and 15,753,586 states) | | make model |
-| Revision B | same limits, up to 300 cells added or moved | SIGNOFF PASS; no cell added, removed, moved or resized, 91 spares used, 153 nets changed on met1 to met3, base layers and via3 to met5 unchanged; setup +0.446 ns, hold +0.068 ns | -0.054 ns by sign-off's probe | slc_eco, frozen |
+| Testbench | self-checking | 12 runs with 16 tests of the port mends in them, pass in both revisions at depths 12 and 2; coverage 99.6% of lines, 99.1% of branches; mutants 90% of all, 100% of control | same RTL | bench, coverage, mutants |
+| Protocol models | no error | both models pass (3,737,805 and 12,829,052 states) | | make model |
+| Revision B | same limits, up to 300 cells added or moved | SIGNOFF PASS; no cell added, removed, moved or resized, 103 spares used (67 comparator gates, 30 input, 2 output and 4 repair buffers), 178 nets changed on met1 to met3 and 12 more in the repair round, base layers and via3 to met5 unchanged; setup +0.440 ns, hold +0.069 ns | | slc_eco, frozen |
 
 ## What is signed off, what is open
 
-Signed off in run 44: revision A (`slc`) with its spares and revision B (`slc_eco`) in metal
+Signed off in run 46: revision A (`slc`) with its spares and revision B (`slc_eco`) in metal
 only, at the locked 100 MHz limits, with the hand-off views of both (`make handoff`: GDS, LEF,
 netlist, SDC of `func` at each grade and of `shift`, and Liberty and SPEF at ss and ff, each
 corner's views written in a session of its own).
 
 Open, each with its figure in `signoff/pending`:
 
-* The 105 MHz grade. On the placement of release 1.2 the closing rounds did not repair the banks'
-  lookup result to `victim_pointer`: 33 endpoints miss 9.5 ns by up to 0.055 ns (run 44), where
-  run 43b's placement had passed with +0.041 ns. Sign-off's `slc_fast` fails slack, and the
-  route check, which times at 9.5 ns, lists `flow.setup_slack`.
+* `check_floorplan.utilization_logic`: the logic without its spares fills 52.8% of the core, under
+  the band's 53%, because the mend took the ports' set compares out (2,442 synthesized cells
+  fewer). No cell is added to reach the band; with the spares it is 53.0%.
 * `check_floorplan.channels`, the floorplan's own count of wires on tracks, over its 70% rule at
-  the corridor's foot (73%, and 80% in the 40 um slot west of the table). The detailed route
-  left no violation there.
+  the corridor's foot (74%). The detailed route left no violation there.
+* The 105 MHz grade: its levels were not run in release 1.3, which asks nothing of them. The
+  flow's closing probe read +0.144 ns of setup at 9.5 ns on this layout, and the route check,
+  which times at 9.5 ns, passes.
 
 Weaknesses, not limits that fail:
 
+* The clock tree's ss latency rests on the placement: 6.491 ns on a trial layout of the mended
+  RTL and 5.400 ns on the release's (R4-4, run 45), and no setting of the tree builder tried held
+  it on every placement.
+* A waiting client pays a slot for each replay of its read, so with reservation holds much longer
+  than its budget lasts it can be out of budget at each of its turns (R5-6); a client out of
+  budget has no bound on its replayed reads until its next reload.
+* A read granted two or three cycles after a read that meets a double-bit error is looked up
+  again after it, and if it missed, its line may be fetched twice (`dbe_order`).
+* Writes wait on reads: a write of a line whose line read has not returned holds the
+  write-through buffer, and a port's write waits for its older reads' data.
 * The closing stage needs several rounds, and each round's edits can leave a slew miss that only
   the next round's probe finds (run 43a); the last round is judged by sign-off alone.
-* The clock tree's ss latency rests on the placement: 6.963 ns on run 43b's placement, over its
-  target, and 4.724 ns on the release's (R4-4).
-* Revision B's input buffers took all 22 buffers of the comparator's pool and two more; on run
-  43a's placement the ECO stopped for want of one within 120 um of a `cycles_left` register.
-* The replay token bounds a replayed read only while its client is in budget; a client out of
-  budget waits for its next reload, and a token holder blocks the other clients' lookups in
-  that bank (in the workload run of the token's first version, a bank was blocked to the other
-  clients 31% of the time).
 * By the review's counts the row gaps carry up to 90% of their horizontal tracks, the corridor
   below its head 79% and the north strip 62% (FP-01, FP-03, FP-04).
-* Five mutants survive on both levels: 7 and 102 of release 1.0 (reasons in
-  `runs/38_release.rst`), and 23, 30 and 106 of the port and bank mends (reasons in
-  `runs/43_port_and_replay_mends.rst`: one is equivalent, two change only timing within the
-  tested bounds).
+* Three mutants survive: 7 of release 1.0 (reasons in `runs/38_release.rst`), 27, which no
+  output can see by the argument in `runs/45_replay_order_mend.rst` (not proved), and 31, which
+  delays a release of the reservation by a few cycles at most and has no test.
+* The report's depth-2 case of the budget example did not fail on release 1.2's RTL in this
+  testbench, and the `budget` run's case of one bank per pair expects more hits than a depth-2
+  port can take; the build's depth is 12.
 * The memory model of the testbench answers a read that races a write with the newer data only
-  half the time, so order cases that rest on the returned value alone are weak; the ordering run
-  also checks the order at the AXI side.
+  half the time unless a test asks for it, so order cases that rest on the returned value alone
+  are weak; the ordering runs also check the order at the AXI side.
 
 ## Use
 
@@ -203,7 +205,7 @@ The test command, which CI runs, is
 It runs, side by side where they are independent, the configurations' and tool-name checks,
 sign-off's lock, design, bench, coverage and mutant checks of both revisions (lock, design and
 bench at the 105 MHz grade), revision B's synthesis, the port rate test at queue depths 2 to
-5, the four-state reset check of both revisions and the layout flow at full size (placement, the floorplan check, the early sign-off of both modes,
+5 and the budget example at depth 2, the four-state reset check of both revisions and the layout flow at full size (placement, the floorplan check, the early sign-off of both modes,
 routing, the closing stage with its sign-off probes, and the routed design's checks). Then
 revision A's equivalence check runs beside revision B's ECO on the routed database, its router
 checks (its route check on sign-off's extraction of its layout), its equivalence with the
@@ -213,7 +215,7 @@ patched RTL and its early sign-off. It ends with a line of passes and failures.
 |---|---|
 | `make synth`, `make place`, `make finish` | synthesis, the layout to placement, the layout to GDS (`build/slc/`) |
 | `make fix` | the layout to the fix stage on the routed database (`build/slc/fix.odb`): port buffers, slew, load and setup repair, antenna diodes (run 22); the trim stage (`build/slc/trim.odb`) and the closing stage's rounds (`build/slc/close_1.odb` to `close_3.odb`, each after sign-off's slack and electrical checks of the layout before it, run 28) follow it on the way to fill |
-| `make signoff` | the release run: both revisions to GDS, the sign-off command for each of the four levels, one at a time, with its record, the project's own checks and the hand-off views of both (`scripts/signoff_all.sh`, logs in `build/release/`) |
+| `make signoff` | the release run: both revisions to GDS, the sign-off command for each of the four levels, one at a time, with its record, the project's own checks and the hand-off views of both (`scripts/signoff_all.sh`, logs in `build/release/`); `SIGNOFF_GRADES=100` leaves out the two 105 MHz levels |
 | `make eco-spares-cut` | revision B's ECO on a copy of revision A with every second spare taken out, which must stop for want of spares |
 | `make model` | the Murphi models of the protocol (outside CI; needs the Debian package rumur) |
 | `make picture` | pictures and density maps of the placed design |
@@ -227,7 +229,7 @@ patched RTL and its early sign-off. It ends with a line of passes and failures.
 | `make equivalence-eco` | revision B's routed netlist against its patched RTL |
 | `make check-route-eco` | revision B's routing targets, timed on sign-off's probe of its layout |
 | `make check-idle-power-eco`, `make check-reset-x-eco` | revision B's idle power from its own netlist under its own testbench, and the four-state reset check of its patched RTL |
-| `make -f tools/sim.mk sim-depth` | the port rate test in testbench builds at queue depths 2 to 5 (`SIM_DEPTHS`) |
+| `make -f tools/sim.mk sim-depth` | the port rate test in testbench builds at queue depths 2 to 5 (`SIM_DEPTHS`), and `replay_budget` at depth 2 |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs
 changes.
