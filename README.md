@@ -109,8 +109,8 @@ hand-off views of both revisions passing.
 The die is 2864 x 2148 um: three columns of unrotated macros, four rows each, with a logic
 corridor between the second and the third column that holds the crossbar, both banks' logic and
 the AXI master (`runs/31_floorplan_arrangements.rst`). RTL freeze of releases 1.0 and 1.1 is at
-commit 9fd1a5c, whose later RTL commits change comments and line wrapping only; release 1.2
-changes the RTL (run 43).
+commit 9fd1a5c, whose later RTL commits change comments and line wrapping only; releases 1.2
+and 1.3 change the RTL (runs 43 and 45).
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review result is in `doc/design_review.rst`, the integration notes
