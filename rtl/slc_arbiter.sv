@@ -387,8 +387,11 @@ module slc_arbiter
   // entries and victims that free up, or fetch its line again, every time. One reservation goes
   // round the clients that wait with a replayed read, and while a client holds it for a bank, that
   // bank replays every other lookup that would take a fill entry. Hits, writes and booked slots
-  // go on as before, so no client loses a slot. The fills in flight finish, and the holder's read
-  // is decided without a replay.
+  // go on as before, so no client loses a slot. The holder keeps the reservation until its read is
+  // decided without a replay, whatever its budget does meanwhile: the fills in flight finish, and
+  // its next grant, at the latest in the next budget period, finds what the read needs. A client
+  // whose budget for the bank is zero in the running partition is never granted in budget, so it
+  // neither takes the reservation nor keeps it.
   logic [NUM_CLIENTS-1:0]                 waiting;
   logic [NUM_CLIENTS-1:0]                 waiting_bank;
   logic [NUM_CLIENTS-1:0][ENTRY_BITS-1:0] waiting_entry;
@@ -407,8 +410,7 @@ module slc_arbiter
   logic                                   token_bank_next;
   logic [ENTRY_BITS-1:0]                  token_entry_next;
   logic                                   token_done;
-  logic                                   holder_spent;
-  logic                                   holder_elsewhere;
+  logic                                   holder_unbudgeted;
   logic                                   token_release;
   logic                                   preload_stop;
   logic                                   preload_in_flight;
@@ -417,6 +419,21 @@ module slc_arbiter
   logic [NUM_BANKS-1:0]                   decision_taken;
   logic [NUM_BANKS-1:0]                   report_start;
   logic [NUM_BANKS-1:0]                   report_end;
+
+  // budget_set holds budget != 0 for the running partition, reloaded with the live counters
+  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0] budget_set;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      budget_set <= '1;
+    end else if (tick || period_boundary) begin
+      for (int client = 0; client < NUM_CLIENTS; client++) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          budget_set[client][bank] <= (budget[budget_index(client, bank, 0) + int'(running_part)] != 16'd0);
+        end
+      end
+    end
+  end
 
   // A tick or a region change ends the preload walk, and the engine abandons its lookup, so the
   // decision of a lookup granted before that is ignored.
@@ -437,7 +454,9 @@ module slc_arbiter
     end
   end
 
-  // waiting flags, the first read of a client that starts a wait is kept until it ends
+  // Waiting flags. A client keeps the first read that starts a wait until it ends. A double-bit
+  // error sends back an older read of the port, which must go first, so the wait moves to it, as the
+  // order hold does.
   always_comb begin
     for (int client = 0; client < NUM_CLIENTS; client++) begin
       waiting_next[client] = waiting[client];
@@ -455,6 +474,12 @@ module slc_arbiter
           end
         end
       end
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (late_replay[bank] && late_replay_client[bank] == 3'(client) && waiting_next[client]) begin
+          waiting_bank_next[client] = bank[0];
+          waiting_entry_next[client] = late_replay_entry[bank];
+        end
+      end
       if (region_state == SWEEP) begin
         waiting_next[client] = 1'b0;
       end
@@ -464,11 +489,11 @@ module slc_arbiter
     end
   end
 
-  // the next holder, round-robin after the last one among waiting clients in budget for their bank
+  // the next holder, round-robin after the last one among waiting clients with a budget in their bank
   always_comb begin
     for (int client = 0; client < NUM_CLIENTS; client++) begin
       candidate[client] = waiting[client] & waiting_next[client]
-                        & (~part_known | live_left[client][waiting_bank[client]]);
+                        & (~part_known | budget_set[client][waiting_bank_next[client]]);
     end
     if ((candidate & token_after_last) != '0) begin
       token_pick = lowest(candidate & token_after_last);
@@ -478,59 +503,18 @@ module slc_arbiter
   end
 
   // release
-  logic held_replayed;
-
   always_comb begin
     token_done = 1'b0;
-    held_replayed = 1'b0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       if (decision_taken[bank] && decision_client[bank] == token_client && bank[0] == token_bank
-          && decision_entry[bank] == token_entry) begin
-        token_done = token_done | ~decision_replay[bank];
-        held_replayed = held_replayed | decision_replay[bank];
+          && decision_entry[bank] == token_entry && !decision_replay[bank]) begin
+        token_done = 1'b1;
       end
     end
   end
 
-  // A holder whose port offers an older request of the other bank, where it has run out of budget,
-  // may not be granted there for the rest of the period, and its read in the reserved bank waits
-  // behind that offer, so the reservation is let go. The offer is older only while the held read
-  // waits at its port, which is neither while it is granted and in the bank nor in the five
-  // cycles after a replay is reported or the reservation is taken, before the port has the read
-  // back and offers it.
-  logic       held_granted;
-  logic       held_out;
-  logic [2:0] held_settle;
-
-  always_comb begin
-    held_granted = client_grant[CLIENT_PRELOAD] & (token_client == 3'(CLIENT_PRELOAD));
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      if (token_client == 3'(port) && client_grant[port] && request_entry[port] == token_entry) begin
-        held_granted = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_out <= 1'b0;
-      held_settle <= 3'd0;
-    end else begin
-      if (!token_valid || held_replayed) begin
-        held_out <= 1'b0;
-        held_settle <= 3'd5;
-      end else if (token_valid && held_granted) begin
-        held_out <= 1'b1;
-      end else if (held_settle != 3'd0) begin
-        held_settle <= held_settle - 3'd1;
-      end
-    end
-  end
-
-  assign holder_spent = part_known & ~live_left[token_client][token_bank];
-  assign holder_elsewhere = request_valid[token_client] & (request_bank[token_client] != token_bank)
-                          & ~in_budget[token_client] & ~held_out & (held_settle == 3'd0);
-  assign token_release = token_done | holder_spent | holder_elsewhere
+  assign holder_unbudgeted = part_known & ~budget_set[token_client][token_bank];
+  assign token_release = token_done | holder_unbudgeted
                        | ((token_client == 3'(CLIENT_PRELOAD)) & preload_stop)
                        | (region_state == SWEEP);
 
@@ -544,8 +528,15 @@ module slc_arbiter
       for (int client = 0; client < NUM_CLIENTS; client++) begin
         if (token_pick[client]) begin
           token_client_next = 3'(client);
-          token_bank_next = waiting_bank[client];
-          token_entry_next = waiting_entry[client];
+          token_bank_next = waiting_bank_next[client];
+          token_entry_next = waiting_entry_next[client];
+        end
+      end
+    end else begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (late_replay[bank] && late_replay_client[bank] == token_client) begin
+          token_bank_next = bank[0];
+          token_entry_next = late_replay_entry[bank];
         end
       end
     end

@@ -52,6 +52,8 @@ module slc_bank
   output logic                  late_replay,
   output logic [2:0]            late_replay_client,
   output logic [ENTRY_BITS-1:0] late_replay_entry,
+  input  logic                  peer_late_replay,
+  input  logic [2:0]            peer_late_replay_client,
 
   // port order and fill reservation
   input  logic [NUM_PORTS-1:0]  order_hold,
@@ -897,6 +899,10 @@ module slc_bank
   logic                  post_lookup_read;
   logic [5:0]            post_set;
   logic [2:0]            post_way;
+  logic                  post_allocated;
+  logic [1:0]            post_fill;
+  logic                  post_behind_error;
+  logic                  drop_fill;
 
   logic                  out_valid;
   logic [2:0]            out_client;
@@ -918,8 +924,9 @@ module slc_bank
       post_valid <= decide;
       post_read <= decide & decide_read_data;
       post_lookup_read <= decide & ~back_write;
+      post_allocated <= decide & allocate;
       out_valid <= post_valid;
-      out_read <= post_read;
+      out_read <= post_read & ~post_behind_error;
     end
   end
 
@@ -932,23 +939,58 @@ module slc_bank
       post_self <= replay_self;
       post_set <= back_set;
       post_way <= hit_way;
+      post_fill <= allocate_fill;
     end
     if (post_valid) begin
       out_client <= post_client;
       out_entry <= post_entry;
-      out_kind <= post_kind;
+      out_kind <= (post_behind_error && (post_kind == RSP_DATA || post_allocated)) ? RSP_REPLAY : post_kind;
       out_set <= post_set;
       out_way <= post_way;
     end
   end
 
+  // A hit that meets a double-bit error is reported three cycles after its compare, and the order
+  // hold moves to it a cycle later. A read of the same port granted two or three cycles after it
+  // compares before that, in either bank, so it is turned into a replay of the order here, in the
+  // cycle after its compare or the one after that. A hit's data is dropped, and a fill is freed
+  // before its line read or its tag write is picked, so nothing of the lookup remains.
+  logic [NUM_PORTS-1:0] error_ports;
+  logic [NUM_PORTS-1:0] error_ports_last;
+
+  always_comb begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      error_ports[port] = (late_replay & (late_replay_client == 3'(port)))
+                        | (peer_late_replay & (peer_late_replay_client == 3'(port)));
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_ports_last <= '0;
+    end else begin
+      error_ports_last <= error_ports;
+    end
+  end
+
+  always_comb begin
+    post_behind_error = 1'b0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (post_client == 3'(port)) begin
+        post_behind_error = post_lookup_read & (error_ports[port] | error_ports_last[port]);
+      end
+    end
+  end
+
+  assign drop_fill = post_behind_error & post_allocated;
+
   // The arbiter keeps replayed reads from being replayed again without bound, from these flops.
   assign decision_valid = post_lookup_read;
   assign decision_client = post_client;
   assign decision_entry = post_entry;
-  assign decision_replay = (post_kind == RSP_REPLAY);
-  assign decision_ordered = post_ordered;
-  assign decision_self = post_self;
+  assign decision_replay = (post_kind == RSP_REPLAY) | post_behind_error;
+  assign decision_ordered = post_ordered | post_behind_error;
+  assign decision_self = post_self | post_behind_error;
 
   // read capture beside the macros
   logic read_captured;
@@ -1139,7 +1181,8 @@ module slc_bank
     pick_tag_mask = 4'd0;
     pick_tag_client = 3'd0;
     for (int fill = FILLS - 1; fill >= 0; fill--) begin
-      if (fill_active[fill] && fill_tag_pending[fill] && !(decide && fill_cancel[fill])) begin
+      if (fill_active[fill] && fill_tag_pending[fill] && !(decide && fill_cancel[fill])
+          && !(drop_fill && post_fill == 2'(fill))) begin
         pick_tag_valid = 1'b1;
         pick_tag_source = TAG_FILL;
         pick_tag_fill = 2'(fill);
@@ -1438,6 +1481,9 @@ module slc_bank
         if (write_from_fill && write_fill == 2'(fill)) begin
           fill_installed[fill] <= 1'b1;
         end
+        if (drop_fill && post_fill == 2'(fill)) begin
+          fill_active[fill] <= 1'b0;
+        end
         if (decide && allocate && allocate_fill == 2'(fill)) begin
           fill_active[fill] <= 1'b1;
           fill_has_victim[fill] <= allocate_victim;
@@ -1550,7 +1596,8 @@ module slc_bank
     pick_read_valid = 1'b0;
     pick_read_fill = 2'd0;
     for (int step = FILLS; step >= 1; step--) begin
-      if (fill_active[2'(read_rotate + 2'(step))] && fill_read_pending[2'(read_rotate + 2'(step))]) begin
+      if (fill_active[2'(read_rotate + 2'(step))] && fill_read_pending[2'(read_rotate + 2'(step))]
+          && !(drop_fill && post_fill == 2'(read_rotate + 2'(step)))) begin
         pick_read_valid = 1'b1;
         pick_read_fill = read_rotate + 2'(step);
       end
