@@ -454,9 +454,7 @@ module slc_arbiter
     end
   end
 
-  // Waiting flags. A client keeps the first read that starts a wait until it ends. A double-bit
-  // error sends back an older read of the port, which must go first, so the wait moves to it, as the
-  // order hold does.
+  // waiting flags, the first read of a client that starts a wait is kept until it ends
   always_comb begin
     for (int client = 0; client < NUM_CLIENTS; client++) begin
       waiting_next[client] = waiting[client];
@@ -472,12 +470,6 @@ module slc_arbiter
                        && waiting_entry_next[client] == decision_entry[bank]) begin
             waiting_next[client] = 1'b0;
           end
-        end
-      end
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        if (late_replay[bank] && late_replay_client[bank] == 3'(client) && waiting_next[client]) begin
-          waiting_bank_next[client] = bank[0];
-          waiting_entry_next[client] = late_replay_entry[bank];
         end
       end
       if (region_state == SWEEP) begin
@@ -530,13 +522,6 @@ module slc_arbiter
           token_client_next = 3'(client);
           token_bank_next = waiting_bank_next[client];
           token_entry_next = waiting_entry_next[client];
-        end
-      end
-    end else begin
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        if (late_replay[bank] && late_replay_client[bank] == token_client) begin
-          token_bank_next = bank[0];
-          token_entry_next = late_replay_entry[bank];
         end
       end
     end

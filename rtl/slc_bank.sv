@@ -1797,13 +1797,15 @@ module slc_bank
   // No macro row is read on port 1 on the edge at which port 0 writes it. Data macro 4 takes every
   // write, so a data row collides whenever the rows match, whatever words are written. A write is
   // never replayed, and its port sends it only when no older read can still be replayed, so it never
-  // meets the port's order hold.
+  // meets the port's order hold. A fill freed behind a double-bit error was taken by the compare
+  // just before, so no other compare has seen it and it has neither read nor data.
   always_ff @(posedge gated_clk) begin
     a_row_collision: assert (!(read_issue && write_cmd_valid
                               && write_cmd_set == back_set && write_cmd_way == read_way));
     a_tag_collision: assert (!(tag1_enable && tag0_enable && tag0_write && tag0_addr == {tag1_row, 1'b1}));
     a_write_not_replayed: assert (!(decide && back_write && decide_kind == RSP_REPLAY));
     a_write_in_order: assert (!(decide && back_write && back_in_order));
+    a_drop_untouched: assert (!(drop_fill && (decide || !fill_read_pending[post_fill] || fill_data_valid[post_fill])));
   end
 
 endmodule
