@@ -3645,6 +3645,322 @@ module slc_tb;
     drain();
   endtask
 
+  // Budgets of one slot. Before the first tick BUDGET_PERIOD is 10, and every core and the DMA port have
+  // one slot of each bank in every partition, the preload engine none, so each bank's budgets sum to half
+  // the period. Every client is in budget again at each period boundary, so each read must still be
+  // answered within a bound set by the memory latency. Memory answers in 2 to 60 cycles, and each port
+  // keeps two requests in flight: first misses of new lines of bank 1 in sets 0 to 3, then reads and
+  // writes of twelve lines in both banks. Each case starts from a reset with the registers written
+  // before the first tick. 4000 cycles without an answer is a block that has stopped.
+
+  slc_request one_slot_sent[$];
+  longint one_slot_last_sent;
+
+  // A port's requests, at most two unanswered, until its list ends or nothing is answered for limit cycles
+  task automatic keep_two_in_flight(int port, bit writes[$], bit [31:0] addresses[$], int limit);
+    slc_request open[$];
+    longint progress;
+    int n = 0;
+    progress = cycle;
+    while (n < addresses.size() && cycle - progress <= limit) begin
+      while (open.size() > 0 && open[0].done) begin
+        void'(open.pop_front());
+        progress = cycle;
+      end
+      if (open.size() < 2) begin
+        slc_request request;
+        request = writes[n] ? issue_write(port, addresses[n]) : issue(port, 0, addresses[n]);
+        open.push_back(request);
+        one_slot_sent.push_back(request);
+        one_slot_last_sent = cycle;
+        progress = cycle;
+        n++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic one_slot_start(bit first);
+    if (!first) begin
+      core_reset(period_ns * 5.3);
+      wait_open("budgets of one slot");
+    end
+    clear_lists();
+    ring_write(REG_WAY_MASK, 32'hFF);
+    ring_write(REG_BUDGET_PERIOD, 10);
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int p = 0; p < NUM_PARTS; p++) ring_write(budget_register(c, b, p), c == CLIENT_PRELOAD ? 0 : 1);
+    announce(0);
+    tick(0, 100000);
+    memory_ready_percent = 100;
+    memory_latency_min = 2;
+    memory_latency_max = 60;
+  endtask
+
+  task automatic one_slot_case(bit mixed, int trial, bit first);
+    bit writes[NUM_PORTS][$];
+    bit [31:0] addresses[NUM_PORTS][$];
+    bit [31:0] lines[$];
+    int sent[NUM_PORTS], answered[NUM_PORTS];
+    int longest = 0;
+    longint first_sent, last_answer;
+    bit all_done;
+    string why, counts;
+    slc_request waiting, slowest;
+    why = mixed ? $sformatf("budgets of one slot, reads and writes of twelve lines, trial %0d", trial) :
+                  $sformatf("budgets of one slot, misses of bank 1, trial %0d", trial);
+    one_slot_start(first);
+
+    // requests of each port
+    for (int k = 0; k < 12; k++) lines.push_back(line_address(6'h00, 16'h0E00 + 2 * trial + k / 6, (k / 2) % 3, k % 2));
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int n = 0; n < (mixed ? 60 : 40); n++) begin
+        if (mixed) begin
+          writes[p].push_back(chance(30));
+          addresses[p].push_back(lines[random_below(12)] | 32'(4 * random_below(4)));
+        end else begin
+          writes[p].push_back(0);
+          addresses[p].push_back(line_address(6'h00, 16'h1000 + 512 * trial + 8 * n + p, n % 4, 1) | 32'(4 * (n % 4)));
+        end
+      end
+
+    one_slot_sent.delete();
+    first_sent = cycle;
+    one_slot_last_sent = cycle;
+    fork
+      keep_two_in_flight(0, writes[0], addresses[0], 4000);
+      keep_two_in_flight(1, writes[1], addresses[1], 4000);
+      keep_two_in_flight(2, writes[2], addresses[2], 4000);
+      keep_two_in_flight(3, writes[3], addresses[3], 4000);
+      keep_two_in_flight(CLIENT_DMA, writes[CLIENT_DMA], addresses[CLIENT_DMA], 4000);
+    join
+    all_done = 0;
+    while (!all_done && cycle <= one_slot_last_sent + 4000) begin
+      all_done = 1;
+      foreach (one_slot_sent[i]) if (!one_slot_sent[i].done) all_done = 0;
+      if (!all_done) @(posedge clk);
+    end
+
+    // answered requests and the longest read
+    waiting = null;
+    slowest = null;
+    last_answer = first_sent;
+    foreach (sent[p]) begin
+      sent[p] = 0;
+      answered[p] = 0;
+    end
+    foreach (one_slot_sent[i]) begin
+      slc_request request;
+      request = one_slot_sent[i];
+      sent[request.port]++;
+      if (request.done) begin
+        answered[request.port]++;
+        if (request.responded > last_answer) last_answer = request.responded;
+        if (!request.write && request.responded - request.accepted > longest) begin
+          longest = int'(request.responded - request.accepted);
+          slowest = request;
+        end
+      end else if (waiting == null) begin
+        waiting = request;
+      end
+    end
+    counts = "";
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (p > 0) counts = {counts, ", "};
+      counts = {counts, $sformatf("%s %0d of %0d", p == CLIENT_DMA ? "DMA" : $sformatf("core %0d", p), answered[p], sent[p])};
+    end
+    $display("budget_of_one: %s: answered %s, longest read %0d cycles, memory 2 to 60 cycles, queue depth %0d", why,
+             counts, longest, QUEUE_DEPTH);
+    check_count++;
+    if (waiting != null)
+      fail($sformatf("%s: requests not answered %0d cycles after the last was sent (answered %s, the last answer %0d cycles after the first request), the oldest waiting is %s",
+                     why, cycle - one_slot_last_sent, counts, last_answer - first_sent, waiting.describe()));
+    if (longest > 4000)
+      fail($sformatf("%s: %s took %0d cycles with memory at 2 to 60 cycles, bound 4000", why, slowest.describe(), longest));
+
+    // A block that has stopped is reset, so that the run can go on.
+    if (waiting != null) begin
+      core_reset(period_ns * 5.3);
+      wait_open(why);
+    end
+    one_slot_sent.delete();
+    drain();
+  endtask
+
+  task automatic run_budget_of_one();
+    start_up();
+    ring_out_ready_percent = 100;
+    ring_gap_percent = 0;
+    one_slot_case(0, 0, 1);
+    one_slot_case(0, 1, 0);
+    for (int trial = 0; trial < 12; trial++) one_slot_case(1, trial, 0);
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    memory_ready_percent = 80;
+    ring_out_ready_percent = 70;
+    ring_gap_percent = 10;
+    drain();
+  endtask
+
+  // A miss right behind a read that meets a double-bit error. A core fill stores line X with a double-bit
+  // error in word 0. Port P then reads X, which hits and is replayed by the error, and Y, not cached, 1 to
+  // 6 cycles later, in X's bank or the other. Y's lookup may compare before the order hold moves to X, and
+  // Y then looks up again behind X. That repeated lookup must fetch nothing: Y is read from memory exactly
+  // once and X once, both return their lines from memory, and X is answered first. The DMA port reads in
+  // the first trials. In the others core 0 reads, with a tick to partition 1, whose way mask is 0, at a
+  // range of cycles near the two reads, so that in some trials X hits in partition 0's group and Y misses
+  // without install. A core read with the partition unknown can't be used instead, because between the
+  // tag sweep and the first tick no read installs, so no line is cached to meet the error.
+
+  task automatic dbe_miss_trial(int reader, int gap, int latency, bit with_tick, int tick_shift, bit [31:0] x,
+                                bit [31:0] y, string why, output int y_reads, output int real_gap, output bit met,
+                                output bit installed);
+    slc_request read_x, read_y, probe;
+    bit [31:0] met_before, met_after;
+    int x_before, y_before, x_reads, probe_before;
+    longint at;
+    bit answered;
+    memory_latency_min = latency;
+    memory_latency_max = latency;
+    ring_read(REG_ECC_UNCORRECTED, met_before);
+    ring_write(REG_ECC_INJECT, 2);
+    expect_read(2, x, 1, $sformatf("%s: fill that stores a double-bit error", why));
+    x_before = fetches(x);
+    y_before = fetches(y);
+
+    // X, then Y gap cycles later
+    at = cycle + 8;
+    read_x = issue(reader, 0, x, 0, 0, at);
+    read_y = issue(reader, 0, y, 0, 0, at + gap);
+    if (with_tick) begin
+      following_part = 0;
+      window_cycles = 100000;
+      tick_at = at + tick_shift;
+    end
+    answered = 0;
+    while (!answered && cycle < at + 1000) begin
+      @(posedge clk);
+      answered = read_x.done && read_y.done;
+    end
+    real_gap = int'(read_y.accepted - read_x.accepted);
+    y_reads = fetches(y) - y_before;
+    x_reads = fetches(x) - x_before;
+    met = 0;
+    installed = 0;
+    check_count++;
+    if (!answered) begin
+      fail($sformatf("%s: %s not answered in 1000 cycles with memory at %0d cycles", why,
+                     read_x.done ? read_y.describe() : read_x.describe(), latency));
+      core_reset(period_ns * 5.3);
+      wait_open(why);
+      ring_write(REG_WAY_MASK + 16'd1, 0);
+      announce(0);
+      tick(1, 100000);
+      return;
+    end
+
+    // whether X met the error, and after the tick whether Y was installed in partition 0's group
+    ring_read(REG_ECC_UNCORRECTED, met_after);
+    met = met_after[15:0] != met_before[15:0];
+    if (with_tick) begin
+      while (cycle <= tick_at + 2) @(posedge clk);
+      tick(1, 100000);
+      probe_before = fetches(y);
+      do_read(CLIENT_DMA, y, probe);
+      installed = fetches(y) == probe_before;
+    end
+
+    if (y_reads != 1)
+      fail($sformatf("%s, gap %0d: Y %08h read from memory %0d times, expected once (X %08h accepted at cycle %0d, Y at %0d)",
+                     why, real_gap, y, y_reads, x, read_x.accepted, read_y.accepted));
+    if (x_reads != 1)
+      fail($sformatf("%s, gap %0d: X %08h read from memory %0d times after its fill, expected once", why,
+                     real_gap, x, x_reads));
+    if (read_x.rerror !== 1'b0 || read_x.rdata !== sb.memory_line(x[31:4]))
+      fail($sformatf("%s: %s answered with %h error %b, expected X's line %h", why, read_x.describe(), read_x.rdata,
+                     read_x.rerror, sb.memory_line(x[31:4])));
+    if (read_y.rerror !== 1'b0 || read_y.rdata !== sb.memory_line(y[31:4]))
+      fail($sformatf("%s: %s answered with %h error %b, expected Y's line %h", why, read_y.describe(), read_y.rdata,
+                     read_y.rerror, sb.memory_line(y[31:4])));
+    if (read_y.responded <= read_x.responded)
+      fail($sformatf("%s: Y answered at cycle %0d, not after X at %0d", why, read_y.responded, read_x.responded));
+    drain();
+  endtask
+
+  task automatic run_dbe_miss_fetch();
+    int trials[2][7], met[2][7], uninstalled[2][7], twice[2][7];
+    int trial = 0;
+    int latencies[3] = '{10, 20, 40};
+    string summary;
+    start_up();
+    clear_lists();
+    ring_out_ready_percent = 100;
+    ring_gap_percent = 0;
+    ring_write(REG_WAY_MASK + 16'd1, 0);
+    announce(0);
+    tick(1, 100000);
+    memory_ready_percent = 100;
+    foreach (trials[r, g]) begin
+      trials[r][g] = 0;
+      met[r][g] = 0;
+      uninstalled[r][g] = 0;
+      twice[r][g] = 0;
+    end
+
+    // the DMA port and then core 0 across a tick, Y in X's bank or the other
+    for (int r = 0; r < 2; r++)
+      for (int gap = 1; gap <= 6; gap++)
+        for (int k = 0; k < (r == 0 ? 6 : 13); k++) begin
+          bit [31:0] x, y;
+          int y_reads, real_gap, latency, shift;
+          bit met_error, installed;
+          string why, side;
+          latency = latencies[r == 0 ? k % 3 : trial % 3];
+          shift = k - 4;
+          x = line_address(6'h00, 16'h0A00 + trial, trial % 64, trial % 2);
+          y = line_address(6'h00, 16'h0B00 + trial, (trial + 17) % 64, r == 0 ? (trial + k / 3) % 2 : (trial + k) % 2);
+          if (k / 3 == 0) side = "X's";
+          else side = "the other";
+          if (r == 0) why = $sformatf("dbe miss fetch trial %0d, DMA port, Y in %s bank, memory %0d cycles", trial, side, latency);
+          else why = $sformatf("dbe miss fetch trial %0d, core 0, tick %0d cycles after X, memory %0d cycles", trial, shift, latency);
+          dbe_miss_trial(r == 0 ? CLIENT_DMA : 0, gap, latency, r == 1, shift, x, y, why, y_reads, real_gap, met_error,
+                         installed);
+          trial++;
+          if (real_gap != gap) begin
+            fail($sformatf("%s: Y accepted %0d cycles after X, expected %0d", why, real_gap, gap));
+            continue;
+          end
+          trials[r][gap]++;
+          if (met_error) met[r][gap]++;
+          if (met_error && !installed) uninstalled[r][gap]++;
+          if (y_reads > 1) twice[r][gap]++;
+          if (r == 0 && !met_error) fail($sformatf("%s: X did not meet the double-bit error", why));
+        end
+
+    for (int r = 0; r < 2; r++) begin
+      if (r == 0) summary = "DMA port:";
+      else summary = "core 0 across a tick:";
+      for (int g = 1; g <= 6; g++) begin
+        if (g > 1) summary = {summary, ";"};
+        summary = {summary, $sformatf(" gap %0d: %0d trials, %0d with X meeting the error, %0d of them with Y not installed, %0d with Y read twice",
+                                      g, trials[r][g], met[r][g], uninstalled[r][g], twice[r][g])};
+      end
+      $display("dbe_miss_fetch: %s, queue depth %0d", summary, QUEUE_DEPTH);
+    end
+    check_count++;
+    for (int g = 1; g <= 3; g++)
+      if (uninstalled[1][g] == 0)
+        fail($sformatf("dbe miss fetch: no trial of core 0 with Y %0d cycles after X had X meet the error and Y not installed, so that case was not exercised",
+                       g));
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    memory_ready_percent = 80;
+    ring_out_ready_percent = 70;
+    ring_gap_percent = 10;
+    drain();
+  endtask
+
   // run selection
   initial begin
     int seed;
@@ -3695,6 +4011,8 @@ module slc_tb;
       "dbe_order": run_dbe_order();
       "order_miss_line": run_order_miss_line();
       "holder_older_read": run_holder_older_read();
+      "budget_of_one": run_budget_of_one();
+      "dbe_miss_fetch": run_dbe_miss_fetch();
       default: fail($sformatf("unknown test %s", name));
     endcase
     // The sign-off bench takes twelve runs, so the later tests follow a run of the same theme,
@@ -3703,9 +4021,9 @@ module slc_tb;
     case (name)
       "workload": later = '{"port_rate"};
       "partition": later = '{"double_fetch", "write_stream"};
-      "budget": later = '{"round_robin", "replay_budget", "holder_elsewhere"};
+      "budget": later = '{"round_robin", "replay_budget", "holder_elsewhere", "budget_of_one"};
       "preload": later = '{"preload_tick_read", "preload_tick_pause"};
-      "ecc": later = '{"dbe_order", "holder_older_read"};
+      "ecc": later = '{"dbe_order", "holder_older_read", "dbe_miss_fetch"};
       "axi_error": later = '{"slow_memory", "order_miss_line"};
       "region": later = '{"reserve_release"};
       "ordering": later = '{"port_order", "order_other_set", "replay_bound"};
@@ -3763,6 +4081,8 @@ module slc_tb;
       "dbe_order": run_dbe_order();
       "order_miss_line": run_order_miss_line();
       "holder_older_read": run_holder_older_read();
+      "budget_of_one": run_budget_of_one();
+      "dbe_miss_fetch": run_dbe_miss_fetch();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
