@@ -3465,8 +3465,8 @@ module slc_tb;
   // cycles later, while core 1 writes a word of LY and then a word of LZ (not word 0, so the error
   // stays). In half of the trials core 3's fill of LY is in flight, so that P's read of LY is replayed
   // as well. If P's read of LZ returns core 1's new word, its read of LY must return core 1's new word
-  // too. LY may be fetched twice, a known weakness of a DMA miss without install granted two cycles
-  // behind such a read, so that is counted and not failed.
+  // too. Without core 3's fill, LY must be read from memory once, although P's read of it is granted two
+  // cycles behind the read that meets the error and looks up again behind it.
 
   task automatic dbe_order_trial(int reader, bit younger_replayed, int write_at, int trial, inout int new_z,
                                  inout int twice, inout int plain, inout int met, inout int stuck);
@@ -3531,7 +3531,11 @@ module slc_tb;
     end
     if (!younger_replayed) begin
       plain++;
-      if (fetches(y) - y_before > 1) twice++;
+      if (fetches(y) - y_before > 1) begin
+        twice++;
+        fail($sformatf("order behind a double-bit error, trial %0d: port %0d read %08h (accepted at %0d), and its read of %08h (accepted at %0d) fetched that line %0d times, expected once",
+                       trial, reader, z, read_z.accepted, y, read_y.accepted, fetches(y) - y_before));
+      end
     end
     drain();
   endtask
@@ -3568,6 +3572,9 @@ module slc_tb;
              twice[0], plain[0], twice[1], plain[1]);
     check_count++;
     if (met == 0) fail("dbe_order: no read met the double-bit errors, so the case was not exercised");
+    if (twice[0] + twice[1] != 0)
+      fail($sformatf("dbe_order: LY fetched twice in %0d trials, expected once in every trial without core 3's fill",
+                     twice[0] + twice[1]));
     memory_latency_min = 4;
     memory_latency_max = 30;
     memory_ready_percent = 80;
@@ -3655,14 +3662,17 @@ module slc_tb;
 
   slc_request one_slot_sent[$];
   longint one_slot_last_sent;
+  bit one_slot_stop;
+  bit one_slot_finished[NUM_PORTS];
 
-  // A port's requests, at most two unanswered, until its list ends or nothing is answered for limit cycles
+  // A port's requests, at most two unanswered, until its list ends, nothing is answered for limit cycles
+  // or one_slot_stop is set
   task automatic keep_two_in_flight(int port, bit writes[$], bit [31:0] addresses[$], int limit);
     slc_request open[$];
     longint progress;
     int n = 0;
     progress = cycle;
-    while (n < addresses.size() && cycle - progress <= limit) begin
+    while (n < addresses.size() && cycle - progress <= limit && !one_slot_stop) begin
       while (open.size() > 0 && open[0].done) begin
         void'(open.pop_front());
         progress = cycle;
@@ -3678,9 +3688,19 @@ module slc_tb;
       end
       @(posedge clk);
     end
+    one_slot_finished[port] = 1;
   endtask
 
-  task automatic one_slot_start(bit first);
+  // Slots of a client in a bank and partition. The uneven budgets give core 0 two slots of bank 1, cores 1
+  // to 3 one and the DMA port none, and take core unfunded's slot of bank 1 away in partition 1.
+  function automatic int one_slot_budget(int client, int bank, int part, bit uneven, int unfunded);
+    if (client == CLIENT_PRELOAD) return 0;
+    if (!uneven || bank == 0) return 1;
+    if (client == CLIENT_DMA || (part == 1 && client == unfunded)) return 0;
+    return client == 0 ? 2 : 1;
+  endfunction
+
+  task automatic one_slot_start(bit first, bit uneven = 0, int unfunded = -1);
     if (!first) begin
       core_reset(period_ns * 5.3);
       wait_open("budgets of one slot");
@@ -3690,7 +3710,7 @@ module slc_tb;
     ring_write(REG_BUDGET_PERIOD, 10);
     for (int c = 0; c < NUM_CLIENTS; c++)
       for (int b = 0; b < NUM_BANKS; b++)
-        for (int p = 0; p < NUM_PARTS; p++) ring_write(budget_register(c, b, p), c == CLIENT_PRELOAD ? 0 : 1);
+        for (int p = 0; p < NUM_PARTS; p++) ring_write(budget_register(c, b, p), one_slot_budget(c, b, p, uneven, unfunded));
     announce(0);
     tick(0, 100000);
     memory_ready_percent = 100;
@@ -3699,8 +3719,8 @@ module slc_tb;
   endtask
 
   task automatic one_slot_case(bit mixed, int trial, bit first);
-    bit writes[NUM_PORTS][$];
-    bit [31:0] addresses[NUM_PORTS][$];
+    item_list #(bit) writes[NUM_PORTS];
+    item_list #(bit [31:0]) addresses[NUM_PORTS];
     bit [31:0] lines[$];
     int sent[NUM_PORTS], answered[NUM_PORTS];
     int longest = 0;
@@ -3713,15 +3733,19 @@ module slc_tb;
     one_slot_start(first);
 
     // requests of each port
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      writes[p] = new();
+      addresses[p] = new();
+    end
     for (int k = 0; k < 12; k++) lines.push_back(line_address(6'h00, 16'h0E00 + 2 * trial + k / 6, (k / 2) % 3, k % 2));
     for (int p = 0; p < NUM_PORTS; p++)
       for (int n = 0; n < (mixed ? 60 : 40); n++) begin
         if (mixed) begin
-          writes[p].push_back(chance(30));
-          addresses[p].push_back(lines[random_below(12)] | 32'(4 * random_below(4)));
+          writes[p].push(chance(30));
+          addresses[p].push(lines[random_below(12)] | 32'(4 * random_below(4)));
         end else begin
-          writes[p].push_back(0);
-          addresses[p].push_back(line_address(6'h00, 16'h1000 + 512 * trial + 8 * n + p, n % 4, 1) | 32'(4 * (n % 4)));
+          writes[p].push(0);
+          addresses[p].push(line_address(6'h00, 16'h1000 + 512 * trial + 8 * n + p, n % 4, 1) | 32'(4 * (n % 4)));
         end
       end
 
@@ -3729,11 +3753,11 @@ module slc_tb;
     first_sent = cycle;
     one_slot_last_sent = cycle;
     fork
-      keep_two_in_flight(0, writes[0], addresses[0], 4000);
-      keep_two_in_flight(1, writes[1], addresses[1], 4000);
-      keep_two_in_flight(2, writes[2], addresses[2], 4000);
-      keep_two_in_flight(3, writes[3], addresses[3], 4000);
-      keep_two_in_flight(CLIENT_DMA, writes[CLIENT_DMA], addresses[CLIENT_DMA], 4000);
+      keep_two_in_flight(0, writes[0].items, addresses[0].items, 4000);
+      keep_two_in_flight(1, writes[1].items, addresses[1].items, 4000);
+      keep_two_in_flight(2, writes[2].items, addresses[2].items, 4000);
+      keep_two_in_flight(3, writes[3].items, addresses[3].items, 4000);
+      keep_two_in_flight(CLIENT_DMA, writes[CLIENT_DMA].items, addresses[CLIENT_DMA].items, 4000);
     join
     all_done = 0;
     while (!all_done && cycle <= one_slot_last_sent + 4000) begin
@@ -3788,6 +3812,174 @@ module slc_tb;
     drain();
   endtask
 
+  // Uneven budgets with none for the DMA port. In bank 1 core 0 has two slots and cores 1 to 3 one each,
+  // the DMA port and the preload engine none, so the cores' budgets take all five slots of the bank in a
+  // period. All five ports keep two misses of bank 1 in flight. Each core read must be answered within
+  // 4000 cycles. The DMA port has no guarantee, so it sends only while the cores do, and every request of
+  // it must be answered within 4000 cycles after the cores stop. In the variants a tick moves to
+  // partition 1, where core unfunded has no slot of bank 1. It comes while that core's oldest read waits
+  // with a replay: the read was accepted threshold cycles before, long enough for its lookup, and its line
+  // has not been read from memory. That core is then held only to the DMA port's end, and the other cores
+  // still to the bound.
+
+  // The tick to partition 1, while core unfunded waits with a replayed read. The bench sees the read two
+  // cycles before the tick, and grants come at the same phase of each budget period, so the read has
+  // often just taken its fill. Its line then goes out within a few cycles, and the bench ticks back to
+  // partition 0 and tries again.
+  task automatic unfunded_tick(int unfunded, int threshold, string why, output longint tick_cycle, output int tries);
+    slc_request waiting;
+    bit found;
+    bit exercised = 0;
+    tick_cycle = -1;
+    tries = 0;
+    while (!exercised && !one_slot_stop && tries < 12) begin
+      found = 0;
+      while (!found && !one_slot_stop) begin
+        @(posedge clk);
+        if (sb.outstanding[unfunded].size() > 0) begin
+          waiting = sb.outstanding[unfunded].at(0);
+          found = !waiting.write && cycle - waiting.accepted >= threshold && fetches(waiting.addr) == 0;
+        end
+      end
+      if (!found) break;
+
+      // to partition 1, and back if the read's line went out
+      tries++;
+      following_part = 0;
+      window_cycles = 100000;
+      tick_at = cycle + 2;
+      while (cycle <= tick_at + 1) @(posedge clk);
+      tick_cycle = last_tick_cycle;
+      wait_cycles(8);
+      exercised = !waiting.done && fetches(waiting.addr) == 0;
+      if (!exercised) begin
+        following_part = 1;
+        tick_at = cycle + 2;
+        while (cycle <= tick_at + 1) @(posedge clk);
+      end
+    end
+    check_count++;
+    if (!exercised)
+      fail($sformatf("%s: in %0d ticks no read of core %0d that waited %0d cycles unfetched still waited after the tick, so the case was not exercised",
+                     why, tries, unfunded, threshold));
+  endtask
+
+  task automatic zero_budget_case(int unfunded, int threshold, int trial);
+    item_list #(bit) writes[NUM_PORTS];
+    item_list #(bit [31:0]) addresses[NUM_PORTS];
+    bit bounded[NUM_PORTS];
+    int sent[NUM_PORTS], answered[NUM_PORTS], longest[NUM_PORTS];
+    int bounded_longest;
+    longint first_sent, stopped, last_answer, tick_cycle;
+    int tries;
+    bit all_done;
+    string why, counts;
+    slc_request waiting, slowest;
+    bit sending;
+    if (unfunded < 0) why = $sformatf("no slots of bank 1 for the DMA port, trial %0d", trial);
+    else why = $sformatf("no slots of bank 1 for the DMA port, and for core %0d after a tick, trial %0d", unfunded, trial);
+    one_slot_start(0, 1, unfunded);
+    if (unfunded >= 0) announce(1);
+
+    // misses of bank 1, as many as the ports without a bound can send while the cores send 40 each
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      bounded[p] = p != CLIENT_DMA && p != unfunded;
+      writes[p] = new();
+      addresses[p] = new();
+      for (int n = 0; n < (bounded[p] ? 40 : 400); n++) begin
+        writes[p].push(0);
+        addresses[p].push(line_address(6'h00, 16'h2000 + 16'h1000 * trial + 8 * n + p, n % 4, 1) | 32'(4 * (n % 4)));
+      end
+    end
+
+    one_slot_sent.delete();
+    one_slot_stop = 0;
+    foreach (one_slot_finished[p]) one_slot_finished[p] = 0;
+    first_sent = cycle;
+    one_slot_last_sent = cycle;
+    tick_cycle = -1;
+    tries = 0;
+    fork
+      keep_two_in_flight(0, writes[0].items, addresses[0].items, bounded[0] ? 4000 : 400000);
+      keep_two_in_flight(1, writes[1].items, addresses[1].items, bounded[1] ? 4000 : 400000);
+      keep_two_in_flight(2, writes[2].items, addresses[2].items, bounded[2] ? 4000 : 400000);
+      keep_two_in_flight(3, writes[3].items, addresses[3].items, bounded[3] ? 4000 : 400000);
+      keep_two_in_flight(CLIENT_DMA, writes[CLIENT_DMA].items, addresses[CLIENT_DMA].items, 400000);
+      begin
+        sending = 1;
+        while (sending) begin
+          @(posedge clk);
+          sending = 0;
+          for (int p = 0; p < NUM_PORTS; p++) if (bounded[p] && !one_slot_finished[p]) sending = 1;
+        end
+        stopped = cycle;
+        one_slot_stop = 1;
+      end
+      if (unfunded >= 0) unfunded_tick(unfunded, threshold, why, tick_cycle, tries);
+    join
+    all_done = 0;
+    while (!all_done && cycle <= stopped + 4000) begin
+      all_done = 1;
+      foreach (one_slot_sent[i]) if (!one_slot_sent[i].done) all_done = 0;
+      if (!all_done) @(posedge clk);
+    end
+    one_slot_stop = 0;
+
+    // answered requests and the longest read of each port
+    waiting = null;
+    slowest = null;
+    bounded_longest = 0;
+    last_answer = stopped;
+    foreach (sent[p]) begin
+      sent[p] = 0;
+      answered[p] = 0;
+      longest[p] = 0;
+    end
+    foreach (one_slot_sent[i]) begin
+      slc_request request;
+      request = one_slot_sent[i];
+      sent[request.port]++;
+      if (request.done) begin
+        answered[request.port]++;
+        if (request.responded > last_answer) last_answer = request.responded;
+        if (request.responded - request.accepted > longest[request.port])
+          longest[request.port] = int'(request.responded - request.accepted);
+        if (bounded[request.port] && request.responded - request.accepted > bounded_longest) begin
+          bounded_longest = int'(request.responded - request.accepted);
+          slowest = request;
+        end
+      end else if (waiting == null) begin
+        waiting = request;
+      end
+    end
+    counts = "";
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (p > 0) counts = {counts, ", "};
+      counts = {counts, $sformatf("%s %0d of %0d (longest %0d)", p == CLIENT_DMA ? "DMA" : $sformatf("core %0d", p),
+                                  answered[p], sent[p], longest[p])};
+    end
+    $display("budget_of_one: %s: answered %s, the cores with slots stopped %0d cycles after the first request%s, the last answer %0d cycles after they stopped, memory 2 to 60 cycles, queue depth %0d",
+             why, counts, stopped - first_sent,
+             tick_cycle >= 0 ? $sformatf(" and %0d after the tick to partition 1 (try %0d)", stopped - tick_cycle, tries) : "",
+             last_answer - stopped,
+             QUEUE_DEPTH);
+    check_count++;
+    if (waiting != null)
+      fail($sformatf("%s: requests not answered %0d cycles after the cores with slots stopped (answered %s), the oldest waiting is %s",
+                     why, cycle - stopped, counts, waiting.describe()));
+    if (bounded_longest > 4000)
+      fail($sformatf("%s: %s took %0d cycles with memory at 2 to 60 cycles, bound 4000", why, slowest.describe(),
+                     bounded_longest));
+
+    // A block that has stopped is reset, so that the run can go on.
+    if (waiting != null) begin
+      core_reset(period_ns * 5.3);
+      wait_open(why);
+    end
+    one_slot_sent.delete();
+    drain();
+  endtask
+
   task automatic run_budget_of_one();
     start_up();
     ring_out_ready_percent = 100;
@@ -3795,6 +3987,8 @@ module slc_tb;
     one_slot_case(0, 0, 1);
     one_slot_case(0, 1, 0);
     for (int trial = 0; trial < 12; trial++) one_slot_case(1, trial, 0);
+    zero_budget_case(-1, 0, 0);
+    for (int core = 0; core < NUM_CORES; core++) zero_budget_case(core, 30 + 10 * core, 1 + core);
     memory_latency_min = 4;
     memory_latency_max = 30;
     memory_ready_percent = 80;
@@ -3961,6 +4155,146 @@ module slc_tb;
     drain();
   endtask
 
+  // Two reads that meet double-bit errors. Core fills store lines X1 and X2 with a double-bit error in
+  // word 0 each. Port P then reads X1 and, 1 to 4 cycles later, X2 in X1's bank or the other, or X1 again.
+  // The second read can hit its own bad row before X1's error has moved the order hold, so its data must
+  // be dropped before the check, and it looks up again behind X1's replay. Both reads must return the
+  // lines from memory, X1 first, and each read that needs a line fetches it once: core 0 once for each
+  // line, since X1's replay installs it, and the DMA port once for each read, since it never installs.
+  // ECC_UNCORRECTED must count one read for each line. Memory answers in 12 cycles, so 1000 cycles without
+  // an answer is a block that has stopped.
+
+  task automatic dbe_twice_trial(int reader, int gap, int kind, int trial, string why, output int x1_reads,
+                                 output int x2_reads, output int met, output int took);
+    bit [31:0] x1, x2, met_before, met_after;
+    slc_request first, second;
+    int x1_before, x2_before, x1_expected, x2_expected, lines;
+    longint at;
+    bit answered;
+    x1 = line_address(6'h00, 16'h0C00 + trial, trial % 64, trial % 2);
+    x2 = kind == 2 ? x1 : line_address(6'h00, 16'h0D00 + trial, (trial + 29) % 64, kind == 0 ? trial % 2 : 1 - trial % 2);
+    lines = kind == 2 ? 1 : 2;
+    ring_write(REG_ECC_INJECT, 2);
+    expect_read(2, x1, 1, $sformatf("%s: fill that stores X1 with a double-bit error", why));
+    if (kind != 2) begin
+      ring_write(REG_ECC_INJECT, 2);
+      expect_read(2, x2, 1, $sformatf("%s: fill that stores X2 with a double-bit error", why));
+    end
+    ring_read(REG_ECC_UNCORRECTED, met_before);
+    x1_before = fetches(x1);
+    x2_before = fetches(x2);
+
+    // X1, then X2 or X1 again gap cycles later
+    at = cycle + 8;
+    first = issue(reader, 0, x1, 0, 0, at);
+    second = issue(reader, 0, x2, 0, 0, at + gap);
+    answered = 0;
+    while (!answered && cycle < at + 1000) begin
+      @(posedge clk);
+      answered = first.done && second.done;
+    end
+    x1_reads = fetches(x1) - x1_before;
+    x2_reads = kind == 2 ? 0 : fetches(x2) - x2_before;
+    met = 0;
+    took = 0;
+    check_count++;
+    if (!answered) begin
+      fail($sformatf("%s: %s not answered in 1000 cycles with memory at 12 cycles", why,
+                     first.done ? second.describe() : first.describe()));
+      core_reset(period_ns * 5.3);
+      wait_open(why);
+      announce(0);
+      tick(0, 100000);
+      return;
+    end
+    took = int'(second.responded - first.accepted);
+    ring_read(REG_ECC_UNCORRECTED, met_after);
+    met = int'(met_after[15:0]) - int'(met_before[15:0]);
+
+    // one fetch for each read that needs the line, data from memory and port order
+    x1_expected = kind == 2 && reader == CLIENT_DMA ? 2 : 1;
+    x2_expected = kind == 2 ? 0 : 1;
+    if (second.accepted - first.accepted != gap)
+      fail($sformatf("%s: the second read accepted %0d cycles after X1, expected %0d", why,
+                     second.accepted - first.accepted, gap));
+    if (x1_reads != x1_expected)
+      fail($sformatf("%s: X1 %08h read from memory %0d times after its fill, expected %0d (reads accepted at cycles %0d and %0d)",
+                     why, x1, x1_reads, x1_expected, first.accepted, second.accepted));
+    if (x2_reads != x2_expected)
+      fail($sformatf("%s: X2 %08h read from memory %0d times after its fill, expected once (reads accepted at cycles %0d and %0d)",
+                     why, x2, x2_reads, first.accepted, second.accepted));
+    if (first.rerror !== 1'b0 || first.rdata !== sb.memory_line(x1[31:4]))
+      fail($sformatf("%s: %s answered with %h error %b, expected X1's line %h", why, first.describe(), first.rdata,
+                     first.rerror, sb.memory_line(x1[31:4])));
+    if (second.rerror !== 1'b0 || second.rdata !== sb.memory_line(x2[31:4]))
+      fail($sformatf("%s: %s answered with %h error %b, expected the line %h", why, second.describe(), second.rdata,
+                     second.rerror, sb.memory_line(x2[31:4])));
+    if (second.responded <= first.responded)
+      fail($sformatf("%s: the second read answered at cycle %0d, not after X1 at %0d", why, second.responded,
+                     first.responded));
+    if (met != lines)
+      fail($sformatf("%s: ECC_UNCORRECTED counted %0d reads, expected %0d, one for each line stored with the error",
+                     why, met, lines));
+    drain();
+  endtask
+
+  task automatic run_dbe_twice();
+    int readers[2] = '{CLIENT_DMA, 0};
+    int trials[2][3], met[2][3], x1_reads[2][3], x2_reads[2][3], longest[2][3];
+    int trial = 0;
+    string kinds[3] = '{"X2 in X1's bank", "X2 in the other bank", "X1 again"};
+    string summary;
+    start_up();
+    clear_lists();
+    ring_out_ready_percent = 100;
+    ring_gap_percent = 0;
+    announce(0);
+    tick(0, 100000);
+    memory_ready_percent = 100;
+    memory_latency_min = 12;
+    memory_latency_max = 12;
+    foreach (trials[r, k]) begin
+      trials[r][k] = 0;
+      met[r][k] = 0;
+      x1_reads[r][k] = 0;
+      x2_reads[r][k] = 0;
+      longest[r][k] = 0;
+    end
+
+    // the DMA port and core 0, each second read at gaps 1 to 4
+    for (int r = 0; r < 2; r++)
+      for (int k = 0; k < 3; k++)
+        for (int gap = 1; gap <= 4; gap++) begin
+          int x1_count, x2_count, met_count, took;
+          string why;
+          why = $sformatf("dbe twice trial %0d, %s, %s %0d cycles after X1", trial,
+                          readers[r] == CLIENT_DMA ? "DMA port" : "core 0", kinds[k], gap);
+          dbe_twice_trial(readers[r], gap, k, trial, why, x1_count, x2_count, met_count, took);
+          trial++;
+          trials[r][k]++;
+          met[r][k] += met_count;
+          x1_reads[r][k] += x1_count;
+          x2_reads[r][k] += x2_count;
+          if (took > longest[r][k]) longest[r][k] = took;
+        end
+
+    for (int r = 0; r < 2; r++) begin
+      summary = readers[r] == CLIENT_DMA ? "DMA port:" : "core 0:";
+      for (int k = 0; k < 3; k++) begin
+        if (k > 0) summary = {summary, ";"};
+        summary = {summary, $sformatf(" %s: %0d trials, %0d errors met, X1 read %0d times and X2 %0d times, both answered within %0d cycles",
+                                      kinds[k], trials[r][k], met[r][k], x1_reads[r][k], x2_reads[r][k], longest[r][k])};
+      end
+      $display("dbe_twice: %s, memory 12 cycles, queue depth %0d", summary, QUEUE_DEPTH);
+    end
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    memory_ready_percent = 80;
+    ring_out_ready_percent = 70;
+    ring_gap_percent = 10;
+    drain();
+  endtask
+
   // run selection
   initial begin
     int seed;
@@ -4013,6 +4347,7 @@ module slc_tb;
       "holder_older_read": run_holder_older_read();
       "budget_of_one": run_budget_of_one();
       "dbe_miss_fetch": run_dbe_miss_fetch();
+      "dbe_twice": run_dbe_twice();
       default: fail($sformatf("unknown test %s", name));
     endcase
     // The sign-off bench takes twelve runs, so the later tests follow a run of the same theme,
@@ -4023,7 +4358,7 @@ module slc_tb;
       "partition": later = '{"double_fetch", "write_stream"};
       "budget": later = '{"round_robin", "replay_budget", "holder_elsewhere", "budget_of_one"};
       "preload": later = '{"preload_tick_read", "preload_tick_pause"};
-      "ecc": later = '{"dbe_order", "holder_older_read", "dbe_miss_fetch"};
+      "ecc": later = '{"dbe_order", "holder_older_read", "dbe_miss_fetch", "dbe_twice"};
       "axi_error": later = '{"slow_memory", "order_miss_line"};
       "region": later = '{"reserve_release"};
       "ordering": later = '{"port_order", "order_other_set", "replay_bound"};
@@ -4083,6 +4418,7 @@ module slc_tb;
       "holder_older_read": run_holder_older_read();
       "budget_of_one": run_budget_of_one();
       "dbe_miss_fetch": run_dbe_miss_fetch();
+      "dbe_twice": run_dbe_twice();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
