@@ -361,11 +361,11 @@ R5-1   serious   The preload engine's waiting mark outlives    A tick or a regio
                  waits for a miss that the reservation
                  replays.
 
-R5-2   serious   The holder's port offers a younger request    The release applies only while the held read  ``holder_elsewhere`` (after
-                 for the other bank, where it is out of        waits at its port: not while it is granted    ``budget``)
-                 budget, right after the held read is granted  and in the bank, nor in the five cycles
-                 again, so the reservation is let go at every  after its replay is reported or the
-                 turn and the read is never answered.          reservation is taken.
+R5-2   serious   The holder's port offers a younger request    The holder keeps the reservation whatever     ``holder_elsewhere`` (after
+                 for the other bank, where it is out of        its port offers and whatever its slots left,  ``budget``)
+                 budget, right after the held read is granted  until the held read is decided without a
+                 again, so the reservation is let go at every  replay (R6-1).
+                 turn and the read is never answered.
 
 R5-3   serious   A read that waits on the buffer blocks the    The plan now states that the read register    ``write_stream``, message model
                  bank's other line reads, and a held write of  takes the pending reads in turn, one each     (its seeded case of a read that
@@ -382,18 +382,17 @@ R5-5   minor     A replay that the client caused itself (the   Such replays do n
                  of a line in its own fill) takes the
                  reservation and replays others' misses.
 
-R5-6   minor     A waiting client keeps offering its read and  None in the RTL: the requirements put the     listed in the README's weaknesses
-                 pays a slot for each replay, so with holds    charge on the grant edge. Stated in the
-                 much longer than its budget lasts it can be   specification's bound.
-                 out of budget at each of its turns.
+R5-6   serious   A waiting client keeps offering its read and  The reservation goes round-robin to every     ``budget_of_one`` (after
+                 pays a slot for each replay, so with holds    waiting client with a budget in its bank,     ``budget``), ``replay_budget``
+                 much longer than its budget lasts it can be   whatever its slots left, and stays until the
+                 out of budget at each of its turns.           read is decided (R6-1).
 
-R5-7   serious   A hit that meets a double-bit error is        The error's replay is reported three cycles   ``dbe_order`` (after ``ecc``)
-                 reported as a hit, so no hold is set, and     after the compare and the hold moves to it;
-                 the port's next reads may take effect first.  a read in the two cycles before that is
-                                                               marked stale by the port, and a replay of
-                                                               it leaves the hold with the older read. The
-                                                               stale read's line may be fetched twice
-                                                               (listed as a weakness).
+R5-7   serious   A hit that meets a double-bit error is        The error's replay is reported three cycles   ``dbe_order``, ``dbe_miss_fetch``
+                 reported as a hit, so no hold is set, and     after the compare and the hold moves to it;   (after ``ecc``)
+                 the port's next reads may take effect first.  a read of the port granted two or three
+                                                               cycles after it is turned into an order
+                                                               replay by its bank, in either bank, and a
+                                                               fill it took is freed (R6-3).
 
 R5-8   serious   A miss's line read goes out, a write of its   Writes of a line whose fill has no data yet   ``order_miss_line`` (after
                  line from another port reaches memory first,  are held in the buffer until the data lands,  ``axi_error``), pipeline model
@@ -405,12 +404,64 @@ R5-9   minor     The changed rules were not in the protocol    Both models now h
                  models.                                       port's write rule and, in the pipeline        cases
                                                                model, the order hold.
 
-R5-10  serious   A held write whose fill is freed without      Every fill gets its data before it is freed,  ``slow_memory``, ``order_miss_line``
-                 data would stay held for ever.                and the data releases the held writes.
+R5-10  serious   A held write whose fill is freed without      Every fill gets its data before it is freed,  ``slow_memory``, ``order_miss_line``,
+                 data would stay held for ever.                and the data releases the held writes. A      assertion ``a_drop_untouched``
+                                                               fill freed behind a double-bit error is
+                                                               freed before the bank's next compare (R6-5).
 
 R5-11  minor     If the hold cleared a cycle late, the held    It clears on the edge that ends the grant     ``replay_bound``, ``order_other_set``
                  read would replay itself for ever.            cycle, as the plan now states.
 
 R5-12  minor     The interface stated the port's write rule    Restated as what is seen on AXI.              (document)
                  as internal state.
+=====  ========  ============================================  ============================================  ==================================
+
+Findings on the mend of release 1.4, which keeps the reservation with its holder and replays the reads behind a
+double-bit error in the bank, from a review of the changed RTL and the specification, case by case:
+
+=====  ========  ============================================  ============================================  ==================================
+ID     Severity  Failing case                                  Fix, or reason for none                       Covered by
+=====  ========  ============================================  ============================================  ==================================
+R6-1   serious   With budgets of one slot a period, the        The holder keeps the reservation until its    ``budget_of_one`` (after
+                 reservation was let go on the grant that      read is decided without a replay, the sweep   ``budget``)
+                 spent the holder's budget, and handed to a    runs or the preload walk stops. The pick no
+                 client a cycle after its own grant had spent  longer looks at slots left.
+                 it, so every held read met another client's
+                 reservation and no miss took a fill.
+
+R6-2   serious   A holder whose budget for the bank is zero    Released when the holder's budget for the     argument; ``budget_of_one``'s cases
+                 in the running partition is granted only in   bank is zero in the running partition, and    with a client at budget zero reach
+                 slots nobody in budget wants, which a full    such a client never takes it. Its reads have  such a holder after a tick but pass
+                 bank never has, so it would keep the          no bound, as it has no guarantee.             with the release taken out too,
+                 reservation and the bank's fills for ever.                                                  because their bank has spare slots
+
+R6-3   serious   A miss of the port granted two or three       The bank turns such a read into an order      ``dbe_miss_fetch``, ``dbe_order``
+                 cycles after a hit that meets a double-bit    replay in the cycle after its compare or the  (after ``ecc``)
+                 error compares before the hold moves, takes   next, in either bank: a hit's data is
+                 a fill, and is looked up again behind the     dropped and a fill it took is freed before
+                 replayed read, so its line is read twice.     its line read and tag write.
+
+R6-4   serious   A double-bit error on an older read of the    None needed: the case cannot arise. While a   argument only; ``holder_older_read``
+                 holder's port would move the hold to that     port's hold is set no other read of it can    (after ``ecc``) now sees its read of
+                 read, perhaps in the other bank. The held     hit, and a read that compares in the two      LY turned into an order replay
+                 read would then wait behind it, and the       cycles before the hold is set is an order
+                 older read, with no reservation, could be     replay (R6-3), which starts no wait.
+                 replayed by other clients' misses without
+                 bound.
+
+R6-5   minor     A fill freed behind a double-bit error might  It is freed in the cycle after the compare    assertion ``a_drop_untouched``
+                 already have its line read out, a held        that took it, and the bank's next compare is  (seen failing on a mutant that
+                 write or a tag write.                         at least one cycle later, so nothing else     frees another entry, run 47)
+                                                               has met it, and it is left out of that
+                                                               cycle's line-read and tag-write picks.
+
+R6-6   minor     A second hit of the port, granted two cycles  Its data is dropped before the check, so it   ``dbe_twice`` (after ``ecc``)
+                 after one that meets a double-bit error, can  reports no error, and the hold stays with
+                 meet the error too and move the hold to the   the older read.
+                 younger read.
+
+R6-7   minor     An out-of-budget holder keeps other clients'  Accepted: the bound of a waiting client is    ``replay_budget``, ``budget_of_one``
+                 misses in its bank replayed until its next    set by the memory latency and
+                 grant in budget, up to two budget periods.    BUDGET_PERIOD. Hits, writes and booked slots
+                                                               go on, so no client loses a slot.
 =====  ========  ============================================  ============================================  ==================================

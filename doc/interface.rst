@@ -315,15 +315,17 @@ REGION_BASE written in a change       The block ends with the last value written
                                       taken by the change in progress, and a write during the sweep starts a
                                       second drain and sweep after it. The ports stay closed until the last sweep
                                       ends. Ring frames are served throughout.
-Budget exhausted                      The client is served only in slots that no in-budget client wants. Responses
-                                      and their order are unchanged. Its replayed reads have no bound until the
-                                      next reload.
+Budget exhausted                      The client is served only in slots that no in-budget client wants until the
+                                      next reload. Responses and their order are unchanged, and its replayed
+                                      reads keep their place for the fill reservation.
 Read replayed by other traffic        Writes of its line, other clients' misses in its bank or reads of a line
-                                      being fetched may replay a read. A read of a client in budget for its bank
-                                      is still answered within a bound that depends only on the memory latency,
-                                      while that traffic goes on and every other client keeps its budget. Other
-                                      clients' misses in that bank may be replayed meanwhile, in their own slots.
-                                      The port's later requests take effect after the replayed read.
+                                      being fetched may replay a read. A read of a client with a budget for its
+                                      bank is still answered within a bound set by the memory latency and
+                                      BUDGET_PERIOD, however small its budget and whatever the other clients send,
+                                      while every other client keeps its budget. Other clients' misses in that
+                                      bank may be replayed meanwhile, in their own slots. The port's later
+                                      requests take effect after the replayed read, and a read looked up again
+                                      behind it fetches its line once.
 ====================================  ============================================================================
 
 Resets

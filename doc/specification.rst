@@ -112,8 +112,8 @@ Bank status               each bank to the arbiter    booked tag write and its c
 Read reports              each bank to the arbiter    a cycle after each read's compare, its client, entry, whether it
                                                       was replayed, whether the replay came from its port's order
                                                       hold and whether the client caused it itself; three cycles
-                                                      later, a hit that a double-bit error replayed (see `Replays,
-                                                      order and their bound`_)
+                                                      later, a hit that a double-bit error replayed, which also goes
+                                                      to the other bank (see `Replays, order and their bound`_)
 Order and reservation     arbiter to both banks       the order hold of each port, and the reserved bank with the
                                                       client and entry of the read that holds it, all from flops
 Held writes               each bank to the write      with each pushed write, whether it is held behind a fill of its
@@ -298,26 +298,30 @@ hold alone. With the hold, every read of a port takes effect after its older rea
 because a port sends a write only while none of its older reads lacks data, and the assertion ``a_write_in_order``
 checks this.
 
-A hit that a double-bit error turns into a replay in cycle 6 is reported to the arbiter three cycles after its
-compare, and the hold moves to it, even from a younger held read. Such a read was not replayed by the hold itself,
-so it is the port's oldest read without data. Reads of the port granted four or more cycles after it compare after
-the move and are replayed. One granted two or three cycles after it compares before the move, and if it is
-replayed on its own, its report leaves the hold with the older read.
+A hit that a double-bit error turns into a replay in cycle 6 is reported three cycles after its compare, to the
+arbiter and to both banks, and the hold moves to it, even from a younger held read. Such a read was not replayed by
+the hold itself, so it is the port's oldest read without data. Reads of the port granted four or more cycles after
+it compare after the move and are replayed by the hold. A read of the port granted two or three cycles after it,
+in either bank, compares before the move. Its bank turns it into an order replay in the cycle after its compare or
+in the next one, when the report comes: a hit's data is dropped, a fill entry that the compare took is freed before
+its line read and tag write are picked, and the read is answered and reported as a replay of the hold. Such a read
+thus leaves nothing behind, and its line is read from memory once, at its next lookup. For example, the DMA port's
+read of X meets a double-bit error, and its read of Y, granted two cycles later, misses. Y's fill entry is freed in
+the cycle of the report, before Y's line read could go out, and Y is fetched after X's replay.
 
 The port itself re-offers replayed reads oldest first. When a replay lands, every younger read that has started is
 made to look up again: one that has its data is offered again, and one still in flight is marked stale, and its
 response is taken as a replay, whatever its kind. The port offers nothing while a stale lookup is in flight. The
-order hold has already replayed such lookups in the bank, except a read granted two or three cycles after a read
-that meets a double-bit error, which compared before the hold moved. Marking it stale keeps the order in that case.
-If that read was a miss, its line is fetched again at its next lookup unless the first fill installed it (a
-weakness of this rare case).
+banks have already replayed every such lookup.
 
 **Fill reservation.** A read that other clients' traffic replays marks its client as waiting, with the read's
 bank and entry. Replays that a client causes itself do not: those of its port's order hold, those of the preload
 engine at its own limit of two fills, and those of a read whose line is in its own client's fill. A client keeps its
 first such read until that read is decided without a replay, and a tick or a region change clears the preload
-engine's mark, since its walk is then abandoned. One reservation goes round-robin to the waiting clients that are
-in budget for their bank. While a client holds it for a bank, the bank replays every lookup of another client that
+engine's mark, since its walk is then abandoned. A double-bit error never sends back an older read of a waiting
+port, because while the order hold is set no other read of the port can hit, and the reads that compare before it
+is set are turned into order replays, which start no wait. One reservation goes round-robin to the waiting clients whose budget for their bank is not zero in the running
+partition, whether or not they have slots left in the current period. While a client holds it for a bank, the bank replays every lookup of another client that
 would take a fill entry there (a miss, a non-cacheable read or a preload fetch). The holder's own later reads wait
 behind its held read under the order hold anyway, and an older read of the holder that a double-bit error sent
 back must still get its fill. Hits, writes, tag writes and response cycles go
@@ -327,21 +331,27 @@ the compare, from flops. Once the held read has looked up in the bank, the bank 
 line invalidates its copy instead of updating it, so that writes timed against the read cannot keep the row in the
 table at each of its lookups. The read then misses and takes a fill of its own.
 
-The reservation is released in any of these cases:
+The holder keeps the reservation while it is out of budget. Its read is granted again in budget at the latest in
+the next period, and it must still find the bank free of new fills then. The reservation is released in any of
+these cases:
 
 * the held read is decided without a replay,
-* the holder runs out of budget in the reserved bank,
-* the holder's port offers a request for the other bank, where the holder is out of budget, while the held read
-  waits at the port (not while it is granted and in the bank, nor in the five cycles after its replay is reported
-  or the reservation is taken, in which the port's offer may still be a younger request),
+* the holder's budget for the reserved bank is zero in the running partition, after a tick,
 * the holder is the preload engine and a tick or a region change stops the walk,
 * the tag sweep runs, which also clears every waiting client.
+
+Take BUDGET_PERIOD = 10 and a budget of one slot for each core and the DMA port in bank 1, with every port
+missing there. Each port's read is granted once a period, and all but one meet another client's reservation and
+are replayed. The holder's read is granted in its slot of the next period at the latest, takes a fill, and the
+reservation moves on, so each port's reads go through one after another.
 
 **Held writes.** A line read from memory must wait for the buffer's older writes of its line, but a stream of later
 writes of the line could keep the buffer busy with it for ever. So a write whose line has a fill entry without data
 yet is held in the write-through buffer until the data lands, and the fill's read waits only for the writes of its
 line that are not held. A line has at most one fill entry at a time, so the held writes of a line are exactly those
-that came after its fill. Every fill gets its data before it is freed, so every held write is released. Holding the
+that came after its fill. Every fill gets its data before it is freed, so every held write is released. The one
+exception, a fill that an order replay frees in the cycle after its compare, never has a held write, because the
+bank's next compare comes after it is freed. Holding the
 write until the data lands, not only until the read goes out, also means that the line from memory never holds a
 write that came after the miss's compare, which AXI would otherwise allow, so a miss takes effect at its compare
 like a hit. See `Write-through buffer and AXI`_.
@@ -349,13 +359,12 @@ like a hit. See `Write-through buffer and AXI`_.
 **The bound.** A holder's read waits for the fills already in flight in its bank (at most four, each within one
 memory latency once its older writes are answered), for the word writes and invalidations already queued, and for
 its port to offer it again. No other client's fill can start in the bank meanwhile, and a write of the read's line
-invalidates it. The reservation reaches a waiting client that is in budget for its bank when the reservation
-comes free, after at most one hold of each other waiting client, so its replayed reads are answered within a bound
-that grows with the memory latency and nothing else, while the other clients keep their slots. A client out of
-budget never gets the reservation, so its replayed reads have no bound until its next reload. A waiting client
-keeps offering its read meanwhile, and each replay is charged to it, so with holds much longer than its budget
-lasts it can be out of budget at each of its turns (a weakness; the requirements have the charge made at the
-grant).
+invalidates it. The holder is granted in budget at least once in every period, so its hold ends at its first
+lookup after the fills in flight have landed, which comes within their memory latency and two budget periods of the
+hold's start. A waiting client with a budget for its bank gets the reservation after at most one hold of each other
+waiting client, whatever its slots left, so its replayed reads are answered within a bound set by the memory
+latency and BUDGET_PERIOD alone, whatever the other clients send, while they keep their slots. Only a client whose
+budget for the bank is zero has no bound, as it has no guarantee.
 
 Misses and fills
 ================
@@ -396,7 +405,8 @@ a fill entry with no victim and never install.
 A read is replayed when its line is in a fill entry, when it hits a row in the table, when no fill entry is free
 (for the preload engine, when it already holds two), or when every way of its group is in the table. It is also
 replayed while its port's order hold is set, and, when it would take a fill entry, while another read holds the
-bank's fill reservation (see `Replays, order and their bound`_).
+bank's fill reservation, and in the two cycles after its compare when an older read of its port meets a
+double-bit error (see `Replays, order and their bound`_).
 
 Bank write port
 ---------------
@@ -643,7 +653,7 @@ The preload engine never evicts a row that it hit or filled in this window      
 ==========================================================================================  ====================
 
 The models leave out budgets and round-robin order, the fill reservation, the second bank and the shared buses,
-ECC and with it the port's stale lookups (which matter only for a hit that a double-bit error turns into a replay),
+ECC and with it the order replays behind a double-bit error and the port's stale lookups,
 the partition-unknown phase, the tick and a preload restart, non-cacheable accesses, and more than one set. The
 fill reservation only adds replays of other clients' allocating misses. Neither model checks that replays are
 bounded or that a line's read gets past a stream of writes, so the bound rests on the argument in `Replays, order

@@ -1,0 +1,61 @@
+Run 47: budgets of one slot, and one fetch behind a double-bit error
+====================================================================
+
+Two faults remained in release 1.3, both with inputs that the interface allows. With every budget at one slot in a
+period of 10, the block stopped answering within 200 cycles. The fill reservation was let go as soon as its holder
+ran out of budget, which the grant of the held read itself did, and the next holder was picked from a budget flag a
+cycle late. Every held read then met another client's reservation at its compare, and no miss of the bank took a
+fill. The second fault was a read of the port granted two or three cycles after a hit that meets a double-bit
+error. It compared before the order hold moved, took a fill, and was looked up again behind the replayed read, so a
+DMA read or a core read with no install read its line from memory twice. Every figure below comes from the
+four-state simulator at seed 1 and ``QUEUE_DEPTH`` 12 unless it says otherwise.
+
+Tests
+-----
+
+Each test runs inside one of the bench's twelve runs, from a fresh reset, and alone by its name. "Release 1.3" is
+commit 06bf399 with the new testbench.
+
+====================  ============  ==============================================  ==============================================
+Test                  Run           Release 1.3                                     Now
+====================  ============  ==============================================  ==============================================
+``budget_of_one``     ``budget``    misses of bank 1: both trials stop (trial 0:    every request answered; longest read 203
+                                    core 0 7 of 9 answered, the last answer 639     cycles with memory at 2 to 60; reads and
+                                    cycles after the first request); reads and      writes of twelve lines: longest read 189 to
+                                    writes of twelve lines: 1 of 12 trials stops    354 cycles
+``dbe_miss_fetch``    ``ecc``       Y read twice in every trial at gaps 1 to 3      Y read once in every trial
+                                    (DMA port 18 of 18; core 0 across a tick into
+                                    a partition with no ways, 24)
+====================  ============  ==============================================  ==============================================
+
+Both fail the same way at ``QUEUE_DEPTH`` 2 on release 1.3 and pass there now, since they keep at most two
+requests of a port in flight. The existing ``dbe_order`` had printed that LY was fetched twice in 7 of 10 trials of
+core 0; it now prints 0 of 10 for core 0 and for the DMA port.
+
+Mends
+-----
+
+Fill reservation (arbiter)
+   The holder keeps the reservation until its read is decided without a replay, the tag sweep runs or, for the
+   preload engine, the walk stops. Running out of slots no longer releases it, and the pick looks only at whether
+   a waiting client's budget for its bank is zero in the running partition, from a flag reloaded with the live
+   counters. A client with a zero budget never takes the reservation and lets it go after a tick. The release on
+   an offer for the other bank, its settle counter and the ``held_out`` flag are gone (60,352 synthesized cells,
+   against 60,745).
+Reads behind a double-bit error (banks)
+   Each bank now sees both banks' error reports. A read of the same port in its cycle after the compare, or the
+   one after that, when the report comes, becomes an order replay: a hit's data is dropped before the check, a fill
+   it took is freed before its line read or tag write is picked, the port gets a replay, and the arbiter a replay
+   of the hold, which starts no wait. The assertion ``a_drop_untouched`` checks that such a fill has no read out
+   and no data; on a copy whose free does not look at the allocation it fails in the ``ecc`` run.
+
+A first version (commit a9cb876) also moved a waiting client's mark and reservation to the read that met the
+error. With the banks' order replays that case cannot arise, because no other read of a waiting port can hit, so
+the move was taken out (512a5f9).
+
+Open
+----
+
+* The bound of a replayed read of a client with a budget is now set by the memory latency and BUDGET_PERIOD. A
+  client with one slot a period can look up only once a period in a full bank, so no bound without the period
+  exists for it.
