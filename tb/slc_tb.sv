@@ -2485,14 +2485,14 @@ module slc_tb;
     stop_streams();
   endtask
 
-  task automatic replay_misses_case(string why, int bound, int length, int reader = 0);
+  task automatic replay_misses_case(string why, int bound, int length, int reader = 0, int bank = 0);
     longint start = cycle;
     bit [NUM_PORTS-1:0] watched = '0;
     bit [31:0] lines[NUM_PORTS][$];
     slc_request target;
     watched[reader] = 1;
     for (int p = 0; p < NUM_PORTS; p++)
-      for (int n = 0; n < 64; n++) lines[p].push_back(line_address(6'h00, 16'h1000 + 64 * p + n, n % 64, 0));
+      for (int n = 0; n < 64; n++) lines[p].push_back(line_address(6'h00, 16'h1000 + 64 * p + n, n % 64, bank));
     traffic_stop = 0;
     fork
       if (reader != 0) stream(0, 0, lines[0], 0, 0, start + length);
@@ -2500,11 +2500,37 @@ module slc_tb;
       if (reader != 2) stream(2, 0, lines[2], 0, 0, start + length);
       if (reader != 3) stream(3, 0, lines[3], 0, 0, start + length);
       if (reader != CLIENT_DMA) stream(CLIENT_DMA, 0, lines[CLIENT_DMA], 0, 0, start + length);
-      target = issue(reader, 0, line_address(6'h00, 16'h1400 + reader, 20, 0), 0, 0, start + 300);
+      target = issue(reader, 0, line_address(6'h00, 16'h1400 + reader, 20, bank), 0, 0, start + 300);
       watch_progress(watched, bound, start + length, why);
     join
     if (target.done) note($sformatf("%s: answered %0d cycles after its request", why, target.responded - target.accepted));
     stop_streams();
+
+    // Every wait has ended with its read, so no reservation may be left in the other bank, where a
+    // miss of each port must then be answered at the pace of memory.
+    if (bank != 0) begin
+      slc_request misses[$];
+      longint at = cycle;
+      bit answered = 0;
+      for (int p = 0; p < NUM_PORTS; p++)
+        misses.push_back(issue(p, 0, line_address(6'h00, 16'h1410 + p, 30 + p, 0)));
+      while (!answered && cycle < at + 300) begin
+        @(posedge clk);
+        answered = 1;
+        foreach (misses[i]) if (!misses[i].done) answered = 0;
+      end
+      check_count++;
+      if (!answered) begin
+        foreach (misses[i])
+          if (!misses[i].done) begin
+            fail($sformatf("%s: %s, a bank 0 miss after the streams ended, not answered in 300 cycles", why,
+                           misses[i].describe()));
+            break;
+          end
+      end
+      wait_all(misses, 3000);
+      if (answered) note($sformatf("%s: bank 0 misses afterwards answered within %0d cycles", why, cycle - at));
+    end
   endtask
 
   task automatic replay_same_line(string when, int tag);
@@ -2594,6 +2620,10 @@ module slc_tb;
     memory_latency_max = 61;
     replay_misses_case("replay bound, core 0 miss behind four streams of bank 0 misses", 400, 1200);
     replay_misses_case("replay bound, DMA miss behind four streams of bank 0 misses", 400, 1200, CLIENT_DMA);
+
+    // the same in bank 1, where only a reservation taken for the replayed read's own bank keeps the
+    // streams' misses off the fill entries that free up
+    replay_misses_case("replay bound, core 0 miss behind four streams of bank 1 misses", 400, 1200, 0, 1);
     memory_latency_min = 4;
     memory_latency_max = 30;
     ring_write(REG_WAY_MASK, 32'h03);
