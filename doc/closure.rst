@@ -212,3 +212,21 @@ the comparator's pool. The cure was one 8x spare buffer beside each of the 24 cy
 base. With it the ECO takes its input buffers there, and the placement that it gives has the tree at 5.400 ns. The
 tree builder's settings tried against the latency are in run 45's record; none was taken, because none held on
 every placement, so the latency still rests on the placement.
+
+The reservation and double-bit error mend (release 1.4)
+=======================================================
+
+The mend of release 1.4 (run 47) took the reservation's other-bank release and its settle counter out of the
+arbiter and put a check of both banks' error reports into each bank's post-compare stage, which leaves 393
+synthesized cells fewer (60,352 against 60,745). That check also reaches the bank's line-read pick, which feeds the write buffer's
+line compare a cycle ahead, and that path is now the worst of the layout at the 105 MHz grade: on release 1.4's
+layout (run 48) ``u_bank0.post_client`` to ``u_wtb.check_busy`` misses 9.5 ns by 0.011 ns on sign-off's extraction,
+the only endpoint that does, and the closing rounds did not repair it. At 10 ns the same layout has
++0.231 ns. The 105 MHz grade is not signed off in this release, and the route check's setup item is listed in
+``signoff/pending``.
+
+Two trial layouts went to GDS, one of each RTL step, and revision B's ECO ran through on both, with 87 and 101
+spares for its change. The second trial is the release layout byte for byte. Its ``clk`` tree is 5.436 ns mean
+register latency at ss, within the 5.5 ns target, with the spare buffers of release 1.3 beside the cycles-left
+registers. With fewer cells on the same outline, utilization fell to 52.9% with the spares and 52.7% without,
+both under the floorplan check's band, and both stand in ``signoff/pending``.

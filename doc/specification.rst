@@ -1360,36 +1360,38 @@ Queue depth  Cells     Run
 12           62,052    ``00_synthesis``, the RTL before the timing changes of run 16
 12           60,922    the frozen RTL, sign-off's size check in run 36
 12           63,187    the RTL of release 1.2, synthesized at 9.5 ns (runs 43b and 44)
+12           60,352    the RTL of release 1.4, synthesized at 9.5 ns (run 48)
 ===========  ========  ===============================================================
 
-The planned size was about 80,000 cells. As built, the design has 63,187 synthesized cells at ``QUEUE_DEPTH`` 12,
-the top of its accepted range, and so stands about 21% under the plan. Nothing was padded to reach the estimate
-and no function was cut to fall below it. The layout adds scan, the clock tree and repair buffers, which
-brought 93,250 placed cells and 1.386 mm2 of cell area in run 36.
+The planned size was about 80,000 cells. As built, the design has 60,352 synthesized cells at ``QUEUE_DEPTH`` 12,
+the top of its accepted range, and so stands about 25% under the plan. Nothing was padded to reach the estimate
+and no function was cut to fall below it. The ports' mends of releases 1.3 and 1.4 took out their set compares
+and the reservation's other-bank release. The layout adds scan, the spares, the clock tree and repair buffers,
+which brought 94,359 placed cells and 1.392 mm2 of cell area in run 48.
 
-The cells of each unit in the synthesis of release 1.2's RTL at 9.5 ns, as the flow's ``make synth`` reports them
+The cells of each unit in the synthesis of release 1.4's RTL at 9.5 ns, as the flow's ``make synth`` reports them
 (``reports/synth/units.txt``, written by ``flow/unit_cells.py``), are as follows.
 
 =====================  ========  ======
 Unit                   Cells     Macros
 =====================  ========  ======
-``u_bank0``            9,989     6
-``u_bank1``            9,826     6
-``u_dma_fe``           7,830
-``u_core0_fe``         5,432
-``u_core1_fe``         5,432
-``u_core2_fe``         5,432
-``u_core3_fe``         5,432
-``u_arb``              5,404
-top level              2,895
-``u_wtb``              2,635
-``u_axi``              1,467
-``u_preload``          665       1
-``u_part``             438
-``u_ring``             298
+``u_bank0``            9,918     6
+``u_bank1``            9,710     6
+``u_dma_fe``           7,246
+``u_arb``              5,084
+``u_core0_fe``         4,968
+``u_core1_fe``         4,968
+``u_core2_fe``         4,968
+``u_core3_fe``         4,968
+``u_wtb``              2,886
+top level              2,774
+``u_axi``              1,454
+``u_preload``          655       1
+``u_part``             441
+``u_ring``             300
 ``u_axi_clock_gate``   10
 ``u_reset_sync``       2
-Total                  63,187    13
+Total                  60,352    13
 =====================  ========  ======
 
 Other figures
@@ -1404,13 +1406,14 @@ One port streaming hits                  testbench ``workload`` run             
 Requests accepted with responses held    testbench ``workload`` run                      12
 One port streaming hits, depths 2 to 5   ``port_rate`` test, ``sim-depth`` builds        0.222, 0.333, 0.444,
                                                                                          0.500 lines per cycle
-Die and utilization                      floorplan check on the placement of run 46      6.15 mm2, 53.0% (52.8%
+Die and utilization                      floorplan check on the placement of run 48      6.15 mm2, 52.9% (52.7%
                                                                                          without the spares)
-Spare cells                              spare stage and floorplan check, run 46         464 and 86 ties,
-                                                                                         4,572 um2
-Idle power against full load             ``idle`` and ``workload`` runs on the final      6.8% (revision A)
-                                         netlist, ``make check-idle-power``, run 46
-Protocol models                          ``make model``, run 46                          no error, see
+Spare cells                              spare stage and floorplan check, run 48         464 and 86 ties,
+                                                                                         4,895 um2 with the
+                                                                                         ties
+Idle power against full load             ``idle`` and ``workload`` runs on the final      6.4% (revision A)
+                                         netlist, ``make check-idle-power``, run 48
+Protocol models                          ``make model``, run 48                          no error, see
                                                                                          `Protocol models`_
 =======================================  ==============================================  ======================
 

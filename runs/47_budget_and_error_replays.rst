@@ -26,11 +26,25 @@ Test                  Run           Release 1.3                                 
 ``dbe_miss_fetch``    ``ecc``       Y read twice in every trial at gaps 1 to 3      Y read once in every trial
                                     (DMA port 18 of 18; core 0 across a tick into
                                     a partition with no ways, 24)
+``dbe_order``         ``ecc``       now a check of one fetch of LY: fails, LY read  LY read once in every trial
+                                    twice in 7 of 10 trials of core 0 and 8 of 10
+                                    of the DMA port
+``dbe_twice``         ``ecc``       16 errors: the DMA port reads X2 twice at gaps  every line read once a read, one error count
+                                    1 to 3, and both ports count an error twice at  a line
+                                    gaps 1 and 2
+``budget_of_one``,    ``budget``    passes (release 1.3 let go of a spent holder's  passes; cores' reads within 176 cycles, the
+zero-budget cases                   reservation)                                    DMA port's after the cores stop
+``replay_bound``,     ``ordering``  (not run)                                       core 0's miss answered in 133 cycles; bank 0
+bank-1 case                                                                         misses afterwards within 160 cycles
 ====================  ============  ==============================================  ==============================================
 
-Both fail the same way at ``QUEUE_DEPTH`` 2 on release 1.3 and pass there now, since they keep at most two
-requests of a port in flight. The existing ``dbe_order`` had printed that LY was fetched twice in 7 of 10 trials of
-core 0; it now prints 0 of 10 for core 0 and for the DMA port.
+``budget_of_one`` and ``dbe_miss_fetch`` fail the same way at ``QUEUE_DEPTH`` 2 on release 1.3 and pass there now,
+since they keep at most two requests of a port in flight. The zero-budget cases of ``budget_of_one`` reach a holder
+whose budget turns zero at a tick, but they pass with that release taken out too, because their bank has spare
+slots in every period, so finding R6-2 rests on its argument. They fail on a copy whose reservation is never
+released, as every case of the test does. The bank-1 case of ``replay_bound`` was written for a mutant that sign-off
+left alive (below). All twelve runs pass in both revisions at depths 12 and 2, except the ``budget`` run's known
+depth-2 case of one bank per pair, and ``sim-depth`` gives the port rate of min(0.5, depth/9) at depths 2 to 12.
 
 Mends
 -----
@@ -52,6 +66,33 @@ Reads behind a double-bit error (banks)
 A first version (commit a9cb876) also moved a waiting client's mark and reservation to the read that met the
 error. With the banks' order replays that case cannot arise, because no other read of a waiting port can hit, so
 the move was taken out (512a5f9).
+
+Mutants
+-------
+
+The first release try (run 48) found three survivors of sign-off's mutant check, 93.3% of all and 95.0% of control:
+
+* 7, of release 1.0 (``runs/38_release.rst``).
+* 28, ``entry_valid`` stuck at 1 in the port's ``repeat_read``, release 1.3's survivor 27 under a new number, argued
+  invisible in run 45.
+* 97, ``!waiting_next`` stuck at 0 in the logic of the arbiter's ``waiting_bank_next``, so that a waiting client's
+  bank is never taken and the reservation stays on bank 0. Every test whose outcome rested on the reservation
+  replayed reads of bank 0. ``replay_bound`` now runs its four-stream case in bank 1 too and then checks that every
+  port's bank-0 miss is answered within 300 cycles. On a copy with the bank held at 0 it fails at depths 12 and 2.
+
+Layout trials
+-------------
+
+=====  ========  ===================  ===============  =================  ========================================
+Trial  RTL       9.5 ns setup         ``clk`` at ss    Utilization        Revision B's ECO
+=====  ========  ===================  ===============  =================  ========================================
+34     a9cb876   (not kept)           (not run)        (not run)          through: 87 spares, 4 repair buffers
+35     512a5f9   -0.011 ns            5.436 ns mean    52.9%, 52.7%       through: 101 spares, 7 repair buffers
+=====  ========  ===================  ===============  =================  ========================================
+
+Trial 35 is release run 48's layout byte for byte (``final.def`` SHA-256 ``65465c7e...``). Its worst endpoint at
+9.5 ns runs from ``u_bank0.post_client`` through the new check of the error reports into the line-read pick and the
+write buffer's line compare (``u_wtb.check_busy``).
 
 Open
 ----
