@@ -2485,6 +2485,8 @@ module slc_tb;
     stop_streams();
   endtask
 
+  int replay_followups = 0;
+
   task automatic replay_misses_case(string why, int bound, int length, int reader = 0, int bank = 0);
     longint start = cycle;
     bit [NUM_PORTS-1:0] watched = '0;
@@ -2508,12 +2510,14 @@ module slc_tb;
 
     // Every wait has ended with its read, so no reservation may be left in the other bank, where a
     // miss of each port must then be answered at the pace of memory.
-    if (bank != 0) begin
+    begin
       slc_request misses[$];
       longint at = cycle;
       bit answered = 0;
+      int other = 1 - bank;
       for (int p = 0; p < NUM_PORTS; p++)
-        misses.push_back(issue(p, 0, line_address(6'h00, 16'h1410 + p, 30 + p, 0)));
+        misses.push_back(issue(p, 0, line_address(6'h00, 16'h1410 + 16'(8 * replay_followups + p), 30 + p, other)));
+      replay_followups++;
       while (!answered && cycle < at + 300) begin
         @(posedge clk);
         answered = 1;
@@ -2523,13 +2527,13 @@ module slc_tb;
       if (!answered) begin
         foreach (misses[i])
           if (!misses[i].done) begin
-            fail($sformatf("%s: %s, a bank 0 miss after the streams ended, not answered in 300 cycles", why,
-                           misses[i].describe()));
+            fail($sformatf("%s: %s, a bank %0d miss after the streams ended, not answered in 300 cycles", why,
+                           misses[i].describe(), other));
             break;
           end
       end
       wait_all(misses, 3000);
-      if (answered) note($sformatf("%s: bank 0 misses afterwards answered within %0d cycles", why, cycle - at));
+      if (answered) note($sformatf("%s: bank %0d misses afterwards answered within %0d cycles", why, other, cycle - at));
     end
   endtask
 
@@ -3435,28 +3439,29 @@ module slc_tb;
   // in the buffer (8 entries, answered within 8 + 12 cycles) and for memory (12), and the line reaches
   // the port about 14 cycles later: 37 + 20 + 12 + 14 = 83 cycles, so 100 is the bound.
 
-  task automatic write_stream_trial(int spacing[$], int phase, bit [31:0] line, inout int longest, inout int slow);
+  task automatic write_stream_trial(int spacing[$], int phase, bit [31:0] line, inout int longest, inout int slow,
+                                    input int reader = 0, input int writer = 1);
     slc_request writes[$], request;
     longint at, next_write;
     string pattern;
     pattern = "";
     foreach (spacing[i]) pattern = {pattern, $sformatf("%s%0d", i == 0 ? "" : " ", spacing[i])};
-    do_read(0, line, request);
+    do_read(reader, line, request);
     at = cycle + 10;
     next_write = at;
     for (int n = 0; n < 48; n++) begin
-      writes.push_back(issue_write(1, line | 32'(4 * (1 + n % 2)), 0, next_write));
+      writes.push_back(issue_write(writer, line | 32'(4 * (1 + n % 2)), 0, next_write));
       next_write += spacing[n % spacing.size()];
     end
     for (int k = 0; k < 4; k++) begin
       while (cycle + 1 < at + 20 + phase + 37 * k) @(posedge clk);
-      do_read(0, line, request);
+      do_read(reader, line, request);
       check_count++;
       if (request.responded - request.accepted > longest) longest = int'(request.responded - request.accepted);
       if (request.first_valid - request.accepted > 9) slow++;
       if (request.responded - request.accepted > 100)
-        fail($sformatf("write stream, spacings %s, phase %0d: %s took %0d cycles while core 1 wrote the line, bound 100",
-                       pattern, phase, request.describe(), request.responded - request.accepted));
+        fail($sformatf("write stream, spacings %s, phase %0d: %s took %0d cycles while port %0d wrote the line, bound 100",
+                       pattern, phase, request.describe(), request.responded - request.accepted, writer));
     end
     wait_all(writes);
     drain();
@@ -3483,6 +3488,17 @@ module slc_tb;
         write_stream_trial(patterns[p], phase, line, longest, slow);
       end
     $display("write_stream: %0d of 72 reads of the written line took longer than a hit, the longest %0d cycles, bound 100",
+             slow, longest);
+
+    // Each client keeps its own wait, so every other port reads against a stream too, in both banks.
+    longest = 0;
+    slow = 0;
+    for (int reader = 1; reader < NUM_PORTS; reader++)
+      for (int phase = 0; phase < 6; phase++) begin
+        line = line_address(6'h00, 16'h8C0 + reader, 20 + phase, phase % 2);
+        write_stream_trial(patterns[0], phase, line, longest, slow, reader, reader == 1 ? 0 : 1);
+      end
+    $display("write_stream: ports 1 to 4 as readers, %0d of 96 reads took longer than a hit, the longest %0d cycles, bound 100",
              slow, longest);
     memory_latency_min = 4;
     memory_latency_max = 30;
