@@ -26,11 +26,13 @@ if {[file exists signoff/pending]} {
   close $file
 }
 set failures 0
+set open_checks {}
 proc check {name ok detail} {
-  global failures pending
+  global failures pending open_checks
   set verdict [expr {$ok ? "PASS" : ($name in $pending ? "OPEN" : "FAIL")}]
   puts [format "%-4s %-14s %s" $verdict $name $detail]
   if {$verdict eq "FAIL"} { incr failures }
+  if {$verdict eq "OPEN"} { lappend open_checks $name }
 }
 
 # signal nets of two pins or more without wire
@@ -80,4 +82,8 @@ if {$failures} {
   puts "check_route: $failures checks failed"
   exit 1
 }
-puts "check_route: all checks passed"
+if {[llength $open_checks]} {
+  puts "check_route: no check failed; open, as signoff/pending lists: [join $open_checks {, }]"
+} else {
+  puts "check_route: all checks passed"
+}
