@@ -75,10 +75,17 @@ The first release try (run 48) found three survivors of sign-off's mutant check,
 * 7, of release 1.0 (``runs/38_release.rst``).
 * 28, ``entry_valid`` stuck at 1 in the port's ``repeat_read``, release 1.3's survivor 27 under a new number, argued
   invisible in run 45.
-* 97, ``!waiting_next`` stuck at 0 in the logic of the arbiter's ``waiting_bank_next``, so that a waiting client's
-  bank is never taken and the reservation stays on bank 0. Every test whose outcome rested on the reservation
-  replayed reads of bank 0. ``replay_bound`` now runs its four-stream case in bank 1 too and then checks that every
-  port's bank-0 miss is answered within 300 cycles. On a copy with the bank held at 0 it fails at depths 12 and 2.
+* 97, ``!waiting_next`` stuck at 0 in ``report_start[bank] && !waiting_next[client]``. Its netlist shows it for
+  one unrolled term: core 2 never starts a wait from a replay in bank 0, so it never takes the reservation there.
+
+Two stronger tests were written for 97. ``replay_bound`` runs its four-stream case in bank 1 too, and after each
+case checks that every port's miss in the other bank is answered within 300 cycles, so a reservation left on the
+wrong bank is seen; copies whose waits always take bank 0, or always bank 1, fail it at depths 12 and 2.
+``write_stream`` reads with ports 1 to 4 against a stream of writes in both banks. Mutant 97 survives both, in
+sign-off's check and on a hand-made copy in the project's simulator: without the reservation, core 2's reads in
+these cases are still answered within their bounds (write stream 64 cycles against 100), because the round-robin
+grant gives it the free fill entries in time. A case that only the reservation bounds for one given client was not
+found, so 97 stays listed.
 
 Layout trials
 -------------

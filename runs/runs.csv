@@ -142,3 +142,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 46_slc_eco,signoff,0.440,0.00,0.069,0,0,1.434,release 1.3 revision B at 10 ns: SIGNOFF PASS slc_eco (30 groups); 103 spares and 178 nets
 47_trial34,probe,,,,,,,mend a9cb876 to GDS; revision B's ECO through with 87 spares and 4 repair buffers; build not kept
 47_trial35,probe,-0.011,,0.095,,,1.392,mend 512a5f9 at 9.5 ns after the closing rounds; clk 5.436 ns mean at ss; utilization 52.9% / 52.7%; revision B's ECO through with 101 spares and 7 repair buffers
+48_slc,signoff,0.231,0.00,0.095,0,0,1.392,release 1.4 at 10 ns: SIGNOFF PASS slc (29 groups); route check at 9.5 ns -0.08 ns open
+48_slc_eco,signoff,0.229,0.00,0.095,0,0,1.392,release 1.4 revision B at 10 ns: SIGNOFF PASS slc_eco (30 groups); 108 spares and 164 nets

@@ -12,59 +12,66 @@ demand writes late in a window. From release 1.1 it is a change in metal only, m
 cells that revision A carries in its base (the specification's sections "Spare cells" and
 "Metal-only ECO"), so that both revisions share every base mask.
 
-![Routed layout of slc with its spare cells, release run 46](runs/slc_routed.png)
+![Routed layout of slc with its spare cells, release run 48](runs/slc_routed.png)
+
+## Release 1.4
+
+**Release 1.4 is commit 49055df, signed off at 100 MHz.** Its release run (run 48,
+`runs/48_release.rst`) is `SIGNOFF_GRADES=100 make signoff` on a clean checkout with an empty
+build folder and an empty HOME, which runs every check of `make signoff` but the two 105 MHz
+levels.
+
+* **SIGNOFF PASS** for `slc` (revision A with its spares), 29 groups: setup +0.231 ns and hold
+  +0.095 ns at 10 ns (estimates), 94,359 placed cells, 301.3 mW at tt (estimate);
+* **SIGNOFF PASS** for `slc_eco` (revision B in metal only), 30 groups: no cell added, removed,
+  moved or resized, 108 spares used, setup +0.229 ns and hold +0.095 ns;
+* every project check passed on both revisions: floorplan (`utilization` 52.9% with the spares,
+  `utilization_logic` 52.7% and `channels` 71% open, listed in `signoff/pending`), route (its
+  setup item at the 105 MHz grade's 9.5 ns open, -0.08 ns), four-state reset, scan shift, idle
+  power (6.4% each), clock tree (`clk` 5.436 ns at ss against 5.5 ns), equivalence, hand-off views
+  (40 items each), the ECO on halved spares and both protocol models;
+* a clean-checkout `.ci/run` passed in 52 minutes on the release commit.
+
+The commits after 49055df change no design, constraint or flow file: they record the release,
+widen two tests (`write_stream` and `replay_bound`, commit f730f97, checked by sign-off's bench,
+coverage and mutant checks and by CI, not by a whole sign-off) and make the route check name its
+open items. Sign-off's mutant check leaves 97 alive, for which no test was found (see the
+weaknesses).
+
+Release 1.4 mends two faults of release 1.3, found at the ports with inputs that the interface
+allows (run 47, `runs/47_budget_and_error_replays.rst`):
+
+* **Small budgets no longer stop the block.** The fill reservation was let go as soon as its
+  holder ran out of slots, which the grant of its own held read did, so with budgets of one slot
+  in a period of 10 every held read met another client's reservation and no miss took a fill. The
+  holder now keeps the reservation until its read is decided without a replay, whatever its slots
+  left; only a zero budget keeps a client from it. The reservation goes round-robin over every
+  waiting client with a budget, so no waiting client is passed over for being out of slots at its
+  turn. A replayed read of a client with a budget is answered within a bound set by the memory
+  latency and BUDGET_PERIOD, whatever the other clients send.
+* **One memory read for a read behind a double-bit error.** A read of the port granted two or
+  three cycles after a hit that meets a double-bit error compared before the order hold moved and
+  took a fill. Both banks now see the error's report and turn such a read into an order replay in
+  the cycle after its compare or the next: a hit's data is dropped and a fill is freed before its
+  line read or tag write, so the line is read once, at the read's next lookup.
+
+Each fault has a test that fails on release 1.3's RTL and passes now (`budget_of_one` in the
+`budget` run, `dbe_miss_fetch` in the `ecc` run); `dbe_order` now fails on a second fetch, and
+`dbe_twice` covers two errors in a row. A review of the mend found seven cases
+(`doc/design_review.rst`, R6-1 to R6-7). Uncontended hits still take 9 cycles, the grant and its
+charge share one cycle, and a port still streams min(0.5, depth/9) lines per cycle at every depth
+from 2 to 12. Release 1.3's budget example keeps its slots (cores 1 to 3 113 to 114 of 110).
+Revision A is laid out anew, and revision B's metal-only change runs again on it; no ECO script or
+patch was made unneeded.
 
 ## Release 1.3
 
-**Release 1.3 is commit 45baa3e, signed off at 100 MHz.** Its release run (run 46,
-`runs/46_release.rst`) is `SIGNOFF_GRADES=100 make signoff` on a clean checkout of that commit
-with an empty build folder and an empty HOME, which runs every check of `make signoff` but the two
-105 MHz levels.
-
-* **SIGNOFF PASS** for `slc` (revision A with its spares), 29 groups: setup +0.441 ns and hold
-  +0.069 ns at 10 ns (estimates), 99,371 placed cells, 305.0 mW at tt (estimate);
-* **SIGNOFF PASS** for `slc_eco` (revision B in metal only), 30 groups: no cell added, removed,
-  moved or resized, 103 spares used, setup +0.440 ns and hold +0.069 ns;
-* every project check passed on both revisions: floorplan (`utilization_logic` 52.8% and
-  `channels` open, listed in `signoff/pending`), route, four-state reset, scan shift, idle power
-  (6.8% each), clock tree (`clk` 5.400 ns at ss against 5.5 ns), equivalence, hand-off views (40
-  items each), the ECO on halved spares and both protocol models;
-* a clean-checkout `.ci/run` of the release commit passed in 48 minutes.
-
-The run took three tries: the first found a declaration that a strict SystemVerilog front end
-refused and revision B's ECO short of a spare buffer near a cycles-left register (cured by a spare
-buffer beside each of those registers), and the second stopped on a full disk.
-
-Release 1.3 mends four faults of release 1.2's port mends, found at the ports with inputs that the
-interface allows (run 45, `runs/45_replay_order_mend.rst`):
-
-* **The replay bound costs no client a slot.** Release 1.2 bounded a replayed read with a token
-  that refused every other client's lookups in its bank, so in the specification's own budget
-  example core 1 got 87 of its 110 slots. Now the holder of a fill reservation only has the other
-  clients' fills in that bank replayed, in their own slots, while hits, writes and booked slots go
-  on; cores 1 to 3 get 113 to 114 slots there. Nothing in the bound rests on the memory latency
-  (release 1.2's assertion `a_token_progress` failed when memory held its data for 2000 cycles).
-* **A port's requests take effect in its order across sets.** A replayed read puts its port on an
-  order hold, under which the banks replay the port's later reads, with no other effect, until the
-  replayed read is granted again. A write of a line whose fill has no data yet is held in the
-  write-through buffer until the data lands, so a miss never returns a later write, and a port
-  sends a write only once its older reads have their data.
-* **One memory read for each read.** A later read no longer reaches a fill while an older read of
-  its port waits, so a read made to look up again has no fetch of its own in flight (except after a
-  double-bit error, see the weaknesses).
-
-Each fault has a test that fails on release 1.2's RTL and passes now (`replay_budget`,
-`slow_memory`, `order_other_set`, `double_fetch`). A review of the mend's plan found twelve faults
-(`doc/design_review.rst`, R5-1 to R5-12), and each has a fix with a test, a model check or a
-document change (`reserve_release`, `holder_elsewhere`, `write_stream`, `dbe_order`,
-`order_miss_line`). Both protocol models hold the new rules. Uncontended hits still take 9 cycles,
-the grant and its charge share one cycle, and a port still streams min(0.5, depth/9) lines per
-cycle at every depth from 2 to 12. The layout adds an 8x spare buffer beside each of the 24
-cycles-left registers, which revision B's input buffers need wherever the placement puts those
-registers (run 45).
-
-No ECO script or patch was made unneeded: revision A is laid out anew and revision B's metal-only
-change runs again on it.
+Release 1.3 is commit 45baa3e (tag v1.3), signed off at 100 MHz for `slc` and `slc_eco` in run
+46 (`runs/46_release.rst`): setup +0.441 ns and hold +0.069 ns at 10 ns, revision B with 103
+spares. It replaced release 1.2's replay token by the fill reservation and the port order hold,
+held writes of a line in fill until its data lands, and added an 8x spare buffer beside each
+cycles-left register (runs 45 and 46). Its reservation release on a spent budget and its double
+fetch behind a double-bit error are mended in release 1.4.
 
 ## Release 1.2
 
@@ -109,8 +116,8 @@ hand-off views of both revisions passing.
 The die is 2864 x 2148 um: three columns of unrotated macros, four rows each, with a logic
 corridor between the second and the third column that holds the crossbar, both banks' logic and
 the AXI master (`runs/31_floorplan_arrangements.rst`). RTL freeze of releases 1.0 and 1.1 is at
-commit 9fd1a5c, whose later RTL commits change comments and line wrapping only; releases 1.2
-and 1.3 change the RTL (runs 43 and 45).
+commit 9fd1a5c, whose later RTL commits change comments and line wrapping only; releases 1.2,
+1.3 and 1.4 change the RTL (runs 43, 45 and 47).
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review result is in `doc/design_review.rst`, the integration notes
@@ -118,80 +125,85 @@ are in `doc/integration.rst`, and the closure notes of both revisions in `doc/cl
 
 ## Targets and results
 
-Figures come from release run 46 (`runs/46_release.rst`, commit 45baa3e) unless the row names
+Figures come from release run 48 (`runs/48_release.rst`, commit 49055df) unless the row names
 another run. Figures that rest on the SRAMs' typical-only timing views are estimates. The 105 MHz
 column gives what the same layout reaches at 9.5 ns by the flow's own probes; that grade's levels
-were not run in release 1.3 and are not signed off.
+were not run in release 1.4 and are not signed off.
 
 | Target | Specification | 100 MHz (`slc`, `slc_eco`) | 105 MHz (`slc_fast`, `slc_fast_eco`) | Source |
 |---|---|---|---|---|
-| Core clock, setup | 10 ns / 9.5 ns at ss 1.60 V 100 C, 0.3 ns uncertainty, 5% OCV | +0.441 ns worst (estimate) | +0.144 ns by sign-off's probe in the closing stage (not signed off) | slack |
-| Placed timing | at most 0.5 ns short at ss, ideal clock | measured at 9.5 ns | +0.484 ns | check_floorplan |
-| Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.069 ns worst | +0.069 ns (probe) | slack |
+| Core clock, setup | 10 ns / 9.5 ns at ss 1.60 V 100 C, 0.3 ns uncertainty, 5% OCV | +0.231 ns worst (estimate) | -0.011 ns by sign-off's probe in the closing stage, one endpoint (not signed off) | slack |
+| Placed timing | at most 0.5 ns short at ss, ideal clock | measured at 9.5 ns | +0.422 ns | check_floorplan |
+| Core clock, hold | ss and ff, 0.05 ns uncertainty | +0.095 ns worst | +0.095 ns (probe) | slack |
 | Ring clock | 40 ns, asynchronous | met | met (probe) | slack, crossings |
 | Port budgets | shares of the period: core 40/45%, DMA 50/50%, AXI 55/55%, timer 50%; ring 16/16 ns | met in both modes | met (probe) | slack, sdc |
 | Hit latency | at most 9 cycles | 9 | 9 | bench, workload run |
 | Peak throughput | 1 line per cycle | 1.000 | 1.000 | bench, workload run |
-| Port throughput | min(0.5, depth/9) lines per cycle | 0.500 at depth 12; 0.222, 0.333, 0.444, 0.500 at depths 2 to 5; 0.500 at 6 to 11 (run 45) | same | bench; `sim-depth` |
-| Bandwidth guarantee | each client its budget's slots while others miss | the specification's example at 73 cycles of memory: cores 1 to 3 113, 114, 114 slots of 110; 120 to 126 at depth 2 | same RTL | `replay_budget` |
+| Port throughput | min(0.5, depth/9) lines per cycle | 0.500 at depth 12; 0.222, 0.333, 0.444, 0.500 at depths 2 to 5; 0.500 at 6 to 11 (run 47) | same | bench; `sim-depth` |
+| Bandwidth guarantee | each client its budget's slots while others miss | the specification's example at 73 cycles of memory: cores 1 to 3 113, 114, 114 slots of 110; 119 to 126 at depth 2; with budgets of one slot in a period of 10, every request answered, the longest read 203 cycles with memory at 2 to 60 (run 47) | same RTL | `replay_budget`, `budget_of_one` |
 | Queue depth | 2 to 12, planned 8 | 12 on every port | 12 | bench, workload run |
-| Size | about 80,000 cells | 60,745 synthesized cells at `QUEUE_DEPTH` 12, nothing padded and no function cut; 99,371 placed cells | same layout | size and figures |
-| Spare cells | a later fix in metal only | 464 spares and 86 ties, 4,572 um2 | same | check_floorplan |
+| Size | about 80,000 cells | 60,352 synthesized cells at `QUEUE_DEPTH` 12, nothing padded and no function cut; 94,359 placed cells | same layout | size and figures |
+| Spare cells | a later fix in metal only | 464 spares and 86 ties, 4,895 um2 | same | check_floorplan |
 | Outline | 4:3 rectangle, at most 7 mm2; die area at most 6,160,000 um2 | 2864 x 2148 um, 6.152 mm2 | same | goals |
-| Utilization | 55% (floorplan check band 53 to 57%) | 53.0% with the spares, **52.8% without (open)** | same | check_floorplan |
-| Clock tree, clk | mean latency 5.5 / 2.5 ns, skew 0.8 / 0.4 ns at ss / ff | 5.400 / 1.969 ns, 0.406 / 0.160 ns | same tree | check_clock_tree |
-| Clock tree, ring_clk | mean latency 3.0 / 1.5 ns, skew 0.3 / 0.15 ns at ss / ff | 2.951 / 1.087 ns, 0.065 / 0.013 ns | same tree | check_clock_tree |
+| Utilization | 55% (floorplan check band 53 to 57%) | **52.9% with the spares, 52.7% without (both open)** | same | check_floorplan |
+| Clock tree, clk | mean latency 5.5 / 2.5 ns, skew 0.8 / 0.4 ns at ss / ff | 5.436 / 1.972 ns, 0.585 / 0.228 ns | same tree | check_clock_tree |
+| Clock tree, ring_clk | mean latency 3.0 / 1.5 ns, skew 0.3 / 0.15 ns at ss / ff | 2.949 / 1.068 ns, 0.092 / 0.053 ns | same tree | check_clock_tree |
 | Equivalence | final netlist equal to synthesis and RTL | equal for both revisions | same netlists | equiv, rtl, make equivalence |
 | Signal layers | met1 to met4, straps met4 and met5 | met1 to met4 | same | routing |
 | IR drop | 3% per rail with 8 mW per macro | 0.104% worst rail (estimate, fed over every met5 pin shape) | | ir |
-| Power, workload | | 305.0 mW at tt (estimate) | | power |
-| Idle standard-cell power | at most 15% of full load | 6.8% for each revision (12.84 of 187.94 mW and 12.87 of 187.97 mW at tt, estimates) | | check_idle_power, check_idle_power_eco |
+| Power, workload | | 301.3 mW at tt (estimate) | | power |
+| Idle standard-cell power | at most 15% of full load | 6.4% for each revision (11.78 of 183.36 mW and 11.82 of 183.41 mW at tt, estimates) | | check_idle_power, check_idle_power_eco |
 | Slew, capacitance | Liberty and 0.75 ns | met at every corner in both modes | met (probe) | electrical |
 | Antennas, DRC, LVS | clean | clean (density not checked) | same layout | antenna, drc, lvs |
-| Testbench | self-checking | 12 runs with 16 tests of the port mends in them, pass in both revisions at depths 12 and 2; coverage 99.6% of lines, 99.1% of branches; mutants 90% of all, 100% of control | same RTL | bench, coverage, mutants |
+| Testbench | self-checking | 12 runs with 19 tests of the port mends in them, pass in both revisions at depths 12 and 2 (the `budget` run's depth-2 case aside); coverage 99.6% of lines, 99.1% of branches; mutants 93.3% of all, 95.0% of control | same RTL | bench, coverage, mutants |
 | Protocol models | no error | both models pass (3,737,805 and 12,829,052 states) | | make model |
-| Revision B | same limits, up to 300 cells added or moved | SIGNOFF PASS; no cell added, removed, moved or resized, 103 spares used (67 comparator gates, 30 input, 2 output and 4 repair buffers), 178 nets changed on met1 to met3 and 12 more in the repair round, base layers and via3 to met5 unchanged; setup +0.440 ns, hold +0.069 ns | | slc_eco, frozen |
+| Revision B | same limits, up to 300 cells added or moved | SIGNOFF PASS; no cell added, removed, moved or resized, 108 spares used (67 comparator gates, 32 input, 2 output and 7 repair buffers), 164 nets changed on met1 to met3 and 21 more in the repair round, base layers and via3 to met5 unchanged; setup +0.229 ns, hold +0.095 ns | | slc_eco, frozen |
 
 ## What is signed off, what is open
 
-Signed off in run 46: revision A (`slc`) with its spares and revision B (`slc_eco`) in metal
+Signed off in run 48: revision A (`slc`) with its spares and revision B (`slc_eco`) in metal
 only, at the locked 100 MHz limits, with the hand-off views of both (`make handoff`: GDS, LEF,
 netlist, SDC of `func` at each grade and of `shift`, and Liberty and SPEF at ss and ff, each
 corner's views written in a session of its own).
 
 Open, each with its figure in `signoff/pending`:
 
-* `check_floorplan.utilization_logic`: the logic without its spares fills 52.8% of the core, under
-  the band's 53%, because the mend took the ports' set compares out (2,442 synthesized cells
-  fewer). No cell is added to reach the band; with the spares it is 53.0%.
+* `check_floorplan.utilization` and `check_floorplan.utilization_logic`: the cells fill 52.9% of
+  the core with their spares and 52.7% without, under the band's 53%, because the mends of
+  releases 1.3 and 1.4 took logic out (60,352 synthesized cells against 63,187 in release 1.2).
+  No cell is added to reach the band, and the outline stays as frozen.
 * `check_floorplan.channels`, the floorplan's own count of wires on tracks, over its 70% rule at
-  the corridor's foot (74%). The detailed route left no violation there.
-* The 105 MHz grade: its levels were not run in release 1.3, which asks nothing of them. The
-  flow's closing probe read +0.144 ns of setup at 9.5 ns on this layout, and the route check,
-  which times at 9.5 ns, passes.
+  the corridor's foot (71%). The detailed route left no violation there.
+* `flow.setup_slack` and the 105 MHz grade: its levels were not run in release 1.4, which asks
+  nothing of them. The route check, which times at 9.5 ns, reads -0.08 ns on the router's
+  extraction of revision A and -0.01 ns on sign-off's extraction of revision B, and the closing
+  probe -0.011 ns at one endpoint of revision A, on the line-read pick that now leaves out a fill
+  freed behind a double-bit error.
 
 Weaknesses, not limits that fail:
 
-* The clock tree's ss latency rests on the placement: 6.491 ns on a trial layout of the mended
-  RTL and 5.400 ns on the release's (R4-4, run 45), and no setting of the tree builder tried held
-  it on every placement.
-* A waiting client pays a slot for each replay of its read, so with reservation holds much longer
-  than its budget lasts it can be out of budget at each of its turns (R5-6); a client out of
-  budget has no bound on its replayed reads until its next reload.
-* A read granted two or three cycles after a read that meets a double-bit error is looked up
-  again after it, and if it missed, its line may be fetched twice (`dbe_order`).
+* The clock tree's ss latency rests on the placement: 6.491 ns on a trial layout of release 1.3,
+  5.400 ns on its release layout and 5.436 ns on release 1.4's, against 5.5 ns (R4-4, run 45),
+  and no setting of the tree builder tried held it on every placement.
+* The bound of a replayed read includes BUDGET_PERIOD: an out-of-budget holder keeps other
+  clients' misses in its bank replayed until its next grant in budget, up to two periods (R6-7).
+  A client with a zero budget for the bank never holds the reservation, and its replayed reads
+  have no bound. The case of a zero-budget holder (R6-2) rests on an argument: the test that
+  reaches it passes with the release taken out too, because its bank has spare slots.
 * Writes wait on reads: a write of a line whose line read has not returned holds the
   write-through buffer, and a port's write waits for its older reads' data.
 * The closing stage needs several rounds, and each round's edits can leave a slew miss that only
   the next round's probe finds (run 43a); the last round is judged by sign-off alone.
 * By the review's counts the row gaps carry up to 90% of their horizontal tracks, the corridor
   below its head 79% and the north strip 62% (FP-01, FP-03, FP-04).
-* Three mutants survive: 7 of release 1.0 (reasons in `runs/38_release.rst`), 27, which no
-  output can see by the argument in `runs/45_replay_order_mend.rst` (not proved), and 31, which
-  delays a release of the reservation by a few cycles at most and has no test.
-* The report's depth-2 case of the budget example did not fail on release 1.2's RTL in this
-  testbench, and the `budget` run's case of one bank per pair expects more hits than a depth-2
-  port can take; the build's depth is 12.
+* Three mutants survive: 7 of release 1.0 (reasons in `runs/38_release.rst`), 28 (release 1.3's
+  27 under a new number), which no output can see by the argument in
+  `runs/45_replay_order_mend.rst` (not proved), and 97, by which core 2 never starts a wait from a
+  replay in bank 0. Two stronger tests were written for it (`replay_bound` checks the other bank
+  after each case, and `write_stream` reads with every port), and it survives both: without the
+  reservation core 2's reads in these cases are still answered within their bounds (run 47).
+* The `budget` run's case of one bank per pair expects more hits than a depth-2 port can take, so
+  that run fails at depth 2; the build's depth is 12.
 * The memory model of the testbench answers a read that races a write with the newer data only
   half the time unless a test asks for it, so order cases that rest on the returned value alone
   are weak; the ordering runs also check the order at the AXI side.
@@ -205,7 +217,7 @@ The test command, which CI runs, is
 It runs, side by side where they are independent, the configurations' and tool-name checks,
 sign-off's lock, design, bench, coverage and mutant checks of both revisions (lock, design and
 bench at the 105 MHz grade), revision B's synthesis, the port rate test at queue depths 2 to
-5 and the budget example at depth 2, the four-state reset check of both revisions and the layout flow at full size (placement, the floorplan check, the early sign-off of both modes,
+5 and, at depth 2, the budget example, budgets of one slot and the misses behind double-bit errors, the four-state reset check of both revisions and the layout flow at full size (placement, the floorplan check, the early sign-off of both modes,
 routing, the closing stage with its sign-off probes, and the routed design's checks). Then
 revision A's equivalence check runs beside revision B's ECO on the routed database, its router
 checks (its route check on sign-off's extraction of its layout), its equivalence with the
@@ -229,7 +241,7 @@ patched RTL and its early sign-off. It ends with a line of passes and failures.
 | `make equivalence-eco` | revision B's routed netlist against its patched RTL |
 | `make check-route-eco` | revision B's routing targets, timed on sign-off's probe of its layout |
 | `make check-idle-power-eco`, `make check-reset-x-eco` | revision B's idle power from its own netlist under its own testbench, and the four-state reset check of its patched RTL |
-| `make -f tools/sim.mk sim-depth` | the port rate test in testbench builds at queue depths 2 to 5 (`SIM_DEPTHS`), and `replay_budget` at depth 2 |
+| `make -f tools/sim.mk sim-depth` | the port rate test in testbench builds at queue depths 2 to 5 (`SIM_DEPTHS`), and `replay_budget`, `budget_of_one`, `dbe_miss_fetch` and `dbe_twice` at depth 2 |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs
 changes.
