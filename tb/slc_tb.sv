@@ -3764,7 +3764,7 @@ module slc_tb;
     memory_latency_max = 60;
   endtask
 
-  task automatic one_slot_case(bit mixed, int trial, bit first);
+  task automatic one_slot_case(bit mixed, int trial, bit first, int bank = 1, int bound = 4000);
     item_list #(bit) writes[NUM_PORTS];
     item_list #(bit [31:0]) addresses[NUM_PORTS];
     bit [31:0] lines[$];
@@ -3775,7 +3775,7 @@ module slc_tb;
     string why, counts;
     slc_request waiting, slowest;
     why = mixed ? $sformatf("budgets of one slot, reads and writes of twelve lines, trial %0d", trial) :
-                  $sformatf("budgets of one slot, misses of bank 1, trial %0d", trial);
+                  $sformatf("budgets of one slot, misses of bank %0d, trial %0d", bank, trial);
     one_slot_start(first);
 
     // requests of each port
@@ -3791,7 +3791,7 @@ module slc_tb;
           addresses[p].push(lines[random_below(12)] | 32'(4 * random_below(4)));
         end else begin
           writes[p].push(0);
-          addresses[p].push(line_address(6'h00, 16'h1000 + 512 * trial + 8 * n + p, n % 4, 1) | 32'(4 * (n % 4)));
+          addresses[p].push(line_address(6'h00, 16'h1000 + 512 * trial + 8 * n + p, n % 4, bank) | 32'(4 * (n % 4)));
         end
       end
 
@@ -3846,8 +3846,9 @@ module slc_tb;
     if (waiting != null)
       fail($sformatf("%s: requests not answered %0d cycles after the last was sent (answered %s, the last answer %0d cycles after the first request), the oldest waiting is %s",
                      why, cycle - one_slot_last_sent, counts, last_answer - first_sent, waiting.describe()));
-    if (longest > 4000)
-      fail($sformatf("%s: %s took %0d cycles with memory at 2 to 60 cycles, bound 4000", why, slowest.describe(), longest));
+    if (longest > bound)
+      fail($sformatf("%s: %s took %0d cycles with memory at 2 to 60 cycles, bound %0d", why, slowest.describe(), longest,
+                     bound));
 
     // A block that has stopped is reset, so that the run can go on.
     if (waiting != null) begin
@@ -4032,6 +4033,12 @@ module slc_tb;
     ring_gap_percent = 0;
     one_slot_case(0, 0, 1);
     one_slot_case(0, 1, 0);
+
+    // In bank 0 every read is held to the specification's bound: a waiting client gets the reservation
+    // after at most one hold of each of the four other ports, and a hold ends within the memory latency
+    // of the fills in flight and two budget periods, about 60 + 20 cycles here, so 1000 cycles leaves
+    // a wide margin.
+    one_slot_case(0, 2, 0, 0, 1000);
     for (int trial = 0; trial < 12; trial++) one_slot_case(1, trial, 0);
     zero_budget_case(-1, 0, 0);
     for (int core = 0; core < NUM_CORES; core++) zero_budget_case(core, 30 + 10 * core, 1 + core);
