@@ -78,14 +78,14 @@ The first release try (run 48) found three survivors of sign-off's mutant check,
 * 97, ``!waiting_next`` stuck at 0 in ``report_start[bank] && !waiting_next[client]``. Its netlist shows it for
   one unrolled term: core 2 never starts a wait from a replay in bank 0, so it never takes the reservation there.
 
-Two stronger tests were written for 97. ``replay_bound`` runs its four-stream case in bank 1 too, and after each
-case checks that every port's miss in the other bank is answered within 300 cycles, so a reservation left on the
-wrong bank is seen; copies whose waits always take bank 0, or always bank 1, fail it at depths 12 and 2.
-``write_stream`` reads with ports 1 to 4 against a stream of writes in both banks. Mutant 97 survives both, in
-sign-off's check and on a hand-made copy in the project's simulator: without the reservation, core 2's reads in
-these cases are still answered within their bounds (write stream 64 cycles against 100), because the round-robin
-grant gives it the free fill entries in time. A case that only the reservation bounds for one given client was not
-found, so 97 stays listed.
+Three tests were written for 97. ``replay_bound`` runs its four-stream case in bank 1 too, and after each case
+checks that every port's miss in the other bank is answered within 300 cycles, so a reservation left on the wrong
+bank is seen; copies whose waits always take bank 0, or always bank 1, fail it at depths 12 and 2. ``write_stream``
+reads with ports 1 to 4 against a stream of writes in both banks. Mutant 97 survived both, in sign-off's check and
+on a hand-made copy in the project's simulator, because the round-robin grant still gave core 2 the free fill
+entries in time. The third, a case of ``budget_of_one`` with its misses in bank 0 and every read held to 1000
+cycles, catches it: on the copy one of core 2's reads takes 2178 cycles, against 209 at most on the RTL. Sign-off's
+mutant check on that testbench (commit 306d178) leaves 7 and 28, 93.3% of all and 100% of control.
 
 Layout trials
 -------------

@@ -22,7 +22,7 @@ for a second. Two things came out of it:
   router's extraction of revision A and -0.01 ns on sign-off's extraction of revision B. Its setup item is now in
   ``signoff/pending``, as in release 1.2, since this release does not sign off that grade (``doc/closure.rst``).
 * Sign-off's mutant check left mutant 97 alive. ``replay_bound`` got a bank-1 case for it (commit 12e9c11), which
-  the second try carries, but 97 survives it too (run 47).
+  the second try carries, but 97 survived it too; a later testbench commit catches it (run 47).
 
 Results
 -------
@@ -79,6 +79,7 @@ the verdict lines of every step.
 Not run
 -------
 
-The 105 MHz levels (``slc_fast``, ``slc_fast_eco``). The testbench commit f730f97, which follows the release and
-widens ``write_stream`` and ``replay_bound``, was checked by sign-off's bench, coverage and mutant checks alone
-(the mutant check again leaves 7, 28 and 97) and by a clean-checkout run of ``.ci/run``, not by a whole sign-off.
+The 105 MHz levels (``slc_fast``, ``slc_fast_eco``). The testbench commits after the release, f730f97 (wider
+``write_stream`` and ``replay_bound``) and 306d178 (a bank-0 case of ``budget_of_one``), were checked by sign-off's
+bench, coverage and mutant checks alone, not by a whole sign-off: bench and coverage pass (99.6% of lines, 99.1% of
+branches), and the mutant check leaves 7 and 28 (93.3% of all, 100% of control).

@@ -16,7 +16,7 @@ cells that revision A carries in its base (the specification's sections "Spare c
 
 ## Release 1.4
 
-**Release 1.4 is commit 49055df, signed off at 100 MHz.** Its release run (run 48,
+**Release 1.4 is commit 49055df (tag v1.4), signed off at 100 MHz.** Its release run (run 48,
 `runs/48_release.rst`) is `SIGNOFF_GRADES=100 make signoff` on a clean checkout with an empty
 build folder and an empty HOME, which runs every check of `make signoff` but the two 105 MHz
 levels.
@@ -33,10 +33,10 @@ levels.
 * a clean-checkout `.ci/run` passed in 52 minutes on the release commit.
 
 The commits after 49055df change no design, constraint or flow file: they record the release,
-widen two tests (`write_stream` and `replay_bound`, commit f730f97, checked by sign-off's bench,
-coverage and mutant checks and by CI, not by a whole sign-off) and make the route check name its
-open items. Sign-off's mutant check leaves 97 alive, for which no test was found (see the
-weaknesses).
+widen three tests (`write_stream`, `replay_bound` and a bank-0 case of `budget_of_one`, commits
+f730f97 and 306d178) and make the route check name its open items. The tests were checked by
+sign-off's bench, coverage and mutant checks and by CI, not by a whole sign-off: the mutant check
+now leaves 7 and 28 (93.3% of all, 100% of control), where the release run had also left 97.
 
 Release 1.4 mends two faults of release 1.3, found at the ports with inputs that the interface
 allows (run 47, `runs/47_budget_and_error_replays.rst`):
@@ -155,7 +155,7 @@ were not run in release 1.4 and are not signed off.
 | Idle standard-cell power | at most 15% of full load | 6.4% for each revision (11.78 of 183.36 mW and 11.82 of 183.41 mW at tt, estimates) | | check_idle_power, check_idle_power_eco |
 | Slew, capacitance | Liberty and 0.75 ns | met at every corner in both modes | met (probe) | electrical |
 | Antennas, DRC, LVS | clean | clean (density not checked) | same layout | antenna, drc, lvs |
-| Testbench | self-checking | 12 runs with 19 tests of the port mends in them, pass in both revisions at depths 12 and 2 (the `budget` run's depth-2 case aside); coverage 99.6% of lines, 99.1% of branches; mutants 93.3% of all, 95.0% of control | same RTL | bench, coverage, mutants |
+| Testbench | self-checking | 12 runs with 19 tests of the port mends in them, pass in both revisions at depths 12 and 2 (the `budget` run's depth-2 case aside); coverage 99.6% of lines, 99.1% of branches; mutants 93.3% of all, 95.0% of control (93.3% and 100% with the tests of 306d178) | same RTL | bench, coverage, mutants |
 | Protocol models | no error | both models pass (3,737,805 and 12,829,052 states) | | make model |
 | Revision B | same limits, up to 300 cells added or moved | SIGNOFF PASS; no cell added, removed, moved or resized, 108 spares used (67 comparator gates, 32 input, 2 output and 7 repair buffers), 164 nets changed on met1 to met3 and 21 more in the repair round, base layers and via3 to met5 unchanged; setup +0.229 ns, hold +0.095 ns | | slc_eco, frozen |
 
@@ -196,12 +196,11 @@ Weaknesses, not limits that fail:
   the next round's probe finds (run 43a); the last round is judged by sign-off alone.
 * By the review's counts the row gaps carry up to 90% of their horizontal tracks, the corridor
   below its head 79% and the north strip 62% (FP-01, FP-03, FP-04).
-* Three mutants survive: 7 of release 1.0 (reasons in `runs/38_release.rst`), 28 (release 1.3's
+* Two mutants survive: 7 of release 1.0 (reasons in `runs/38_release.rst`) and 28 (release 1.3's
   27 under a new number), which no output can see by the argument in
-  `runs/45_replay_order_mend.rst` (not proved), and 97, by which core 2 never starts a wait from a
-  replay in bank 0. Two stronger tests were written for it (`replay_bound` checks the other bank
-  after each case, and `write_stream` reads with every port), and it survives both: without the
-  reservation core 2's reads in these cases are still answered within their bounds (run 47).
+  `runs/45_replay_order_mend.rst` (not proved). The release run also left 97, by which core 2 never
+  starts a wait from a replay in bank 0; `budget_of_one`'s bank-0 case, added after the release,
+  catches it (run 47).
 * The `budget` run's case of one bank per pair expects more hits than a depth-2 port can take, so
   that run fails at depth 2; the build's depth is 12.
 * The memory model of the testbench answers a read that races a write with the newer data only
