@@ -30,7 +30,8 @@ levels.
   setup item at the 105 MHz grade's 9.5 ns open, -0.08 ns), four-state reset, scan shift, idle
   power (6.4% each), clock tree (`clk` 5.436 ns at ss against 5.5 ns), equivalence, hand-off views
   (40 items each), the ECO on halved spares and both protocol models;
-* a clean-checkout `.ci/run` passed in 52 minutes on the release commit.
+* a clean-checkout `.ci/run` passed in 52 minutes on the release commit, and in 49 minutes on
+  306d178, the last commit that changes the testbench.
 
 The commits after 49055df change no design, constraint or flow file: they record the release,
 widen three tests (`write_stream`, `replay_bound` and a bank-0 case of `budget_of_one`, commits
