@@ -203,6 +203,8 @@ module slc
   logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] late_replay_entry;
   logic [NUM_PORTS-1:0]              order_hold;
   logic [NUM_BANKS-1:0]              reserve_valid;
+  logic [NUM_BANKS-1:0]              reserve_active;
+  logic [NUM_BANKS-1:0]              reserve_ready;
   logic [2:0]                        reserve_client;
   logic [ENTRY_BITS-1:0]             reserve_entry;
 
@@ -534,6 +536,7 @@ module slc
     .late_replay_entry    (late_replay_entry),
     .order_hold           (order_hold),
     .reserve_valid        (reserve_valid),
+    .reserve_active       (reserve_active),
     .reserve_client       (reserve_client),
     .reserve_entry        (reserve_entry),
     .tick                 (tick),
@@ -544,6 +547,7 @@ module slc
     .region_base          (region_base),
     .port_drained         (port_drained),
     .bank_idle            (bank_idle),
+    .reserve_ready        (reserve_ready),
     .preload_idle         (preload_idle),
     .port_open            (port_open),
     .preload_pause        (preload_pause),
@@ -624,6 +628,7 @@ module slc
     .client_ok            (client_ok[0]),
     .write_ok             (write_ok[0]),
     .idle                 (bank_idle[0]),
+    .reserve_ready        (reserve_ready[0]),
     .decision_valid       (decision_valid[0]),
     .decision_client      (decision_client[0]),
     .decision_entry       (decision_entry[0]),
@@ -637,6 +642,7 @@ module slc
     .peer_late_replay_client (late_replay_client[1]),
     .order_hold           (order_hold),
     .reserve_valid        (reserve_valid[0]),
+    .reserve_active       (reserve_active[0]),
     .reserve_client       (reserve_client),
     .reserve_entry        (reserve_entry),
     .sweep_valid          (sweep_valid),
@@ -706,6 +712,7 @@ module slc
     .client_ok            (client_ok[1]),
     .write_ok             (write_ok[1]),
     .idle                 (bank_idle[1]),
+    .reserve_ready        (reserve_ready[1]),
     .decision_valid       (decision_valid[1]),
     .decision_client      (decision_client[1]),
     .decision_entry       (decision_entry[1]),
@@ -719,6 +726,7 @@ module slc
     .peer_late_replay_client (late_replay_client[0]),
     .order_hold           (order_hold),
     .reserve_valid        (reserve_valid[1]),
+    .reserve_active       (reserve_active[1]),
     .reserve_client       (reserve_client),
     .reserve_entry        (reserve_entry),
     .sweep_valid          (sweep_valid),

@@ -54,6 +54,7 @@ module slc_arbiter
   // port order and fill reservation, to the banks
   output logic [NUM_PORTS-1:0]              order_hold,
   output logic [NUM_BANKS-1:0]              reserve_valid,
+  output logic [NUM_BANKS-1:0]              reserve_active,
   output logic [2:0]                        reserve_client,
   output logic [ENTRY_BITS-1:0]             reserve_entry,
 
@@ -68,6 +69,7 @@ module slc_arbiter
   input  logic [5:0]                        region_base,
   input  logic [NUM_PORTS-1:0]              port_drained,
   input  logic [NUM_BANKS-1:0]              bank_idle,
+  input  logic [NUM_BANKS-1:0]              reserve_ready,
   input  logic                              preload_idle,
   output logic                              port_open,
   output logic                              preload_pause,
@@ -159,8 +161,10 @@ module slc_arbiter
     return client * NUM_BANKS * NUM_PARTS + bank * NUM_PARTS + part;
   endfunction
 
-  // live_left holds live != 0 as a flop, so that the grant does not wait for a 16-bit compare
+  // live_left holds live != 0 and live_one holds live == 1 as flops, so that the grant does not
+  // wait for a 16-bit compare
   logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0] live_left;
+  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0] live_one;
 
   always_comb begin
     for (int client = 0; client < NUM_CLIENTS; client++) begin
@@ -190,6 +194,7 @@ module slc_arbiter
   logic [NUM_CLIENTS-1:0] pick;
   logic                   client_slot;
   logic                   client_wins;
+  logic [NUM_CLIENTS-1:0] holder_gate;
 
   assign bank_free = ~bank_taken;
 
@@ -201,7 +206,7 @@ module slc_arbiter
       write_ready[bank] = read_ready[bank] & write_ok[bank] & tokens_left;
     end
     for (int client = 0; client < NUM_CLIENTS; client++) begin
-      eligible[client] = request_valid[client]
+      eligible[client] = request_valid[client] & ~holder_gate[client]
                        & (request_write[client] ? write_ready[request_bank[client]]
                                                 : read_ready[request_bank[client]]);
       after_last_own[client] = after_last[request_bank[client]][client];
@@ -293,15 +298,18 @@ module slc_arbiter
     if (!rst_n) begin
       live <= '1;
       live_left <= '1;
+      live_one <= '0;
     end else begin
       for (int client = 0; client < NUM_CLIENTS; client++) begin
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
           if (tick || period_boundary) begin
             live[client][bank] <= budget[budget_index(client, bank, 0) + int'(running_part)];
             live_left[client][bank] <= (budget[budget_index(client, bank, 0) + int'(running_part)] != 16'd0);
+            live_one[client][bank] <= (budget[budget_index(client, bank, 0) + int'(running_part)] == 16'd1);
           end else if (charge[client][bank] && live_left[client][bank]) begin
             live[client][bank] <= live[client][bank] - 16'd1;
             live_left[client][bank] <= (live[client][bank] != 16'd1);
+            live_one[client][bank] <= (live[client][bank] == 16'd2);
           end
         end
       end
@@ -385,13 +393,16 @@ module slc_arbiter
 
   // A replayed read competes again as a new lookup, and other clients' misses can take the fill
   // entries and victims that free up, or fetch its line again, every time. One reservation goes
-  // round the clients that wait with a replayed read, and while a client holds it for a bank, that
-  // bank replays every other lookup that would take a fill entry. Hits, writes and booked slots
-  // go on as before, so no client loses a slot. The holder keeps the reservation until its read is
-  // decided without a replay, whatever its budget does meanwhile: the fills in flight finish, and
-  // its next grant, at the latest in the next budget period, finds what the read needs. A client
-  // whose budget for the bank is zero in the running partition is never granted in budget, so it
-  // neither takes the reservation nor keeps it.
+  // round the clients that wait with a replayed read, and the holder keeps it until its read is
+  // decided without a replay. While the holder has slots left in the bank, the reservation is
+  // active there. The bank then replays every other lookup that would take a fill entry, and the
+  // other clients that wait in that bank are not granted there, since their reads would only be
+  // replayed. Out of slots, the holder keeps its turn, but the bank is left alone until the next
+  // period, so that the other clients keep the misses that their budgets pay for. After its first
+  // lookup under the reservation, and for its last slot of a period, the holder is granted in the
+  // bank only when the bank has room for its held read, so that it spends no slot on a lookup that
+  // would be replayed again. A client whose budget for the bank is zero in the running partition
+  // is never granted in budget, so it neither takes the reservation nor keeps it.
   logic [NUM_CLIENTS-1:0]                 waiting;
   logic [NUM_CLIENTS-1:0]                 waiting_bank;
   logic [NUM_CLIENTS-1:0][ENTRY_BITS-1:0] waiting_entry;
@@ -557,6 +568,94 @@ module slc_arbiter
   assign reserve_valid = {token_valid & token_bank, token_valid & ~token_bank};
   assign reserve_client = token_client;
   assign reserve_entry = token_entry;
+
+  // active reservation
+  // It stays active for three cycles after each grant of the holder in the bank, so that a lookup
+  // granted just before the holder's last slot still meets it at its compare.
+  logic       holder_live;
+  logic       holder_granted;
+  logic [2:0] holder_recent;
+  logic       reserve_on;
+  logic       reserve_on_last;
+  logic       holder_clear;
+
+  always_comb begin
+    holder_live = 1'b0;
+    holder_granted = 1'b0;
+    for (int client = 0; client < NUM_CLIENTS; client++) begin
+      if (token_client == 3'(client)) begin
+        holder_live = live_left[client][token_bank];
+        holder_granted = client_grant[client] & (request_bank[client] == token_bank);
+      end
+    end
+  end
+
+  assign reserve_on = token_valid & (~part_known | holder_live | (holder_recent != '0));
+  assign reserve_active = {reserve_on & token_bank, reserve_on & ~token_bank};
+
+  // The bank has room for the held read once it shows it in a cycle after two of active
+  // reservation, because a lookup that met no reservation still allocates in the cycle after its
+  // compare.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holder_recent <= '0;
+      reserve_on_last <= 1'b0;
+      holder_clear <= 1'b0;
+    end else begin
+      holder_recent <= {holder_recent[1:0], token_valid & holder_granted};
+      reserve_on_last <= reserve_on;
+      holder_clear <= reserve_on & reserve_on_last & reserve_ready[token_bank];
+    end
+  end
+
+  // A waiting client's lookups in a bank where another client's reservation is active would only
+  // be replayed, so they wait, a cycle late, until the reservation ends or goes idle.
+  logic [NUM_CLIENTS-1:0][NUM_BANKS-1:0] deferred;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deferred <= '0;
+    end else begin
+      for (int client = 0; client < NUM_CLIENTS; client++) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          deferred[client][bank] <= waiting[client] & (waiting_bank[client] == bank[0]) & reserve_on
+                                  & (token_bank == bank[0]) & (token_client != 3'(client));
+        end
+      end
+    end
+  end
+
+  // holder's wait for room
+  // Once its held read has looked up under the reservation, and always for its last slot, the
+  // holder is granted in the bank only when the bank has room for that read.
+  logic holder_held_entry;
+  logic holder_seen;
+
+  always_comb begin
+    holder_held_entry = (token_client == 3'(CLIENT_PRELOAD));
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (token_client == 3'(port)) begin
+        holder_held_entry = (request_entry[port] == token_entry);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holder_seen <= 1'b0;
+    end else begin
+      holder_seen <= token_valid & ~token_release & (holder_seen | (holder_granted & holder_held_entry));
+    end
+  end
+
+  always_comb begin
+    for (int client = 0; client < NUM_CLIENTS; client++) begin
+      holder_gate[client] = (token_valid & part_known & (token_client == 3'(client))
+                             & (request_bank[client] == token_bank)
+                             & (live_one[client][token_bank] | holder_seen) & ~holder_clear)
+                          | deferred[client][request_bank[client]];
+    end
+  end
 
   // ---------------------------------------------------------------------------------------------
   // BUDGET registers

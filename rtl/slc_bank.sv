@@ -39,6 +39,7 @@ module slc_bank
   output logic                  client_ok,
   output logic                  write_ok,
   output logic                  idle,
+  output logic                  reserve_ready,
 
   // each read's decision, a cycle after its compare
   output logic                  decision_valid,
@@ -58,6 +59,7 @@ module slc_bank
   // port order and fill reservation
   input  logic [NUM_PORTS-1:0]  order_hold,
   input  logic                  reserve_valid,
+  input  logic                  reserve_active,
   input  logic [2:0]            reserve_client,
   input  logic [ENTRY_BITS-1:0] reserve_entry,
 
@@ -289,8 +291,9 @@ module slc_bank
   end
 
   // The reservation is taken a cycle before the compare, from flops. It holds back the fills of
-  // other clients only, because the holder's own later reads wait behind its held read anyway, and
-  // an older read of the holder that a double-bit error sent back must still get its fill.
+  // other clients only, and only while it is active, because the holder's own later reads wait
+  // behind its held read anyway, and an older read of the holder that a double-bit error sent back
+  // must still get its fill.
   always_ff @(posedge gated_clk) begin
     if (lookup_valid) begin
       front_ordered <= 1'b0;
@@ -303,7 +306,7 @@ module slc_bank
       back_ordered <= back_ordered | hold_back;
     end
     if (back_valid && !back_phase) begin
-      back_reserved <= reserve_valid & (reserve_client != back_client);
+      back_reserved <= reserve_active & (reserve_client != back_client);
       back_holder <= reserve_valid & (reserve_client == back_client) & (reserve_entry == back_entry);
     end
   end
@@ -800,6 +803,23 @@ module slc_bank
       holder_line_entry <= back_entry;
     end
   end
+
+  // room for the held read
+  // The holder waits for a free fill entry and no fill in the held read's set, so that the read
+  // finds a victim and its line free. Until the held read has looked up here, its set is unknown,
+  // and a free entry is enough.
+  logic holder_room;
+
+  always_comb begin
+    holder_room = any_free_fill;
+    for (int fill = 0; fill < FILLS; fill++) begin
+      if (fill_active[fill] && fill_line[fill][6:1] == holder_line[6:1]) begin
+        holder_room = 1'b0;
+      end
+    end
+  end
+
+  assign reserve_ready = holder_line_valid ? holder_room : any_free_fill;
 
   // A writer that meets a fill whose tag write is granted in this very cycle turns that write into
   // an invalidation of the victim, because the writer has already decided not to fold the victim.
