@@ -2994,6 +2994,117 @@ module slc_tb;
     drain();
   endtask
 
+  // Misses of a running core while another client of its bank runs out of budget. In the budget
+  // example, with partition 0 on ways 0 to 3 and partition 1 on ways 4 to 7, core 0 keeps four misses of
+  // new lines of bank 0 in flight while the other ports read 24 cached lines there and the preload
+  // engine walks partition 1's list of 64 uncached lines of bank 0. Core 0 must still be served 36
+  // misses in each of the three periods after the tick.
+
+  // 36 misses of 3 slots fit in core 0's 110 slots of bank 0
+  localparam int WALK_LEAST_MISSES = 36;
+
+  // The DMA port's 30 slots of bank 0 can cost core 0 at most 10 misses of 3 slots, so a DMA port
+  // that misses leaves core 0 the example's 37 misses less those 10.
+  localparam int DMA_LEAST_MISSES = 37 - 10;
+
+  task automatic walk_budget_case(int latency, bit walk, bit dma_misses, int tag, string why);
+    bit [31:0] lines[NUM_PORTS][$];
+    longint start, finish;
+    int least;
+
+    // stop the last walk, then partition 1's list of new lines or an empty one
+    announce(0);
+    tick(2, 100000);
+    if (walk)
+      for (int k = 0; k < 64; k++)
+        ring_write(REG_PRELOAD_TABLE + 16'(64 + k),
+                   list_entry(1, line_address(6'h00, tag + 16'h1C0 + k / 32, 32 + k % 32, 0)));
+    else
+      ring_write(REG_PRELOAD_TABLE + 16'd64, 0);
+    drain();
+
+    // core 0 misses in sets 32 to 63, clear of the cached lines
+    for (int n = 0; n < 448; n++) lines[0].push_back(line_address(6'h00, tag + n, 32 + n % 32, 0));
+    for (int p = 1; p < NUM_PORTS; p++)
+      if (p == CLIENT_DMA && dma_misses)
+        for (int n = 0; n < 448; n++) lines[p].push_back(line_address(6'h00, tag + 16'h200 + n, 32 + n % 32, 0));
+      else
+        for (int k = 0; k < 24; k++) lines[p].push_back(line_address(6'h00, 16'h800, (k + 6 * p) % 24, 0));
+    memory_latency_min = latency;
+    memory_latency_max = latency;
+    announce(0);
+
+    // The streams run for a period before the tick, running 0 with 1 next, so that the first period
+    // after it is counted in steady traffic.
+    start = cycle + 1004;
+    finish = start + 3020;
+    following_part = 1;
+    window_cycles = 100000;
+    tick_at = start;
+    for (int p = 0; p < NUM_PORTS; p++) response_log[p].clear();
+    recording = 1;
+    traffic_stop = 0;
+    fork
+      stream(0, 0, lines[0], 0, 4, finish);
+      stream(1, 0, lines[1], 0, 3, finish);
+      stream(2, 0, lines[2], 0, 3, finish);
+      stream(3, 0, lines[3], 0, 3, finish);
+      stream(CLIENT_DMA, 0, lines[CLIENT_DMA], 0, 3, finish);
+    join
+    recording = 0;
+    drain();
+
+    // A grant first sees the new period's budget 3 cycles after the tick, so period k is counted from
+    // 1000k + 11 cycles after it.
+    least = dma_misses ? DMA_LEAST_MISSES : WALK_LEAST_MISSES;
+    for (int k = 0; k < 3; k++) begin
+      longint from = last_tick_cycle + 1000 * k + 11;
+      longint to = from + 1000;
+      int core_served, dma_served;
+      core_served = count_between(response_log[0], from, to);
+      dma_served = count_between(response_log[CLIENT_DMA], from, to);
+      $display("walk_keeps_budget core 0 misses %0d, DMA %s %0d in period %0d, %s, queue depth %0d", core_served,
+               dma_misses ? "misses" : "hits", dma_served, k, why, QUEUE_DEPTH);
+      check_count++;
+      if (core_served < least)
+        fail($sformatf("walk keeps budget, %s: core 0 was served %0d misses in period %0d after the tick, expected at least %0d",
+                       why, core_served, k, least));
+    end
+  endtask
+
+  task automatic run_walk_keeps_budget();
+    start_up();
+    ring_out_ready_percent = 100;
+    ring_gap_percent = 0;
+    clear_lists();
+    ring_write(REG_WAY_MASK, 32'h0F);
+    ring_write(REG_WAY_MASK + 16'd1, 32'hF0);
+    announce(0);
+    tick(0, 100000);
+    memory_ready_percent = 100;
+    install_lines(0, 16'h800, 0, 24, 0);
+    ring_write(REG_BUDGET_PERIOD, 1000);
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      ring_write(budget_register(c, 0, 0), c < NUM_CORES ? 110 : 30);
+      ring_write(budget_register(c, 1, 0), 83);
+    end
+
+    walk_budget_case(20, 0, 0, 16'h3000, "memory 20 cycles, partition 1's list empty");
+    walk_budget_case(20, 1, 0, 16'h3400, "memory 20 cycles, partition 1's list walked");
+    walk_budget_case(25, 1, 0, 16'h3800, "memory 25 cycles, partition 1's list walked");
+    walk_budget_case(30, 1, 0, 16'h3C00, "memory 30 cycles, partition 1's list walked");
+
+    // The DMA port misses on new lines of bank 0 instead, and runs out of its slots while it waits for
+    // fill entries.
+    walk_budget_case(40, 0, 1, 16'h4000, "memory 40 cycles, the DMA port missing, partition 1's list empty");
+    memory_latency_min = 4;
+    memory_latency_max = 30;
+    memory_ready_percent = 80;
+    ring_out_ready_percent = 70;
+    ring_gap_percent = 10;
+    drain();
+  endtask
+
   // Slow memory: every R beat is held back for 2000 cycles while each port has four misses out,
   // alternating between the banks. The fill entries are all taken and the other misses are replayed.
   // AXI sets no bound on read latency, so no assertion of the block may fire, and every request must be
@@ -4401,6 +4512,7 @@ module slc_tb;
       "budget_of_one": run_budget_of_one();
       "dbe_miss_fetch": run_dbe_miss_fetch();
       "dbe_twice": run_dbe_twice();
+      "walk_keeps_budget": run_walk_keeps_budget();
       default: fail($sformatf("unknown test %s", name));
     endcase
     // The sign-off bench takes twelve runs, so the later tests follow a run of the same theme,
@@ -4409,7 +4521,7 @@ module slc_tb;
     case (name)
       "workload": later = '{"port_rate"};
       "partition": later = '{"double_fetch", "write_stream"};
-      "budget": later = '{"round_robin", "replay_budget", "holder_elsewhere", "budget_of_one"};
+      "budget": later = '{"round_robin", "replay_budget", "holder_elsewhere", "budget_of_one", "walk_keeps_budget"};
       "preload": later = '{"preload_tick_read", "preload_tick_pause"};
       "ecc": later = '{"dbe_order", "holder_older_read", "dbe_miss_fetch", "dbe_twice"};
       "axi_error": later = '{"slow_memory", "order_miss_line"};
@@ -4472,6 +4584,7 @@ module slc_tb;
       "budget_of_one": run_budget_of_one();
       "dbe_miss_fetch": run_dbe_miss_fetch();
       "dbe_twice": run_dbe_twice();
+      "walk_keeps_budget": run_walk_keeps_budget();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
