@@ -37,7 +37,7 @@ sim-bench-all: $(SIM_DIR)/files.f
 	done; test -z "$$failed"
 
 # The port rate run at small queue depths, and at depth 2 the budget example with replayed misses,
-# budgets of one slot and the misses behind double-bit errors,
+# budgets of one slot, the misses behind double-bit errors and the preload walk beside core 0's misses,
 # each depth built from its own file list and cache:
 #   make -f tools/sim.mk sim-depth SIM_DEPTHS="2 3 4 5"
 SIM_DEPTHS ?= 2 3 4 5
@@ -47,12 +47,12 @@ sim-depth: $(SIM_DIR)/files.f
 	  mkdir -p build/tb/depth$$depth; \
 	  { echo -DSLC_QUEUE_DEPTH=$$depth; cat $<; } > build/tb/depth$$depth/files.f; \
 	  runs=port_rate; \
-	  if [ $$depth = 2 ]; then runs="port_rate replay_budget budget_of_one dbe_miss_fetch dbe_twice"; fi; \
+	  if [ $$depth = 2 ]; then runs="port_rate replay_budget budget_of_one dbe_miss_fetch dbe_twice walk_keeps_budget"; fi; \
 	  for run in $$runs; do \
 	    poppy sim -f build/tb/depth$$depth/files.f --cache build/tb/depth$$depth --top slc_tb --seed $(SIM_SEED) \
 	      --threads $(SIM_THREADS) +test=$$run +period_ns=$(SIM_PERIOD) > build/tb/depth$$depth/$$run.log 2>&1 \
 	      && echo "$$run at depth $$depth passed" \
 	      || { echo "$$run at depth $$depth failed, see build/tb/depth$$depth/$$run.log"; failed=1; }; \
-	    grep -E "BENCH FAIL|port rate at|replay_budget (core|DMA)|budget_of_one: budgets|dbe_miss_fetch: DMA" build/tb/depth$$depth/$$run.log; \
+	    grep -E "BENCH FAIL|port rate at|replay_budget (core|DMA)|budget_of_one: budgets|dbe_miss_fetch: DMA|walk_keeps_budget core" build/tb/depth$$depth/$$run.log; \
 	  done; \
 	done; test -z "$$failed"
