@@ -4147,8 +4147,9 @@ module slc_tb;
 
     // In bank 0 every read is held to the specification's bound: a waiting client gets the reservation
     // after at most one hold of each of the four other ports, and a hold ends within the memory latency
-    // of the fills in flight and two budget periods, about 60 + 20 cycles here, so 1000 cycles leaves
-    // a wide margin.
+    // and one budget period for each slot that the holder spends on anything but its held read. With
+    // two reads in flight a port owes at most four booked slots and one early lookup, so a hold takes
+    // at most about 60 + 50 cycles here, and 1000 cycles leaves a margin.
     one_slot_case(0, 2, 0, 0, 1000);
     for (int trial = 0; trial < 12; trial++) one_slot_case(1, trial, 0);
     zero_budget_case(-1, 0, 0);
