@@ -460,8 +460,62 @@ R6-6   minor     A second hit of the port, granted two cycles  Its data is dropp
                  meet the error too and move the hold to the   the older read.
                  younger read.
 
-R6-7   minor     An out-of-budget holder keeps other clients'  Accepted: the bound of a waiting client is    ``replay_budget``, ``budget_of_one``
-                 misses in its bank replayed until its next    set by the memory latency and
-                 grant in budget, up to two budget periods.    BUDGET_PERIOD. Hits, writes and booked slots
-                                                               go on, so no client loses a slot.
+R6-7   serious   An out-of-budget holder keeps other clients'  The reservation goes idle while its holder    ``walk_keeps_budget`` (after
+                 misses in its bank replayed until its next    has no slots left in the bank (R7-1).         ``budget``)
+                 grant in budget, most of a period. Core 0
+                 keeps its slots but spends them on replays,
+                 and loses the misses they pay for.
+=====  ========  ============================================  ============================================  ==================================
+
+Findings on the mend of release 1.5, which lets the reservation go idle while its holder is out of slots, from a
+review of the changed RTL and the specification, case by case, and from the bench runs of run 49:
+
+=====  ========  ============================================  ============================================  ==================================
+ID     Severity  Failing case                                  Fix, or reason for none                       Covered by
+=====  ========  ============================================  ============================================  ==================================
+R7-1   serious   The preload engine walks a list of bank 0 on  The reservation is active only while its      ``walk_keeps_budget`` (after
+                 its 30 slots in the budget example. Once the  holder has slots left in the bank. Out of     ``budget``); fails on release 1.4
+                 engine has spent them, it holds the           slots, the holder keeps its turn and the      (10 to 12 misses in some periods)
+                 reservation until its next grant after the    bank is left alone until the reload.
+                 reload, and core 0 is served 10 to 12 misses
+                 in that period instead of 36.
+
+R7-2   serious   With the reservation idle, a holder with one  Its last slot of a period waits until the     ``budget_of_one`` (after
+                 slot a period meets at each reload the fills  bank shows room for the held read under the  ``budget``)
+                 that others started while it was idle, is     active reservation.
+                 replayed in that slot and goes idle again,
+                 for ever.
+
+R7-3   serious   A lookup of another client granted two        The reservation stays active for three        argument only; no bench case was
+                 cycles before the holder's last slot          cycles after each grant of the holder, and    built that grants in those cycles
+                 compares after that grant has spent the       the room is taken only after two cycles of
+                 holder's slot, meets no reservation and takes active reservation.
+                 the entry that the holder waited for.
+
+R7-4   moderate  Waiting for a bank with no fill at all        A free fill entry is enough until the held    ``budget_of_one``: longest read 224
+                 before the last slot, as a first version      read has looked up under the reservation;     to 303 cycles, against 203 to 209
+                 did, lets one fill run at a time: with        after that, a free entry and no fill in its   on release 1.4 and 494 to 680 with
+                 budgets of one slot the longest read took     set.                                          the first version
+                 494 to 680 cycles.
+
+R7-5   moderate  While another client's reservation is         Waiting clients are not granted in a bank     ``walk_keeps_budget``: 36 to 38
+                 active, a waiting client's reads in that      where another client's reservation is         misses with the walk at 20 to 30
+                 bank are granted and replayed over and over   active, and the holder, after its first       cycles, 35 to 38 without the
+                 in its own slots, and the holder's own        lookup under it, is granted there only when   deferral
+                 re-offers are replayed until the fills land.  the bank shows room.
+
+R7-6   minor     An older read of the holder that waits for    Accepted: it ends when that fill lands. A     argument only
+                 its own fill may be granted when the bank     first version also waited for the holder's
+                 shows room for the held read, and is          own fills, which halved core 0's misses in
+                 replayed until that fill lands.               flight while it held the reservation (28 a
+                                                               period at memory 60 cycles).
+
+R7-7   minor     At memory latencies from 44 cycles, core 0    Accepted: four fill entries per bank bound    ``walk_keeps_budget`` at 20 to 30
+                 of the walk case is served 34 to 36 misses a  the misses in flight, as in release 1.3 (33   cycles; the longer latencies were
+                 period, below the example's 36.               to 35).                                       run once (run 49), not in CI
+
+R7-8   minor     The bound of a hold now takes one budget      Accepted: the holder's booked slots are its   ``budget_of_one`` (held to 1000
+                 period for each slot that the holder spends   own, and bounded by its fills and writes in   cycles in bank 0)
+                 on anything but its held read, such as its    flight.
+                 own tag writes and response cycles.
 =====  ========  ============================================  ============================================  ==================================

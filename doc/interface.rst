@@ -322,10 +322,11 @@ Read replayed by other traffic        Writes of its line, other clients' misses 
                                       being fetched may replay a read. A read of a client with a budget for its
                                       bank is still answered within a bound set by the memory latency and
                                       BUDGET_PERIOD, however small its budget and whatever the other clients send,
-                                      while every other client keeps its budget. Other clients' misses in that
-                                      bank may be replayed meanwhile, in their own slots. The port's later
-                                      requests take effect after the replayed read, and a read looked up again
-                                      behind it fetches its line once.
+                                      while every other client keeps its budget. While it waits with slots left,
+                                      other clients' misses in that bank may be replayed in their own slots, for
+                                      about one memory latency at a time. A client with no slots left holds back
+                                      no other client's misses. The port's later requests take effect after the
+                                      replayed read, and a read looked up again behind it fetches its line once.
 ====================================  ============================================================================
 
 Resets

@@ -108,14 +108,18 @@ Lookup bus                crossbar to both banks      a valid for each bank, cli
                                                       the partition sampled at the grant (the target partition for a
                                                       preload lookup)
 Bank status               each bank to the arbiter    booked tag write and its client, booked response cycle and its
-                                                      client, ``client_ok``, ``write_ok`` and ``idle``, all from flops
+                                                      client, ``client_ok``, ``write_ok`` and ``idle``, all from
+                                                      flops, and ``reserve_ready`` (room for the held read), a few
+                                                      gates from flops
 Read reports              each bank to the arbiter    a cycle after each read's compare, its client, entry, whether it
                                                       was replayed, whether the replay came from its port's order
                                                       hold and whether the client caused it itself; three cycles
                                                       later, a hit that a double-bit error replayed, which also goes
                                                       to the other bank (see `Replays, order and their bound`_)
-Order and reservation     arbiter to both banks       the order hold of each port, and the reserved bank with the
-                                                      client and entry of the read that holds it, all from flops
+Order and reservation     arbiter to both banks       the order hold of each port, the reserved bank with the
+                                                      client and entry of the read that holds it, from flops, and
+                                                      whether the reservation is active there, a few gates from
+                                                      flops
 Held writes               each bank to the write      with each pushed write, whether it is held behind a fill of its
                           buffer                      line and which fill entry that is, and a cycle after a fill's
                                                       data lands, its fill entry
@@ -266,8 +270,9 @@ registers in the same cycle.
 
 A bank offers BUDGET_PERIOD / 2 slots in a period, so the guarantee holds when, for every bank and every partition,
 the budgets of the six clients sum to at most half of BUDGET_PERIOD. Software must keep to that rule. Booked slots
-count inside the budgets, so a client that misses spends its own slots and never another client's. Nothing refuses
-an in-budget client its lookup. A replayed lookup is a slot of its own client's budget.
+count inside the budgets, so a client that misses spends its own slots and never another client's. An in-budget
+client is kept from a lookup only where the fill reservation knows that the lookup would be replayed (see `Replays,
+order and their bound`_). A replayed lookup is a slot of its own client's budget.
 
 As an example, take BUDGET_PERIOD = 1000, so each bank has 500 slots a period. Partition 0 gives the four cores 110
 slots each in bank 0, the DMA port 30 and the preload engine 30, which sums to 500. If every read of core 0 misses,
@@ -284,7 +289,7 @@ Replays, order and their bound
 A replayed read competes again as a new lookup. Two things must then hold. The port's later requests must not take
 effect ahead of it, and the traffic that replayed it (writes of its line, other clients' misses taking the free fill
 entries, reads of a line in a fill) must not renew the conflict for ever. The arbiter keeps two structures for this,
-fed by the banks' read reports, and neither refuses any client a slot.
+fed by the banks' read reports, and neither takes a slot that a client could have used.
 
 **Order hold.** When a port's read is replayed, the arbiter sets that port's order hold and keeps the read's entry.
 While the hold is set, the banks replay every read of that port at its compare, whatever the tags say, and the
@@ -320,20 +325,39 @@ engine at its own limit of two fills, and those of a read whose line is in its o
 first such read until that read is decided without a replay, and a tick or a region change clears the preload
 engine's mark, since its walk is then abandoned. A double-bit error never sends back an older read of a waiting
 port, because while the order hold is set no other read of the port can hit, and the reads that compare before it
-is set are turned into order replays, which start no wait. One reservation goes round-robin to the waiting clients whose budget for their bank is not zero in the running
-partition, whether or not they have slots left in the current period. While a client holds it for a bank, the bank replays every lookup of another client that
-would take a fill entry there (a miss, a non-cacheable read or a preload fetch). The holder's own later reads wait
-behind its held read under the order hold anyway, and an older read of the holder that a double-bit error sent
-back must still get its fill. Hits, writes, tag writes and response cycles go
-on as before. The fills in flight then finish, no new fill of another client takes an entry, a victim or the read's
-line, and the holder's read finds what it needs at its next lookup. The bank takes the reservation a cycle before
-the compare, from flops. Once the held read has looked up in the bank, the bank keeps its line, and a write of that
-line invalidates its copy instead of updating it, so that writes timed against the read cannot keep the row in the
-table at each of its lookups. The read then misses and takes a fill of its own.
+is set are turned into order replays, which start no wait.
 
-The holder keeps the reservation while it is out of budget. Its read is granted again in budget at the latest in
-the next period, and it must still find the bank free of new fills then. The reservation is released in any of
-these cases:
+One reservation goes round-robin to the waiting clients whose budget for their bank is not zero in the running
+partition, whether or not they have slots left in the current period, and the holder keeps it until its read is
+decided without a replay. The reservation is active in its bank while the holder has slots left there, and for
+three cycles after each grant of the holder there, so that a lookup granted just before the holder's last slot
+still meets it at its compare. While it is active:
+
+* the bank replays every lookup of another client that would take a fill entry there (a miss, a non-cacheable read
+  or a preload fetch);
+* the other clients that wait in that bank are not granted there, because their reads would only be replayed. The
+  arbiter sees this a cycle late, so one such grant can still go through;
+* the holder's own later reads wait behind its held read under the order hold anyway, and an older read of the
+  holder that a double-bit error sent back must still get its fill.
+
+Hits, writes, tag writes and response cycles go on as before. The fills in flight then finish, no new fill of
+another client takes an entry, a victim or the read's line, and the holder's read finds what it needs at its next
+lookup. The bank takes the reservation a cycle before the compare, from flops. Once the held read has looked up in
+the bank, the bank keeps its line, and a write of that line invalidates its copy instead of updating it, so that
+writes timed against the read cannot keep the row in the table at each of its lookups. The read then misses and
+takes a fill of its own.
+
+The holder spends no slot on a lookup that would be replayed again. Once its held read has looked up under the
+reservation, and for its last slot of a period in any case, the holder is granted in the bank only while the bank
+shows room for the read: a free fill entry and, once the bank has seen the read's line, no fill in its set. The
+arbiter takes the room only after two cycles of active reservation, because a lookup that met no reservation still
+allocates in the cycle after its compare.
+
+A holder with no slots left in the bank keeps its turn, but the reservation goes idle there until the next reload.
+The bank then takes other clients' fills, and grants the other waiting clients, as if no reservation were held, so
+a holder out of budget costs the other clients nothing and they keep the misses that their budgets pay for. At the
+reload the reservation is active again, and the held read waits for room among the fills started meanwhile. The
+reservation is released in any of these cases:
 
 * the held read is decided without a replay,
 * the holder's budget for the reserved bank is zero in the running partition, after a tick,
@@ -341,9 +365,14 @@ these cases:
 * the tag sweep runs, which also clears every waiting client.
 
 Take BUDGET_PERIOD = 10 and a budget of one slot for each core and the DMA port in bank 1, with every port
-missing there. Each port's read is granted once a period, and all but one meet another client's reservation and
-are replayed. The holder's read is granted in its slot of the next period at the latest, takes a fill, and the
-reservation moves on, so each port's reads go through one after another.
+missing there. Each port's first read meets another client's reservation and is replayed, and the port then waits
+for its turn. The holder keeps its one slot of each period until the bank has a free fill entry, is then granted,
+takes a fill, and the reservation moves on, so each port's reads go through one after another.
+
+In the budget example of `Arbitration and budgets`_, with partition 0 on ways 0 to 3 and the preload engine
+walking a list of uncached lines of bank 0 on its 30 slots while core 0 keeps four misses in flight there, the
+engine and core 0 take the reservation in turns while the engine has slots. Once its 30 slots are spent the
+reservation goes idle, and core 0 is served 36 to 39 misses a period at memory latencies of 20 to 40 cycles.
 
 **Held writes.** A line read from memory must wait for the buffer's older writes of its line, but a stream of later
 writes of the line could keep the buffer busy with it for ever. So a write whose line has a fill entry without data
@@ -356,15 +385,19 @@ write until the data lands, not only until the read goes out, also means that th
 write that came after the miss's compare, which AXI would otherwise allow, so a miss takes effect at its compare
 like a hit. See `Write-through buffer and AXI`_.
 
-**The bound.** A holder's read waits for the fills already in flight in its bank (at most four, each within one
-memory latency once its older writes are answered), for the word writes and invalidations already queued, and for
-its port to offer it again. No other client's fill can start in the bank meanwhile, and a write of the read's line
-invalidates it. The holder is granted in budget at least once in every period, so its hold ends at its first
-lookup after the fills in flight have landed, which comes within their memory latency and two budget periods of the
-hold's start. A waiting client with a budget for its bank gets the reservation after at most one hold of each other
-waiting client, whatever its slots left, so its replayed reads are answered within a bound set by the memory
-latency and BUDGET_PERIOD alone, whatever the other clients send, while they keep their slots. Only a client whose
-budget for the bank is zero has no bound, as it has no guarantee.
+**The bound.** While the holder has slots, no other client's fill can start in its bank. Its read then waits for
+the fills already in flight (at most four, each within one memory latency once its older writes are answered), for
+the word writes and invalidations already queued, and for its port to offer it again, and a write of the read's
+line invalidates it. Once the bank shows room, the holder is granted within a few cycles and its read is decided
+without a replay. The holder's counter can still run out first, because its own tag writes and response cycles of
+earlier requests are charged to it, and its first lookup under the reservation may find the read's set busy. Each
+such slot costs at most one budget period with the reservation idle, and the fills started meanwhile land within a
+memory latency of the reload. A hold thus ends within the memory latency and one budget period for each slot that
+the holder spends on anything but its held read, and the booked slots that a client can owe in a bank are bounded
+by its fills and writes in flight there. A waiting client with a budget for its bank gets the reservation after at
+most one hold of each other waiting client, whatever its slots left, so its replayed reads are answered within a
+bound set by the memory latency and BUDGET_PERIOD alone, whatever the other clients send, while they keep their
+slots. Only a client whose budget for the bank is zero has no bound, as it has no guarantee.
 
 Misses and fills
 ================
