@@ -62,8 +62,11 @@ set slow_nets {}
 set worst_slew 0
 foreach entry [pins_near_limit 0.90 $eco_dir/reports/slew_$round.rpt] {
   lassign $entry pin slew
-  regexp {^(.*)/([^/]+)$} $pin -> inst_name term
-  set net [[[find_instance $inst_name] findITerm $term] getNet]
+  if {[regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} {
+    set net [[[find_instance $inst_name] findITerm $term] getNet]
+  } else {
+    set net [[$block findBTerm $pin] getNet]
+  }
   if {$net eq "NULL" || ![dict exists $changed [$net getName]]} continue
   set worst_slew [expr {max($worst_slew, $slew)}]
   if {[$net getName] ni $slow_nets} { lappend slow_nets [$net getName] }
