@@ -144,3 +144,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_mm2,note
 47_trial35,probe,-0.011,,0.095,,,1.392,mend 512a5f9 at 9.5 ns after the closing rounds; clk 5.436 ns mean at ss; utilization 52.9% / 52.7%; revision B's ECO through with 101 spares and 7 repair buffers
 48_slc,signoff,0.231,0.00,0.095,0,0,1.392,release 1.4 at 10 ns: SIGNOFF PASS slc (29 groups); route check at 9.5 ns -0.08 ns open
 48_slc_eco,signoff,0.229,0.00,0.095,0,0,1.392,release 1.4 revision B at 10 ns: SIGNOFF PASS slc_eco (30 groups); 108 spares and 164 nets
+49_trial49a,probe,0.082,,0.088,,,1.409,mend 031ceb2 at 9.5 ns after the closing rounds; route check 0.00 ns (A) and +0.08 ns (B); clk 4.845 ns and ring_clk 3.013 ns mean at ss; utilization 53.2% / 53.0%; revision B's ECO through with 104 spares
+49_trial49b,probe,,,,,,,ring bridge and reset synchronizers moved beside the ring pins after global placement; closing rounds left a slew miss that grew to 2.59 ns; revision B's ECO stopped for want of routable spares; build not kept
+49_trial49c,probe,,,,,,,ring bridge alone moved beside the ring pins; the fix stage did not converge in 20 minutes and was stopped; build not kept
+50_slc,signoff,0.327,0.00,0.088,0,0,1.409,release 1.5 at 10 ns: SIGNOFF PASS slc (29 groups); ring_clk 3.013 ns at ss open
+50_slc_eco,signoff,0.328,0.00,0.088,0,0,1.409,release 1.5 revision B at 10 ns: SIGNOFF PASS slc_eco (30 groups); 104 spares and 160 nets
