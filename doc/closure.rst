@@ -230,3 +230,24 @@ spares for its change. The second trial is the release layout byte for byte. Its
 register latency at ss, within the 5.5 ns target, with the spare buffers of release 1.3 beside the cycles-left
 registers. With fewer cells on the same outline, utilization fell to 52.9% with the spares and 52.7% without,
 both under the floorplan check's band, and both stand in ``signoff/pending``.
+
+The idle reservation mend (release 1.5)
+=======================================
+
+The mend of release 1.5 (run 49) adds the arbiter's ``live == 1`` flags, the active-reservation and room logic
+and the bank's room check, 719 synthesized cells in all (61,071 against 60,352). With them the cells fill 53.2%
+of the core with the spares and 53.0% without, back inside the floorplan check's band, and the outline stays as
+frozen. On the new layout the route check meets the 105 MHz grade's 9.5 ns on both revisions (0.00 ns on revision
+A, +0.08 ns on revision B, on sign-off's extraction), and the ``clk`` tree is 4.845 ns mean register latency at
+ss. Revision B's ECO uses 104 spares (67 comparator gates, 27 input, 2 output and 8 repair buffers). Its final
+stage had read every pin near the slew limit as an instance pin and stopped on two output ports of the new layout;
+it now takes a port's net by its terminal.
+
+The ring clock's tree misses its target by 13 ps: 3.013 ns mean register latency at ss against 3.0. The placer
+puts the ring bridge at the foot of the corridor beside the AXI master, which ends the register chain, about 2 mm
+of clock wire from the ``ring_clk`` pin, where the floorplan plans it beside the pin. Two trial layouts moved the
+bridge to its planned box after global placement. On the first, which moved the reset synchronizers as well, the
+tree builder's report gave the ring clock under 0.9 ns of latency, but the closing stage left a slew miss on a buffer chain to a
+tag macro in the south channel that each round made worse, and revision B's ECO found too few routable spares in
+its comparator's cluster. On the second, with the bridge alone, the fix stage on the routed database did not
+converge. Neither move is in this release, and the ring clock's latency is listed in ``signoff/pending``.
