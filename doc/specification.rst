@@ -372,7 +372,8 @@ takes a fill, and the reservation moves on, so each port's reads go through one 
 In the budget example of `Arbitration and budgets`_, with partition 0 on ways 0 to 3 and the preload engine
 walking a list of uncached lines of bank 0 on its 30 slots while core 0 keeps four misses in flight there, the
 engine and core 0 take the reservation in turns while the engine has slots. Once its 30 slots are spent the
-reservation goes idle, and core 0 is served 36 to 39 misses a period at memory latencies of 20 to 40 cycles.
+reservation goes idle, and core 0 is served 36 to 39 misses a period at memory latencies of 20 to 40 cycles
+(run 49).
 
 **Held writes.** A line read from memory must wait for the buffer's older writes of its line, but a stream of later
 writes of the line could keep the buffer busy with it for ever. So a write whose line has a fill entry without data

@@ -53,14 +53,14 @@ its 36. Now:
   reservation is active, since their reads would only be replayed.
 
 `walk_keeps_budget`, in the `budget` run, fails on release 1.4's RTL and passes now: core 0 is
-served 36 to 38 misses a period with the walk at memory latencies of 20 to 30 cycles, and 41 to
-42 when the DMA port misses on its 30 slots instead. Budgets of one slot still answer every read,
-the longest in 224 to 303 cycles (203 to 209 on release 1.4). Uncontended hits still take 9 cycles, the grant
-and its charge share one cycle, a port still streams min(0.5, depth/9) lines per cycle at every
-depth from 2 to 12, and the budget example keeps the other cores' slots (114 to 115 of 110). A
-review of the mend found eight cases (`doc/design_review.rst`, R7-1 to R7-8). Revision A is laid
-out anew and revision B's metal-only change runs again on it; no ECO script or patch was made
-unneeded.
+served 36 to 38 misses a period with the walk at memory latencies of 20 to 30 cycles, and 41 to 42
+when the DMA port misses on its 30 slots instead. Budgets of one slot still answer every read, the
+longest in 224 to 303 cycles (203 to 209 on release 1.4). Uncontended hits still take 9 cycles,
+the grant and its charge share one cycle, a port still streams min(0.5, depth/9) lines per cycle
+at every depth from 2 to 12, and the budget example keeps the other cores' slots (114 to 115 of
+110). A review of the mend found eight cases (`doc/design_review.rst`, R7-1 to R7-8). Revision A
+is laid out anew and revision B's metal-only change runs again on it; no ECO script or patch was
+made unneeded.
 
 ## Release 1.4
 
