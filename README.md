@@ -32,7 +32,8 @@ levels.
   hand-off views (40 items each) and the ECO on halved spares;
 * the protocol models' step stopped at once, because this machine lacked the Debian package
   rumur; with it installed, `make model` in the release checkout passed both models;
-* a clean-checkout `.ci/run` passed in @CIMIN@ minutes on @CICOMMIT@.
+* a clean-checkout `.ci/run` passed in 41 minutes on ce0b533, whose later commits change
+  documents only.
 
 The commits after ad86eaf change no design, constraint, flow or test file: they record the
 release.
